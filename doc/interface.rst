@@ -1,0 +1,440 @@
+Gansu-FEC interface
+===================
+
+This document gives everything that can be seen at the ports of ``gansu_fec``:
+the pins, the frame memory layout, the AXI4 transactions, the APB registers,
+the done interrupt and what each reset does. The testbench is written from it.
+
+Ports
+-----
+
+Every input is driven as by ``sky130_fd_sc_hd__buf_4`` and every output is
+loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - core_clk
+     - in
+     - 1
+     -
+     - decoder clock, 80 MHz (50 ns in scan shift)
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - decoder reset, active low; also ARESETn of the AXI port
+   * - apb_clk
+     - in
+     - 1
+     -
+     - register clock, 25 MHz, asynchronous to core_clk (50 ns in shift)
+   * - apb_rst_n
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - m_axi_araddr
+     - out
+     - 32
+     - core_clk
+     - read address
+   * - m_axi_arlen
+     - out
+     - 8
+     - core_clk
+     - burst length minus one (1 for data, 0 for flags)
+   * - m_axi_arsize
+     - out
+     - 3
+     - core_clk
+     - 3 for data (8 bytes a beat), 1 for flags (2 bytes)
+   * - m_axi_arburst
+     - out
+     - 2
+     - core_clk
+     - always INCR (01)
+   * - m_axi_arvalid, m_axi_arready
+     - out, in
+     - 1
+     - core_clk
+     - read address handshake
+   * - m_axi_rdata
+     - in
+     - 64
+     - core_clk
+     - read data
+   * - m_axi_rresp
+     - in
+     - 2
+     - core_clk
+     - read response
+   * - m_axi_rlast
+     - in
+     - 1
+     - core_clk
+     - last beat of a burst
+   * - m_axi_rvalid, m_axi_rready
+     - in, out
+     - 1
+     - core_clk
+     - read data handshake
+   * - m_axi_awaddr
+     - out
+     - 32
+     - core_clk
+     - write address
+   * - m_axi_awlen
+     - out
+     - 8
+     - core_clk
+     - always 1 (two beats)
+   * - m_axi_awsize
+     - out
+     - 3
+     - core_clk
+     - always 3 (8 bytes a beat)
+   * - m_axi_awburst
+     - out
+     - 2
+     - core_clk
+     - always INCR (01)
+   * - m_axi_awvalid, m_axi_awready
+     - out, in
+     - 1
+     - core_clk
+     - write address handshake
+   * - m_axi_wdata
+     - out
+     - 64
+     - core_clk
+     - write data
+   * - m_axi_wstrb
+     - out
+     - 8
+     - core_clk
+     - always all ones
+   * - m_axi_wlast
+     - out
+     - 1
+     - core_clk
+     - last beat of a burst
+   * - m_axi_wvalid, m_axi_wready
+     - out, in
+     - 1
+     - core_clk
+     - write data handshake
+   * - m_axi_bresp
+     - in
+     - 2
+     - core_clk
+     - write response
+   * - m_axi_bvalid, m_axi_bready
+     - in, out
+     - 1
+     - core_clk
+     - write response handshake
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - apb_clk
+     - APB control
+   * - apb_paddr
+     - in
+     - 12
+     - apb_clk
+     - byte address; bits 1:0 are ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - apb_clk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - apb_clk
+     - read data, zero outside a read's access phase
+   * - apb_pready, apb_pslverr
+     - out
+     - 1
+     - apb_clk
+     - transfer end and error
+   * - irq_done
+     - out
+     - 1
+     - apb_clk
+     - done interrupt, level, high while STATUS.DONE and CTRL.IRQ_EN are set
+   * - scan_en
+     - in
+     - 1
+     - core_clk
+     - scan shift enable, also the test enable of every clock gate
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - test mode: internal resets follow their ports directly
+   * - scan_in
+     - in
+     - 8
+     - see below
+     - chain inputs: bits 6:0 on core_clk, bit 7 on apb_clk
+   * - scan_out
+     - out
+     - 8
+     - see below
+     - chain outputs, low until the chains are stitched
+
+The AXI signals that would be constant are left out: ID (the port has one ID,
+and the interconnect gives it), lock, cache, prot, qos, region and user.
+arburst, awlen, awsize, awburst and wstrb are constant but kept, because the
+AXI4 protocol has no default for them. In functional mode scan_en and
+scan_mode must be held low.
+
+Frame memory layout
+-------------------
+
+A frame has ``ROWS`` rows (256, 512, 768 or 1024) of 255 columns. Column 0 is
+the first byte of each row's codeword. Frame memory holds the frame and the
+erasure bitmap column by column, little-endian on the 64-bit bus:
+
+.. code-block:: none
+
+   byte (row r, column c)        FRAME_BASE  + c * ROWS     + r
+   flag (row r, column c)        BITMAP_BASE + c * ROWS / 8 + r / 8, bit r % 8
+
+A set flag marks the byte as an erasure. The decoder works in stripes of 16
+rows; stripe k holds rows 16k to 16k + 15.
+
+.. list-table:: Transactions of column c in stripe k
+   :header-rows: 1
+
+   * - transfer
+     - address
+     - length and size
+     - data
+   * - data read
+     - FRAME_BASE + c * ROWS + 16k
+     - arlen 1, arsize 3
+     - beat 0 byte i is row 16k + i, beat 1 byte i is row 16k + 8 + i
+   * - flag read
+     - BITMAP_BASE + c * ROWS / 8 + 2k
+     - arlen 0, arsize 1
+     - bits 8o+15 to 8o of rdata, with o = address bits 2:0; bit i is row 16k + i
+   * - write-back
+     - FRAME_BASE + c * ROWS + 16k
+     - awlen 1, awsize 3, wstrb FF
+     - as the data read, with the corrected bytes
+
+Example: ROWS = 512, FRAME_BASE = 0x1000_0000, BITMAP_BASE = 0x2000_0000,
+column 5 of stripe 3. The data read is at 0x1000_0A30, the flag read at
+0x2000_0146 with its bits on rdata[63:48], and the write-back at 0x1000_0A30.
+
+FRAME_BASE must be a multiple of 16 and BITMAP_BASE a multiple of 8, so no
+burst crosses a 4 KB boundary.
+
+Decoding
+--------
+
+Every row is an RS(255,191) codeword over GF(256) with field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 and generator roots alpha^0 to alpha^63, alpha = 0x02.
+Column j holds the coefficient of x^(254-j). Columns 0 to 190 are application
+data and columns 191 to 254 are parity.
+
+The last ``PAD`` application columns (191 - PAD to 190) are padding. They are
+known zeros: the decoder uses zero for them whatever frame memory holds, it
+ignores their flags, and it never writes them back. The last ``PUNC`` parity
+columns (255 - PUNC to 254) are punctured and always count as erasures. A
+byte whose flag is set is an erasure too. With rho erasures, the
+Berlekamp-Massey locator Lambda and its length L (seeded with rho), a row
+fails when any of the following holds, and is corrected otherwise:
+
+- rho > 64
+- L differs from deg(Lambda)
+- 2 * (deg(Lambda) - rho) + rho > 64
+- the Chien search finds a number of roots other than deg(Lambda)
+- a root lies in a padding column
+
+A failed row is left in frame memory exactly as received. For a row that
+passes, the corrected application columns (0 to 190 - PAD) are written back.
+Parity and padding columns are never written. The reference model in
+``model/`` is the bit-exact definition of the outcome.
+
+A row is counted as corrected when it passes with deg(Lambda) of at least 1,
+and as failed when it fails. Rows with nothing to correct count in neither.
+
+Transfers
+---------
+
+For a frame of S = ROWS / 16 stripes, the decoder reads every column of every
+stripe once (data and flags), and writes back the application columns of
+every stripe once, in column order. Reads of stripe k + 2 may follow the
+write-back of stripe k column by column. Each write burst has its two W beats
+right after or with its AW. The order of transactions between channels is
+otherwise free, and the bench must not depend on it.
+
+Outstanding transactions: at most 32 reads and 8 writes. Read data is accepted
+at up to one beat a cycle, and the decoder may hold rready low. With the
+single ID, responses come in order.
+
+With a fixed read latency of up to 64 cycles and no back-pressure, decoding is
+periodic: the last W beat of stripe k + 1 follows that of stripe k by exactly
+floor((16k + 31) * 512 / LANES) - floor((16k + 15) * 512 / LANES) core_clk
+cycles, for every stripe k from 2 on. Back-pressure and longer latency may
+delay the rows, and then every later row moves by the same delay; nothing is
+lost.
+
+A response other than OKAY on any read or write of stripe k sets STATUS.AXI_ERR
+(sticky) and, for the first such response since START, ERR_ADDR, the address
+of its transaction. All 16 rows of that stripe count as failed. After a read
+error the stripe is not written back, so frame memory keeps its received
+bytes. The frame goes on to its done.
+
+Registers
+---------
+
+APB slave on apb_clk, 32-bit, word addresses. Transfers have no wait states.
+A write or read of an address not listed completes with PSLVERR, reads 0 and
+changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - CTRL
+     - 0 START, 1 IRQ_EN
+     - W, RW
+     - 0
+     - writing START = 1 starts a frame; START reads 0
+   * - 0x04
+     - STATUS
+     - 0 BUSY, 1 DONE, 2 AXI_ERR, 3 ABORTED, 4 CORE_READY
+     - RO, W1C, W1C, W1C, RO
+     - 0
+     - see below
+   * - 0x08
+     - FRAME_BASE
+     - 31:4 (3:0 read 0)
+     - RW
+     - 0
+     - frame address
+   * - 0x0C
+     - BITMAP_BASE
+     - 31:3 (2:0 read 0)
+     - RW
+     - 0
+     - bitmap address
+   * - 0x10
+     - GEOMETRY
+     - 1:0 ROWS_CODE, 15:8 PAD, 21:16 PUNC
+     - RW
+     - 0
+     - ROWS = 256 * (ROWS_CODE + 1); PAD 0 to 190; PUNC 0 to 63
+   * - 0x14
+     - CORRECTED
+     - 10:0
+     - RO
+     - 0
+     - rows corrected in the last frame
+   * - 0x18
+     - FAILED
+     - 10:0
+     - RO
+     - 0
+     - rows failed in the last frame
+   * - 0x1C
+     - ERR_ADDR
+     - 31:0
+     - RO
+     - 0
+     - address of the first failing AXI transaction
+
+STATUS bits:
+
+- BUSY is set by an accepted START and cleared with DONE, or by a core reset.
+- DONE is set when the frame ends; CORRECTED and FAILED are then valid.
+- AXI_ERR and ERR_ADDR are described under Transfers.
+- ABORTED is set when a core reset ends a frame that was running.
+- CORE_READY is high while the core is out of reset.
+
+A START write is accepted only while BUSY is clear and CORE_READY is set. It
+then clears DONE, AXI_ERR, ABORTED, CORRECTED, FAILED and ERR_ADDR and sets
+BUSY. Otherwise the whole CTRL write, IRQ_EN included, completes with PSLVERR
+and changes nothing. A value of PAD over 190 is written as 190.
+
+The descriptor (FRAME_BASE, BITMAP_BASE, GEOMETRY) is copied at an accepted
+START. Writing it while BUSY is allowed and takes effect at the next START.
+
+The core starts reading frame memory within 20 core_clk cycles plus 3 apb_clk
+cycles of the START write. DONE is set within 3 apb_clk cycles of the last
+write response of the frame.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - START while BUSY
+     - PSLVERR, ignored; the running frame goes on
+   * - START while the core is in reset (CORE_READY low)
+     - PSLVERR, ignored
+   * - START in the same cycle as a W1C of DONE
+     - cannot happen: both are writes, one per transfer
+   * - two corrections in one tile word
+     - both are kept, because each writes only its own byte
+   * - a refill of a column and the sweep of the other half
+     - both proceed; the sweep has priority at a bank, and never reads a column of its own half before it is filled
+   * - AXI error response
+     - see Transfers
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously in their
+own domain through a two-stage reset synchronizer. Each reset also clears the
+other domain's end of every crossing, through a reset synchronizer in that
+domain, so that a reset of one side never starts a frame or sets DONE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - core_rst_n alone
+     - 16 core_clk cycles
+     - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset until two core_clk cycles after its release. On the APB side BUSY clears, ABORTED is set if BUSY was set, DONE is not set, and CORE_READY is low. Registers keep their values.
+   * - apb_rst_n alone
+     - 4 apb_clk cycles
+     - registers reset and irq_done low; apb_pready is low during the reset and two apb_clk cycles after its release, so no transfer completes. A running frame is abandoned: the core issues no new AXI transaction, completes the W beats of bursts whose AW was sent, accepts every outstanding response and becomes idle. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.
+   * - both
+     - the longer of the two
+     - everything is reset
+
+The first APB transfer after apb_rst_n may start in the first apb_clk cycle
+after the reset ends; it completes once apb_pready is high. The first AXI
+handshake after core_rst_n may be offered by the memory in the first core_clk
+cycle after the reset ends. core_rst_n must be asserted whenever the AXI
+interconnect's reset is, because it is the port's ARESETn.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6 are
+clocked by core_clk and chain 7 by apb_clk. scan_en selects shift. scan_mode
+makes every internal reset follow its port directly, so the reset
+synchronizers are bypassed. In scan shift both clocks run at 20 MHz.
