@@ -1,0 +1,54 @@
+# Synthesis of gansu_fec at the slow corner, for gatesyn
+# Environment: LANES, RTL_FILES, BLACKBOXES, KIT_DIR, SDC_FILE, SYNTH_DIR, THREADS
+
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set kit $::env(KIT_DIR)
+set out $::env(SYNTH_DIR)
+
+set_thread_count $::env(THREADS)
+
+# Libraries, macros last
+read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+read_liberty $kit/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+
+# Layout views, so the wire estimate comes from the technology and not a wire load model
+read_lef -tech $cells/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef -library $cells/lef/sky130_fd_sc_hd.lef
+read_lef -library $kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_lef -library $kit/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+# Cells kept out
+# Probe and low-power cells have no place in one supply domain. Flops with an enable pin
+# become sedfxtp under scan, which costs twice the plain scan flop's delay, and scan flops
+# and latches are left to the scan step, except the instantiated clock gates.
+set_dont_use {
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
+}
+
+# Registers as written: the sign-off comparison pairs them by name, one to one,
+# so none may be joined, dropped as constant or stored inverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_flatten_separator .
+
+# Design
+set rtl_options [list -top gansu_fec -parameter LANES=$::env(LANES)]
+foreach module $::env(BLACKBOXES) { lappend rtl_options -blackbox $module }
+read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
+
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+synthesize -stages $out/stages
+write_netlist $out/gansu_fec.v
+
+# Reports
+report_results
+stat
+report_wns
+report_tns
+report_checks -path_count 20 -group_path_count 5
