@@ -36,6 +36,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_flatten_separator .
 
+# Units stay apart so the cells can be counted by unit; the netlist is written flat
+# with their paths in the names.
+set_keep_hierarchy {fec_apb_regs* fec_frame_ctrl* fec_mover* fec_tile* fec_flags* fec_syndrome* fec_lane*}
+
 # Design
 set rtl_options [list -top gansu_fec -parameter LANES=$::env(LANES)]
 foreach module $::env(BLACKBOXES) { lappend rtl_options -blackbox $module }
@@ -44,7 +48,7 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -stages $out/stages
-write_netlist $out/gansu_fec.v
+write_netlist -flat -paths $out/gansu_fec.v
 
 # Reports
 report_results
