@@ -1,0 +1,122 @@
+# Gansu-FEC build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+export PDK_ROOT ?= /opt/pdk
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+# Lane count of the plan, and the counts that the synthesis sweep compares
+LANES ?= 2
+SWEEP_LANES := 1 2 3
+
+KIT_DIR := build/kit
+SYNTH_DIR := build/synth
+STAMP_DIR := build/stamps
+EQCHECK_DIR := build/eqcheck
+SIGNOFF_CONFIG := signoff/gansu_fec.toml
+FUNC_SDC := constraints/func.sdc
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_PRESENT := $(wildcard $(RTL_FILES))
+# Modules kept as black boxes while their RTL is being written (each needs a declaration)
+BLACKBOXES ?=
+
+SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_SOURCES := $(foreach m,$(SRAM_MACROS),$(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/, \
+	lef/$(m).lef lib/$(m)_TT_1p8V_25C.lib gds/$(m).gds verilog/$(m).v spice/$(m).spice))
+
+.PHONY: all kit test test-memory-release synth synth-sweep eqcheck eqcheck-placed early bench ci clean-synth FORCE
+
+all: kit synth eqcheck early
+
+# Content stamps
+# A stamp holds the hashes of a step's inputs and settings, and is rewritten only when
+# they change, so the step reruns on content and not on file dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Memory release
+kit: $(KIT_DIR)/MANIFEST
+
+$(STAMP_DIR)/kit.sha: FORCE
+	$(call content_stamp,scripts/memory_release.sh $(SRAM_SOURCES),)
+
+$(KIT_DIR)/MANIFEST: $(STAMP_DIR)/kit.sha
+	scripts/memory_release.sh $(KIT_DIR)
+
+test: test-memory-release
+
+test-memory-release: kit
+	LINK_TOOL="$(LINK_TOOL)" KIT_DIR=$(KIT_DIR) WORK_DIR=build/tests/memory_release \
+		tests/memory_release/run.sh
+
+# Synthesis, one run at a time
+synth: $(SYNTH_DIR)/gansu_fec.v $(SYNTH_DIR)/units.tsv
+
+$(STAMP_DIR)/synth-lanes%.sha: FORCE | $(KIT_DIR)/MANIFEST
+	$(call content_stamp,$(RTL_PRESENT) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(KIT_DIR)/MANIFEST,\
+		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)")
+
+$(SYNTH_DIR)/lanes%/gansu_fec.v: $(STAMP_DIR)/synth-lanes%.sha
+	@mkdir -p $(@D)
+	LANES=$* RTL_FILES="$(RTL_PRESENT)" BLACKBOXES="$(BLACKBOXES)" KIT_DIR=$(KIT_DIR) \
+		SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
+		flock $(SYNTH_DIR)/.lock $(SYNTH_TOOL) > $(@D)/synth.rpt 2> $(@D)/synth.log \
+		|| { tail -30 $(@D)/synth.log; exit 1; }
+	@test -s $@
+
+$(SYNTH_DIR)/lanes%/units.tsv: $(SYNTH_DIR)/lanes%/gansu_fec.v scripts/unit_counts.py
+	$(PYTHON) scripts/unit_counts.py $< > $@
+
+# Copies keep their date while the content is the same.
+$(SYNTH_DIR)/gansu_fec.v: $(SYNTH_DIR)/lanes$(LANES)/gansu_fec.v
+	cmp -s $< $@ || cp $< $@
+
+$(SYNTH_DIR)/units.tsv: $(SYNTH_DIR)/lanes$(LANES)/units.tsv
+	cmp -s $< $@ || cp $< $@
+
+synth-sweep: $(foreach n,$(SWEEP_LANES),$(SYNTH_DIR)/lanes$(n)/units.tsv)
+	$(PYTHON) scripts/unit_counts.py --table $(foreach n,$(SWEEP_LANES),"LANES = $(n)=$(SYNTH_DIR)/lanes$(n)/units.tsv") \
+		| tee $(SYNTH_DIR)/sweep.rst
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth-*
+
+# Equivalence with the RTL
+eqcheck: $(EQCHECK_DIR)/synth/passed
+
+$(EQCHECK_DIR)/synth/passed: $(SYNTH_DIR)/gansu_fec.v $(STAMP_DIR)/synth-lanes$(LANES).sha
+	@rm -f $@
+	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+		$(EQUIVALENCE_JOB) $(@D) $< $(SYNTH_DIR)/lanes$(LANES)/stages
+	@echo "$(EQUIVALENCE_VERSION)" > $@
+
+# The placed netlist has stitched chains: scan_en is held low and scan_out is not compared.
+PLACED_NETLIST ?= build/layout/placed.v
+
+eqcheck-placed: $(PLACED_NETLIST) | $(KIT_DIR)/MANIFEST
+	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SCAN=1 \
+		$(EQUIVALENCE_JOB) $(EQCHECK_DIR)/placed $(PLACED_NETLIST)
+
+# Sign-off
+early: $(SYNTH_DIR)/gansu_fec.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS)
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+# Continuous integration
+CI_TARGETS ?= test eqcheck early
+
+ci: $(CI_TARGETS)
+
+-include flow/layout.mk
