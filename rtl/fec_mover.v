@@ -1,0 +1,515 @@
+// Stripe mover: the decoder's AXI4 master.
+// A job walks the columns of a stripe in slots of four cycles. Slot c sends
+// the write-back burst of column c (AW with W beat 0, then W beat 1) and lets
+// the read engine fetch the data and flags of column c of the fill stripe.
+// The write data is read from the tile a few columns ahead into a FIFO, so
+// the W beats keep a fixed distance from the job start whenever the memory
+// keeps up. Read data goes to the tile and flag store in arrival order.
+module fec_mover (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // descriptor
+    input  wire [31:0] cfg_frame_base,
+    input  wire [31:0] cfg_bitmap_base,
+    input  wire [1:0]  cfg_rows_code,
+    input  wire [7:0]  cfg_pad,
+
+    // jobs
+    input  wire        job_start,
+    input  wire        job_wb,
+    input  wire [5:0]  job_wb_stripe,
+    input  wire        job_fill,
+    input  wire [5:0]  job_fill_stripe,
+    output wire        job_busy,
+    input  wire        abort,
+
+    // errors
+    output wire        stripe_error,
+    output wire [5:0]  stripe_error_stripe,
+    output reg         err_first,
+    output reg  [31:0] err_addr,
+
+    // AXI4 read
+    output reg  [31:0] m_axi_araddr,
+    output reg  [7:0]  m_axi_arlen,
+    output reg  [2:0]  m_axi_arsize,
+    output wire [1:0]  m_axi_arburst,
+    output reg         m_axi_arvalid,
+    input  wire        m_axi_arready,
+    input  wire [63:0] m_axi_rdata,
+    input  wire [1:0]  m_axi_rresp,
+    input  wire        m_axi_rlast,
+    input  wire        m_axi_rvalid,
+    output reg         m_axi_rready,
+
+    // AXI4 write
+    output reg  [31:0] m_axi_awaddr,
+    output wire [7:0]  m_axi_awlen,
+    output wire [2:0]  m_axi_awsize,
+    output wire [1:0]  m_axi_awburst,
+    output reg         m_axi_awvalid,
+    input  wire        m_axi_awready,
+    output reg  [63:0] m_axi_wdata,
+    output wire [7:0]  m_axi_wstrb,
+    output reg         m_axi_wlast,
+    output reg         m_axi_wvalid,
+    input  wire        m_axi_wready,
+    input  wire [1:0]  m_axi_bresp,
+    input  wire        m_axi_bvalid,
+    output reg         m_axi_bready,
+
+    // tile fill
+    output wire        fill_valid,
+    input  wire        fill_ready,
+    output wire        fill_half,
+    output wire [7:0]  fill_col,
+    output wire        fill_beat,
+    output wire [63:0] fill_data,
+
+    // tile write-back
+    output reg         wb_req_valid,
+    input  wire        wb_req_ready,
+    output wire        wb_req_half,
+    output reg  [7:0]  wb_req_col,
+    input  wire        wb_valid,
+    output wire        wb_ready,
+    input  wire [63:0] wb_data,
+
+    // flag store fill
+    output wire        flag_fill_valid,
+    input  wire        flag_fill_ready,
+    output wire        flag_fill_half,
+    output wire [7:0]  flag_fill_col,
+    output wire [15:0] flag_fill_bits
+);
+
+    // Slot 0 of a write-back job is launched this many cycles after
+    // job_start, which gives the tile time to return the first columns.
+    // A fill-only job starts at once.
+    localparam [4:0] FIRST_SLOT_DELAY = 5'd16;
+    localparam [8:0] LAST_COL = 9'd254;
+
+    assign m_axi_arburst = 2'b01;
+    assign m_axi_awlen = 8'd1;
+    assign m_axi_awsize = 3'd3;
+    assign m_axi_awburst = 2'b01;
+    assign m_axi_wstrb = 8'hff;
+    assign wb_ready = 1'b1;
+
+    // job
+    reg        active;
+    reg        discard;
+    reg        wb_en;
+    reg        fill_en;
+    reg [5:0]  wb_stripe;
+    reg [5:0]  fill_stripe;
+    reg [8:0]  wb_last_col;
+    reg [8:0]  end_col;
+
+    wire [2:0]  rows_units = {1'b0, cfg_rows_code} + 3'd1;
+    wire [31:0] data_step = {21'd0, rows_units, 8'd0};
+    wire [31:0] flag_step = {24'd0, rows_units, 5'd0};
+    wire [8:0]  pad_last = 9'd190 - {1'b0, cfg_pad};
+
+    // slots and write-back
+    reg [8:0]  slot_col;
+    reg [4:0]  slot_wait;
+    reg [31:0] aw_next;
+    reg [3:0]  wr_outstanding;
+
+    // write-back data FIFO, eight beats
+    reg [63:0] wfifo [0:7];
+    reg [2:0]  wfifo_wr;
+    reg [2:0]  wfifo_rd;
+    reg [3:0]  wfifo_count;
+    reg [3:0]  wb_credit;
+    reg [8:0]  wb_req_next;
+
+    // reads
+    reg [8:0]  rd_col;
+    reg        rd_flag_phase;
+    reg [31:0] rd_data_next;
+    reg [31:0] rd_flag_next;
+    reg [5:0]  rd_outstanding;
+
+    // read data FIFO, two beats
+    reg [63:0] rfifo_data [0:1];
+    reg [1:0]  rfifo_resp [0:1];
+    reg        rfifo_wr;
+    reg        rfifo_rd;
+    reg [1:0]  rfifo_count;
+
+    // responses
+    reg [1:0]  resp_kind;
+    reg [7:0]  resp_col;
+    reg [31:0] resp_data_addr;
+    reg [31:0] resp_flag_addr;
+    reg [31:0] resp_wr_addr;
+    reg        b_valid;
+    reg [1:0]  b_resp;
+
+    // errors
+    reg        rd_err_pending;
+    reg        wr_err_pending;
+    reg        err_seen;
+
+    // slot launch
+    wire slot_open = active & ~abort & (slot_col <= end_col);
+    wire slot_wb = wb_en & (slot_col <= wb_last_col);
+    wire slot_room = ~slot_wb | ((wfifo_count >= 4'd2) & (wr_outstanding < 4'd8));
+    wire launch = slot_open & (slot_wait == 5'd0) & ~m_axi_awvalid & ~m_axi_wvalid & slot_room;
+    wire launch_wb = launch & slot_wb;
+
+    wire w_take = m_axi_wvalid & m_axi_wready;
+    wire w_second = w_take & ~m_axi_wlast;
+    wire wfifo_pop = launch_wb | w_second;
+    wire wfifo_push = wb_valid;
+    wire [63:0] wfifo_head = wfifo[wfifo_rd];
+
+    // write-back requests
+    wire wb_req_free = ~wb_req_valid | wb_req_ready;
+    wire wb_req_load = active & ~abort & wb_en & (wb_req_next <= wb_last_col) & (wb_credit <= 4'd6);
+
+    // read engine
+    wire ar_free = ~m_axi_arvalid | m_axi_arready;
+    wire rd_open = active & ~abort & fill_en & (rd_col <= LAST_COL) & (rd_col < slot_col);
+    wire ar_load = ar_free & rd_open & (rd_outstanding < 6'd32);
+    wire r_take = m_axi_rvalid & m_axi_rready;
+    wire r_done = r_take & m_axi_rlast;
+
+    // read data delivery
+    wire        rfifo_any = (rfifo_count != 2'd0);
+    wire [63:0] head_data = rfifo_data[rfifo_rd];
+    wire [1:0]  head_resp = rfifo_resp[rfifo_rd];
+    wire        head_flag = resp_kind[1];
+    wire        deliver = rfifo_any & ~discard;
+    wire        rfifo_pop = rfifo_any & (discard | (head_flag ? flag_fill_ready : fill_ready));
+    wire [1:0]  rfifo_count_next = rfifo_count + {1'b0, r_take} - {1'b0, rfifo_pop};
+
+    assign fill_valid = deliver & ~head_flag;
+    assign fill_half = fill_stripe[0];
+    assign fill_col = resp_col;
+    assign fill_beat = resp_kind[0];
+    assign fill_data = head_data;
+
+    assign flag_fill_valid = deliver & head_flag;
+    assign flag_fill_half = fill_stripe[0];
+    assign flag_fill_col = resp_col;
+
+    // The flag read sits at byte 2k mod 8 of its beat because both bases
+    // and the column pitch are multiples of eight bytes.
+    assign flag_fill_bits = head_data[{fill_stripe[1:0], 4'd0} +: 16];
+
+    assign wb_req_half = wb_stripe[0];
+
+    // errors
+    wire rd_err_event = rfifo_pop & (head_resp != 2'b00);
+    wire wr_err_event = b_valid & (b_resp != 2'b00);
+
+    assign stripe_error = rd_err_pending | wr_err_pending;
+    assign stripe_error_stripe = wr_err_pending ? wb_stripe : fill_stripe;
+
+    assign job_busy = active | wb_req_valid | m_axi_awvalid | m_axi_wvalid | m_axi_arvalid
+                    | (rd_outstanding != 6'd0) | (wr_outstanding != 4'd0) | rfifo_any | b_valid
+                    | rd_err_pending | wr_err_pending;
+
+    // job control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            discard <= 1'b0;
+            wb_en <= 1'b0;
+            fill_en <= 1'b0;
+            wb_stripe <= 6'd0;
+            fill_stripe <= 6'd0;
+            wb_last_col <= 9'd0;
+            end_col <= 9'd0;
+        end else if (job_start & ~job_busy) begin
+            active <= job_wb | job_fill;
+            discard <= 1'b0;
+            wb_en <= job_wb;
+            fill_en <= job_fill;
+            wb_stripe <= job_wb_stripe;
+            fill_stripe <= job_fill_stripe;
+            wb_last_col <= pad_last;
+            end_col <= job_fill ? LAST_COL : pad_last;
+        end else begin
+            if (abort) begin
+                active <= 1'b0;
+                discard <= 1'b1;
+            end else if ((slot_col > end_col) & (~fill_en | (rd_col > LAST_COL))) begin
+                active <= 1'b0;
+            end
+        end
+    end
+
+    // slot timer and write address
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_col <= 9'd0;
+            slot_wait <= 5'd0;
+            aw_next <= 32'd0;
+        end else if (job_start & ~job_busy) begin
+            slot_col <= 9'd0;
+            slot_wait <= job_wb ? FIRST_SLOT_DELAY - 5'd1 : 5'd0;
+            aw_next <= cfg_frame_base + {22'd0, job_wb_stripe, 4'd0};
+        end else if (launch) begin
+            slot_col <= slot_col + 9'd1;
+            slot_wait <= 5'd3;
+            if (slot_wb)
+                aw_next <= aw_next + data_step;
+        end else if (slot_wait != 5'd0) begin
+            slot_wait <= slot_wait - 5'd1;
+        end
+    end
+
+    // AW and W channels
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axi_awvalid <= 1'b0;
+            m_axi_awaddr <= 32'd0;
+            m_axi_wvalid <= 1'b0;
+            m_axi_wlast <= 1'b0;
+            m_axi_wdata <= 64'd0;
+        end else begin
+            if (launch_wb) begin
+                m_axi_awvalid <= 1'b1;
+                m_axi_awaddr <= aw_next;
+            end else if (m_axi_awready) begin
+                m_axi_awvalid <= 1'b0;
+            end
+
+            if (launch_wb) begin
+                m_axi_wvalid <= 1'b1;
+                m_axi_wlast <= 1'b0;
+                m_axi_wdata <= wfifo_head;
+            end else if (w_second) begin
+                m_axi_wlast <= 1'b1;
+                m_axi_wdata <= wfifo_head;
+            end else if (w_take) begin
+                m_axi_wvalid <= 1'b0;
+                m_axi_wlast <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            wr_outstanding <= 4'd0;
+        else if (launch_wb & ~b_valid)
+            wr_outstanding <= wr_outstanding + 4'd1;
+        else if (b_valid & ~launch_wb)
+            wr_outstanding <= wr_outstanding - 4'd1;
+    end
+
+    // write-back data FIFO
+    always @(posedge clk) begin
+        if (wfifo_push)
+            wfifo[wfifo_wr] <= wb_data;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wfifo_wr <= 3'd0;
+            wfifo_rd <= 3'd0;
+            wfifo_count <= 4'd0;
+        end else if (job_start & ~job_busy) begin
+            wfifo_wr <= 3'd0;
+            wfifo_rd <= 3'd0;
+            wfifo_count <= 4'd0;
+        end else begin
+            if (wfifo_push)
+                wfifo_wr <= wfifo_wr + 3'd1;
+            if (wfifo_pop)
+                wfifo_rd <= wfifo_rd + 3'd1;
+            wfifo_count <= wfifo_count + {3'd0, wfifo_push} - {3'd0, wfifo_pop};
+        end
+    end
+
+    // write-back requests, at most eight beats requested and unsent
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wb_req_valid <= 1'b0;
+            wb_req_col <= 8'd0;
+            wb_req_next <= 9'd0;
+            wb_credit <= 4'd0;
+        end else if (job_start & ~job_busy) begin
+            wb_req_valid <= 1'b0;
+            wb_req_next <= 9'd0;
+            wb_credit <= 4'd0;
+        end else if (abort) begin
+            wb_req_valid <= 1'b0;
+        end else begin
+            if (wb_req_free) begin
+                wb_req_valid <= wb_req_load;
+                if (wb_req_load) begin
+                    wb_req_col <= wb_req_next[7:0];
+                    wb_req_next <= wb_req_next + 9'd1;
+                end
+            end
+            wb_credit <= wb_credit + ((wb_req_free & wb_req_load) ? 4'd2 : 4'd0) - {3'd0, wfifo_pop};
+        end
+    end
+
+    // AR channel, data then flags of each column
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axi_arvalid <= 1'b0;
+            m_axi_araddr <= 32'd0;
+            m_axi_arlen <= 8'd0;
+            m_axi_arsize <= 3'd0;
+            rd_col <= 9'd0;
+            rd_flag_phase <= 1'b0;
+            rd_data_next <= 32'd0;
+            rd_flag_next <= 32'd0;
+        end else if (job_start & ~job_busy) begin
+            rd_col <= 9'd0;
+            rd_flag_phase <= 1'b0;
+            rd_data_next <= cfg_frame_base + {22'd0, job_fill_stripe, 4'd0};
+            rd_flag_next <= cfg_bitmap_base + {25'd0, job_fill_stripe, 1'b0};
+        end else if (ar_free) begin
+            m_axi_arvalid <= ar_load;
+            if (ar_load & ~rd_flag_phase) begin
+                m_axi_araddr <= rd_data_next;
+                m_axi_arlen <= 8'd1;
+                m_axi_arsize <= 3'd3;
+                rd_flag_phase <= 1'b1;
+                rd_data_next <= rd_data_next + data_step;
+            end
+            if (ar_load & rd_flag_phase) begin
+                m_axi_araddr <= rd_flag_next;
+                m_axi_arlen <= 8'd0;
+                m_axi_arsize <= 3'd1;
+                rd_flag_phase <= 1'b0;
+                rd_flag_next <= rd_flag_next + flag_step;
+                rd_col <= rd_col + 9'd1;
+            end
+        end
+    end
+
+    // Reads count as outstanding from the cycle their AR is loaded until
+    // their last beat is taken.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            rd_outstanding <= 6'd0;
+        else if (ar_load & ~r_done)
+            rd_outstanding <= rd_outstanding + 6'd1;
+        else if (r_done & ~ar_load)
+            rd_outstanding <= rd_outstanding - 6'd1;
+    end
+
+    // read data FIFO
+    always @(posedge clk) begin
+        if (r_take) begin
+            rfifo_data[rfifo_wr] <= m_axi_rdata;
+            rfifo_resp[rfifo_wr] <= m_axi_rresp;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rfifo_wr <= 1'b0;
+            rfifo_rd <= 1'b0;
+            rfifo_count <= 2'd0;
+            m_axi_rready <= 1'b0;
+        end else begin
+            if (r_take)
+                rfifo_wr <= ~rfifo_wr;
+            if (rfifo_pop)
+                rfifo_rd <= ~rfifo_rd;
+            rfifo_count <= rfifo_count_next;
+            m_axi_rready <= (rfifo_count_next <= 2'd1);
+        end
+    end
+
+    // response order: data beat 0, data beat 1, flags, per column
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            resp_kind <= 2'd0;
+            resp_col <= 8'd0;
+            resp_data_addr <= 32'd0;
+            resp_flag_addr <= 32'd0;
+        end else if (job_start & ~job_busy) begin
+            resp_kind <= 2'd0;
+            resp_col <= 8'd0;
+            resp_data_addr <= cfg_frame_base + {22'd0, job_fill_stripe, 4'd0};
+            resp_flag_addr <= cfg_bitmap_base + {25'd0, job_fill_stripe, 1'b0};
+        end else if (rfifo_pop) begin
+            if (resp_kind == 2'd2) begin
+                resp_kind <= 2'd0;
+                resp_col <= resp_col + 8'd1;
+                resp_data_addr <= resp_data_addr + data_step;
+                resp_flag_addr <= resp_flag_addr + flag_step;
+            end else begin
+                resp_kind <= resp_kind + 2'd1;
+            end
+        end
+    end
+
+    // B channel, registered
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axi_bready <= 1'b0;
+            b_valid <= 1'b0;
+            b_resp <= 2'b00;
+        end else begin
+            m_axi_bready <= 1'b1;
+            b_valid <= m_axi_bvalid & m_axi_bready;
+            b_resp <= m_axi_bresp;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            resp_wr_addr <= 32'd0;
+        else if (job_start & ~job_busy)
+            resp_wr_addr <= cfg_frame_base + {22'd0, job_wb_stripe, 4'd0};
+        else if (b_valid)
+            resp_wr_addr <= resp_wr_addr + data_step;
+    end
+
+    // Error pulses: a write error of the write-back stripe goes out before a
+    // read error of the fill stripe, and either waits a cycle when both come.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_err_pending <= 1'b0;
+            wr_err_pending <= 1'b0;
+        end else begin
+            if (wr_err_event)
+                wr_err_pending <= 1'b1;
+            else if (wr_err_pending)
+                wr_err_pending <= 1'b0;
+
+            if (rd_err_event)
+                rd_err_pending <= 1'b1;
+            else if (rd_err_pending & ~wr_err_pending)
+                rd_err_pending <= 1'b0;
+        end
+    end
+
+    // First error of a frame. A frame always opens with the fill-only job
+    // of stripe 0, which rearms the capture.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            err_seen <= 1'b0;
+            err_first <= 1'b0;
+            err_addr <= 32'd0;
+        end else if (job_start & ~job_busy & ~job_wb & job_fill & (job_fill_stripe == 6'd0)) begin
+            err_seen <= 1'b0;
+            err_first <= 1'b0;
+            err_addr <= 32'd0;
+        end else begin
+            err_first <= 1'b0;
+            if (~err_seen & (rd_err_event | wr_err_event)) begin
+                err_seen <= 1'b1;
+                err_first <= 1'b1;
+                if (rd_err_event)
+                    err_addr <= head_flag ? resp_flag_addr : resp_data_addr;
+                else
+                    err_addr <= resp_wr_addr;
+            end
+        end
+    end
+
+endmodule
