@@ -1,0 +1,48 @@
+# Placement: timing-driven global placement, design repair, legalization
+
+set_thread_count $::env(THREADS)
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(LAYOUT_DIR)/4_scan_stitch.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# conb_1 next to some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Repair
+# scan_en is held at 0 by case analysis in the functional SDC, which would leave its
+# thousands of loads unbuffered: -case_ports has it buffered like any other net.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+puts "place: scan_en drives [llength [$scan_enable getITerms]] pins directly"
+
+global_connect
+
+# Reports
+estimate_parasitics -placement
+set report [open $::env(LAYOUT_DIR)/5_place_timing.rpt w]
+puts $report "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $report "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $report "hold_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
+close $report
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+    -digits 3 > $::env(LAYOUT_DIR)/5_place_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $::env(LAYOUT_DIR)/5_place_paths.rpt
+
+write_db $::env(LAYOUT_DIR)/5_place.odb
+write_def $::env(LAYOUT_DIR)/5_place.def

@@ -1,0 +1,66 @@
+# Gansu-FEC layout settings, by stage
+
+# Design and inputs
+export DESIGN_NAME       ?= gansu_fec
+export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/sky130hd
+export SC_LIB_DIR        ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export KIT_DIR           ?= build/kit
+export NETLIST           ?= build/synth/gansu_fec.v
+export SDC_FILE          ?= constraints/func.sdc
+export LAYOUT_DIR        ?= build/layout
+export THREADS           ?= 4
+
+export TECH_LEF          = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF            = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export MACRO_LEFS        = $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                           $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+# Setup is judged at the slow corner. The SRAMs ship a typical view only, derated in the SDC.
+export LIB_FILES         = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+                           sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+export BANK_MASTER       = sky130_sram_1kbyte_1rw1r_32x256_8
+export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
+
+# Floorplan
+# Synthesized standard-cell area in um2; recomputed at RTL freeze by the same rule.
+export SYNTH_CELL_AREA   ?= 470000
+export CORE_UTILIZATION  = 45
+export MACRO_HALO        = 30
+export ASPECT_RATIO      = 1.2
+export NOTCH_WIDTH       = 0.35
+export NOTCH_HEIGHT      = 0.40
+export CORE_MARGIN       = 4.14
+export BANK_CHANNEL_MIN  = 60
+export SRAM_TOP_GRID     = 6.9
+export SRAM_TOP_LOW      = 0.8
+export SRAM_TOP_HIGH     = 1.5
+export ROW_MIN_WIDTH     = 15
+export TAP_CELL          = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE      = 14
+export PIN_LAYER_HOR     = met3
+export PIN_LAYER_VER     = met2
+
+# Power grid (derivation in the floorplan run record)
+export RAIL_WIDTH        = 0.48
+export STRAP4_WIDTH      = 1.6
+export STRAP4_PITCH      = 108.8
+export STRAP5_WIDTH      = 3.2
+export STRAP5_PITCH      = 55.2
+
+# Scan
+export SCAN_CORE_CHAINS  = 7
+export SCAN_APB_CHAIN    = 7
+
+# Placement
+export PLACE_DENSITY     = 0.55
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Global routing
+export GRT_ADJUST_MET1   = 0.45
+export GRT_ADJUST_MET2   = 0.35
+export GRT_ADJUST_MET3   = 0.15
+export GRT_ADJUST_MET4   = 0.10
