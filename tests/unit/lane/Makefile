@@ -1,0 +1,19 @@
+# Decoder lane unit test: make [SIM=poppy] [SEED=1] [ROWS=40]
+
+SIM ?= poppy
+SEED ?= 1
+ROWS ?= 40
+HERE := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(HERE)../../../build/unit_lane
+
+.PHONY: test clean
+
+test: $(BUILD)/vectors.hex
+	cd $(BUILD) && $(SIM) sim -F $(HERE)files.f --top tb_lane --seed $(SEED) +vectors=$(BUILD)/vectors.hex
+
+$(BUILD)/vectors.hex: $(HERE)gen_vectors.py
+	mkdir -p $(BUILD)
+	python3 $(HERE)gen_vectors.py --seed $(SEED) --random $(ROWS) --out $@ --list $(BUILD)/rows.txt
+
+clean:
+	rm -f $(BUILD)/vectors.hex $(BUILD)/rows.txt
