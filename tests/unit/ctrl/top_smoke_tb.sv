@@ -1,12 +1,9 @@
 // Smoke bench of the whole decoder: one 256-row frame through APB and AXI
 `timescale 1ns/1ps
-module top_smoke_tb;
+module top_smoke_tb #(
+    parameter LANES = 2
+);
 
-`ifndef SMOKE_LANES
-`define SMOKE_LANES 2
-`endif
-
-    localparam LANES = `SMOKE_LANES;
     localparam ROWS = 256;
     localparam [31:0] FRAME_BASE = 32'h1000_0000;
     localparam [31:0] BITMAP_BASE = 32'h2000_0000;
