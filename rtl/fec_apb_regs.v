@@ -1,7 +1,7 @@
 // APB register block of the decoder, on apb_clk.
-// Transfers take no wait states: read data and the error response are
-// registered in every cycle that the slave is selected, so the access phase
-// drives flops only. An accepted START flips the start toggle and freezes a
+// Transfers take no wait states. Read data and the error response are
+// registered at the end of the setup phase, so prdata and pslverr come
+// straight from flops. An accepted START flips the start toggle and freezes a
 // copy of the descriptor for the core; the done toggle coming back carries
 // the counts, the error status and the error address held by the core.
 module fec_apb_regs (
@@ -67,10 +67,21 @@ module fec_apb_regs (
     wire [2:0]  word = apb_paddr[4:2];
     wire        unmapped = |apb_paddr[11:5];
     wire        access = apb_psel & apb_penable;
+    wire        sample = apb_psel & ~(apb_penable & apb_pready);
     wire        refused = apb_pwrite & (word == ADDR_CTRL) & apb_pwdata[0] & (busy | ~core_ready);
     wire        write_ok = access & apb_pready & apb_pwrite & ~error_q;
     wire        start_ok = write_ok & (word == ADDR_CTRL) & apb_pwdata[0];
     wire        done_event = done_sync ^ done_seen;
+
+    // A frame end is visible in the cycle that it arrives, one cycle before
+    // the status flops take it, to keep DONE within three apb_clk cycles of
+    // the last write response.
+    wire        done_arrive = done_event & busy;
+    wire        done_view = done | done_arrive;
+    wire        axi_err_view = axi_err | (done_arrive & done_axi_err);
+    wire [10:0] corrected_view = done_arrive ? done_corrected : corrected;
+    wire [10:0] failed_view = done_arrive ? done_failed : failed;
+    wire [31:0] err_addr_view = (done_arrive & done_axi_err) ? done_err_addr : err_addr;
     wire [7:0]  pad_limited = (apb_pwdata[15:8] > 8'd190) ? 8'd190 : apb_pwdata[15:8];
 
     reg  [31:0] read_mux;
@@ -81,33 +92,35 @@ module fec_apb_regs (
     // no transfer completes until two cycles after the reset is released
     assign apb_pready = rst_n;
 
-    assign apb_prdata = (access & ~apb_pwrite) ? read_q : 32'd0;
-    assign apb_pslverr = access & error_q;
-    assign irq_done = done & irq_en;
+    assign apb_prdata = read_q;
+    assign apb_pslverr = error_q;
+    assign irq_done = done_view & irq_en;
 
     // read mux
     always @(*) begin
         case (word)
             ADDR_CTRL:        read_mux = {30'd0, irq_en, 1'b0};
-            ADDR_STATUS:      read_mux = {27'd0, core_ready, aborted, axi_err, done, busy};
+            ADDR_STATUS:      read_mux = {27'd0, core_ready, aborted, axi_err_view, done_view, busy & ~done_arrive};
             ADDR_FRAME_BASE:  read_mux = {frame_base, 4'd0};
             ADDR_BITMAP_BASE: read_mux = {bitmap_base, 3'd0};
             ADDR_GEOMETRY:    read_mux = {10'd0, punc, pad, 6'd0, rows_code};
-            ADDR_CORRECTED:   read_mux = {21'd0, corrected};
-            ADDR_FAILED:      read_mux = {21'd0, failed};
-            default:          read_mux = err_addr;
+            ADDR_CORRECTED:   read_mux = {21'd0, corrected_view};
+            ADDR_FAILED:      read_mux = {21'd0, failed_view};
+            ADDR_ERR_ADDR:    read_mux = err_addr_view;
+            default:          read_mux = 32'd0;
         endcase
     end
 
-    // Read data and the error flag are sampled one cycle ahead of the access
-    // phase. These flops have no reset on purpose: a transfer held by pready
-    // during the reset must see the reset values at its first ready cycle.
+    // Read data and the error flag are sampled in the cycle before the
+    // access phase completes, and cleared as it completes. These flops have
+    // no reset on purpose: a transfer held by pready during the reset must
+    // see the reset values at its first ready cycle.
     always @(posedge apb_clk) begin
-        if (apb_psel & ~apb_pwrite & ~unmapped)
+        if (sample & ~apb_pwrite & ~unmapped)
             read_q <= read_mux;
         else
             read_q <= 32'd0;
-        error_q <= apb_psel & (unmapped | refused);
+        error_q <= sample & (unmapped | refused);
     end
 
     // control and status

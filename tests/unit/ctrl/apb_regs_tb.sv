@@ -253,8 +253,20 @@ module apb_regs_tb;
         read_reg(12'h000, 32'h0000_0002, 1'b0);
         write_reg(12'h000, 32'h0000_0002, 1'b0);
 
-        // done with an error address
-        send_done(11'd21, 11'd3, 1'b1, 32'h1000_0a30);
+        // done with an error address; irq_done rises at the second apb_clk
+        // edge after the toggle
+        done_corrected = 11'd21;
+        done_failed = 11'd3;
+        done_axi_err = 1'b1;
+        done_err_addr = 32'h1000_0a30;
+        done_toggle = ~done_toggle;
+        tick(1);
+        check("irq before the second edge", {31'd0, irq_done}, 32'd0);
+        tick(1);
+        check("irq at the second edge", {31'd0, irq_done}, 32'd1);
+        read_reg(12'h004, 32'h16, 1'b0);
+        read_reg(12'h014, 32'd21, 1'b0);
+        tick(2);
         read_reg(12'h004, 32'h16, 1'b0);
         read_reg(12'h014, 32'd21, 1'b0);
         read_reg(12'h018, 32'd3, 1'b0);
