@@ -1,5 +1,6 @@
 """Self-test of the reference model: python3 -m model.selftest (exit 1 on a failure)."""
 
+import os
 import random
 import sys
 import traceback
@@ -411,6 +412,81 @@ def frame_axi_errors():
         except ValueError:
             continue
         raise AssertionError("no write starts at 0x%x" % address)
+
+
+# cases
+def read_words(path, width):
+    with open(path) as handle:
+        words = [int(line, 16) for line in handle if line.strip()]
+    return b"".join(word.to_bytes(width, "little") for word in words)
+
+
+@check
+def committed_case_round_trip():
+    from .gen_cases import DEFAULT_OUT
+    folder = os.path.join(DEFAULT_OUT, "small")
+    params = [int.from_bytes(read_words(os.path.join(folder, "params.hex"), 4)[4 * i:4 * i + 4],
+                             "little") for i in range(14)]
+    rows = params[11]
+    descriptor = Descriptor(params[0], params[1], rows, params[12], params[13])
+    assert params[2] == descriptor.geometry
+    frame = read_words(os.path.join(folder, "frame_in.hex"), 8)
+    bitmap = read_words(os.path.join(folder, "bitmap.hex"), 8)
+    expected = read_words(os.path.join(folder, "frame_out.hex"), 8)
+    assert len(frame) == 8 * params[5] == N * rows and len(bitmap) == 8 * params[6]
+    result = decode_frame(frame, bitmap, descriptor, params[7], params[8])
+    assert result.frame == expected
+    assert [result.corrected, result.failed, int(result.axi_err), result.err_addr] \
+        == [params[3], params[4], params[9], params[10]]
+
+
+def outcomes_of(frame, rows, pad, punc, flags_of=None):
+    changed = []
+    for row in rows:
+        flags = flags_of(row) if flags_of else frame.flags[row]
+        changed.append(decode_row(frame.rows[row], flags, pad, punc))
+    return changed
+
+
+@check
+def cases_catch_faults():
+    from .gen_cases import CASES
+    limits = CASES["limits"]()
+    pad = limits.pad
+    last_group = range(248, N)
+
+    def stale(row):
+        older = limits.flags[row - 2 * 16]
+        return [flag or (c in last_group and older[c])
+                for c, flag in enumerate(limits.flags[row])]
+
+    def lost(row):
+        return [flag and c not in last_group for c, flag in enumerate(limits.flags[row])]
+
+    rows = range(6 * 16, 8 * 16)
+    for fault in (stale, lost):
+        results = outcomes_of(limits, rows, pad, 0, fault)
+        assert all(result[0] == FAILED for result in results), fault.__name__
+
+    garbage = CASES["padding_garbage"]()
+    rows = range(garbage.descriptor.rows)
+    good = outcomes_of(garbage, rows, garbage.pad, garbage.punc)
+    unforced = outcomes_of(garbage, rows, 0, garbage.punc,
+                           lambda row: [f and c not in padding_columns(garbage.pad)
+                                        for c, f in enumerate(garbage.flags[row])])
+    passing = [(a, b) for a, b in zip(good, unforced) if a[0] != FAILED]
+    hidden = sum(a[0] == b[0] and a[1][:K - garbage.pad] == b[1][:K - garbage.pad]
+                 for a, b in passing)
+    assert passing and not hidden, "padding garbage hidden in %d rows" % hidden
+
+    punctured = CASES["punc63"]()
+    rows = range(punctured.descriptor.rows)
+    good = outcomes_of(punctured, rows, punctured.pad, 63)
+    ignored = outcomes_of(punctured, rows, punctured.pad, 0)
+    differ = sum(a[0] != b[0] or a[1] != b[1] for a, b in zip(good, ignored))
+    assert differ > len(rows) // 2
+    return "padding shows in all %d passing rows, puncturing in %d of %d rows" % (
+        len(passing), differ, len(rows))
 
 
 # schedule
