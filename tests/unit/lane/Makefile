@@ -13,7 +13,7 @@ test: $(BUILD)/vectors.hex
 
 $(BUILD)/vectors.hex: $(HERE)gen_vectors.py
 	mkdir -p $(BUILD)
-	python3 $(HERE)gen_vectors.py --seed $(SEED) --random $(ROWS) --out $@ --list $(BUILD)/rows.txt
+	python3 $(HERE)gen_vectors.py --seed $(SEED) --random $(ROWS) --cross-check --out $@ --list $(BUILD)/rows.txt
 
 clean:
 	rm -f $(BUILD)/vectors.hex $(BUILD)/rows.txt

@@ -2,7 +2,9 @@
 """Row vectors and expected outcomes for the decoder lane testbench."""
 
 import argparse
+import os
 import random
+import sys
 
 RECORD = 256
 SYND = 5
@@ -301,12 +303,33 @@ def record(row):
     return data, failed, deg, len(corrections)
 
 
+def cross_check(rows):
+    """Compare outcomes and corrections with the reference model in model/."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+    from model import fec_model
+
+    compared = 0
+    for row in rows:
+        if row.received is None or syndromes(row.received, row.pad) != row.synd:
+            continue
+        outcome, _, info = fec_model.decode_row(row.received, row.flags, row.pad, row.punc)
+        failed, deg, corrections = decode(row.synd, row.flags, row.pad, row.punc)
+        expected = sorted((j, v) for j, v in info.errors if j <= 190 - row.pad and v != 0)
+        assert (outcome == fec_model.FAILED) == failed, row.name
+        if not failed:
+            assert info.degree == deg and expected == sorted(corrections), row.name
+        compared += 1
+    return compared
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=40)
     parser.add_argument("--out", required=True)
     parser.add_argument("--list", required=True)
+    parser.add_argument("--cross-check", action="store_true",
+                        help="also compare every row with model/fec_model.py")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -324,6 +347,8 @@ def main():
             lines.extend("%02x" % v for v in data)
             listing.write("%3d  PAD %3d  PUNC %2d  %-6s deg %2d  corrections %2d  %s\n" % (
                 n, row.pad, row.punc, "failed" if failed else "passed", deg, ncorr, row.name))
+    if args.cross_check:
+        print("%d rows agree with the reference model" % cross_check(rows))
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 

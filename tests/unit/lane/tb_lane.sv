@@ -86,6 +86,7 @@ module tb_lane;
     // ------------------------------------------------------------------
     // flag store: grants when a random bit allows, data two cycles later
 
+    int         grant_percent = 75;
     logic       grant_allow = 1'b0;
     logic       read1 = 1'b0;
     logic       read2 = 1'b0;
@@ -97,7 +98,7 @@ module tb_lane;
     assign flag_rdata = read2 ? flag_mem[addr2] : 8'hxx;
 
     always @(posedge clk) begin
-        grant_allow <= ($urandom % 4) != 0;
+        grant_allow <= ($urandom % 100) < grant_percent;
         read1 <= flag_req && flag_gnt;
         addr1 <= flag_addr;
         read2 <= read1;
@@ -258,6 +259,9 @@ module tb_lane;
     initial begin
         if (!$value$plusargs("vectors=%s", vec_file)) begin
             vec_file = "vectors.hex";
+        end
+        if (!$value$plusargs("grant_percent=%d", grant_percent)) begin
+            grant_percent = 75;
         end
         $readmemh(vec_file, vec);
         rows = int'(vec[0]) + 256 * int'(vec[1]);
