@@ -134,10 +134,14 @@ for {set column 0} {$column < 4} {incr column} {
 }
 lset column_x 3 [expr {$core_right - $bank_width}]
 
-set north_bottom [snap_down [expr {$notch_bottom - $bank_height}] $row_height $core_bottom]
-while {![good_sram_top [expr {$north_bottom + $bank_height}]]} {
-    set north_bottom [expr {$north_bottom - $row_height}]
+# Their top edge is the highest under the notch that suits the SRAM grid. It need not
+# sit on a row boundary, since the halo cuts the rows around it anyway.
+set grid $::env(SRAM_TOP_GRID)
+set north_top [expr {floor($notch_bottom / $grid) * $grid + ($::env(SRAM_TOP_LOW) + $::env(SRAM_TOP_HIGH)) / 2}]
+if {$north_top > $notch_bottom} {
+    set north_top [expr {$north_top - $grid}]
 }
+set north_bottom [expr {round(($north_top - $bank_height) * 1000) / 1000.0}]
 set channel_height [expr {$north_bottom - $core_bottom - $bank_height}]
 if {$channel_height < 2 * $halo + 60} {
     error [format "tile channel of %.1f um is too low" $channel_height]

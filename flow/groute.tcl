@@ -21,14 +21,9 @@ global_route -allow_congestion -verbose \
     -guide_file $::env(LAYOUT_DIR)/6_groute.guide
 
 estimate_parasitics -global_routing
-set report [open $::env(LAYOUT_DIR)/6_groute_timing.rpt w]
-puts $report "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
-puts $report "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
-puts $report "hold_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
-close $report
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_worst_slack -max > $::env(LAYOUT_DIR)/6_groute_timing.rpt
+report_worst_slack -min >> $::env(LAYOUT_DIR)/6_groute_timing.rpt
+report_tns >> $::env(LAYOUT_DIR)/6_groute_timing.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
     -digits 3 > $::env(LAYOUT_DIR)/6_groute_paths.rpt
 

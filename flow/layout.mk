@@ -22,9 +22,9 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(L)/run_times.txt
 endef
 
-.PHONY: layout floorplan scan_swap pdn scan_stitch place groute picture check_floorplan
+.PHONY: layout floorplan scan_swap pdn scan_stitch place groute picture check_floorplan crossings
 
-layout: groute picture check_floorplan
+layout: groute picture check_floorplan crossings
 
 floorplan: $(L)/1_floorplan.odb
 scan_swap: $(L)/2_scan_swap.odb
@@ -60,3 +60,8 @@ $(L)/layout.png: flow/picture.tcl $(L)/6_groute.odb
 check_floorplan: $(L)/5_place.odb
 	$(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(L)/check_floorplan.log; \
 		grep -q '^check_floorplan: PASS' $(L)/check_floorplan.log
+
+crossings: $(L)/crossings.rpt
+
+$(L)/crossings.rpt: flow/crossings.tcl $(L)/5_place.odb
+	$(LAYPNR) -exit flow/crossings.tcl > $(L)/crossings.log 2>&1 || { tail -20 $(L)/crossings.log; exit 1; }

@@ -22,6 +22,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# Legalization moves some cells far in the narrow rows between banks, so repair again
+# on the legal places.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
 check_placement -verbose
 
 set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
@@ -31,15 +37,10 @@ global_connect
 
 # Reports
 estimate_parasitics -placement
-set report [open $::env(LAYOUT_DIR)/5_place_timing.rpt w]
-puts $report "wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
-puts $report "tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
-puts $report "hold_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
-close $report
 report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_worst_slack -max > $::env(LAYOUT_DIR)/5_place_timing.rpt
+report_worst_slack -min >> $::env(LAYOUT_DIR)/5_place_timing.rpt
+report_tns >> $::env(LAYOUT_DIR)/5_place_timing.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
     -digits 3 > $::env(LAYOUT_DIR)/5_place_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $::env(LAYOUT_DIR)/5_place_paths.rpt

@@ -69,13 +69,13 @@ puts "scan_stitch: [llength $core_flops] flops on core_clk, [llength $apb_flops]
 set second_of {}
 foreach inst $flops {
     set name [$inst getName]
-    if {![regexp {stage1} $name]} {
+    if {![regexp {(^|[./])stage1($|\$|_reg)} $name]} {
         continue
     }
     set q_net [[$inst findITerm Q] getNet]
     foreach iterm [$q_net getITerms] {
         set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [$load getName] eq [regsub {stage1} $name stage2]} {
+        if {[[$iterm getMTerm] getName] eq "D" && [$load getName] eq [regsub {((^|[./])stage)1($|\$|_reg)} $name {\12\3}]} {
             dict set second_of $inst $load
         }
     }
@@ -157,6 +157,7 @@ proc net_of {iterm name} {
 }
 
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set old_out_nets {}
 set report [open $::env(LAYOUT_DIR)/scan_chains.txt w]
 for {set index 0} {$index < 8} {incr index} {
     set chain [lindex $chains $index]
@@ -177,6 +178,10 @@ for {set index 0} {$index < 8} {incr index} {
 
     # The RTL ties scan_out low: the port leaves that net for one of its own, driven by a
     # buffer from the chain's last Q.
+    set old_net [$scan_out getNet]
+    if {$old_net ne "NULL"} {
+        lappend old_out_nets $old_net
+    }
     $scan_out disconnect
     set out_net [odb::dbNet_create $block "scan_out_chain$index"]
     $scan_out connect $out_net
@@ -195,25 +200,49 @@ for {set index 0} {$index < 8} {incr index} {
 }
 close $report
 
-# Tie cells left without a load once the ports are rewired
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
-        continue
+# The old scan_out drivers (tie cells and buffers behind them) now drive nothing
+proc has_load {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
     }
-    set used 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-            set used 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
         }
     }
-    if {!$used} {
-        puts "scan_stitch: removed unloaded tie [$inst getName]"
-        odb::dbInst_destroy $inst
-    }
+    return 0
 }
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+set pending [lsort -unique $old_out_nets]
+set destroyed {}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $destroyed $net] || [has_load $net]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![regexp {__(conb|buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set outputs_used 0
+        foreach term [$driver getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne $net && [has_load [$term getNet]]} {
+                set outputs_used 1
+            }
+        }
+        if {$outputs_used} {
+            continue
+        }
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend pending [$term getNet]
+            }
+        }
+        puts "scan_stitch: removed old scan_out driver [$driver getName]"
+        odb::dbInst_destroy $driver
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict set destroyed $net 1
         odb::dbNet_destroy $net
     }
 }

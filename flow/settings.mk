@@ -25,7 +25,7 @@ export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
 
 # Floorplan
 # Synthesized standard-cell area in um2; recomputed at RTL freeze by the same rule.
-export SYNTH_CELL_AREA   ?= 470000
+export SYNTH_CELL_AREA   ?= 692221
 export CORE_UTILIZATION  = 45
 export MACRO_HALO        = 30
 export ASPECT_RATIO      = 1.2
@@ -54,7 +54,7 @@ export SCAN_CORE_CHAINS  = 7
 export SCAN_APB_CHAIN    = 7
 
 # Placement
-export PLACE_DENSITY     = 0.55
+export PLACE_DENSITY     = 0.65
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3

@@ -358,7 +358,7 @@ set status [catch {
         if {!$reached_out} {
             fail "chain $index does not reach scan_out\[$index\]"
         }
-        if {$last ne "" && [regexp {stage1} [$last getName]]} {
+        if {$last ne "" && [regexp {(^|[./])stage1($|\$|_reg)} [$last getName]]} {
             fail "chain $index ends on synchronizer stage [$last getName]"
         }
         note "chain $index on $want: $length flops"
