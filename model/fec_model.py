@@ -182,7 +182,7 @@ def berlekamp_massey(synd, erasures):
     """Erasure-seeded inversionless BM. Returns (Lambda, L), Lambda scaled by
     the product of the accepted discrepancies."""
     rho = len(erasures)
-    locator = roots_product([])
+    locator = [1]
     for column in erasures:
         locator = poly_mul(locator, [1, position(column)])
     previous = list(locator)

@@ -71,7 +71,8 @@ def assert_consistent(received, flags, pad, punc, outcome, corrected, info):
                and corrected[c] != received[c] and c not in erased]
     assert 2 * len(changed) + len(erased) <= PARITY, "pass beyond the radius"
     assert (outcome == CLEAN) == (info.degree == 0)
-    assert same_outside_padding(corrected, received, pad) or outcome == CORRECTED
+    if outcome == CLEAN:
+        assert corrected == bytes(received)
 
 
 def register_bm(synd, erasures):
