@@ -108,14 +108,14 @@ module fec_mover (
     reg [8:0]  end_col;
 
     wire [2:0]  rows_units = {1'b0, cfg_rows_code} + 3'd1;
-    wire [31:0] data_step = {21'd0, rows_units, 8'd0};
-    wire [31:0] flag_step = {24'd0, rows_units, 5'd0};
+    wire [18:0] data_step = {8'd0, rows_units, 8'd0};
+    wire [15:0] flag_step = {8'd0, rows_units, 5'd0};
     wire [8:0]  pad_last = 9'd190 - {1'b0, cfg_pad};
 
     // slots and write-back
     reg [8:0]  slot_col;
     reg [4:0]  slot_wait;
-    reg [31:0] aw_next;
+    reg [18:0] aw_next;
     reg [3:0]  wr_outstanding;
 
     // write-back data FIFO, eight beats
@@ -129,8 +129,8 @@ module fec_mover (
     // reads
     reg [8:0]  rd_col;
     reg        rd_flag_phase;
-    reg [31:0] rd_data_next;
-    reg [31:0] rd_flag_next;
+    reg [18:0] rd_data_next;
+    reg [15:0] rd_flag_next;
     reg [5:0]  rd_outstanding;
 
     // read data FIFO, two beats
@@ -143,9 +143,32 @@ module fec_mover (
     // responses
     reg [1:0]  resp_kind;
     reg [7:0]  resp_col;
-    reg [31:0] resp_data_addr;
-    reg [31:0] resp_flag_addr;
-    reg [31:0] resp_wr_addr;
+    reg [18:0] resp_data_addr;
+    reg [15:0] resp_flag_addr;
+    reg [18:0] resp_wr_addr;
+
+    // Address split. Every data address of a job lies less than 2^18 bytes
+    // above FRAME_BASE and every flag address less than 2^15 above
+    // BITMAP_BASE, so the accumulators keep only the low part of base plus
+    // offset and a carry, which picks the upper bits or the upper bits plus
+    // one. This keeps the carry chains short at 80 MHz.
+    reg [13:0] data_upper;
+    reg [13:0] data_upper_next;
+    reg [16:0] flag_upper;
+    reg [16:0] flag_upper_next;
+
+    wire [18:0] frame_low = {1'b0, cfg_frame_base[17:0]};
+    wire [15:0] bitmap_low = {1'b0, cfg_bitmap_base[14:0]};
+    wire [18:0] wb_start_low = frame_low + {9'd0, job_wb_stripe, 4'd0};
+    wire [18:0] fill_start_low = frame_low + {9'd0, job_fill_stripe, 4'd0};
+    wire [15:0] flag_start_low = bitmap_low + {9'd0, job_fill_stripe, 1'b0};
+
+    wire [31:0] aw_address = {aw_next[18] ? data_upper_next : data_upper, aw_next[17:0]};
+    wire [31:0] rd_data_address = {rd_data_next[18] ? data_upper_next : data_upper, rd_data_next[17:0]};
+    wire [31:0] rd_flag_address = {rd_flag_next[15] ? flag_upper_next : flag_upper, rd_flag_next[14:0]};
+    wire [31:0] resp_data_address = {resp_data_addr[18] ? data_upper_next : data_upper, resp_data_addr[17:0]};
+    wire [31:0] resp_flag_address = {resp_flag_addr[15] ? flag_upper_next : flag_upper, resp_flag_addr[14:0]};
+    wire [31:0] resp_wr_address = {resp_wr_addr[18] ? data_upper_next : data_upper, resp_wr_addr[17:0]};
     reg        b_valid;
     reg [1:0]  b_resp;
 
@@ -249,11 +272,11 @@ module fec_mover (
         if (!rst_n) begin
             slot_col <= 9'd0;
             slot_wait <= 5'd0;
-            aw_next <= 32'd0;
+            aw_next <= 19'd0;
         end else if (job_start & ~job_busy) begin
             slot_col <= 9'd0;
             slot_wait <= job_wb ? FIRST_SLOT_DELAY - 5'd1 : 5'd0;
-            aw_next <= cfg_frame_base + {22'd0, job_wb_stripe, 4'd0};
+            aw_next <= wb_start_low;
         end else if (launch) begin
             slot_col <= slot_col + 9'd1;
             slot_wait <= 5'd3;
@@ -261,6 +284,21 @@ module fec_mover (
                 aw_next <= aw_next + data_step;
         end else if (slot_wait != 5'd0) begin
             slot_wait <= slot_wait - 5'd1;
+        end
+    end
+
+    // upper address bits of the job
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_upper <= 14'd0;
+            data_upper_next <= 14'd0;
+            flag_upper <= 17'd0;
+            flag_upper_next <= 17'd0;
+        end else if (job_start & ~job_busy) begin
+            data_upper <= cfg_frame_base[31:18];
+            data_upper_next <= cfg_frame_base[31:18] + 14'd1;
+            flag_upper <= cfg_bitmap_base[31:15];
+            flag_upper_next <= cfg_bitmap_base[31:15] + 17'd1;
         end
     end
 
@@ -275,7 +313,7 @@ module fec_mover (
         end else begin
             if (launch_wb) begin
                 m_axi_awvalid <= 1'b1;
-                m_axi_awaddr <= aw_next;
+                m_axi_awaddr <= aw_address;
             end else if (m_axi_awready) begin
                 m_axi_awvalid <= 1'b0;
             end
@@ -361,24 +399,24 @@ module fec_mover (
             m_axi_arsize <= 3'd0;
             rd_col <= 9'd0;
             rd_flag_phase <= 1'b0;
-            rd_data_next <= 32'd0;
-            rd_flag_next <= 32'd0;
+            rd_data_next <= 19'd0;
+            rd_flag_next <= 16'd0;
         end else if (job_start & ~job_busy) begin
             rd_col <= 9'd0;
             rd_flag_phase <= 1'b0;
-            rd_data_next <= cfg_frame_base + {22'd0, job_fill_stripe, 4'd0};
-            rd_flag_next <= cfg_bitmap_base + {25'd0, job_fill_stripe, 1'b0};
+            rd_data_next <= fill_start_low;
+            rd_flag_next <= flag_start_low;
         end else if (ar_free) begin
             m_axi_arvalid <= ar_load;
             if (ar_load & ~rd_flag_phase) begin
-                m_axi_araddr <= rd_data_next;
+                m_axi_araddr <= rd_data_address;
                 m_axi_arlen <= 8'd1;
                 m_axi_arsize <= 3'd3;
                 rd_flag_phase <= 1'b1;
                 rd_data_next <= rd_data_next + data_step;
             end
             if (ar_load & rd_flag_phase) begin
-                m_axi_araddr <= rd_flag_next;
+                m_axi_araddr <= rd_flag_address;
                 m_axi_arlen <= 8'd0;
                 m_axi_arsize <= 3'd1;
                 rd_flag_phase <= 1'b0;
@@ -428,13 +466,13 @@ module fec_mover (
         if (!rst_n) begin
             resp_kind <= 2'd0;
             resp_col <= 8'd0;
-            resp_data_addr <= 32'd0;
-            resp_flag_addr <= 32'd0;
+            resp_data_addr <= 19'd0;
+            resp_flag_addr <= 16'd0;
         end else if (job_start & ~job_busy) begin
             resp_kind <= 2'd0;
             resp_col <= 8'd0;
-            resp_data_addr <= cfg_frame_base + {22'd0, job_fill_stripe, 4'd0};
-            resp_flag_addr <= cfg_bitmap_base + {25'd0, job_fill_stripe, 1'b0};
+            resp_data_addr <= fill_start_low;
+            resp_flag_addr <= flag_start_low;
         end else if (rfifo_pop) begin
             if (resp_kind == 2'd2) begin
                 resp_kind <= 2'd0;
@@ -462,9 +500,9 @@ module fec_mover (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            resp_wr_addr <= 32'd0;
+            resp_wr_addr <= 19'd0;
         else if (job_start & ~job_busy)
-            resp_wr_addr <= cfg_frame_base + {22'd0, job_wb_stripe, 4'd0};
+            resp_wr_addr <= wb_start_low;
         else if (b_valid)
             resp_wr_addr <= resp_wr_addr + data_step;
     end
@@ -505,9 +543,9 @@ module fec_mover (
                 err_seen <= 1'b1;
                 err_first <= 1'b1;
                 if (rd_err_event)
-                    err_addr <= head_flag ? resp_flag_addr : resp_data_addr;
+                    err_addr <= head_flag ? resp_flag_address : resp_data_address;
                 else
-                    err_addr <= resp_wr_addr;
+                    err_addr <= resp_wr_address;
             end
         end
     end
