@@ -66,7 +66,7 @@ module fec_frame_ctrl #(
     // lanes
     output wire [LANES-1:0]   synd_load,
     input  wire [LANES-1:0]   synd_free,
-    output reg  [LANES-1:0]   row_start,
+    output wire [LANES-1:0]   row_start,
     output reg                row_half,
     output reg  [3:0]         row_index,
     input  wire [LANES-1:0]   done_valid,
@@ -78,8 +78,8 @@ module fec_frame_ctrl #(
     localparam [2:0]  GUARD = 3'd3;
 
     localparam [1:0] JOB_FILL0 = 2'd0;
-    localparam [1:0] JOB_FILL1 = 2'd1;
     localparam [1:0] JOB_STRIPE = 2'd2;
+    localparam [1:0] LAST_LANE = LANES - 1;
 
     localparam [2:0] SWEEP_IDLE = 3'd0;
     localparam [2:0] SWEEP_RUN = 3'd1;
@@ -137,7 +137,11 @@ module fec_frame_ctrl #(
     reg [1:0]  sweep_next_group;
     reg [2:0]  guard;
     reg [1:0]  hand_lane;
-    reg [LANES-1:0] loaded;
+    reg [3:0]  loaded;
+    reg [3:0]  row_start_lane;
+    wire [3:0] synd_free_lane = {{(4 - LANES){1'b0}}, synd_free};
+
+    assign row_start = row_start_lane[LANES-1:0];
 
     // row sequencer
     reg [10:0] next_row;
@@ -169,9 +173,32 @@ module fec_frame_ctrl #(
     wire       count_error = stripe_error_flags[job_stripe[1:0]] | (stripe_error & (stripe_error_stripe == job_stripe));
     wire [4:0] snap_corrected_now = stripe_go ? parity_corrected[job_stripe[0]] : snap_corrected;
     wire [4:0] snap_failed_now = stripe_go ? parity_failed[job_stripe[0]] : snap_failed;
-    wire [10:0] add_corrected = count_error ? 11'd0 : {6'd0, snap_corrected_now};
-    wire [10:0] add_failed = count_error ? 11'd16 : {6'd0, snap_failed_now};
+    wire [4:0] add_corrected = count_error ? 5'd0 : snap_corrected_now;
+    wire [4:0] add_failed = count_error ? 5'd16 : snap_failed_now;
     wire       frame_end = count_now & (job_stripe == last_stripe);
+
+    // The totals take a stripe's rows one cycle after its job ends, which
+    // keeps the mover's busy logic and the adders in separate cycles.
+    reg        count_q;
+    reg        frame_end_q;
+    reg [4:0]  add_corrected_q;
+    reg [4:0]  add_failed_q;
+    wire [10:0] total_corrected_next = total_corrected + {6'd0, add_corrected_q};
+    wire [10:0] total_failed_next = total_failed + {6'd0, add_failed_q};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_q <= 1'b0;
+            frame_end_q <= 1'b0;
+            add_corrected_q <= 5'd0;
+            add_failed_q <= 5'd0;
+        end else begin
+            count_q <= count_now & running & ~abort & ~launch_frame;
+            frame_end_q <= frame_end & running & ~abort & ~launch_frame;
+            add_corrected_q <= add_corrected;
+            add_failed_q <= add_failed;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -305,12 +332,13 @@ module fec_frame_ctrl #(
                     frame_error <= 1'b1;
                 if (stripe_error)
                     stripe_error_flags[stripe_error_stripe[1:0]] <= 1'b1;
-                if (count_now) begin
-                    total_corrected <= total_corrected + add_corrected;
-                    total_failed <= total_failed + add_failed;
+                if (count_now)
                     stripe_error_flags[job_stripe[1:0]] <= 1'b0;
+                if (count_q) begin
+                    total_corrected <= total_corrected_next;
+                    total_failed <= total_failed_next;
                 end
-                if (frame_end)
+                if (frame_end_q)
                     running <= 1'b0;
             end
         end
@@ -331,11 +359,11 @@ module fec_frame_ctrl #(
             done_failed <= 11'd0;
             done_axi_err <= 1'b0;
             done_err_addr <= 32'd0;
-        end else if (running & ~abort & frame_end) begin
+        end else if (running & ~abort & frame_end_q) begin
             done_toggle <= ~done_toggle;
-            done_corrected <= total_corrected + add_corrected;
-            done_failed <= total_failed + add_failed;
-            done_axi_err <= frame_error | stripe_error;
+            done_corrected <= total_corrected_next;
+            done_failed <= total_failed_next;
+            done_axi_err <= frame_error;
             done_err_addr <= err_addr;
         end
     end
@@ -399,14 +427,14 @@ module fec_frame_ctrl #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (n = 0; n < LANES; n = n + 1)
-                lane_done_row[n] <= n;
+                lane_done_row[n] <= n[9:0];
         end else if (launch_frame) begin
             for (n = 0; n < LANES; n = n + 1)
-                lane_done_row[n] <= n;
+                lane_done_row[n] <= n[9:0];
         end else begin
             for (n = 0; n < LANES; n = n + 1) begin
                 if (done_valid[n])
-                    lane_done_row[n] <= lane_done_row[n] + LANES;
+                    lane_done_row[n] <= lane_done_row[n] + LANES[9:0];
             end
         end
     end
@@ -417,7 +445,7 @@ module fec_frame_ctrl #(
     wire [6:0] sweep_stripe_end = {1'b0, last_stripe} + 7'd1;
     wire       sweep_go = running & ~abort & (sweep_state == SWEEP_IDLE) & (sweep_stripe < fill_started)
                         & (sweep_stripe < sweep_stripe_end) & synd_empty & ~sweep_busy;
-    wire       hand_free = synd_free[hand_lane] & ~loaded[hand_lane];
+    wire       hand_free = synd_free_lane[hand_lane] & ~loaded[hand_lane];
     wire       hand_go = running & ~abort & (sweep_state == SWEEP_HAND) & hand_free & ~handoff_busy;
     wire       hand_done = (sweep_state == SWEEP_WAIT) & (guard == 3'd0) & ~handoff_busy & ~synd_valid;
     reg  [1:0] load_lane;
@@ -479,7 +507,7 @@ module fec_frame_ctrl #(
                     end
                     SWEEP_WAIT: begin
                         if (hand_done) begin
-                            hand_lane <= (hand_lane == LANES - 1) ? 2'd0 : hand_lane + 2'd1;
+                            hand_lane <= (hand_lane == LAST_LANE) ? 2'd0 : hand_lane + 2'd1;
                             handoff_row <= handoff_row + 2'd1;
                             if (handoff_row == 2'd3) begin
                                 guard <= GUARD;
@@ -505,39 +533,31 @@ module fec_frame_ctrl #(
     // ------------------------------------------------------------------
     // row starts
 
-    reg [9:0] row_gap;
-
-    always @(*) begin
-        if (LANES == 1)
-            row_gap = 10'd511;
-        else if (LANES == 2)
-            row_gap = 10'd255;
-        else if (start_lane == 2'd0)
-            row_gap = 10'd169;
-        else
-            row_gap = 10'd170;
-    end
+    wire [9:0] row_gap = (LANES == 1) ? 10'd511
+                       : (LANES == 2) ? 10'd255
+                       : (start_lane == 2'd0) ? 10'd169
+                       : 10'd170;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_start <= {LANES{1'b0}};
+            row_start_lane <= 4'd0;
             row_half <= 1'b0;
             row_index <= 4'd0;
             next_row <= 11'd0;
             start_lane <= 2'd0;
             start_wait <= 10'd0;
         end else begin
-            row_start <= {LANES{1'b0}};
+            row_start_lane <= 4'd0;
             if (launch_frame | abort) begin
                 next_row <= 11'd0;
                 start_lane <= 2'd0;
                 start_wait <= 10'd0;
             end else if (row_go) begin
-                row_start[start_lane] <= 1'b1;
+                row_start_lane[start_lane] <= 1'b1;
                 row_half <= next_row[4];
                 row_index <= next_row[3:0];
                 next_row <= next_row + 11'd1;
-                start_lane <= (start_lane == LANES - 1) ? 2'd0 : start_lane + 2'd1;
+                start_lane <= (start_lane == LAST_LANE) ? 2'd0 : start_lane + 2'd1;
                 start_wait <= row_gap;
             end else if (start_wait != 10'd0) begin
                 start_wait <= start_wait - 10'd1;
@@ -548,14 +568,14 @@ module fec_frame_ctrl #(
     // syndromes waiting in each lane's buffer
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            loaded <= {LANES{1'b0}};
+            loaded <= 4'd0;
         end else if (launch_frame | abort) begin
-            loaded <= {LANES{1'b0}};
+            loaded <= 4'd0;
         end else begin
             for (n = 0; n < LANES; n = n + 1) begin
-                if (hand_done & (load_lane == n))
+                if (hand_done & (load_lane == n[1:0]))
                     loaded[n] <= 1'b1;
-                else if (row_go & (start_lane == n))
+                else if (row_go & (start_lane == n[1:0]))
                     loaded[n] <= 1'b0;
             end
         end

@@ -55,7 +55,7 @@ $(BUILD)/%.vl.log: FORCE
 
 # Mutants: each puts one known bug into a copy of a unit, and its bench must
 # fail on it. A mutant whose text is no longer found fails too.
-MUTANTS := apb_busy apb_pad mover_lane mover_cadence mover_abort
+MUTANTS := apb_busy apb_pad mover_lane mover_cadence mover_abort mover_upper
 
 apb_busy_FILE := fec_apb_regs.v
 apb_busy_BENCH := apb_regs
@@ -81,6 +81,11 @@ mover_abort_FILE := fec_mover.v
 mover_abort_BENCH := mover
 mover_abort_FROM := wire        deliver = rfifo_any & ~discard;
 mover_abort_TO := wire        deliver = rfifo_any;
+
+mover_upper_FILE := fec_mover.v
+mover_upper_BENCH := mover
+mover_upper_FROM := data_upper_next <= cfg_frame_base[31:18] + 14'd1;
+mover_upper_TO := data_upper_next <= cfg_frame_base[31:18];
 
 mutants: $(foreach m,$(MUTANTS),$(BUILD)/mutants/$(m)/killed)
 

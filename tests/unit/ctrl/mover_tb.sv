@@ -577,10 +577,11 @@ module mover_tb;
         check("read outstanding limit", rd_outstanding_max <= 32, 1'b1);
         check("write outstanding limit", wr_outstanding_max <= 8, 1'b1);
 
-        // 768 rows, padding, bases near the top of the address space
+        // 768 rows, padding, bases near the top of the address space whose
+        // columns cross a 256 KB boundary
         rows_code = 2'd2;
         pad = 8'd20;
-        frame_base = 32'hfff0_0010;
+        frame_base = 32'hfff3_ffd0;
         bitmap_base = 32'h7fff_fff8;
         read_latency = 20;
         run_job(1'b0, 6'd0, 1'b1, 6'd47, 0);
