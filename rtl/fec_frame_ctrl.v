@@ -147,12 +147,13 @@ module fec_frame_ctrl #(
     reg [10:0] next_row;
     reg [1:0]  start_lane;
     reg [9:0]  start_wait;
+    reg        start_ready;
 
     // Row 16k + 15 waits while the previous stripe's job is still pending,
     // so that one job timer is enough.
     wire last_in_stripe = (next_row[3:0] == 4'hf);
     wire timer_busy = job_timer_on | job_due;
-    wire row_go = running & ~abort & (next_row <= {1'b0, last_row}) & (start_wait == 10'd0)
+    wire row_go = running & ~abort & (next_row <= {1'b0, last_row}) & start_ready
                 & loaded[start_lane] & ~(last_in_stripe & timer_busy);
 
     // ------------------------------------------------------------------
@@ -162,7 +163,10 @@ module fec_frame_ctrl #(
     wire       stripe_has_fill = (job_stripe < last_stripe - 6'd1);
     wire       stripe_read_error = stripe_error_flags[job_stripe[1:0]];
     wire       rows_in = (parity_done[job_stripe[0]] == 5'd16);
-    wire       mover_free = ~job_busy & ~job_running & ~job_start;
+    // The idle mover is seen a cycle late when a job is started, which moves
+    // no schedule because the previous job ended long before.
+    reg        mover_idle;
+    wire       mover_free = mover_idle & ~job_running & ~job_start;
     wire       stripe_go = running & ~abort & (job_phase == JOB_STRIPE) & job_due & rows_in & mover_free;
     wire       stripe_mover = ~stripe_read_error | stripe_has_fill;
     wire       fill_go = running & ~abort & (job_phase != JOB_STRIPE) & mover_free;
@@ -263,6 +267,13 @@ module fec_frame_ctrl #(
             if (count_now & ~launch_frame & ~abort)
                 job_stripe <= job_stripe + 6'd1;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            mover_idle <= 1'b0;
+        else
+            mover_idle <= ~job_busy;
     end
 
     // Job timer: the write-back of a stripe starts 1028 cycles after its
@@ -546,12 +557,14 @@ module fec_frame_ctrl #(
             next_row <= 11'd0;
             start_lane <= 2'd0;
             start_wait <= 10'd0;
+            start_ready <= 1'b1;
         end else begin
             row_start_lane <= 4'd0;
             if (launch_frame | abort) begin
                 next_row <= 11'd0;
                 start_lane <= 2'd0;
                 start_wait <= 10'd0;
+                start_ready <= 1'b1;
             end else if (row_go) begin
                 row_start_lane[start_lane] <= 1'b1;
                 row_half <= next_row[4];
@@ -559,8 +572,10 @@ module fec_frame_ctrl #(
                 next_row <= next_row + 11'd1;
                 start_lane <= (start_lane == LAST_LANE) ? 2'd0 : start_lane + 2'd1;
                 start_wait <= row_gap;
+                start_ready <= 1'b0;
             end else if (start_wait != 10'd0) begin
                 start_wait <= start_wait - 10'd1;
+                start_ready <= (start_wait == 10'd1);
             end
         end
     end

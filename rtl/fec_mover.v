@@ -84,6 +84,9 @@ module fec_mover (
     output wire [15:0] flag_fill_bits
 );
 
+    // Frame control starts a job only while job_busy is low, so job_start
+    // is taken as given here and job_busy stays off the job's registers.
+
     // Slot 0 of a write-back job is launched this many cycles after
     // job_start, which gives the tile time to return the first columns.
     // A fill-only job starts at once.
@@ -114,6 +117,8 @@ module fec_mover (
 
     // slots and write-back
     reg [8:0]  slot_col;
+    reg        slot_more;
+    reg        slot_wb;
     reg [4:0]  slot_wait;
     reg [18:0] aw_next;
     reg [3:0]  wr_outstanding;
@@ -125,6 +130,7 @@ module fec_mover (
     reg [3:0]  wfifo_count;
     reg [3:0]  wb_credit;
     reg [8:0]  wb_req_next;
+    reg        wb_req_more;
 
     // reads
     reg [8:0]  rd_col;
@@ -132,6 +138,13 @@ module fec_mover (
     reg [18:0] rd_data_next;
     reg [15:0] rd_flag_next;
     reg [5:0]  rd_outstanding;
+
+    // two-entry AR queue in front of the AR register
+    reg [31:0] arq_addr [0:1];
+    reg        arq_flag [0:1];
+    reg        arq_wr;
+    reg        arq_rd;
+    reg [1:0]  arq_count;
 
     // read data FIFO, two beats
     reg [63:0] rfifo_data [0:1];
@@ -169,8 +182,7 @@ module fec_mover (
     wire [31:0] resp_data_address = {resp_data_addr[18] ? data_upper_next : data_upper, resp_data_addr[17:0]};
     wire [31:0] resp_flag_address = {resp_flag_addr[15] ? flag_upper_next : flag_upper, resp_flag_addr[14:0]};
     wire [31:0] resp_wr_address = {resp_wr_addr[18] ? data_upper_next : data_upper, resp_wr_addr[17:0]};
-    reg        b_valid;
-    reg [1:0]  b_resp;
+    wire       b_valid;
 
     // errors
     reg        rd_err_pending;
@@ -178,8 +190,7 @@ module fec_mover (
     reg        err_seen;
 
     // slot launch
-    wire slot_open = active & ~abort & (slot_col <= end_col);
-    wire slot_wb = wb_en & (slot_col <= wb_last_col);
+    wire slot_open = active & ~abort & slot_more;
     wire slot_room = ~slot_wb | ((wfifo_count >= 4'd2) & (wr_outstanding < 4'd8));
     wire launch = slot_open & (slot_wait == 5'd0) & ~m_axi_awvalid & ~m_axi_wvalid & slot_room;
     wire launch_wb = launch & slot_wb;
@@ -192,12 +203,17 @@ module fec_mover (
 
     // write-back requests
     wire wb_req_free = ~wb_req_valid | wb_req_ready;
-    wire wb_req_load = active & ~abort & wb_en & (wb_req_next <= wb_last_col) & (wb_credit <= 4'd6);
+    wire wb_req_load = active & ~abort & wb_req_more & (wb_credit <= 4'd6);
 
     // read engine
+    // Only the AR register and the queue's read side see arready, so the
+    // input stays off the read engine's counters and address adders.
     wire ar_free = ~m_axi_arvalid | m_axi_arready;
+    wire ar_take = ar_free & (arq_count != 2'd0);
+    wire ar_offer = ar_take & ~abort;
+    wire [6:0] rd_committed = {1'b0, rd_outstanding} + {5'd0, arq_count};
     wire rd_open = active & ~abort & fill_en & (rd_col <= LAST_COL) & (rd_col < slot_col);
-    wire ar_load = ar_free & rd_open & (rd_outstanding < 6'd32);
+    wire ar_load = rd_open & (arq_count != 2'd2) & (rd_committed < 7'd32);
     wire r_take = m_axi_rvalid & m_axi_rready;
     wire r_done = r_take & m_axi_rlast;
 
@@ -228,13 +244,14 @@ module fec_mover (
 
     // errors
     wire rd_err_event = rfifo_pop & (head_resp != 2'b00);
-    wire wr_err_event = b_valid & (b_resp != 2'b00);
+    wire wr_err_event = b_valid & (m_axi_bresp != 2'b00);
 
     assign stripe_error = rd_err_pending | wr_err_pending;
     assign stripe_error_stripe = wr_err_pending ? wb_stripe : fill_stripe;
 
     assign job_busy = active | wb_req_valid | m_axi_awvalid | m_axi_wvalid | m_axi_arvalid
-                    | (rd_outstanding != 6'd0) | (wr_outstanding != 4'd0) | rfifo_any | b_valid
+                    | (arq_count != 2'd0) | (rd_outstanding != 6'd0) | (wr_outstanding != 4'd0)
+                    | rfifo_any
                     | rd_err_pending | wr_err_pending;
 
     // job control
@@ -248,7 +265,7 @@ module fec_mover (
             fill_stripe <= 6'd0;
             wb_last_col <= 9'd0;
             end_col <= 9'd0;
-        end else if (job_start & ~job_busy) begin
+        end else if (job_start) begin
             active <= job_wb | job_fill;
             discard <= 1'b0;
             wb_en <= job_wb;
@@ -261,7 +278,7 @@ module fec_mover (
             if (abort) begin
                 active <= 1'b0;
                 discard <= 1'b1;
-            end else if ((slot_col > end_col) & (~fill_en | (rd_col > LAST_COL))) begin
+            end else if (~slot_more & (~fill_en | (rd_col > LAST_COL))) begin
                 active <= 1'b0;
             end
         end
@@ -271,14 +288,20 @@ module fec_mover (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_col <= 9'd0;
+            slot_more <= 1'b0;
+            slot_wb <= 1'b0;
             slot_wait <= 5'd0;
             aw_next <= 19'd0;
-        end else if (job_start & ~job_busy) begin
+        end else if (job_start) begin
             slot_col <= 9'd0;
+            slot_more <= 1'b1;
+            slot_wb <= job_wb;
             slot_wait <= job_wb ? FIRST_SLOT_DELAY - 5'd1 : 5'd0;
             aw_next <= wb_start_low;
         end else if (launch) begin
             slot_col <= slot_col + 9'd1;
+            slot_more <= (slot_col < end_col);
+            slot_wb <= wb_en & (slot_col < wb_last_col);
             slot_wait <= 5'd3;
             if (slot_wb)
                 aw_next <= aw_next + data_step;
@@ -294,7 +317,7 @@ module fec_mover (
             data_upper_next <= 14'd0;
             flag_upper <= 17'd0;
             flag_upper_next <= 17'd0;
-        end else if (job_start & ~job_busy) begin
+        end else if (job_start) begin
             data_upper <= cfg_frame_base[31:18];
             data_upper_next <= cfg_frame_base[31:18] + 14'd1;
             flag_upper <= cfg_bitmap_base[31:15];
@@ -352,7 +375,7 @@ module fec_mover (
             wfifo_wr <= 3'd0;
             wfifo_rd <= 3'd0;
             wfifo_count <= 4'd0;
-        end else if (job_start & ~job_busy) begin
+        end else if (job_start) begin
             wfifo_wr <= 3'd0;
             wfifo_rd <= 3'd0;
             wfifo_count <= 4'd0;
@@ -371,10 +394,12 @@ module fec_mover (
             wb_req_valid <= 1'b0;
             wb_req_col <= 8'd0;
             wb_req_next <= 9'd0;
+            wb_req_more <= 1'b0;
             wb_credit <= 4'd0;
-        end else if (job_start & ~job_busy) begin
+        end else if (job_start) begin
             wb_req_valid <= 1'b0;
             wb_req_next <= 9'd0;
+            wb_req_more <= job_wb;
             wb_credit <= 4'd0;
         end else if (abort) begin
             wb_req_valid <= 1'b0;
@@ -384,56 +409,86 @@ module fec_mover (
                 if (wb_req_load) begin
                     wb_req_col <= wb_req_next[7:0];
                     wb_req_next <= wb_req_next + 9'd1;
+                    wb_req_more <= (wb_req_next < wb_last_col);
                 end
             end
             wb_credit <= wb_credit + ((wb_req_free & wb_req_load) ? 4'd2 : 4'd0) - {3'd0, wfifo_pop};
         end
     end
 
-    // AR channel, data then flags of each column
+    // read engine, data then flags of each column
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_col <= 9'd0;
+            rd_flag_phase <= 1'b0;
+            rd_data_next <= 19'd0;
+            rd_flag_next <= 16'd0;
+        end else if (job_start) begin
+            rd_col <= 9'd0;
+            rd_flag_phase <= 1'b0;
+            rd_data_next <= fill_start_low;
+            rd_flag_next <= flag_start_low;
+        end else if (ar_load & ~rd_flag_phase) begin
+            rd_flag_phase <= 1'b1;
+            rd_data_next <= rd_data_next + data_step;
+        end else if (ar_load) begin
+            rd_flag_phase <= 1'b0;
+            rd_flag_next <= rd_flag_next + flag_step;
+            rd_col <= rd_col + 9'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ar_load) begin
+            arq_addr[arq_wr] <= rd_flag_phase ? rd_flag_address : rd_data_address;
+            arq_flag[arq_wr] <= rd_flag_phase;
+        end
+    end
+
+    // An abort drops the queued reads, which have not been offered yet.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arq_wr <= 1'b0;
+            arq_rd <= 1'b0;
+            arq_count <= 2'd0;
+        end else if (abort) begin
+            arq_wr <= 1'b0;
+            arq_rd <= 1'b0;
+            arq_count <= 2'd0;
+        end else begin
+            if (ar_load)
+                arq_wr <= ~arq_wr;
+            if (ar_take)
+                arq_rd <= ~arq_rd;
+            arq_count <= arq_count + {1'b0, ar_load} - {1'b0, ar_take};
+        end
+    end
+
+    // AR channel
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axi_arvalid <= 1'b0;
             m_axi_araddr <= 32'd0;
             m_axi_arlen <= 8'd0;
             m_axi_arsize <= 3'd0;
-            rd_col <= 9'd0;
-            rd_flag_phase <= 1'b0;
-            rd_data_next <= 19'd0;
-            rd_flag_next <= 16'd0;
-        end else if (job_start & ~job_busy) begin
-            rd_col <= 9'd0;
-            rd_flag_phase <= 1'b0;
-            rd_data_next <= fill_start_low;
-            rd_flag_next <= flag_start_low;
-        end else if (ar_free) begin
-            m_axi_arvalid <= ar_load;
-            if (ar_load & ~rd_flag_phase) begin
-                m_axi_araddr <= rd_data_address;
-                m_axi_arlen <= 8'd1;
-                m_axi_arsize <= 3'd3;
-                rd_flag_phase <= 1'b1;
-                rd_data_next <= rd_data_next + data_step;
-            end
-            if (ar_load & rd_flag_phase) begin
-                m_axi_araddr <= rd_flag_address;
-                m_axi_arlen <= 8'd0;
-                m_axi_arsize <= 3'd1;
-                rd_flag_phase <= 1'b0;
-                rd_flag_next <= rd_flag_next + flag_step;
-                rd_col <= rd_col + 9'd1;
-            end
+        end else if (ar_offer) begin
+            m_axi_arvalid <= 1'b1;
+            m_axi_araddr <= arq_addr[arq_rd];
+            m_axi_arlen <= arq_flag[arq_rd] ? 8'd0 : 8'd1;
+            m_axi_arsize <= arq_flag[arq_rd] ? 3'd1 : 3'd3;
+        end else if (m_axi_arready) begin
+            m_axi_arvalid <= 1'b0;
         end
     end
 
-    // Reads count as outstanding from the cycle their AR is loaded until
+    // Reads count as outstanding from the cycle their AR is offered until
     // their last beat is taken.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             rd_outstanding <= 6'd0;
-        else if (ar_load & ~r_done)
+        else if (ar_offer & ~r_done)
             rd_outstanding <= rd_outstanding + 6'd1;
-        else if (r_done & ~ar_load)
+        else if (r_done & ~ar_offer)
             rd_outstanding <= rd_outstanding - 6'd1;
     end
 
@@ -468,7 +523,7 @@ module fec_mover (
             resp_col <= 8'd0;
             resp_data_addr <= 19'd0;
             resp_flag_addr <= 16'd0;
-        end else if (job_start & ~job_busy) begin
+        end else if (job_start) begin
             resp_kind <= 2'd0;
             resp_col <= 8'd0;
             resp_data_addr <= fill_start_low;
@@ -485,23 +540,22 @@ module fec_mover (
         end
     end
 
-    // B channel, registered
+    // B channel: a response only counts down, sets an error flag and steps
+    // an address, all short paths, so it is taken without a register stage
+    // to keep DONE close to the last response.
+    assign b_valid = m_axi_bvalid & m_axi_bready;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             m_axi_bready <= 1'b0;
-            b_valid <= 1'b0;
-            b_resp <= 2'b00;
-        end else begin
+        else
             m_axi_bready <= 1'b1;
-            b_valid <= m_axi_bvalid & m_axi_bready;
-            b_resp <= m_axi_bresp;
-        end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             resp_wr_addr <= 19'd0;
-        else if (job_start & ~job_busy)
+        else if (job_start)
             resp_wr_addr <= wb_start_low;
         else if (b_valid)
             resp_wr_addr <= resp_wr_addr + data_step;
@@ -533,7 +587,7 @@ module fec_mover (
             err_seen <= 1'b0;
             err_first <= 1'b0;
             err_addr <= 32'd0;
-        end else if (job_start & ~job_busy & ~job_wb & job_fill & (job_fill_stripe == 6'd0)) begin
+        end else if (job_start & ~job_wb & job_fill & (job_fill_stripe == 6'd0)) begin
             err_seen <= 1'b0;
             err_first <= 1'b0;
             err_addr <= 32'd0;

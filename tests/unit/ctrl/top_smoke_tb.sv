@@ -152,6 +152,8 @@ module top_smoke_tb #(
     integer    rd_out = 0;
     integer    rd_out_max = 0;
     integer    write_bursts = 0;
+    realtime   last_b_time = 0.0;
+    realtime   irq_time = 0.0;
 
     always @(posedge core_clk) begin
         if (arvalid & arready) begin
@@ -204,8 +206,10 @@ module top_smoke_tb #(
                 w_beat = 1;
             end
         end
-        if (bvalid & bready)
+        if (bvalid & bready) begin
             void'(b_time_q.pop_front());
+            last_b_time = $realtime;
+        end
         bvalid <= (b_time_q.size() != 0 && b_time_q[0] <= cycle);
     end
 
@@ -267,6 +271,8 @@ module top_smoke_tb #(
             waited = waited + 1;
         end
         check("irq_done", irq_done, 1'b1);
+        irq_time = $realtime;
+        $display("irq_done %0.1f ns after the last write response", irq_time - last_b_time);
         $display("frame took %0d core cycles, first read %0d cycles after START", cycle - start_cycle, first_ar - start_cycle);
         check("first read within 40 cycles", (first_ar - start_cycle) < 40, 1'b1);
 
