@@ -38,12 +38,28 @@ module tile_tb;
     reg         wb_ready = 1'b0;
     wire [63:0] wb_data;
 
-    reg  [LANES-1:0]   corr_valid = '0;
+    wire [LANES-1:0]   corr_valid;
     wire [LANES-1:0]   corr_ready;
-    reg  [LANES-1:0]   corr_half = '0;
-    reg  [4*LANES-1:0] corr_row = '0;
-    reg  [8*LANES-1:0] corr_col = '0;
-    reg  [8*LANES-1:0] corr_value = '0;
+    wire [LANES-1:0]   corr_half;
+    wire [4*LANES-1:0] corr_row;
+    wire [8*LANES-1:0] corr_col;
+    wire [8*LANES-1:0] corr_value;
+
+    // Each lane drives its own variables, so no two processes write one vector.
+    reg       lane_valid [LANES];
+    reg       lane_half [LANES];
+    reg [3:0] lane_row [LANES];
+    reg [7:0] lane_col [LANES];
+    reg [7:0] lane_value [LANES];
+
+    for (genvar n = 0; n < LANES; n++) begin : g_lane
+        initial lane_valid[n] = 1'b0;
+        assign corr_valid[n] = lane_valid[n];
+        assign corr_half[n] = lane_half[n];
+        assign corr_row[4*n +: 4] = lane_row[n];
+        assign corr_col[8*n +: 8] = lane_col[n];
+        assign corr_value[8*n +: 8] = lane_value[n];
+    end
 
     reg  [7:0]  cfg_pad = 8'd0;
     wire        group_ready;
@@ -210,18 +226,18 @@ module tile_tb;
 
     task automatic send_corr(input int lane, input bit half, input int row, input int col, input logic [7:0] value);
         align();
-        corr_valid[lane] <= 1'b1;
-        corr_half[lane] <= half;
-        corr_row[4*lane +: 4] <= row[3:0];
-        corr_col[8*lane +: 8] <= col[7:0];
-        corr_value[8*lane +: 8] <= value;
+        lane_valid[lane] <= 1'b1;
+        lane_half[lane] <= half;
+        lane_row[lane] <= row[3:0];
+        lane_col[lane] <= col[7:0];
+        lane_value[lane] <= value;
         #1;
         while (!corr_ready[lane])
             next_cycle();
         tile_mem[half][row][col] ^= value;
         corrections++;
         @(negedge clk);
-        corr_valid[lane] <= 1'b0;
+        lane_valid[lane] <= 1'b0;
     endtask
 
     // Write-back: the expected beats are taken when the request is accepted.
@@ -303,10 +319,12 @@ module tile_tb;
     // ------------------------------------------------------------------
     // Sweep and hand-off of one group, checked against the reference
 
-    task automatic sweep_and_check(input bit half, input int group);
+    // With fewer than four rows handed off the group is abandoned, as after an abort,
+    // and the next sweep must start from zero all the same.
+    task automatic sweep_and_check(input bit half, input int group, input int rows = 4, input bit after_abandon = 1'b0);
         logic [7:0] synd [64];
         int count;
-        if (!empty)
+        if (!empty && !after_abandon)
             fail("sweep started while the syndrome unit is not empty");
         sweep_half_now = half;
         sweep_group_now = group;
@@ -317,12 +335,14 @@ module tile_tb;
         sweep_group <= group[1:0];
         @(negedge clk);
         sweep_start <= 1'b0;
+        // an abandoned group may still show ready for the first few columns
         @(negedge clk);
-        while (!group_ready)
+        while (!(group_ready && sweep_expected_col == 255)) begin
+            if (group_ready && sweep_expected_col >= 3)
+                fail($sformatf("group ready after %0d columns", sweep_expected_col));
             @(negedge clk);
-        if (sweep_expected_col != 255)
-            fail($sformatf("group ready after %0d columns", sweep_expected_col));
-        for (int row = 0; row < 4; row++) begin
+        end
+        for (int row = 0; row < rows; row++) begin
             align();
             handoff_start <= 1'b1;
             handoff_row <= row[1:0];
@@ -350,7 +370,7 @@ module tile_tb;
                 fail("syndrome unit empty before its fourth hand-off");
         end
         @(negedge clk);
-        if (!empty || group_ready)
+        if (rows == 4 && (!empty || group_ready))
             fail("syndrome unit not empty after four hand-offs");
     endtask
 
@@ -437,6 +457,8 @@ module tile_tb;
         join
         for (int group = 1; group < 4; group++)
             sweep_and_check(1'b0, group);
+        sweep_and_check(1'b0, 3, 1);
+        sweep_and_check(1'b0, 2, 4, 1'b1);
 
         // fill half 1 while half 0 is swept
         begin_fill(1'b1);
