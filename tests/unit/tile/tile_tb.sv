@@ -164,6 +164,11 @@ module tile_tb;
         return value;
     endfunction
 
+    int cycle = 0;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
     task automatic fail(input string message);
         errors++;
         $error("%0t: %s", $time, message);
@@ -445,7 +450,12 @@ module tile_tb;
 
         // old contents of half 0, then a refill that the sweep chases
         begin_fill(1'b0);
-        fill_half_all(1'b0, 0);
+        begin : fill_rate
+            int start_cycle;
+            start_cycle = cycle;
+            fill_half_all(1'b0, 0);
+            $display("tile: 255 fill columns at full rate in %0d cycles", cycle - start_cycle);
+        end
         begin_fill(1'b0);
         fork
             begin
@@ -510,10 +520,15 @@ module tile_tb;
                     send_corr(1, 1'b1, $urandom % 16, 60 - 6*i, 8'h22);
             end
         join
-        for (int col = 0; col < 64; col++)
-            request_wb(1'b1, col);
-        while (wb_expected.size() != 0)
-            @(posedge clk);
+        begin : full_rate
+            int start_cycle;
+            start_cycle = cycle;
+            for (int col = 0; col < 64; col++)
+                request_wb(1'b1, col);
+            while (wb_expected.size() != 0)
+                @(posedge clk);
+            $display("tile: 64 write-back columns at full rate in %0d cycles", cycle - start_cycle);
+        end
 
         // the refilled half 0
         for (int group = 0; group < 4; group++)
