@@ -195,9 +195,11 @@ module fec_mover (
     wire launch = slot_open & (slot_wait == 5'd0) & ~m_axi_awvalid & ~m_axi_wvalid & slot_room;
     wire launch_wb = launch & slot_wb;
 
+    // W beat 0 follows the AW handshake, so no W beat ever leads its AW.
+    wire aw_take = m_axi_awvalid & m_axi_awready;
     wire w_take = m_axi_wvalid & m_axi_wready;
     wire w_second = w_take & ~m_axi_wlast;
-    wire wfifo_pop = launch_wb | w_second;
+    wire wfifo_pop = aw_take | w_second;
     wire wfifo_push = wb_valid;
     wire [63:0] wfifo_head = wfifo[wfifo_rd];
 
@@ -341,7 +343,7 @@ module fec_mover (
                 m_axi_awvalid <= 1'b0;
             end
 
-            if (launch_wb) begin
+            if (aw_take) begin
                 m_axi_wvalid <= 1'b1;
                 m_axi_wlast <= 1'b0;
                 m_axi_wdata <= wfifo_head;

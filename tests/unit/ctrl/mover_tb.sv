@@ -324,6 +324,7 @@ module mover_tb;
         end
 
         if (wvalid & wready) begin
+            check("W beat after its AW", aw_count > w_count / 2, 1'b1);
             check("wstrb", wstrb, 8'hff);
             check("wlast", wlast, (w_beat == 1));
             check("wdata", wdata, tile_beat(cur_wb_stripe[0], w_count / 2, w_beat));
