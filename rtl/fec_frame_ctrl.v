@@ -75,6 +75,9 @@ module fec_frame_ctrl #(
 );
 
     localparam [10:0] JOB_DELAY = 11'd1026;
+
+    // The syndrome unit's status outputs are read only a few cycles after a
+    // sweep or hand-off pulse, because they may follow the pulse late.
     localparam [2:0]  GUARD = 3'd3;
 
     localparam [1:0] JOB_FILL0 = 2'd0;
