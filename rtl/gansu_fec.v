@@ -88,9 +88,9 @@ module gansu_fec #(
         .rst_out_n (core_rst_apb_n)
     );
 
-    // An APB reset abandons the frame. The datapath units take it as a reset
-    // too, so a half-swept group or a loaded lane cannot outlive the frame;
-    // the mover and frame control only see it as abort and drain the bus.
+    // An APB reset abandons the frame. The datapath units are reset by it as
+    // well, so that no half-swept group or loaded lane outlives the frame.
+    // The mover and frame control see it only as abort, and drain the bus.
     wire abort = ~apb_rst_core_n;
     wire core_xrst_n = core_rst_sync_n & apb_rst_core_n;
 
