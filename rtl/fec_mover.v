@@ -183,6 +183,8 @@ module fec_mover (
     wire [31:0] resp_flag_address = {resp_flag_addr[15] ? flag_upper_next : flag_upper, resp_flag_addr[14:0]};
     wire [31:0] resp_wr_address = {resp_wr_addr[18] ? data_upper_next : data_upper, resp_wr_addr[17:0]};
     wire       b_valid;
+    reg        b_error;
+    reg [31:0] b_error_addr;
 
     // errors
     reg        rd_err_pending;
@@ -246,14 +248,14 @@ module fec_mover (
 
     // errors
     wire rd_err_event = rfifo_pop & (head_resp != 2'b00);
-    wire wr_err_event = b_valid & (m_axi_bresp != 2'b00);
+    wire wr_err_event = b_error;
 
     assign stripe_error = rd_err_pending | wr_err_pending;
     assign stripe_error_stripe = wr_err_pending ? wb_stripe : fill_stripe;
 
     assign job_busy = active | wb_req_valid | m_axi_awvalid | m_axi_wvalid | m_axi_arvalid
                     | (arq_count != 2'd0) | (rd_outstanding != 6'd0) | (wr_outstanding != 4'd0)
-                    | rfifo_any
+                    | rfifo_any | b_error
                     | rd_err_pending | wr_err_pending;
 
     // job control
@@ -542,10 +544,20 @@ module fec_mover (
         end
     end
 
-    // B channel: a response only counts down, sets an error flag and steps
-    // an address, all short paths, so it is taken without a register stage
-    // to keep DONE close to the last response.
+    // B channel. A response counts down at once, to keep DONE close to the
+    // last response, and its error goes through a register first.
     assign b_valid = m_axi_bvalid & m_axi_bready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b_error <= 1'b0;
+            b_error_addr <= 32'd0;
+        end else begin
+            b_error <= b_valid & (m_axi_bresp != 2'b00);
+            if (b_valid)
+                b_error_addr <= resp_wr_address;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -601,7 +613,7 @@ module fec_mover (
                 if (rd_err_event)
                     err_addr <= head_flag ? resp_flag_address : resp_data_address;
                 else
-                    err_addr <= resp_wr_address;
+                    err_addr <= b_error_addr;
             end
         end
     end
