@@ -5,14 +5,15 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
 .DEFAULT_GOAL := synth
 
 export PDK_ROOT ?= /opt/pdk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-# Lane count of the plan, and the counts that the synthesis sweep compares
-LANES ?= 2
+# The lane count follows the top's default, which sign-off's RTL checks use too.
+LANES ?= $(shell sed -n 's/.*parameter *LANES *= *\([0-9]*\).*/\1/p' rtl/gansu_fec.v | head -1)
 SWEEP_LANES := 1 2 3
 
 KIT_DIR := build/kit
