@@ -34,8 +34,6 @@ module gansu_fec_axi_memory (
     input  logic        bready
 );
 
-    localparam int MAX_READS  = 32;
-    localparam int MAX_WRITES = 8;
 
     // contents
     logic [63:0] frame_words  [0:32767];
@@ -56,6 +54,13 @@ module gansu_fec_axi_memory (
     bit          store_error_writes = 1'b1;
     longint      quiet_from = -1;
     logic [31:0] seed = 32'h1;
+
+    // limits and fault injection, for showing that the checks fire
+    int          max_reads = 32;
+    int          max_writes = 8;
+    int          page_shift = 0;
+    bit          allow_early_beats = 1'b1;
+    bit          break_hold = 1'b0;
 
     // record of the current frame
     int          data_reads  [0:254][0:63];
@@ -205,7 +210,7 @@ module gansu_fec_axi_memory (
         end else begin
             complain($sformatf("read at %08x with arlen %0d arsize %0d", araddr, arlen, arsize));
         end
-        if (int'(araddr[11:0]) + bytes > 4096) complain($sformatf("read at %08x crosses 4 KB", araddr));
+        if (int'(araddr[11:0]) + page_shift + bytes > 4096) complain($sformatf("read at %08x crosses 4 KB", araddr));
 
         burst.addr = araddr;
         burst.len = arlen;
@@ -240,7 +245,7 @@ module gansu_fec_axi_memory (
                 complain($sformatf("write-back of column %0d of stripe %0d where column %0d was due", column, stripe, write_column[stripe]));
             write_column[stripe] = column + 1;
         end
-        if (int'(awaddr[11:0]) + 16 > 4096) complain($sformatf("write at %08x crosses 4 KB", awaddr));
+        if (int'(awaddr[11:0]) + page_shift + 16 > 4096) complain($sformatf("write at %08x crosses 4 KB", awaddr));
 
         burst.addr = awaddr;
         burst.len = awlen;
@@ -261,7 +266,7 @@ module gansu_fec_axi_memory (
             complain($sformatf("wlast %0d on beat %0d", wlast, write_queue.size() == 0 ? early_beats : w_beat));
         if (write_queue.size() != 0) begin
             take_beat(wdata);
-        end else if (awvalid && early_beats < 2) begin
+        end else if (awvalid && allow_early_beats && early_beats < 2) begin
             early_data[early_beats] = wdata;
             early_beats++;
         end else begin
@@ -333,6 +338,7 @@ module gansu_fec_axi_memory (
             aw_waiting = awvalid && !awready;
             w_waiting = wvalid && !wready;
             ar_held = {araddr, arlen, arsize, arburst};
+            if (break_hold && ar_waiting) ar_held[0] = !ar_held[0];
             aw_held = {awaddr, awlen, awsize, awburst};
             w_held = {wdata, wlast};
 
@@ -357,8 +363,8 @@ module gansu_fec_axi_memory (
                 last_b_time = $realtime;
             end
 
-            if (read_outstanding > MAX_READS) complain($sformatf("%0d reads outstanding", read_outstanding));
-            if (write_outstanding > MAX_WRITES) complain($sformatf("%0d writes outstanding", write_outstanding));
+            if (read_outstanding > max_reads) complain($sformatf("%0d reads outstanding", read_outstanding));
+            if (write_outstanding > max_writes) complain($sformatf("%0d writes outstanding", write_outstanding));
 
             // responses offered
             if (!(rvalid && !rready)) begin
@@ -410,7 +416,7 @@ module gansu_fec_tb;
     localparam logic [31:0] START  = 32'h1;
     localparam logic [31:0] IRQ_EN = 32'h2;
 
-    localparam longint WATCHDOG_CYCLES = 64'd3_000_000;
+    longint watchdog_cycles = 3_000_000;
 
     // run options
     string  test_name = "workload";
@@ -419,6 +425,10 @@ module gansu_fec_tb;
     real    apb_phase = 7.3;
     int     lanes = 2;
     int     seed = 1;
+
+    // +inject=NAME spoils one input or bound so that its check can be seen to
+    // fail; no run of the sign-off list sets it
+    string  inject = "";
 
     // clocks and resets
     logic core_clk = 1'b0;
@@ -612,8 +622,8 @@ module gansu_fec_tb;
 
     always @(posedge core_clk) begin
         core_cycle <= core_cycle + 1;
-        if (core_cycle == WATCHDOG_CYCLES) begin
-            fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, WATCHDOG_CYCLES));
+        if (core_cycle == watchdog_cycles) begin
+            fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
             finish_run();
         end
     end
@@ -641,7 +651,8 @@ module gansu_fec_tb;
     bit   port_error_seen = 1'b0;
     bit   apb_error_seen = 1'b0;
 
-    wire axi_outputs = m_axi_arvalid | m_axi_rready | m_axi_awvalid | m_axi_wvalid | m_axi_bready;
+    wire axi_outputs = m_axi_arvalid | m_axi_rready | m_axi_awvalid | m_axi_wvalid | m_axi_bready
+                       | (inject == "reset_window" && m_axi_arready);
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -695,7 +706,8 @@ module gansu_fec_tb;
     // read data is zero outside the access phase of a read
     bit prdata_error_seen = 1'b0;
     always @(posedge apb_clk) begin
-        if (apb_armed && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata != 32'h0 && !prdata_error_seen) begin
+        if (apb_armed && (!(apb_psel && apb_penable && !apb_pwrite) || inject == "prdata") && apb_prdata != 32'h0
+            && !prdata_error_seen) begin
             prdata_error_seen <= 1'b1;
             fail($sformatf("apb_prdata %08x outside a read's access phase", apb_prdata));
         end
@@ -724,7 +736,7 @@ module gansu_fec_tb;
                 irq_expect = 0;
                 if (memory.writes_answered != expected_writes || memory.write_outstanding != 0)
                     fail($sformatf("done with %0d of %0d write responses in", memory.writes_answered, expected_writes));
-                else if (irq_rise_time - memory.last_b_time > 4.0 * apb_period)
+                else if (irq_rise_time - memory.last_b_time > (inject == "done_window" ? 0.0 : 4.0 * apb_period))
                     fail($sformatf("done %0.1f ns after the last write response", irq_rise_time - memory.last_b_time));
             end
         end
@@ -962,6 +974,16 @@ module gansu_fec_tb;
         expected_writes = (error_stripe >= 0 ? stripes - 1 : stripes) * (191 - pad);
         $display("case %s: %0d rows, PAD %0d, PUNC %0d, %0d corrected and %0d failed expected",
                  name, rows, pad, punc, params[3], params[4]);
+        if (inject == "frame") expected_frame[1][7:0] = expected_frame[1][7:0] ^ 8'h01;
+        if (inject == "bitmap") bitmap_in[0][0] = !bitmap_in[0][0];
+        if (inject == "counts") params[3] = params[3] + 1;
+        if (inject == "region") memory.frame_base = memory.frame_base + 16;
+        if (inject == "quiet") memory.quiet_from = 5000;
+        if (inject == "outstanding") memory.max_reads = 4;
+        if (inject == "page") memory.page_shift = 4090;
+        if (inject == "early") memory.allow_early_beats = 1'b0;
+        if (inject == "hold") memory.break_hold = 1'b1;
+        if (inject == "watchdog") watchdog_cycles = 20000;
         loaded = 1'b1;
     endtask
 
@@ -985,7 +1007,8 @@ module gansu_fec_tb;
 
     task automatic start_frame();
         memory.clear_record();
-        irq_expect = 1;
+        if (inject == "order") memory.write_column[0] = 1;
+        irq_expect = inject == "irq" ? 0 : 1;
         apb_write(REG_CTRL, START | IRQ_EN);
         start_time = transfer_end_time;
         start_cycle = transfer_end_cycle;
@@ -1016,7 +1039,7 @@ module gansu_fec_tb;
             return;
         end
         latency = real'(memory.first_read_cycle - start_cycle) * core_period;
-        check(latency <= 20.0 * core_period + 3.0 * apb_period + core_period,
+        check(latency <= 20.0 * core_period + 3.0 * apb_period + core_period - (inject == "start" ? 300.0 : 0.0),
               $sformatf("%s: first read within 20 core and 3 APB cycles of START", case_name),
               $sformatf("%0.1f ns", latency));
     endtask
@@ -1084,6 +1107,7 @@ module gansu_fec_tb;
         int extra;
         int short_stripes;
 
+        if (inject == "reads") memory.data_reads[3][1]++;
         missing = 0;
         extra = 0;
         for (int c = 0; c < 255; c++)
@@ -1266,6 +1290,7 @@ module gansu_fec_tb;
         memory.write_latency = 40;
         memory.stall_addr = params[0] + 48;
         memory.stall_cycles = 4000;
+        if (inject == "stall") memory.stall_addr = 32'h1;
         serve(SERVE_RUN, "punc63", 4000 + 256 * 40);
         check(memory.stall_seen, "punc63: the stalled read was issued");
     endtask
@@ -1325,7 +1350,7 @@ module gansu_fec_tb;
 
         // unmapped addresses
         for (int i = 0; i < 8; i++) begin
-            apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+            apb_write(unmapped[i], 32'hFFFF_FFFF, inject != "pslverr");
             apb_read(unmapped[i], value, 1'b1);
             check(value == 32'h0, $sformatf("unmapped %03x: PSLVERR, reads 0", unmapped[i]), $sformatf("read %08x", value));
         end
@@ -1448,7 +1473,8 @@ module gansu_fec_tb;
 
         serve(SERVE_RUN, "axi_read_error");
         if (error_stripe >= 0)
-            check(memory.write_column[error_stripe] == 0, "axi_read_error: no write-back of the stripe with the read error");
+            check(memory.write_column[inject == "read_stripe" ? 0 : error_stripe] == 0,
+                  "axi_read_error: no write-back of the stripe with the read error");
     endtask
 
     // both resets at their minimum lengths in a write burst, then a write error
@@ -1582,6 +1608,8 @@ module gansu_fec_tb;
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("inject=%s", inject));
+        void'($value$plusargs("case_dir=%s", case_dir));
         void'($value$plusargs("lanes=%d", lanes));
         void'($value$plusargs("seed=%d", seed));
         memory.seed = 32'(seed) * 32'h9E37_79B9;
