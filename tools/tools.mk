@@ -10,8 +10,9 @@ POPPY ?= poppy
 SYNTH_TOOL = $(GATESYN) tools/synth.tcl
 SYNTH_VERSION = $(shell $(GATESYN) --version)
 
-# Linking a netlist against the views, from an OpenROAD Tcl script
+# OpenROAD Tcl scripts: linking a netlist against the views, writing a layout's netlist
 LINK_TOOL = $(LAYPNR) -exit -no_splash -threads 1
+LAYOUT_TCL = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 # Equivalence of a netlist with the RTL: JOB_DIR NETLIST [HINTS_DIR]
 EQUIVALENCE_JOB = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" tools/eqcheck_job.sh
