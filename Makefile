@@ -102,7 +102,13 @@ $(EQCHECK_DIR)/synth/passed: $(SYNTH_DIR)/gansu_fec.v $(STAMP_DIR)/synth-lanes$(
 	@echo "$(EQUIVALENCE_VERSION)" > $@
 
 # The placed netlist has stitched chains: scan_en is held low and scan_out is not compared.
-PLACED_NETLIST ?= build/layout/placed.v
+PLACED_DB ?= build/layout/5_place.odb
+PLACED_NETLIST := $(EQCHECK_DIR)/placed_netlist/gansu_fec.v
+
+$(PLACED_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(LAYOUT_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
+		|| { tail -20 $(@D)/write.log; exit 1; }
 
 eqcheck-placed: $(PLACED_NETLIST) | $(KIT_DIR)/MANIFEST
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SCAN=1 \
