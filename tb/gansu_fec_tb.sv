@@ -855,13 +855,6 @@ module gansu_fec_tb;
         core_rst_n = 1'b1;
     endtask
 
-    task automatic apb_reset(input int cycles);
-        @(negedge apb_clk);
-        apb_rst_n = 1'b0;
-        #(cycles * apb_period);
-        apb_rst_n = 1'b1;
-    endtask
-
     // ------------------------------------------------------------------
     // Cases
 
@@ -1450,8 +1443,11 @@ module gansu_fec_tb;
         irq_expect = 0;
         wait_mid_write(2 * (191 - pad) + 5);
 
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
         memory.quiet_from = core_cycle + 8;
-        apb_reset(4);
+        #(4.0 * apb_period);
+        apb_rst_n = 1'b1;
         apb_write(REG_FRAME_BASE, 32'h5555_5550, 1'b0, 1'b1);
         expect_register(REG_FRAME_BASE, 32'h5555_5550, "transfer in the first cycle after the APB reset");
 
@@ -1536,9 +1532,13 @@ module gansu_fec_tb;
         check_aborted("core reset after the results were cleared");
     endtask
 
+    // registers, the reset sweeps, then a whole frame with a flag read error
     task automatic test_registers_sweep();
         test_registers();
         start_sweep();
+        serve(SERVE_RUN, "axi_flag_read_error");
+        if (error_stripe >= 0)
+            check(memory.write_column[error_stripe] == 0, "axi_flag_read_error: no write-back of the stripe with the read error");
     endtask
 
     // resets swept over every cycle between the START write and the first read
