@@ -34,7 +34,6 @@ module gansu_fec_axi_memory (
     input  logic        bready
 );
 
-
     // contents
     logic [63:0] frame_words  [0:32767];
     logic [63:0] bitmap_words [0:4095];
@@ -745,7 +744,6 @@ module gansu_fec_tb;
     // ------------------------------------------------------------------
     // APB master
 
-    realtime transfer_end_time = 0.0;
     longint  transfer_end_cycle = 0;
 
     bit          apb_busy = 1'b0;
@@ -795,7 +793,6 @@ module gansu_fec_tb;
         end
         apb_response_data = apb_prdata;
         apb_response_error = apb_pslverr;
-        transfer_end_time = $realtime;
         transfer_end_cycle = core_cycle;
         @(negedge apb_clk);
         apb_psel = 1'b0;
@@ -980,15 +977,9 @@ module gansu_fec_tb;
         loaded = 1'b1;
     endtask
 
-    // put frame_in back after an aborted frame
-    task automatic reload_frame();
-        $readmemh({case_dir, case_name, "/frame_in.hex"}, memory.frame_words, 0, frame_words - 1);
-    endtask
-
     // ------------------------------------------------------------------
     // Frames
 
-    realtime start_time = 0.0;
     longint  start_cycle = 0;
 
     task automatic program_descriptor();
@@ -1003,7 +994,6 @@ module gansu_fec_tb;
         if (inject == "order") memory.write_column[0] = 1;
         irq_expect = inject == "irq" ? 0 : 1;
         apb_write(REG_CTRL, START | IRQ_EN);
-        start_time = transfer_end_time;
         start_cycle = transfer_end_cycle;
     endtask
 
@@ -1019,10 +1009,6 @@ module gansu_fec_tb;
         end
         check(irq_done == 1'b1, $sformatf("%s: irq_done", case_name), $sformatf("no done within %0d core cycles", limit));
     endtask
-
-    function automatic int crossing_limit();
-        return int'(20.0 * core_period + 3.0 * apb_period + core_period);
-    endfunction
 
     task automatic check_start_latency();
         real latency;
