@@ -52,6 +52,7 @@ write_netlist -flat -paths $out/gansu_fec.v
 
 # Reports
 report_results
+report_estimate -path_count 4
 stat
 report_wns
 report_tns
