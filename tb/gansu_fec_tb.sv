@@ -1529,9 +1529,11 @@ module gansu_fec_tb;
 
     // resets swept over every cycle between the START write and the first read
     task automatic start_sweep();
-        int  crossing;
-        int  apb_steps;
-        int  waited;
+        int          crossing;
+        int          apb_steps;
+        int          waited;
+        logic [31:0] unused;
+        bit          refused;
 
         serve(SERVE_LOAD, "small");
         if (!case_loaded) return;
@@ -1550,6 +1552,27 @@ module gansu_fec_tb;
         core_reset(16);
         check_aborted("core reset after the first read");
         if (!memory.first_read_seen) return;
+
+        // during the START transfer itself the START may be taken or refused,
+        // but nothing may run afterwards
+        for (int d = 0; d < 10; d++) begin
+            apb_write(REG_STATUS, ABORTED);
+            memory.clear_record();
+            irq_expect = 0;
+            fork
+                apb_transfer(1'b1, REG_CTRL, START | IRQ_EN, unused, refused);
+                begin
+                    core_cycles(d);
+                    core_reset(16, 0.3);
+                end
+            join
+            memory.quiet_from = core_cycle;
+            wait_status(BUSY | DONE | CORE_READY | (refused ? ABORTED : 32'h0), CORE_READY, 50,
+                        $sformatf("core reset %0d cycles into the START transfer (%0s): idle", d, refused ? "refused" : "taken"));
+            core_cycles(300);
+            check(!irq_done, $sformatf("core reset %0d cycles into the START transfer: no done", d));
+            memory.quiet_from = -1;
+        end
 
         for (int d = 0; d <= crossing + 2; d++) begin
             memory.clear_record();
