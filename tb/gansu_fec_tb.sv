@@ -415,7 +415,7 @@ module gansu_fec_tb;
     localparam logic [31:0] START  = 32'h1;
     localparam logic [31:0] IRQ_EN = 32'h2;
 
-    longint watchdog_cycles = 3_000_000;
+    longint watchdog_cycles = 600_000;
 
     // run options
     string  test_name = "workload";
@@ -563,7 +563,7 @@ module gansu_fec_tb;
             fail_count += memory.error_count;
             $display("FAIL axi: %0d protocol or traffic errors in all", memory.error_count);
         end
-        $display("checks: %0d, failed: %0d", check_count, fail_count);
+        $display("checks: %0d, failed: %0d, core cycles: %0d", check_count, fail_count, core_cycle);
         if (fail_count == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -1001,7 +1001,7 @@ module gansu_fec_tb;
         int limit;
         int waited;
 
-        limit = rows * 1100 + 50000 + extra_cycles;
+        limit = rows * 640 / lanes + 20000 + extra_cycles;
         waited = 0;
         while (!irq_done && waited < limit) begin
             @(posedge core_clk);
@@ -1361,7 +1361,7 @@ module gansu_fec_tb;
         do begin
             @(negedge core_clk);
             waited++;
-        end while (!(memory.writes_accepted >= after_writes && memory.w_beat == 1) && waited < 400000);
+        end while (!(memory.writes_accepted >= after_writes && memory.w_beat == 1) && waited < 100000);
         check(memory.w_beat == 1, $sformatf("reached the middle of write burst %0d", memory.writes_accepted));
     endtask
 
@@ -1372,7 +1372,7 @@ module gansu_fec_tb;
         do begin
             @(negedge core_clk);
             waited++;
-        end while (!(memory.reads_accepted >= after_reads && memory.r_beat == 1) && waited < 400000);
+        end while (!(memory.reads_accepted >= after_reads && memory.r_beat == 1) && waited < 100000);
         check(memory.r_beat == 1, $sformatf("reached the middle of read burst %0d", memory.reads_accepted));
     endtask
 
