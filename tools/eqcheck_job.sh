@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Prepares and runs an eqcheck job: the RTL reference against one netlist.
-# Usage: eqcheck_job.sh JOB_DIR NETLIST [STAGES_DIR]
-# Environment: RTL_FILES, LANES, KIT_DIR, THREADS, SCAN (1 for a netlist with stitched chains)
+# Proves one netlist against the RTL: eqcheck_job.sh JOB_DIR NETLIST [STAGES_DIR]
 set -euo pipefail
 
 job_dir="$1"

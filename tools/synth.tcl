@@ -1,5 +1,4 @@
-# Synthesis of gansu_fec at the slow corner, for gatesyn
-# Environment: LANES, RTL_FILES, BLACKBOXES, KIT_DIR, SDC_FILE, SYNTH_DIR, THREADS
+# Synthesis of gansu_fec at the slow corner, driven by the Makefile's environment
 
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set kit $::env(KIT_DIR)
