@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
-# Memory release test: the kit holds the released macros only, with the run-time fixes,
-# and a netlist links against it only on a released macro.
-#
-# Environment: KIT_DIR (default build/kit), LINK_TOOL (command that runs an OpenROAD
-# Tcl script, from tools/tools.mk), WORK_DIR (default build/tests/memory_release).
+# Memory release test, run by make with LINK_TOOL from the tools include
 set -uo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
