@@ -72,8 +72,10 @@ Counts are cell instances of the flat netlist, taken by instance path
 A lane costs about 18,700 cells, and the rest of the block about 25,000, of
 which the syndrome unit's 256 accumulators take half. The total nearest the
 planned 38,000 cells is that of one lane (43,442, 14% over), so the plan's
-LANES is 1. Two lanes give 64,424, which is still under the limit of 76,000 in
-the locked limits, and three lanes (81,957) are over it. The top's default is
+LANES is 1. The locked limits set 76,000 cells, and sign-off lets the
+synthesized netlist hold 1.5 times that, buffers and ties aside, so every lane
+count passes its size check (at two lanes ``signoff run --only size`` counted
+63,470 logic cells of 64,424 and passed). The top's default is
 still LANES = 2, and the Makefile follows it, so the change of plan takes an
 edit of the top.
 
@@ -212,7 +214,10 @@ exceptions passed in both modes, and placement had no taps to judge.
 The crossing entries were tried on the globally routed DEF of
 ``build/layout`` with ``--only crossings`` and a scratch configuration that
 added that DEF: 10 of 10 items passed, with the reset bypass of shift mode
-listed and not verified.
+listed and not verified. The same configuration passed macros (11 of 11, the
+LEF copies with their antenna areas among them) and, once apb_paddr[1:0] were
+listed as unread inputs, structure (7 of 7, with the 23 constant AXI output
+bits listed).
 
 Not checked
 -----------

@@ -68,6 +68,12 @@ what = "constant_output"
 names = ["m_axi_arburst", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb"]
 reason = "fixed by the protocol choice (INCR bursts of two 8-byte beats, all bytes written); AXI4 gives them no default, so the port keeps them"
 
+# APB byte address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are whole words, so the interface ignores address bits 1:0"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
