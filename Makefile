@@ -25,6 +25,7 @@ FUNC_SDC := constraints/func.sdc
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_PRESENT := $(wildcard $(RTL_FILES))
+RTL_MISSING := $(filter-out $(RTL_PRESENT),$(RTL_FILES))
 # Modules kept as black boxes while their RTL is being written (each needs a declaration)
 BLACKBOXES ?=
 
@@ -67,7 +68,10 @@ $(STAMP_DIR)/synth-lanes%.sha: FORCE | $(KIT_DIR)/MANIFEST
 	$(call content_stamp,$(RTL_PRESENT) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(KIT_DIR)/MANIFEST,\
 		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)")
 
+# Missing RTL files are left out only while black boxes stand in for their modules.
 $(SYNTH_DIR)/lanes%/gansu_fec.v: $(STAMP_DIR)/synth-lanes%.sha
+	@if [ -n "$(RTL_MISSING)" ] && [ -z "$(BLACKBOXES)" ]; then \
+		echo "synthesis: missing RTL files $(RTL_MISSING), and no BLACKBOXES"; exit 1; fi
 	@mkdir -p $(@D)
 	LANES=$* RTL_FILES="$(RTL_PRESENT)" BLACKBOXES="$(BLACKBOXES)" KIT_DIR=$(KIT_DIR) \
 		SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
