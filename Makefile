@@ -14,6 +14,9 @@ PYTHON ?= python3
 
 # The lane count follows the top's default, which sign-off's RTL checks use too.
 LANES ?= $(shell sed -n 's/.*parameter *LANES *= *\([0-9]*\).*/\1/p' rtl/gansu_fec.v | head -1)
+ifeq ($(LANES),)
+$(error no default LANES found in rtl/gansu_fec.v)
+endif
 SWEEP_LANES := 1 2 3
 
 KIT_DIR := build/kit
