@@ -1,5 +1,5 @@
 module gansu_fec #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
