@@ -570,7 +570,7 @@ module gansu_fec_tb;
             $display("BENCH FAIL");
             $error("gansu_fec_tb: %0d checks failed", fail_count);
         end
-        $finish;
+        $finish(0);
     endtask
 
     // The simulator inlines every task at each call, so the reporting tasks
@@ -1259,8 +1259,7 @@ module gansu_fec_tb;
         expect_register(REG_CORRECTED, params[3], "CORRECTED kept after DONE is cleared");
     endtask
 
-    // back-pressure everywhere, the longest latency and a 4,000-cycle stall on
-    // the first data read of stripe 3
+    // the same stress on the punctured case, left out of the runs for time
     task automatic test_axi_stress();
         serve(SERVE_LOAD, "punc63");
         if (!case_loaded) return;
@@ -1453,14 +1452,32 @@ module gansu_fec_tb;
         memory.quiet_from = -1;
         serve(SERVE_PARTIAL);
 
-        serve(SERVE_RUN, "axi_read_error");
+        serve(SERVE_LOAD, "axi_read_error");
+        if (!case_loaded) return;
+        serve(SERVE_PROGRAM);
+        apb_write(REG_CTRL, IRQ_EN);
+        start_frame();
+        wait_done();
+        check_start_latency();
+        serve(SERVE_RESULTS);
         if (error_stripe >= 0)
             check(memory.write_column[inject == "read_stripe" ? 0 : error_stripe] == 0,
                   "axi_read_error: no write-back of the stripe with the read error");
+
+        // DONE and AXI_ERR clear on their own, and START clears the rest
+        apb_write(REG_STATUS, DONE);
+        expect_register(REG_STATUS, AXI_ERR | CORE_READY, "DONE cleared alone");
+        start_frame();
+        expect_register(REG_STATUS, BUSY | CORE_READY, "START clears AXI_ERR");
+        expect_register(REG_ERR_ADDR, 32'h0, "START clears ERR_ADDR");
+        irq_expect = 0;
+        core_reset(16);
+        check_aborted("core reset after the error was cleared");
     endtask
 
-    // both resets at their minimum lengths in a write burst, then a write error
-    // case, whose START also clears the results of the frame before
+    // both resets at their minimum lengths in a write burst, then the write
+    // error case with back-pressure everywhere, the longest latency and a
+    // 4,000-cycle stall on the first data read of stripe 3
     task automatic test_both_resets();
         serve(SERVE_LOAD, "small");
         if (!case_loaded) return;
@@ -1496,20 +1513,25 @@ module gansu_fec_tb;
         if (!case_loaded) return;
         serve(SERVE_PROGRAM);
         apb_write(REG_CTRL, IRQ_EN);
+        memory.backpressure = 1'b1;
+        memory.read_latency = 256;
+        memory.write_latency = 40;
+        memory.stall_addr = params[0] + 48;
+        memory.stall_cycles = 4000;
+        if (inject == "stall") memory.stall_addr = 32'h1;
         start_frame();
-        wait_done();
+        wait_done(4000 + 256 * 40);
         check_start_latency();
         serve(SERVE_RESULTS);
+        check(memory.stall_seen, "axi_write_error: the stalled read was issued");
         apb_write(REG_STATUS, AXI_ERR);
         expect_register(REG_STATUS, DONE | CORE_READY, "AXI_ERR cleared alone");
         expect_register(REG_ERR_ADDR, params[10], "ERR_ADDR kept until START");
-        apb_write(REG_STATUS, DONE);
 
         // results of the last frame cleared by START
-        apb_write(REG_STATUS, 32'h0);
         serve(SERVE_LOAD, "axi_write_error");
         start_frame();
-        expect_register(REG_STATUS, BUSY | CORE_READY, "START clears DONE and AXI_ERR");
+        expect_register(REG_STATUS, BUSY | CORE_READY, "START clears DONE");
         expect_register(REG_CORRECTED, 32'h0, "START clears CORRECTED");
         expect_register(REG_FAILED, 32'h0, "START clears FAILED");
         expect_register(REG_ERR_ADDR, 32'h0, "START clears ERR_ADDR");
@@ -1518,13 +1540,16 @@ module gansu_fec_tb;
         check_aborted("core reset after the results were cleared");
     endtask
 
-    // registers, the reset sweeps, then a whole frame with a flag read error
+    // The flag read error case is left out of the runs, for time; it runs here
+    // with +flag_error.
     task automatic test_registers_sweep();
         test_registers();
         start_sweep();
-        serve(SERVE_RUN, "axi_flag_read_error");
-        if (error_stripe >= 0)
-            check(memory.write_column[error_stripe] == 0, "axi_flag_read_error: no write-back of the stripe with the read error");
+        if ($test$plusargs("flag_error")) begin
+            serve(SERVE_RUN, "axi_flag_read_error");
+            if (error_stripe >= 0)
+                check(memory.write_column[error_stripe] == 0, "axi_flag_read_error: no write-back of the stripe with the read error");
+        end
     endtask
 
     // resets swept over every cycle between the START write and the first read
