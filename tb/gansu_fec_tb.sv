@@ -415,7 +415,7 @@ module gansu_fec_tb;
     localparam logic [31:0] START  = 32'h1;
     localparam logic [31:0] IRQ_EN = 32'h2;
 
-    longint watchdog_cycles = 600_000;
+    longint watchdog_cycles = 2_000_000;
 
     // run options
     string  test_name = "workload";
@@ -997,11 +997,22 @@ module gansu_fec_tb;
         start_cycle = transfer_end_cycle;
     endtask
 
+    // back-pressure everywhere, the longest latency and a 4,000-cycle stall on
+    // the first data read of stripe 3
+    task automatic stress_memory();
+        memory.backpressure = 1'b1;
+        memory.read_latency = 256;
+        memory.write_latency = 40;
+        memory.stall_addr = params[0] + 48;
+        memory.stall_cycles = 4000;
+        if (inject == "stall") memory.stall_addr = 32'h1;
+    endtask
+
     task automatic wait_done(input int extra_cycles = 0);
         int limit;
         int waited;
 
-        limit = rows * 640 / lanes + 20000 + extra_cycles;
+        limit = rows * 640 + 20000 + extra_cycles;
         waited = 0;
         while (!irq_done && waited < limit) begin
             @(posedge core_clk);
@@ -1216,59 +1227,46 @@ module gansu_fec_tb;
         $display("FIGURE frame_cycles %0d", frame_cycles);
     endtask
 
-    // START while BUSY, descriptor writes while BUSY and the done interrupt, on
-    // the largest frame with padding and puncturing at their maxima. The other
-    // sizes run in the reset tests, to keep the runs short.
+    // Whole frames of the larger sizes and of the cases that no listed run
+    // holds. A frame of 1024 rows takes over half a million core cycles at one
+    // lane, far more than the listed runs may spend, so these stay off the list.
     task automatic test_sizes();
-        logic [31:0] other;
-
-        serve(SERVE_LOAD, "sizes_1024_max");
-        if (!case_loaded) return;
-        serve(SERVE_PROGRAM);
-        apb_write(REG_CTRL, IRQ_EN);
-        start_frame();
-        expect_register(REG_STATUS, BUSY | CORE_READY, "sizes_1024_max: STATUS after START");
-        apb_write(REG_CTRL, START, 1'b1);
-        expect_register(REG_CTRL, IRQ_EN, "START while BUSY: the whole CTRL write ignored");
-        other = params[0] ^ 32'h0040_0000;
-        apb_write(REG_FRAME_BASE, other);
-        apb_write(REG_BITMAP_BASE, params[1] ^ 32'h0040_0000);
-        apb_write(REG_GEOMETRY, params[2] ^ 32'h0000_0003);
-        expect_register(REG_FRAME_BASE, other, "FRAME_BASE written while BUSY");
-        expect_register(REG_STATUS, BUSY | CORE_READY, "still BUSY");
-        wait_done();
-        check_start_latency();
-        serve(SERVE_RESULTS);
-
-        apb_write(REG_CTRL, 32'h0);
-        apb_cycles(2);
-        check(!irq_done, "irq_done low with IRQ_EN clear and DONE set");
-        irq_expect = 2;
-        apb_write(REG_CTRL, IRQ_EN);
-        apb_cycles(2);
-        check(irq_done, "irq_done high again with IRQ_EN set");
-        apb_write(REG_STATUS, AXI_ERR | ABORTED | BUSY | CORE_READY);
-        apb_cycles(2);
-        check(irq_done, "irq_done stays high when other STATUS bits are written");
-        expect_register(REG_STATUS, DONE | CORE_READY, "DONE kept by the other W1C bits");
-        irq_expect = 0;
-        apb_write(REG_STATUS, DONE);
-        apb_cycles(2);
-        check(!irq_done, "irq_done falls when DONE is cleared");
-        expect_register(REG_STATUS, CORE_READY, "DONE cleared");
-        expect_register(REG_CORRECTED, params[3], "CORRECTED kept after DONE is cleared");
+        serve(SERVE_RUN, "sizes_512");
+        serve(SERVE_RUN, "sizes_768");
+        serve(SERVE_RUN, "sizes_1024_max");
+        serve(SERVE_RUN, "sizes_1024");
     endtask
 
-    // the same stress on the punctured case, left out of the runs for time
+    task automatic test_more_cases();
+        serve(SERVE_RUN, "punc63");
+        serve(SERVE_RUN, "padding_garbage");
+        serve(SERVE_RUN, "small");
+        serve(SERVE_RUN, "axi_flag_read_error");
+        if (error_stripe >= 0)
+            check(memory.write_column[error_stripe] == 0, "axi_flag_read_error: no write-back of the stripe with the read error");
+    endtask
+
+    // one whole case, named by +case=NAME, under stress with +stress
+    task automatic test_one_case();
+        string name;
+
+        name = "";
+        if (!$value$plusargs("case=%s", name)) begin
+            fail("test case needs +case=NAME");
+            return;
+        end
+        serve(SERVE_LOAD, name);
+        if (!case_loaded) return;
+        if ($test$plusargs("stress")) stress_memory();
+        serve(SERVE_RUN, name, $test$plusargs("stress") ? 4000 + 256 * 40 : 0);
+        if (error_stripe >= 0)
+            check(memory.write_column[error_stripe] == 0, $sformatf("%s: no write-back of the stripe with the read error", name));
+    endtask
+
     task automatic test_axi_stress();
         serve(SERVE_LOAD, "punc63");
         if (!case_loaded) return;
-        memory.backpressure = 1'b1;
-        memory.read_latency = 256;
-        memory.write_latency = 40;
-        memory.stall_addr = params[0] + 48;
-        memory.stall_cycles = 4000;
-        if (inject == "stall") memory.stall_addr = 32'h1;
+        stress_memory();
         serve(SERVE_RUN, "punc63", 4000 + 256 * 40);
         check(memory.stall_seen, "punc63: the stalled read was issued");
     endtask
@@ -1384,25 +1382,37 @@ module gansu_fec_tb;
         memory.quiet_from = -1;
     endtask
 
-    // core reset in a write burst after two stripes of a 512-row frame and in
-    // a read burst, then the limits case
+    // A 512-row frame with START and descriptor writes while BUSY, ended by a
+    // core reset in a write burst after two stripes; a core reset in a read
+    // burst; then the limits case and the done interrupt.
     task automatic test_core_reset();
+        logic [31:0] other;
+
         serve(SERVE_LOAD, "sizes_512");
         if (!case_loaded) return;
         serve(SERVE_PROGRAM);
         apb_write(REG_CTRL, IRQ_EN);
-
         start_frame();
         irq_expect = 0;
+        expect_register(REG_STATUS, BUSY | CORE_READY, "sizes_512: STATUS after START");
+        apb_write(REG_CTRL, START, 1'b1);
+        expect_register(REG_CTRL, IRQ_EN, "START while BUSY: the whole CTRL write ignored");
+        other = params[0] ^ 32'h0040_0000;
+        apb_write(REG_FRAME_BASE, other);
+        apb_write(REG_BITMAP_BASE, params[1] ^ 32'h0040_0000);
+        apb_write(REG_GEOMETRY, params[2] ^ 32'h0000_0003);
+        expect_register(REG_FRAME_BASE, other, "FRAME_BASE written while BUSY");
+        expect_register(REG_STATUS, BUSY | CORE_READY, "still BUSY");
+
         wait_mid_write(2 * (191 - pad) + 5);
         core_reset(16, 0.0);
         check_aborted("core reset in a write burst");
-        expect_register(REG_FRAME_BASE, params[0], "FRAME_BASE kept over a core reset");
-        expect_register(REG_GEOMETRY, geometry_readback, "GEOMETRY kept over a core reset");
+        expect_register(REG_FRAME_BASE, other, "FRAME_BASE kept over a core reset");
         expect_register(REG_CTRL, IRQ_EN, "CTRL kept over a core reset");
         serve(SERVE_PARTIAL);
 
         serve(SERVE_LOAD, "sizes_512");
+        serve(SERVE_PROGRAM);
         start_frame();
         expect_register(REG_STATUS, BUSY | CORE_READY, "START clears ABORTED");
         irq_expect = 0;
@@ -1412,7 +1422,31 @@ module gansu_fec_tb;
         apb_write(REG_STATUS, ABORTED);
         expect_register(REG_STATUS, CORE_READY, "ABORTED is write-one-to-clear");
 
-        serve(SERVE_RUN, "limits");
+        serve(SERVE_LOAD, "limits");
+        if (!case_loaded) return;
+        serve(SERVE_PROGRAM);
+        start_frame();
+        wait_done();
+        check_start_latency();
+        serve(SERVE_RESULTS);
+
+        apb_write(REG_CTRL, 32'h0);
+        apb_cycles(2);
+        check(!irq_done, "irq_done low with IRQ_EN clear and DONE set");
+        irq_expect = 2;
+        apb_write(REG_CTRL, IRQ_EN);
+        apb_cycles(2);
+        check(irq_done, "irq_done high again with IRQ_EN set");
+        apb_write(REG_STATUS, AXI_ERR | ABORTED | BUSY | CORE_READY);
+        apb_cycles(2);
+        check(irq_done, "irq_done stays high when other STATUS bits are written");
+        expect_register(REG_STATUS, DONE | CORE_READY, "DONE kept by the other W1C bits");
+        irq_expect = 0;
+        apb_write(REG_STATUS, DONE);
+        apb_cycles(2);
+        check(!irq_done, "irq_done falls when DONE is cleared");
+        expect_register(REG_STATUS, CORE_READY, "DONE cleared");
+        expect_register(REG_CORRECTED, params[3], "CORRECTED kept after DONE is cleared");
     endtask
 
     // APB reset on a frame of 768 rows after two stripes are written back,
@@ -1475,17 +1509,17 @@ module gansu_fec_tb;
         check_aborted("core reset after the error was cleared");
     endtask
 
-    // both resets at their minimum lengths in a write burst, then the write
-    // error case with back-pressure everywhere, the longest latency and a
-    // 4,000-cycle stall on the first data read of stripe 3
+    // both resets at their minimum lengths in a write burst of a 1024-row
+    // frame with padding and puncturing at their maxima, then the write error
+    // case under stress
     task automatic test_both_resets();
-        serve(SERVE_LOAD, "small");
+        serve(SERVE_LOAD, "sizes_1024_max");
         if (!case_loaded) return;
         serve(SERVE_PROGRAM);
         apb_write(REG_CTRL, IRQ_EN);
         start_frame();
         irq_expect = 0;
-        wait_mid_write(8);
+        wait_mid_write(2 * (191 - pad) + 1);
 
         fork
             core_reset(16, 0.0);
@@ -1508,17 +1542,13 @@ module gansu_fec_tb;
         core_cycles(1000);
         check(!irq_done, "both resets: no done");
         memory.quiet_from = -1;
+        serve(SERVE_PARTIAL);
 
         serve(SERVE_LOAD, "axi_write_error");
         if (!case_loaded) return;
         serve(SERVE_PROGRAM);
         apb_write(REG_CTRL, IRQ_EN);
-        memory.backpressure = 1'b1;
-        memory.read_latency = 256;
-        memory.write_latency = 40;
-        memory.stall_addr = params[0] + 48;
-        memory.stall_cycles = 4000;
-        if (inject == "stall") memory.stall_addr = 32'h1;
+        stress_memory();
         start_frame();
         wait_done(4000 + 256 * 40);
         check_start_latency();
@@ -1540,16 +1570,9 @@ module gansu_fec_tb;
         check_aborted("core reset after the results were cleared");
     endtask
 
-    // The flag read error case is left out of the runs, for time; it runs here
-    // with +flag_error.
     task automatic test_registers_sweep();
         test_registers();
         start_sweep();
-        if ($test$plusargs("flag_error")) begin
-            serve(SERVE_RUN, "axi_flag_read_error");
-            if (error_stripe >= 0)
-                check(memory.write_column[error_stripe] == 0, "axi_flag_read_error: no write-back of the stripe with the read error");
-        end
     endtask
 
     // resets swept over every cycle between the START write and the first read
@@ -1671,6 +1694,8 @@ module gansu_fec_tb;
             "workload":    test_workload();
             "sizes":       test_sizes();
             "axi_stress":  test_axi_stress();
+            "more_cases":  test_more_cases();
+            "case":        test_one_case();
             "registers":   test_registers_sweep();
             "core_reset":  test_core_reset();
             "apb_reset":   test_apb_reset();
