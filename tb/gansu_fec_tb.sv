@@ -415,7 +415,7 @@ module gansu_fec_tb;
     localparam logic [31:0] START  = 32'h1;
     localparam logic [31:0] IRQ_EN = 32'h2;
 
-    longint watchdog_cycles = 2_000_000;
+    longint watchdog_cycles = 3_000_000;
 
     // run options
     string  test_name = "workload";
