@@ -51,7 +51,7 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "build/kit/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 netlist = "build/kit/spice/sky130_sram_1kbyte_1rw1r_32x256_8.spice"
-model = ["build/kit/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lib = { typical = "build/kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[macro]]
@@ -59,7 +59,7 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 gds = "build/kit/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds"
 netlist = "build/kit/spice/sky130_sram_1kbyte_1rw1r_8x1024_8.spice"
-model = ["build/kit/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 lib = { typical = "build/kit/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
 
 # Constant AXI outputs
