@@ -134,3 +134,8 @@ CI_TARGETS ?= test eqcheck early
 ci: $(CI_TARGETS)
 
 -include flow/layout.mk
+
+# Placed design: legal macros and connected supplies
+check-placed: $(LAYOUT_DIR)/5_place.odb
+	$(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
+		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log

@@ -1,0 +1,90 @@
+# Placed-design gate for CI: legal macros and connected supplies
+
+set failures 0
+proc fail {message} {
+    global failures
+    incr failures
+    puts "check_placed: fail: $message"
+}
+
+if {[catch {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+    read_db $::env(LAYOUT_DIR)/5_place.odb
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+
+    # macros: placed, inside the die, on the grid, apart
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend macros $inst
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER}} {
+            fail "[$inst getName] is not placed"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            fail "[$inst getName] lies outside the die"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            fail "[$inst getName] is off the manufacturing grid"
+        }
+    }
+    if {[llength $macros] != 9} {
+        fail "found [llength $macros] macros, not 9"
+    }
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set a [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set b [[lindex $macros $j] getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+                [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                fail "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+            }
+        }
+    }
+
+    # every supply pin on a supply net
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net == "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+                incr open
+                if {$open <= 10} {
+                    fail "[$inst getName]/[$mterm getName] is not on a [string tolower [$mterm getSigType]] net"
+                }
+            }
+        }
+    }
+    if {$open > 10} {
+        fail "[expr {$open - 10}] more supply pins unconnected"
+    }
+
+    # each supply net in one piece
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            if {[catch {check_power_grid -net [$net getName]} message]} {
+                fail "power grid of [$net getName]: $message"
+            }
+        }
+    }
+} message]} {
+    fail "could not run: $message"
+}
+
+if {$failures} {
+    puts "check_placed: FAIL ($failures findings)"
+    exit 1
+}
+puts "check_placed: PASS"
