@@ -1,6 +1,7 @@
 # Gansu-FEC build
 
 include tools/tools.mk
+-include flow/layout.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -128,12 +129,18 @@ early: $(SYNTH_DIR)/gansu_fec.v
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
-# Continuous integration
-CI_TARGETS ?= test eqcheck early
+# Continuous integration: each step in scripts/ci.sh, known misses listed in the pending files
+ci:
+	scripts/ci.sh
 
-ci: $(CI_TARGETS)
+# Sign-off's function checks that CI runs
+bench-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
 
--include flow/layout.mk
+# Constraints and taps of the placed design
+early-placed: $(LAYOUT_DIR)/5_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early_placed -j $(THREADS)
+
 
 # Placed design: legal macros and connected supplies
 check-placed: $(LAYOUT_DIR)/5_place.odb

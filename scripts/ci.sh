@@ -1,0 +1,60 @@
+#!/bin/bash
+# CI steps: each a make target; a failure listed in a pending file is a known miss
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+known=0
+summary=build/ci/summary.txt
+: > "$summary"
+
+# a project check is listed by its step name alone (no colon)
+listed() {
+    cat signoff/pending tb/pending 2>/dev/null | awk '{print $1}' | grep -qx "$1"
+}
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" > "$log" 2>&1; then
+        if listed "$name"; then
+            echo "ci: $name: FAIL (passes, but is still listed as pending: remove the row)" | tee -a "$summary"
+            failed=$((failed + 1))
+        else
+            echo "ci: $name: PASS ($((SECONDS - start)) s)" | tee -a "$summary"
+            passed=$((passed + 1))
+        fi
+    else
+        tail -25 "$log"
+        if listed "$name"; then
+            echo "ci: $name: KNOWN MISS ($((SECONDS - start)) s, listed as pending)" | tee -a "$summary"
+            known=$((known + 1))
+        else
+            echo "ci: $name: FAIL ($((SECONDS - start)) s)" | tee -a "$summary"
+            failed=$((failed + 1))
+        fi
+    fi
+}
+
+step memory_release make test-memory-release
+step model_selftest python3 -m model.selftest
+step cases_current python3 -m model.gen_cases --check
+step bench make bench-ci
+step synthesis_equivalence make eqcheck
+step synthesis_early make early
+step placement make place
+step check_floorplan make check_floorplan
+step check_placed make check-placed
+step placed_equivalence make eqcheck-placed
+step placed_early make early-placed
+
+echo
+cat "$summary"
+echo "known misses: $known"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
