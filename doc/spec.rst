@@ -90,6 +90,43 @@ Units
 LANES, a parameter of gansu_fec, is 1 to 3. Rows enter lanes every 512/LANES
 cycles on average.
 
+Lane count
+----------
+
+The block has one lane (LANES = 1, the default of gansu_fec). The synthesis
+run record built the design at one, two and three lanes from the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - of which in lanes
+     - registers
+     - standard-cell area (um2)
+   * - 1
+     - 43,442
+     - 18,399
+     - 10,644
+     - 480,261
+   * - 2
+     - 64,424
+     - 38,185
+     - 15,662
+     - 700,275
+   * - 3
+     - 81,957
+     - 56,184
+     - 20,684
+     - 901,521
+
+A lane costs about 18,700 cells and the rest of the block about 25,000, half
+of it in the syndrome unit's accumulators. The plan sized the block at about
+38,000 cells. One lane comes nearest (14% over), while two lanes would be 70%
+over, so we build one. A row then takes 512 cycles, a stripe 8192, and a
+1024-row frame about 6.6 ms at 80 MHz. The 3.5 ms frame time of the sign-off
+goals is set for two lanes and does not apply to this build.
+
 Memories
 --------
 
@@ -195,41 +232,78 @@ and the flag read of column c of stripe k + 2 for c = 0 to 254, if that
 stripe exists. At the start of a frame stripes 0 and 1 are fetched at that
 cadence. The frame ends when the last stripe's write responses are in.
 
-Cycle budget of one stripe period, with 64 erasures in every row and a read
-latency of 64 cycles, in cycles (an estimate, checked by the reference
-model's schedule):
+The cycle budget of one stripe period below is printed by
+``python3 -m model.budget``, which runs frame control's schedule row by row
+for a 1024-row frame with a read latency of 64 cycles and no back-pressure.
+Every row is given its full 1024 cycles, and the bank count assumes 64
+erasures in every row. Times are in core_clk cycles, counted from the
+write-back start of stripe k.
 
 .. list-table::
    :header-rows: 1
 
-   * - LANES
-     - stripe period
-     - rows done to write-back start
-     - write-back and refill (255 columns x 4)
-     - refill data in tile
-     - sweep of group 0 and hand-off
-     - slack to row 16(k+2)
-   * - 1
+   * - figure
+     - LANES = 1
+     - LANES = 2
+     - LANES = 3
+   * - stripe period
      - 8192
-     - 0
-     - 1020
-     - 1084
-     - 330
-     - 8192 * 17/16 - 1028 - 1414
-   * - 2
      - 4096
-     - 0
+     - 2730 or 2731
+   * - last row of stripe k done to its write-back start
+     - 4
+     - 4
+     - 4
+   * - write-back with the refill behind it (255 columns x 4)
      - 1020
-     - 1084
-     - 330
-     - 4352 - 1028 - 1414 = 1910
-   * - 3
-     - 2731
-     - 0
      - 1020
+     - 1020
+   * - refill of stripe k + 2 complete in the tile
      - 1084
-     - 330
-     - 2901 - 1028 - 1414 = 459
+     - 1084
+     - 1084
+   * - sweep of the first group and hand-off of row 16(k + 2)
+     - 324
+     - 324
+     - 324
+   * - sweep's wait for the syndrome unit to hand off stripe k + 1
+     - 5632
+     - 1536
+     - 171
+   * - slack of row 16(k + 2), syndromes loaded to its slot
+     - 448
+     - 380
+     - 294
+   * - fill margin: extra delay of every refill before any row is late
+     - 6268
+     - 1916
+     - 465
+   * - fill margin with the sweep running right behind the fill
+     - 6522
+     - 2170
+     - 719
+   * - least slack of any row after row 0
+     - 448
+     - 192
+     - 106
+   * - accesses of the busiest bank in a period
+     - 1376
+     - 1376
+     - 1376
+   * - reads outstanding in a fill, unlimited
+     - 34
+     - 34
+     - 34
+   * - delay of the last fill beat under the 32-read limit
+     - 30
+     - 30
+     - 30
+
+The sweep of stripe k + 2 waits for the syndrome unit, not for the refill,
+so the fill margin is large at every lane count. The 32-read limit costs the
+fill 30 cycles, well inside that margin. From four lanes on the schedule no
+longer fits: at LANES = 4, 5 and 6 rows are delayed from row 4 on, by 4, 107
+and 175 cycles.
 
 Unit interfaces
 ---------------
@@ -471,7 +545,7 @@ stripe's outcome when its write-back ends (a stripe with an error counts 16
 failed rows), skips the write-back of a stripe with a read error, and
 reports done with the counts.
 
-Clocks and resets
+Clocking and scan
 -----------------
 
 .. list-table::
@@ -491,10 +565,296 @@ Start and the descriptor cross to the core by a toggle with held data: the
 APB side holds a copy of the descriptor that changes only at an accepted
 START, and the core copies it when the synchronized toggle changes. Done, the
 counts, the error status and its address cross back the same way. An abort
-request (apb_rst_n) crosses as a level through a reset synchronizer.
+request (apb_rst_n) crosses as a level through a reset synchronizer. The
+constraints bound every path between the clocks to one core_clk period
+(12.5 ns), which is less than the two destination edges a toggle needs, so
+the held data has settled before the toggle is seen.
+
+Clock gating is done only through fec_clock_gate, a wrapper of
+sky130_fd_sc_hd__sdlclkp_4 with the enable on GATE and scan_en on SCE, its
+test enable. The gates sit on core_clk in the syndrome unit, the lanes'
+syndrome buffers, BM and Chien/Forney. The APB side has none. While scan_en
+is high every gate is open, so a chain shifts through gated registers like
+any other.
+
+Every register becomes its sky130_fd_sc_hd scan twin after the floorplan,
+with SCE on scan_en, and the chains are stitched by location after a first
+global placement. There are eight chains. Chains 0 to 6 hold the core_clk
+registers, balanced in length, and chain 7 the apb_clk registers, so no chain
+mixes clocks. A synchronizer's two stages stay next to each other on their
+chain, so a first stage never ends a chain. In the RTL scan_out is tied low
+until the chains are stitched. The two-lane layout of the floorplan run
+record has seven chains of 2,187 or 2,188 registers and 253 registers on
+chain 7. The one-lane chains have not been stitched yet.
+
+Sign-off times the block in two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - clocks
+     - resets
+   * - func
+     - 0 (case analysis)
+     - 0 (case analysis)
+     - 12.5 ns and 40 ns
+     - through the reset synchronizers
+   * - shift
+     - 1 (case analysis)
+     - input on core_clk, timed
+     - 50 ns both
+     - straight from the ports
+
+scan_mode switches the output of every reset synchronizer from its second
+stage to its port, so the tester drives the internal resets directly and
+holds them steady while the chains shift. In shift the reset ports are
+bounded to 25 ns instead of being timed.
+
+scan_en is not held by case analysis in shift. It is an input on core_clk
+with 20 ns of the 50 ns period for the tester's side, like scan_in, so the
+scan enable net and every clock gate's test enable are timed. The scan_in
+and scan_out ports get 40% of their clock's period for the tester's side in
+both modes (5 ns on core_clk and 16 ns on apb_clk in func).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+reset synchronizer (fec_reset_sync) in each clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - reset
+     - clock
+     - drives
+   * - u_core_rst_core
+     - core_rst_n
+     - core_clk
+     - frame control and the mover, and with u_apb_rst_core the rest of the core
+   * - u_apb_rst_core
+     - apb_rst_n
+     - core_clk
+     - abort of frame control and the mover, and with u_core_rst_core the rest of the core
+   * - u_apb_rst_apb
+     - apb_rst_n
+     - apb_clk
+     - the register block
+   * - u_core_rst_apb
+     - core_rst_n
+     - apb_clk
+     - CORE_READY and the register block's crossing ends
+
+The tile, the flag store, the syndrome unit and the lanes are reset by the
+AND of the two core_clk synchronizers, so an APB reset clears them as well
+and no half-swept group or loaded lane outlives the frame.
 
 Every crossing's two ends are cleared by both resets. In the core domain the
 crossing flops use the AND of core_rst_n and apb_rst_n, each through its own
 reset synchronizer on core_clk; on the APB side the same with apb_clk. A
 reset of one side therefore clears the toggles at both ends before either
 side is released, and no edge is seen afterwards.
+
+The minimum lengths are given in the interface document, section Resets.
+Inside the block every control register clears at the assertion, and the
+release takes two edges of each clock. The other domain, though, acts on a
+reset only at its own clock edges: the register block clears BUSY and sets
+ABORTED at an apb_clk edge, and the mover and frame control start their
+abort at a core_clk edge. Each length is therefore counted so that the other
+clock sees the reset at several edges while it is held, not only during the
+synchronizer's release. The 16 core_clk cycles of core_rst_n are 200 ns, five
+apb_clk periods. The 4 apb_clk cycles of apb_rst_n are 160 ns, 12.8 core_clk
+periods, which also holds the core's datapath in reset well past the cycle in
+which the mover sees the abort.
+
+A core reset alone clears frame control, the mover and the datapath at once,
+and the AXI valid and ready outputs with them. The frame memory port is reset
+with the core (core_rst_n is its ARESETn), so no burst outlives the reset. A
+write burst cut between its two beats can be left half written in frame
+memory. Columns already written back hold corrected data, and the rest of
+the frame is as received. On the APB side CORE_READY falls at once, which clears
+the register block's crossing ends. At its next apb_clk edge the register
+block clears BUSY and, if BUSY was set, sets ABORTED. The descriptor and
+IRQ_EN keep their values.
+
+An APB reset alone resets the register block and reaches the core as abort.
+Frame control drops the frame and stays in an aborting state until the mover
+is idle, and it sends no done. The mover issues nothing new, drops the reads
+it has queued but not yet offered, sends the W beats of every burst whose AW
+went out, discards the read data that still arrives and takes every
+response. A START accepted after the APB reset while the core still drains
+is kept pending in frame control and launches when the drain ends, so it is
+not lost, but its first read can come later than the start latency that the
+interface document gives.
+
+Both resets together reset everything. In shift the synchronizers are
+bypassed, so the lengths above count at the ports.
+
+Floorplan
+---------
+
+The block is an L. Its bounding box is 1.2 times as wide as it is high, and
+the north-east corner, 35% of the width by 40% of the height, is a notch left
+to a neighbouring block's buffer. The long arm runs along the south edge and
+the west arm rises at its west end:
+
+.. code-block:: none
+
+   +----------------------------------------+
+   | bank 7       | flag macro   |          |
+   |              |              |          |              notch
+   |--------------+--------------+          |
+   |                                        |
+   | lanes, frame control                   +----------------------+
+   |               +------------+  +--------------+  +-------------+
+   |               | bank 4     |  | bank 5       |  | bank 6      |
+   |               +------------+  +--------------+  +-------------+
+  AXI  mover                tile channel                           |
+   |                                                               |
+   +------------+  +------------+  +--------------+  +-------------+
+   | bank 0     |  | bank 1     |  | bank 2       |  | bank 3      |
+   +------------+--+------------+--+--------------+--+-------------+
+                 APB      clocks, resets, irq      scan
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized standard-cell area A, which is the
+netlist's area less the macros. The L covers the nine macros, a 30 um halo
+ring around each and the cells at 45% utilization of the rest:
+
+.. code-block:: none
+
+   L      = 1,728,974 um2 (8 banks of 479.78 x 397.5 um, flag macro of 455.3 x 446.46 um)
+          +   507,600 um2 (halo rings)
+          + A / 0.45
+   box    = L / (1 - 0.35 x 0.40) = L / 0.86
+   height = sqrt(box / 1.2), width = 1.2 x height
+
+At one lane A is 480,261 um2 (synthesis run record). That gives an L of
+3,303,821 um2 and a box of about 2,147 x 1,789 um with a 751 x 716 um notch.
+The sizes are then put on the grids. The core is a whole number of 0.46 um
+sites wide inside a 4.14 um margin, and rows start on a whole 2.72 um pitch
+from the die corner. Every SRAM's top edge must sit 0.8 to 1.5 um above a
+multiple of 6.9 um. That puts the core bottom at 10.88 um (south bank tops at
+408.38 um) and picks the row count nearest the target height whose core top
+does the same. The notch is snapped outwards onto the site and row grid.
+SYNTH_CELL_AREA in the layout settings holds A and is set again by the same
+rule at RTL freeze. The layout of the floorplan run record was made from the
+two-lane netlist (692,221 um2 of cells, 2,294.9 x 1,916.3 um). The one-lane
+outline has not been laid out yet.
+
+Macros
+~~~~~~
+
+Port 0 of both macros (din0, dout0, wmask0, clk0 and addr0[0]) lies on the
+bottom edge of the LEF and the rest of addr0 on the left edge. R0 therefore
+faces port 0 south and MX faces it north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - port 0 faces
+   * - banks 0 to 3
+     - south row on the core bottom, banks 0 and 3 flush with the west and east core edges, the others spread evenly
+     - MX
+     - north, into the tile channel
+   * - banks 4 to 6
+     - north row over banks 1 to 3, top edge the highest under the notch on the SRAM grid
+     - R0
+     - south, into the tile channel
+   * - bank 7
+     - west arm, flush with the west core edge and the core top
+     - R0
+     - south
+   * - flag macro
+     - east of bank 7 past a 60 um channel, flush with the core top
+     - R0
+     - south
+
+Channels
+~~~~~~~~
+
+The tile channel between the two bank rows is open at its west end. The
+mover sits there, beside the AXI pins, so the fill and write-back paths
+reach the banks without crossing a bank row. The lanes and frame control
+fill the west arm. Every other net between the channel and the south edge
+crosses the south row through its three gaps, and every net between the
+channel and the west arm above banks 4 and 5 crosses the north row through
+the gap between banks 4 and 5 or round the row's open west end. Rows within 30 um of a macro are
+cut, and pieces under 15 um are dropped.
+
+The south row is the tight cut. At two lanes the floorplan run record counts
+868 nets across it against 878 derated tracks in 122 um gaps. At one lane the
+outline rule leaves gaps of about 73 um and a tile channel of about 258 um,
+so the south row offers only about 525 derated tracks. The crossing count
+must be repeated on the one-lane placement. Soft blockages over the south
+gaps, which move the tile and APB logic there up into the channel, are the
+first remedy. The layout script refuses south gaps under 60 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - place
+     - pins
+   * - west, met3
+     - 600 um upwards from 10 um above the south banks' top edge, at the open end of the tile channel
+     - m_axi_*
+   * - south, met2
+     - gap of banks 0 and 1
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_clk, apb_rst_n
+   * - south, met2
+     - gap of banks 1 and 2
+     - apb_prdata, apb_pready, apb_pslverr, irq_done, core_clk, core_rst_n
+   * - south, met2
+     - gap of banks 2 and 3
+     - scan_en, scan_mode, scan_in, scan_out
+   * - north, east and the notch's two edges
+     -
+     - none
+
+The notch has no rows, a placement blockage and a routing blockage on every
+routing layer, and the power grid keeps out of it. The die stays the bounding
+box, so the DEF and the LEF written from it are rectangles, and the L exists
+only through these keep-outs.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - covers
+   * - met1
+     - 0.48
+     - every row
+     - standard-cell rails
+   * - met4
+     - 1.6
+     - 108.8
+     - the logic
+   * - met5
+     - 3.2
+     - 55.2
+     - the whole L; these straps are the block's supply pins
+
+Each met5 strap that crosses a macro's vccd1 or vssd1 met4 strip is joined
+to it by a via, so every bank meets about seven straps of each net on each of
+its two strips. Signals use met1 to met4, and met5 carries only the grid. The
+grid is sized for 3% drop with the straps fed at the die edge only, so it
+does not depend on where the top feeds it. The floorplan run record derives
+it by hand. The sign-off IR check has not been run.
