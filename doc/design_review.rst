@@ -1,0 +1,136 @@
+Gansu-FEC design review
+=======================
+
+Two reviews of the plan found the faults below, and every fix is now in the
+design. For each fault we give the failing case, the fix (or why there is none) and what
+covers it in the repository today. Bench runs are named by their plusargs,
+checks of the reference model's self-test (``python3 -m model.selftest``) by
+name, and unit tests by their folder under ``tests/unit`` and the row or
+step that holds the case. Where part of a fault is not covered yet, the last
+column says what is missing.
+
+The listed runs are those the sign-off bench runs: ``+test=workload
++lanes=1``, ``+test=registers +seed=3``, ``+test=core_reset +seed=4``,
+``+test=apb_reset +seed=5``, ``+test=both_resets +seed=6`` and ``+test=case
++case=sizes_512``. Other bench runs exist but are not in that list.
+
+Design review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - PUNC = 63, no flags and one byte error: BM ends with deg(Lambda) = 64, the Chien search often finds 64 roots, and the row is "corrected" to a codeword that was not sent.
+     - serious
+     - A row also fails when 2 (deg(Lambda) - rho) + rho > 64.
+     - ``+test=core_reset +seed=4``, whose limits frame has rows at 2e + rho = 64 (corrected) and 65 (failed), checked byte for byte. Self-test ``one_beyond_range`` and ``punc63_one_error``. Lane unit test, rows "2e+rho = 64", "2e+rho = 65" and "PUNC = 63, one error". At the top level the PUNC = 63 case (the punc63 frame) runs only in ``+test=more_cases`` and ``+test=axi_stress``, which are not listed runs.
+   * - R2
+     - 33 errors and no erasures, or a spurious root in a padding column: corrections are written before the row is found to fail.
+     - serious
+     - Each lane buffers up to 64 (column, value) pairs and issues them only after the failure rules have passed.
+     - ``+test=core_reset +seed=4`` (limits frame: rows of 33 errors and rows with roots in padding, whose expected bytes are the received ones). Self-test ``errors_33`` and ``spurious_padding_root``. Lane unit test, rows "33 errors" and "spurious root in padding".
+   * - R3
+     - LANES = 3 with 64 erasures in every row: sweep, correction and write-back reads all share one 32-bit read register.
+     - serious
+     - Separate sweep and service paths; the service path reads two banks a cycle, so write-back runs at one beat a cycle.
+     - ``python3 -m model.budget`` (busiest bank 1,376 accesses a period, schedule fits at one to three lanes) and self-test ``schedule_periodic``. ``+test=workload +lanes=1`` checks the write-back period cycle for cycle, but its rows carry about 32 erasures. Not yet covered: a bench run with 64 erasures in every row.
+   * - R4
+     - At three lanes the refill of stripe k + 2 misses its first row: 1,996 cycles of work in a 1,554-cycle window.
+     - serious
+     - Lane slots staggered at floor(r x 512 / LANES), each column refilled right behind its write-back, the flag half refilled once its last row has read it, and the stripe budget in the specification.
+     - ``python3 -m model.budget`` at LANES = 3 and read latency 64 (row 16(k + 2) has 294 cycles of slack) and self-test ``schedule_periodic``. ``+test=workload +lanes=1`` measures row_cycles over stripes 2 to 10 at read latency 64. The control unit test's smoke runs check the stripe period at LANES = 1, 2 and 3. No bench run covers three lanes at the top level, as the design has one.
+   * - R5
+     - 128 rows are no whole number of three-row periods, and the 3.5 ms frame time holds only at two lanes, so the throughput limits fail a correct design at one or three lanes.
+     - serious
+     - The goals bound row_cycles by 512/LANES rounded up (512, 256, 171) and project the frame time at two lanes only.
+     - The two goals of the sign-off limits, fed by the figures of ``+test=workload +lanes=1``. No complete sign-off run is recorded yet.
+   * - R6
+     - A reset of one side of a toggle crossing reruns a frame, raises irq_done, or starts a frame at address 0.
+     - serious
+     - Each reset also clears the other domain's end of every crossing; the core copies the descriptor at start.
+     - ``+test=core_reset +seed=4`` (core reset of 16 cycles in a write burst and in a read burst), ``+test=apb_reset +seed=5`` (APB reset of 4 cycles in a write burst), ``+test=both_resets +seed=6``, and ``+test=registers +seed=3`` (each reset at every cycle from the START write to the first read). Control unit test apb_regs, steps "core reset alone" and "apb reset alone". Not yet covered: a reset of either side alone after a completed frame with the block idle.
+   * - R7
+     - A core reset with reads and a half-sent write burst outstanding: stale beats land in the next frame.
+     - serious
+     - core_rst_n is ARESETn of the frame memory port, and every AXI valid and ready output is low during it.
+     - ``+test=core_reset +seed=4``: core reset in the middle of a write burst with the memory reset by core_rst_n, outputs watched during and two cycles after the reset, then the limits frame checked byte for byte. Control unit test mover, step "core reset in the middle of a job".
+   * - R8
+     - With scan_en constant in both modes, the scan enable net and the clock gates' test enables are never timed.
+     - serious
+     - Shift holds only scan_mode by case analysis; scan_en is a timed input in shift.
+     - Synthesis run record, section Equivalence and early sign-off: the constrained check passed in both modes. Not yet covered: sign-off timing in shift with the scan_en paths in its reports.
+   * - R9
+     - Two rows of four banks leave about 140 derated tracks for about 240 nets into the tile channel.
+     - serious
+     - The mover at the channel's open west end beside the AXI pins, three banks in the north row, bank 7 and the flag macro in the west arm, every crossing counted.
+     - Floorplan run record, sections Crossings of the bank rows and Global route, at two lanes. Not yet covered at one lane, where the south gaps narrow to about 73 um (specification, section Floorplan).
+   * - R10
+     - The last flag group (columns 248 to 254) is never written, so stripe k - 2's flags stand there.
+     - minor
+     - The transpose buffer flushes after column 254 with bit 7 clear.
+     - ``+test=core_reset +seed=4`` (limits frame: the last group changes between stripes 4 and 6 and between 5 and 7). Self-test ``cases_catch_faults`` (a stale or lost last group fails those rows). Tile unit test flags_tb.
+   * - R11
+     - PAD = 20 and a flag in a padding column: the erasure's root lies in padding and a good row fails.
+     - minor
+     - Flags in padding columns are ignored.
+     - ``+test=core_reset +seed=4`` (limits frame: flagged padding bytes with one error or 63 erasures). Self-test ``flagged_padding_with_error``. Lane unit test, row "flagged padding byte and one error".
+   * - R12
+     - SLVERR on a write-back, and done and the counts report success.
+     - minor
+     - STATUS.AXI_ERR (sticky) with ERR_ADDR, and the rows of that stripe count as failed.
+     - ``+test=apb_reset +seed=5`` (SLVERR on a data read) and ``+test=both_resets +seed=6`` (SLVERR on a write-back, under back-pressure and a stall). Self-test ``frame_axi_errors``. Control unit test mover, step "error responses".
+   * - R13
+     - The syndrome unit was planned at 7,500 cells against at least 9,300.
+     - minor
+     - Estimate raised to 12,000 and the channel sized from it.
+     - Synthesis run record, section Cells by unit: 12,950 cells at one lane.
+   * - R14
+     - Four banks with their gaps need a minimum row width that the 45% outline rule does not know.
+     - minor
+     - None to the rule; halos and gaps are chosen so the rows fit, and the layout script refuses gaps under 60 um.
+     - Floorplan run record, sections Outline and Floorplan check, at two lanes. At one lane the rule leaves gaps of about 73 um, but that outline has not been laid out yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The failure rules accept an uncorrectable row whose locator degree is below its BM length, such as a row with S_0 != 0 and S_1 to S_63 = 0 (L = 1, Lambda = 1).
+     - serious
+     - A row fails when L differs from deg(Lambda).
+     - Self-test ``length_rule``. Lane unit test, row "product of (x + alpha^i), i = 1 to 63". ``+test=core_reset +seed=4`` (limits frame, the row with only S_0 nonzero).
+   * - 2
+     - After a reset of one side alone, a START can be lost or an old done taken for a new frame.
+     - serious
+     - An APB reset aborts the core's frame (AXI drained, idle without done), and START is refused with PSLVERR while BUSY or while the core is in reset.
+     - ``+test=apb_reset +seed=5`` (APB reset in a write burst: every response taken, no done, port quiet). ``+test=registers +seed=3`` (APB reset at every APB cycle after START, START refused in core reset, core reset at every cycle in and after the START transfer). ``+test=core_reset +seed=4`` (START while BUSY refused). Control unit test apb_regs and its mutant apb_busy. Not yet covered: a START written while the core still drains after an APB reset.
+   * - 3
+     - The fixed row schedule has no rule for frame memory data that comes late.
+     - serious
+     - A row starts at its slot only when its syndromes are loaded; otherwise it waits, and every later slot moves by the same delay.
+     - ``+test=both_resets +seed=6`` runs the write error frame with back-pressure, a read latency of 256 cycles and a 4,000-cycle stall, and checks it byte for byte, so no row is lost. Not yet covered: a check that the later slots move by exactly the delay, such as the write-back period after a stall in the bench or a self-test of the model's schedule with a late fill.
+   * - 4
+     - Nothing forces padding columns to zero in the syndrome calculation.
+     - serious
+     - The syndrome unit uses zero for every padding column, whatever the tile holds.
+     - Tile unit test tile_tb at PAD 0, 20 and 190, against reference syndromes with zero in padding. Every case holds nonzero padding bytes, so ``+test=workload +lanes=1`` (PAD 20), ``+test=core_reset +seed=4`` (PAD 30) and ``+test=apb_reset +seed=5`` (PAD 12) cover it at the top level. Self-test ``cases_catch_faults`` (padding_garbage frame).
+   * - 5
+     - After an AXI read error, write-back overwrites good frame memory.
+     - serious
+     - A stripe with a read error is not written back.
+     - ``+test=apb_reset +seed=5`` (SLVERR on a data read of stripe 7: no write-back of that stripe, frame checked byte for byte). Self-test ``frame_axi_errors``. A flag read error at the top level runs only in ``+test=more_cases``, which is not a listed run.
