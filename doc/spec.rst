@@ -299,8 +299,9 @@ write-back start of stripe k.
      - 30
      - 30
 
-The sweep of stripe k + 2 waits for the syndrome unit, not for the refill,
-so the fill margin is large at every lane count. The 32-read limit costs the
+The sweep of stripe k + 2 waits for the syndrome unit rather than for the
+refill, which leaves the refill a margin at every lane count (465 cycles at
+LANES = 3). The 32-read limit costs the
 fill 30 cycles, well inside that margin. From four lanes on the schedule no
 longer fits: at LANES = 4, 5 and 6 rows are delayed from row 4 on, by 4, 107
 and 175 cycles.
