@@ -317,6 +317,16 @@ def case_padding_garbage():
     return frame
 
 
+def case_erasures_64():
+    """Every row at the code's limit with erasures alone, the lanes' longest
+    work: 64 flagged columns anywhere in the row, no puncturing or padding."""
+    descriptor = Descriptor(0x6000_0000, 0x6100_0000, 256)
+    frame = Frame(113, descriptor)
+    for row in range(descriptor.rows):
+        frame.put_random(row, PARITY, 0, CORRECTED)
+    return frame
+
+
 def error_frame(seed, frame_base, bitmap_base):
     frame = Frame(seed, Descriptor(frame_base, bitmap_base, 256, pad=12, punc=6))
     frame.fill_mixed()
@@ -365,6 +375,7 @@ CASES = {
     "axi_read_error": case_axi_read_error,
     "axi_flag_read_error": case_axi_flag_read_error,
     "axi_write_error": case_axi_write_error,
+    "erasures_64": case_erasures_64,
 }
 
 

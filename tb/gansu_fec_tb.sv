@@ -422,7 +422,7 @@ module gansu_fec_tb;
     real    core_period = 12.5;
     real    apb_period = 40.0;
     real    apb_phase = 7.3;
-    int     lanes = 2;
+    int     lanes = 1;
     int     seed = 1;
 
     // +inject=NAME spoils one input or bound so that its check can be seen to
@@ -1193,28 +1193,33 @@ module gansu_fec_tb;
     // ------------------------------------------------------------------
     // Tests
 
-    task automatic test_workload();
+    // last W beats of successive stripes, cycle for cycle, from stripe 2 on
+    task automatic check_period();
         int     wrong;
         longint expected;
         longint measured;
+
+        wrong = 0;
+        for (int k = 2; k + 1 < stripes; k++) begin
+            expected = ((16 * k + 31) * 512) / lanes - ((16 * k + 15) * 512) / lanes;
+            measured = memory.last_w_cycle[k + 1] - memory.last_w_cycle[k];
+            if (inject == "period" && k == 2) measured++;
+            if (measured != expected) begin
+                wrong++;
+                $display("     stripe %0d to %0d: %0d cycles, %0d expected", k, k + 1, measured, expected);
+            end
+        end
+        check(wrong == 0, $sformatf("%s: stripe write-back period", case_name), $sformatf("%0d stripe intervals off", wrong));
+    endtask
+
+    task automatic test_workload();
         longint span;
         longint frame_cycles;
 
         memory.read_latency = 64;
         serve(SERVE_RUN, "workload");
         if (fail_count > 0) return;
-
-        // periodic write-back
-        wrong = 0;
-        for (int k = 2; k + 1 < stripes; k++) begin
-            expected = ((16 * k + 31) * 512) / lanes - ((16 * k + 15) * 512) / lanes;
-            measured = memory.last_w_cycle[k + 1] - memory.last_w_cycle[k];
-            if (measured != expected) begin
-                wrong++;
-                $display("     stripe %0d to %0d: %0d cycles, %0d expected", k, k + 1, measured, expected);
-            end
-        end
-        check(wrong == 0, "workload: stripe write-back period", $sformatf("%0d stripe intervals off", wrong));
+        check_period();
 
         if (stripes < 11) begin
             fail("workload: fewer than 11 stripes, no row_cycles figure");
@@ -1510,8 +1515,9 @@ module gansu_fec_tb;
     endtask
 
     // both resets at their minimum lengths in a write burst of a 1024-row
-    // frame with padding and puncturing at their maxima, then the write error
-    // case under stress
+    // frame with padding and puncturing at their maxima, the write error case
+    // under stress, and a frame with 64 erasures in every row after the last
+    // core reset
     task automatic test_both_resets();
         serve(SERVE_LOAD, "sizes_1024_max");
         if (!case_loaded) return;
@@ -1568,6 +1574,14 @@ module gansu_fec_tb;
         irq_expect = 0;
         core_reset(16);
         check_aborted("core reset after the results were cleared");
+
+        // throughput with 64 erasures in every row, on a calm memory
+        memory.backpressure = 1'b0;
+        memory.read_latency = 64;
+        memory.write_latency = 2;
+        memory.stall_cycles = 0;
+        serve(SERVE_RUN, "erasures_64");
+        check_period();
     endtask
 
     task automatic test_registers_sweep();
@@ -1670,7 +1684,7 @@ module gansu_fec_tb;
         void'($value$plusargs("lanes=%d", lanes));
         void'($value$plusargs("seed=%d", seed));
         memory.seed = 32'(seed) * 32'h9E37_79B9;
-        if (lanes < 1 || lanes > 3) lanes = 2;
+        if (lanes < 1 || lanes > 3) lanes = 1;
         $display("test %s, core period %0.2f ns, APB period %0.1f ns, lanes %0d, seed %0d",
                  test_name, core_period, apb_period, lanes, seed);
 
