@@ -1,9 +1,10 @@
 // Frame tile: two 16-row stripes in eight 256x32 banks, column c in bank c mod 8.
-// The sweep path reads one word a cycle for the syndrome unit, four edges from its
-// address register to the syndrome input, and never reads a column before its fill
-// is written. The service path reads write-back columns in two engines, runs the
-// lanes' correction read-modify-writes and writes fill beats. Each bank serves, in
-// this order, the sweep, write-back reads, corrections and fills.
+// The sweep reads one word a cycle for the syndrome unit, four edges from its address
+// register to the syndrome input, and never reads a column before its fill is written.
+// Beside it we read write-back columns in two engines, run the lanes' correction
+// read-modify-writes and write fill beats. Each bank serves the sweep, write-back
+// reads, corrections and fills in that order, decided one cycle ahead into the port
+// register beside its macro.
 module fec_tile #(
     parameter LANES = 2
 ) (
@@ -52,7 +53,7 @@ module fec_tile #(
     genvar w;
     genvar n;
 
-    // Bank ports
+    // Bank ports, registered in each bank for the access of the next cycle
     wire [7:0]   bank_enable;
     wire [7:0]   bank_write;
     wire [31:0]  bank_mask;
@@ -61,7 +62,7 @@ module fec_tile #(
     wire [255:0] bank_read_data;
 
     // ------------------------------------------------------------------
-    // Sweep control and address register (edge 0)
+    // Sweep control, bank claim and address (edge 0)
 
     reg       sweep_active;
     reg       sweep_half_reg;
@@ -70,12 +71,16 @@ module fec_tile #(
     reg [7:0] filled_count0;
     reg [7:0] filled_count1;
 
+    reg       claim_valid;
+    reg [7:0] claim_col;
     reg       address_valid;
     reg [7:0] address_col;
-    reg [7:0] address_word;
 
-    wire [7:0] sweep_filled = sweep_half_reg ? filled_count1 : filled_count0;
-    wire       sweep_issue = sweep_active && (sweep_next < sweep_filled);
+    // A refill of the swept half stops the sweep in the same cycle, because the claim
+    // stage sees the filled count one cycle before the address is registered.
+    wire sweep_room = sweep_half_reg ? (sweep_next < filled_count1) : (sweep_next < filled_count0);
+    wire sweep_refill = fill_begin && fill_begin_half == sweep_half_reg;
+    wire sweep_issue = sweep_active && sweep_room && !sweep_refill;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -95,19 +100,25 @@ module fec_tile #(
         end
     end
 
+    // The claim holds the sweep's bank for the scheduling cycle. The bank's port
+    // register then holds the address at edge 0, alongside address_valid.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            claim_valid <= 1'b0;
+            claim_col <= 8'd0;
             address_valid <= 1'b0;
             address_col <= 8'd0;
-            address_word <= 8'd0;
         end else begin
-            address_valid <= sweep_issue;
-            if (sweep_issue) begin
-                address_col <= sweep_next;
-                address_word <= {sweep_half_reg, sweep_group_reg, sweep_next[7:3]};
-            end
+            claim_valid <= sweep_issue;
+            if (sweep_issue)
+                claim_col <= sweep_next;
+            address_valid <= claim_valid;
+            if (claim_valid)
+                address_col <= claim_col;
         end
     end
+
+    wire [7:0] claim_address = {sweep_half_reg, sweep_group_reg, claim_col[7:3]};
 
     // Sweep pipeline: macro latch (edge 1), bank read register (edge 2), mux (edge 3)
 
@@ -139,7 +150,7 @@ module fec_tile #(
         sweep_word <= bank_read_data[32*stage2_col[2:0] +: 32];
     end
 
-    assign sweep_busy = sweep_active | address_valid | stage1_valid | stage2_valid;
+    assign sweep_busy = sweep_active | claim_valid | address_valid | stage1_valid | stage2_valid;
 
     // Latency check: the syndrome input register adds the fourth edge.
     property sweep_latency_forward;
@@ -162,10 +173,10 @@ module fec_tile #(
     reg  [3:0]   writer_beats;
     reg  [5:0]   writer_next;
     reg  [255:0] writer_data;
+    reg  [1:0]   writer_blocked;
     wire [1:0]   writer_request;
     wire [1:0]   writer_grant;
     wire [1:0]   writer_counted;
-    wire [1:0]   writer_blocked;
 
     wire fill_writer = fill_col[0];
     wire fill_take_first = !writer_busy[fill_writer];
@@ -253,16 +264,20 @@ module fec_tile #(
     reg  [7:0]   engine_taken;
     reg  [7:0]   engine_have;
     reg  [255:0] engine_data;
+    reg  [1:0]   engine_blocked;
     reg  [1:0]   engine_read1_valid;
     reg  [3:0]   engine_read1_word;
     reg  [5:0]   engine_read1_bank;
     reg  [1:0]   engine_read2_valid;
     reg  [3:0]   engine_read2_word;
     reg  [5:0]   engine_read2_bank;
+    reg  [1:0]   engine_read3_valid;
+    reg  [3:0]   engine_read3_word;
+    reg  [5:0]   engine_read3_bank;
     wire [1:0]   engine_request;
     wire [1:0]   engine_grant;
-    wire [1:0]   engine_blocked;
     wire [1:0]   engine_reading;
+    wire [1:0]   engine_accept;
 
     reg wb_alloc;
     reg wb_out_engine;
@@ -301,10 +316,11 @@ module fec_tile #(
             wire [2:0] next = engine_next[3*e +: 3];
             wire [2:0] bank = engine_col[8*e +: 3];
             wire [3:0] taken = engine_taken[4*e +: 4];
-            wire       accept = wb_req_fire && wb_alloc == e;
             wire       deliver = wb_fire && wb_out_engine == e;
             wire [3:0] delivered = wb_out_beat ? 4'b1100 : 4'b0011;
             integer word;
+
+            assign engine_accept[e] = wb_req_fire && wb_alloc == e;
 
             // A word's slot is reused only after the beat that holds it has left.
             assign engine_reading[e] = engine_busy[e] && !next[2];
@@ -324,8 +340,11 @@ module fec_tile #(
                     engine_read2_valid[e] <= 1'b0;
                     engine_read2_word[2*e +: 2] <= 2'd0;
                     engine_read2_bank[3*e +: 3] <= 3'd0;
+                    engine_read3_valid[e] <= 1'b0;
+                    engine_read3_word[2*e +: 2] <= 2'd0;
+                    engine_read3_bank[3*e +: 3] <= 3'd0;
                 end else begin
-                    if (accept) begin
+                    if (engine_accept[e]) begin
                         engine_busy[e] <= 1'b1;
                         engine_half[e] <= wb_req_half;
                         engine_col[8*e +: 8] <= wb_req_col;
@@ -341,31 +360,37 @@ module fec_tile #(
                             engine_taken[4*e+word] <= 1'b1;
                         else if (deliver && delivered[word])
                             engine_taken[4*e+word] <= 1'b0;
-                        if (engine_read2_valid[e] && engine_read2_word[2*e +: 2] == word[1:0])
+                        if (engine_read3_valid[e] && engine_read3_word[2*e +: 2] == word[1:0])
                             engine_have[4*e+word] <= 1'b1;
                         else if (deliver && delivered[word])
                             engine_have[4*e+word] <= 1'b0;
                     end
 
+                    // port register (1), macro latch (2), bank read register (3)
                     engine_read1_valid[e] <= engine_grant[e];
                     engine_read1_word[2*e +: 2] <= next[1:0];
                     engine_read1_bank[3*e +: 3] <= bank;
                     engine_read2_valid[e] <= engine_read1_valid[e];
                     engine_read2_word[2*e +: 2] <= engine_read1_word[2*e +: 2];
                     engine_read2_bank[3*e +: 3] <= engine_read1_bank[3*e +: 3];
+                    engine_read3_valid[e] <= engine_read2_valid[e];
+                    engine_read3_word[2*e +: 2] <= engine_read2_word[2*e +: 2];
+                    engine_read3_bank[3*e +: 3] <= engine_read2_bank[3*e +: 3];
                 end
             end
 
             always @(posedge clk) begin
-                if (engine_read2_valid[e])
-                    engine_data[128*e + 32*engine_read2_word[2*e +: 2] +: 32] <= bank_read_data[32*engine_read2_bank[3*e +: 3] +: 32];
+                if (engine_read3_valid[e])
+                    engine_data[128*e + 32*engine_read3_word[2*e +: 2] +: 32] <= bank_read_data[32*engine_read3_bank[3*e +: 3] +: 32];
             end
         end
     endgenerate
 
     // ------------------------------------------------------------------
-    // Corrections: a lane slot holds a request until its bank takes the read, and
-    // the bank's own pipeline then forms the byte and writes it under the byte mask.
+    // Corrections: a lane slot holds a request until its bank takes the read. A bank
+    // runs one correction at a time, so its address, byte and value are held once
+    // while the read passes the port register, the macro and the read register, and
+    // the value is then turned into the byte to write under the byte mask.
 
     reg  [LANES-1:0]   slot_valid;
     reg  [LANES-1:0]   slot_half;
@@ -373,6 +398,7 @@ module fec_tile #(
     reg  [8*LANES-1:0] slot_col;
     reg  [8*LANES-1:0] slot_value;
     wire [LANES-1:0]   slot_grant;
+    wire [LANES-1:0]   slot_take = corr_valid & ~slot_valid;
 
     assign corr_ready = ~slot_valid;
 
@@ -385,7 +411,7 @@ module fec_tile #(
                     slot_row[4*n +: 4] <= 4'd0;
                     slot_col[8*n +: 8] <= 8'd0;
                     slot_value[8*n +: 8] <= 8'd0;
-                end else if (corr_valid[n] && !slot_valid[n]) begin
+                end else if (slot_take[n]) begin
                     slot_valid[n] <= 1'b1;
                     slot_half[n] <= corr_half[n];
                     slot_row[4*n +: 4] <= corr_row[4*n +: 4];
@@ -398,20 +424,14 @@ module fec_tile #(
         end
     endgenerate
 
-    // Per-bank correction pipeline: read in flight (two stages), then the byte to write
     reg  [7:0]  fix1_valid;
-    reg  [63:0] fix1_address;
-    reg  [15:0] fix1_byte;
-    reg  [63:0] fix1_value;
     reg  [7:0]  fix2_valid;
-    reg  [63:0] fix2_address;
-    reg  [15:0] fix2_byte;
-    reg  [63:0] fix2_value;
+    reg  [7:0]  fix3_valid;
     reg  [7:0]  fix_write_valid;
-    reg  [63:0] fix_write_address;
-    reg  [15:0] fix_write_byte;
-    reg  [63:0] fix_write_data;
-    wire [7:0]  fix_idle = ~(fix1_valid | fix2_valid | fix_write_valid);
+    reg  [63:0] fix_address;
+    reg  [15:0] fix_byte;
+    reg  [63:0] fix_value;
+    wire [7:0]  fix_busy = fix1_valid | fix2_valid | fix3_valid | fix_write_valid;
     wire [7:0]  fix_write_grant;
     wire [7:0]  lane_read_grant;
     wire [63:0] lane_read_address;
@@ -420,38 +440,29 @@ module fec_tile #(
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_fix
-            wire [7:0] old_byte = bank_read_data[32*b + 8*fix2_byte[2*b +: 2] +: 8];
+            wire [7:0] old_byte = bank_read_data[32*b + 8*fix_byte[2*b +: 2] +: 8];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     fix1_valid[b] <= 1'b0;
-                    fix1_address[8*b +: 8] <= 8'd0;
-                    fix1_byte[2*b +: 2] <= 2'd0;
-                    fix1_value[8*b +: 8] <= 8'd0;
                     fix2_valid[b] <= 1'b0;
-                    fix2_address[8*b +: 8] <= 8'd0;
-                    fix2_byte[2*b +: 2] <= 2'd0;
-                    fix2_value[8*b +: 8] <= 8'd0;
+                    fix3_valid[b] <= 1'b0;
                     fix_write_valid[b] <= 1'b0;
-                    fix_write_address[8*b +: 8] <= 8'd0;
-                    fix_write_byte[2*b +: 2] <= 2'd0;
-                    fix_write_data[8*b +: 8] <= 8'd0;
+                    fix_address[8*b +: 8] <= 8'd0;
+                    fix_byte[2*b +: 2] <= 2'd0;
+                    fix_value[8*b +: 8] <= 8'd0;
                 end else begin
                     fix1_valid[b] <= lane_read_grant[b];
-                    if (lane_read_grant[b]) begin
-                        fix1_address[8*b +: 8] <= lane_read_address[8*b +: 8];
-                        fix1_byte[2*b +: 2] <= lane_read_byte[2*b +: 2];
-                        fix1_value[8*b +: 8] <= lane_read_value[8*b +: 8];
-                    end
                     fix2_valid[b] <= fix1_valid[b];
-                    fix2_address[8*b +: 8] <= fix1_address[8*b +: 8];
-                    fix2_byte[2*b +: 2] <= fix1_byte[2*b +: 2];
-                    fix2_value[8*b +: 8] <= fix1_value[8*b +: 8];
-                    if (fix2_valid[b]) begin
+                    fix3_valid[b] <= fix2_valid[b];
+                    if (lane_read_grant[b]) begin
+                        fix_address[8*b +: 8] <= lane_read_address[8*b +: 8];
+                        fix_byte[2*b +: 2] <= lane_read_byte[2*b +: 2];
+                        fix_value[8*b +: 8] <= lane_read_value[8*b +: 8];
+                    end
+                    if (fix3_valid[b]) begin
                         fix_write_valid[b] <= 1'b1;
-                        fix_write_address[8*b +: 8] <= fix2_address[8*b +: 8];
-                        fix_write_byte[2*b +: 2] <= fix2_byte[2*b +: 2];
-                        fix_write_data[8*b +: 8] <= old_byte ^ fix2_value[8*b +: 8];
+                        fix_value[8*b +: 8] <= old_byte ^ fix_value[8*b +: 8];
                     end else if (fix_write_grant[b]) begin
                         fix_write_valid[b] <= 1'b0;
                     end
@@ -461,61 +472,94 @@ module fec_tile #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // Hazards
+    // Hazards, registered for the next cycle
 
     // A write-back read waits for corrections of its half still in flight at its bank
-    // and for lane slots on its column, so it never reads a byte before its fix.
+    // and for lane slots on its column, so it never reads a byte before its fix. The
+    // flag is formed from the engine's next column and counts corrections taken in
+    // this cycle, and it lags one cycle behind a finished write, which only delays.
     generate
         for (e = 0; e < 2; e = e + 1) begin : g_engine_hazard
-            wire [7:0] col = engine_col[8*e +: 8];
-            wire       half = engine_half[e];
-            wire [2:0] bank = col[2:0];
-            wire       bank_pending = (fix1_valid[bank] && fix1_address[8*bank+7] == half)
-                                   || (fix2_valid[bank] && fix2_address[8*bank+7] == half)
-                                   || (fix_write_valid[bank] && fix_write_address[8*bank+7] == half);
-            reg        slot_pending;
-            integer    lane;
+            reg [1:0] pending;
+            integer   side;
+            integer   lane;
 
+            // side 0 is the column held, side 1 the column offered
             always @(*) begin
-                slot_pending = 1'b0;
-                for (lane = 0; lane < LANES; lane = lane + 1) begin
-                    if (slot_valid[lane] && slot_half[lane] == half && slot_col[8*lane +: 8] == col)
-                        slot_pending = 1'b1;
+                for (side = 0; side < 2; side = side + 1) begin : check
+                    reg [7:0] col;
+                    reg       half;
+                    col = (side == 1) ? wb_req_col : engine_col[8*e +: 8];
+                    half = (side == 1) ? wb_req_half : engine_half[e];
+                    pending[side] = fix_busy[col[2:0]] && fix_address[8*col[2:0]+7] == half;
+                    for (lane = 0; lane < LANES; lane = lane + 1) begin
+                        if (slot_valid[lane] && slot_half[lane] == half && slot_col[8*lane +: 8] == col)
+                            pending[side] = 1'b1;
+                        if (slot_take[lane] && corr_half[lane] == half && corr_col[8*lane +: 8] == col)
+                            pending[side] = 1'b1;
+                    end
                 end
             end
 
-            assign engine_blocked[e] = bank_pending || slot_pending;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    engine_blocked[e] <= 1'b0;
+                else
+                    engine_blocked[e] <= engine_accept[e] ? pending[1] : pending[0];
+            end
         end
     endgenerate
 
-    // A fill word waits while a write-back engine still has reads of that column to issue.
+    // A fill word waits while a write-back engine still has reads of that column to
+    // issue, counting an engine that takes the column in this cycle.
     generate
         for (w = 0; w < 2; w = w + 1) begin : g_writer_hazard
-            wire [7:0] col = writer_col[8*w +: 8];
-            wire       half = writer_half[w];
-            wire       hit0 = engine_reading[0] && engine_half[0] == half && engine_col[7:0] == col;
-            wire       hit1 = engine_reading[1] && engine_half[1] == half && engine_col[15:8] == col;
+            wire      first = fill_fire && fill_writer == w && !fill_beat;
+            reg [1:0] hit;
+            integer   side;
 
-            assign writer_blocked[w] = hit0 || hit1;
+            // side 0 is the column held, side 1 the column offered
+            always @(*) begin
+                for (side = 0; side < 2; side = side + 1) begin : check
+                    reg [7:0] col;
+                    reg       half;
+                    col = (side == 1) ? fill_col : writer_col[8*w +: 8];
+                    half = (side == 1) ? fill_half : writer_half[w];
+                    hit[side] = (engine_reading[0] && engine_half[0] == half && engine_col[7:0] == col)
+                             || (engine_reading[1] && engine_half[1] == half && engine_col[15:8] == col)
+                             || (wb_req_fire && wb_req_half == half && wb_req_col == col);
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    writer_blocked[w] <= 1'b0;
+                else
+                    writer_blocked[w] <= first ? hit[1] : hit[0];
+            end
         end
     endgenerate
 
     // ------------------------------------------------------------------
     // Bank scheduling: sweep, write-back reads, corrections, fills
 
-    wire [7:0] sweep_banks = address_valid ? (8'd1 << address_col[2:0]) : 8'd0;
+    // Every request below comes from registers, and the winner of each bank goes into
+    // that bank's port register for the macro to latch at the following edge.
+    wire [7:0] sweep_banks = claim_valid ? (8'd1 << claim_col[2:0]) : 8'd0;
     wire [7:0] engine0_banks = engine_request[0] ? (8'd1 << engine_col[2:0]) : 8'd0;
     wire [7:0] engine1_banks = engine_request[1] ? (8'd1 << engine_col[10:8]) : 8'd0;
-    wire [7:0] taken_sweep = sweep_banks;
-    wire [7:0] taken_engine = taken_sweep | engine0_banks | engine1_banks;
-    wire [7:0] taken_fix = taken_engine | fix_write_valid | lane_read_grant;
+    wire [7:0] writer0_banks = writer_request[0] ? (8'd1 << writer_col[2:0]) : 8'd0;
+    wire [7:0] writer1_banks = writer_request[1] ? (8'd1 << writer_col[10:8]) : 8'd0;
+    wire [7:0] taken_engine = sweep_banks | engine0_banks | engine1_banks;
 
-    assign engine_grant[0] = engine_request[0] && !taken_sweep[engine_col[2:0]];
-    assign engine_grant[1] = engine_request[1] && !(taken_sweep[engine_col[10:8]] || engine0_banks[engine_col[10:8]]);
+    assign engine_grant[0] = engine_request[0] && !sweep_banks[engine_col[2:0]];
+    assign engine_grant[1] = engine_request[1] && !(sweep_banks[engine_col[10:8]] || engine0_banks[engine_col[10:8]]);
     assign fix_write_grant = fix_write_valid & ~taken_engine;
 
-    // Lane reads: the lowest lane wins a bank whose correction pipeline is idle.
-    reg [7:0]         lane_grant_banks;
+    // Lane reads: the lowest lane wins a bank whose correction pipeline is idle. A bank
+    // that a lane wants is closed to fills even when the write-back holds it, which
+    // keeps the fill grant clear of the lane grant.
+    reg [7:0]         lane_want_banks;
     reg [LANES-1:0]   slot_grant_reg;
     reg [63:0]        lane_address_reg;
     reg [15:0]        lane_byte_reg;
@@ -523,18 +567,17 @@ module fec_tile #(
     integer           lane;
 
     always @(*) begin
-        lane_grant_banks = 8'd0;
+        lane_want_banks = 8'd0;
         slot_grant_reg = {LANES{1'b0}};
         lane_address_reg = 64'd0;
         lane_byte_reg = 16'd0;
         lane_value_reg = 64'd0;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             if (slot_valid[lane]
-                && fix_idle[slot_col[8*lane +: 3]]
-                && !taken_engine[slot_col[8*lane +: 3]]
-                && !lane_grant_banks[slot_col[8*lane +: 3]]) begin
-                lane_grant_banks[slot_col[8*lane +: 3]] = 1'b1;
-                slot_grant_reg[lane] = 1'b1;
+                && !fix_busy[slot_col[8*lane +: 3]]
+                && !lane_want_banks[slot_col[8*lane +: 3]]) begin
+                lane_want_banks[slot_col[8*lane +: 3]] = 1'b1;
+                slot_grant_reg[lane] = !taken_engine[slot_col[8*lane +: 3]];
                 lane_address_reg[8*slot_col[8*lane +: 3] +: 8] = {slot_half[lane], slot_row[4*lane+2 +: 2], slot_col[8*lane+3 +: 5]};
                 lane_byte_reg[2*slot_col[8*lane +: 3] +: 2] = slot_row[4*lane +: 2];
                 lane_value_reg[8*slot_col[8*lane +: 3] +: 8] = slot_value[8*lane +: 8];
@@ -542,63 +585,50 @@ module fec_tile #(
         end
     end
 
-    assign lane_read_grant = lane_grant_banks;
+    assign lane_read_grant = lane_want_banks & ~taken_engine;
     assign slot_grant = slot_grant_reg;
     assign lane_read_address = lane_address_reg;
     assign lane_read_byte = lane_byte_reg;
     assign lane_read_value = lane_value_reg;
 
+    wire [7:0] taken_fix = taken_engine | fix_write_valid | lane_want_banks;
+
     assign writer_grant[0] = writer_request[0] && !taken_fix[writer_col[2:0]];
     assign writer_grant[1] = writer_request[1] && !taken_fix[writer_col[10:8]];
 
-    // Bank port multiplexers
+    // Next access of each bank. Writer 0 holds even columns and writer 1 odd ones, so
+    // bank b hears only writer b mod 2. Mask and data are don't-care on a read and
+    // follow the write sources alone.
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_port
-            reg        enable;
-            reg        write;
-            reg [3:0]  mask;
-            reg [7:0]  address;
-            reg [31:0] data;
+            localparam W = b % 2;
+
+            wire       writer_here = (W == 1) ? writer1_banks[b] : writer0_banks[b];
+            wire [2:0] writer_word = writer_next[3*W +: 3];
+            wire [7:0] writer_address = {writer_half[W], writer_word[1:0], writer_col[8*W+3 +: 5]};
+            reg  [7:0] address;
 
             always @(*) begin
-                enable = 1'b1;
-                write = 1'b0;
-                mask = 4'b0000;
-                address = 8'd0;
-                data = 32'd0;
-                if (sweep_banks[b]) begin
-                    address = address_word;
-                end else if (engine0_banks[b]) begin
+                if (sweep_banks[b])
+                    address = claim_address;
+                else if (engine0_banks[b])
                     address = {engine_half[0], engine_next[1:0], engine_col[7:3]};
-                end else if (engine1_banks[b]) begin
+                else if (engine1_banks[b])
                     address = {engine_half[1], engine_next[4:3], engine_col[15:11]};
-                end else if (fix_write_valid[b]) begin
-                    write = 1'b1;
-                    mask = 4'b0001 << fix_write_byte[2*b +: 2];
-                    address = fix_write_address[8*b +: 8];
-                    data = {4{fix_write_data[8*b +: 8]}};
-                end else if (lane_read_grant[b]) begin
+                else if (fix_write_valid[b])
+                    address = fix_address[8*b +: 8];
+                else if (lane_want_banks[b])
                     address = lane_read_address[8*b +: 8];
-                end else if (writer_grant[0] && writer_col[2:0] == b) begin
-                    write = 1'b1;
-                    mask = 4'b1111;
-                    address = {writer_half[0], writer_next[1:0], writer_col[7:3]};
-                    data = writer_data[32*writer_next[1:0] +: 32];
-                end else if (writer_grant[1] && writer_col[10:8] == b) begin
-                    write = 1'b1;
-                    mask = 4'b1111;
-                    address = {writer_half[1], writer_next[4:3], writer_col[15:11]};
-                    data = writer_data[128 + 32*writer_next[4:3] +: 32];
-                end else begin
-                    enable = 1'b0;
-                end
+                else
+                    address = writer_address;
             end
 
-            assign bank_enable[b] = enable;
-            assign bank_write[b] = write;
-            assign bank_mask[4*b +: 4] = mask;
+            assign bank_enable[b] = taken_fix[b] || writer_here;
+            assign bank_write[b] = !taken_engine[b] && (fix_write_valid[b] || (!lane_want_banks[b] && writer_here));
+            assign bank_mask[4*b +: 4] = fix_write_valid[b] ? (4'b0001 << fix_byte[2*b +: 2]) : 4'b1111;
             assign bank_address[8*b +: 8] = address;
-            assign bank_write_data[32*b +: 32] = data;
+            assign bank_write_data[32*b +: 32] = fix_write_valid[b] ? {4{fix_value[8*b +: 8]}}
+                                                                    : writer_data[128*W + 32*writer_word[1:0] +: 32];
         end
     endgenerate
 
