@@ -377,7 +377,8 @@ The descriptor (FRAME_BASE, BITMAP_BASE, GEOMETRY) is copied at an accepted
 START. Writing it while BUSY is allowed and takes effect at the next START.
 
 The core starts reading frame memory within 20 core_clk cycles plus 3 apb_clk
-cycles of the START write. DONE is set within 3 apb_clk cycles of the last
+cycles of the START write. A START accepted while the core still drains after
+an APB reset is held until the drain ends, so its first read may come later. DONE is set within 3 apb_clk cycles of the last
 write response of the frame.
 
 Requests that meet

@@ -75,8 +75,9 @@ planned 38,000 cells is that of one lane (43,442, 14% over), so the plan's
 LANES is 1. The locked limits set 76,000 cells, and sign-off lets the
 synthesized netlist hold 1.5 times that, buffers and ties aside, so every lane
 count passes its size check (at two lanes ``signoff run --only size`` counted
-63,470 logic cells of 64,424 and passed). The top's default is
-still LANES = 2, and the Makefile follows it, so the change of plan takes an
+63,470 logic cells of 64,424 and passed). At the time of this run the
+top's default was still LANES = 2; the top now gives LANES = 1, and the
+Makefile follows it, so the change of plan took an
 edit of the top.
 
 .. list-table:: Totals
