@@ -20,3 +20,10 @@ EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
 
 # Simulation
 SIM_TOOL = $(POPPY) sim
+
+# Four-state simulation of the RTL and of a netlist with the kit's cell models
+FOUR_STATE_SIM = $(POPPY) sim --top four_state_tb --threads $(THREADS)
+FOUR_STATE_NETLIST_SIM = $(POPPY) sim --top four_state_tb -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
+
+# Scan shift through a stitched netlist
+SCAN_SHIFT_SIM = $(POPPY) sim --top scan_shift_tb -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
