@@ -146,3 +146,15 @@ early-placed: $(LAYOUT_DIR)/5_place.def
 check-placed: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
 		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log
+
+# Scan shift through every chain of the placed netlist
+scan-shift: $(PLACED_NETLIST)
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(PLACED_NETLIST) \
+		$(dir $(PLACED_DB))scan_chains.txt build/verif/scan_shift
+
+# No unknown control output once both resets have acted, in the RTL and the synthesized netlist
+four-state: $(SYNTH_DIR)/gansu_fec.v
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
+		RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh build/verif/four_state $<
+
+.PHONY: scan-shift four-state
