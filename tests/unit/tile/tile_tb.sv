@@ -434,6 +434,78 @@ module tile_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Handshakes in one cycle: a correction on lane 0, a write-back request and the first
+    // fill beat of one column. Each is offered only once all of them are ready, and the
+    // reference takes them in the order the tile must honour: the correction, then the
+    // write-back read, then the fill.
+
+    task automatic together(input bit half, input int col, input bit with_corr, input int row);
+        logic [63:0] data;
+        logic [63:0] beat0;
+        logic [63:0] beat1;
+        logic [7:0]  value;
+        for (int i = 0; i < 8; i++)
+            data[8*i +: 8] = $urandom;
+        value = $urandom % 255 + 1;
+        align();
+        fill_half <= half;
+        fill_col <= col[7:0];
+        fill_beat <= 1'b0;
+        fill_data <= data;
+        wb_req_half <= half;
+        wb_req_col <= col[7:0];
+        lane_half[0] <= half;
+        lane_row[0] <= row[3:0];
+        lane_col[0] <= col[7:0];
+        lane_value[0] <= value;
+        #1;
+        while (!(fill_ready && wb_req_ready && (corr_ready[0] || !with_corr)))
+            next_cycle();
+        @(negedge clk);
+        fill_valid <= 1'b1;
+        wb_req_valid <= 1'b1;
+        lane_valid[0] <= with_corr;
+        #1;
+        if (!(fill_ready && wb_req_ready && (corr_ready[0] || !with_corr)))
+            fail("handshakes not ready together");
+        if (with_corr) begin
+            tile_mem[half][row][col] ^= value;
+            corrections++;
+        end
+        for (int i = 0; i < 8; i++) begin
+            beat0[8*i +: 8] = tile_mem[half][i][col];
+            beat1[8*i +: 8] = tile_mem[half][8 + i][col];
+        end
+        wb_expected.push_back(beat0);
+        wb_expected.push_back(beat1);
+        for (int i = 0; i < 8; i++)
+            tile_mem[half][i][col] = data[8*i +: 8];
+        @(negedge clk);
+        fill_valid <= 1'b0;
+        wb_req_valid <= 1'b0;
+        lane_valid[0] <= 1'b0;
+    endtask
+
+    // Write-back and refill with each request and its column's first fill beat in one
+    // cycle. A correction of the column goes in just ahead, so the write-back read waits
+    // for it while the fill is ready, or in the same cycle as both.
+    task automatic writeback_and_refill_together(input bit half);
+        begin_fill(half);
+        for (int col = 0; col < 255; col++) begin
+            if (col < 64) begin
+                if (col % 4 == 1)
+                    send_corr(0, half, col % 16, col, 8'h3c);
+                together(half, col, col % 4 == 2, col % 8);
+            end else begin
+                send_fill(half, col, 1'b0);
+            end
+            send_fill(half, col, 1'b1);
+        end
+        while (wb_expected.size() != 0)
+            @(posedge clk);
+    endtask
+
+    // ------------------------------------------------------------------
     // Sequence
 
     initial begin : main
@@ -455,6 +527,8 @@ module tile_tb;
             start_cycle = cycle;
             fill_half_all(1'b0, 0);
             $display("tile: 255 fill columns at full rate in %0d cycles", cycle - start_cycle);
+            if (cycle - start_cycle > 4 * 255)
+                fail("fill slower than one column every 4 cycles");
         end
         begin_fill(1'b0);
         fork
@@ -528,11 +602,18 @@ module tile_tb;
             while (wb_expected.size() != 0)
                 @(posedge clk);
             $display("tile: 64 write-back columns at full rate in %0d cycles", cycle - start_cycle);
+            if (cycle - start_cycle > 4 * 64)
+                fail("write-back slower than one column every 4 cycles");
         end
 
         // the refilled half 0
         for (int group = 0; group < 4; group++)
             sweep_and_check(1'b0, group);
+
+        // write-back, correction and refill of half 1 in one cycle, then its new contents
+        writeback_and_refill_together(1'b1);
+        for (int group = 0; group < 4; group++)
+            sweep_and_check(1'b1, group);
 
         repeat (10) @(posedge clk);
         $display("tile: %0d sweep words, %0d syndromes, %0d write-back beats, %0d corrections",
