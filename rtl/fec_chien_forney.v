@@ -45,6 +45,8 @@ module fec_chien_forney (
     reg         issue;
     reg  [6:0]  shifts;
     reg         fail_q;
+    reg  [6:0]  held;
+    reg  [6:0]  skip;
 
     // ------------------------------------------------------------------
     // evaluator registers
@@ -191,8 +193,9 @@ module fec_chien_forney (
     // ------------------------------------------------------------------
     // correction buffer: entry 0 takes new values, entry 63 is offered
 
-    wire        head_nonzero;
-    wire        offer = issue && !fail_q && head_nonzero;
+    // The buffer holds no valid bits. Its contents are whatever the last row or
+    // power-up left, so only the last held entries of the 64 shifts are offered.
+    wire        offer = issue && !fail_q && (skip == 7'd0);
     wire        shift_out = issue && (!offer || corr_ready);
     wire        buf_gclk;
 
@@ -216,19 +219,13 @@ module fec_chien_forney (
                 assign feed = entry[i - 1];
             end
 
-            always @(posedge buf_gclk or negedge rst_n) begin
-                if (!rst_n) begin
-                    entry_q <= 16'd0;
-                end else begin
-                    entry_q <= feed;
-                end
+            always @(posedge buf_gclk) begin
+                entry_q <= feed;
             end
 
             assign entry[i] = entry_q;
         end
     endgenerate
-
-    assign head_nonzero = entry[63][7:0] != 8'd0;
 
     // ------------------------------------------------------------------
     // control
@@ -253,6 +250,8 @@ module fec_chien_forney (
             issue <= 1'b0;
             shifts <= 7'd0;
             fail_q <= 1'b0;
+            held <= 7'd0;
+            skip <= 7'd0;
             v1 <= 1'b0;
             end1 <= 1'b0;
             v2 <= 1'b0;
@@ -292,14 +291,22 @@ module fec_chien_forney (
                 end
             end
 
+            if (found) begin
+                held <= held + 7'd1;
+            end
+
             if (verdict) begin
                 fail_q <= fail_now;
                 issue <= 1'b1;
                 shifts <= 7'd0;
+                skip <= 7'd64 - held - {6'd0, found};
             end
 
             if (shift_out) begin
                 shifts <= shifts + 7'd1;
+                if (skip != 7'd0) begin
+                    skip <= skip - 7'd1;
+                end
                 if (shifts == 7'd63) begin
                     issue <= 1'b0;
                     done_valid <= 1'b1;
@@ -319,6 +326,7 @@ module fec_chien_forney (
                 pos <= 8'd0;
                 roots <= 8'd0;
                 pad_hit <= 1'b0;
+                held <= 7'd0;
             end
         end
     end
