@@ -179,21 +179,35 @@ module fec_lane (
         end
     end
 
-    always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(handover && bm_busy))
-                else $error("stage 1 still busy 512 cycles after row_start");
-            assert (!(handover && cf_busy))
-                else $error("stage 2 still busy with the previous row");
-            assert (!(cf_busy && (stage2_age >= 10'd513)))
-                else $error("row not done 1024 cycles after row_start");
-            assert (!(row_start && timing))
-                else $error("row_start less than 512 cycles after the previous one");
-            assert (!(row_start && (synd_count != 7'd64)))
-                else $error("row_start with the syndrome buffer not full");
-            assert (!(synd_load && (synd_count == 7'd64)))
-                else $error("syndrome load into a full buffer");
-        end
-    end
+    property stage1_in_time;
+        @(posedge clk) disable iff (!rst_n) !(handover && bm_busy);
+    endproperty
+
+    property stage2_free;
+        @(posedge clk) disable iff (!rst_n) !(handover && cf_busy);
+    endproperty
+
+    property row_in_time;
+        @(posedge clk) disable iff (!rst_n) !(cf_busy && (stage2_age >= 10'd513));
+    endproperty
+
+    property start_spacing;
+        @(posedge clk) disable iff (!rst_n) !(row_start && timing);
+    endproperty
+
+    property start_when_loaded;
+        @(posedge clk) disable iff (!rst_n) !(row_start && (synd_count != 7'd64));
+    endproperty
+
+    property load_when_free;
+        @(posedge clk) disable iff (!rst_n) !(synd_load && (synd_count == 7'd64));
+    endproperty
+
+    assert property (stage1_in_time) else $error("stage 1 still busy 512 cycles after row_start");
+    assert property (stage2_free) else $error("stage 2 still busy with the previous row");
+    assert property (row_in_time) else $error("row not done 1024 cycles after row_start");
+    assert property (start_spacing) else $error("row_start less than 512 cycles after the previous one");
+    assert property (start_when_loaded) else $error("row_start with the syndrome buffer not full");
+    assert property (load_when_free) else $error("syndrome load into a full buffer");
 
 endmodule

@@ -88,11 +88,17 @@ module gansu_fec #(
         .rst_out_n (core_rst_apb_n)
     );
 
+    // The ports also assert the internal resets directly, as the synchronizers'
+    // own clear does, so a reset is low from its port's first low level and not
+    // only from the next clock edge. Release still waits for the synchronizer.
+    wire core_rst_int_n = core_rst_sync_n & core_rst_n;
+    wire apb_rst_int_n = apb_rst_sync_n & apb_rst_n;
+
     // An APB reset abandons the frame. The datapath units are reset by it as
     // well, so that no half-swept group or loaded lane outlives the frame.
     // The mover and frame control see it only as abort, and drain the bus.
     wire abort = ~apb_rst_core_n;
-    wire core_xrst_n = core_rst_sync_n & apb_rst_core_n;
+    wire core_xrst_n = core_rst_int_n & apb_rst_core_n & apb_rst_n;
 
     // ------------------------------------------------------------------
     // nets
@@ -188,7 +194,7 @@ module gansu_fec #(
 
     fec_apb_regs u_regs (
         .apb_clk          (apb_clk),
-        .rst_n            (apb_rst_sync_n),
+        .rst_n            (apb_rst_int_n),
         .core_ready       (core_rst_apb_n),
         .apb_psel         (apb_psel),
         .apb_penable      (apb_penable),
@@ -219,7 +225,7 @@ module gansu_fec #(
         .LANES (LANES)
     ) u_frame_ctrl (
         .clk                 (core_clk),
-        .rst_n               (core_rst_sync_n),
+        .rst_n               (core_rst_int_n),
         .crossing_rst_n      (core_xrst_n),
         .abort               (abort),
         .start_toggle        (start_toggle),
@@ -272,7 +278,7 @@ module gansu_fec #(
 
     fec_mover u_mover (
         .clk                 (core_clk),
-        .rst_n               (core_rst_sync_n),
+        .rst_n               (core_rst_int_n),
         .cfg_frame_base      (cfg_frame_base),
         .cfg_bitmap_base     (cfg_bitmap_base),
         .cfg_rows_code       (cfg_rows_code),
