@@ -1,14 +1,31 @@
-# Global routing on met1 to met4, with the congestion report and timing on routed estimates
+# Global routing on met1 to met4, repair on routed estimates at both corners, antenna repair
 
-set_thread_count $::env(THREADS)
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-read_db $::env(LAYOUT_DIR)/5_place.odb
-read_sdc $::env(SDC_FILE)
+source flow/corners.tcl
+read_db $::env(LAYOUT_DIR)/6_cts.odb
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+# scan_en stays free, so that shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The notch obstruction on met1 is wide metal to the checker, so the rails that end at its
+# edge are 0.14 um short of the 0.28 um that wide metal needs. Move its west edge a site east.
+set block [ord::get_db_block]
+set setback [expr {round($::env(NOTCH_MET1_SETBACK) * [$block getDbUnitsPerMicron])}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "met1"} {
+        continue
+    }
+    set bounds [list [expr {[$box xMin] + $setback}] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer met1] {*}$bounds
+}
 
 # Capacity kept back for the detailed router, most on the crowded lower layers
 set_global_routing_layer_adjustment met1 $::env(GRT_ADJUST_MET1)
@@ -17,15 +34,40 @@ set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
 set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
 
 global_route -allow_congestion -verbose \
-    -congestion_report_file $::env(LAYOUT_DIR)/6_groute_congestion.rpt \
-    -guide_file $::env(LAYOUT_DIR)/6_groute.guide
+    -congestion_report_file $::env(LAYOUT_DIR)/7_groute_congestion.rpt
 
+# Repair on the routes
 estimate_parasitics -global_routing
-report_worst_slack -max > $::env(LAYOUT_DIR)/6_groute_timing.rpt
-report_worst_slack -min >> $::env(LAYOUT_DIR)/6_groute_timing.rpt
-report_tns >> $::env(LAYOUT_DIR)/6_groute_timing.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
-    -digits 3 > $::env(LAYOUT_DIR)/6_groute_paths.rpt
+report_worst_slack -max > $::env(LAYOUT_DIR)/7_groute_timing.rpt
+report_worst_slack -min >> $::env(LAYOUT_DIR)/7_groute_timing.rpt
 
-write_db $::env(LAYOUT_DIR)/6_groute.odb
-write_def $::env(LAYOUT_DIR)/6_groute.def
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+# The SRAM input pins carry a gate area in the kit's LEF copies, so nets into them count too.
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(LAYOUT_DIR)/7_groute_antennas.rpt
+global_connect
+
+# Reports
+estimate_parasitics -global_routing
+set report $::env(LAYOUT_DIR)/7_groute_timing.rpt
+set stream [open $report a]
+puts $stream "after repair"
+close $stream
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+    -digits 3 > $::env(LAYOUT_DIR)/7_groute_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast >> $::env(LAYOUT_DIR)/7_groute_paths.rpt
+
+write_guides $::env(LAYOUT_DIR)/7_groute.guide
+write_db $::env(LAYOUT_DIR)/7_groute.odb
+write_def $::env(LAYOUT_DIR)/7_groute.def

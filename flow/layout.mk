@@ -1,5 +1,6 @@
-# Layout from floorplan to global route. Each stage reads the checkpoint of the one before.
-#   make -f flow/layout.mk groute           the whole run, into build/layout
+# Layout from floorplan to GDS. Each stage reads the checkpoint of the one before.
+#   make -f flow/layout.mk layout           floorplan to global route, with its checks
+#   make -f flow/layout.mk finish           clock tree to the final database and GDS
 #   make -f flow/layout.mk place LAYOUT_DIR=build/layout_dev/run NETLIST=...
 
 include flow/settings.mk
@@ -8,6 +9,7 @@ include flow/settings.mk
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 PYTHON   ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
 SHELL := /bin/bash
 L := $(LAYOUT_DIR)
@@ -22,17 +24,25 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(L)/run_times.txt
 endef
 
-.PHONY: layout floorplan scan_swap pdn scan_stitch place groute picture check_floorplan crossings
+.PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
+	final_picture check_floorplan crossings
 
 layout: groute picture check_floorplan crossings
+finish: gds final_picture
 
 floorplan: $(L)/1_floorplan.odb
 scan_swap: $(L)/2_scan_swap.odb
 pdn: $(L)/3_pdn.odb
 scan_stitch: $(L)/4_scan_stitch.odb
 place: $(L)/5_place.odb
-groute: $(L)/6_groute.odb
+cts: $(L)/6_cts.odb
+groute: $(L)/7_groute.odb
+route: $(L)/8_route.odb
+eco: $(L)/9_eco.odb
+final: $(L)/10_final.odb
+gds: $(L)/10_final.gds
 picture: $(L)/layout.png
+final_picture: $(L)/final.png
 
 $(L)/1_floorplan.odb: flow/floorplan.tcl flow/settings.mk $(NETLIST)
 	$(call run_stage,1_floorplan,floorplan.tcl)
@@ -49,13 +59,37 @@ $(L)/4_scan_stitch.odb: flow/scan_stitch.tcl $(L)/3_pdn.odb
 $(L)/5_place.odb: flow/place.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
 	$(call run_stage,5_place,place.tcl)
 
-$(L)/6_groute.odb: flow/groute.tcl $(L)/5_place.odb
-	$(call run_stage,6_groute,groute.tcl)
+$(L)/6_cts.odb: flow/cts.tcl flow/corners.tcl $(L)/5_place.odb $(SDC_FILE)
+	$(call run_stage,6_cts,cts.tcl)
 
-# openroad reads no laypnr database, so the picture comes from the DEF.
-$(L)/layout.png: flow/picture.tcl $(L)/6_groute.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(L)/picture.log 2>&1 \
-		|| { tail -20 $(L)/picture.log; exit 1; }
+$(L)/7_groute.odb: flow/groute.tcl $(L)/6_cts.odb
+	$(call run_stage,7_groute,groute.tcl)
+
+$(L)/8_route.odb: flow/routed.tcl $(L)/7_groute.odb
+	$(call run_stage,8_route,routed.tcl)
+
+$(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl $(L)/8_route.odb
+	$(call run_stage,9_eco,eco.tcl)
+
+$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/final.tcl $(L)/9_eco.odb
+	$(call run_stage,10_final,final.tcl)
+
+$(L)/10_final.gds: flow/stream_gds.py $(L)/10_final.def
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --tech $(PLATFORM_DIR)/sky130hd.lyt --def $(L)/10_final.def \
+		--top $(DESIGN_NAME) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(SC_GDS) $(MACRO_GDS) \
+		--out $@ > $(L)/10_final_gds.log 2>&1 || { tail -20 $(L)/10_final_gds.log; exit 1; }
+
+# openroad reads no laypnr database, so the pictures come from the DEF.
+define picture
+	PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl \
+		> $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
+endef
+
+$(L)/layout.png: flow/picture.tcl $(L)/7_groute.odb
+	$(call picture,$(L)/7_groute.def,$@)
+
+$(L)/final.png: flow/picture.tcl $(L)/10_final.odb
+	$(call picture,$(L)/10_final.def,$@)
 
 check_floorplan: $(L)/5_place.odb
 	$(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(L)/check_floorplan.log; \

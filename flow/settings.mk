@@ -64,3 +64,41 @@ export GRT_ADJUST_MET1   = 0.45
 export GRT_ADJUST_MET2   = 0.35
 export GRT_ADJUST_MET3   = 0.15
 export GRT_ADJUST_MET4   = 0.10
+
+# The notch obstruction on met1 starts one site east of the rail ends (wide-metal spacing)
+export NOTCH_MET1_SETBACK = 0.46
+
+# Antennas, repaired after global routing
+export ANTENNA_DIODE     = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN    = 30
+
+# Corners from the clock tree on: slow with max RC for setup, fast with min RC for hold
+export SLOW_LIB_FILES    = $(LIB_FILES)
+export FAST_LIB_FILES    = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+
+# Clock tree and repair (times in ns)
+export CTS_MAX_SKEW      = 0.15
+export CTS_MAX_SLEW      = 0.2
+export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
+export SETUP_MARGIN      = 0.1
+export HOLD_MARGIN       = 0.1
+
+# Detailed routing stops with its markers left after this many seconds
+export ROUTE_TIME_LIMIT  = 2700
+
+# ECO on extracted wires
+export ECO_ROUNDS        = 2
+export ECO_SETUP_MARGIN  = 0.0
+export ECO_HOLD_MARGIN   = 0.05
+export RCX_RULES_MAX     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_MIN     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# Ohms a cut, which the rules leave out
+export VIA_RESISTANCE    = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+
+# Fill and GDS
+export FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export SC_GDS            = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export MACRO_GDS         = $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                           $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds

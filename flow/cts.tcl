@@ -1,0 +1,63 @@
+# Clock trees for core_clk and apb_clk, then setup and hold repair at both corners
+
+source flow/corners.tcl
+read_db $::env(LAYOUT_DIR)/5_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Trees
+# The SRAM clock pins are sinks of the core_clk tree like the registers, so bank 7 in
+# the far corner is balanced against the read registers beside it. The clock gates
+# (sdlclkp_4 from the RTL) are kept, not copied.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+    -root_buf $::env(CTS_ROOT_BUFFER) -no_gate_clones
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $::env(LAYOUT_DIR)/6_cts_skew.rpt
+
+# A clock of ten registers or fewer can be left with no tree at all.
+set block [ord::get_db_block]
+foreach clock {core_clk apb_clk} {
+    set net [[$block findBTerm $clock] getNet]
+    set loads [expr {[llength [$net getITerms]]}]
+    puts "cts: $clock port drives $loads pins"
+    if {$loads > 1} {
+        insert_buffer -net [$net getName] -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name ${clock}_root
+    }
+}
+detailed_placement
+
+# Timing after the tree
+# Port delays follow the tree only once the SDC is read again with the tree marked built.
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+# Shift paths (Q to SCD of the next flop) need hold repair too, so scan_en is freed here.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+set report $::env(LAYOUT_DIR)/6_cts_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_clock_skew >> $::env(LAYOUT_DIR)/6_cts_skew.rpt
+report_clock_skew -hold >> $::env(LAYOUT_DIR)/6_cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+    -digits 3 > $::env(LAYOUT_DIR)/6_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast >> $::env(LAYOUT_DIR)/6_cts_paths.rpt
+
+write_db $::env(LAYOUT_DIR)/6_cts.odb
+write_def $::env(LAYOUT_DIR)/6_cts.def
