@@ -345,6 +345,14 @@ def case_axi_flag_read_error():
     return frame
 
 
+def case_axi_last_flag_error():
+    """A read error in the last stripe, which has no refill behind its skipped
+    write-back."""
+    frame = error_frame(114, 0x5300_0000, 0x5302_0000)
+    frame.read_error = frame.descriptor.flag_address(3, frame.descriptor.stripes - 1)
+    return frame
+
+
 def case_axi_write_error():
     """The failing write is a column that no row of the stripe changes, so
     the expected frame does not depend on whether the memory stores it."""
@@ -375,6 +383,7 @@ CASES = {
     "axi_read_error": case_axi_read_error,
     "axi_flag_read_error": case_axi_flag_read_error,
     "axi_write_error": case_axi_write_error,
+    "axi_last_flag_error": case_axi_last_flag_error,
     "erasures_64": case_erasures_64,
 }
 
