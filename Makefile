@@ -147,6 +147,74 @@ check-placed: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
 		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log
 
+# Hand-off views of the final layout
+VIEWS_DIR := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+FINAL_DB := $(LAYOUT_DIR)/10_final.odb
+SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+VIEW_SPEFS := $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(c).spef)
+
+.PHONY: views check-clock-slew signoff
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEW_SPEFS) \
+	$(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(c).lib) \
+	$(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(m).sdc)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/10_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(LAYOUT_DIR)/10_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: flow/abstract.tcl $(FINAL_DB)
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TCL) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEW_SPEFS) &: flow/spef.tcl $(FINAL_DB)
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) SLOW_CORNER=$(word 1,$(VIEW_CORNERS)) TYPICAL_CORNER=$(word 2,$(VIEW_CORNERS)) \
+		FAST_CORNER=$(word 3,$(VIEW_CORNERS)) RCX_RULES_NOM=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+		$(LAYOUT_TCL) flow/spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || { tail -20 $(VIEWS_DIR)/spef.log; exit 1; }
+
+# The views' SDC leaves out set_driving_cell, which would count the port driver into every arc.
+$(VIEWS_DIR)/view.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/timing_view.tcl $(VIEWS_DIR)/view.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_CELL_LIB=$(SC_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+		VIEW_MACRO_LIBS="$(SRAM_LIBS)" VIEW_SDC=$(VIEWS_DIR)/view.sdc \
+		$(LAYOUT_TCL) flow/timing_view.tcl > $(VIEWS_DIR)/view_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/view_$*.log; exit 1; }
+
+# Clock-tree slew in each mode and corner, against the SDC's max transition
+check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
+	@mkdir -p $(VIEWS_DIR)/clock_slew
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=$(VIEWS_DIR)/clock_slew/$${mode}_$${corner}.log; \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(FINAL_DB) CHECK_SDC=constraints/$$mode.sdc \
+			CHECK_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+			CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef \
+			$(LAYOUT_TCL) scripts/check_clock_slew.tcl > $$log 2>&1; \
+		grep '^check_clock_slew:' $$log | tail -2; \
+		grep -q "^check_clock_slew: $$mode $$corner: PASS$$" $$log || status=1; \
+	done; done; exit $$status
+
+# Everything from the memory release to GDS and views, then the whole sign-off and our own checks.
+# Both are run, and either failing fails the target.
+signoff: kit synth layout finish views
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
+	$(MAKE) --no-print-directory check-clock-slew || status=1; \
+	exit $$status
+
 # Scan shift through every chain of the placed netlist
 scan-shift: $(PLACED_NETLIST)
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(PLACED_NETLIST) \
