@@ -68,6 +68,7 @@ module fec_tile #(
     reg       sweep_half_reg;
     reg [1:0] sweep_group_reg;
     reg [7:0] sweep_next;
+    reg       sweep_room;
     reg [7:0] filled_count0;
     reg [7:0] filled_count1;
 
@@ -76,11 +77,39 @@ module fec_tile #(
     reg       address_valid;
     reg [7:0] address_col;
 
+    wire       count0_step;
+    wire       count1_step;
+    wire [7:0] sweep_filled = sweep_half_reg ? filled_count1 : filled_count0;
+    wire       sweep_step = sweep_half_reg ? count1_step : count0_step;
+
     // A refill of the swept half stops the sweep in the same cycle, because the claim
     // stage sees the filled count one cycle before the address is registered.
-    wire sweep_room = sweep_half_reg ? (sweep_next < filled_count1) : (sweep_next < filled_count0);
     wire sweep_refill = fill_begin && fill_begin_half == sweep_half_reg;
     wire sweep_issue = sweep_active && sweep_room && !sweep_refill;
+
+    // sweep_room is sweep_next < sweep_filled, kept as a flag. Both move by at most one
+    // a cycle, so equality tests are enough and the sweep counter sees no comparator.
+    wire start_refill = fill_begin && fill_begin_half == sweep_half;
+    wire start_room = sweep_half ? (filled_count1 != 8'd0 || count1_step) : (filled_count0 != 8'd0 || count0_step);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sweep_room <= 1'b0;
+        else if (sweep_start)
+            sweep_room <= start_room && !start_refill;
+        else if (sweep_refill)
+            sweep_room <= 1'b0;
+        else if (sweep_issue)
+            sweep_room <= sweep_step || (sweep_next + 8'd1 != sweep_filled);
+        else if (sweep_step)
+            sweep_room <= sweep_room || (sweep_next == sweep_filled);
+    end
+
+    property sweep_room_exact;
+        @(posedge clk) disable iff (!rst_n) sweep_room == (sweep_next < sweep_filled);
+    endproperty
+
+    assert property (sweep_room_exact);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -235,8 +264,8 @@ module fec_tile #(
     endgenerate
 
     // Filled counts: a column counts once all four words are written, in column order.
-    wire count0_step = (writer_counted[0] && !writer_half[0]) || (writer_counted[1] && !writer_half[1]);
-    wire count1_step = (writer_counted[0] && writer_half[0]) || (writer_counted[1] && writer_half[1]);
+    assign count0_step = (writer_counted[0] && !writer_half[0]) || (writer_counted[1] && !writer_half[1]);
+    assign count1_step = (writer_counted[0] && writer_half[0]) || (writer_counted[1] && writer_half[1]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -390,7 +419,9 @@ module fec_tile #(
     // Corrections: a lane slot holds a request until its bank takes the read. A bank
     // runs one correction at a time, so its address, byte and value are held once
     // while the read passes the port register, the macro and the read register, and
-    // the value is then turned into the byte to write under the byte mask.
+    // the value is then turned into the byte to write under the byte mask. They load
+    // whenever a lane wants the idle bank, granted or not, to keep the grant off
+    // their enables.
 
     reg  [LANES-1:0]   slot_valid;
     reg  [LANES-1:0]   slot_half;
@@ -434,6 +465,7 @@ module fec_tile #(
     wire [7:0]  fix_busy = fix1_valid | fix2_valid | fix3_valid | fix_write_valid;
     wire [7:0]  fix_write_grant;
     wire [7:0]  lane_read_grant;
+    reg  [7:0]  lane_want_banks;
     wire [63:0] lane_read_address;
     wire [15:0] lane_read_byte;
     wire [63:0] lane_read_value;
@@ -455,7 +487,7 @@ module fec_tile #(
                     fix1_valid[b] <= lane_read_grant[b];
                     fix2_valid[b] <= fix1_valid[b];
                     fix3_valid[b] <= fix2_valid[b];
-                    if (lane_read_grant[b]) begin
+                    if (lane_want_banks[b]) begin
                         fix_address[8*b +: 8] <= lane_read_address[8*b +: 8];
                         fix_byte[2*b +: 2] <= lane_read_byte[2*b +: 2];
                         fix_value[8*b +: 8] <= lane_read_value[8*b +: 8];
@@ -556,10 +588,7 @@ module fec_tile #(
     assign engine_grant[1] = engine_request[1] && !(sweep_banks[engine_col[10:8]] || engine0_banks[engine_col[10:8]]);
     assign fix_write_grant = fix_write_valid & ~taken_engine;
 
-    // Lane reads: the lowest lane wins a bank whose correction pipeline is idle. A bank
-    // that a lane wants is closed to fills even when the write-back holds it, which
-    // keeps the fill grant clear of the lane grant.
-    reg [7:0]         lane_want_banks;
+    // Lane reads: the lowest lane wins a bank whose correction pipeline is idle.
     reg [LANES-1:0]   slot_grant_reg;
     reg [63:0]        lane_address_reg;
     reg [15:0]        lane_byte_reg;
@@ -591,7 +620,21 @@ module fec_tile #(
     assign lane_read_byte = lane_byte_reg;
     assign lane_read_value = lane_value_reg;
 
-    wire [7:0] taken_fix = taken_engine | fix_write_valid | lane_want_banks;
+    // Fills keep off every bank with a waiting lane slot, even one whose correction
+    // pipeline is still busy. This costs a fill a few cycles behind a correction and
+    // keeps both the correction pipeline and the lane grant off the fill grant.
+    reg [7:0] slot_banks;
+    integer   slot;
+
+    always @(*) begin
+        slot_banks = 8'd0;
+        for (slot = 0; slot < LANES; slot = slot + 1) begin
+            if (slot_valid[slot])
+                slot_banks[slot_col[8*slot +: 3]] = 1'b1;
+        end
+    end
+
+    wire [7:0] taken_fix = taken_engine | fix_write_valid | slot_banks;
 
     assign writer_grant[0] = writer_request[0] && !taken_fix[writer_col[2:0]];
     assign writer_grant[1] = writer_request[1] && !taken_fix[writer_col[10:8]];
@@ -623,8 +666,10 @@ module fec_tile #(
                     address = writer_address;
             end
 
-            assign bank_enable[b] = taken_fix[b] || writer_here;
-            assign bank_write[b] = !taken_engine[b] && (fix_write_valid[b] || (!lane_want_banks[b] && writer_here));
+            wire writer_wins = writer_here && !taken_fix[b];
+
+            assign bank_enable[b] = taken_engine[b] || fix_write_valid[b] || lane_want_banks[b] || writer_wins;
+            assign bank_write[b] = !taken_engine[b] && (fix_write_valid[b] || writer_wins);
             assign bank_mask[4*b +: 4] = fix_write_valid[b] ? (4'b0001 << fix_byte[2*b +: 2]) : 4'b1111;
             assign bank_address[8*b +: 8] = address;
             assign bank_write_data[32*b +: 32] = fix_write_valid[b] ? {4{fix_value[8*b +: 8]}}
