@@ -488,7 +488,8 @@ module tile_tb;
 
     // Write-back and refill with each request and its column's first fill beat in one
     // cycle. A correction of the column goes in just ahead, so the write-back read waits
-    // for it while the fill is ready, or in the same cycle as both.
+    // for it while the fill is ready, or in the same cycle as both. Past the write-back,
+    // some fill beats meet a correction in the same bank.
     task automatic writeback_and_refill_together(input bit half);
         begin_fill(half);
         for (int col = 0; col < 255; col++) begin
@@ -496,6 +497,20 @@ module tile_tb;
                 if (col % 4 == 1)
                     send_corr(0, half, col % 16, col, 8'h3c);
                 together(half, col, col % 4 == 2, col % 8);
+            end else if (col % 16 == 8) begin
+                // two corrections in the bank being filled, a column behind, the second
+                // waiting on the first while the fill's second beat comes at varied times
+                fork
+                    begin
+                        send_corr(1, half, col % 16, col - 8, 8'ha5);
+                        send_corr(1, half, (col + 1) % 16, col - 8, 8'h5a);
+                    end
+                    begin
+                        send_fill(half, col, 1'b0);
+                        repeat ((col / 16) % 8)
+                            @(posedge clk);
+                    end
+                join
             end else begin
                 send_fill(half, col, 1'b0);
             end
