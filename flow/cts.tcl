@@ -9,6 +9,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Port buffers
+# Sign-off wants a buffer between each switching port and the logic. The placement left
+# most ports bare; scan_en, held by case analysis here, already drives its own tree.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+detailed_placement
+
 # Trees
 # The SRAM clock pins are sinks of the core_clk tree like the registers, so bank 7 in
 # the far corner is balanced against the read registers beside it. The clock gates
@@ -58,6 +65,28 @@ report_clock_skew -hold >> $::env(LAYOUT_DIR)/6_cts_skew.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
     -digits 3 > $::env(LAYOUT_DIR)/6_cts_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast >> $::env(LAYOUT_DIR)/6_cts_paths.rpt
+
+# Each macro's clock against its read registers, which capture dout0 half a period after
+# the falling edge: a register clocked earlier than its macro loses that much of the half period.
+set stream [open $::env(LAYOUT_DIR)/6_cts_macros.rpt w]
+puts $stream [format "%-32s %12s %9s %9s" macro "clk0 arrival" "earliest" "latest"]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $::env(BANK_MASTER) $::env(FLAG_MASTER)]} {
+        continue
+    }
+    set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
+    set arrivals {}
+    foreach register [get_cells -quiet ${prefix}read_data*] {
+        lappend arrivals [get_property [get_pins -of_objects $register -filter "name == CLK"] arrival_max]
+    }
+    if {![llength $arrivals]} {
+        error "no read registers found for [$inst getName]"
+    }
+    set macro_clock [get_property [get_pins [$inst getName]/clk0] arrival_max]
+    puts $stream [format "%-32s %12.3f %+9.3f %+9.3f" [$inst getName] $macro_clock \
+        [expr {[tcl::mathfunc::min {*}$arrivals] - $macro_clock}] [expr {[tcl::mathfunc::max {*}$arrivals] - $macro_clock}]]
+}
+close $stream
 
 write_db $::env(LAYOUT_DIR)/6_cts.odb
 write_def $::env(LAYOUT_DIR)/6_cts.def
