@@ -14,24 +14,29 @@ close $floorplan
 set notch [format "%.3f %.3f %.3f %.3f" [dict get $figures notch_left] [dict get $figures notch_bottom] \
     [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 
-set obstruction "  OBS\n"
+set notch_layers ""
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
-        append obstruction "    LAYER [$layer getName] ;\n      RECT $notch ;\n"
+        append notch_layers "    LAYER [$layer getName] ;\n     RECT  $notch ;\n"
     }
 }
-append obstruction "  END\n"
 
 set stream [open $lef_file.raw]
 set text [read $stream]
 close $stream
-# An OBS section of the writer's own, if any, is kept ahead of the notch's.
-set end "END $::env(DESIGN_NAME)"
+# The notch goes at the end of the writer's own OBS section, or in one of its own.
+set end "END $::env(DESIGN_NAME)\n"
 set at [string last $end $text]
 if {$at < 0} {
     error "no '$end' in the written abstract"
 }
-set text [string replace $text $at [expr {$at - 1}] $obstruction]
+set head [string range $text 0 [expr {$at - 1}]]
+if {[regexp {\n  OBS\n} $head] && [string match "*\n  END\n" $head]} {
+    set head "[string range $head 0 end-6]$notch_layers  END\n"
+} else {
+    append head "  OBS\n$notch_layers  END\n"
+}
+set text "$head[string range $text $at end]"
 set stream [open $lef_file w]
 puts -nonewline $stream $text
 close $stream
