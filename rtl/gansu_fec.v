@@ -88,11 +88,11 @@ module gansu_fec #(
         .rst_out_n (core_rst_apb_n)
     );
 
-    // The ports also assert the internal resets directly, as the synchronizers'
+    // In the core the ports also assert the resets directly, as the synchronizers'
     // own clear does, so a reset is low from its port's first low level and not
     // only from the next clock edge. Release still waits for the synchronizer.
+    // The APB side keeps its synchronizer alone, because apb_pready follows it.
     wire core_rst_int_n = core_rst_sync_n & core_rst_n;
-    wire apb_rst_int_n = apb_rst_sync_n & apb_rst_n;
 
     // An APB reset abandons the frame. The datapath units are reset by it as
     // well, so that no half-swept group or loaded lane outlives the frame.
@@ -194,7 +194,7 @@ module gansu_fec #(
 
     fec_apb_regs u_regs (
         .apb_clk          (apb_clk),
-        .rst_n            (apb_rst_int_n),
+        .rst_n            (apb_rst_sync_n),
         .core_ready       (core_rst_apb_n),
         .apb_psel         (apb_psel),
         .apb_penable      (apb_penable),
