@@ -45,8 +45,8 @@ module fec_chien_forney (
     reg         issue;
     reg  [6:0]  shifts;
     reg         fail_q;
-    reg  [6:0]  held;
     reg  [6:0]  skip;
+    reg  [7:0]  pad_start;
 
     // ------------------------------------------------------------------
     // evaluator registers
@@ -153,6 +153,9 @@ module fec_chien_forney (
     reg  [7:0]  col3;
     reg  [7:0]  om3;
     reg  [7:0]  inv3;
+    reg         om_nonzero3;
+    reg         inv_nonzero2;
+    reg         inv_nonzero3;
 
     reg  [7:0]  roots;
     reg         pad_hit;
@@ -173,10 +176,10 @@ module fec_chien_forney (
         .p (value3)
     );
 
-    wire [7:0]  pad_start = 8'd191 - cfg_pad;
     wire        pad_col = (col1 >= pad_start) && (col1 <= 8'd190);
     wire        app_col3 = col3 < pad_start;
-    wire        found = v3 && root3 && app_col3 && (value3 != 8'd0);
+    // a product is nonzero exactly when both factors are
+    wire        found = v3 && root3 && app_col3 && om_nonzero3 && inv_nonzero3;
 
     always @(posedge clk) begin
         col1 <= pos;
@@ -188,13 +191,16 @@ module fec_chien_forney (
         col3 <= col2;
         om3 <= om2;
         inv3 <= inv2;
+        om_nonzero3 <= (om2 != 8'd0);
+        inv_nonzero2 <= (odd1 != 8'd0);
+        inv_nonzero3 <= inv_nonzero2;
     end
 
     // ------------------------------------------------------------------
     // correction buffer: entry 0 takes new values, entry 63 is offered
 
     // The buffer holds no valid bits. Its contents are whatever the last row or
-    // power-up left, so only the last held entries of the 64 shifts are offered.
+    // power-up left, so skip counts the shifts that come before this row's entries.
     wire        offer = issue && !fail_q && (skip == 7'd0);
     wire        shift_out = issue && (!offer || corr_ready);
     wire        buf_gclk;
@@ -250,8 +256,8 @@ module fec_chien_forney (
             issue <= 1'b0;
             shifts <= 7'd0;
             fail_q <= 1'b0;
-            held <= 7'd0;
             skip <= 7'd0;
+            pad_start <= 8'd191;
             v1 <= 1'b0;
             end1 <= 1'b0;
             v2 <= 1'b0;
@@ -291,15 +297,16 @@ module fec_chien_forney (
                 end
             end
 
-            if (found) begin
-                held <= held + 7'd1;
+            pad_start <= 8'd191 - cfg_pad;
+
+            if (found && (skip != 7'd0)) begin
+                skip <= skip - 7'd1;
             end
 
             if (verdict) begin
                 fail_q <= fail_now;
                 issue <= 1'b1;
                 shifts <= 7'd0;
-                skip <= 7'd64 - held - {6'd0, found};
             end
 
             if (shift_out) begin
@@ -326,7 +333,7 @@ module fec_chien_forney (
                 pos <= 8'd0;
                 roots <= 8'd0;
                 pad_hit <= 1'b0;
-                held <= 7'd0;
+                skip <= 7'd64;
             end
         end
     end

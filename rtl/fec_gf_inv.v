@@ -1,72 +1,55 @@
-// GF(256) inverse as a^254, two multiplies on each side of one register
+// GF(256) inverse from a table, registered
 module fec_gf_inv (
     input  wire       clk,
     input  wire [7:0] a,
     output wire [7:0] y
 );
 
-    function [7:0] square;
-        input [7:0] v;
-        reg [14:0] spread;
-        integer i;
+    function [7:0] multiply;
+        input [7:0] x;
+        input [7:0] z;
+        reg   [7:0] product;
+        reg   [7:0] shifted;
+        integer     i;
         begin
-            spread = 15'd0;
+            product = 8'd0;
+            shifted = x;
             for (i = 0; i < 8; i = i + 1) begin
-                spread[2 * i] = v[i];
+                if (z[i])
+                    product = product ^ shifted;
+                shifted = {shifted[6:0], 1'b0} ^ (shifted[7] ? 8'h1d : 8'h00);
             end
-            for (i = 14; i >= 8; i = i - 1) begin
-                if (spread[i]) begin
-                    spread = spread ^ (15'h011D << (i - 8));
-                end
-            end
-            square = spread[7:0];
+            multiply = product;
         end
     endfunction
 
-    wire [7:0] a2;
-    wire [7:0] a3;
-    wire [7:0] a12;
-    wire [7:0] a14;
-    wire [7:0] a15;
-    wire [7:0] a240;
+    // entry v holds v^254, the inverse of v, and 0 for 0
+    function [2047:0] inverse_table;
+        input integer unused;
+        reg   [7:0] power;
+        integer     v;
+        integer     n;
+        begin
+            inverse_table = 2048'd0;
+            for (v = 1; v < 256; v = v + 1) begin
+                power = 8'd1;
+                for (n = 0; n < 254; n = n + 1)
+                    power = multiply(power, v[7:0]);
+                inverse_table[8 * v +: 8] = power;
+            end
+        end
+    endfunction
 
-    assign a2 = square(a);
+    localparam [2047:0] INVERSE = inverse_table(0);
 
-    fec_gf_mul u_a3 (
-        .a (a2),
-        .b (a),
-        .p (a3)
-    );
-
-    assign a12 = square(square(a3));
-
-    fec_gf_mul u_a15 (
-        .a (a12),
-        .b (a3),
-        .p (a15)
-    );
-
-    fec_gf_mul u_a14 (
-        .a (a12),
-        .b (a2),
-        .p (a14)
-    );
-
-    // pipeline register
-    reg [7:0] a15_q;
-    reg [7:0] a14_q;
+    // The table is an 8-input function per bit, about half as deep as the
+    // chain of multiplies it replaces.
+    reg [7:0] inverse_q;
 
     always @(posedge clk) begin
-        a15_q <= a15;
-        a14_q <= a14;
+        inverse_q <= INVERSE[8 * a +: 8];
     end
 
-    assign a240 = square(square(square(square(a15_q))));
-
-    fec_gf_mul u_a254 (
-        .a (a240),
-        .b (a14_q),
-        .p (y)
-    );
+    assign y = inverse_q;
 
 endmodule
