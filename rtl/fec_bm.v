@@ -51,6 +51,11 @@ module fec_bm (
     localparam [7:0]  ALPHA_254 = 8'h8e;
     localparam [7:0]  ALPHA_NEG8 = 8'h83;
 
+    // Step as one-hot block selects: a copy for each processing element and one
+    // for the clock gates, so the step decode no longer fans out to every slot.
+    localparam [71:0] SEL_FIRST = {12{6'b000001}};
+    localparam [71:0] SEL_KEEP  = {12{6'b011111}};
+
     // block and lane of a slot index up to 65
     function [6:0] split11;
         input [6:0] n;
@@ -85,9 +90,12 @@ module fec_bm (
     // pass engine
     reg         pass_on;
     reg  [2:0]  step;
+    reg  [71:0] step_sel;
+    reg  [65:0] w_sel;      // step_sel in Omega passes, else zero
     reg  [2:0]  last;
     reg  [3:0]  lane_lim;
     reg  [2:0]  mode;
+    reg  [10:0] omega_sel;
     reg         bubble;
     reg  [7:0]  carry_q;
 
@@ -99,6 +107,7 @@ module fec_bm (
     reg  [7:0]  acc2_q;
     reg  [6:0]  rho;
     reg  [6:0]  len_l;
+    reg  [8:0]  margin;
     reg  [6:0]  deg;
     reg  [5:0]  r;
     reg  [5:0]  m;
@@ -188,9 +197,9 @@ module fec_bm (
         .p (db)
     );
 
-    wire        swap = (mode == MD_BM) && (delta_q != 8'd0) && ({len_l, 1'b0} <= ({1'b0, r} + rho));
+    // margin = r + rho - 2L, kept as BM moves, so the length test is its sign
+    wire        swap = (mode == MD_BM) && (delta_q != 8'd0) && !margin[8];
     wire        follow = (mode == MD_INIT) || (mode == MD_GAMMA) || (mode == MD_COPY);
-    wire        omega_mode = (mode == MD_OMEGA);
     wire        write_lam = pass_on && ((mode == MD_INIT) || (mode == MD_GAMMA) || (mode == MD_BM));
     wire        write_b = pass_on && ((mode == MD_INIT) || (mode == MD_GAMMA) || (mode == MD_BM) || (mode == MD_COPY));
     wire        init_one = pass_on && (mode == MD_INIT) && (step == 3'd0);
@@ -207,6 +216,7 @@ module fec_bm (
     wire [7:0]  pe_b [0:10];
     wire [7:0]  prod2 [0:10];
     wire [7:0]  prod3 [0:10];
+    wire [10:0] lam_nonzero;
 
     genvar p;
     genvar t;
@@ -216,47 +226,37 @@ module fec_bm (
         for (p = 0; p < 11; p = p + 1) begin : g_pe
             reg  [7:0] lam_rd;
             reg  [7:0] b_rd;
-            reg  [7:0] w_rd;
             wire [7:0] b_prev;
             wire [7:0] m1;
             wire [7:0] m2;
             wire [7:0] m3;
             wire [7:0] t_out;
-            wire       mask;
 
+            wire [5:0] sel = step_sel[6 * p +: 6];
+            wire [5:0] window = w_sel[6 * p +: 6];
+            reg  [7:0] w_rd;
+            reg  [7:0] factor;
+            wire       mask;
+            integer    blk;
+
+            // slot of the current block, as an AND-OR of the one-hot select
             always @(*) begin
-                case (step)
-                    3'd0: begin
-                        lam_rd = lam_slot[p];
-                        b_rd = b_slot[p];
-                        w_rd = w_slot[p];
-                    end
-                    3'd1: begin
-                        lam_rd = lam_slot[11 + p];
-                        b_rd = b_slot[11 + p];
-                        w_rd = w_slot[11 + p];
-                    end
-                    3'd2: begin
-                        lam_rd = lam_slot[22 + p];
-                        b_rd = b_slot[22 + p];
-                        w_rd = w_slot[22 + p];
-                    end
-                    3'd3: begin
-                        lam_rd = lam_slot[33 + p];
-                        b_rd = b_slot[33 + p];
-                        w_rd = w_slot[33 + p];
-                    end
-                    3'd4: begin
-                        lam_rd = lam_slot[44 + p];
-                        b_rd = b_slot[44 + p];
-                        w_rd = w_slot[44 + p];
-                    end
-                    default: begin
-                        lam_rd = lam_slot[55 + p];
-                        b_rd = b_slot[55 + p];
-                        w_rd = w_slot[55 + p];
-                    end
-                endcase
+                lam_rd = 8'd0;
+                b_rd = 8'd0;
+                w_rd = 8'd0;
+                for (blk = 0; blk < 6; blk = blk + 1) begin
+                    lam_rd = lam_rd | ({8{sel[blk]}} & lam_slot[11 * blk + p]);
+                    b_rd = b_rd | ({8{sel[blk]}} & b_slot[11 * blk + p]);
+                    w_rd = w_rd | ({8{sel[blk]}} & w_slot[11 * blk + p]);
+                end
+            end
+
+            // W_i in Omega passes, else delta, folded into the same AND-OR
+            always @(*) begin
+                factor = {8{!omega_sel[p]}} & delta_q;
+                for (blk = 0; blk < 6; blk = blk + 1) begin
+                    factor = factor | ({8{window[blk]}} & w_slot[11 * blk + p]);
+                end
             end
 
             if (p == 0) begin : g_first
@@ -272,7 +272,7 @@ module fec_bm (
             );
 
             fec_gf_mul u_m2 (
-                .a (omega_mode ? w_rd : delta_q),
+                .a (factor),
                 .b (b_prev),
                 .p (m2)
             );
@@ -291,6 +291,7 @@ module fec_bm (
 
             assign mask = (step != last) || (p <= lane_lim);
             assign rd_lam[p] = lam_rd;
+            assign lam_nonzero[p] = (lam_rd != 8'd0);
             assign rd_b[p] = b_rd;
             assign pe_t[p] = t_out;
             assign pe_b[p] = swap ? lam_rd : (follow ? t_out : b_prev);
@@ -301,8 +302,7 @@ module fec_bm (
 
     reg  [7:0]  tree2;
     reg  [7:0]  tree3;
-    reg  [6:0]  deg_cand;
-    reg         deg_hit;
+    reg  [3:0]  deg_lane;
     integer     q;
 
     always @(*) begin
@@ -314,15 +314,17 @@ module fec_bm (
         end
     end
 
-    // highest nonzero Lambda slot of the block
+    // Degree search: the nonzero slots of a block are registered with the block's
+    // first index, and the highest one is taken a cycle later.
+    reg  [10:0] deg_hits;
+    reg  [6:0]  deg_base;
+    reg         deg_check;
+
     always @(*) begin
-        deg_cand = 7'd0;
-        deg_hit = 1'b0;
+        deg_lane = 4'd0;
         for (q = 0; q < 11; q = q + 1) begin
-            if (rd_lam[q] != 8'd0) begin
-                deg_cand = 7'd11 * {4'd0, step} + q[6:0];
-                deg_hit = 1'b1;
-            end
+            if (deg_hits[q])
+                deg_lane = q[3:0];
         end
     end
 
@@ -336,14 +338,14 @@ module fec_bm (
 
             fec_clock_gate u_lam_gate (
                 .clk         (clk),
-                .enable      (write_lam && (step == t)),
+                .enable      (write_lam && step_sel[66 + t]),
                 .test_enable (scan_en),
                 .gated_clk   (lam_gclk)
             );
 
             fec_clock_gate u_b_gate (
                 .clk         (clk),
-                .enable      (write_b && (step == t)),
+                .enable      (write_b && step_sel[66 + t]),
                 .test_enable (scan_en),
                 .gated_clk   (b_gclk)
             );
@@ -405,8 +407,10 @@ module fec_bm (
     // ------------------------------------------------------------------
     // Omega pairs, shifted in as (Omega_2m, Omega_2m+1)
 
+    // Only the first pair (m = 0) can start a pass here. Every later pair comes
+    // after a pass that declined the next one, or after a skip, and is skipped too.
     wire        om_skip = (state == ST_OMEGA) && !pass_on && !bubble && (m != 6'd32)
-                       && !(({m, 1'b0} < len_l) && !early_fail);
+                       && ((m != 6'd0) || (len_l == 7'd0) || early_fail);
     wire        om_shift = ((state == ST_OMEGA) && bubble) || om_skip;
     wire        om_gclk;
 
@@ -442,8 +446,11 @@ module fec_bm (
     wire [6:0]  sp_rho1 = split11(rho + 7'd1);
     wire [6:0]  sp_r2 = split11({1'b0, r} + 7'd2);
     wire [6:0]  sp_k = split11({m, 1'b1});
-    wire [6:0]  sp_k2 = split11({m, 1'b1} + 7'd2);
-    wire        om_next = (m != 6'd31) && ({m + 6'd1, 1'b0} < len_l) && !early_fail;
+
+    // Look-ahead for the next Omega pair, taken at a bubble. m has held still for
+    // at least the pass before it, so the registered values are current.
+    reg  [6:0]  sp_k2;
+    reg         om_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -452,9 +459,12 @@ module fec_bm (
             row_q <= 4'd0;
             pass_on <= 1'b0;
             step <= 3'd0;
+            step_sel <= SEL_FIRST;
+            w_sel <= 66'd0;
             last <= 3'd0;
             lane_lim <= 4'd0;
             mode <= MD_INIT;
+            omega_sel <= 11'd0;
             bubble <= 1'b0;
             carry_q <= 8'd0;
             gamma_q <= 8'd0;
@@ -464,7 +474,13 @@ module fec_bm (
             acc2_q <= 8'd0;
             rho <= 7'd0;
             len_l <= 7'd0;
+            margin <= 9'd0;
             deg <= 7'd0;
+            deg_hits <= 11'd0;
+            deg_base <= 7'd0;
+            deg_check <= 1'b0;
+            sp_k2 <= 7'd0;
+            om_next <= 1'b0;
             r <= 6'd0;
             m <= 6'd0;
             wpos <= 6'd0;
@@ -488,11 +504,23 @@ module fec_bm (
                     bubble <= (mode == MD_DELTA) || (mode == MD_BM) || (mode == MD_OMEGA);
                 end else begin
                     step <= step + 3'd1;
+                    step_sel <= (step_sel & SEL_KEEP) << 1;
+                    w_sel <= (w_sel & SEL_KEEP[65:0]) << 1;
                 end
                 acc3_q <= ((step == 3'd0) ? 8'd0 : acc3_q) ^ tree3;
                 acc2_q <= ((step == 3'd0) ? 8'd0 : acc2_q) ^ tree2;
             end
             carry_q <= (pass_on && (step != last)) ? rd_b[10] : 8'd0;
+
+            sp_k2 <= split11({m, 1'b1} + 7'd2);
+            om_next <= (m != 6'd31) && ({m + 6'd1, 1'b0} < len_l) && !early_fail;
+
+            deg_check <= (state == ST_COPY) && pass_on;
+            deg_hits <= lam_nonzero;
+            deg_base <= 7'd11 * {4'd0, step};
+            if (deg_check && (deg_hits != 11'd0)) begin
+                deg <= deg_base + {3'd0, deg_lane};
+            end
             if (w_rotate) begin
                 wpos <= wpos + 6'd1;
             end
@@ -533,7 +561,10 @@ module fec_bm (
                             delta_q <= x_new;
                             pass_on <= 1'b1;
                             step <= 3'd0;
+                            step_sel <= SEL_FIRST;
+                            w_sel <= 66'd0;
                             mode <= MD_GAMMA;
+                            omega_sel <= 11'd0;
                             last <= sp_rho1[6:4];
                         end
                     end else if (pass_free && (emask == 8'd0) && (popped == 6'd32)) begin
@@ -541,13 +572,17 @@ module fec_bm (
                         delta_q <= 8'd0;
                         pass_on <= 1'b1;
                         step <= 3'd0;
+                        step_sel <= SEL_FIRST;
+                        w_sel <= 66'd0;
                         if (rho == 7'd64) begin
                             state <= ST_COPY;
                             mode <= MD_COPY;
+                            omega_sel <= 11'd0;
                             last <= 3'd5;
                         end else begin
                             state <= ST_DELTA;
                             mode <= MD_DELTA;
+                            omega_sel <= 11'd0;
                             last <= sp_rho[6:4];
                             lane_lim <= sp_rho[3:0];
                         end
@@ -559,10 +594,14 @@ module fec_bm (
                         delta_q <= delta_next;
                         beta_q <= acc3_q;
                         r <= rho[5:0];
+                        margin <= 9'd0;
                         state <= ST_BM;
                         pass_on <= 1'b1;
                         step <= 3'd0;
+                        step_sel <= SEL_FIRST;
+                        w_sel <= 66'd0;
                         mode <= MD_BM;
+                        omega_sel <= 11'd0;
                         last <= sp_rho1[6:4];
                         lane_lim <= sp_rho1[3:0];
                     end
@@ -575,12 +614,18 @@ module fec_bm (
                             beta_q <= acc3_q;
                             len_l <= {1'b0, r} + 7'd1 + rho - len_l;
                             gamma_q <= delta_q;
+                            margin <= ~margin;
+                        end else begin
+                            margin <= margin + 9'd1;
                         end
                         pass_on <= 1'b1;
                         step <= 3'd0;
+                        step_sel <= SEL_FIRST;
+                        w_sel <= 66'd0;
                         if (r == 6'd63) begin
                             state <= ST_COPY;
                             mode <= MD_COPY;
+                            omega_sel <= 11'd0;
                             last <= 3'd5;
                             gamma_q <= 8'd1;
                             delta_q <= 8'd0;
@@ -593,9 +638,6 @@ module fec_bm (
                 end
 
                 ST_COPY: begin
-                    if (pass_on && deg_hit) begin
-                        deg <= deg_cand;
-                    end
                     if (pass_last) begin
                         state <= ST_OMEGA;
                         m <= 6'd0;
@@ -609,6 +651,8 @@ module fec_bm (
                         if (om_next) begin
                             pass_on <= 1'b1;
                             step <= 3'd0;
+                            step_sel <= SEL_FIRST;
+                            w_sel <= SEL_FIRST[65:0];
                             last <= sp_k2[6:4];
                             lane_lim <= sp_k2[3:0];
                         end
@@ -620,7 +664,10 @@ module fec_bm (
                         end else begin
                             pass_on <= 1'b1;
                             step <= 3'd0;
+                            step_sel <= SEL_FIRST;
+                            w_sel <= SEL_FIRST[65:0];
                             mode <= MD_OMEGA;
+                            omega_sel <= {11{1'b1}};
                             last <= sp_k[6:4];
                             lane_lim <= sp_k[3:0];
                         end
@@ -638,14 +685,18 @@ module fec_bm (
                 row_q <= start_row;
                 pass_on <= 1'b1;
                 step <= 3'd0;
+                step_sel <= SEL_FIRST;
+                w_sel <= 66'd0;
                 last <= 3'd5;
                 mode <= MD_INIT;
+                omega_sel <= 11'd0;
                 bubble <= 1'b0;
                 gamma_q <= 8'd0;
                 delta_q <= 8'd0;
                 rho <= 7'd0;
                 len_l <= 7'd0;
                 deg <= 7'd0;
+                deg_check <= 1'b0;
                 wpos <= 6'd0;
                 ovf <= 1'b0;
                 early_fail <= 1'b0;
