@@ -42,7 +42,7 @@ sim-flags: | $(OUT)
 	done
 
 # Splitting the bench's large initial block breaks Verilator's fork code, so it is kept whole.
-VERILATOR_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --output-split-cfuncs 0 --output-split 0
+VERILATOR_OPTIONS := --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -j 4 --output-split-cfuncs 0 --output-split 0
 
 verilate: verilate-tile verilate-flags
 
