@@ -378,8 +378,13 @@ START. Writing it while BUSY is allowed and takes effect at the next START.
 
 The core starts reading frame memory within 20 core_clk cycles plus 3 apb_clk
 cycles of the START write. A START accepted while the core still drains after
-an APB reset is held until the drain ends, so its first read may come later. DONE is set within 3 apb_clk cycles of the last
-write response of the frame.
+an APB reset is held until the drain ends, so its first read may come later.
+
+DONE is set within 3 apb_clk cycles of the end of the frame, which is its last
+write response. When a read error skips the last stripe's write-back, the
+frame ends instead in the cycle in which that write-back would have started,
+at most 16 x 512 / LANES core_clk cycles after the previous stripe's last
+write response.
 
 Requests that meet
 ------------------
