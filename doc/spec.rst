@@ -163,14 +163,14 @@ the word at the syndrome input:
      - stage
      - where
    * - 0
-     - sweep address register
-     - fec_tile
+     - bank port register (the sweep claims the bank a cycle earlier)
+     - fec_sram_256x32, beside the macro
    * - 1
      - macro latches address
      - bank
    * - 2
      - bank read register (half-period path from the falling edge)
-     - fec_tile, at dout0
+     - fec_sram_256x32, at dout0
    * - 3
      - sweep mux register
      - fec_tile
