@@ -47,7 +47,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design
+repair_slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

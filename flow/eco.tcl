@@ -30,7 +30,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean] && $gain > 0.
     }
 
     global_route -start_incremental
-    repair_design
+    repair_slew
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -17,10 +17,10 @@ proc extract_corners {stem} {
 proc timing_figures {} {
     return [format "setup %.3f ns, TNS %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+        [slew_violations] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
 proc timing_clean {} {
     return [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+        && [slew_violations] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }

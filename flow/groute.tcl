@@ -42,7 +42,7 @@ report_worst_slack -max > $::env(LAYOUT_DIR)/7_groute_timing.rpt
 report_worst_slack -min >> $::env(LAYOUT_DIR)/7_groute_timing.rpt
 
 global_route -start_incremental
-repair_design
+repair_slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
