@@ -353,6 +353,14 @@ def case_axi_last_flag_error():
     return frame
 
 
+def case_axi_late_flag_error():
+    """A read error in the second-last stripe: no refill behind its skipped
+    write-back, and the last stripe still written back after it."""
+    frame = error_frame(115, 0x5400_0000, 0x5402_0000)
+    frame.read_error = frame.descriptor.flag_address(3, frame.descriptor.stripes - 2)
+    return frame
+
+
 def case_axi_write_error():
     """The failing write is a column that no row of the stripe changes, so
     the expected frame does not depend on whether the memory stores it."""
@@ -384,6 +392,7 @@ CASES = {
     "axi_flag_read_error": case_axi_flag_read_error,
     "axi_write_error": case_axi_write_error,
     "axi_last_flag_error": case_axi_last_flag_error,
+    "axi_late_flag_error": case_axi_late_flag_error,
     "erasures_64": case_erasures_64,
 }
 

@@ -1455,7 +1455,8 @@ module gansu_fec_tb;
     endtask
 
     // APB reset on a frame of 768 rows after two stripes are written back,
-    // then a read error case
+    // then a read error case, and after a core reset a flag read error in the
+    // second-last stripe
     task automatic test_apb_reset();
         int waited;
 
@@ -1512,6 +1513,12 @@ module gansu_fec_tb;
         irq_expect = 0;
         core_reset(16);
         check_aborted("core reset after the error was cleared");
+
+        // a read error in a stripe with no refill behind it
+        serve(SERVE_RUN, "axi_late_flag_error");
+        if (error_stripe >= 0)
+            check(memory.write_column[error_stripe] == 0,
+                  "axi_late_flag_error: no write-back of the stripe with the read error");
     endtask
 
     // both resets at their minimum lengths in a write burst of a 1024-row
