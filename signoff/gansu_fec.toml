@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/gansu_fec.v"
+def = "build/layout/10_final.def"
+gds = "build/layout/10_final.gds"
 
 # Modes
 [[mode]]
