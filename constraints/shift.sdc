@@ -47,10 +47,6 @@ set_input_delay {*}$core_clock -max 20.0 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 20.0 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
-# scan_en also enables the apb_clk chain, so the tester's launch is given against apb_clk as
-# well, and each clock's launch is timed only to its own chain (false paths below).
-set_input_delay {*}$apb_clock -max 20.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -max 20.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max 20.0 [get_ports {scan_out[7]}]
@@ -85,12 +81,10 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# scan_en reaches each chain with the delay given against that chain's clock. Its launch against
-# the other clock would otherwise fall under the crossing bound above, which no tree of
-# thousands of enables meets and which does not describe the tester.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-# The same for the apb_clk launch into the core_clk chains.
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# scan_en, launched on core_clk, also enables the apb_clk chain. The tester settles it once per
+# shift period for both chains, so it gets 40 ns of the 50 ns period from its launch there, in
+# place of the 12.5 ns crossing bound, which its tree of thousands of loads cannot meet.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
 
 # Asynchronous resets
 # In test mode the reset ports drive every register's clear directly. The tester holds them
