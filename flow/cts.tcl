@@ -9,6 +9,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# npc.2
+# and2_0 draws its npc far above and below that of the cells it abuts, and the steps
+# where they meet are under the 0.27 um that npc.2 asks (four markers in the first GDS).
+# Every instance takes the same-sized cell named beside it, and repair may not use it again.
+set block [ord::get_db_block]
+foreach {from to} $::env(NPC_SWAPS) {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $from} {
+            $inst swapMaster [[ord::get_db] findMaster $to]
+            incr swapped
+        }
+    }
+    puts "cts: $swapped $from swapped for $to"
+}
+
 # Port buffers
 # Sign-off wants a buffer between each switching port and the logic. The placement left
 # most ports bare; scan_en, held by case analysis here, already drives its own tree.
@@ -27,7 +43,6 @@ estimate_parasitics -placement
 report_clock_skew > $::env(LAYOUT_DIR)/6_cts_skew.rpt
 
 # A clock of ten registers or fewer can be left with no tree at all.
-set block [ord::get_db_block]
 foreach clock {core_clk apb_clk} {
     set net [[$block findBTerm $clock] getNet]
     set loads [expr {[llength [$net getITerms]]}]

@@ -19,7 +19,8 @@ export LIB_FILES         = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
                            $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
                            $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
-                           sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+                           sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* \
+                           sky130_fd_sc_hd__and2_0
 export BANK_MASTER       = sky130_sram_1kbyte_1rw1r_32x256_8
 export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
 
@@ -79,6 +80,7 @@ export FAST_LIB_FILES    = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
                            $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
 # Clock tree and repair (times in ns)
+export NPC_SWAPS         = sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1
 export CTS_MAX_SKEW      = 0.15
 export CTS_MAX_SLEW      = 0.2
 export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
