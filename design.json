@@ -55,12 +55,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +lanes=1",
-      "+test=registers +seed=3",
+      "+test=both_resets +seed=6 +lanes=1",
+      "+test=case +case=sizes_512",
       "+test=core_reset +seed=4",
       "+test=apb_reset +seed=5",
-      "+test=both_resets +seed=6",
-      "+test=case +case=sizes_512"
+      "+test=workload +lanes=1",
+      "+test=registers +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -723,6 +723,9 @@ module gansu_fec_tb;
     realtime irq_rise_time = 0.0;
     longint  irq_rise_cycle = 0;
     int      expected_writes = 0;
+    // A read error in the last stripe skips its write-back, and the frame then ends at that
+    // write-back's slot, up to one stripe period after the last write response.
+    realtime done_allowance = 0.0;
 
     always @(posedge irq_done) begin
         if (apb_armed && apb_rst_n) begin
@@ -735,7 +738,7 @@ module gansu_fec_tb;
                 irq_expect = 0;
                 if (memory.writes_answered != expected_writes || memory.write_outstanding != 0)
                     fail($sformatf("done with %0d of %0d write responses in", memory.writes_answered, expected_writes));
-                else if (irq_rise_time - memory.last_b_time > (inject == "done_window" ? 0.0 : 4.0 * apb_period))
+                else if (irq_rise_time - memory.last_b_time > (inject == "done_window" ? 0.0 : done_allowance + 4.0 * apb_period))
                     fail($sformatf("done %0.1f ns after the last write response", irq_rise_time - memory.last_b_time));
             end
         end
@@ -962,6 +965,7 @@ module gansu_fec_tb;
                 error_stripe = ((params[7] - params[1]) % (rows / 8)) / 2;
         end
         expected_writes = (error_stripe >= 0 ? stripes - 1 : stripes) * (191 - pad);
+        done_allowance = (error_stripe == stripes - 1) ? (16 * 512 / lanes) * core_period : 0.0;
         $display("case %s: %0d rows, PAD %0d, PUNC %0d, %0d corrected and %0d failed expected",
                  name, rows, pad, punc, params[3], params[4]);
         if (inject == "frame") expected_frame[1][7:0] = expected_frame[1][7:0] ^ 8'h01;
