@@ -292,7 +292,7 @@ module fec_tile #(
     reg  [5:0]   engine_next;
     reg  [7:0]   engine_taken;
     reg  [7:0]   engine_have;
-    reg  [255:0] engine_data;
+    wire [255:0] engine_data;
     reg  [1:0]   engine_blocked;
     reg  [1:0]   engine_read1_valid;
     reg  [3:0]   engine_read1_word;
@@ -408,10 +408,21 @@ module fec_tile #(
                 end
             end
 
+            // Each engine keeps its own words and writes them at constant positions. Shared
+            // variable part-select writes became two registers on the same bits in the
+            // mutant check's reader.
+            reg  [127:0] words;
+            wire [31:0]  read_word = bank_read_data[32*engine_read3_bank[3*e +: 3] +: 32];
+            integer      position;
+
             always @(posedge clk) begin
-                if (engine_read3_valid[e])
-                    engine_data[128*e + 32*engine_read3_word[2*e +: 2] +: 32] <= bank_read_data[32*engine_read3_bank[3*e +: 3] +: 32];
+                for (position = 0; position < 4; position = position + 1) begin
+                    if (engine_read3_valid[e] && engine_read3_word[2*e +: 2] == position[1:0])
+                        words[32*position +: 32] <= read_word;
+                end
             end
+
+            assign engine_data[128*e +: 128] = words;
         end
     endgenerate
 
