@@ -600,11 +600,14 @@ module fec_tile #(
     assign fix_write_grant = fix_write_valid & ~taken_engine;
 
     // Lane reads: the lowest lane wins a bank whose correction pipeline is idle.
+    // Each bank is written at a constant position, because the mutant check's reader
+    // left variable part-select writes in this block at zero.
     reg [LANES-1:0]   slot_grant_reg;
     reg [63:0]        lane_address_reg;
     reg [15:0]        lane_byte_reg;
     reg [63:0]        lane_value_reg;
     integer           lane;
+    integer           bank;
 
     always @(*) begin
         lane_want_banks = 8'd0;
@@ -613,14 +616,15 @@ module fec_tile #(
         lane_byte_reg = 16'd0;
         lane_value_reg = 64'd0;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            if (slot_valid[lane]
-                && !fix_busy[slot_col[8*lane +: 3]]
-                && !lane_want_banks[slot_col[8*lane +: 3]]) begin
-                lane_want_banks[slot_col[8*lane +: 3]] = 1'b1;
-                slot_grant_reg[lane] = !taken_engine[slot_col[8*lane +: 3]];
-                lane_address_reg[8*slot_col[8*lane +: 3] +: 8] = {slot_half[lane], slot_row[4*lane+2 +: 2], slot_col[8*lane+3 +: 5]};
-                lane_byte_reg[2*slot_col[8*lane +: 3] +: 2] = slot_row[4*lane +: 2];
-                lane_value_reg[8*slot_col[8*lane +: 3] +: 8] = slot_value[8*lane +: 8];
+            for (bank = 0; bank < 8; bank = bank + 1) begin
+                if (slot_valid[lane] && slot_col[8*lane +: 3] == bank
+                    && !fix_busy[bank] && !lane_want_banks[bank]) begin
+                    lane_want_banks[bank] = 1'b1;
+                    slot_grant_reg[lane] = !taken_engine[bank];
+                    lane_address_reg[8*bank +: 8] = {slot_half[lane], slot_row[4*lane+2 +: 2], slot_col[8*lane+3 +: 5]};
+                    lane_byte_reg[2*bank +: 2] = slot_row[4*lane +: 2];
+                    lane_value_reg[8*bank +: 8] = slot_value[8*lane +: 8];
+                end
             end
         end
     end
