@@ -59,18 +59,33 @@ set status [catch {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {![$iterm isInputSignal]} {
+            # A clock gate's CLK is a CLOCK pin, which isInputSignal leaves out.
+            if {[$iterm getIoType] ne "INPUT"} {
                 continue
             }
-            set master [[$inst getMaster] getName]
-            if {![regexp {__(clkbuf|clkinv|buf|inv|clkinvlp|sdlclkp|dlclkp)_\d+$} $master]} {
+            # Buffers and inverters of any kind have one signal input and one output;
+            # a clock gate passes its CLK on.
+            set master [$inst getMaster]
+            set inputs 0
+            set outputs 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                switch [$mterm getIoType] {
+                    INPUT {incr inputs}
+                    OUTPUT {incr outputs}
+                }
+            }
+            set gate [regexp {dlclkp} [$master getName]]
+            if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
                 continue
             }
-            if {[regexp {sdlclkp|dlclkp} $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+            if {!$gate && ($inputs != 1 || $outputs != 1)} {
                 continue
             }
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
                     lappend pins "[$inst getName]/[[$output getMTerm] getName]"
                 }
