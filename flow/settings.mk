@@ -26,7 +26,7 @@ export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
 
 # Floorplan
 # Synthesized standard-cell area in um2; recomputed at RTL freeze by the same rule.
-export SYNTH_CELL_AREA   ?= 480261
+export SYNTH_CELL_AREA   ?= 477983
 export CORE_UTILIZATION  = 45
 export MACRO_HALO        = 30
 export ASPECT_RATIO      = 1.2
