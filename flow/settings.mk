@@ -25,7 +25,7 @@ export BANK_MASTER       = sky130_sram_1kbyte_1rw1r_32x256_8
 export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
 
 # Floorplan
-# Synthesized standard-cell area in um2; recomputed at RTL freeze by the same rule.
+# Synthesized standard-cell area in um2 of the frozen RTL (synthesis run record)
 export SYNTH_CELL_AREA   ?= 477983
 export CORE_UTILIZATION  = 45
 export MACRO_HALO        = 30
