@@ -226,3 +226,41 @@ Not checked
 Hold is not timed in synthesis. The slacks above are estimates before
 placement. The placed netlist that was proved came from the layout run in
 ``build/layout`` at the time, whose netlist is not recorded with it.
+
+Frozen RTL
+----------
+
+The RTL was frozen at commit c86fc94 with LANES = 1, after the random-start
+reset fixes, the re-pipelined lane, the registered tile port scheduling and
+the changes that let the mutant check's reader elaborate the design. ``make
+synth`` on that commit gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - u_regs
+     - 697
+   * - u_frame_ctrl
+     - 1,117
+   * - u_mover
+     - 3,926
+   * - u_tile
+     - 5,055
+   * - u_flags
+     - 753
+   * - u_syndrome
+     - 12,930
+   * - lane[0].u_lane
+     - 19,166
+   * - top
+     - 73
+   * - total
+     - 43,717
+
+The standard cells cover 477,983 um2 (2,206,957 um2 with the nine macros),
+and the synthesis timer's worst slack at the slow corner is +0.41 ns with no
+negative endpoint. ``make eqcheck`` proved the netlist equal to the RTL. The
+outline in ``flow/settings.mk`` follows from this area by the 45% rule and is
+fixed from here on.
