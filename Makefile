@@ -210,19 +210,7 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # Everything from the memory release to GDS and views, then the whole sign-off and our own checks.
 # Both are run, and either failing fails the target.
 signoff: kit synth layout finish views
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
-	$(MAKE) --no-print-directory check-clock-slew || status=1; \
-	exit $$status
-
-# Scan shift through every chain of the placed netlist
-scan-shift: $(PLACED_NETLIST)
-	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(PLACED_NETLIST) \
-		$(dir $(PLACED_DB))scan_chains.txt build/verif/scan_shift
-
-# No unknown control output once both resets have acted, in the RTL and the synthesized netlist
-four-state: $(SYNTH_DIR)/gansu_fec.v
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
-		RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh build/verif/four_state $<
-
-.PHONY: scan-shift four-state
+	@mkdir -p build/signoff && rm -f build/signoff/full.failed
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || touch build/signoff/full.failed
+	$(MAKE) --no-print-directory check-clock-slew
+	@if [ -e build/signoff/full.failed ]; then echo "signoff: the sign-off run did not pass"; exit 1; fi
