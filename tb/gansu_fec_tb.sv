@@ -48,6 +48,7 @@ module gansu_fec_axi_memory (
     bit          backpressure = 1'b0;
     logic [31:0] stall_addr = 32'h0;
     int          stall_cycles = 0;
+    int          refill_stall = 0;
     logic [31:0] read_error_addr = 32'h0;
     logic [31:0] write_error_addr = 32'h0;
     bit          store_error_writes = 1'b1;
@@ -75,6 +76,7 @@ module gansu_fec_axi_memory (
     bit          first_read_seen = 1'b0;
     longint      first_read_cycle = 0;
     bit          stall_seen = 1'b0;
+    int          refill_stalls = 0;
     int          error_count = 0;
 
     typedef struct packed {
@@ -140,6 +142,7 @@ module gansu_fec_axi_memory (
         first_read_seen = 1'b0;
         first_read_cycle = 0;
         stall_seen = 1'b0;
+        refill_stalls = 0;
         torn_addr = 32'h0;
         last_b_time = 0.0;
     endtask
@@ -185,7 +188,9 @@ module gansu_fec_axi_memory (
         int     column;
         int     stripe;
         int     bytes;
+        int     extra;
 
+        extra = 0;
         bytes = (int'(arlen) + 1) << arsize;
         if (arburst != 2'b01) complain($sformatf("arburst %0d at %08x", arburst, araddr));
         if (arlen == 8'd1 && arsize == 3'd3) begin
@@ -196,6 +201,12 @@ module gansu_fec_axi_memory (
                 column = offset / rows;
                 stripe = (offset % rows) / 16;
                 data_reads[column][stripe]++;
+
+                // refill stall, one cycle longer in each odd stripe from 3 on
+                if (refill_stall > 0 && column == 0 && stripe >= 3 && stripe % 2 == 1 && data_reads[0][stripe] == 1) begin
+                    extra = refill_stall + (stripe - 3) / 2;
+                    refill_stalls++;
+                end
             end
         end else if (arlen == 8'd0 && arsize == 3'd1) begin
             if (!in_bitmap(araddr, 2) || araddr[0] != 1'b0) begin
@@ -214,7 +225,7 @@ module gansu_fec_axi_memory (
         burst.addr = araddr;
         burst.len = arlen;
         burst.error = read_error_addr != 0 && araddr == read_error_addr;
-        burst.due = cycle + read_latency;
+        burst.due = cycle + read_latency + extra;
         if (stall_cycles > 0 && araddr == stall_addr && !stall_seen) begin
             burst.due = burst.due + stall_cycles;
             stall_seen = 1'b1;
@@ -1131,6 +1142,10 @@ module gansu_fec_tb;
         expect_register(REG_CORRECTED, params[3], $sformatf("%s: CORRECTED", case_name));
         expect_register(REG_FAILED, params[4], $sformatf("%s: FAILED", case_name));
         expect_register(REG_ERR_ADDR, params[10], $sformatf("%s: ERR_ADDR", case_name));
+
+        // read again once the done has been taken in, as the first read may
+        // come in the very cycle that it arrives
+        expect_register(REG_STATUS, status, $sformatf("%s: STATUS after the counts", case_name));
         check_frame_memory();
         check_traffic();
     endtask
@@ -1393,7 +1408,7 @@ module gansu_fec_tb;
 
     // A 512-row frame with START and descriptor writes while BUSY, ended by a
     // core reset in a write burst after two stripes; a core reset in a read
-    // burst; then the limits case and the done interrupt.
+    // burst; then the limits case with late refills and the done interrupt.
     task automatic test_core_reset();
         logic [31:0] other;
 
@@ -1431,13 +1446,20 @@ module gansu_fec_tb;
         apb_write(REG_STATUS, ABORTED);
         expect_register(REG_STATUS, CORE_READY, "ABORTED is write-one-to-clear");
 
+        // The refill of each odd stripe from 3 on arrives late, so that its first
+        // column is written within a few cycles of the sweep of its first group.
+        // At one lane that sweep starts about 6,640 cycles after the first read.
         serve(SERVE_LOAD, "limits");
         if (!case_loaded) return;
         serve(SERVE_PROGRAM);
+        memory.refill_stall = inject == "refill" ? 0 : 6634;
         start_frame();
-        wait_done();
+        wait_done(8 * 2000);
         check_start_latency();
         serve(SERVE_RESULTS);
+        check(memory.refill_stalls == 7, "limits: refills of stripes 3 to 15 stalled",
+              $sformatf("%0d stalled", memory.refill_stalls));
+        memory.refill_stall = 0;
 
         apb_write(REG_CTRL, 32'h0);
         apb_cycles(2);
