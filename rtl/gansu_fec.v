@@ -88,17 +88,13 @@ module gansu_fec #(
         .rst_out_n (core_rst_apb_n)
     );
 
-    // In the core the ports also assert the resets directly, as the synchronizers'
-    // own clear does, so a reset is low from its port's first low level and not
-    // only from the next clock edge. Release still waits for the synchronizer.
-    // The APB side keeps its synchronizer alone, because apb_pready follows it.
-    wire core_rst_int_n = core_rst_sync_n & core_rst_n;
+    wire core_rst_int_n = core_rst_sync_n;
 
     // An APB reset abandons the frame. The datapath units are reset by it as
     // well, so that no half-swept group or loaded lane outlives the frame.
     // The mover and frame control see it only as abort, and drain the bus.
     wire abort = ~apb_rst_core_n;
-    wire core_xrst_n = core_rst_int_n & apb_rst_core_n & apb_rst_n;
+    wire core_xrst_n = core_rst_int_n & apb_rst_core_n;
 
     // ------------------------------------------------------------------
     // nets
