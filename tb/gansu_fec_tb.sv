@@ -443,8 +443,8 @@ module gansu_fec_tb;
     // clocks and resets
     logic core_clk = 1'b0;
     logic apb_clk = 1'b0;
-    logic core_rst_n = 1'b0;
-    logic apb_rst_n = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic apb_rst_n = 1'b1;
     longint core_cycle = 0;
 
     // APB bus
@@ -1721,7 +1721,8 @@ module gansu_fec_tb;
         $display("test %s, core period %0.2f ns, APB period %0.1f ns, lanes %0d, seed %0d",
                  test_name, core_period, apb_period, lanes, seed);
 
-        // both resets from time 0; the APB one ends at a falling edge
+        // power-on: both resets fall before the first clock edge; the APB one ends at a falling edge
+        #1.0;
         core_rst_n = 1'b0;
         apb_rst_n = 1'b0;
         fork
