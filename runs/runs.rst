@@ -41,7 +41,54 @@ run's own record gives its details.
      - n/a
      - n/a
      - 901,521
+   * - layout run 1, RTL 87ba4b4
+     - GDS, sign-off of timing and layout
+     - 1.749 (shift -19.12)
+     - 0 (shift -4,318)
+     - 0.078
+     - 127
+     - not run
+     - 615,908
+   * - layout run 2, RTL of 74308f7 and 3243ae2
+     - GDS, whole sign-off
+     - -6.639
+     - -6.64 (shift -4,003)
+     - 0.107
+     - 187
+     - 4 (npc.2)
+     - 619,720
+   * - layout run 3, RTL 67015b0
+     - GDS, whole sign-off
+     - 1.988
+     - 0
+     - 0.088
+     - 836
+     - 0
+     - 617,620
+   * - layout run 4, RTL c86fc94
+     - GDS, whole sign-off
+     - 1.161 (shift 4.296)
+     - 0
+     - 0.095
+     - 76
+     - 0
+     - 615,201
+   * - layout run 5, RTL c86fc94 in its own outline
+     - GDS, whole sign-off
+     - 2.091 (shift 4.347)
+     - 0
+     - 0.122
+     - 95
+     - 0
+     - 615,878
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
 record).
+
+Layout slacks are sign-off's, on wires extracted from the routed layout, in
+the functional mode unless a figure names shift. Overflow is the global
+router's, in tracks over its adjusted capacity after repair, and the DRC count
+is that of the kit's deck on the GDS (the router's checker found none in any
+run). Area is sign-off's cell area, without fill, taps and macros. The route
+run record gives the details.
