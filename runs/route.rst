@@ -285,6 +285,13 @@ of the last run ended so). Run 4 also failed mutants, on a pending row that
 said the check could not run; its owners removed that row once it ran (commit
 baecd08), and run 5 passed it.
 
+The RTL owners then took the internal core resets from the synchronizers
+alone (commit 8df9cf5) and removed the row. Run 6 rebuilt the layout from that
+netlist with the same scripts, and ``--only timing,layout`` passed all 15 of
+its checks (setup 2.056 ns, hold 0.116 ns, cell area 625,430 um2). The whole
+run, and so the crossing check, was not repeated on run 6, and its wire length
+(2.75 m) is 2.5% over the 2.68 m that ``runs/signoff.csv`` recorded from run 5.
+
 Earlier runs failed on other items, each mended before run 5:
 
 .. list-table::

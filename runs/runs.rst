@@ -81,6 +81,14 @@ run's own record gives its details.
      - 95
      - 0
      - 615,878
+   * - layout run 6, RTL 8df9cf5
+     - GDS, sign-off of timing and layout
+     - 2.056
+     - 0
+     - 0.116
+     - 67
+     - not run
+     - 625,430
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
