@@ -214,3 +214,7 @@ signoff: kit synth layout finish views
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || touch build/signoff/full.failed
 	$(MAKE) --no-print-directory check-clock-slew
 	@if [ -e build/signoff/full.failed ]; then echo "signoff: the sign-off run did not pass"; exit 1; fi
+
+# README picture: the routed layout's picture, scaled down (ImageMagick)
+readme-picture: $(LAYOUT_DIR)/final.png
+	convert $< -resize 640x640 -colors 128 doc/layout.png

@@ -201,6 +201,43 @@ the south banks' top edge, in those gaps. Soft blockages over the south gaps,
 so that this logic moves up into the channel, are the first fix to try if
 detailed routing struggles there.
 
+The figures above are from the two-lane netlist. The frozen one-lane RTL has
+a smaller outline (synthesis run record, Frozen RTL), so its gaps are
+narrower. ``make crossings`` on layout run 6 (``runs/route.rst``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets
+     - opening
+     - width (um)
+     - derated tracks
+   * - north row (banks 4 to 6), all
+     - 127
+     - gap 4|5 and the open west end
+     - 629.3
+     - 1,504
+   * - north row, every pin east of bank 4
+     - 120
+     - gap 4|5
+     - 72.7
+     - 173
+   * - inside corner
+     - 43
+     - gap 4|5 (gap 5|6 ends under the notch)
+     - 72.7
+     - 173
+   * - south row (banks 0 to 3)
+     - 450
+     - three gaps between the banks
+     - 218.0
+     - 521
+
+Every cut has room at one lane. The global router of that run ended with 59
+tracks over its derated capacity on 58 gcell edges and no edge short of real
+tracks, and detailed routing finished with no marker.
+
 Global route
 ------------
 
