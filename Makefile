@@ -209,12 +209,31 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 
 # Everything from the memory release to GDS and views, then the whole sign-off and our own checks.
 # Both are run, and either failing fails the target.
+# The project's own checks beside the sign-off run: clock slew, scan shift, unknown outputs,
+# floorplan and scan targets (with utilization after macros and halos), placed-design gate
+OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed
+
 signoff: kit synth layout finish views
-	@mkdir -p build/signoff && rm -f build/signoff/full.failed
+	@mkdir -p build/signoff && rm -f build/signoff/full.failed build/signoff/own.failed
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || touch build/signoff/full.failed
-	$(MAKE) --no-print-directory check-clock-slew
+	@for check in $(OWN_SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch build/signoff/own.failed; }; \
+	done
 	@if [ -e build/signoff/full.failed ]; then echo "signoff: the sign-off run did not pass"; exit 1; fi
+	@if [ -e build/signoff/own.failed ]; then echo "signoff: a project check failed"; exit 1; fi
 
 # README picture: the routed layout's picture, scaled down (ImageMagick)
 readme-picture: $(LAYOUT_DIR)/final.png
 	convert $< -resize 640x640 -colors 128 doc/layout.png
+
+# Scan shift through every chain of the placed netlist
+scan-shift: $(PLACED_NETLIST)
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(PLACED_NETLIST) \
+		$(dir $(PLACED_DB))scan_chains.txt build/verif/scan_shift
+
+# No unknown control output once both resets have acted, in the RTL and the synthesized netlist
+four-state: $(SYNTH_DIR)/gansu_fec.v
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
+		RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh build/verif/four_state $<
+
+.PHONY: scan-shift four-state readme-picture
