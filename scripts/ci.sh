@@ -46,7 +46,6 @@ step model_selftest python3 -m model.selftest
 step cases_current python3 -m model.gen_cases --check
 step bench make bench-ci
 step synthesis_equivalence make eqcheck
-step synthesis_early make early
 step placement make place
 step check_floorplan make check_floorplan
 step check_placed make check-placed
