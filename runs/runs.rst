@@ -82,12 +82,12 @@ run's own record gives its details.
      - 0
      - 615,878
    * - layout run 6, RTL 8df9cf5
-     - GDS, sign-off of timing and layout
-     - 2.056
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 2.056 (shift 4.125)
      - 0
      - 0.116
      - 67
-     - not run
+     - 0
      - 625,430
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
