@@ -23,7 +23,7 @@ SWEEP_LANES := 1 2 3
 KIT_DIR := build/kit
 SYNTH_DIR := build/synth
 STAMP_DIR := build/stamps
-EQCHECK_DIR := build/eqcheck
+EQUIV_DIR := build/equiv
 SIGNOFF_CONFIG := signoff/gansu_fec.toml
 FUNC_SDC := constraints/func.sdc
 
@@ -37,9 +37,9 @@ SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024
 SRAM_SOURCES := $(foreach m,$(SRAM_MACROS),$(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/, \
 	lef/$(m).lef lib/$(m)_TT_1p8V_25C.lib gds/$(m).gds verilog/$(m).v spice/$(m).spice))
 
-.PHONY: all kit test test-memory-release synth synth-sweep eqcheck eqcheck-placed early bench ci clean-synth FORCE
+.PHONY: all kit test test-memory-release synth synth-sweep equiv equiv-placed early bench ci clean-synth FORCE
 
-all: kit synth eqcheck early
+all: kit synth equiv early
 
 # Content stamps
 # A stamp holds the hashes of a step's inputs and settings, and is rewritten only when
@@ -101,9 +101,9 @@ clean-synth:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth-*
 
 # Equivalence with the RTL
-eqcheck: $(EQCHECK_DIR)/synth/passed
+equiv: $(EQUIV_DIR)/synth/passed
 
-$(EQCHECK_DIR)/synth/passed: $(SYNTH_DIR)/gansu_fec.v $(STAMP_DIR)/synth-lanes$(LANES).sha
+$(EQUIV_DIR)/synth/passed: $(SYNTH_DIR)/gansu_fec.v $(STAMP_DIR)/synth-lanes$(LANES).sha
 	@rm -f $@
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
 		$(EQUIVALENCE_JOB) $(@D) $< $(SYNTH_DIR)/lanes$(LANES)/stages
@@ -111,16 +111,16 @@ $(EQCHECK_DIR)/synth/passed: $(SYNTH_DIR)/gansu_fec.v $(STAMP_DIR)/synth-lanes$(
 
 # The placed netlist has stitched chains: scan_en is held low and scan_out is not compared.
 PLACED_DB ?= build/layout/5_place.odb
-PLACED_NETLIST := $(EQCHECK_DIR)/placed_netlist/gansu_fec.v
+PLACED_NETLIST := $(EQUIV_DIR)/placed_netlist/gansu_fec.v
 
 $(PLACED_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(LAYOUT_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
 		|| { tail -20 $(@D)/write.log; exit 1; }
 
-eqcheck-placed: $(PLACED_NETLIST) | $(KIT_DIR)/MANIFEST
+equiv-placed: $(PLACED_NETLIST) | $(KIT_DIR)/MANIFEST
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SCAN=1 \
-		$(EQUIVALENCE_JOB) $(EQCHECK_DIR)/placed $(PLACED_NETLIST)
+		$(EQUIVALENCE_JOB) $(EQUIV_DIR)/placed $(PLACED_NETLIST)
 
 # Sign-off
 early: $(SYNTH_DIR)/gansu_fec.v

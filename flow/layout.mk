@@ -4,9 +4,8 @@
 #   make -f flow/layout.mk place LAYOUT_DIR=build/layout_dev/run NETLIST=...
 
 include flow/settings.mk
--include tools/tools.mk
+include tools/tools.mk
 
-LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 PYTHON   ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
@@ -15,12 +14,12 @@ SHELL := /bin/bash
 L := $(LAYOUT_DIR)
 export OMP_NUM_THREADS := $(THREADS)
 
-# laypnr runs a stage script and leaves its log beside the checkpoint.
+# The router runs a stage script and leaves its log beside the checkpoint.
 define run_stage
 	@mkdir -p $(L)
 	@echo "layout: $(1) -> $(L)/$(1).log"
 	@start=$$(date +%s); \
-	$(LAYPNR) -exit flow/$(2) > $(L)/$(1).log 2>&1 || { tail -40 $(L)/$(1).log; exit 1; }; \
+	$(LAYOUT_STAGE) flow/$(2) > $(L)/$(1).log 2>&1 || { tail -40 $(L)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(L)/run_times.txt
 endef
 
@@ -79,7 +78,7 @@ $(L)/10_final.gds: flow/stream_gds.py $(L)/10_final.def
 		--top $(DESIGN_NAME) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(SC_GDS) $(MACRO_GDS) \
 		--out $@ > $(L)/10_final_gds.log 2>&1 || { tail -20 $(L)/10_final_gds.log; exit 1; }
 
-# openroad reads no laypnr database, so the pictures come from the DEF.
+# openroad reads no database of the router's, so the pictures come from the DEF.
 define picture
 	PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl \
 		> $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
@@ -92,10 +91,10 @@ $(L)/final.png: flow/picture.tcl $(L)/10_final.odb
 	$(call picture,$(L)/10_final.def,$@)
 
 check_floorplan: $(L)/5_place.odb
-	$(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(L)/check_floorplan.log; \
+	$(LAYOUT_STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(L)/check_floorplan.log; \
 		grep -q '^check_floorplan: PASS' $(L)/check_floorplan.log
 
 crossings: $(L)/crossings.rpt
 
 $(L)/crossings.rpt: flow/crossings.tcl $(L)/5_place.odb
-	$(LAYPNR) -exit flow/crossings.tcl > $(L)/crossings.log 2>&1 || { tail -20 $(L)/crossings.log; exit 1; }
+	$(LAYOUT_STAGE) flow/crossings.tcl > $(L)/crossings.log 2>&1 || { tail -20 $(L)/crossings.log; exit 1; }

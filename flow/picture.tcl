@@ -1,4 +1,4 @@
-# Layout picture from a DEF (openroad reads no laypnr database)
+# Layout picture from a DEF (openroad reads no database of the router's)
 
 set layout_dir $::env(LAYOUT_DIR)
 set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$layout_dir/6_groute.def"}]

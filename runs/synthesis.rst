@@ -199,14 +199,14 @@ exception touches these paths.
 Equivalence and early sign-off
 ------------------------------
 
-``make eqcheck`` proved the LANES = 2 netlist of this run equal to the RTL
+``make equiv`` proved the LANES = 2 netlist of this run equal to the RTL
 (EQUIVALENT, exit 0, in 16 s, mode replace, nine macros compared at their
 pins). To see the job fail, a netlist of the same RTL text had one xor2 of the
 syndrome unit made an or2. It did not pass (exit 2, no answer after 9 minutes,
 which the target counts as a failure). The placed
 database of ``build/layout/5_place.odb``, with its chains stitched, was proved
 equal to the RTL with scan_en held at 0 and scan_out left out (``make
-eqcheck-placed``, EQUIVALENT, 22,055 tap cells dropped).
+equiv-placed``, EQUIVALENT, 22,055 tap cells dropped).
 
 ``make early`` (``signoff run signoff/gansu_fec.toml --early
 build/synth/gansu_fec.v``) gave SIGNOFF PARTIAL: lock, sdc, constrained and
@@ -261,6 +261,6 @@ synth`` on that commit gave:
 
 The standard cells cover 477,983 um2 (2,206,957 um2 with the nine macros),
 and the synthesis timer's worst slack at the slow corner is +0.41 ns with no
-negative endpoint. ``make eqcheck`` proved the netlist equal to the RTL. The
+negative endpoint. ``make equiv`` proved the netlist equal to the RTL. The
 outline in ``flow/settings.mk`` follows from this area by the 45% rule and is
 fixed from here on.

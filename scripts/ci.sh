@@ -45,11 +45,11 @@ step memory_release make test-memory-release
 step model_selftest python3 -m model.selftest
 step cases_current python3 -m model.gen_cases --check
 step bench make bench-ci
-step synthesis_equivalence make eqcheck
+step synthesis_equivalence make equiv
 step placement make place
 step check_floorplan make check_floorplan
 step check_placed make check-placed
-step placed_equivalence make eqcheck-placed
+step placed_equivalence make equiv-placed
 step placed_early make early-placed
 
 echo

@@ -1,15 +1,15 @@
-# Decoder lane unit test: make [SIM=poppy] [SEED=1] [ROWS=40]
+# Decoder lane unit test: make [SEED=1] [ROWS=40]
 
-SIM ?= poppy
 SEED ?= 1
 ROWS ?= 40
 HERE := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+include $(HERE)../../../tools/tools.mk
 BUILD ?= $(HERE)../../../build/unit_lane
 
 .PHONY: test clean
 
 test: $(BUILD)/vectors.hex
-	cd $(BUILD) && $(SIM) sim -F $(HERE)files.f --top tb_lane --seed $(SEED) +vectors=$(BUILD)/vectors.hex
+	cd $(BUILD) && $(SIM_TOOL) -F $(HERE)files.f --top tb_lane --seed $(SEED) +vectors=$(BUILD)/vectors.hex
 
 $(BUILD)/vectors.hex: $(HERE)gen_vectors.py
 	mkdir -p $(BUILD)

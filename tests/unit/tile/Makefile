@@ -1,12 +1,12 @@
 # Unit tests of the tile, the syndrome unit and the flag store.
 # Run from this folder or with make -C; outputs go to build/unit_tile.
 
-SIM ?= poppy
 VERILATOR ?= verilator
 SEEDS ?= 1 2 3
 PADS ?= 20 0 190
 
 ROOT := $(abspath ../../..)
+include $(ROOT)/tools/tools.mk
 OUT := $(ROOT)/build/unit_tile
 MODELS := $(ROOT)/tb/models
 
@@ -33,12 +33,12 @@ sim: sim-tile sim-flags
 
 sim-tile: | $(OUT)
 	@for seed in $(SEEDS); do for pad in $(PADS); do \
-		$(call run_checked,$(SIM) sim --timescale 1ns/1ps --threads 4 --top tile_tb --seed $$seed +pad=$$pad $(TILE_FILES),$(OUT)/tile_$${seed}_$${pad}.log); \
+		$(call run_checked,$(SIM_TOOL) --timescale 1ns/1ps --threads 4 --top tile_tb --seed $$seed +pad=$$pad $(TILE_FILES),$(OUT)/tile_$${seed}_$${pad}.log); \
 	done; done
 
 sim-flags: | $(OUT)
 	@for seed in $(SEEDS); do \
-		$(call run_checked,$(SIM) sim --timescale 1ns/1ps --threads 4 --top flags_tb --seed $$seed $(FLAG_FILES),$(OUT)/flags_$${seed}.log); \
+		$(call run_checked,$(SIM_TOOL) --timescale 1ns/1ps --threads 4 --top flags_tb --seed $$seed $(FLAG_FILES),$(OUT)/flags_$${seed}.log); \
 	done
 
 # Splitting the bench's large initial block breaks Verilator's fork code, so it is kept whole.
