@@ -9,10 +9,10 @@ name, and unit tests by their folder under ``tests/unit`` and the row or
 step that holds the case. Where part of a fault is not covered yet, the last
 column says what is missing.
 
-The listed runs are those the sign-off bench runs: ``+test=workload
-+lanes=1``, ``+test=registers +seed=3``, ``+test=core_reset +seed=4``,
-``+test=apb_reset +seed=5``, ``+test=both_resets +seed=6`` and ``+test=case
-+case=sizes_512``. Other bench runs exist but are not in that list.
+The listed runs are those the sign-off bench runs: ``+test=both_resets
++seed=6 +lanes=1``, ``+test=case +case=sizes_512``, ``+test=core_reset
++seed=4``, ``+test=apb_reset +seed=5``, ``+test=workload +lanes=1`` and
+``+test=registers +seed=3``. Other bench runs exist but are not in that list.
 
 Design review of the plan
 -------------------------
@@ -40,7 +40,7 @@ Design review of the plan
      - LANES = 3 with 64 erasures in every row: sweep, correction and write-back reads all share one 32-bit read register.
      - serious
      - Separate sweep and service paths; the service path reads two banks a cycle, so write-back runs at one beat a cycle.
-     - ``python3 -m model.budget`` (busiest bank 1,376 accesses a period, schedule fits at one to three lanes) and self-test ``schedule_periodic``. ``+test=workload +lanes=1`` checks the write-back period cycle for cycle, but its rows carry about 32 erasures. Not yet covered: a bench run with 64 erasures in every row.
+     - ``python3 -m model.budget`` (busiest bank 1,376 accesses a period, schedule fits at one to three lanes) and self-test ``schedule_periodic``. ``+test=both_resets +seed=6 +lanes=1`` decodes the erasures_64 frame (64 erasures in every row) after its last core reset and checks the write-back period cycle for cycle; ``+test=workload +lanes=1`` does the same on the workload mix.
    * - R4
      - At three lanes the refill of stripe k + 2 misses its first row: 1,996 cycles of work in a 1,554-cycle window.
      - serious
@@ -50,7 +50,7 @@ Design review of the plan
      - 128 rows are no whole number of three-row periods, and the 3.5 ms frame time holds only at two lanes, so the throughput limits fail a correct design at one or three lanes.
      - serious
      - The goals bound row_cycles by 512/LANES rounded up (512, 256, 171) and project the frame time at two lanes only.
-     - The two goals of the sign-off limits, fed by the figures of ``+test=workload +lanes=1``. No complete sign-off run is recorded yet.
+     - The two goals of the sign-off limits, fed by the figures of ``+test=workload +lanes=1``. The whole sign-off run on layout run 6 passed both (row_cycles x LANES = 512; the frame projection is 0 at one lane).
    * - R6
      - A reset of one side of a toggle crossing reruns a frame, raises irq_done, or starts a frame at address 0.
      - serious
@@ -65,12 +65,12 @@ Design review of the plan
      - With scan_en constant in both modes, the scan enable net and the clock gates' test enables are never timed.
      - serious
      - Shift holds only scan_mode by case analysis; scan_en is a timed input in shift.
-     - Synthesis run record, section Equivalence and early sign-off: the constrained check passed in both modes. Not yet covered: sign-off timing in shift with the scan_en paths in its reports.
+     - The whole sign-off run on layout run 6 timed shift mode with scan_en as an input: setup +4.125 ns at the slow corner. Its first runs missed by 19.1 ns on scan_en into the apb_clk chain, which the shift constraints now bound (route run record).
    * - R9
      - Two rows of four banks leave about 140 derated tracks for about 240 nets into the tile channel.
      - serious
      - The mover at the channel's open west end beside the AXI pins, three banks in the north row, bank 7 and the flag macro in the west arm, every crossing counted.
-     - Floorplan run record, sections Crossings of the bank rows and Global route, at two lanes. Not yet covered at one lane, where the south gaps narrow to about 73 um (specification, section Floorplan).
+     - Floorplan run record, section Crossings of the bank rows: at two lanes, and at one lane on layout run 6 (450 nets against 521 derated tracks at the south row, 43 against 173 at the inside corner), whose detailed route ended with no marker.
    * - R10
      - The last flag group (columns 248 to 254) is never written, so stripe k - 2's flags stand there.
      - minor
@@ -95,7 +95,7 @@ Design review of the plan
      - Four banks with their gaps need a minimum row width that the 45% outline rule does not know.
      - minor
      - None to the rule; halos and gaps are chosen so the rows fit, and the layout script refuses gaps under 60 um.
-     - Floorplan run record, sections Outline and Floorplan check, at two lanes. At one lane the rule leaves gaps of about 73 um, but that outline has not been laid out yet.
+     - Floorplan run record, sections Outline and Floorplan check. At one lane the rule leaves south gaps of 72.7 um, which layout run 6 routed and signed off.
 
 Second review
 -------------
