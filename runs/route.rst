@@ -419,10 +419,14 @@ Before and after
 Not checked
 -----------
 
-``make signoff`` was not run in one piece from a clean checkout. Its parts
-were: ``make layout finish views check-clock-slew`` rebuilt each run from the
-netlist up (from synthesis where the RTL had changed), and the sign-off run
-followed by hand. The global router's overflow against its adjusted capacity
+Runs 1 to 6 were made in parts: ``make layout finish views check-clock-slew``
+rebuilt each run from the netlist up (from synthesis where the RTL had
+changed), and the sign-off run followed by hand. After run 6, ``make signoff``
+ran in one piece on a clean checkout of commit 1e60454 (29 minutes): SIGNOFF
+PASS with all 20 recorded figures within their bounds of ``runs/signoff.csv``,
+then the clock-slew check, the scan shift through all eight chains, the
+four-state simulations, the floorplan check and the placed-design gate, all
+passing. The global router's overflow against its adjusted capacity
 was never zero, although no edge lacked real tracks. The ECO extracts the
 layout itself with sign-off's rules instead of reading sign-off's own SPEF. The
 static drop was judged with the supplies fed over all 32 met5 pin shapes of
