@@ -133,9 +133,9 @@ bench:
 ci:
 	scripts/ci.sh
 
-# Sign-off's function checks that CI runs
+# Sign-off's function checks that CI runs (coverage since RTL freeze)
 bench-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 # Constraints and taps of the placed design
 early-placed: $(LAYOUT_DIR)/5_place.def
