@@ -83,3 +83,10 @@ max = 512
 figure = "frame_1024_ms_at_two_lanes"
 value = "(bench_frame_cycles + 768 * bench_row_cycles) * 12.5e-6 * (bench_lanes - 1) * (3 - bench_lanes)"
 max = 3.5
+
+# Outline fixed at RTL freeze: the bounding box of the L that 45% utilization of the area
+# left after macros and halos gives for the frozen netlist (2,145.44 x 1,785.74 um).
+[[goal]]
+figure = "die_area_um2"
+min = 3827400
+max = 3835000
