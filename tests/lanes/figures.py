@@ -177,7 +177,7 @@ def main():
         for miss in run.get("misses", []):
             report.append(f"lanes: {run['name']}: MISS, {miss}")
             failed = True
-    report.append(f"lanes: {'FAIL' if failed else 'PASS'} ({len(runs)} runs, {period_ns} ns a cycle)")
+    report.append(f"lanes: {'FAIL' if failed else 'PASS'} ({len(runs)} run{'' if len(runs) == 1 else 's'}, {period_ns} ns a cycle)")
     text = "\n".join(report)
     print(text)
     if args.out:
