@@ -37,6 +37,9 @@ LANES_CHECK = $(LANES_PYTHON) $(LANES_ROOT)/tests/lanes/figures.py --out $(LANES
 
 .PHONY: lanes lanes-check $(LANES_TARGETS)
 
+# The simulator's compile spreads over more cores than --threads, so the runs go one at a time.
+.NOTPARALLEL: lanes
+
 lanes: $(LANES_TARGETS)
 	$(LANES_CHECK)
 
