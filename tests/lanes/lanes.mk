@@ -15,13 +15,14 @@ LANES_PLUSARGS ?=
 LANES_RUNS ?= workload-2 workload-3 sizes_1024-2
 LANES_TARGETS := $(addprefix lanes-,$(LANES_RUNS))
 
+# RTL and bench files as sign-off takes them, the bench's last
 LANES_DESIGN_FILES := $(shell cd $(LANES_ROOT) && $(LANES_PYTHON) -c \
-	'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(LANES_DESIGN_FILES),)
-$(error lanes: no design files read from design.json)
+	'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+ifeq ($(filter tb/gansu_fec_tb.sv,$(LANES_DESIGN_FILES)),)
+$(error lanes: design.json names no tb/gansu_fec_tb.sv)
 endif
 LANES_FILES := $(wildcard $(LANES_ROOT)/tb/models/*.v) $(addprefix $(LANES_ROOT)/,$(LANES_DESIGN_FILES)) \
-	$(LANES_ROOT)/tb/gansu_fec_tb.sv $(LANES_ROOT)/tests/lanes/dut_lanes.sv
+	$(LANES_ROOT)/tests/lanes/dut_lanes.sv
 
 lanes_test = $(firstword $(subst -, ,$(1)))
 lanes_count = $(lastword $(subst -, ,$(1)))
