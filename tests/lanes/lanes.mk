@@ -28,7 +28,7 @@ lanes_test = $(firstword $(subst -, ,$(1)))
 lanes_count = $(lastword $(subst -, ,$(1)))
 lanes_plusargs = $(if $(filter workload,$(call lanes_test,$(1))),+test=workload,+test=case +case=$(call lanes_test,$(1)))
 
-# The bench's +lanes sets only what it expects; the DUT's LANES comes from the defparam in dut_lanes.sv.
+# The bench's +lanes sets only what it expects. The DUT's LANES comes from the defparam in dut_lanes.sv.
 lanes_command = $(SIM_TOOL) --threads $(LANES_THREADS) --seed $(LANES_SEED) \
 	--top-module gansu_fec_tb --top-module dut_lanes +define+DUT_LANES=$(call lanes_count,$(1)) $(LANES_FILES) \
 	$(call lanes_plusargs,$(1)) +lanes=$(call lanes_count,$(1)) +case_dir=$(LANES_ROOT)/tests/cases/ $(LANES_PLUSARGS)
