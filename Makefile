@@ -21,6 +21,7 @@ endif
 SWEEP_LANES := 1 2 3
 
 KIT_DIR := build/kit
+MACRO_VIEWS_DIR := build/macro_views
 SYNTH_DIR := build/synth
 STAMP_DIR := build/stamps
 EQUIV_DIR := build/equiv
@@ -34,10 +35,10 @@ RTL_MISSING := $(filter-out $(RTL_PRESENT),$(RTL_FILES))
 BLACKBOXES ?=
 
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
-SRAM_SOURCES := $(foreach m,$(SRAM_MACROS),$(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/, \
-	lef/$(m).lef lib/$(m)_TT_1p8V_25C.lib gds/$(m).gds verilog/$(m).v spice/$(m).spice))
+SRAM_SOURCES = $(shell find $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros -type f | LC_ALL=C sort)
+SRAM_VIEW_SOURCES := $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/lef/$(m).lef $(KIT_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 
-.PHONY: all kit test test-memory-release synth synth-sweep equiv equiv-placed early bench ci clean-synth FORCE
+.PHONY: all kit macro-views test test-memory-release synth synth-sweep equiv equiv-placed early bench ci clean-synth FORCE
 
 all: kit synth equiv early
 
@@ -59,11 +60,22 @@ $(STAMP_DIR)/kit.sha: FORCE
 $(KIT_DIR)/MANIFEST: $(STAMP_DIR)/kit.sha
 	scripts/memory_release.sh $(KIT_DIR)
 
+# Run-time SRAM views, made from the release
+macro-views: $(MACRO_VIEWS_DIR)/MANIFEST
+
+$(STAMP_DIR)/macro_views.sha: FORCE | $(KIT_DIR)/MANIFEST
+	$(call content_stamp,scripts/macro_views.sh $(SRAM_VIEW_SOURCES),"macros $(SRAM_MACROS)")
+
+$(MACRO_VIEWS_DIR)/MANIFEST: $(STAMP_DIR)/macro_views.sha
+	scripts/macro_views.sh $(KIT_DIR) $(MACRO_VIEWS_DIR) $(SRAM_MACROS)
+
 test: test-memory-release
 
-test-memory-release: kit
-	LINK_TOOL="$(LINK_TOOL)" KIT_DIR=$(KIT_DIR) WORK_DIR=build/tests/memory_release \
-		tests/memory_release/run.sh
+MEMORY_RELEASE_TEST_DIR := build/tests/memory_release
+
+test-memory-release: kit macro-views
+	LINK_TOOL="$(LINK_TOOL)" KIT_DIR=$(KIT_DIR) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) \
+		WORK_DIR=$(MEMORY_RELEASE_TEST_DIR) tests/memory_release/run.sh
 
 # Synthesis, one run at a time
 synth: $(SYNTH_DIR)/gansu_fec.v $(SYNTH_DIR)/units.tsv

@@ -1,77 +1,91 @@
 #!/usr/bin/env bash
-# Builds the build's view of the memory release (default build/kit) from the PDK's SRAM macros.
+# Memory release: the installed SRAM macro library less the withdrawn 512x32 macro
 set -euo pipefail
 
 source_dir="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_sram_macros"
 kit_dir="${1:-build/kit}"
-
-# The 512x32 macro is withdrawn, so only these two are released.
-macros=(sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8)
+withdrawn_macro=sky130_sram_2kbyte_1rw1r_32x512_8
 
 fail() { echo "memory release: $*" >&2; exit 1; }
 
-# Source views
-declare -A view_source
-for macro in "${macros[@]}"; do
-    view_source[$macro.lef]="$source_dir/lef/$macro.lef"
-    view_source[$macro.lib]="$source_dir/lib/${macro}_TT_1p8V_25C.lib"
-    view_source[$macro.gds]="$source_dir/gds/$macro.gds"
-    view_source[$macro.v]="$source_dir/verilog/$macro.v"
-    view_source[$macro.spice]="$source_dir/spice/$macro.spice"
-done
-for key in "${!view_source[@]}"; do
-    [[ -s ${view_source[$key]} ]] || fail "missing ${view_source[$key]}"
-    [[ ${view_source[$key]} != *32x512* ]] || fail "withdrawn view ${view_source[$key]}"
+[[ -d $source_dir ]] || fail "no SRAM library at $source_dir"
+[[ -f $source_dir/mag/$withdrawn_macro.mag ]] || fail "no magic view of $withdrawn_macro, so its subcells can't be found"
+
+# Installed files
+mapfile -t installed < <(cd "$source_dir" && find . -mindepth 1 ! -type d -printf '%P\n' | LC_ALL=C sort)
+(( ${#installed[@]} > 0 )) || fail "nothing installed under $source_dir"
+for path in "${installed[@]}"; do
+    [[ -f $source_dir/$path && ! -L $source_dir/$path ]] || fail "$path is not a plain file"
 done
 
-staging="$(dirname "$kit_dir")/.kit.$$"
-rm -rf "$staging"
-mkdir -p "$staging"/{lef,lib,gds,verilog,spice}
-trap 'rm -rf "$staging"' EXIT
-
-for macro in "${macros[@]}"; do
-    # Liberty: drop the 0.04 ns limit on the address and mask buses, which no cell
-    # of the library meets at the slow corner. The SDC sets a max transition instead.
-    lib_out="$staging/lib/$(basename "${view_source[$macro.lib]}")"
-    sed -E '/^[[:space:]]*max_transition[[:space:]]*:[[:space:]]*0\.04[[:space:]]*;[[:space:]]*$/d' \
-        "${view_source[$macro.lib]}" > "$lib_out"
-    removed=$(( $(wc -l < "${view_source[$macro.lib]}") - $(wc -l < "$lib_out") ))
-    (( removed > 0 )) || fail "$macro: no 0.04 ns max_transition found in its Liberty"
-    ! grep -Eq 'max_transition[[:space:]]*:[[:space:]]*0\.04' "$lib_out" \
-        || fail "$macro: a 0.04 ns max_transition is left in its Liberty"
-
-    # LEF: the macro has no antenna data, so give each input pin a gate area
-    # and the router repairs the nets into it.
-    lef_out="$staging/lef/$macro.lef"
-    awk '
-        { print }
-        /^[[:space:]]*DIRECTION[[:space:]]+INPUT[[:space:]]*;/ {
-            match($0, /^[[:space:]]*/)
-            print substr($0, 1, RLENGTH) "ANTENNAGATEAREA 0.06 ;"
-            added++
+# Magic cells below the given top cells, through their "use" lines
+cells_under() {
+    awk -v tops="$*" '
+        FNR == 1 { cell = FILENAME; sub(/.*\//, "", cell); sub(/\.mag$/, "", cell); known[cell] = 1 }
+        $1 == "use" && !((cell, $2) in used) { used[cell, $2] = 1; uses[cell] = uses[cell] " " $2 }
+        END {
+            count = split(tops, stack, " ")
+            while (count > 0) {
+                cell = stack[count--]
+                if (cell in seen) continue
+                if (!(cell in known)) { print "mag/" cell ".mag is used but not installed" > "/dev/stderr"; missing = 1; continue }
+                seen[cell] = 1
+                n = split(uses[cell], children, " ")
+                for (i = 1; i <= n; i++) stack[++count] = children[i]
+            }
+            for (cell in seen) print cell
+            exit missing
         }
-        END { if (!added) exit 1 }
-    ' "${view_source[$macro.lef]}" > "$lef_out" || fail "$macro: no input pin in its LEF"
-    inputs=$(grep -Ec '^[[:space:]]*DIRECTION[[:space:]]+INPUT[[:space:]]*;' "$lef_out")
-    areas=$(grep -Ec '^[[:space:]]*ANTENNAGATEAREA 0\.06 ;' "$lef_out")
-    (( inputs == areas )) || fail "$macro: $inputs input pins but $areas antenna gate areas"
+    ' "$source_dir"/mag/*.mag | LC_ALL=C sort
+}
 
-    cp "${view_source[$macro.gds]}" "$staging/gds/"
-    cp "${view_source[$macro.v]}" "$staging/verilog/"
-    cp "${view_source[$macro.spice]}" "$staging/spice/"
+# Withdrawn files
+# A file is withdrawn when its name holds the macro's name (every view folder, and most
+# of its magic subcells), or when it is a magic cell that only the macro's layout uses.
+# The second kind are the sky130_fd_bd_sram cells under their plain names, which point
+# their GDS_FILE at the withdrawn GDS; the other macros use their own numbered copies.
+# A cell that a released macro also uses stays in the release.
+mapfile -t other_tops < <(cd "$source_dir/mag" && ls | sed -n 's/\.mag$//p' \
+    | grep -Fxf <(cd "$source_dir/lef" && ls | sed -n 's/\.lef$//p') | grep -Fxv "$withdrawn_macro")
+(( ${#other_tops[@]} > 0 )) || fail "no released macro has a magic view"
+withdrawn_tree=$(cells_under "$withdrawn_macro") || fail "the magic hierarchy of $withdrawn_macro is incomplete"
+released_tree=$(cells_under "${other_tops[@]}") || fail "the magic hierarchy of ${other_tops[*]} is incomplete"
+declare -A withdrawn_cell
+while read -r cell; do
+    withdrawn_cell[$cell]=1
+done < <(LC_ALL=C comm -23 <(echo "$withdrawn_tree") <(echo "$released_tree"))
+
+released=()
+withdrawn=()
+for path in "${installed[@]}"; do
+    name=$(basename "$path")
+    if [[ $name == *"$withdrawn_macro"* ]]; then
+        withdrawn+=("$path")
+    elif [[ $path == mag/*.mag && -n ${withdrawn_cell[${name%.mag}]:-} ]]; then
+        withdrawn+=("$path")
+    else
+        released+=("$path")
+    fi
 done
 
-# Manifest of what was released, with the sources it came from
-(
-    cd "$staging"
-    find . -type f ! -name MANIFEST | sort | xargs sha256sum
-) > "$staging/MANIFEST"
+# A released file that still names the macro would lead a tool back to it.
+leaks=$(cd "$source_dir" && printf '%s\0' "${released[@]}" | xargs -0 grep -lF "$withdrawn_macro" || true)
+[[ -z $leaks ]] || fail "released files name $withdrawn_macro: $(echo $leaks | head -c 300)"
 
-if find "$staging" -name '*32x512*' | grep -q .; then
-    fail "a withdrawn view reached the kit"
-fi
+# Release, byte for byte, in the library's folders
+mkdir -p "$(dirname "$kit_dir")"
+staging="$(realpath "$(dirname "$kit_dir")")/.kit.$$"
+rm -rf "$staging"
+mkdir "$staging"
+trap 'rm -rf "$staging"' EXIT
+(cd "$source_dir" && cp --parents -t "$staging" "${released[@]}")
+
+(cd "$staging" && sha256sum "${released[@]}") > "$staging/MANIFEST"
+(cd "$source_dir" && sha256sum "${withdrawn[@]}") > "$staging/WITHDRAWN"
 
 rm -rf "$kit_dir"
 mv "$staging" "$kit_dir"
 trap - EXIT
-echo "memory release: $(grep -c . "$kit_dir/MANIFEST") views in $kit_dir"
+
+kinds=$(printf '%s\n' "${withdrawn[@]}" | cut -d/ -f1 | uniq -c | awk '{ printf "%s%s %d", sep, $2, $1; sep = ", " }')
+echo "memory release: ${#released[@]} files released and ${#withdrawn[@]} withdrawn ($kinds) in $kit_dir"
