@@ -80,8 +80,8 @@ test-memory-release: kit macro-views
 # Synthesis, one run at a time
 synth: $(SYNTH_DIR)/gansu_fec.v $(SYNTH_DIR)/units.tsv
 
-$(STAMP_DIR)/synth-lanes%.sha: FORCE | $(KIT_DIR)/MANIFEST
-	$(call content_stamp,$(RTL_PRESENT) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(KIT_DIR)/MANIFEST,\
+$(STAMP_DIR)/synth-lanes%.sha: FORCE | $(MACRO_VIEWS_DIR)/MANIFEST
+	$(call content_stamp,$(RTL_PRESENT) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(MACRO_VIEWS_DIR)/MANIFEST,\
 		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)")
 
 # Missing RTL files are left out only while black boxes stand in for their modules.
@@ -89,7 +89,7 @@ $(SYNTH_DIR)/lanes%/gansu_fec.v: $(STAMP_DIR)/synth-lanes%.sha
 	@if [ -n "$(RTL_MISSING)" ] && [ -z "$(BLACKBOXES)" ]; then \
 		echo "synthesis: missing RTL files $(RTL_MISSING), and no BLACKBOXES"; exit 1; fi
 	@mkdir -p $(@D)
-	LANES=$* RTL_FILES="$(RTL_PRESENT)" BLACKBOXES="$(BLACKBOXES)" KIT_DIR=$(KIT_DIR) \
+	LANES=$* RTL_FILES="$(RTL_PRESENT)" BLACKBOXES="$(BLACKBOXES)" MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) \
 		SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
 		flock $(SYNTH_DIR)/.lock $(SYNTH_TOOL) > $(@D)/synth.rpt 2> $(@D)/synth.log \
 		|| { tail -30 $(@D)/synth.log; exit 1; }
@@ -117,7 +117,7 @@ equiv: $(EQUIV_DIR)/synth/passed
 
 $(EQUIV_DIR)/synth/passed: $(SYNTH_DIR)/gansu_fec.v $(STAMP_DIR)/synth-lanes$(LANES).sha
 	@rm -f $@
-	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
 		$(EQUIVALENCE_JOB) $(@D) $< $(SYNTH_DIR)/lanes$(LANES)/stages
 	@echo "$(EQUIVALENCE_VERSION)" > $@
 
@@ -130,8 +130,8 @@ $(PLACED_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
 	DATABASE=$< NETLIST=$@ $(LAYOUT_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
 		|| { tail -20 $(@D)/write.log; exit 1; }
 
-equiv-placed: $(PLACED_NETLIST) | $(KIT_DIR)/MANIFEST
-	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SCAN=1 \
+equiv-placed: $(PLACED_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
+	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) SCAN=1 \
 		$(EQUIVALENCE_JOB) $(EQUIV_DIR)/placed $(PLACED_NETLIST)
 
 # Sign-off
@@ -164,7 +164,7 @@ VIEWS_DIR := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 FINAL_DB := $(LAYOUT_DIR)/10_final.odb
-SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(MACRO_VIEWS_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 VIEW_SPEFS := $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(c).spef)
 
 .PHONY: views check-clock-slew signoff

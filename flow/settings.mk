@@ -5,6 +5,7 @@ export DESIGN_NAME       ?= gansu_fec
 export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/sky130hd
 export SC_LIB_DIR        ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export KIT_DIR           ?= build/kit
+export MACRO_VIEWS_DIR   ?= build/macro_views
 export NETLIST           ?= build/synth/gansu_fec.v
 export SDC_FILE          ?= constraints/func.sdc
 export LAYOUT_DIR        ?= build/layout
@@ -12,12 +13,14 @@ export THREADS           ?= 4
 
 export TECH_LEF          = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF            = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-export MACRO_LEFS        = $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-                           $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+# SRAM LEF and Liberty are the run-time copies (input antenna gate areas, no 0.04 ns pin
+# limit); their GDS comes unchanged from the memory release.
+export MACRO_LEFS        = $(MACRO_VIEWS_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                           $(MACRO_VIEWS_DIR)/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
 # Setup is judged at the slow corner. The SRAMs ship a typical view only, derated in the SDC.
 export LIB_FILES         = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
-                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+                           $(MACRO_VIEWS_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                           $(MACRO_VIEWS_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
                            sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* \
                            sky130_fd_sc_hd__and2_0
@@ -76,8 +79,8 @@ export ANTENNA_MARGIN    = 30
 # Corners from the clock tree on: slow with max RC for setup, fast with min RC for hold
 export SLOW_LIB_FILES    = $(LIB_FILES)
 export FAST_LIB_FILES    = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
-                           $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+                           $(MACRO_VIEWS_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                           $(MACRO_VIEWS_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
 # Clock tree and repair (times in ns)
 export NPC_SWAPS         = sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1

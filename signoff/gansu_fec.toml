@@ -47,22 +47,24 @@ name = "scan_en"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 
-# Memories, from the build's view of the kit (typical views only)
+# Memories (typical views only). LEF and Liberty are the run-time copies that synthesis and
+# the layout read, because the layout was made with their input antenna gate areas and without
+# the release's 0.04 ns pin limit. GDS and netlist come unchanged from the memory release.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/macro_views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "build/kit/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 netlist = "build/kit/spice/sky130_sram_1kbyte_1rw1r_32x256_8.spice"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lib = { typical = "build/kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+lib = { typical = "build/macro_views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "build/macro_views/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 gds = "build/kit/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds"
 netlist = "build/kit/spice/sky130_sram_1kbyte_1rw1r_8x1024_8.spice"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
-lib = { typical = "build/kit/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
+lib = { typical = "build/macro_views/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
 
 # Constant AXI outputs
 [[allow]]
