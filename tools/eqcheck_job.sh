@@ -8,8 +8,8 @@ stages="${3:-}"
 scan="${SCAN:-0}"
 cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 libs=("$cells"
-      "$KIT_DIR/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
-      "$KIT_DIR/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib")
+      "$MACRO_VIEWS_DIR/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+      "$MACRO_VIEWS_DIR/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib")
 
 # eqcheck refuses paths through a symbolic link and inputs in its working folder,
 # so the job runs in the resolved folder with its inputs one folder below.

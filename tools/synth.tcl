@@ -1,21 +1,21 @@
 # Synthesis of gansu_fec at the slow corner, driven by the Makefile's environment
 
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-set kit $::env(KIT_DIR)
+set views $::env(MACRO_VIEWS_DIR)
 set out $::env(SYNTH_DIR)
 
 set_thread_count $::env(THREADS)
 
-# Libraries, macros last
+# Libraries, macros last. The SRAM views are the run-time copies that the layout reads too.
 read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-read_liberty $kit/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+read_liberty $views/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+read_liberty $views/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
 # Layout views, so the wire estimate comes from the technology and not a wire load model
 read_lef -tech $cells/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef -library $cells/lef/sky130_fd_sc_hd.lef
-read_lef -library $kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-read_lef -library $kit/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+read_lef -library $views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_lef -library $views/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
 
 # Cells kept out
 # Probe and low-power cells have no place in one supply domain. Flops with an enable pin
