@@ -191,6 +191,80 @@ Hand-off views
      - the block's constraints for func and shift
      - written
 
+Memory release
+--------------
+
+Every tool reads the SRAM macros from the memory release, a copy of the
+installed library ``$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros`` that
+``scripts/memory_release.sh DIR`` writes into ``DIR`` (``make kit`` gives
+``build/kit``). The 512x32 macro, sky130_sram_2kbyte_1rw1r_32x512_8, is
+withdrawn. Every other installed file is released unchanged, byte for byte,
+in the library's own folders, including the macros that Gansu-FEC does not
+use (sram_1rw1r_32_256_8_sky130 with its corner Liberty files, and all the
+magic subcells). A netlist that instantiates the withdrawn macro therefore
+fails to link.
+
+A file is withdrawn when its name holds the macro's name, or when it is a
+magic cell that only the macro's own layout uses. The second kind matters
+because the macro's bit cells, sense amplifiers, write drivers and flops
+(``sky130_fd_bd_sram__openram_*``) are installed under plain names and point
+at its GDS. The other macros use numbered copies of those cells, so nothing
+they need is withdrawn. With the library installed here, ``make kit``
+releases and withdraws these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - released
+     - withdrawn
+   * - gds, lef, maglef, spice, verilog
+     - 3 each
+     - 1 each
+   * - lib
+     - 9
+     - 1
+   * - mag
+     - 472
+     - 161
+   * - all
+     - 496
+     - 167
+
+The release holds ``MANIFEST``, the SHA-256 of each released file, and
+``WITHDRAWN``, the withdrawn files with the hashes of their installed copies.
+The top runs the same script into a folder of its own, with ``PDK_ROOT``
+set, and ``make test-memory-release KIT_DIR=DIR`` checks the result against
+the installed library: every released file equals its installed source,
+every installed file is either released or withdrawn, no released file is
+named after the withdrawn macro or names it, every magic cell that a
+released cell uses is released, and the netlist on the withdrawn macro fails
+to link while the same netlist on the 256x32 macro links. The test's output
+on a spoiled release is kept in ``tests/memory_release/bad_release.log``.
+
+Gansu-FEC's own flow reads two views of its two SRAMs from run-time copies
+that ``scripts/macro_views.sh`` makes from the release (``make macro-views``,
+into ``build/macro_views``). Synthesis, the layout and sign-off read the LEF
+and Liberty there, and take the GDS and the SPICE netlist from the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - reason
+   * - Liberty
+     - the 0.04 ns max_transition on addr0, addr1 and wmask0 is dropped
+     - no cell of the library meets it at the slow corner, so the router's design repair stops there; the SDC's max transition holds these pins instead
+   * - LEF
+     - ANTENNAGATEAREA 0.06 on each input pin
+     - the release has no antenna data on the macro pins, so the antenna check would pass nets into them that break the rule in the GDS; with a gate area the router repairs them
+
+The copies are byte for byte the SRAM LEF and Liberty files that layout run 6
+and its sign-off read, when the release step still edited them in place. A
+top that places these macros meets the same two limits and may need the same
+copies.
+
 Power and IR drop
 -----------------
 
