@@ -200,9 +200,9 @@ installed library ``$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros`` that
 ``build/kit``). The 512x32 macro, sky130_sram_2kbyte_1rw1r_32x512_8, is
 withdrawn. Every other installed file is released unchanged, byte for byte,
 in the library's own folders, including the macros that Gansu-FEC does not
-use (sram_1rw1r_32_256_8_sky130 with its corner Liberty files, and all the
-magic subcells). A netlist that instantiates the withdrawn macro therefore
-fails to link.
+use (sram_1rw1r_32_256_8_sky130 with its corner Liberty files) and the magic
+subcells of all three released macros. A netlist that instantiates the
+withdrawn macro therefore fails to link.
 
 A file is withdrawn when its name holds the macro's name, or when it is a
 magic cell that only the macro's own layout uses. The second kind matters
