@@ -20,6 +20,10 @@ EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
 
 # Simulation
 SIM_TOOL = $(POPPY) sim
+# One bench run: $(call SIM_RUN,TOP MODULES,SEED,THREADS[,TIMESCALE]) FILES PLUSARGS
+# The compile is held to the same thread count as the run.
+SIM_RUN = $(POPPY) sim --threads $(3) --build-threads $(3) --seed $(2) $(addprefix --top-module ,$(1)) \
+	$(if $(4),--timescale $(4))
 
 # Four-state simulation of the RTL and of a netlist with the kit's cell models
 FOUR_STATE_SIM = $(POPPY) sim --top four_state_tb --threads $(THREADS)
