@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/layout.mk
+include tests/lanes/lanes.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

@@ -29,8 +29,7 @@ lanes_count = $(lastword $(subst -, ,$(1)))
 lanes_plusargs = $(if $(filter workload,$(call lanes_test,$(1))),+test=workload,+test=case +case=$(call lanes_test,$(1)))
 
 # The bench's +lanes sets only what it expects. The DUT's LANES comes from the defparam in dut_lanes.sv.
-lanes_command = $(SIM_TOOL) --threads $(LANES_THREADS) --seed $(LANES_SEED) \
-	--top-module gansu_fec_tb --top-module dut_lanes +define+DUT_LANES=$(call lanes_count,$(1)) $(LANES_FILES) \
+lanes_command = $(call SIM_RUN,gansu_fec_tb dut_lanes,$(LANES_SEED),$(LANES_THREADS)) +define+DUT_LANES=$(call lanes_count,$(1)) $(LANES_FILES) \
 	$(call lanes_plusargs,$(1)) +lanes=$(call lanes_count,$(1)) +case_dir=$(LANES_ROOT)/tests/cases/ $(LANES_PLUSARGS)
 
 LANES_CHECK = $(LANES_PYTHON) $(LANES_ROOT)/tests/lanes/figures.py --out $(LANES_DIR)/figures.txt \
@@ -38,7 +37,7 @@ LANES_CHECK = $(LANES_PYTHON) $(LANES_ROOT)/tests/lanes/figures.py --out $(LANES
 
 .PHONY: lanes lanes-check $(LANES_TARGETS)
 
-# The simulator's compile spreads over more cores than --threads, so the runs go one at a time.
+# The runs go one at a time, each compile on its own thread count.
 .NOTPARALLEL: lanes
 
 lanes: $(LANES_TARGETS)
