@@ -142,6 +142,20 @@ early: $(SYNTH_DIR)/gansu_fec.v
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
+# Bench runs with the tile checks bound into the RTL (tb/tile_checks.sv). Sign-off's bench
+# may not bind into the design, so these are run here, four at a time on one thread each.
+BENCH_RUNNER = $(PYTHON) tests/long/run_bench.py --bench-file tb/tile_checks.sv --require 'tile checks:' --jobs 4
+BENCH_SIM = --simulator "$(SIM_TOOL) --threads 1"
+
+.PHONY: bench-tile
+
+# The listed runs, built by Verilator as sign-off builds them and in the simulator
+bench-tile:
+	@status=0; \
+	$(BENCH_RUNNER) --listed --verilator verilator --out build/bench_tile/verilator || status=1; \
+	$(BENCH_RUNNER) --listed $(BENCH_SIM) --out build/bench_tile/simulator || status=1; \
+	exit $$status
+
 # Continuous integration: each step in scripts/ci.sh, known misses listed in the pending files
 ci:
 	scripts/ci.sh
