@@ -1,4 +1,4 @@
-// Tile checks bound into the RTL: sweep read latency
+// Tile checks bound into the RTL: sweep read latency and write-back read service
 `timescale 1ns/1ps
 
 package tile_check;
@@ -15,6 +15,7 @@ package tile_check;
 
     longint sweep_words = 0;
     longint sweep_unknown = 0;
+    longint writeback_reads = 0;
     int     failures = 0;
 
     // Each failure is an $error, which fails the run in either simulator. Past
@@ -60,8 +61,8 @@ module tile_sweep_monitor (
 
     // The run's wrapper looks for this line, so a run without the checks fails there.
     final begin
-        $display("tile checks: %0d sweep words checked from bank address to syndrome input (%0d of unwritten content)",
-                 sweep_words, sweep_unknown);
+        $display("tile checks: %0d sweep words checked from bank address to syndrome input (%0d of unwritten content), %0d write-back reads checked for their cycle",
+                 sweep_words, sweep_unknown, writeback_reads);
         if (failures > 20) $error("tile check: %0d failures in all", failures);
     end
 
@@ -198,6 +199,104 @@ module syndrome_input_monitor (
 endmodule
 
 
+// Write-back reads come right after the sweep in each bank's priority. An engine with
+// a word to read and a free word slot must therefore reach its bank's port register
+// in the next cycle, unless the sweep or engine 0 holds the bank, or a correction of
+// its half is in flight at the bank or waiting on its column. The tile registers that
+// hazard, so a wait follows the hazard seen one cycle earlier.
+module tile_writeback_monitor #(
+    parameter LANES = 1
+) (
+    input logic               clk,
+    input logic               rst_n,
+    input logic [1:0]         engine_busy,
+    input logic [1:0]         engine_half,
+    input logic [15:0]        engine_col,
+    input logic [5:0]         engine_next,
+    input logic [7:0]         engine_taken,
+    input logic [1:0]         engine_accept,
+    input logic [1:0]         engine_request,
+    input logic               wb_req_half,
+    input logic [7:0]         wb_req_col,
+    input logic               claim_valid,
+    input logic [7:0]         claim_col,
+    input logic [LANES-1:0]   corr_valid,
+    input logic [LANES-1:0]   corr_ready,
+    input logic [LANES-1:0]   corr_half,
+    input logic [8*LANES-1:0] corr_col,
+    input logic [LANES-1:0]   slot_valid,
+    input logic [LANES-1:0]   slot_half,
+    input logic [8*LANES-1:0] slot_col,
+    input logic [7:0]         fix_busy,
+    input logic [63:0]        fix_address,
+    input logic [7:0]         port_select_n,
+    input logic [7:0]         port_write_n,
+    input logic [63:0]        port_address
+);
+    import tile_check::*;
+
+    longint     edges = 0;
+    bit [1:0]   hazard_seen = 2'b00;
+    bit [1:0]   read_due = 2'b00;
+    logic [2:0] due_bank [0:1];
+    logic [7:0] due_address [0:1];
+    logic [7:0] due_col [0:1];
+
+    function automatic bit hazard(input logic half, input logic [7:0] col);
+        bit found;
+
+        found = fix_busy[col[2:0]] && fix_address[8*col[2:0] + 7] == half;
+        for (int n = 0; n < LANES; n++) begin
+            if (slot_valid[n] && slot_half[n] == half && slot_col[8*n +: 8] == col) found = 1'b1;
+            if (corr_valid[n] && corr_ready[n] && corr_half[n] == half && corr_col[8*n +: 8] == col) found = 1'b1;
+        end
+        return found;
+    endfunction
+
+    always @(posedge clk) begin
+        longint     cycle;
+        logic [7:0] col;
+        logic [2:0] next;
+        logic [2:0] bank;
+        bit         ready;
+        bit         held;
+
+        cycle = edges;
+        edges++;
+
+        if (!rst_n) begin
+            hazard_seen = 2'b00;
+            read_due = 2'b00;
+        end else begin
+            for (int e = 0; e < 2; e++) begin
+                // the read due last cycle is in its bank's port register now
+                if (read_due[e]) begin
+                    writeback_reads++;
+                    if (port_select_n[due_bank[e]] || !port_write_n[due_bank[e]]
+                        || port_address[8*due_bank[e] +: 8] != due_address[e])
+                        fail($sformatf("write-back engine %0d waited with no sweep, engine or correction on bank %0d (column %0d)",
+                                       e, due_bank[e], due_col[e]), cycle - 1);
+                end
+
+                col = engine_col[8*e +: 8];
+                next = engine_next[3*e +: 3];
+                bank = col[2:0];
+                ready = engine_busy[e] && !next[2] && !engine_taken[4*e + next[1:0]];
+                held = (claim_valid && claim_col[2:0] == bank)
+                    || (e == 1 && engine_request[0] && engine_col[2:0] == bank);
+                read_due[e] = ready && !held && !hazard_seen[e];
+                due_bank[e] = bank;
+                due_address[e] = {engine_half[e], next[1:0], col[7:3]};
+                due_col[e] = col;
+
+                hazard_seen[e] = engine_accept[e] ? hazard(wb_req_half, wb_req_col) : hazard(engine_half[e], col);
+            end
+        end
+    end
+
+endmodule
+
+
 bind fec_tile tile_sweep_monitor u_sweep_monitor (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -228,4 +327,35 @@ bind fec_syndrome syndrome_input_monitor u_input_monitor (
     .in_first    (in_first),
     .in_last     (in_last),
     .in_word     (in_word)
+);
+
+bind fec_tile tile_writeback_monitor #(.LANES(LANES)) u_writeback_monitor (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .engine_busy    (engine_busy),
+    .engine_half    (engine_half),
+    .engine_col     (engine_col),
+    .engine_next    (engine_next),
+    .engine_taken   (engine_taken),
+    .engine_accept  (engine_accept),
+    .engine_request (engine_request),
+    .wb_req_half    (wb_req_half),
+    .wb_req_col     (wb_req_col),
+    .claim_valid    (claim_valid),
+    .claim_col      (claim_col),
+    .corr_valid     (corr_valid),
+    .corr_ready     (corr_ready),
+    .corr_half      (corr_half),
+    .corr_col       (corr_col),
+    .slot_valid     (slot_valid),
+    .slot_half      (slot_half),
+    .slot_col       (slot_col),
+    .fix_busy       (fix_busy),
+    .fix_address    (fix_address),
+    .port_select_n  ({u_bank7.port_select_n, u_bank6.port_select_n, u_bank5.port_select_n, u_bank4.port_select_n,
+                      u_bank3.port_select_n, u_bank2.port_select_n, u_bank1.port_select_n, u_bank0.port_select_n}),
+    .port_write_n   ({u_bank7.port_write_n, u_bank6.port_write_n, u_bank5.port_write_n, u_bank4.port_write_n,
+                      u_bank3.port_write_n, u_bank2.port_write_n, u_bank1.port_write_n, u_bank0.port_write_n}),
+    .port_address   ({u_bank7.port_address, u_bank6.port_address, u_bank5.port_address, u_bank4.port_address,
+                      u_bank3.port_address, u_bank2.port_address, u_bank1.port_address, u_bank0.port_address})
 );
