@@ -147,7 +147,7 @@ bench:
 BENCH_RUNNER = $(PYTHON) tests/long/run_bench.py --bench-file tb/tile_checks.sv --require 'tile checks:' --jobs 4
 BENCH_SIM = --simulator "$(SIM_TOOL) --threads 1"
 
-.PHONY: bench-tile
+.PHONY: bench-tile bench-long
 
 # The listed runs, built by Verilator as sign-off builds them and in the simulator
 bench-tile:
@@ -155,6 +155,10 @@ bench-tile:
 	$(BENCH_RUNNER) --listed --verilator verilator --out build/bench_tile/verilator || status=1; \
 	$(BENCH_RUNNER) --listed $(BENCH_SIM) --out build/bench_tile/simulator || status=1; \
 	exit $$status
+
+# Runs too long for the listed ones, in the simulator (run record Long bench runs and tile checks)
+bench-long:
+	$(BENCH_RUNNER) --runs tests/long/runs.txt $(BENCH_SIM) --out build/bench_long
 
 # Continuous integration: each step in scripts/ci.sh, known misses listed in the pending files
 ci:

@@ -1617,6 +1617,153 @@ module gansu_fec_tb;
         check_period();
     endtask
 
+    // A reset of either side alone with the block idle after a finished frame,
+    // each followed by a frame that must come out right
+    task automatic test_idle_resets();
+        memory.read_latency = 64;
+        serve(SERVE_LOAD, "small");
+        if (!case_loaded) return;
+        serve(SERVE_PROGRAM);
+        apb_write(REG_CTRL, IRQ_EN);
+        start_frame();
+        wait_done();
+        serve(SERVE_RESULTS);
+
+        // core reset alone, DONE still set
+        memory.quiet_from = core_cycle;
+        core_reset(16);
+        wait_status(32'hFF, DONE | CORE_READY, 50, "idle core reset: DONE kept, not BUSY, not ABORTED");
+        expect_register(REG_CTRL, IRQ_EN, "idle core reset: CTRL kept");
+        expect_register(REG_FRAME_BASE, params[0] & 32'hFFFF_FFF0, "idle core reset: FRAME_BASE kept");
+        expect_register(REG_GEOMETRY, geometry_readback, "idle core reset: GEOMETRY kept");
+        expect_register(REG_CORRECTED, params[3], "idle core reset: CORRECTED kept");
+        expect_register(REG_FAILED, params[4], "idle core reset: FAILED kept");
+        core_cycles(300);
+        check(irq_done, "idle core reset: irq_done stays high with DONE and IRQ_EN set");
+        memory.quiet_from = -1;
+        acknowledge_done();
+        serve(SERVE_RUN, "workload");
+
+        // APB reset alone
+        memory.quiet_from = core_cycle;
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
+        #(4.0 * apb_period);
+        apb_rst_n = 1'b1;
+        wait_status(32'hFF, CORE_READY, 50, "idle APB reset: STATUS reset, CORE_READY");
+        expect_register(REG_CTRL, 32'h0, "idle APB reset: CTRL reset");
+        expect_register(REG_FRAME_BASE, 32'h0, "idle APB reset: FRAME_BASE reset");
+        expect_register(REG_GEOMETRY, 32'h0, "idle APB reset: GEOMETRY reset");
+        expect_register(REG_CORRECTED, 32'h0, "idle APB reset: CORRECTED reset");
+        expect_register(REG_FAILED, 32'h0, "idle APB reset: FAILED reset");
+        core_cycles(300);
+        check(!irq_done, "idle APB reset: irq_done low");
+        memory.quiet_from = -1;
+        serve(SERVE_RUN, "small");
+    endtask
+
+    // START written after an APB reset while the core still drains the abandoned
+    // frame: it is kept, and the next frame launches once the drain is over.
+    task automatic test_start_in_drain();
+        longint reset_cycle;
+        int     waited;
+        int     draining;
+
+        serve(SERVE_LOAD, "small");
+        if (!case_loaded) return;
+        memory.read_latency = 256;
+        memory.write_latency = 300;
+        serve(SERVE_PROGRAM);
+        apb_write(REG_CTRL, IRQ_EN);
+        start_frame();
+        irq_expect = 0;
+        wait_mid_write(2 * (191 - pad) + 5);
+
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
+        memory.quiet_from = core_cycle + 8;
+        reset_cycle = core_cycle;
+        #(4.0 * apb_period);
+        apb_rst_n = 1'b1;
+
+        // the abandoned frame's last W beats land before the next frame is loaded
+        waited = 0;
+        while ((memory.w_beat != 0 || memory.write_queue.size() != 0) && waited < 100) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        serve(SERVE_LOAD, "workload");
+        if (!case_loaded) return;
+        serve(SERVE_PROGRAM);
+        start_frame();
+        draining = memory.read_outstanding + memory.write_outstanding;
+        check(draining > 0, "START written while the core still drains",
+              "every response was in before the START transfer ended");
+        $display("     START %0d core cycles after the APB reset, %0d reads and %0d writes still outstanding",
+                 start_cycle - reset_cycle, memory.read_outstanding, memory.write_outstanding);
+        expect_register(REG_STATUS, BUSY | CORE_READY, "START during the drain: BUSY");
+
+        waited = 0;
+        while ((memory.read_outstanding != 0 || memory.write_outstanding != 0) && waited < 5000) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        check(waited < 5000, "drain after the APB reset ends");
+        if (inject == "drain") memory.first_read_seen = 1'b1;
+        check(!memory.first_read_seen, "no read of the next frame before the drain ends");
+        $display("     drain ended %0d core cycles after START", core_cycle - start_cycle);
+
+        // the abandoned frame's responses are no part of the next frame's record
+        memory.clear_record();
+        memory.quiet_from = -1;
+        wait_done();
+        check(memory.first_read_seen, "the START kept during the drain launches its frame");
+        $display("     first read of the next frame %0d core cycles after START", memory.first_read_cycle - start_cycle);
+        serve(SERVE_RESULTS);
+        acknowledge_done();
+    endtask
+
+    // One data read of stripe 3 is held back so long that its rows start late,
+    // but not so long that the next job waits for the refill. Every later stripe
+    // must then keep the exact period, shifted by the delay of stripe 3.
+    task automatic test_late_rows();
+        int     stall;
+        int     late;
+        int     wrong;
+        longint expected;
+        longint measured;
+        longint shift;
+
+        stall = 6800;
+        late = 3;
+        void'($value$plusargs("stall=%d", stall));
+        serve(SERVE_LOAD, "workload");
+        if (!case_loaded) return;
+        memory.read_latency = 64;
+        memory.stall_addr = params[0] + 32'(16 * late);
+        memory.stall_cycles = stall;
+        serve(SERVE_RUN, "workload", stall);
+        check(memory.stall_seen, $sformatf("late_rows: the read of stripe %0d was held back %0d cycles", late, stall));
+
+        wrong = 0;
+        shift = 0;
+        for (int k = 2; k + 1 < stripes; k++) begin
+            expected = ((16 * k + 31) * 512) / lanes - ((16 * k + 15) * 512) / lanes;
+            measured = memory.last_w_cycle[k + 1] - memory.last_w_cycle[k];
+            if (inject == "shift" && k == late + 2) measured++;
+            if (k + 1 == late) begin
+                shift = measured - expected;
+            end else if (measured != expected) begin
+                wrong++;
+                $display("     stripe %0d to %0d: %0d cycles, %0d expected", k, k + 1, measured, expected);
+            end
+        end
+        check(shift > 0, $sformatf("late_rows: rows of stripe %0d start late", late), "the stall moved no row");
+        check(wrong == 0, $sformatf("late_rows: every stripe after stripe %0d moved by the same %0d cycles", late, shift),
+              $sformatf("%0d stripe intervals off", wrong));
+        $display("     rows of stripe %0d and every later row moved by %0d cycles", late, shift);
+    endtask
+
     task automatic test_registers_sweep();
         test_registers();
         start_sweep();
@@ -1748,6 +1895,9 @@ module gansu_fec_tb;
             "core_reset":  test_core_reset();
             "apb_reset":   test_apb_reset();
             "both_resets": test_both_resets();
+            "idle_resets": test_idle_resets();
+            "start_in_drain": test_start_in_drain();
+            "late_rows":   test_late_rows();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
