@@ -185,12 +185,16 @@ VIEW_MODES := func shift
 FINAL_DB := $(LAYOUT_DIR)/10_final.odb
 SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(MACRO_VIEWS_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 VIEW_SPEFS := $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(c).spef)
+VIEW_CHECKS := $(VIEWS_DIR)/checks
+STA ?= sta
+corner_libs = $(SC_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)
 
-.PHONY: views check-clock-slew signoff
+.PHONY: views check-views check-abstract check-sdc check-timing-views check-scan-description \
+	check-clock-slew signoff
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEW_SPEFS) \
 	$(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(c).lib) \
-	$(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(m).sdc)
+	$(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(m).sdc) $(VIEWS_DIR)/$(DESIGN_NAME)_scan.json
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/10_final.gds
 	@mkdir -p $(@D)
@@ -200,11 +204,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(LAYOUT_DIR)/10_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: flow/abstract.tcl $(FINAL_DB)
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: flow/abstract.tcl $(FINAL_DB) $(LAYOUT_DIR)/floorplan.env
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TCL) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
@@ -220,10 +220,113 @@ $(VIEWS_DIR)/view.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+# Each corner in a session of its own: with several loaded, every model gets the slow clock-to-output.
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/timing_view.tcl $(VIEWS_DIR)/view.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_CELL_LIB=$(SC_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
 		VIEW_MACRO_LIBS="$(SRAM_LIBS)" VIEW_SDC=$(VIEWS_DIR)/view.sdc \
 		$(LAYOUT_TCL) flow/timing_view.tcl > $(VIEWS_DIR)/view_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/view_$*.log; exit 1; }
+
+# Stand-alone SDC of each mode, the reference pins of the port budgets resolved at the slow corner
+VIEW_SDC_CORNER := $(word 1,$(VIEW_CORNERS))
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc $(VIEW_CHECKS)/sdc_ports_%.original.rpt &: constraints/%.sdc scripts/write_sdc.tcl \
+		scripts/sdc_ports.tcl $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEW_SDC_CORNER).spef
+	@mkdir -p $(VIEW_CHECKS)
+	MODE=$* MODE_SDC=$< VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.sdc VIEW_CORNER=$(VIEW_SDC_CORNER) \
+		VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" VIEW_LIBS="$(call corner_libs,$(VIEW_SDC_CORNER))" \
+		VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEW_SDC_CORNER).spef \
+		PORT_REPORT=$(VIEW_CHECKS)/sdc_ports_$*.original.rpt \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/write_sdc.tcl > $(VIEW_CHECKS)/write_sdc_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_CHECKS)/write_sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_scan.json: scripts/scan_description.tcl $(FINAL_DB)
+	@mkdir -p $(@D)
+	SCAN_DESCRIPTION=$@ $(LAYOUT_TCL) scripts/scan_description.tcl > $(VIEWS_DIR)/scan_description.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/scan_description.log; exit 1; }
+
+# Checks of the views against the routed layout. Each check is also run once on a broken copy
+# of its input, which it must reject.
+check-views: views check-abstract check-sdc check-timing-views check-scan-description
+
+check-abstract: views scripts/check_lef.py scripts/read_abstract.tcl
+	@mkdir -p $(VIEW_CHECKS)/bad
+	ABSTRACT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef $(LAYOUT_TCL) scripts/read_abstract.tcl > $(VIEW_CHECKS)/read_abstract.log 2>&1; \
+		tail -2 $(VIEW_CHECKS)/read_abstract.log; grep -q '^read_abstract: PASS' $(VIEW_CHECKS)/read_abstract.log
+	$(KLAYOUT_PYTHON) scripts/check_lef.py --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --tech-lef $(TECH_LEF) \
+		--gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --top $(DESIGN_NAME) --floorplan $(LAYOUT_DIR)/floorplan.env \
+		| tee $(VIEW_CHECKS)/check_lef.log
+	awk '/^  PIN apb_paddr\[0\]$$/ { moving = 1 } moving && $$1 == "RECT" { $$2 += 0.46; $$4 += 0.46; moving = 0 } { print }' \
+		$(VIEWS_DIR)/$(DESIGN_NAME).lef > $(VIEW_CHECKS)/bad/$(DESIGN_NAME).lef
+	! $(KLAYOUT_PYTHON) scripts/check_lef.py --lef $(VIEW_CHECKS)/bad/$(DESIGN_NAME).lef --tech-lef $(TECH_LEF) \
+		--gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --top $(DESIGN_NAME) --floorplan $(LAYOUT_DIR)/floorplan.env \
+		> $(VIEW_CHECKS)/check_lef_bad.log
+	grep -F 'pin apb_paddr[0]' $(VIEW_CHECKS)/check_lef_bad.log
+
+# Each SDC with the netlist and libraries alone, against the report of the original constraints
+check-sdc: views scripts/check_sdc.tcl
+	@mkdir -p $(VIEW_CHECKS)/bad
+	@status=0; for mode in $(VIEW_MODES); do \
+		MODE=$$mode VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc VIEW_LIBS="$(call corner_libs,$(VIEW_SDC_CORNER))" \
+			VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v PORT_REPORT=$(VIEW_CHECKS)/sdc_ports_$$mode.delivered.rpt \
+			ORIGINAL_REPORT=$(VIEW_CHECKS)/sdc_ports_$$mode.original.rpt \
+			$(STA) -no_init -no_splash -exit scripts/check_sdc.tcl > $(VIEW_CHECKS)/check_sdc_$$mode.log 2>&1; \
+		grep '^check_sdc:' $(VIEW_CHECKS)/check_sdc_$$mode.log | tail -3; \
+		grep -q "^check_sdc: $$mode: PASS$$" $(VIEW_CHECKS)/check_sdc_$$mode.log || status=1; \
+	done; exit $$status
+	grep -v 'get_ports {m_axi_rvalid}' $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_func.sdc
+	! MODE=func VIEW_SDC=$(VIEW_CHECKS)/bad/$(DESIGN_NAME)_func.sdc VIEW_LIBS="$(call corner_libs,$(VIEW_SDC_CORNER))" \
+		VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v PORT_REPORT=$(VIEW_CHECKS)/bad/sdc_ports_func.rpt \
+		ORIGINAL_REPORT=$(VIEW_CHECKS)/sdc_ports_func.original.rpt \
+		$(STA) -no_init -no_splash -exit scripts/check_sdc.tcl > $(VIEW_CHECKS)/check_sdc_bad.log 2>&1
+	grep '^check_sdc: func: FAIL' $(VIEW_CHECKS)/check_sdc_bad.log
+
+# Liberty models against flat timing of the routed block, at the slow and fast corners. The
+# constraints are the functional mode's, which the models describe, less the port delays.
+TIMING_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TIMING_OPTIMISTIC := 0.010
+TIMING_PESSIMISTIC := 0.050
+CAPACITANCE_TOLERANCE := 0.05
+
+$(VIEW_CHECKS)/timing.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+	@mkdir -p $(@D)
+	grep -v -e '^current_design' -e '^set_input_delay' -e '^set_output_delay' -e '^set_driving_cell' $< > $@
+
+$(VIEW_CHECKS)/timing_%.flat.tsv: scripts/timing_figures.tcl $(VIEW_CHECKS)/timing.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
+	FIGURES_SIDE=flat FIGURES_LIBS="$(call corner_libs,$*)" FIGURES_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+		FIGURES_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef FIGURES_SDC=$(VIEW_CHECKS)/timing.sdc FIGURES_REPORT=$@ \
+		$(STA) -no_init -no_splash -exit scripts/timing_figures.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(VIEW_CHECKS)/timing_%.model.tsv: scripts/timing_figures.tcl $(VIEW_CHECKS)/timing.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib
+	FIGURES_SIDE=model FIGURES_LIBS="$(call corner_libs,$*)" FIGURES_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+		FIGURES_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib FIGURES_SDC=$(VIEW_CHECKS)/timing.sdc FIGURES_REPORT=$@ \
+		$(STA) -no_init -no_splash -exit scripts/timing_figures.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+check-timing-views: views scripts/check_timing_view.py $(foreach c,$(TIMING_CHECK_CORNERS),$(VIEW_CHECKS)/timing_$(c).flat.tsv \
+		$(VIEW_CHECKS)/timing_$(c).model.tsv)
+	@status=0; for corner in $(TIMING_CHECK_CORNERS); do \
+		$(PYTHON) scripts/check_timing_view.py --corner $$corner --flat $(VIEW_CHECKS)/timing_$$corner.flat.tsv \
+			--model $(VIEW_CHECKS)/timing_$$corner.model.tsv --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib \
+			--optimistic $(TIMING_OPTIMISTIC) --pessimistic $(TIMING_PESSIMISTIC) \
+			--capacitance-tolerance $(CAPACITANCE_TOLERANCE) \
+			--report $(VIEW_CHECKS)/timing_$$corner.compared.tsv || status=1; \
+	done; exit $$status
+	! $(PYTHON) scripts/check_timing_view.py --corner fast-model-on-slow --flat $(VIEW_CHECKS)/timing_$(word 1,$(TIMING_CHECK_CORNERS)).flat.tsv \
+		--model $(VIEW_CHECKS)/timing_$(lastword $(TIMING_CHECK_CORNERS)).model.tsv \
+		--liberty $(VIEWS_DIR)/$(DESIGN_NAME)_$(lastword $(TIMING_CHECK_CORNERS)).lib \
+		--optimistic $(TIMING_OPTIMISTIC) --pessimistic $(TIMING_PESSIMISTIC) --capacitance-tolerance $(CAPACITANCE_TOLERANCE) \
+		--report $(VIEW_CHECKS)/bad/timing_compared.tsv > $(VIEW_CHECKS)/check_timing_bad.log
+	grep '^check_timing_view: fast-model-on-slow: FAIL' $(VIEW_CHECKS)/check_timing_bad.log
+
+# Scan description against the delivered netlist
+check-scan-description: views scripts/check_scan_description.py
+	@mkdir -p $(VIEW_CHECKS)/bad
+	$(PYTHON) scripts/check_scan_description.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+		--description $(VIEWS_DIR)/$(DESIGN_NAME)_scan.json --top $(DESIGN_NAME) | tee $(VIEW_CHECKS)/check_scan.log
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["chains"][3]["cells"]; \
+		c[10], c[11] = c[11], c[10]; json.dump(d, open(sys.argv[2], "w"), indent=1)' \
+		$(VIEWS_DIR)/$(DESIGN_NAME)_scan.json $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_scan.json
+	! $(PYTHON) scripts/check_scan_description.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+		--description $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_scan.json --top $(DESIGN_NAME) > $(VIEW_CHECKS)/check_scan_bad.log
+	grep 'chain3: cell 10 ' $(VIEW_CHECKS)/check_scan_bad.log
 
 # Clock-tree slew in each mode and corner, against the SDC's max transition
 check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
