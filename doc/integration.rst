@@ -166,30 +166,275 @@ low.
 Hand-off views
 --------------
 
+The top integrates Gansu-FEC from the views below alone. ``make views``
+writes them into ``build/views`` from the final layout in ``build/layout``,
+and ``make check-views`` checks each of them against that layout. Every
+check is also run once on a broken copy of its input and must reject it, so
+a check that stops passing everything is seen at once.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - state
+     - file
+     - made by
    * - GDS
-     - the block merged with the SRAM layouts
-     - not produced; detailed routing has not been run
+     - ``gansu_fec.gds``
+     - the final layout merged with the SRAM layouts, pins on datatype 16 and copied to 20
    * - LEF abstract
-     - the bounding box with pins on the west and south edges, met1 to met4 obstructed over the L, the met5 supply straps as pins, and the notch as an obstruction on every routing layer
-     - not produced
-   * - Liberty
-     - one per sign-off corner (slow ss_100C_1v60 and fast ff_n40C_1v95), with the port timing above
-     - not produced; every arc through an SRAM will be an estimate, because the SRAMs have a typical view only, derated by 10% at each corner
+     - ``gansu_fec.lef``
+     - ``flow/abstract.tcl``
+   * - Liberty, one per corner
+     - ``gansu_fec_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - ``flow/timing_view.tcl``, each corner in a session of its own
+   * - SPEF, one per corner
+     - ``gansu_fec_<corner>.spef``
+     - ``flow/spef.tcl``, with the kit's max, nom and min RC rules
    * - netlist
-     - Verilog with the SRAM instances and the stitched chains
-     - synthesized and placed netlists exist; the routed one does not
-   * - SPEF
-     - parasitics per corner
-     - not extracted
-   * - SDC
-     - the block's constraints for func and shift
-     - written
+     - ``gansu_fec.v``
+     - the routed netlist, with the SRAM instances and the stitched chains, fill cells left out
+   * - SDC, one per mode
+     - ``gansu_fec_func.sdc``, ``gansu_fec_shift.sdc``
+     - ``scripts/write_sdc.tcl``
+   * - scan chains
+     - ``gansu_fec_scan.json``
+     - ``scripts/scan_description.tcl``
+
+LEF abstract
+~~~~~~~~~~~~
+
+SIZE is the bounding box, 2,145.44 x 1,785.74 um, with the origin at the
+south-west corner. The pins are written as built: 346 signal pins, on met2
+along the south edge and on met3 along the west edge, each 0.485 um or
+0.8 um deep from the edge, and the supplies VDD and VSS, whose pins are the
+32 met5 straps of each net. The obstructions state the block as the L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - obstructed
+     - left open
+   * - li1 to met4, with mcon, via, via2, via3 and via4
+     - the whole L
+     - around each signal pin, by its layer's widest spacing (0.28 um on met2, 0.4 um on met3), reached from outside the edge
+   * - met5
+     - the L between the straps
+     - each strap and a 1.6 um band on either side of it, across the whole L
+   * - every layer
+     - nothing
+     - the notch
+
+The router treats an obstruction as wide metal (the technology LEF has
+``USEMINSPACING OBS OFF``), so a pin's opening is the wide spacing and not
+the minimum one. The straps' bands run to both ends of the L, so the top can
+join a strap on met5 at the west edge, at the east edge of the south arm, or
+at the notch's west edge for the straps of the north arm.
+
+Notch and keep-out
+~~~~~~~~~~~~~~~~~~
+
+The notch is the box from (1,394.26, 1,068.96) um to the north-east corner,
+751.18 x 716.78 um. The abstract cannot describe the L as its outline, since
+a LEF macro is a rectangle, so the notch is inside SIZE. The top places the
+neighbouring buffer there as follows:
+
+* Gansu-FEC and the buffer are both placed at fixed locations by the top's
+  floorplan script (``place_macro`` or ``FIXED`` components in the DEF),
+  with the buffer inside the notch. Neither may be left to the macro placer,
+  which sees the whole box and would push the buffer out.
+* The two boxes overlap in the notch. This is the one overlap the top allows,
+  and it must waive exactly this pair in its placement check. Gansu-FEC has
+  no cells, rows, wires, pins or straps in the notch.
+* The top's detailed placer keeps its standard cells out of the whole box,
+  so the notch holds the buffer and nothing of the top's own logic.
+* The top routes to the buffer's pins inside the notch on any layer, and its
+  grid may run over the notch on met5.
+
+We leave the notch free of obstructions for this reason. An obstruction
+there would cover the buffer's pins and every wire to them, and the top's
+router could not reach the buffer at all, while the block itself needs
+nothing in the notch.
+
+Over the L the top must not route on any layer, and the abstract enforces
+this: met1 to met4 carry the block's own signals, and met5 carries its
+supply straps. The frame memory interconnect belongs west of the block and
+the APB, clock, reset and test sources south of it, where the pins are.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The models describe the functional mode, func: scan_en and scan_mode are
+held low, as ``constraints/func.sdc`` sets them, and there is no model of
+the shift mode. Each corner's model is written in a session of its own,
+because with several corners loaded the fast model got the slow corner's
+clock-to-output, which hides hold misses at the top. The views' SDC leaves
+out set_driving_cell, which would count the port driver into every arc.
+Every arc through an SRAM rests on the SRAMs' typical-only view, derated by
+10% either way at every corner, and is an estimate.
+
+A model gives, for each input, setup and hold to core_clk or apb_clk at the
+block's port, and for each output its clock-to-output arc. Setup and hold
+include the block's own derates, but not the clock uncertainty, which the
+top adds. The delay arcs and the clock pins' insertion delays
+(``min_clock_tree_path`` and ``max_clock_tree_path``, to every sink, the
+SRAMs included) carry no derate, so the top must apply the block's 5% cell
+and net derates to the model cell, as it does to its own cells. The top
+balances its clock tree against these insertion delays: at ss_100C_1v60 they
+are 2.30 to 2.57 ns on core_clk and 0.91 to 0.93 ns on apb_clk.
+
+``make check-timing-views`` compares each model with flat timing of the
+routed block on its SPEF, at ss_100C_1v60 and ff_n40C_1v95. Both are timed
+under the functional constraints less the port delays, the model in a
+wrapper with the block's ports. For every input and clock it takes the setup
+and hold requirement at the port with zero input delay, and for every output
+the latest and earliest arrival. A difference counts as pessimistic when the
+model asks more or gives a later latest or an earlier earliest arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tolerance
+     - compared at each corner
+   * - setup, hold, clock-to-output
+     - 10 ps optimistic, 50 ps pessimistic
+     - 254, 254 and 376 latest and 376 earliest
+   * - clock insertion delay, shortest and longest
+     - 10 ps
+     - 2 and 2
+   * - clock pin load
+     - 5%
+     - 2
+
+The optimistic limit is a fifth of the 50 ps hold uncertainty, and the
+pessimistic one an eighth of the 0.4 ns setup uncertainty. On the layout that
+was checked (below) the differences were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss_100C_1v60, optimistic / pessimistic (ps)
+     - ff_n40C_1v95, optimistic / pessimistic (ps)
+   * - setup
+     - 1.6 / 1.9
+     - 0.4 / 0.7
+   * - hold
+     - 0.5 / 30.9
+     - 0.2 / 8.9
+   * - latest clock-to-output
+     - 6.4 / 8.6
+     - 3.0 / 2.1
+   * - earliest clock-to-output
+     - 0.8 / 3.3
+     - 2.7 / 1.2
+   * - insertion delay, largest difference
+     - 0.7
+     - 0.1
+   * - clock pin load, model over flat
+     - +0.9 fF on 65.5 and 80.5 fF
+     - +1.0 fF on 57.6 and 68.6 fF
+
+The resets core_rst_n and apb_rst_n are not compared. The SDC bounds them by
+set_max_delay, which the model leaves out and replaces by the plain recovery
+check to each clock, so the two figures differ by design (at ss, recovery
+-0.33 ns to core_clk in the model against a 12.5 ns bound in the SDC). The
+top must time both resets as asynchronous inputs with its own bound.
+
+SDC
+~~~
+
+The block's constraints source a helper of the sign-off machine, which
+places every port budget against the clock's mean register latency. The
+delivered SDC is that result written out by ``write_sdc`` after the mode's
+constraints are read on the routed netlist with the ss_100C_1v60 parasitics:
+port delays with their ``-reference_pin`` (one register of each clock),
+clocks, uncertainty, case analysis, derates, the clock-crossing and reset
+exceptions and the port environment. It stands alone and needs only the
+netlist and the libraries. A reference pin is the register nearest the mean
+latency at the slow corner, which at the fast corner may differ by a few
+picoseconds from the one that sign-off picks there.
+
+``make check-sdc`` reads each SDC in a session with the netlist and the
+libraries only. It fails on any message of read_sdc, on an unconstrained
+port, or when the constraints on any port or check_setup's report differ from
+those that the original constraints give on the routed netlist.
+
+Netlist and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist is the routed one. ``gansu_fec_scan.json`` describes the chains
+for the top's test insertion. It is traced from each scan_in port through
+the flops' SCD and Q pins (and the buffers and inverter pairs that repair
+put on the way) to the scan_out port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``scan_enable``
+     - scan_en, 1 to shift and 0 to capture
+   * - ``constants``
+     - scan_mode 1, core_rst_n and apb_rst_n 1 (inactive) while testing
+   * - ``cell_pins``
+     - SCD, SCE, Q and CLK of every scan cell
+   * - ``chains``
+     - per chain: name, clock, edge (rise), scan_in, scan_out, scan enable, length and the cells from scan_in to scan_out
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+     - length
+   * - chain0 to chain6
+     - core_clk
+     - scan_in[6:0], scan_out[6:0]
+     - 1,527 each
+   * - chain7
+     - apb_clk
+     - scan_in[7], scan_out[7]
+     - 253
+
+``make check-scan-description`` parses the delivered netlist on its own and
+checks every link of every chain, each cell's clock and scan enable back to
+their ports without inversion, and that each of the netlist's scan cells is
+in exactly one chain.
+
+Checks on the current layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views were checked on the final layout that ``build/layout`` held when
+this section was written, a rebuild after layout run 6 of the route run
+record that the record does not list yet (final database sha256
+a324be7af4e77e92...). From an empty ``VIEWS_DIR``, ``make views
+check-views`` took 3 min 39 s with ``-j3`` and THREADS=4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - broken copy, rejected
+   * - ``check-abstract``
+     - router's reader: 348 pins as in the layout, 675 obstruction rectangles; KLayout's reader: 348 pins and 410 pin shapes equal to the GDS pin shapes, 11 layers obstructed, 11 pieces of other nets' metal in pin openings, all at least the minimum spacing from the pin; PASS
+     - apb_paddr[0] moved by one site (0.46 um)
+   * - ``check-sdc``
+     - func and shift: 346 ports constrained as by the original constraints, check_setup the same; PASS
+     - func without m_axi_rvalid's delays
+   * - ``check-timing-views``
+     - ss_100C_1v60 and ff_n40C_1v95 within tolerance, 4 reset figures not compared each; PASS
+     - the fast model against slow flat timing
+   * - ``check-scan-description``
+     - 8 chains, 10,942 cells, every scan cell of the netlist described; PASS
+     - two neighbouring cells of chain3 swapped
+
+Not checked: the tt_025C_1v80 model, which is written the same way, the
+SPEF views beyond their use in these checks, and the placement and routing
+of a real top with the notch rules above.
 
 Memory release
 --------------
