@@ -13,6 +13,9 @@ The listed runs are those the sign-off bench runs: ``+test=both_resets
 +seed=6 +lanes=1``, ``+test=case +case=sizes_512``, ``+test=core_reset
 +seed=4``, ``+test=apb_reset +seed=5``, ``+test=workload +lanes=1`` and
 ``+test=registers +seed=3``. Other bench runs exist but are not in that list.
+Those of ``make bench-long`` (``tests/long/runs.txt``) run in the simulator
+with the tile checks bound, and their figures come from the run record Long
+bench runs and tile checks.
 
 Design review of the plan
 -------------------------
@@ -30,7 +33,7 @@ Design review of the plan
      - PUNC = 63, no flags and one byte error: BM ends with deg(Lambda) = 64, the Chien search often finds 64 roots, and the row is "corrected" to a codeword that was not sent.
      - serious
      - A row also fails when 2 (deg(Lambda) - rho) + rho > 64.
-     - ``+test=core_reset +seed=4``, whose limits frame has rows at 2e + rho = 64 (corrected) and 65 (failed), checked byte for byte. Self-test ``one_beyond_range`` and ``punc63_one_error``. Lane unit test, rows "2e+rho = 64", "2e+rho = 65" and "PUNC = 63, one error". At the top level the PUNC = 63 case (the punc63 frame) runs only in ``+test=more_cases`` and ``+test=axi_stress``, which are not listed runs.
+     - ``+test=core_reset +seed=4``, whose limits frame has rows at 2e + rho = 64 (corrected) and 65 (failed), checked byte for byte. Self-test ``one_beyond_range`` and ``punc63_one_error``. Lane unit test, rows "2e+rho = 64", "2e+rho = 65" and "PUNC = 63, one error". At the top level the punc63 frame passes in ``+test=case +case=punc63`` of ``make bench-long``, checked byte for byte with its counts. It also runs in ``+test=more_cases`` and ``+test=axi_stress``. None of these is a listed run.
    * - R2
      - 33 errors and no erasures, or a spurious root in a padding column: corrections are written before the row is found to fail.
      - serious
@@ -55,7 +58,7 @@ Design review of the plan
      - A reset of one side of a toggle crossing reruns a frame, raises irq_done, or starts a frame at address 0.
      - serious
      - Each reset also clears the other domain's end of every crossing; the core copies the descriptor at start.
-     - ``+test=core_reset +seed=4`` (core reset of 16 cycles in a write burst and in a read burst), ``+test=apb_reset +seed=5`` (APB reset of 4 cycles in a write burst), ``+test=both_resets +seed=6``, and ``+test=registers +seed=3`` (each reset at every cycle from the START write to the first read). Control unit test apb_regs, steps "core reset alone" and "apb reset alone". Not yet covered: a reset of either side alone after a completed frame with the block idle.
+     - ``+test=core_reset +seed=4`` (core reset of 16 cycles in a write burst and in a read burst), ``+test=apb_reset +seed=5`` (APB reset of 4 cycles in a write burst), ``+test=both_resets +seed=6``, and ``+test=registers +seed=3`` (each reset at every cycle from the START write to the first read). Control unit test apb_regs, steps "core reset alone" and "apb reset alone". ``+test=idle_resets +seed=7`` of ``make bench-long`` resets each side alone with the block idle after a finished frame: after the core reset DONE, the counts, the descriptor and IRQ_EN are kept with no new done, after the APB reset the registers read their reset values, the port stays quiet through both, and the frame after each is checked byte for byte. It is not a listed run.
    * - R7
      - A core reset with reads and a half-sent write burst outstanding: stale beats land in the next frame.
      - serious
@@ -118,12 +121,12 @@ Second review
      - After a reset of one side alone, a START can be lost or an old done taken for a new frame.
      - serious
      - An APB reset aborts the core's frame (AXI drained, idle without done), and START is refused with PSLVERR while BUSY or while the core is in reset.
-     - ``+test=apb_reset +seed=5`` (APB reset in a write burst: every response taken, no done, port quiet). ``+test=registers +seed=3`` (APB reset at every APB cycle after START, START refused in core reset, core reset at every cycle in and after the START transfer). ``+test=core_reset +seed=4`` (START while BUSY refused). Control unit test apb_regs and its mutant apb_busy. Not yet covered: a START written while the core still drains after an APB reset.
+     - ``+test=apb_reset +seed=5`` (APB reset in a write burst: every response taken, no done, port quiet). ``+test=registers +seed=3`` (APB reset at every APB cycle after START, START refused in core reset, core reset at every cycle in and after the START transfer). ``+test=core_reset +seed=4`` (START while BUSY refused). Control unit test apb_regs and its mutant apb_busy. ``+test=start_in_drain +seed=8`` of ``make bench-long`` writes START 59 core cycles after an APB reset in a write burst, with 10 reads and 5 writes of the abandoned frame still outstanding. The START is taken (BUSY), no read of the next frame comes before the drain ends 241 cycles later, the first comes 7 cycles after that, and the frame is checked byte for byte. It is not a listed run.
    * - 3
      - The fixed row schedule has no rule for frame memory data that comes late.
      - serious
      - A row starts at its slot only when its syndromes are loaded; otherwise it waits, and every later slot moves by the same delay.
-     - ``+test=both_resets +seed=6`` runs the write error frame with back-pressure, a read latency of 256 cycles and a 4,000-cycle stall, and checks it byte for byte, so no row is lost. Not yet covered: a check that the later slots move by exactly the delay, such as the write-back period after a stall in the bench or a self-test of the model's schedule with a late fill.
+     - ``+test=both_resets +seed=6`` runs the write error frame with back-pressure, a read latency of 256 cycles and a 4,000-cycle stall, and checks it byte for byte, so no row is lost. ``+test=late_rows +seed=9`` of ``make bench-long`` holds one data read of stripe 3 back by 6,800 cycles, which starts the rows of stripe 3 359 cycles late, and checks that the write-back of every later stripe keeps the period of 8,192 cycles exactly, so the last row of each later stripe moves by exactly the same delay. Row starts inside a stripe are not seen at the ports and are not checked. It is not a listed run.
    * - 4
      - Nothing forces padding columns to zero in the syndrome calculation.
      - serious
@@ -133,4 +136,4 @@ Second review
      - After an AXI read error, write-back overwrites good frame memory.
      - serious
      - A stripe with a read error is not written back.
-     - ``+test=apb_reset +seed=5`` (SLVERR on a data read of stripe 7: no write-back of that stripe, frame checked byte for byte). Self-test ``frame_axi_errors``. A flag read error at the top level runs only in ``+test=more_cases``, which is not a listed run.
+     - ``+test=apb_reset +seed=5`` (SLVERR on a data read of stripe 7: no write-back of that stripe, frame checked byte for byte). Self-test ``frame_axi_errors``. A flag read error in the last stripe passes in ``+test=case +case=axi_last_flag_error`` of ``make bench-long``: stripe 15 is not written back, the frame is checked byte for byte, and done follows within one stripe period of the last write response. A flag read error in stripe 9 runs in ``+test=more_cases``. Neither is a listed run.
