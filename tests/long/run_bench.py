@@ -74,6 +74,9 @@ def main():
     rtl = [re.sub(r"^rtl/", args.rtl_dir.rstrip("/") + "/", name) for name in design["files"]]
     files = sorted(glob.glob("tb/models/*.v")) + rtl + args.bench_file + design["bench"]["files"]
     runs = design["bench"]["plusargs"] if args.listed else read_runs(args.runs)
+    if not runs:
+        print("no runs to make")
+        return 1
     top = design["bench"]["top"]
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
