@@ -328,6 +328,23 @@ check-scan-description: views scripts/check_scan_description.py
 		--description $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_scan.json --top $(DESIGN_NAME) > $(VIEW_CHECKS)/check_scan_bad.log
 	grep 'chain3: cell 10 ' $(VIEW_CHECKS)/check_scan_bad.log
 
+# Feed points of the supply straps for sign-off's IR check, from the routed layout. The
+# committed copy must equal what the layout gives.
+POWER_SOURCES := signoff/power_sources.toml
+FLOORPLAN_FIGURE = $$(sed -n 's/^$(1) //p' $(LAYOUT_DIR)/floorplan.env)
+
+.PHONY: power-sources check-power-sources
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/10_final.def --notch-left $(call FLOORPLAN_FIGURE,notch_left) \
+		--notch-bottom $(call FLOORPLAN_FIGURE,notch_bottom) --out $(POWER_SOURCES)
+
+check-power-sources:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/10_final.def --notch-left $(call FLOORPLAN_FIGURE,notch_left) \
+		--notch-bottom $(call FLOORPLAN_FIGURE,notch_bottom) --out build/checks/power_sources.toml
+	diff $(POWER_SOURCES) build/checks/power_sources.toml
+
 # Clock-tree slew in each mode and corner, against the SDC's max transition
 check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 	@mkdir -p $(VIEWS_DIR)/clock_slew
@@ -344,8 +361,10 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # Everything from the memory release to GDS and views, then the whole sign-off and our own checks.
 # Both are run, and either failing fails the target.
 # The project's own checks beside the sign-off run: clock slew, scan shift, unknown outputs,
-# floorplan and scan targets (with utilization after macros and halos), placed-design gate
-OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed
+# floorplan and scan targets (with utilization after macros and halos), placed-design gate,
+# hand-off views, the feed points, the bench-side tile checks, the long runs and the lane range
+OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
+	check-power-sources bench-tile bench-long lanes
 
 signoff: kit synth layout finish views
 	@mkdir -p build/signoff && rm -f build/signoff/full.failed build/signoff/own.failed

@@ -1,10 +1,14 @@
-include = "signoff/gansu_fec.limits.toml"
+include = ["signoff/gansu_fec.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# A trial layout is judged with -D layout=build/layout_dev/NAME.
+[vars]
+layout = "build/layout"
 
 [files]
 synth = "build/synth/gansu_fec.v"
-def = "build/layout/10_final.def"
-gds = "build/layout/10_final.gds"
+def = "$layout/10_final.def"
+gds = "$layout/10_final.gds"
 
 # Modes
 [[mode]]
