@@ -145,7 +145,7 @@ bench:
 # Bench runs with the tile checks bound into the RTL (tb/tile_checks.sv). Sign-off's bench
 # may not bind into the design, so these are run here, four at a time on one thread each.
 BENCH_RUNNER = $(PYTHON) tests/long/run_bench.py --bench-file tb/tile_checks.sv --require 'tile checks:' --jobs 4
-BENCH_SIM = --simulator "$(SIM_TOOL) --threads 1"
+BENCH_SIM = --simulator "$(call SIM_RUN,gansu_fec_tb,1,1,1ns/1ps)"
 
 .PHONY: bench-tile bench-long
 

@@ -45,6 +45,8 @@ step memory_release make test-memory-release
 step model_selftest python3 -m model.selftest
 step cases_current python3 -m model.gen_cases --check
 step bench make bench-ci
+step bench_tile make bench-tile
+step bench_long make bench-long
 step synthesis_equivalence make equiv
 step placement make place
 step check_floorplan make check_floorplan

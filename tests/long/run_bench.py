@@ -59,7 +59,7 @@ def main():
     source.add_argument("--runs", help="file of plusargs, one run a line")
     source.add_argument("--listed", action="store_true", help="the runs listed in design.json")
     tool = parser.add_mutually_exclusive_group(required=True)
-    tool.add_argument("--simulator", help="simulator command, which takes Verilator's options")
+    tool.add_argument("--simulator", help="simulator command with the bench's top module and timescale, ahead of the files")
     tool.add_argument("--verilator", default=None, help="Verilator executable")
     parser.add_argument("--bench-file", action="append", default=[], help="extra bench file")
     parser.add_argument("--rtl-dir", default="rtl", help="folder that stands in for rtl/, such as a patched copy")
@@ -95,7 +95,7 @@ def main():
                     return 1
         prefix = [os.path.join(out, "obj", "bench"), "+verilator+seed+1"]
     else:
-        prefix = shlex.split(args.simulator) + ["--timescale", "1ns/1ps", "--top-module", top] + files
+        prefix = shlex.split(args.simulator) + files
 
     def one(plusargs):
         name = run_name(plusargs)
