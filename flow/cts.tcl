@@ -32,12 +32,41 @@ set_opt_config -keep_port_buffers 1
 buffer_ports
 detailed_placement
 
+# Clock gates at their registers
+# The placer leaves each gate by its enable logic, up to 1.2 mm from the registers it
+# clocks, so the tree behind it is long and every free branch is padded to match. Each
+# gate moves to the middle of its registers before the tree is built.
+foreach inst [$block getInsts] {
+    if {![string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        lassign [[$pin getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    lassign [$inst getLocation] old_x old_y
+    set new_x [expr {round($sum_x / $sinks)}]
+    set new_y [expr {round($sum_y / $sinks)}]
+    $inst setLocation $new_x $new_y
+    puts [format "cts: gate %s with %d registers moved %.0f um" [$inst getName] $sinks \
+        [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / 1000.0}]]
+}
+detailed_placement
+
 # Trees
 # The SRAM clock pins are sinks of the core_clk tree like the registers, so bank 7 in
-# the far corner is balanced against the read registers beside it. The clock gates
-# (sdlclkp_4 from the RTL) are kept, not copied.
+# the far corner is balanced against the read registers beside it. A gate whose registers
+# lie in several clusters is copied for each, so that no gated branch has to span the L.
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-    -root_buf $::env(CTS_ROOT_BUFFER) -no_gate_clones
+    -root_buf $::env(CTS_ROOT_BUFFER) -clone_clock_gates -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $::env(LAYOUT_DIR)/6_cts_skew.rpt
@@ -52,6 +81,28 @@ foreach clock {core_clk apb_clk} {
     }
 }
 detailed_placement
+
+# Trunk
+# No row reaches a clock pin between the south banks, so the root buffer stands at the
+# mouth of that gap. The port net up the gap and the nets of the top three levels are
+# the trunk, at twice the width and spacing on met3 and met4.
+create_ndr -name clock_trunk -width "met3:met4 *2" -spacing "met3:met4 *2"
+foreach clock {core_clk apb_clk} {
+    set port_net [[$block findBTerm $clock] getNet]
+    set trunk [list [$port_net getName]]
+    foreach net [$block getNets] {
+        if {[regexp "^clknet_\[0-$::env(CTS_TRUNK_LEVELS)\]_(.*_)?$clock\$" [$net getName]]} {
+            lappend trunk [$net getName]
+        }
+    }
+    foreach net $trunk {
+        assign_ndr -ndr clock_trunk -net $net
+    }
+    set root [[lindex [$port_net getITerms] 0] getInst]
+    lassign [$root getLocation] x y
+    puts [format "cts: %s root %s (%s) at %.1f %.1f, trunk of %d nets" $clock [$root getName] \
+        [[$root getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $trunk]]
+}
 
 # Timing after the tree
 # Port delays follow the tree only once the SDC is read again with the tree marked built.

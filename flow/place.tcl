@@ -14,7 +14,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # conb_1 next to some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Routability
+# The router keeps back part of each layer's tracks for itself. The placer sees the same
+# reserve, and swells cells where the routes it foresees pass 90% of what is left, since
+# the tile channel above banks 1 and 2 carries nearly all it can.
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_[string toupper $layer])
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+    -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET)
 
 # Repair
 # scan_en is held at 0 by case analysis in the functional SDC, which would leave its

@@ -59,6 +59,7 @@ export SCAN_APB_CHAIN    = 7
 
 # Placement
 export PLACE_DENSITY     = 0.65
+export PLACE_ROUTE_TARGET = 0.9
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
@@ -84,9 +85,13 @@ export FAST_LIB_FILES    = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 
 # Clock tree and repair (times in ns)
 export NPC_SWAPS         = sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1
-export CTS_MAX_SKEW      = 0.15
+# Skew bound of 2% of the core_clk period, which sign-off allows between port registers;
+# the tree builder keeps part of it back for routing (specification, Clock trees).
+export CTS_MAX_SKEW      = 0.25
 export CTS_MAX_SLEW      = 0.2
 export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
+export CTS_GATE_MASTER   = sky130_fd_sc_hd__sdlclkp_*
+export CTS_TRUNK_LEVELS  = 2
 export SETUP_MARGIN      = 0.1
 export HOLD_MARGIN       = 0.1
 
