@@ -859,3 +859,76 @@ its two strips. Signals use met1 to met4, and met5 carries only the grid. The
 grid is sized for 3% drop with the straps fed at the die edge only, so it
 does not depend on where the top feeds it. The floorplan run record derives
 it by hand. The sign-off IR check has not been run.
+
+Clock trees
+~~~~~~~~~~~
+
+Both clock pins are on the south edge, core_clk in the gap between banks 1
+and 2 and apb_clk in the gap between banks 0 and 1. No row reaches into a
+gap, so each root buffer (clkbuf_16) stands at the gap's mouth, about 446 um
+above the pin, and the wire up the gap is the first part of the trunk. The
+trunk (that wire and the nets of the tree's top three levels) is routed at
+twice the width and twice the spacing on met3 and met4.
+
+core_clk has 10,707 sinks, the nine SRAM clock pins among them, spread over
+the whole L. Seen from its root at (1,071, 446) um, the farthest sinks are in
+the north-west corner of the west arm, about 1,070 um west and 890 um north,
+so the longest branch covers about 1.96 mm. We expect the tree's size from
+three rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - expected
+   * - sinks per leaf
+     - a leaf inverter at the slow corner with the 200 ps slew aim drives about 60 fF, and a sink is 1.7 to 2.3 fF of clock pin plus about 10 um of wire
+     - 15 to 20, so 550 to 700 leaves
+   * - levels above the leaves
+     - about four loads a level, in inverter pairs, and one stage per 300 to 400 um of the 1.96 mm reach at the slow corner, the two sharing most stages
+     - 5 to 6 for fan-out, 9 to 11 on the longest branches
+   * - insertion delay
+     - 0.28 to 0.30 ns a level at ss_100C_1v60, about 0.11 ns at ff_n40C_1v95
+     - 2.7 to 3.3 ns at ss, 1.0 to 1.2 ns at ff
+   * - skew
+     - bound of 250 ps, 2% of the period, which sign-off allows between registers on port paths; the tree builder keeps part of it for legalization and routing
+     - 100 to 250 ps after routing at ss
+
+The 21 clock gates (sdlclkp_4 in fec_clock_gate) were left by the placer
+near their enable logic, up to 1.2 mm from the registers they clock. A gated
+branch that long sets the latency of the whole tree, because every other
+branch is padded to match it. Before the tree is built, each gate therefore
+moves to the middle of its registers, and the tree builder copies a gate for
+each cluster of its registers that lies apart from the rest. The copies share
+the gate's GATE, SCE and CLK nets, and the sizes may change. apb_clk has 253
+sinks and no gate.
+
+A bank's read register captures dout0 half a period after the macro's
+falling edge, so the tree keeps every macro's clock pin close to its read
+registers (the clock tree stage reports each macro's arrival against them).
+
+.. list-table:: Measured on layout run 7 (clock tree report on the extracted layout; run 6 in brackets)
+   :header-rows: 1
+
+   * - core_clk
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - insertion delay, sinks (ns)
+     - 3.02 to 3.23 (3.95 to 4.16)
+     - 1.08 to 1.20 (1.40 to 1.54)
+   * - skew (ps)
+     - 210 (216)
+     - 118 (132)
+   * - levels
+     - 9 to 11 (11 to 14)
+     - 9 to 11 (11 to 14)
+   * - tree cells, clock gates
+     - 748, 34 (945, 21)
+     - 748, 34 (945, 21)
+   * - clock power, tree cells and clock nets (mW)
+     - 10.35 (10.95)
+     - 14.38 (15.12)
+   * - largest register lead over its macro, at the clock tree stage (ps)
+     - 78 (120)
+     -
