@@ -1,55 +1,71 @@
 Floorplan run record
 ====================
 
-Gansu-FEC sits in an L: a bounding box of about 1.2:1 with its north-east notch
-(35% of the width by 40% of the height) left to another block's buffer. The
-layout scripts in ``flow/`` build it from the synthesized netlist, one stage
-and one checkpoint at a time (``make -f flow/layout.mk layout``). The figures
-below come from the run of the synthesized netlist of the first complete RTL
-(62,963 cells, 15,565 registers, two lanes) into ``build/layout``, unless a
-line names another run.
+Gansu-FEC sits in an L: a bounding box 1.2 times as wide as it is high, with
+its north-east notch (35% of the width by 40% of the height) left to another
+block's buffer. The long arm runs the full width along the south edge, and
+the west arm rises above it as far east as the notch. The layout scripts in
+``flow/`` build it from the synthesized netlist, one stage and one checkpoint
+at a time (``make -f flow/layout.mk layout``).
+
+The figures below are those of layout run 7: the frozen RTL of commit 8df9cf5
+(43,737 cells, 10,942 registers, one lane) through the flow of commit 5bddfa3
+on four threads. Run 7 is the trial layout ``build/layout_dev/m3g`` made again
+into ``build/layout`` by the same scripts. That rebuild was still running when
+this record was written, so every layout figure here was read from the
+trial's logs and reports, and every sign-off figure from the whole sign-off
+run on the trial (``build/m3/signoff_m3g``). Layout run 6 (route run record)
+had the same netlist and outline, and gives the before column where a figure
+moved.
 
 Outline
 -------
 
 The L covers the nine macros, a 30 um halo ring around each, and the standard
-cells at 45% utilization of what is left. With the plan's 470,000 um2 of cells:
+cells at 45% utilization of what is left. The cell area is that of the frozen
+RTL (synthesis run record, Frozen RTL), which ``SYNTH_CELL_AREA`` in
+``flow/settings.mk`` holds:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - plan (um2)
-     - first netlist (um2)
+     - area (um2)
    * - 8 banks of 479.78 x 397.5 um and the 455.3 x 446.46 um flag macro
-     - 1,728,974
      - 1,728,974
    * - halo rings, 30 um
      - 507,600
-     - 507,600
-   * - cells at 45%
-     - 1,044,444 (470,000 of cells)
-     - 1,538,269 (692,221 of cells)
+   * - cells at 45% (477,983 um2 of cells)
+     - 1,062,184
    * - L
-     - 3,281,018
-     - 3,774,843
+     - 3,298,758
 
 The bounding box holds the L plus the notch, 1 - 0.35 x 0.40 = 0.86 of it, so
-its height is sqrt(L / (1.2 x 0.86)). For the plan that gives 2,139.5 x
-1,785.7 um with a 749 x 717 um notch (dev run ``build/layout_dev/run``). The
-first netlist has 47% more cell area than the plan, so its outline is 2,294.9
-x 1,916.3 um with an 804 x 768 um notch. ``SYNTH_CELL_AREA`` in
-``flow/settings.mk`` holds the synthesized area (the netlist's area less the
-macros), and the outline follows it at RTL freeze by the same rule.
+its height is sqrt(L / (1.2 x 0.86)). That gives 2,145.4 x 1,787.9 um before
+the sizes are put on the grids.
 
-Sizes are then put on the grids. The core is a whole number of 0.46 um sites
-wide. Rows start on a whole 2.72 um pitch from the die corner, so the core
-bottom is the first row height at or above the 4.14 um margin that puts the
-south banks' top edges 0.8 to 1.5 um above a multiple of 6.9 um (10.88 um,
-tops at 408.38 um, 1.28 um above). The row count is the one nearest the target
-height whose core top does the same, because bank 7 and the flag macro sit
-flush with it (top at 1,912.16 um, 0.86 um above). The notch is snapped
-outwards onto the site and row grid.
+The core is a whole number of 0.46 um sites wide inside a 4.14 um margin
+(4,646 sites, 2,137.16 um). Rows start on a whole 2.72 um pitch from the die
+corner, so the core bottom is the first row height at or above the margin
+that puts the south banks' top edges 0.8 to 1.5 um above a multiple of 6.9 um
+(10.88 um, tops at 408.38 um, 1.28 um above). The row count is the one nearest
+the target height whose core top does the same, because bank 7 and the flag
+macro sit flush with it (651 rows, top at 1,781.60 um, 1.40 um above). The
+notch is snapped outwards onto the site and row grid. ``1_floorplan.log``:
+
+.. code-block:: none
+
+   outline: macros 1728974 um2, halos 507600 um2, cells 1062184 um2, L 3298758 um2
+   outline: die 2145.44 x 1785.74 um, notch from x 1394.26 y 1068.96 (751.18 x 716.78 um), L area 3292767 um2
+
+The grids take 2.1 um off the height, so the L comes out 0.2% under the rule.
+Runs 6 and 7 have the same outline, since it follows from the frozen area
+alone.
+
+The first layout, of the two-lane netlist of the first complete RTL (692,221
+um2 of cells, 15,565 registers), had a 2,294.9 x 1,916.3 um box with an
+804 x 768 um notch. None of its figures stand in this record any more, except
+where a line names it.
 
 Arrangement
 -----------
@@ -64,53 +80,95 @@ upright met4 strips. So R0 faces port 0 south and MX north.
    * - macro
      - orientation
      - lower left (um)
+     - top edge (um)
      - port 0 faces
    * - banks 0 to 3
      - MX
-     - (4.14, 10.88), (606.28, 10.88), (1208.42, 10.88), (1810.56, 10.88)
+     - (4.14, 10.88), (556.60, 10.88), (1,109.06, 10.88), (1,661.52, 10.88)
+     - 408.38
      - north, the tile channel
    * - banks 4 to 6
      - R0
-     - (606.28, 749.05), (1208.42, 749.05), (1810.56, 749.05)
+     - (556.60, 666.25), (1,109.06, 666.25), (1,661.52, 666.25)
+     - 1,063.75
      - south, the tile channel
    * - bank 7
      - R0
-     - (4.14, 1514.66)
+     - (4.14, 1,384.10)
+     - 1,781.60
      - south
    * - flag macro
      - R0
-     - (544.18, 1465.70)
+     - (544.18, 1,335.14)
+     - 1,781.60
      - south
 
 Banks 0 and 3 are flush with the west and east core edges and the south banks
-spread evenly, which leaves 122 um channels (60 um at the plan's size). Banks 4
-to 6 stand over banks 1 to 3, so the tile channel (341 um between the rows) is
-open at its west end, where the mover sits and the AXI pins are (west edge,
-from 418 um up). Their tops sit 1.3 um above the grid, 1.3 um under the notch.
-APB, irq_done, the clocks, resets and scan pins are on the south edge in the
-three channels between the south banks. Rows within 30 um of a macro are cut
-(``tapcell`` halo), and row pieces under 15 um are dropped.
+spread evenly, which leaves gaps of 72.68 um. Banks 4 to 6 stand over banks 1
+to 3, so the tile channel (257.87 um between the rows) is open at its west
+end, where the mover sits and the AXI pins are. Their tops sit 1.15 um above
+the SRAM grid and 5.21 um under the notch. The flag macro stands 60.26 um east
+of bank 7. Rows within 30 um of a macro are cut (``tapcell`` halo), row pieces
+under 15 um are dropped, and 15,309 tap cells go into what is left.
 
-The notch has no rows, a placement blockage and a routing blockage on every
-routing layer. pdngen keeps its straps out of it, and ``place_pins`` has its
-two edges excluded. The die stays the bounding box, so the DEF and the LEF
-written from it are rectangles; the L exists only through these keep-outs.
+The 346 signal pins are placed in four regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - region (um)
+     - pins
+   * - west, met3
+     - 418.38 to 1,018.38
+     - m_axi_*
+   * - south, met2
+     - 488.92 to 551.60 (gap of banks 0 and 1)
+     - APB requests, apb_clk, apb_rst_n
+   * - south, met2
+     - 1,041.38 to 1,104.06 (gap of banks 1 and 2)
+     - APB responses, irq_done, core_clk, core_rst_n
+   * - south, met2
+     - 1,593.84 to 1,656.52 (gap of banks 2 and 3)
+     - scan_en, scan_mode, scan_in, scan_out
+
+In the layout database the notch has no rows, a placement blockage and an
+obstruction on every routing layer. pdngen keeps its straps out of it, and
+``place_pins`` has its two edges excluded. The die stays the bounding box, so
+the DEF is a rectangle and the L exists there only through these keep-outs.
+The LEF abstract is the bounding box too, but it obstructs the L and leaves
+the notch open, so that the top can place and reach its buffer there
+(integration notes, section LEF abstract).
 
 Power grid
 ----------
 
 The grid has met1 rails (0.48 um) on every row, met4 straps of 1.6 um at a
 108.8 um pitch over the logic, and met5 straps of 3.2 um at a 55.2 um pitch
-over everything, which are the block's supply pins. Each met5 strap that
-crosses a macro's vccd1 or vssd1 met4 strip is joined to it by a via (a macro
-grid of met4 to met5 connections only). Every bank then meets about seven
-straps of each net on each of its two strips.
+over the whole L, which are the block's supply pins. There are 32 met5 straps
+of each net: 19 cross the long arm from edge to edge and 13 cross the west arm
+from the west edge to the notch. Each met5 strap that crosses a macro's vccd1
+or vssd1 met4 strip is joined to it by a via (a macro grid of met4 to met5
+connections only), so every bank meets about seven straps of each net on each
+of its two strips.
 
-We sized it for 3% per rail with all current drawn evenly and the straps fed at
-the die edge only, so the grid does not rely on where the top feeds it. The
-figure is 100 mW (9 x 4 mW of macros and a generous 64 mW of logic), 55.6 mA
-over 3.78 mm2, or J = 1.47e-8 A/um2. With sheet resistances of 0.125 (met1),
-0.047 (met4) and 0.0285 ohm/sq (met5):
+The grid generator left out ten of those vias on VDD, where a met5 strap only
+grazes the top end of a strip (banks 4 to 6 at 1,058.1 um, bank 7 and the flag
+macro at 1,775.7 um):
+
+.. code-block:: none
+
+   [WARNING PDN-0110] No via inserted between met4 and met5 at (561.3600, 1058.0800) - (563.1000, 1058.9900) on VDD
+
+Each of those strips still meets its other straps, and sign-off's grid check
+found no supply pin or shape cut off.
+
+We sized the grid for 3% per rail with all current drawn evenly and the straps
+fed only where the top can reach them: at both ends in the long arm and at
+the west end in the west arm, whose straps end at the notch. The figure is
+100 mW (9 x 4 mW of macros and a generous 64 mW of logic), 55.6 mA over the
+3.29 mm2 of the L, or J = 1.69e-8 A/um2. With sheet resistances of 0.125
+(met1), 0.047 (met4) and 0.0285 ohm/sq (met5):
 
 .. list-table::
    :header-rows: 1
@@ -119,199 +177,224 @@ over 3.78 mm2, or J = 1.47e-8 A/um2. With sheet resistances of 0.125 (met1),
      - current per um of wire
      - span
      - drop
-   * - met5, north arm fed from the west edge only
-     - J x 55.2 = 8.1e-7 A/um
-     - 1,491 um, one end: i R L^2 / 2
-     - 8.0 mV (0.44%)
+   * - met5, west arm fed from the west edge only
+     - J x 55.2 = 9.3e-7 A/um
+     - 1,394 um, one end: i R L^2 / 2
+     - 8.1 mV (0.45%)
    * - met5, long arm fed from both edges
-     - 8.1e-7 A/um
-     - 2,295 um: i R L^2 / 8
-     - 4.7 mV (0.26%)
+     - 9.3e-7 A/um
+     - 2,145 um: i R L^2 / 8
+     - 4.8 mV (0.27%)
    * - met4 between met5 straps of its net
-     - J x 108.8 = 1.6e-6 A/um
+     - J x 108.8 = 1.8e-6 A/um
      - 55.2 um
      - 0.02 mV
    * - met1 rail between met4 straps
-     - J x 2.72 = 4.0e-8 A/um
+     - J x 2.72 = 4.6e-8 A/um
      - 108.8 um
      - 0.02 mV
 
-The worst rail drops about 0.5% on this model, so a local current ten times the
-mean still stays under 3%. met5 carries no signals here, so its width costs
+The worst rail drops about 0.5% on this model, so a local current ten times
+the mean still stays under 3%. met5 carries no signals, so its width costs
 nothing. The met4 straps take about five 0.92 um tracks in every 108.8 um (4%
-of met4). The signoff ir check has not been run on this grid yet.
+of met4).
+
+Sign-off's static IR check feeds the grid at the 51 strap ends of each net
+that the top can join (``signoff/power_sources.toml``, written from the routed
+DEF by ``scripts/power_sources.py``). On run 7 it reported:
+
+.. code-block:: none
+
+   drop/VDD pass 0.27939 % (at most 3), 5.03 mV at u_tile.u_bank4.u_macro (796.49, 865)
+   drop/VSS pass 0.24089 % (at most 3), 4.34 mV at clkbuf_3_2_0_core_clk (949.9, 1098.88)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - feeds
+     - worst drop
+   * - 6
+     - every strap over its whole length (the former setting)
+     - 0.06% (1.07 mV)
+   * - 6
+     - strap ends at the block's edges
+     - 0.28% (5.07 mV)
+   * - 7
+     - strap ends at the block's edges
+     - 0.279% (5.03 mV)
+
+The worst point is in the long arm, on bank 4, and is close to the long arm's
+4.8 mV of the hand model. The west arm stays below it (VSS 4.34 mV just above
+bank 4) and well below the model's 8.1 mV, probably because the met4 straps
+west of bank 4 tie its met5 straps to those of the long arm, which are fed at
+both ends. The figure is within the 0.5% that the integration notes claim for
+the block out of the specification's 3%, so the grid was not changed. It rests
+on sign-off's 101.8 mW, whose SRAM share comes from their typical Liberty and
+the 4 mW a macro of the specification's limits, so it is an estimate like the
+hand model.
 
 Scan
 ----
 
-After the floorplan, every flop becomes its sky130_fd_sc_hd scan twin (15,565:
-8,654 sdfxtp_1, 6,817 sdfrtp_1 and a few others) with SCE on scan_en. After a
-first global placement the chains are stitched by location along a serpentine
-of 40 um bands: 15,312 flops on core_clk in seven chains of 2,187 or 2,188, and
-253 on apb_clk in chain 7. Domains are traced from each flop's clock pin
-through buffers and clock gates. The six synchronizer pairs found by name
-(``stage1`` followed by ``stage2`` on its Q) stay together, so a first stage is
-never last. scan_out leaves its tie-low buffer for a buf_2 from the chain's
-last Q, and the old tie and buffers are removed. ``repair_design -case_ports``
-builds the scan_en tree despite the case analysis in the functional SDC
-(scan_en drives one buffer after placement).
+After the floorplan every flop becomes its sky130_fd_sc_hd scan twin, with SCE
+on scan_en: 10,942 in all, of which 6,386 sdfxtp_1, 4,402 sdfrtp_1 and 154 of
+other drives and set types. After a first global placement the chains are
+stitched by location along a serpentine of 40 um bands. Domains are traced
+from each flop's clock pin through buffers and clock gates.
+``scan_chains.txt`` of run 7:
 
-Crossings of the bank rows (review finding R9)
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+   * - 0 to 6
+     - core_clk
+     - 1,527 each (10,689)
+   * - 7
+     - apb_clk
+     - 253
+
+The six synchronizer pairs found by name (``stage1`` followed by ``stage2`` on
+its Q) stay together, so a first stage is never last. scan_out leaves its
+tie-low buffer for a buf_2 from the chain's last Q, and the old tie and
+buffers are removed. ``repair_design -case_ports`` builds the scan_en tree
+despite the case analysis in the functional SDC, and after placement scan_en
+drives one buffer. The two-lane layout had 15,565 flops, in seven chains of
+2,187 or 2,188 and the same 253 on chain 7.
+
+Crossings of the bank rows (design review, R9)
 ----------------------------------------------
 
 ``flow/crossings.tcl`` counts, on the placed design, the nets with pins on both
 sides of each bank row, against the vertical tracks of the openings they can
 use (met2 at 0.46 um and met4 at 0.92 um, less the global router's adjustments
-of 0.35 and 0.10). Cells in a row's gaps count on neither side.
+of 0.35 and 0.10). Cells in a row's gaps count on neither side. From
+``crossings.rpt`` of run 7, with run 6's counts:
 
 .. list-table::
    :header-rows: 1
 
    * - cut
-     - nets
+     - nets, run 7
+     - nets, run 6
      - opening
      - width (um)
      - derated tracks
    * - north row (banks 4 to 6), all
-     - 62
-     - gap 4|5 and the open west end
-     - 728.6
-     - 1,742
-   * - north row, every pin east of bank 4
-     - 27
-     - gap 4|5
-     - 122.4
-     - 292
-   * - inside corner
-     - 4
-     - gap 4|5 (gap 5|6 ends 3.2 um under the notch)
-     - 122.4
-     - 292
-   * - south row (banks 0 to 3)
-     - 868
-     - three gaps between the banks
-     - 367.5
-     - 878
-
-The north row and the corner are far from full. The south row is the tight
-one: 868 nets against 878 tracks, because the placer fills the 62 um of rows
-left in each south gap with tile and APB logic that talks to the channel. The
-global router still finds room, but 12 of its 86 overflowing gcells lie below
-the south banks' top edge, in those gaps. Soft blockages over the south gaps,
-so that this logic moves up into the channel, are the first fix to try if
-detailed routing struggles there.
-
-The figures above are from the two-lane netlist. The frozen one-lane RTL has
-a smaller outline (synthesis run record, Frozen RTL), so its gaps are
-narrower. ``make crossings`` on layout run 6 (``runs/route.rst``) gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cut
-     - nets
-     - opening
-     - width (um)
-     - derated tracks
-   * - north row (banks 4 to 6), all
+     - 124
      - 127
      - gap 4|5 and the open west end
      - 629.3
      - 1,504
    * - north row, every pin east of bank 4
+     - 119
      - 120
      - gap 4|5
      - 72.7
      - 173
    * - inside corner
+     - 36
      - 43
      - gap 4|5 (gap 5|6 ends under the notch)
      - 72.7
      - 173
    * - south row (banks 0 to 3)
      - 450
+     - 450
      - three gaps between the banks
      - 218.0
      - 521
 
-Every cut has room at one lane. The global router of that run ended with 59
-tracks over its derated capacity on 58 gcell edges and no edge short of real
-tracks, and detailed routing finished with no marker.
+Every cut has room. The south row is still the tightest, at 86% of its
+derated tracks, because the placer fills the rows left in each south gap with
+tile and APB logic that talks to the channel. Gap 5|6 lies wholly under the
+notch, and bank 5's top edge is 5.21 um below it. The report's last line gives
+that slot as 7.7 um, because the script measures it to the notch edge before
+the floorplan snaps it onto the row grid.
+
+At two lanes, with 122 um gaps, the south row had 868 nets against 878 derated
+tracks. Soft blockages over the south gaps, to move that logic up into the
+channel, were kept as the first remedy and have not been needed at one lane.
 
 Global route
 ------------
 
-Final congestion of ``6_groute`` (layer adjustments 0.45, 0.35, 0.15 and 0.10
-on met1 to met4):
+The global router keeps back 45%, 35%, 15% and 10% of met1 to met4. Its final
+congestion on run 7, before repair (``7_groute.log``):
 
 .. code-block:: none
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   met1            323632        120224           37.15%             2 /  0 / 50
-   met2            372908        168903           45.29%             0 /  2 /  9
-   met3            333821        132943           39.82%             1 /  0 / 31
-   met4            262011         57723           22.03%             0 /  0 /  0
-   Total          1292372        479793           37.12%             3 /  2 / 90
-   Tightest area (1159.2, 469.2) (1186.8, 496.8) um: 103% of what detailed routing can fill
+   met1            255999        104737           40.91%             1 /  0 / 29
+   met2            284642        135124           47.47%             0 /  0 /  0
+   met3            254166        112482           44.26%             1 /  0 / 26
+   met4            200450         45847           22.87%             0 /  0 /  0
+   Total           995257        398190           40.01%             2 /  0 / 55
+   [INFO GRT-9011] Tightest area (1214.4, 593.4) (1242.0, 621.0) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
 
-That is 90 tracks over on 88 gcell edges, every one of them with free tracks
-left. An earlier run of the same inputs, whose scripts differed only in how
-they wrote the timing report, ended with 265 over on 253 edges, with its
-tightest gcells in the west arm where the lanes meet bank 4's west end. The
-tightest area of this run is in the tile channel just above bank 2.
-``6_groute_congestion.rpt`` lists every overflowing gcell and ``layout.png``
-shows the routed design.
+That is 55 tracks over on 55 gcell edges, all of them with free tracks left,
+and 66 over on 66 edges after repair (run 6: 67). The tightest area is in the
+tile channel above bank 2. Detailed routing ended with no marker, as on every
+earlier run (route run record). The two-lane layout ended its global route
+with 90 tracks over on 88 edges.
 
 Timing
 ------
 
-At ss_100C_1v60 with the functional SDC (scan flops, clock gates, 5% derates,
-10% on the SRAMs, 0.4 ns setup uncertainty), ideal clocks:
+With the functional SDC (scan flops, clock gates, 5% derates, 10% on the
+SRAMs, 0.4 ns setup uncertainty on core_clk), setup at ss_100C_1v60 and hold
+at the worst corner timed by the stage:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - place density
-     - WNS (ns)
+   * - stage
+     - setup WNS (ns)
      - TNS (ns)
      - hold (ns)
-   * - placed, one repair
-     - 0.55
-     - -7.107
-     - -59.524
-     - 0.169
-   * - placed, repair again after legalization
-     - 0.65
-     - 0.52
+   * - placed, ideal clocks (``5_place_timing.rpt``)
+     - 2.07
      - 0.00
-     - 0.18
-   * - global route, same run
-     - 0.65
-     - -0.14
-     - -0.22
-     - 0.19
+     - 0.41
+   * - global route after repair, both corners (``7_groute_timing.rpt``)
+     - 2.11
+     - 0.00
+     - 0.11
+   * - sign-off on the extracted layout (run 6 in brackets)
+     - 2.109 (2.056)
+     - 0
+     - 0.111 (0.116)
 
-The first placement packed to a target density of 0.55 against a minimum of
-0.53, and legalization then moved cells up to 265 um (lane 1's Chien search
-flop drove 0.27 pF with a 3.9 ns slew). A target of 0.65 and a second repair
-on the legal places fixed that. After global route the worst paths run from
-the tile's sweep address register ``u_tile.engine_col[10]`` and
-``u_tile.slot_col[9]`` to the addr0 pins of banks 0 and 2, across the tile
-channel. Each stage ran in under 15 s on four threads (floorplan 1 s, scan swap
-and grid under 1 s, stitch 1 s, placement 14 s, global route 2 to 4 s).
+Placement runs at a target density of 0.65 (minimum feasible 0.53) with a
+second repair on the legal places. Those two settings date from the two-lane
+layout, where a target of 0.55 and one repair left -7.1 ns after legalization
+moved cells up to 265 um. Run 7's stages took 1 s (floorplan), under 1 s each
+(scan swap, grid, stitch), 11 s (placement) and 10 s (global route).
 
 Floorplan check
 ---------------
 
 ``scripts/check_floorplan.tcl`` (``make -f flow/layout.mk check_floorplan``)
 holds the placed DEF and the settings to the plan: the outline rule and aspect
-ratio, the utilization after macros and halos (44.8% synthesized, 57.0% placed
-with scan flops, taps and buffers), the notch and halos empty, pin sides,
-macro orientations and SRAM top edges, eight chains of the right clocks ending
-on their scan_out, and met1 to met4 for signals. On this run it passes. A copy
-of the placed DEF with bank 4 turned to FS and m_axi_araddr[0] moved to the
-south edge failed it as it should:
+ratio, the utilization after macros and halos, the notch and halos empty, pin
+sides, macro orientations and SRAM top edges, eight chains of the right clocks
+ending on their scan_out, and met1 to met4 for signals. On run 7:
+
+.. code-block:: none
+
+   check_floorplan: die 2145.44 x 1785.74 um, aspect 1.201
+   check_floorplan: L area 3294830 um2 against 3298758 um2 by the outline rule
+   check_floorplan: utilization after macros and halos: 45.2% synthesized, 58.6% placed (620235 um2 of cells, taps and buffers)
+   check_floorplan: PASS
+
+The check measures the L with the notch at its nominal size, before it is
+snapped onto the grids, so its area differs slightly from the floorplan
+log's. A copy of the two-lane
+placed DEF with bank 4 turned to FS and m_axi_araddr[0] moved to the south
+edge failed it as it should:
 
 .. code-block:: none
 
@@ -319,10 +402,15 @@ south edge failed it as it should:
    check_floorplan: fail: pin m_axi_araddr[0] is not on the west edge above the south banks
    check_floorplan: FAIL (2 findings)
 
-Not checked yet
----------------
+Not checked
+-----------
 
-The clock tree, detailed routing, antennas and the signoff checks (early, ir
-and timing) have not been run on this layout. The chains were traced by the
-check but not flushed in simulation. Synchronizers are found by the register
-names ``stage1`` and ``stage2``, so a renamed one would be missed.
+The rebuild of run 7 into ``build/layout`` was not compared with the trial's
+files for this record. The failing copy of the floorplan check was made on the
+two-lane layout and not repeated at one lane. No scan shift through run 7's
+chains was read for this record, and synchronizers are found by the register
+names ``stage1`` and ``stage2``, so a renamed one would be missed. The IR
+figure is static, on estimated SRAM power, and current density in the grid
+was not judged. The whole sign-off run on run 7 passed every check except the
+record, which compares against run 6's recorded figures (excepted endpoints
+12,183 against 12,187), and ``runs/signoff.csv`` still holds run 6's figures.
