@@ -584,9 +584,9 @@ global placement. There are eight chains. Chains 0 to 6 hold the core_clk
 registers, balanced in length, and chain 7 the apb_clk registers, so no chain
 mixes clocks. A synchronizer's two stages stay next to each other on their
 chain, so a first stage never ends a chain. In the RTL scan_out is tied low
-until the chains are stitched. The two-lane layout of the floorplan run
-record has seven chains of 2,187 or 2,188 registers and 253 registers on
-chain 7. The one-lane chains have not been stitched yet.
+until the chains are stitched. On layout run 7 chains 0 to 6 hold 1,527
+core_clk registers each and chain 7 holds the 253 apb_clk registers
+(floorplan run record, Scan).
 
 Sign-off times the block in two modes:
 
@@ -736,18 +736,32 @@ ring around each and the cells at 45% utilization of the rest:
    box    = L / (1 - 0.35 x 0.40) = L / 0.86
    height = sqrt(box / 1.2), width = 1.2 x height
 
-At one lane A is 480,261 um2 (synthesis run record). That gives an L of
-3,303,821 um2 and a box of about 2,147 x 1,789 um with a 751 x 716 um notch.
-The sizes are then put on the grids. The core is a whole number of 0.46 um
-sites wide inside a 4.14 um margin, and rows start on a whole 2.72 um pitch
-from the die corner. Every SRAM's top edge must sit 0.8 to 1.5 um above a
-multiple of 6.9 um. That puts the core bottom at 10.88 um (south bank tops at
-408.38 um) and picks the row count nearest the target height whose core top
-does the same. The notch is snapped outwards onto the site and row grid.
-SYNTH_CELL_AREA in the layout settings holds A and is set again by the same
-rule at RTL freeze. The layout of the floorplan run record was made from the
-two-lane netlist (692,221 um2 of cells, 2,294.9 x 1,916.3 um). The one-lane
-outline has not been laid out yet.
+The frozen RTL has A = 477,983 um2 (synthesis run record, Frozen RTL), which
+SYNTH_CELL_AREA in the layout settings holds. That gives an L of
+3,298,758 um2 and a box of about 2,145.4 x 1,787.9 um. The sizes are then put
+on the grids. The core is a whole number of 0.46 um sites wide inside a
+4.14 um margin, and rows start on a whole 2.72 um pitch from the die corner.
+Every SRAM's top edge must sit 0.8 to 1.5 um above a multiple of 6.9 um. That
+puts the core bottom at 10.88 um (south bank tops at 408.38 um) and picks the
+row count nearest the target height whose core top does the same. The notch
+is snapped outwards onto the site and row grid. Layout run 7 (floorplan run
+record) has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2,145.44 x 1,785.74 um (aspect 1.201)
+   * - core
+     - (4.14, 10.88) to (2,141.30, 1,781.60) um, 4,646 sites by 651 rows
+   * - notch
+     - (1,394.26, 1,068.96) um to the north-east corner, 751.18 x 716.78 um
+   * - L
+     - 3,292,767 um2, 0.2% under the rule because the grids take 2.1 um off the height
+   * - utilization after macros and halos
+     - 45.2% synthesized, 58.6% placed with scan flops, taps and buffers
 
 Macros
 ~~~~~~
@@ -764,19 +778,19 @@ faces port 0 south and MX faces it north.
      - orientation
      - port 0 faces
    * - banks 0 to 3
-     - south row on the core bottom, banks 0 and 3 flush with the west and east core edges, the others spread evenly
+     - south row on the core bottom, banks 0 and 3 flush with the west and east core edges, the others spread evenly (x = 4.14, 556.60, 1,109.06 and 1,661.52 um)
      - MX
      - north, into the tile channel
    * - banks 4 to 6
-     - north row over banks 1 to 3, top edge the highest under the notch on the SRAM grid
+     - north row over banks 1 to 3, top edge the highest under the notch on the SRAM grid (1,063.75 um, 5.21 um under the notch)
      - R0
      - south, into the tile channel
    * - bank 7
-     - west arm, flush with the west core edge and the core top
+     - west arm, flush with the west core edge and the core top (lower left at 4.14, 1,384.10 um)
      - R0
      - south
    * - flag macro
-     - east of bank 7 past a 60 um channel, flush with the core top
+     - east of bank 7 past a 60 um channel, flush with the core top (lower left at 544.18, 1,335.14 um)
      - R0
      - south
 
@@ -792,13 +806,39 @@ channel and the west arm above banks 4 and 5 crosses the north row through
 the gap between banks 4 and 5 or round the row's open west end. Rows within 30 um of a macro are
 cut, and pieces under 15 um are dropped.
 
-The south row is the tight cut. At two lanes the floorplan run record counts
-868 nets across it against 878 derated tracks in 122 um gaps. At one lane the
-outline rule leaves gaps of about 73 um and a tile channel of about 258 um,
-so the south row offers only about 525 derated tracks. The crossing count
-must be repeated on the one-lane placement. Soft blockages over the south
-gaps, which move the tile and APB logic there up into the channel, are the
-first remedy. The layout script refuses south gaps under 60 um.
+The outline leaves gaps of 72.68 um between the south banks and a tile
+channel of 257.87 um. The crossing count of layout run 7 (floorplan run
+record, Crossings of the bank rows), against the derated vertical tracks on
+met2 and met4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets
+     - opening
+     - derated tracks
+   * - north row, all
+     - 124
+     - gap 4|5 and the open west end, 629.3 um
+     - 1,504
+   * - north row, every pin east of bank 4
+     - 119
+     - gap 4|5, 72.7 um
+     - 173
+   * - inside corner
+     - 36
+     - gap 4|5 (gap 5|6 ends under the notch)
+     - 173
+   * - south row
+     - 450
+     - three gaps, 218.0 um
+     - 521
+
+The south row is the tight cut, at 86% of its tracks, and detailed routing
+of run 7 ended with no marker. Soft blockages over the south gaps, which move
+the tile and APB logic there up into the channel, are the first remedy if a
+later netlist needs more. The layout script refuses south gaps under 60 um.
 
 Pins
 ~~~~
@@ -810,7 +850,7 @@ Pins
      - place
      - pins
    * - west, met3
-     - 600 um upwards from 10 um above the south banks' top edge, at the open end of the tile channel
+     - 600 um upwards from 10 um above the south banks' top edge (418.38 to 1,018.38 um), at the open end of the tile channel
      - m_axi_*
    * - south, met2
      - gap of banks 0 and 1
@@ -825,10 +865,13 @@ Pins
      -
      - none
 
-The notch has no rows, a placement blockage and a routing blockage on every
-routing layer, and the power grid keeps out of it. The die stays the bounding
-box, so the DEF and the LEF written from it are rectangles, and the L exists
-only through these keep-outs.
+In the layout the notch has no rows, a placement blockage and a routing
+blockage on every routing layer, and the power grid keeps out of it. The die
+stays the bounding box, so the DEF is a rectangle and the L exists there only
+through these keep-outs. The LEF abstract is the same rectangle, with the L
+obstructed on every layer and the notch left open, so that the top can place
+its buffer in the notch and route to it (integration notes, section LEF
+abstract).
 
 Power grid
 ~~~~~~~~~~
@@ -855,10 +898,19 @@ Power grid
 
 Each met5 strap that crosses a macro's vccd1 or vssd1 met4 strip is joined
 to it by a via, so every bank meets about seven straps of each net on each of
-its two strips. Signals use met1 to met4, and met5 carries only the grid. The
-grid is sized for 3% drop with the straps fed at the die edge only, so it
-does not depend on where the top feeds it. The floorplan run record derives
-it by hand. The sign-off IR check has not been run.
+its two strips. Signals use met1 to met4, and met5 carries only the grid.
+There are 32 met5 straps of each net. The top can join them only where they
+end at the block's edges: both ends of the 19 straps in the long arm, and the
+west end of the 13 in the west arm, whose straps end at the notch.
+
+The grid is sized for 3% drop with the straps fed at those ends only. The
+floorplan run record derives it by hand for the one-lane L and finds the
+worst drop along the west arm's straps, about 0.45%. Sign-off's static IR
+check, fed at the same 51 ends of each net, measured 0.279% (5.03 mV) on
+layout run 7, at bank 4 in the long arm, and 0.28% (5.07 mV) on run 6. That is
+within the 0.5% that the integration notes claim for the block, so the grid
+was not changed. The figure rests on estimated SRAM power, and current
+density was not checked.
 
 Clock trees
 ~~~~~~~~~~~
