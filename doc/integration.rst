@@ -6,8 +6,15 @@ AXI4 master to frame memory on its west edge and an APB slave, the done
 interrupt, the clocks, the resets and the scan ports on its south edge. It
 runs on two asynchronous clocks and needs one supply. The ports, registers
 and reset rules are the contract of the interface document. These notes say
-what the top has to provide and what it gets, and which figures are not
-measured yet.
+what the top has to provide and what it gets, and which figures are
+estimates.
+
+The released layout is layout run 7, made by the flow of commit 5bddfa3 from
+the frozen RTL of commit 8df9cf5. Every figure here comes from that layout
+and its whole sign-off run unless it names another run. That sign-off run
+passed every check except the record check, which compares the figures with
+those recorded for layout run 6 and failed on the count of endpoints under a
+timing exception (12,183 against 12,187).
 
 Clocks
 ------
@@ -18,10 +25,87 @@ between them, because every crossing inside is a toggle with held data. The
 top should treat them as unrelated clocks and time no path between them
 through the block. In scan shift both run at 20 MHz (50 ns).
 
-The block's clock tree has not been built yet, so its insertion delay and
-the load on the clock pins are not known. Both clock pins are on the south
-edge: apb_clk in the gap between banks 0 and 1, core_clk in the gap between
-banks 1 and 2.
+Both clock pins are on the south edge, apb_clk in the gap between banks 0
+and 1 and core_clk in the gap between banks 1 and 2. Each drives a root
+buffer at the mouth of its gap, about 446 um above the pin, and its tree
+spans the whole L from there. core_clk has 10,707 sinks, the nine SRAM clock
+pins among them, and apb_clk has 253.
+
+The Liberty views give the load of each clock pin and its insertion delay to
+every sink as the top sees them, with nothing driving the pin and no derate.
+For the rising edge at zero transition on the pin they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - core_clk, insertion delay
+     - 2.53 to 2.73 ns
+     - 1.38 to 1.53 ns
+     - 0.91 to 1.03 ns
+   * - core_clk, load
+     - 65.7 fF
+     - 60.3 fF
+     - 57.4 fF
+   * - apb_clk, insertion delay
+     - 0.90 to 0.91 ns
+     - 0.52 ns
+     - 0.36 ns
+   * - apb_clk, load
+     - 90.0 fF
+     - 80.1 fF
+     - 74.5 fF
+
+The delays grow with the transition that the top delivers to the pin, for
+core_clk by 0.10 ns at ss and 0.03 ns at ff for a 0.22 ns transition. The
+models give them against the transition, for the falling edge too.
+
+Sign-off times the block with a buf_4 driving each clock pin and with the
+block's 5% derates, which adds about 0.5 ns at ss and 0.17 ns at ff. Timed
+that way, the trees give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - core_clk, all 10,707 sinks
+     - 3.02 to 3.23 ns (mean 3.15)
+     - not reported
+     - 1.08 to 1.20 ns (mean 1.16)
+   * - core_clk, mean of the 362 port registers
+     - 3.04 ns
+     - 1.70 ns
+     - 1.14 ns
+   * - apb_clk, all 253 sinks
+     - 1.43 ns
+     - not reported
+     - 0.53 ns
+   * - apb_clk, mean of the 249 port registers
+     - 1.44 ns
+     - 0.85 ns
+     - 0.57 ns
+
+The rows for all sinks come from the project's clock tree report on the
+extracted layout, and the port register means from sign-off. Layout run 6
+had a core_clk tree of 3.95 to 4.16 ns at ss.
+
+The port budgets (section Port timing) count from the mean arrival at the
+block's port registers. The top must therefore balance its own core_clk
+sinks on the AXI paths, the registers of the frame memory controller behind
+the port, to the block's insertion delay, and its APB bridge to apb_clk's in
+the same way. These delays are those of layout run 7, the released layout,
+and a later layout of the block will move them. 5% OCV applies on the
+unshared part of the two clock paths, from the point where the top's tree
+branches towards the block's pin and towards the controller, and the block's
+own tree is all in that part. With the branch at the pin, at ss that is 5% of
+about 2.7 ns on either side, so about 0.27 ns is lost on every path between
+the block and the controller.
 
 Resets
 ------
@@ -137,6 +221,7 @@ The block keeps the rest of the period.
 Every input is assumed driven by a sky130_fd_sc_hd__buf_4 and every output
 loaded with 10 fF.
 
+
 Scan
 ----
 
@@ -150,18 +235,22 @@ Scan
    * - scan_mode
      - static test mode: internal resets follow their ports
    * - scan_in[6:0], scan_out[6:0]
-     - chains 0 to 6, on core_clk
+     - chains 0 to 6, on core_clk, 1,527 registers each
    * - scan_in[7], scan_out[7]
-     - chain 7, on apb_clk
+     - chain 7, on apb_clk, 253 registers
 
 In functional use the top must hold scan_en and scan_mode low. Sign-off
 constrains two modes, func and shift (the specification, section Clocking
-and scan), and no capture mode. The one-lane chains have not been stitched
-yet. In the two-lane layout of the floorplan run record the core_clk chains
-held 2,187 or 2,188 registers and chain 7 held 253. At one lane we expect
-about 1,500 on each core_clk chain, from the 10,644 registers of the
-synthesis run record. Until the chains are stitched, the RTL ties scan_out
-low.
+and scan), and no capture mode.
+
+The chains are stitched by location after a first global placement, and
+together they hold all 10,942 registers of the block. The longest chain
+needs 1,527 shift cycles to load, 76.35 us at 20 MHz. The RTL ties scan_out
+low, and the stitch connects each scan_out to the last register of its
+chain, so only the delivered netlist has working chains. For the same reason
+the equivalence check between the routed and the synthesized netlist
+compares with scan_en low and leaves scan_out out. The scan description view
+(section Netlist and scan chains) lists every chain in order.
 
 Hand-off views
 --------------
@@ -280,8 +369,7 @@ top adds. The delay arcs and the clock pins' insertion delays
 (``min_clock_tree_path`` and ``max_clock_tree_path``, to every sink, the
 SRAMs included) carry no derate, so the top must apply the block's 5% cell
 and net derates to the model cell, as it does to its own cells. The top
-balances its clock tree against these insertion delays: at ss_100C_1v60 they
-are 2.30 to 2.57 ns on core_clk and 0.91 to 0.93 ns on apb_clk.
+balances its clock tree against these insertion delays (section Clocks).
 
 ``make check-timing-views`` compares each model with flat timing of the
 routed block on its SPEF, at ss_100C_1v60 and ff_n40C_1v95. Both are timed
@@ -510,27 +598,52 @@ and its sign-off read, when the release step still edited them in place. A
 top that places these macros meets the same two limits and may need the same
 copies.
 
+
 Power and IR drop
 -----------------
 
 The block has one supply pair, VDD and VSS, which also feeds the SRAMs'
 vccd1 and vssd1. Its supply pins are the met5 straps, 3.2 um wide at a
-55.2 um pitch, which cover the whole L and run east to west to the die
-edges. In the north arm they end at the notch, so that arm is fed from the
-west edge only. The grid is sized so that the top need feed the straps only
-at the block's edges.
+55.2 um pitch, 32 of each net, which run east to west across the whole L.
+The 19 straps of each net in the long arm end at the block's west and east
+edges, and the 13 in the north arm end at the west edge and at the notch.
 
-The specification's limits allow the block 3% IR drop. In a hierarchy the
-drops of the levels add, so the 3% (54 mV at 1.8 V) is shared between the
-block's grid and the top's grid up to the block's pins. The hand estimate of
-the floorplan run record puts the block's own worst drop at about 0.45%
-(8 mV, nearly all of it along the met5 straps of the north arm). We
-therefore claim 0.5% for the block and leave 2.5% (45 mV) to the top. That
-figure is an estimate. It assumes 100 mW spread evenly: 4 mW for each of the
-nine SRAMs, which comes from the specification's limits and not from a
-power view (the SRAMs have typical views only), and a generous 64 mW of
-logic. It was made for the two-lane outline, and the same model gives about
-the same drop at one lane. The sign-off IR check has not been run.
+The grid expects its feed at the strap ends on the block's edges: both ends
+of each strap in the long arm and the west end of each strap in the north
+arm, 51 points a net, at x = 5.74 um and x = 2,139.70 um. Sign-off's IR check
+feeds the grid at exactly these points. ``make power-sources`` writes them
+from the routed DEF into sign-off's settings, and ``make
+check-power-sources`` fails when they no longer match the layout. The top
+joins every strap at these ends.
+
+The specification's limits allow 3% IR drop. In a hierarchy the drops of the
+levels add, so the 3% (54 mV at 1.8 V) is shared between the block's grid and
+the top's grid up to the feed points. The block claims 0.5% (9 mV) and leaves
+2.5% (45 mV) to the top. Sign-off's static analysis, with ideal supplies at
+the 51 points of each net, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at
+   * - VDD
+     - 0.279% (5.03 mV)
+     - bank 4 (u_tile.u_bank4.u_macro)
+   * - VSS
+     - 0.241% (4.34 mV)
+     - a core_clk tree buffer (clkbuf_3_2_0_core_clk)
+
+These figures are estimates. They rest on the sign-off power of 101.8 mW,
+from the workload run at tt_025C_1v80 in func, and the SRAMs' 63.7 mW of it
+comes from their typical-only Liberty view and the specification's limit of
+4 mW per SRAM, not from a power view of the macros. Static drop grows in
+proportion to the current, so the 0.5% claim holds up to about 180 mW drawn
+in the same pattern. Dynamic drop has not been analysed.
+
+The measured 0.279% replaces the hand estimate of 0.45% in the floorplan run
+record, which assumed the same grid.
 
 Placement
 ---------
