@@ -252,12 +252,95 @@ the equivalence check between the routed and the synthesized netlist
 compares with scan_en low and leaves scan_out out. The scan description view
 (section Netlist and scan chains) lists every chain in order.
 
+Power and IR drop
+-----------------
+
+The block has one supply pair, VDD and VSS, which also feeds the SRAMs'
+vccd1 and vssd1. Its supply pins are the met5 straps, 3.2 um wide at a
+55.2 um pitch, 32 of each net, which run east to west across the whole L.
+The 19 straps of each net in the long arm end at the block's west and east
+edges, and the 13 in the north arm end at the west edge and at the notch.
+
+The grid expects its feed at the strap ends on the block's edges: both ends
+of each strap in the long arm and the west end of each strap in the north
+arm, 51 points a net, at x = 5.74 um and x = 2,139.70 um. Sign-off's IR check
+feeds the grid at exactly these points. ``make power-sources`` writes them
+from the routed DEF into sign-off's settings, and ``make
+check-power-sources`` fails when they no longer match the layout. The top
+joins every strap at these ends. The abstract also leaves the north arm's
+straps open where they end at the notch, and a join there is allowed but not
+counted in the figures below.
+
+The specification's limits allow 3% IR drop. In a hierarchy the drops of the
+levels add, so the 3% (54 mV at 1.8 V) is shared between the block's grid and
+the top's grid up to the feed points. The block claims 0.5% (9 mV) and leaves
+2.5% (45 mV) to the top. Sign-off's static analysis, with ideal supplies at
+the 51 points of each net, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at
+   * - VDD
+     - 0.279% (5.03 mV)
+     - bank 4 (u_tile.u_bank4.u_macro)
+   * - VSS
+     - 0.241% (4.34 mV)
+     - a core_clk tree buffer (clkbuf_3_2_0_core_clk)
+
+These figures are estimates. They rest on the sign-off power of 101.8 mW,
+from the workload run at tt_025C_1v80 in func, and the SRAMs' 63.7 mW of it
+comes from their typical-only Liberty view and the specification's limit of
+4 mW per SRAM, not from a power view of the macros. Static drop grows in
+proportion to the current, so the 0.5% claim holds up to about 180 mW drawn
+in the same pattern. Dynamic drop has not been analysed.
+
+The measured 0.279% replaces the hand estimate of 0.45% in the floorplan run
+record, which assumed the same grid.
+
+Placement and keep-out
+----------------------
+
+The notch is the north-east corner of the block's bounding box, 35% of its
+width by 40% of its height, the box from (1,394.26, 1,068.96) um to the
+north-east corner (751.18 x 716.78 um). It belongs to the top, which places
+the neighbouring block's buffer there. Gansu-FEC has no cells, rows, wires,
+pins or supply straps in the notch, and its LEF abstract leaves the notch
+free of obstructions on every layer. A LEF macro is a rectangle, so the
+notch lies inside the abstract's SIZE, and the top places the buffer as
+follows:
+
+* Gansu-FEC and the buffer are both placed at fixed locations by the top's
+  floorplan script (``place_macro`` or ``FIXED`` components in the DEF),
+  with the buffer inside the notch. Neither may be left to the macro placer,
+  which sees the whole box and would push the buffer out.
+* The two boxes overlap in the notch. This is the one overlap the top allows,
+  and its placement check must waive exactly this pair.
+* The top's detailed placer keeps its standard cells out of the whole box,
+  so the notch holds the buffer and nothing of the top's own logic.
+* The top routes to the buffer's pins inside the notch on any layer, and its
+  grid may run over the notch on met5.
+
+We leave the notch open for this reason. An obstruction there would cover
+the buffer's pins and every wire to them, and the top's router could not
+reach the buffer at all, while the block itself needs nothing in the notch.
+
+Over the L the top must not route on any layer, and the abstract enforces
+this. met1 to met4 carry the block's own signals, and met5 carries its supply
+straps, which the top joins only at their ends (section Power and IR drop).
+The frame memory interconnect belongs west of the block, where the AXI pins
+are (met3, from about 418 um above the south edge), and the APB, clock,
+reset and test sources south of it, where the other pins are (met2, in the
+three gaps between the south banks).
+
 Hand-off views
 --------------
 
 The top integrates Gansu-FEC from the views below alone. ``make views``
-writes them into ``build/views`` from the final layout in ``build/layout``,
-and ``make check-views`` checks each of them against that layout. Every
+writes them from the final layout, and ``make check-views`` checks each of
+them against that layout. Every
 check is also run once on a broken copy of its input and must reject it, so
 a check that stops passing everything is seen at once.
 
@@ -316,39 +399,10 @@ along the south edge and on met3 along the west edge, each 0.485 um or
 
 The router treats an obstruction as wide metal (the technology LEF has
 ``USEMINSPACING OBS OFF``), so a pin's opening is the wide spacing and not
-the minimum one. The straps' bands run to both ends of the L, so the top can
-join a strap on met5 at the west edge, at the east edge of the south arm, or
-at the notch's west edge for the straps of the north arm.
-
-Notch and keep-out
-~~~~~~~~~~~~~~~~~~
-
-The notch is the box from (1,394.26, 1,068.96) um to the north-east corner,
-751.18 x 716.78 um. The abstract cannot describe the L as its outline, since
-a LEF macro is a rectangle, so the notch is inside SIZE. The top places the
-neighbouring buffer there as follows:
-
-* Gansu-FEC and the buffer are both placed at fixed locations by the top's
-  floorplan script (``place_macro`` or ``FIXED`` components in the DEF),
-  with the buffer inside the notch. Neither may be left to the macro placer,
-  which sees the whole box and would push the buffer out.
-* The two boxes overlap in the notch. This is the one overlap the top allows,
-  and it must waive exactly this pair in its placement check. Gansu-FEC has
-  no cells, rows, wires, pins or straps in the notch.
-* The top's detailed placer keeps its standard cells out of the whole box,
-  so the notch holds the buffer and nothing of the top's own logic.
-* The top routes to the buffer's pins inside the notch on any layer, and its
-  grid may run over the notch on met5.
-
-We leave the notch free of obstructions for this reason. An obstruction
-there would cover the buffer's pins and every wire to them, and the top's
-router could not reach the buffer at all, while the block itself needs
-nothing in the notch.
-
-Over the L the top must not route on any layer, and the abstract enforces
-this: met1 to met4 carry the block's own signals, and met5 carries its
-supply straps. The frame memory interconnect belongs west of the block and
-the APB, clock, reset and test sources south of it, where the pins are.
+the minimum one. The straps' bands run to both ends of every strap, at the
+west and east edges of the long arm and at the west edge and the notch in
+the north arm. Where the top feeds them is given in the section Power and IR
+drop, and the rules for the notch in the section Placement and keep-out.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -396,8 +450,8 @@ model asks more or gives a later latest or an earlier earliest arrival.
      - 2
 
 The optimistic limit is a fifth of the 50 ps hold uncertainty, and the
-pessimistic one an eighth of the 0.4 ns setup uncertainty. On the layout that
-was checked (below) the differences were:
+pessimistic one an eighth of the 0.4 ns setup uncertainty. On the earlier layout
+of the section Checks of the views the differences were:
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +487,7 @@ top must time both resets as asynchronous inputs with its own bound.
 SDC
 ~~~
 
-The block's constraints source a helper of the sign-off machine, which
+The block's constraints call a procedure of the sign-off installation, which
 places every port budget against the clock's mean register latency. The
 delivered SDC is that result written out by ``write_sdc`` after the mode's
 constraints are read on the routed netlist with the ss_100C_1v60 parasitics:
@@ -471,35 +525,21 @@ put on the way) to the scan_out port:
    * - ``chains``
      - per chain: name, clock, edge (rise), scan_in, scan_out, scan enable, length and the cells from scan_in to scan_out
 
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - ports
-     - length
-   * - chain0 to chain6
-     - core_clk
-     - scan_in[6:0], scan_out[6:0]
-     - 1,527 each
-   * - chain7
-     - apb_clk
-     - scan_in[7], scan_out[7]
-     - 253
+The chains and their lengths are given in the section Scan.
 
 ``make check-scan-description`` parses the delivered netlist on its own and
 checks every link of every chain, each cell's clock and scan enable back to
 their ports without inversion, and that each of the netlist's scan cells is
 in exactly one chain.
 
-Checks on the current layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
 
-The views were checked on the final layout that ``build/layout`` held when
-this section was written, a rebuild after layout run 6 of the route run
-record that the record does not list yet (final database sha256
-a324be7af4e77e92...). From an empty ``VIEWS_DIR``, ``make views
-check-views`` took 3 min 39 s with ``-j3`` and THREADS=4.
+The checks below ran on an earlier final layout, a rebuild after layout run
+6 that the route run record does not list (final database sha256
+a324be7af4e77e92...). They have not been repeated on the views of layout
+run 7. From an empty views folder, ``make views check-views`` took 3 min 39 s
+there with ``-j3`` and THREADS=4.
 
 .. list-table::
    :header-rows: 1
@@ -522,15 +562,15 @@ check-views`` took 3 min 39 s with ``-j3`` and THREADS=4.
 
 Not checked: the tt_025C_1v80 model, which is written the same way, the
 SPEF views beyond their use in these checks, and the placement and routing
-of a real top with the notch rules above.
+of a real top with the rules of the section Placement and keep-out.
 
 Memory release
 --------------
 
 Every tool reads the SRAM macros from the memory release, a copy of the
 installed library ``$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros`` that
-``scripts/memory_release.sh DIR`` writes into ``DIR`` (``make kit`` gives
-``build/kit``). The 512x32 macro, sky130_sram_2kbyte_1rw1r_32x512_8, is
+``scripts/memory_release.sh DIR`` writes into ``DIR`` (``make kit`` writes
+the project's own). The 512x32 macro, sky130_sram_2kbyte_1rw1r_32x512_8, is
 withdrawn. Every other installed file is released unchanged, byte for byte,
 in the library's own folders, including the macros that Gansu-FEC does not
 use (sram_1rw1r_32_256_8_sky130 with its corner Liberty files) and the magic
@@ -576,8 +616,8 @@ to link while the same netlist on the 256x32 macro links. The test's output
 on a spoiled release is kept in ``tests/memory_release/bad_release.log``.
 
 Gansu-FEC's own flow reads two views of its two SRAMs from run-time copies
-that ``scripts/macro_views.sh`` makes from the release (``make macro-views``,
-into ``build/macro_views``). Synthesis, the layout and sign-off read the LEF
+that ``scripts/macro_views.sh`` makes from the release (``make
+macro-views``). Synthesis, the layout and sign-off read the LEF
 and Liberty there, and take the GDS and the SPICE netlist from the release.
 
 .. list-table::
@@ -597,70 +637,3 @@ The copies are byte for byte the SRAM LEF and Liberty files that layout run 6
 and its sign-off read, when the release step still edited them in place. A
 top that places these macros meets the same two limits and may need the same
 copies.
-
-
-Power and IR drop
------------------
-
-The block has one supply pair, VDD and VSS, which also feeds the SRAMs'
-vccd1 and vssd1. Its supply pins are the met5 straps, 3.2 um wide at a
-55.2 um pitch, 32 of each net, which run east to west across the whole L.
-The 19 straps of each net in the long arm end at the block's west and east
-edges, and the 13 in the north arm end at the west edge and at the notch.
-
-The grid expects its feed at the strap ends on the block's edges: both ends
-of each strap in the long arm and the west end of each strap in the north
-arm, 51 points a net, at x = 5.74 um and x = 2,139.70 um. Sign-off's IR check
-feeds the grid at exactly these points. ``make power-sources`` writes them
-from the routed DEF into sign-off's settings, and ``make
-check-power-sources`` fails when they no longer match the layout. The top
-joins every strap at these ends.
-
-The specification's limits allow 3% IR drop. In a hierarchy the drops of the
-levels add, so the 3% (54 mV at 1.8 V) is shared between the block's grid and
-the top's grid up to the feed points. The block claims 0.5% (9 mV) and leaves
-2.5% (45 mV) to the top. Sign-off's static analysis, with ideal supplies at
-the 51 points of each net, gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - worst drop
-     - at
-   * - VDD
-     - 0.279% (5.03 mV)
-     - bank 4 (u_tile.u_bank4.u_macro)
-   * - VSS
-     - 0.241% (4.34 mV)
-     - a core_clk tree buffer (clkbuf_3_2_0_core_clk)
-
-These figures are estimates. They rest on the sign-off power of 101.8 mW,
-from the workload run at tt_025C_1v80 in func, and the SRAMs' 63.7 mW of it
-comes from their typical-only Liberty view and the specification's limit of
-4 mW per SRAM, not from a power view of the macros. Static drop grows in
-proportion to the current, so the 0.5% claim holds up to about 180 mW drawn
-in the same pattern. Dynamic drop has not been analysed.
-
-The measured 0.279% replaces the hand estimate of 0.45% in the floorplan run
-record, which assumed the same grid.
-
-Placement
----------
-
-The notch is the north-east corner of the bounding box, 35% of its width by
-40% of its height: about 751 x 716 um at one lane by the outline rule, and
-803.6 x 768.5 um in the two-lane layout. It belongs to the top, which places
-the neighbouring block's buffer there. Gansu-FEC has nothing in it, no
-cells, rows, pins or supply straps. Because the abstract is the bounding box
-with the notch drawn as an obstruction, the top must allow that one
-placement to overlap the abstract in the notch, and must reach the buffer
-from its north and east sides, outside Gansu-FEC.
-
-The top must not route over the L on any layer. met1 to met4 carry the
-block's own signals, and met5 carries its supply straps, which are its pins.
-The top's grid joins those straps at the block's edges. The frame memory
-interconnect belongs west of the block, where the AXI pins are (met3, from
-about 418 um above the south edge), and the APB, clock, reset and test
-sources south of it, where the other pins are (met2, in the three gaps
-between the south banks).
