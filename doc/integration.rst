@@ -11,10 +11,10 @@ estimates.
 
 The released layout is layout run 7, made by the flow of commit 5bddfa3 from
 the frozen RTL of commit 8df9cf5. Every figure here comes from that layout
-and its whole sign-off run unless it names another run. That sign-off run
-passed every check except the record check, which compares the figures with
-those recorded for layout run 6 and failed on the count of endpoints under a
-timing exception (12,183 against 12,187).
+and its whole sign-off run unless it names another run. Every check of that
+sign-off run that applied passed except the record check, which compares the
+figures with those recorded for layout run 6 and failed on the count of
+endpoints under a timing exception (12,183 against 12,187).
 
 Clocks
 ------
@@ -64,7 +64,7 @@ core_clk by 0.10 ns at ss and 0.03 ns at ff for a 0.22 ns transition. The
 models give them against the transition, for the falling edge too.
 
 Sign-off times the block with a buf_4 driving each clock pin and with the
-block's 5% derates, which adds about 0.5 ns at ss and 0.17 ns at ff. Timed
+block's 5% derates, which adds about 0.5 ns at ss and 0.2 ns at ff. Timed
 that way, the trees give:
 
 .. list-table::
@@ -297,8 +297,8 @@ comes from their typical-only Liberty view and the specification's limit of
 proportion to the current, so the 0.5% claim holds up to about 180 mW drawn
 in the same pattern. Dynamic drop has not been analysed.
 
-The measured 0.279% replaces the hand estimate of 0.45% in the floorplan run
-record, which assumed the same grid.
+The figure of 0.279% replaces the hand estimate of 0.45% in the floorplan
+run record, which assumed the same grid.
 
 Placement and keep-out
 ----------------------
@@ -323,9 +323,9 @@ follows:
 * The top routes to the buffer's pins inside the notch on any layer, and its
   grid may run over the notch on met5.
 
-We leave the notch open for this reason. An obstruction there would cover
-the buffer's pins and every wire to them, and the top's router could not
-reach the buffer at all, while the block itself needs nothing in the notch.
+The notch is left open because an obstruction there would cover the buffer's
+pins and every wire to them, and the top's router could not reach the buffer
+at all, while the block itself needs nothing in the notch.
 
 Over the L the top must not route on any layer, and the abstract enforces
 this. met1 to met4 carry the block's own signals, and met5 carries its supply
@@ -340,9 +340,9 @@ Hand-off views
 
 The top integrates Gansu-FEC from the views below alone. ``make views``
 writes them from the final layout, and ``make check-views`` checks each of
-them against that layout. Every
-check is also run once on a broken copy of its input and must reject it, so
-a check that stops passing everything is seen at once.
+them against that layout. Every check is also run once on a broken copy of
+its input and must reject it, so a check that stops passing everything is
+seen at once.
 
 .. list-table::
    :header-rows: 1
@@ -637,3 +637,25 @@ The copies are byte for byte the SRAM LEF and Liberty files that layout run 6
 and its sign-off read, when the release step still edited them in place. A
 top that places these macros meets the same two limits and may need the same
 copies.
+
+Estimates
+---------
+
+Several figures rest on incomplete models of the SRAMs. The SRAMs have a
+typical-only Liberty view and no power view, and the grid reaches each of
+them only at the supply pins that its LEF abstract draws. These figures are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rests on
+   * - every timing arc and slack through an SRAM, in the Liberty models and in sign-off
+     - the typical-only view, used at every corner with a 10% derate either way
+   * - clock arrival at the nine SRAM clock pins
+     - the SRAM clock pin load of the typical-only view
+   * - sign-off power (101.8 mW)
+     - the typical-only view and the specification's limit of 4 mW per SRAM for the SRAMs' share, and activity from a run without cell delays, so glitch power is left out
+   * - IR drop (0.279% on VDD, 0.241% on VSS)
+     - that power, static analysis only, and the SRAMs' supply pins as their abstracts draw them, so the drop inside the macros is not included
