@@ -218,8 +218,11 @@ macros into them, and fails on a cell left empty or placed nowhere. The top
 cell's pin shapes (datatype 16) are copied to drawing (datatype 20), 410 of
 them, so that the top's wires reach them.
 
-The LEF abstract keeps the block's real occupancy and adds the notch as an
-obstruction on every routing and cut layer. Liberty for each corner is written
+The LEF abstract of runs 1 to 6 kept the block's real occupancy and added the
+notch as an obstruction. From run 7 it obstructs the whole L from li1 to met4
+apart from pin access, obstructs met5 outside the supply straps and leaves the
+notch open, and ``make check-views`` reads it back (integration notes, section
+Hand-off views). Liberty for each corner is written
 from the SDC without set_driving_cell, each in a session with that corner alone.
 SPEF comes from the same rules as sign-off's extraction. ``make
 check-clock-slew`` measures the slew at every pin of both clock trees in each
@@ -429,8 +432,9 @@ four-state simulations, the floorplan check and the placed-design gate, all
 passing. The global router's overflow against its adjusted capacity
 was never zero, although no edge lacked real tracks. The ECO extracts the
 layout itself with sign-off's rules instead of reading sign-off's own SPEF. The
-static drop was judged with the supplies fed over all 32 met5 pin shapes of
-each net, not at the top's real feed points. The block's Liberty views were
-not read back against its layout, and the LEF abstract was read by the
-router's own reader only. Each run took the netlist that synthesis gave at the
-time, so a later ``make synth`` moves every figure here.
+static drop of runs 1 to 6 was judged with the supplies fed over all 32 met5
+pin shapes of each net, not at the top's real feed points, and their Liberty
+views were not read back against the layout. Run 7 and what changed for it
+(clock trees, placement, feed points, view checks) are in the closure run
+record. Each run took the netlist that synthesis gave at the time, so a later
+``make synth`` moves every figure here.
