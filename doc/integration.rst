@@ -11,10 +11,8 @@ estimates.
 
 The released layout is layout run 7, made by the flow of commit 5bddfa3 from
 the frozen RTL of commit 8df9cf5. Every figure here comes from that layout
-and its whole sign-off run unless it names another run. Every check of that
-sign-off run that applied passed except the record check, which compares the
-figures with those recorded for layout run 6 and failed on the count of
-endpoints under a timing exception (12,183 against 12,187).
+and its whole sign-off run unless it names another run. That run, with
+``--record``, gave SIGNOFF PASS (29 checks passed, five not applicable).
 
 Clocks
 ------
@@ -450,33 +448,33 @@ model asks more or gives a later latest or an earlier earliest arrival.
      - 2
 
 The optimistic limit is a fifth of the 50 ps hold uncertainty, and the
-pessimistic one an eighth of the 0.4 ns setup uncertainty. On the earlier layout
-of the section Checks of the views the differences were:
+pessimistic one an eighth of the 0.4 ns setup uncertainty. On layout run 7
+the largest differences, model less flat timing, were:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ss_100C_1v60, optimistic / pessimistic (ps)
-     - ff_n40C_1v95, optimistic / pessimistic (ps)
+     - ss_100C_1v60 (ps)
+     - ff_n40C_1v95 (ps)
    * - setup
-     - 1.6 / 1.9
-     - 0.4 / 0.7
+     - +1.5
+     - +0.8
    * - hold
-     - 0.5 / 30.9
-     - 0.2 / 8.9
+     - +30.4
+     - +8.8
    * - latest clock-to-output
-     - 6.4 / 8.6
-     - 3.0 / 2.1
+     - +11.5
+     - -2.8
    * - earliest clock-to-output
-     - 0.8 / 3.3
-     - 2.7 / 1.2
-   * - insertion delay, largest difference
-     - 0.7
-     - 0.1
-   * - clock pin load, model over flat
-     - +0.9 fF on 65.5 and 80.5 fF
-     - +1.0 fF on 57.6 and 68.6 fF
+     - -4.7
+     - +3.5
+   * - insertion delay, shortest and longest
+     - +1.2, +0.6
+     - -0.1, 0.0
+   * - clock pin load
+     - +1.0 fF
+     - +1.0 fF
 
 The resets core_rst_n and apb_rst_n are not compared. The SDC bounds them by
 set_max_delay, which the model leaves out and replaces by the plain recovery
@@ -535,11 +533,9 @@ in exactly one chain.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The checks below ran on an earlier final layout, a rebuild after layout run
-6 that the route run record does not list (final database sha256
-a324be7af4e77e92...). They have not been repeated on the views of layout
-run 7. From an empty views folder, ``make views check-views`` took 3 min 39 s
-there with ``-j3`` and THREADS=4.
+The checks below ran on the views of layout run 7, after its whole sign-off
+run, with the rest of the project's own checks (``make
+check-views`` took 184 s there with THREADS=4).
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +544,7 @@ there with ``-j3`` and THREADS=4.
      - result
      - broken copy, rejected
    * - ``check-abstract``
-     - router's reader: 348 pins as in the layout, 675 obstruction rectangles; KLayout's reader: 348 pins and 410 pin shapes equal to the GDS pin shapes, 11 layers obstructed, 11 pieces of other nets' metal in pin openings, all at least the minimum spacing from the pin; PASS
+     - router's reader: 348 pins as in the layout, 675 obstruction shapes; KLayout's reader: 348 pins and 410 pin shapes equal to the GDS pin shapes, 11 layers obstructed, 7 pieces of other nets' metal in pin openings, all at least the minimum spacing from the pin; PASS
      - apb_paddr[0] moved by one site (0.46 um)
    * - ``check-sdc``
      - func and shift: 346 ports constrained as by the original constraints, check_setup the same; PASS

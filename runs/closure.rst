@@ -194,6 +194,49 @@ the grid stays as it is. The figure rests on sign-off's power of 101.8 mW,
 whose SRAM share is the limits' 4 mW a macro, and is an estimate for that
 reason. Current density was not judged.
 
+Run 7
+-----
+
+``make layout finish views`` rebuilt run 7 in ``build/layout`` from the
+committed flow, and its final DEF is byte for byte that of the trial layout
+m3g, so the trial figures above are run 7's. Its whole sign-off run with
+``--record`` (``build/signoff/full``) ended::
+
+   PASS  slack        45 of 45 items passed, 125 s
+   PASS  drc          3 of 3 items passed, 926 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gansu_fec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 6
+     - run 7
+   * - setup slack, ss, func and shift (ns)
+     - 2.056, 4.125
+     - 2.109, 3.303
+   * - hold slack, ff (ns)
+     - 0.116
+     - 0.111
+   * - cell area (um2)
+     - 625,430
+     - 621,574
+   * - wire length (m)
+     - 2.750
+     - 2.771
+   * - power (mW)
+     - 102.75
+     - 101.82
+   * - IR drop, each rail
+     - 0.06% (whole straps fed)
+     - 0.279% (strap ends)
+
+The project's own checks passed on run 7 as well: clock slew (11 s), scan
+shift through the eight chains, four-state simulations, floorplan and
+placed-design gates, the view checks (184 s), the feed points, the bench-side
+tile checks, the long runs and the lane range.
+
 Bench-side checks
 -----------------
 

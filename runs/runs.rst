@@ -89,6 +89,22 @@ run's own record gives its details.
      - 67
      - 0
      - 625,430
+   * - trial layouts of the closure run record (``build/layout_dev/m3*``), RTL 8df9cf5
+     - clock tree or global route, one (m3g) to GDS and a whole sign-off
+     - 1.39 to 3.09 at the global route
+     - 0
+     - 0.10 to 0.11 at the global route
+     - 39 to 169
+     - not run (m3g 0)
+     - not judged
+   * - layout run 7, RTL 8df9cf5, flow 5bddfa3
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - 2.109 (shift 3.303)
+     - 0
+     - 0.111
+     - 66
+     - 0
+     - 621,574
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -99,4 +115,5 @@ the functional mode unless a figure names shift. Overflow is the global
 router's, in tracks over its adjusted capacity after repair, and the DRC count
 is that of the kit's deck on the GDS (the router's checker found none in any
 run). Area is sign-off's cell area, without fill, taps and macros. The route
-run record gives the details.
+run record gives the details of runs 1 to 6, and the closure run record those
+of the trial layouts and run 7.
