@@ -202,7 +202,7 @@ committed flow, and its final DEF is byte for byte that of the trial layout
 m3g, so the trial figures above are run 7's. Its whole sign-off run with
 ``--record`` (``build/signoff/full``) ended::
 
-   PASS  slack        45 of 45 items passed, 125 s
+   PASS  slack        45 of 45 items passed, 114 s
    PASS  drc          3 of 3 items passed, 926 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS gansu_fec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
