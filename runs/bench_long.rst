@@ -266,7 +266,12 @@ Long runs
 
 Every frame of these runs was checked byte for byte against frame_out, with
 its counts, STATUS and traffic, and with the tile checks bound. The make
-target took 6.5 s. The figures in their logs:
+target took 6.5 s. After the idle APB reset the run then read five registers
+back at zero. The registers' reset checks became one task, which reads all
+seven, so idle_resets now also reads BITMAP_BASE and
+ERR_ADDR there and takes 401,883 cycles (make bench-long after that change,
+passing). The figures in their
+logs:
 
 - idle_resets: after the core reset STATUS read DONE and CORE_READY, CTRL,
   the descriptor and both counts kept their values, and irq_done stayed high

@@ -841,6 +841,17 @@ module gansu_fec_tb;
         check(value == expected, $sformatf("%s reads %08x", name, expected), $sformatf("read %08x", value));
     endtask
 
+    // every register but STATUS back at zero after an APB reset
+    task automatic expect_registers_reset(input string label);
+        expect_register(REG_CTRL, 32'h0, {label, ": CTRL reset"});
+        expect_register(REG_FRAME_BASE, 32'h0, {label, ": FRAME_BASE reset"});
+        expect_register(REG_BITMAP_BASE, 32'h0, {label, ": BITMAP_BASE reset"});
+        expect_register(REG_GEOMETRY, 32'h0, {label, ": GEOMETRY reset"});
+        expect_register(REG_CORRECTED, 32'h0, {label, ": CORRECTED reset"});
+        expect_register(REG_FAILED, 32'h0, {label, ": FAILED reset"});
+        expect_register(REG_ERR_ADDR, 32'h0, {label, ": ERR_ADDR reset"});
+    endtask
+
     // poll STATUS until the masked bits match
     task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, input string name);
         logic [31:0] status;
@@ -1571,13 +1582,7 @@ module gansu_fec_tb;
         join
         memory.quiet_from = core_cycle;
         wait_status(32'hFF, CORE_READY, 50, "both resets: STATUS reset, CORE_READY");
-        expect_register(REG_CTRL, 32'h0, "both resets: CTRL reset");
-        expect_register(REG_FRAME_BASE, 32'h0, "both resets: FRAME_BASE reset");
-        expect_register(REG_BITMAP_BASE, 32'h0, "both resets: BITMAP_BASE reset");
-        expect_register(REG_GEOMETRY, 32'h0, "both resets: GEOMETRY reset");
-        expect_register(REG_CORRECTED, 32'h0, "both resets: CORRECTED reset");
-        expect_register(REG_FAILED, 32'h0, "both resets: FAILED reset");
-        expect_register(REG_ERR_ADDR, 32'h0, "both resets: ERR_ADDR reset");
+        expect_registers_reset("both resets");
         core_cycles(1000);
         check(!irq_done, "both resets: no done");
         memory.quiet_from = -1;
@@ -1651,11 +1656,7 @@ module gansu_fec_tb;
         #(4.0 * apb_period);
         apb_rst_n = 1'b1;
         wait_status(32'hFF, CORE_READY, 50, "idle APB reset: STATUS reset, CORE_READY");
-        expect_register(REG_CTRL, 32'h0, "idle APB reset: CTRL reset");
-        expect_register(REG_FRAME_BASE, 32'h0, "idle APB reset: FRAME_BASE reset");
-        expect_register(REG_GEOMETRY, 32'h0, "idle APB reset: GEOMETRY reset");
-        expect_register(REG_CORRECTED, 32'h0, "idle APB reset: CORRECTED reset");
-        expect_register(REG_FAILED, 32'h0, "idle APB reset: FAILED reset");
+        expect_registers_reset("idle APB reset");
         core_cycles(300);
         check(!irq_done, "idle APB reset: irq_done low");
         memory.quiet_from = -1;
