@@ -405,12 +405,12 @@ edge failed it as it should:
 Not checked
 -----------
 
-The rebuild of run 7 into ``build/layout`` was not compared with the trial's
-files for this record. The failing copy of the floorplan check was made on the
-two-lane layout and not repeated at one lane. No scan shift through run 7's
-chains was read for this record, and synchronizers are found by the register
-names ``stage1`` and ``stage2``, so a renamed one would be missed. The IR
-figure is static, on estimated SRAM power, and current density in the grid
-was not judged. The whole sign-off run on run 7 passed every check except the
-record, which compares against run 6's recorded figures (excepted endpoints
-12,183 against 12,187), and ``runs/signoff.csv`` still holds run 6's figures.
+The rebuild of run 7 into ``build/layout`` has the trial's final DEF byte for
+byte (closure run record). The failing copy of the floorplan check was made on
+the two-lane layout and not repeated at one lane. The scan shift through run
+7's eight chains passed with the project's own checks after its sign-off run.
+Synchronizers are found by the register names ``stage1`` and ``stage2``, so a
+renamed one would be missed. The IR figure is static, on estimated SRAM power,
+and current density in the grid was not judged. The whole sign-off run on run
+7 with ``--record`` gave SIGNOFF PASS and wrote its figures to
+``runs/signoff.csv``.
