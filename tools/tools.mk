@@ -24,6 +24,8 @@ SIM_TOOL = $(POPPY) sim
 # The compile is held to the same thread count as the run.
 SIM_RUN = $(POPPY) sim --threads $(3) --build-threads $(3) --seed $(2) $(addprefix --top-module ,$(1)) \
 	$(if $(4),--timescale $(4))
+# A top module's parameter for such a run: $(call SIM_PARAMETER,NAME,VALUE)
+SIM_PARAMETER = -G$(1)=$(2)
 
 # Four-state simulation of the RTL and of a netlist with the kit's cell models
 FOUR_STATE_SIM = $(POPPY) sim --top four_state_tb --threads $(THREADS)
