@@ -33,14 +33,14 @@ all: test verilate mutants smoke
 # A bench passes when the simulator exits 0 and the bench prints its pass line.
 $(BUILD)/%.sim.log: FORCE
 	@mkdir -p $(BUILD)
-	cd $(BUILD) && $(SIM_TOOL) --threads $(THREADS) --seed $(SEED) --top-module $($*_TOP) $($*_FILES) > $@ 2>&1 \
+	cd $(BUILD) && $(call SIM_RUN,$($*_TOP),$(SEED),$(THREADS)) $($*_FILES) > $@ 2>&1 \
 		|| { tail -20 $@; exit 1; }
 	@grep -qx '$(PASS_LINE)' $@ || { tail -20 $@; echo "$*: no pass line"; exit 1; }
 	@grep 'checks' $@
 
 $(BUILD)/top_smoke_lanes%.sim.log: FORCE
 	@mkdir -p $(BUILD)
-	cd $(BUILD) && $(SIM_TOOL) --threads $(THREADS) --seed $(SEED) --top-module top_smoke_tb -GLANES=$* $(top_smoke_FILES) > $@ 2>&1 \
+	cd $(BUILD) && $(call SIM_RUN,top_smoke_tb,$(SEED),$(THREADS)) $(call SIM_PARAMETER,LANES,$*) $(top_smoke_FILES) > $@ 2>&1 \
 		|| { tail -20 $@; exit 1; }
 	@grep -qx '$(PASS_LINE)' $@ || { tail -20 $@; echo "top smoke, $* lanes: no pass line"; exit 1; }
 	@grep 'frame took\|checks' $@
@@ -94,7 +94,7 @@ $(BUILD)/mutants/%/killed: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import sys; t = open(sys.argv[1]).read(); assert t.count(sys.argv[3]) == 1, "mutant text not found"; open(sys.argv[2], "w").write(t.replace(sys.argv[3], sys.argv[4]))' \
 		$(ROOT)/rtl/$($*_FILE) $(@D)/$($*_FILE) "$($*_FROM)" "$($*_TO)"
-	cd $(@D) && if $(SIM_TOOL) --threads $(THREADS) --seed $(SEED) --top-module $($($*_BENCH)_TOP) \
+	cd $(@D) && if $(call SIM_RUN,$($($*_BENCH)_TOP),$(SEED),$(THREADS)) \
 		$(subst $(ROOT)/rtl/$($*_FILE),$(@D)/$($*_FILE),$($($*_BENCH)_FILES)) > run.log 2>&1 \
 		&& grep -qx '$(PASS_LINE)' run.log; then echo "mutant $* survived"; exit 1; fi
 	@echo "mutant $*: $$(grep -c FAIL $(@D)/run.log) failed checks" | tee $@

@@ -9,7 +9,7 @@ BUILD ?= $(HERE)../../../build/unit_lane
 .PHONY: test clean
 
 test: $(BUILD)/vectors.hex
-	cd $(BUILD) && $(SIM_TOOL) -F $(HERE)files.f --top tb_lane --seed $(SEED) +vectors=$(BUILD)/vectors.hex
+	cd $(BUILD) && $(call SIM_RUN,tb_lane,$(SEED),$(THREADS)) -F $(HERE)files.f +vectors=$(BUILD)/vectors.hex
 
 $(BUILD)/vectors.hex: $(HERE)gen_vectors.py
 	mkdir -p $(BUILD)

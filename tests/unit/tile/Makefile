@@ -33,12 +33,12 @@ sim: sim-tile sim-flags
 
 sim-tile: | $(OUT)
 	@for seed in $(SEEDS); do for pad in $(PADS); do \
-		$(call run_checked,$(SIM_TOOL) --timescale 1ns/1ps --threads 4 --top tile_tb --seed $$seed +pad=$$pad $(TILE_FILES),$(OUT)/tile_$${seed}_$${pad}.log); \
+		$(call run_checked,$(call SIM_RUN,tile_tb,$$seed,4,1ns/1ps) +pad=$$pad $(TILE_FILES),$(OUT)/tile_$${seed}_$${pad}.log); \
 	done; done
 
 sim-flags: | $(OUT)
 	@for seed in $(SEEDS); do \
-		$(call run_checked,$(SIM_TOOL) --timescale 1ns/1ps --threads 4 --top flags_tb --seed $$seed $(FLAG_FILES),$(OUT)/flags_$${seed}.log); \
+		$(call run_checked,$(call SIM_RUN,flags_tb,$$seed,4,1ns/1ps) $(FLAG_FILES),$(OUT)/flags_$${seed}.log); \
 	done
 
 # Splitting the bench's large initial block breaks Verilator's fork code, so it is kept whole.
