@@ -155,7 +155,11 @@ giving the global router 100 or 200 rounds stopped at the same 46 edges
 after its tenth round. The item
 stays open: the channel above banks 1 and 2 is within a few percent of its
 horizontal capacity at the router's reserve of 45% on met1 and 15% on met3,
-and the outline, the bank rows and the RTL are fixed. Run 7's detailed route
+and the outline, the bank rows and the RTL are fixed. At the 63 edges of run 7's congestion
+report the routed layout runs 14.9 horizontal wires on average across each
+edge, 24 at most (15 on met1, 9 on met3), against 30 raw tracks (20 on met1,
+10 on met3) and an adjusted capacity of 13.6 on average, counted from the
+final DEF. Run 7's detailed route
 reached no marker in its sixth iteration (1,387, 429, 93, 19, 19, 0), as
 every run has (run 6: 1,593, 519, 131, 49, 15, 0).
 
