@@ -26,6 +26,8 @@ SIM_RUN = $(POPPY) sim --threads $(3) --build-threads $(3) --seed $(2) $(addpref
 	$(if $(4),--timescale $(4))
 # A top module's parameter for such a run: $(call SIM_PARAMETER,NAME,VALUE)
 SIM_PARAMETER = -G$(1)=$(2)
+# A macro for such a run: $(call SIM_DEFINE,NAME,VALUE)
+SIM_DEFINE = +define+$(1)=$(2)
 
 # Four-state simulation of the RTL and of a netlist with the kit's cell models
 FOUR_STATE_SIM = $(POPPY) sim --top four_state_tb --threads $(THREADS)
