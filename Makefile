@@ -14,22 +14,17 @@ export PDK_ROOT ?= /opt/pdk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-# The lane count follows the top's default, which sign-off's RTL checks use too.
-LANES ?= $(shell sed -n 's/.*parameter *LANES *= *\([0-9]*\).*/\1/p' rtl/gansu_fec.v | head -1)
-ifeq ($(LANES),)
-$(error no default LANES found in rtl/gansu_fec.v)
-endif
+# GRADE (flow/settings.mk) picks the lane count, the design file and the build folder.
 SWEEP_LANES := 1 2 3
 
 KIT_DIR := build/kit
 MACRO_VIEWS_DIR := build/macro_views
 SYNTH_DIR := build/synth
 STAMP_DIR := build/stamps
-EQUIV_DIR := build/equiv
-SIGNOFF_CONFIG := signoff/gansu_fec.toml
+EQUIV_DIR := $(GRADE_DIR)/equiv
 FUNC_SDC := constraints/func.sdc
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_PRESENT := $(wildcard $(RTL_FILES))
 RTL_MISSING := $(filter-out $(RTL_PRESENT),$(RTL_FILES))
 # Modules kept as black boxes while their RTL is being written (each needs a declaration)
@@ -79,10 +74,10 @@ test-memory-release: kit macro-views
 		WORK_DIR=$(MEMORY_RELEASE_TEST_DIR) tests/memory_release/run.sh
 
 # Synthesis, one run at a time
-synth: $(SYNTH_DIR)/gansu_fec.v $(SYNTH_DIR)/units.tsv
+synth: $(GRADE_NETLIST) $(SYNTH_DIR)/lanes$(LANES)/units.tsv
 
 $(STAMP_DIR)/synth-lanes%.sha: FORCE | $(MACRO_VIEWS_DIR)/MANIFEST
-	$(call content_stamp,$(RTL_PRESENT) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(MACRO_VIEWS_DIR)/MANIFEST,\
+	$(call content_stamp,$(RTL_PRESENT) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(MACRO_VIEWS_DIR)/MANIFEST,\
 		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)")
 
 # Missing RTL files are left out only while black boxes stand in for their modules.
@@ -99,11 +94,12 @@ $(SYNTH_DIR)/lanes%/gansu_fec.v: $(STAMP_DIR)/synth-lanes%.sha
 $(SYNTH_DIR)/lanes%/units.tsv: $(SYNTH_DIR)/lanes%/gansu_fec.v scripts/unit_counts.py
 	$(PYTHON) scripts/unit_counts.py $< > $@
 
-# Copies keep their date while the content is the same.
-$(SYNTH_DIR)/gansu_fec.v: $(SYNTH_DIR)/lanes$(LANES)/gansu_fec.v
+# The one-lane grade's netlist keeps its release 1.0 path. Copies keep their date while
+# the content is the same.
+$(SYNTH_DIR)/gansu_fec.v: $(SYNTH_DIR)/lanes1/gansu_fec.v
 	cmp -s $< $@ || cp $< $@
 
-$(SYNTH_DIR)/units.tsv: $(SYNTH_DIR)/lanes$(LANES)/units.tsv
+$(SYNTH_DIR)/units.tsv: $(SYNTH_DIR)/lanes1/units.tsv
 	cmp -s $< $@ || cp $< $@
 
 synth-sweep: $(foreach n,$(SWEEP_LANES),$(SYNTH_DIR)/lanes$(n)/units.tsv)
@@ -116,14 +112,14 @@ clean-synth:
 # Equivalence with the RTL
 equiv: $(EQUIV_DIR)/synth/passed
 
-$(EQUIV_DIR)/synth/passed: $(SYNTH_DIR)/gansu_fec.v $(STAMP_DIR)/synth-lanes$(LANES).sha
+$(EQUIV_DIR)/synth/passed: $(GRADE_NETLIST) $(STAMP_DIR)/synth-lanes$(LANES).sha
 	@rm -f $@
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
 		$(EQUIVALENCE_JOB) $(@D) $< $(SYNTH_DIR)/lanes$(LANES)/stages
 	@echo "$(EQUIVALENCE_VERSION)" > $@
 
 # The placed netlist has stitched chains: scan_en is held low and scan_out is not compared.
-PLACED_DB ?= build/layout/5_place.odb
+PLACED_DB ?= $(LAYOUT_DIR)/5_place.odb
 PLACED_NETLIST := $(EQUIV_DIR)/placed_netlist/gansu_fec.v
 
 $(PLACED_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
@@ -136,29 +132,29 @@ equiv-placed: $(PLACED_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
 		$(EQUIVALENCE_JOB) $(EQUIV_DIR)/placed $(PLACED_NETLIST)
 
 # Sign-off
-early: $(SYNTH_DIR)/gansu_fec.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS)
+early: $(GRADE_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(GRADE_DIR)/signoff/early_synth -j $(THREADS)
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff/bench -j $(THREADS)
 
 # Bench runs with the tile checks bound into the RTL (tb/tile_checks.sv). Sign-off's bench
 # may not bind into the design, so these are run here, four at a time on one thread each.
-BENCH_RUNNER = $(PYTHON) tests/long/run_bench.py --bench-file tb/tile_checks.sv --require 'tile checks:' --jobs 4
-BENCH_SIM = --simulator "$(call SIM_RUN,gansu_fec_tb,1,1,1ns/1ps)"
+BENCH_RUNNER = $(PYTHON) tests/long/run_bench.py --design $(DESIGN_JSON) --bench-file tb/tile_checks.sv --require 'tile checks:' --jobs 4
+BENCH_SIM = --simulator "$(call SIM_RUN,gansu_fec_tb,1,1,1ns/1ps) $(call SIM_DEFINE,GANSU_FEC_LANES,$(LANES))"
 
 .PHONY: bench-tile bench-long
 
 # The listed runs, built by Verilator as sign-off builds them and in the simulator
 bench-tile:
 	@status=0; \
-	$(BENCH_RUNNER) --listed --verilator verilator --out build/bench_tile/verilator || status=1; \
-	$(BENCH_RUNNER) --listed $(BENCH_SIM) --out build/bench_tile/simulator || status=1; \
+	$(BENCH_RUNNER) --listed --verilator verilator --out $(GRADE_DIR)/bench_tile/verilator || status=1; \
+	$(BENCH_RUNNER) --listed $(BENCH_SIM) --out $(GRADE_DIR)/bench_tile/simulator || status=1; \
 	exit $$status
 
 # Runs too long for the listed ones, in the simulator (run record Long bench runs and tile checks)
 bench-long:
-	$(BENCH_RUNNER) --runs tests/long/runs.txt $(BENCH_SIM) --out build/bench_long
+	$(BENCH_RUNNER) --runs tests/long/runs.txt $(BENCH_SIM) --out $(GRADE_DIR)/bench_long
 
 # Continuous integration: each step in scripts/ci.sh, known misses listed in the pending files
 ci:
@@ -166,11 +162,11 @@ ci:
 
 # Sign-off's function checks that CI runs (coverage since RTL freeze)
 bench-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_DIR)/signoff/ci -j 8
 
 # Constraints and taps of the placed design
 early-placed: $(LAYOUT_DIR)/5_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early_placed -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(GRADE_DIR)/signoff/early_placed -j $(THREADS)
 
 
 # Placed design: legal macros and connected supplies
@@ -179,7 +175,7 @@ check-placed: $(LAYOUT_DIR)/5_place.odb
 		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log
 
 # Hand-off views of the final layout
-VIEWS_DIR := build/views
+VIEWS_DIR := $(GRADE_DIR)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 FINAL_DB := $(LAYOUT_DIR)/10_final.odb
@@ -330,7 +326,6 @@ check-scan-description: views scripts/check_scan_description.py
 
 # Feed points of the supply straps for sign-off's IR check, from the routed layout. The
 # committed copy must equal what the layout gives.
-POWER_SOURCES := signoff/power_sources.toml
 FLOORPLAN_FIGURE = $$(sed -n 's/^$(1) //p' $(LAYOUT_DIR)/floorplan.env)
 
 .PHONY: power-sources check-power-sources
@@ -340,10 +335,10 @@ power-sources:
 		--notch-bottom $(call FLOORPLAN_FIGURE,notch_bottom) --out $(POWER_SOURCES)
 
 check-power-sources:
-	@mkdir -p build/checks
+	@mkdir -p $(GRADE_DIR)/checks
 	$(PYTHON) scripts/power_sources.py $(LAYOUT_DIR)/10_final.def --notch-left $(call FLOORPLAN_FIGURE,notch_left) \
-		--notch-bottom $(call FLOORPLAN_FIGURE,notch_bottom) --out build/checks/power_sources.toml
-	diff $(POWER_SOURCES) build/checks/power_sources.toml
+		--notch-bottom $(call FLOORPLAN_FIGURE,notch_bottom) --out $(GRADE_DIR)/checks/power_sources.toml
+	diff $(POWER_SOURCES) $(GRADE_DIR)/checks/power_sources.toml
 
 # Clock-tree slew in each mode and corner, against the SDC's max transition
 check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
@@ -363,17 +358,31 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # The project's own checks beside the sign-off run: clock slew, scan shift, unknown outputs,
 # floorplan and scan targets (with utilization after macros and halos), placed-design gate,
 # hand-off views, the feed points, the bench-side tile checks, the long runs and the lane range
+# hand-off views, the feed points, the bench-side tile checks and the long runs, for each
+# grade, and the lane range once. The grades run one after the other, since a whole sign-off
+# run takes most of the machine.
+GRADES := gansu_fec gansu_fec_lanes2
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
-	check-power-sources bench-tile bench-long lanes
+	check-power-sources bench-tile bench-long
 
-signoff: kit synth layout finish views
-	@mkdir -p build/signoff && rm -f build/signoff/full.failed build/signoff/own.failed
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || touch build/signoff/full.failed
+.PHONY: signoff-grade
+
+signoff:
+	@status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade || { echo "signoff: $$grade failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory lanes || { echo "signoff: lanes failed"; status=1; }; \
+	exit $$status
+
+signoff-grade: kit synth layout finish views
+	@mkdir -p $(GRADE_DIR)/signoff && rm -f $(GRADE_DIR)/signoff/full.failed $(GRADE_DIR)/signoff/own.failed
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(GRADE_DIR)/signoff/full -j 8 || touch $(GRADE_DIR)/signoff/full.failed
 	@for check in $(OWN_SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch build/signoff/own.failed; }; \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $(GRADE): $$check failed"; touch $(GRADE_DIR)/signoff/own.failed; }; \
 	done
-	@if [ -e build/signoff/full.failed ]; then echo "signoff: the sign-off run did not pass"; exit 1; fi
-	@if [ -e build/signoff/own.failed ]; then echo "signoff: a project check failed"; exit 1; fi
+	@if [ -e $(GRADE_DIR)/signoff/full.failed ]; then echo "signoff: $(GRADE): the sign-off run did not pass"; exit 1; fi
+	@if [ -e $(GRADE_DIR)/signoff/own.failed ]; then echo "signoff: $(GRADE): a project check failed"; exit 1; fi
 
 # README picture: the routed layout's picture, scaled down (ImageMagick)
 readme-picture: $(LAYOUT_DIR)/final.png
@@ -382,11 +391,12 @@ readme-picture: $(LAYOUT_DIR)/final.png
 # Scan shift through every chain of the placed netlist
 scan-shift: $(PLACED_NETLIST)
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(PLACED_NETLIST) \
-		$(dir $(PLACED_DB))scan_chains.txt build/verif/scan_shift
+		$(dir $(PLACED_DB))scan_chains.txt $(GRADE_DIR)/verif/scan_shift
 
 # No unknown control output once both resets have acted, in the RTL and the synthesized netlist
-four-state: $(SYNTH_DIR)/gansu_fec.v
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
-		RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh build/verif/four_state $<
+four-state: $(GRADE_NETLIST)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM) $(call SIM_DEFINE,GANSU_FEC_LANES,$(LANES))" \
+		FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
+		RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh $(GRADE_DIR)/verif/four_state $<
 
 .PHONY: scan-shift four-state readme-picture

@@ -1,14 +1,35 @@
 # Gansu-FEC layout settings, by stage
 
+# Grade: gansu_fec has one decoder lane, gansu_fec_lanes2 two. Each has its own
+# sign-off configuration, design file and build folder, and the one-lane block keeps
+# the folders of release 1.0.
+export GRADE             ?= gansu_fec
+ifeq ($(GRADE),gansu_fec)
+LANES                    := 1
+GRADE_DIR                := build
+DESIGN_JSON              := design.json
+GRADE_NETLIST            := build/synth/gansu_fec.v
+POWER_SOURCES            := signoff/power_sources.toml
+else ifeq ($(GRADE),gansu_fec_lanes2)
+LANES                    := 2
+GRADE_DIR                := build/lanes2
+DESIGN_JSON              := designs/gansu_fec_lanes2.json
+GRADE_NETLIST            := build/synth/lanes2/gansu_fec.v
+POWER_SOURCES            := signoff/power_sources_lanes2.toml
+else
+$(error GRADE is gansu_fec or gansu_fec_lanes2, not $(GRADE))
+endif
+SIGNOFF_CONFIG           := signoff/$(GRADE).toml
+
 # Design and inputs
 export DESIGN_NAME       ?= gansu_fec
 export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/sky130hd
 export SC_LIB_DIR        ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export KIT_DIR           ?= build/kit
 export MACRO_VIEWS_DIR   ?= build/macro_views
-export NETLIST           ?= build/synth/gansu_fec.v
+export NETLIST           ?= $(GRADE_NETLIST)
 export SDC_FILE          ?= constraints/func.sdc
-export LAYOUT_DIR        ?= build/layout
+export LAYOUT_DIR        ?= $(GRADE_DIR)/layout
 export THREADS           ?= 4
 
 export TECH_LEF          = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -28,8 +49,12 @@ export BANK_MASTER       = sky130_sram_1kbyte_1rw1r_32x256_8
 export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
 
 # Floorplan
-# Synthesized standard-cell area in um2 of the frozen RTL (synthesis run record)
+# Synthesized standard-cell area in um2 of each grade's frozen RTL (synthesis run record)
+ifeq ($(LANES),1)
 export SYNTH_CELL_AREA   ?= 477983
+else
+export SYNTH_CELL_AREA   ?= 691173
+endif
 export CORE_UTILIZATION  = 45
 export MACRO_HALO        = 30
 export ASPECT_RATIO      = 1.2

@@ -1,5 +1,10 @@
+// Lane count of the grade: one lane unless the grade's design file defines another
+`ifndef GANSU_FEC_LANES
+`define GANSU_FEC_LANES 1
+`endif
+
 module gansu_fec #(
-    parameter LANES = 1
+    parameter LANES = `GANSU_FEC_LANES
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,

@@ -57,20 +57,23 @@ def main():
     parser.add_argument("--out", required=True)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--runs", help="file of plusargs, one run a line")
-    source.add_argument("--listed", action="store_true", help="the runs listed in design.json")
+    source.add_argument("--listed", action="store_true", help="the runs listed in the design file")
     tool = parser.add_mutually_exclusive_group(required=True)
     tool.add_argument("--simulator", help="simulator command with the bench's top module and timescale, ahead of the files")
     tool.add_argument("--verilator", default=None, help="Verilator executable")
     parser.add_argument("--bench-file", action="append", default=[], help="extra bench file")
     parser.add_argument("--rtl-dir", default="rtl", help="folder that stands in for rtl/, such as a patched copy")
     parser.add_argument("--require", action="append", default=[], help="line that every passing log holds")
+    parser.add_argument("--design", default="design.json",
+                        help="design file of the grade; its defines reach Verilator, and the simulator command carries its own")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--period-ns", type=float, default=12.5)
     args = parser.parse_args()
 
     os.chdir(ROOT)
-    with open("design.json") as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
+    defines = [f"{name}={value}" for name, value in design.get("defines", {}).items()]
     rtl = [re.sub(r"^rtl/", args.rtl_dir.rstrip("/") + "/", name) for name in design["files"]]
     files = sorted(glob.glob("tb/models/*.v")) + rtl + args.bench_file + design["bench"]["files"]
     runs = design["bench"]["plusargs"] if args.listed else read_runs(args.runs)
@@ -83,7 +86,8 @@ def main():
 
     if args.verilator:
         build = [args.verilator] + VERILATOR_FLAGS + ["--Mdir", os.path.join(out, "obj"), "--top-module", top,
-                                                       "-Itb", "-I" + args.rtl_dir] + files
+                                                       "-Itb", "-I" + args.rtl_dir] \
+            + ["-D" + define for define in defines] + files
         make = ["make", "-s", "-C", os.path.join(out, "obj"), "-f", "Vbench.mk", f"-j{args.jobs}",
                 "OPT_FAST=-O1", "OPT_GLOBAL=-O1"]
         with open(os.path.join(out, "build.log"), "w") as log:
