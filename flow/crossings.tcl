@@ -1,37 +1,42 @@
 # Nets that must cross the bank rows and pass the inside corner, against the derated
 # vertical tracks of the openings they can use
 
+source scripts/notch.tcl
 read_db $::env(LAYOUT_DIR)/5_place.odb
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set notch [notch_box $block]
+
+set failures {}
+proc fail {message} {
+    lappend ::failures $message
+}
+
+# Banks as placed
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(BANK_MASTER) && [regexp {bank(\d+)} [$inst getName] -> index]} {
         dict set banks $index [$inst getBBox]
     }
 }
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
+    error "banks 0 to 7 are not all in the database"
+}
 proc edge {index side} {
     return [[dict get $::banks $index] $side]
 }
-set die [$block getDieArea]
-set notch_left [expr {[$die xMax] - round([$die dx] * $::env(NOTCH_WIDTH))}]
+set south_top [tcl::mathfunc::max {*}[lmap index {0 1 2 3} {edge $index yMax}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap index {4 5 6} {edge $index yMin}]]
+set north_top [tcl::mathfunc::max {*}[lmap index {4 5 6} {edge $index yMax}]]
 
-# A net crosses a row when it has pins both south and north of it. Cells in the gaps
-# between the banks of a row count on neither side.
-proc pin_points {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return $points
-}
-
+# Crossing nets
+# A net crosses the south row when it has pins on both sides of the line of the banks'
+# top edges, and the north row when it has pins south of the row and north of it. Each
+# pin is taken at its own shapes, so a macro pin counts on the side of the edge it sits
+# on, and cells in the gaps of the north row count on neither side.
 set north_cross 0
 set north_gap_only 0
 set corner 0
@@ -40,24 +45,25 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set below_south {}
-    set above_south {}
+    set boxes [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
+    set below_south 0
+    set above_south 0
     set below_north {}
     set above_north {}
-    foreach {x y} [pin_points $net] {
-        # Port 0 pins of the south banks lie just under their top edge and face the channel.
-        if {$y < [edge 0 yMax] - 2 * $::dbu} {
-            lappend below_south $x
+    foreach box $boxes {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$box yMax] >= $south_top} {
+            incr above_south
         } else {
-            lappend above_south $x
+            incr below_south
         }
-        if {$y < [edge 4 yMin]} {
+        if {[$box yMin] <= $north_bottom} {
             lappend below_north $x
-        } elseif {$y > [edge 4 yMax]} {
+        } elseif {[$box yMax] >= $north_top} {
             lappend above_north $x
         }
     }
-    if {[llength $below_south] && [llength $above_south]} {
+    if {$below_south && $above_south} {
         incr south_cross
     }
     if {[llength $below_north] && [llength $above_north]} {
@@ -66,34 +72,134 @@ foreach net [$block getNets] {
         if {[tcl::mathfunc::min {*}$below_north {*}$above_north] > [edge 4 xMin]} {
             incr north_gap_only
         }
-        if {[tcl::mathfunc::max {*}$below_north] > $notch_left} {
+        if {[tcl::mathfunc::max {*}$below_north] > [$notch xMin]} {
             incr corner
         }
     }
 }
 
-# Derated vertical tracks: met2 at 0.46 um and met4 at 0.92 um, less the global router's
-# adjustments, through an opening of the given width in um.
-proc tracks {width} {
-    set met2 [expr {$width / 0.46 * (1 - $::env(GRT_ADJUST_MET2))}]
-    set met4 [expr {$width / 0.92 * (1 - $::env(GRT_ADJUST_MET4))}]
-    return [expr {int($met2 + $met4)}]
+# Derated tracks of the signal layers that run in the given direction, strictly between
+# two coordinates in database units, each layer less the global router's adjustment
+proc tracks {low high direction} {
+    set lowest [[$::tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set highest [[$::tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set total 0.0
+    foreach layer [$::tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $lowest || $level > $highest || [$layer getDirection] ne $direction} {
+            continue
+        }
+        set grid [$::block findTrackGrid $layer]
+        set count 0
+        foreach coordinate [expr {$direction eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}] {
+            if {$coordinate > $low && $coordinate < $high} {
+                incr count
+            }
+        }
+        set adjustment $::env(GRT_ADJUST_[string toupper [$layer getName]])
+        set total [expr {$total + $count * (1 - $adjustment)}]
+    }
+    return [expr {int($total)}]
 }
-set gap_45 [expr {([edge 5 xMin] - [edge 4 xMax]) / $dbu}]
-set gap_56 [expr {([edge 6 xMin] - [edge 5 xMax]) / $dbu}]
-set west_open [expr {([edge 4 xMin] - [$die xMin]) / $dbu}]
-set south_gaps [expr {(([edge 1 xMin] - [edge 0 xMax]) + ([edge 2 xMin] - [edge 1 xMax]) + ([edge 3 xMin] - [edge 2 xMax])) / $dbu}]
-set corner_slot [expr {($notch_left > [edge 5 xMin] ? ([$die yMax] - round([$die dy] * $::env(NOTCH_HEIGHT)) - [edge 5 yMax]) : 0) / $dbu}]
+
+# Openings through the north row
+# A gap that runs into the notch is usable only up to the notch's west edge.
+set openings [list "the open west end" [$die xMin] [edge 4 xMin] \
+    "gap 4|5" [edge 4 xMax] [edge 5 xMin] \
+    "gap 5|6" [edge 5 xMax] [edge 6 xMin] \
+    "the open east end" [edge 6 xMax] [$die xMax]]
+set usable {}
+set under_notch {}
+foreach {name left right} $openings {
+    if {$right <= $left} {
+        if {[string match "gap *" $name]} {
+            fail "$name is closed"
+        }
+        continue
+    }
+    set right [expr {min($right, [$notch xMin])}]
+    if {$right > $left} {
+        dict set usable $name [list $left $right]
+    } elseif {[string match "gap *" $name]} {
+        lappend under_notch $name
+    }
+}
+proc opening_width {names} {
+    set width 0
+    foreach name $names {
+        if {[dict exists $::usable $name]} {
+            lassign [dict get $::usable $name] left right
+            incr width [expr {$right - $left}]
+        }
+    }
+    return $width
+}
+proc opening_tracks {names} {
+    set total 0
+    foreach name $names {
+        if {[dict exists $::usable $name]} {
+            incr total [tracks {*}[dict get $::usable $name] VERTICAL]
+        }
+    }
+    return $total
+}
+set gaps [lsearch -all -inline -glob [dict keys $usable] "gap *"]
+set all_openings [join [dict keys $usable] " and "]
+set gap_openings [join $gaps " and "]
+if {[llength $under_notch]} {
+    append gap_openings " ([join $under_notch " and "] under the notch)"
+}
+
+set south_gaps [list [edge 0 xMax] [edge 1 xMin] [edge 1 xMax] [edge 2 xMin] [edge 2 xMax] [edge 3 xMin]]
+set south_width 0
+set south_tracks 0
+foreach {left right} $south_gaps {
+    incr south_width [expr {$right - $left}]
+    incr south_tracks [tracks $left $right VERTICAL]
+}
+
+# The slot between the notch and the first bank of the north row that lies under it
+set slot ""
+foreach index {4 5 6} {
+    if {[edge $index xMax] > [$notch xMin] && [edge $index xMin] < [$notch xMax]} {
+        set height [expr {[$notch yMin] - [edge $index yMax]}]
+        if {$height < 0} {
+            fail [format "bank %d reaches %.2f um into the notch" $index [expr {-$height / $dbu}]]
+        }
+        set slot [format "slot between bank %d and the notch %.2f um (%d tracks)" $index [expr {$height / $dbu}] \
+            [tracks [edge $index yMax] [$notch yMin] HORIZONTAL]]
+        break
+    }
+}
+if {$slot eq ""} {
+    set slot "no bank of the north row lies under the notch"
+}
 
 set report [open $::env(LAYOUT_DIR)/crossings.rpt w]
-foreach {name nets opening width} [list \
-    "north row, all" $north_cross "gap 4|5 and the open west end" [expr {$gap_45 + $west_open}] \
-    "north row, east of bank 4" $north_gap_only "gap 4|5" $gap_45 \
-    "inside corner" $corner "gap 4|5 (gap 5|6 ends under the notch)" $gap_45 \
-    "south row" $south_cross "three gaps between banks 0 to 3" $south_gaps] {
-    set line [format "%-28s %6d nets  %-42s %7.1f um  %6d tracks" $name $nets $opening $width [tracks $width]]
-    puts $line
-    puts $report $line
+puts $report [format "notch from x %.2f y %.2f um" [expr {[$notch xMin] / $dbu}] [expr {[$notch yMin] / $dbu}]]
+foreach {name nets opening width tracks} [list \
+    "north row, all" $north_cross $all_openings [opening_width [dict keys $usable]] [opening_tracks [dict keys $usable]] \
+    "north row, east of bank 4" $north_gap_only $gap_openings [opening_width $gaps] [opening_tracks $gaps] \
+    "inside corner" $corner $gap_openings [opening_width $gaps] [opening_tracks $gaps] \
+    "south row" $south_cross "three gaps between banks 0 to 3" $south_width $south_tracks] {
+    puts $report [format "%-28s %6d nets  %-42s %7.1f um  %6d tracks" $name $nets $opening [expr {$width / $dbu}] $tracks]
+    if {$nets > $tracks} {
+        fail "$name: $nets nets on $tracks derated tracks"
+    }
 }
-puts $report [format "gap 5|6 %.1f um, slot between bank 5 and the notch %.1f um" $gap_56 $corner_slot]
+puts $report [format "gap 5|6 %.1f um, %s" [expr {([edge 6 xMin] - [edge 5 xMax]) / $dbu}] $slot]
+
+foreach message $failures {
+    puts $report "crossings: fail: $message"
+}
+if {[llength $failures]} {
+    puts $report "crossings: FAIL ([llength $failures] findings)"
+} else {
+    puts $report "crossings: PASS"
+}
 close $report
+
+set stream [open $::env(LAYOUT_DIR)/crossings.rpt]
+puts -nonewline [read $stream]
+close $stream
+exit [expr {[llength $failures] > 0}]

@@ -96,5 +96,6 @@ check_floorplan: $(L)/5_place.odb
 
 crossings: $(L)/crossings.rpt
 
-$(L)/crossings.rpt: flow/crossings.tcl $(L)/5_place.odb
-	$(LAYOUT_STAGE) flow/crossings.tcl > $(L)/crossings.log 2>&1 || { tail -20 $(L)/crossings.log; exit 1; }
+$(L)/crossings.rpt: flow/crossings.tcl scripts/notch.tcl $(L)/5_place.odb
+	$(LAYOUT_STAGE) flow/crossings.tcl > $(L)/crossings.log 2>&1 || { rm -f $@; tail -20 $(L)/crossings.log; exit 1; }
+
