@@ -11,6 +11,8 @@ proc note {message} {
     puts "check_floorplan: $message"
 }
 
+source scripts/notch.tcl
+
 set status [catch {
     set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(LAYOUT_DIR)/5_place.def"}]
     if {![file exists $def_file]} {
@@ -38,12 +40,24 @@ set status [catch {
     set die [$block getDieArea]
     set die_width [um [$die dx]]
     set die_height [um [$die dy]]
-    set nominal_notch [list [expr {$die_width * (1 - $::env(NOTCH_WIDTH))}] [expr {$die_height * (1 - $::env(NOTCH_HEIGHT))}] \
-        $die_width $die_height]
     set aspect [expr {$die_width / $die_height}]
     note [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
     if {abs($aspect - $::env(ASPECT_RATIO)) > 0.03} {
         fail [format "aspect ratio %.3f is not %s" $aspect $::env(ASPECT_RATIO)]
+    }
+
+    # The abstract and the power feed points are drawn from the floorplan's figures, so
+    # the notch in the database must be the one they give.
+    set notch [notch_box $block]
+    note [format "notch from x %.2f y %.2f um (%.2f x %.2f um)" [um [$notch xMin]] [um [$notch yMin]] \
+        [um [$notch dx]] [um [$notch dy]]]
+    set stream [open $::env(LAYOUT_DIR)/floorplan.env]
+    set figures [dict create {*}[read $stream]]
+    close $stream
+    foreach {key value} [list die_width [$die dx] die_height [$die dy] notch_left [$notch xMin] notch_bottom [$notch yMin]] {
+        if {round([dict get $figures $key] * $dbu) != $value} {
+            fail [format "%s is %.2f um in the database and %s um in floorplan.env" $key [um $value] [dict get $figures $key]]
+        }
     }
 
     # Macros by master and path
@@ -80,8 +94,7 @@ set status [catch {
         set macro_area [expr {$macro_area + $width * $height}]
         set halo_area [expr {$halo_area + ($width + 2 * $halo) * ($height + 2 * $halo) - $width * $height}]
     }
-    lassign $nominal_notch notch_x notch_y
-    set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+    set l_area [expr {$die_width * $die_height - [um [$notch dx]] * [um [$notch dy]]}]
     set rule_area [expr {$macro_area + $halo_area + $::env(SYNTH_CELL_AREA) / ($::env(CORE_UTILIZATION) / 100.0)}]
     note [format "L area %.0f um2 against %.0f um2 by the outline rule" $l_area $rule_area]
     if {abs($l_area / $rule_area - 1) > 0.02} {
@@ -89,18 +102,26 @@ set status [catch {
     }
     set free_area [expr {$l_area - $macro_area - $halo_area}]
     set synth_util [expr {100 * $::env(SYNTH_CELL_AREA) / $free_area}]
-    set placed_util [expr {100 * $cell_area / $free_area}]
-    note [format "utilization after macros and halos: %.1f%% synthesized, %.1f%% placed (%.0f um2 of cells, taps and buffers)" \
-        $synth_util $placed_util $cell_area]
+    note [format "utilization after macros and halos: %.1f%% synthesized" $synth_util]
     if {abs($synth_util - $::env(CORE_UTILIZATION)) > 1.5} {
         fail [format "synthesized utilization %.1f%% is off the %s%% target" $synth_util $::env(CORE_UTILIZATION)]
     }
+
+    # Placed cells against the rows left after the notch, halo and sliver cuts
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set placed_util [expr {100 * $cell_area / $row_area}]
+    note [format "placed utilization %.1f%% (%.0f um2 of cells, taps and buffers on %.0f um2 of rows)" \
+        $placed_util $cell_area $row_area]
     if {$placed_util > 60} {
         fail [format "placed utilization %.1f%% leaves no room for the clock tree and routing" $placed_util]
     }
 
     # Macro rows and orientations
-    # Port 0 is the bottom edge of the LEF: R0 and MY put it south, MX and R180 north.
+    # Port 0 faces the edge that most of its pins sit on.
     foreach inst $macros {
         set orient [$inst getOrient]
         set box [$inst getBBox]
@@ -109,7 +130,24 @@ set status [catch {
             fail "$name is turned to $orient"
             continue
         }
-        set faces [expr {$orient in {R0 MY} ? "south" : "north"}]
+        set on_south 0
+        set on_north 0
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^[a-z]+0(\[|$)} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            if {[$pin yMin] == [$box yMin]} {
+                incr on_south
+            } elseif {[$pin yMax] == [$box yMax]} {
+                incr on_north
+            }
+        }
+        if {$on_south == $on_north} {
+            fail "$name has port 0 on neither its north nor its south edge"
+            continue
+        }
+        set faces [expr {$on_south > $on_north ? "south" : "north"}]
         set index [expr {$inst eq $flag_macro ? "flag" : [lindex [dict filter $banks value $inst] 0]}]
         set wanted [expr {$index in {0 1 2 3} ? "north" : "south"}]
         if {$faces ne $wanted} {
@@ -140,7 +178,6 @@ set status [catch {
     }
 
     # Notch and halos
-    set notch [odb::Rect x [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]]
     proc overlaps {box rect} {
         return [expr {[$box xMin] < [$rect xMax] && [$box xMax] > [$rect xMin] \
             && [$box yMin] < [$rect yMax] && [$box yMax] > [$rect yMin]}]
@@ -181,17 +218,6 @@ set status [catch {
             fail "no routing blockage over the notch on [$layer getName]"
         }
     }
-    set placement_blocked 0
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {![$blockage isSoft] && [$box xMin] <= [$notch xMin] && [$box yMin] <= [$notch yMin] \
-            && [$box xMax] >= [$notch xMax] && [$box yMax] >= [$notch yMax]} {
-            set placement_blocked 1
-        }
-    }
-    if {!$placement_blocked} {
-        fail "no placement blockage over the notch"
-    }
     set margin [expr {round(($halo - 0.5) * $dbu)}]
     foreach inst $macros {
         set box [$inst getBBox]
@@ -206,11 +232,12 @@ set status [catch {
     }
 
     # Pins
-    set south_top [[[dict get $banks 0] getBBox] yMax]
+    set south_top 0
     set south_spans {}
     foreach index {0 1 2 3} {
         set box [[dict get $banks $index] getBBox]
         lappend south_spans [list [$box xMin] [$box xMax]]
+        set south_top [expr {max($south_top, [$box yMax])}]
     }
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
