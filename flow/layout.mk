@@ -24,9 +24,9 @@ define run_stage
 endef
 
 .PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
-	final_picture check_floorplan crossings
+	final_picture check_floorplan crossings check_floorplan_bad crossings_bad
 
-layout: groute picture check_floorplan crossings
+layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad
 finish: gds final_picture
 
 floorplan: $(L)/1_floorplan.odb
@@ -99,3 +99,32 @@ crossings: $(L)/crossings.rpt
 $(L)/crossings.rpt: flow/crossings.tcl scripts/notch.tcl $(L)/5_place.odb
 	$(LAYOUT_STAGE) flow/crossings.tcl > $(L)/crossings.log 2>&1 || { rm -f $@; tail -20 $(L)/crossings.log; exit 1; }
 
+# Failing runs: each check on copies of the placed design with one fault put in, and the
+# line it must report. The copies go once the check has failed on them.
+BAD := $(L)/bad
+
+define bad_copy
+	@mkdir -p $(BAD)/$(1)/$(2)
+	FAULT=$(2) BAD_DIR=$(BAD)/$(1)/$(2) $(LAYOUT_STAGE) scripts/break_floorplan.tcl > $(BAD)/$(1)/$(2)/break.log 2>&1 \
+		|| { tail -20 $(BAD)/$(1)/$(2)/break.log; exit 1; }
+endef
+
+check_floorplan_bad: $(L)/5_place.odb scripts/check_floorplan.tcl scripts/notch.tcl scripts/break_floorplan.tcl
+	$(call bad_copy,check_floorplan,bank_in_notch)
+	! CHECK_DEF=$(BAD)/check_floorplan/bank_in_notch/5_place.def $(LAYOUT_STAGE) scripts/check_floorplan.tcl \
+		> $(BAD)/check_floorplan/bank_in_notch/check_floorplan.log 2>&1
+	grep -E '^check_floorplan: fail: \S*bank[0-9]\S* lies in the notch$$' $(BAD)/check_floorplan/bank_in_notch/check_floorplan.log
+	$(call bad_copy,check_floorplan,notch_raised)
+	! CHECK_DEF=$(BAD)/check_floorplan/notch_raised/5_place.def $(LAYOUT_STAGE) scripts/check_floorplan.tcl \
+		> $(BAD)/check_floorplan/notch_raised/check_floorplan.log 2>&1
+	grep -E '^check_floorplan: fail: notch_bottom is \S+ um in the database' $(BAD)/check_floorplan/notch_raised/check_floorplan.log
+	rm -f $(BAD)/check_floorplan/*/5_place.odb $(BAD)/check_floorplan/*/5_place.def
+
+crossings_bad: $(L)/5_place.odb flow/crossings.tcl scripts/notch.tcl scripts/break_floorplan.tcl
+	$(call bad_copy,crossings,bank_in_notch)
+	! LAYOUT_DIR=$(BAD)/crossings/bank_in_notch $(LAYOUT_STAGE) flow/crossings.tcl > $(BAD)/crossings/bank_in_notch/crossings.log 2>&1
+	grep -E '^crossings: fail: bank [0-9] reaches \S+ um into the notch$$' $(BAD)/crossings/bank_in_notch/crossings.log
+	$(call bad_copy,crossings,narrow_gap)
+	! LAYOUT_DIR=$(BAD)/crossings/narrow_gap $(LAYOUT_STAGE) flow/crossings.tcl > $(BAD)/crossings/narrow_gap/crossings.log 2>&1
+	grep -E '^crossings: fail: north row, east of bank 4: [0-9]+ nets on [0-9]+ derated tracks$$' $(BAD)/crossings/narrow_gap/crossings.log
+	rm -f $(BAD)/crossings/*/5_place.odb $(BAD)/crossings/*/5_place.def

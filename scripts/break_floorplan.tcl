@@ -1,0 +1,76 @@
+# Copy of the placed design with one floorplan fault, for the checks' failing runs
+
+source scripts/notch.tcl
+read_db $::env(LAYOUT_DIR)/5_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set notch [notch_box $block]
+
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(BANK_MASTER) && [regexp {bank(\d+)} [$inst getName] -> index]} {
+        dict set banks $index $inst
+    }
+}
+
+# The westmost bank of the north row that lies under the notch
+set corner_index ""
+foreach index {4 5 6} {
+    set box [[dict get $banks $index] getBBox]
+    if {[$box xMax] > [$notch xMin] && [$box xMin] < [$notch xMax]} {
+        set corner_index $index
+        break
+    }
+}
+if {$corner_index eq ""} {
+    error "no bank of the north row lies under the notch"
+}
+set corner_bank [dict get $banks $corner_index]
+set box [$corner_bank getBBox]
+lassign [$corner_bank getLocation] x y
+$corner_bank setPlacementStatus PLACED
+
+switch $::env(FAULT) {
+    bank_in_notch {
+        # Whole SRAM grid steps, so that the top edge stays on the grid and only the notch
+        # check can see the fault
+        set grid [expr {round($::env(SRAM_TOP_GRID) * $dbu)}]
+        set steps [expr {([$notch yMin] - [$box yMax]) / $grid + 1}]
+        $corner_bank setLocation $x [expr {$y + $steps * $grid}]
+    }
+    narrow_gap {
+        # Gap to the bank on its west down to 2 um
+        set west [[dict get $banks [expr {$corner_index - 1}]] getBBox]
+        $corner_bank setLocation [expr {$x - ([$box xMin] - [$west xMax]) + 2 * $dbu}] $y
+    }
+    notch_raised {
+        # Blockage and obstructions move up a row, the floorplan's figures stay
+        set raise [[[lindex [$block getRows] 0] getSite] getHeight]
+        set bounds [list [$notch xMin] [expr {[$notch yMin] + $raise}] [$notch xMax] [$notch yMax]]
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$box xMax] == [lindex $bounds 2] && [$box yMax] == [lindex $bounds 3]} {
+                odb::dbBlockage_destroy $blockage
+                odb::dbBlockage_create $block {*}$bounds
+            }
+        }
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box xMax] == [lindex $bounds 2] && [$box yMax] == [lindex $bounds 3]} {
+                set layer [$box getTechLayer]
+                odb::dbObstruction_destroy $obstruction
+                odb::dbObstruction_create $block $layer {*}$bounds
+            }
+        }
+    }
+    default {
+        error "FAULT is bank_in_notch, narrow_gap or notch_raised, not $::env(FAULT)"
+    }
+}
+
+$corner_bank setPlacementStatus FIRM
+
+file mkdir $::env(BAD_DIR)
+write_db $::env(BAD_DIR)/5_place.odb
+write_def $::env(BAD_DIR)/5_place.def
