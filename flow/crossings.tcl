@@ -29,8 +29,22 @@ proc edge {index side} {
     return [[dict get $::banks $index] $side]
 }
 set south_top [tcl::mathfunc::max {*}[lmap index {0 1 2 3} {edge $index yMax}]]
-set north_bottom [tcl::mathfunc::min {*}[lmap index {4 5 6} {edge $index yMin}]]
-set north_top [tcl::mathfunc::max {*}[lmap index {4 5 6} {edge $index yMax}]]
+
+# The north row is every other bank that starts below the notch's south edge, west to
+# east: banks 4 to 6, and bank 7 too where it closes the row's west end.
+set north_row {}
+foreach index {4 5 6 7} {
+    if {[edge $index yMin] < [$notch yMin]} {
+        lappend north_row [list $index [edge $index xMin]]
+    }
+}
+set north_row [lmap entry [lsort -integer -index 1 $north_row] {lindex $entry 0}]
+if {[llength $north_row] < 3} {
+    error "the north row has banks $north_row only"
+}
+set north_west [lindex $north_row 0]
+set north_bottom [tcl::mathfunc::min {*}[lmap index $north_row {edge $index yMin}]]
+set north_top [tcl::mathfunc::max {*}[lmap index $north_row {edge $index yMax}]]
 
 # Crossing nets
 # A net crosses the south row when it has pins on both sides of the line of the banks'
@@ -68,8 +82,8 @@ foreach net [$block getNets] {
     }
     if {[llength $below_north] && [llength $above_north]} {
         incr north_cross
-        # West of bank 4 the row is open; nets with every pin east of it use the gaps.
-        if {[tcl::mathfunc::min {*}$below_north {*}$above_north] > [edge 4 xMin]} {
+        # West of its first bank the row may be open; nets with every pin east of it use the gaps.
+        if {[tcl::mathfunc::min {*}$below_north {*}$above_north] > [edge $north_west xMin]} {
             incr north_gap_only
         }
         if {[tcl::mathfunc::max {*}$below_north] > [$notch xMin]} {
@@ -104,10 +118,11 @@ proc tracks {low high direction} {
 
 # Openings through the north row
 # A gap that runs into the notch is usable only up to the notch's west edge.
-set openings [list "the open west end" [$die xMin] [edge 4 xMin] \
-    "gap 4|5" [edge 4 xMax] [edge 5 xMin] \
-    "gap 5|6" [edge 5 xMax] [edge 6 xMin] \
-    "the open east end" [edge 6 xMax] [$die xMax]]
+set openings [list "the open west end" [$die xMin] [edge $north_west xMin]]
+foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
+    lappend openings "gap $west|$east" [edge $west xMax] [edge $east xMin]
+}
+lappend openings "the open east end" [edge [lindex $north_row end] xMax] [$die xMax]
 set usable {}
 set under_notch {}
 foreach {name left right} $openings {
@@ -160,7 +175,7 @@ foreach {left right} $south_gaps {
 
 # The slot between the notch and the first bank of the north row that lies under it
 set slot ""
-foreach index {4 5 6} {
+foreach index $north_row {
     if {[edge $index xMax] > [$notch xMin] && [edge $index xMin] < [$notch xMax]} {
         set height [expr {[$notch yMin] - [edge $index yMax]}]
         if {$height < 0} {
@@ -179,7 +194,7 @@ set report [open $::env(LAYOUT_DIR)/crossings.rpt w]
 puts $report [format "notch from x %.2f y %.2f um" [expr {[$notch xMin] / $dbu}] [expr {[$notch yMin] / $dbu}]]
 foreach {name nets opening width tracks} [list \
     "north row, all" $north_cross $all_openings [opening_width [dict keys $usable]] [opening_tracks [dict keys $usable]] \
-    "north row, east of bank 4" $north_gap_only $gap_openings [opening_width $gaps] [opening_tracks $gaps] \
+    "north row, east of bank $north_west" $north_gap_only $gap_openings [opening_width $gaps] [opening_tracks $gaps] \
     "inside corner" $corner $gap_openings [opening_width $gaps] [opening_tracks $gaps] \
     "south row" $south_cross "three gaps between banks 0 to 3" $south_width $south_tracks] {
     puts $report [format "%-28s %6d nets  %-42s %7.1f um  %6d tracks" $name $nets $opening [expr {$width / $dbu}] $tracks]

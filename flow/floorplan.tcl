@@ -121,8 +121,10 @@ source $::env(PLATFORM_DIR)/make_tracks.tcl
 # Macro rows
 # Banks 0 to 3 span the south edge, flush at both ends, mirrored so that port 0 (the
 # bottom edge in the LEF) faces north into the tile channel. Banks 4 to 6 stand over
-# banks 1 to 3 under the notch, port 0 facing south. Bank 7 and the flag macro sit on
-# the north edge of the west arm, port 0 facing south.
+# banks 1 to 3 under the notch, port 0 facing south. With three banks in the north row,
+# bank 7 and the flag macro sit on the north edge of the west arm, port 0 facing south.
+# With four, bank 7 closes the north row over bank 0, and the flag macro alone stands in
+# the north-west corner, so that the north arm is left whole to the lanes.
 set core_width [expr {$core_right - $core_left}]
 set spread [expr {($core_width - $bank_width) / 3.0}]
 if {$spread - $bank_width < $::env(BANK_CHANNEL_MIN)} {
@@ -147,7 +149,16 @@ if {$channel_height < 2 * $halo + 60} {
     error [format "tile channel of %.1f um is too low" $channel_height]
 }
 
-set flag_left [snap_down [expr {$core_left + $bank_width + $::env(BANK_CHANNEL_MIN) + $site_width - 1e-3}] $site_width $core_left]
+if {$::env(NORTH_ROW_BANKS) == 4} {
+    set flag_left $core_left
+    set bank7_place [list [lindex $column_x 0] $north_bottom]
+} elseif {$::env(NORTH_ROW_BANKS) == 3} {
+    set flag_left [snap_down [expr {$core_left + $bank_width + $::env(BANK_CHANNEL_MIN) + $site_width - 1e-3}] \
+        $site_width $core_left]
+    set bank7_place [list $core_left [expr {$core_top - $bank_height}]]
+} else {
+    error "NORTH_ROW_BANKS is 3 or 4, not $::env(NORTH_ROW_BANKS)"
+}
 if {$flag_left + $flag_width + $halo > $notch_left} {
     error "the flag macro reaches the notch"
 }
@@ -160,7 +171,7 @@ set placements [list \
     4 [lindex $column_x 1] $north_bottom R0 \
     5 [lindex $column_x 2] $north_bottom R0 \
     6 [lindex $column_x 3] $north_bottom R0 \
-    7 $core_left [expr {$core_top - $bank_height}] R0]
+    7 {*}$bank7_place R0]
 foreach {index x y orient} $placements {
     set inst [dict get $banks $index]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -209,10 +220,17 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)
 
 # Pins
-# AXI on the west edge at the open end of the tile channel. Everything else on the south
+# AXI on the west edge at the west end of the tile channel. Everything else on the south
 # edge, in the channels between the south banks.
-set axi_low [expr {$core_bottom + $bank_height + 10}]
-set axi_high [expr {$axi_low + 600}]
+# With four banks in the north row the pins take the whole mouth of the channel, 5 um
+# clear of the banks, since the 242 of them need 329 um at every second track.
+if {$::env(NORTH_ROW_BANKS) == 4} {
+    set axi_low [expr {$core_bottom + $bank_height + 5}]
+    set axi_high [expr {$north_bottom - 5}]
+} else {
+    set axi_low [expr {$core_bottom + $bank_height + 10}]
+    set axi_high [expr {$axi_low + 600}]
+}
 set_io_pin_constraint -pin_names [get_ports m_axi_*] -region left:$axi_low-$axi_high
 
 proc gap_region {left_x right_x} {

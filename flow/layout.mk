@@ -126,5 +126,5 @@ crossings_bad: $(L)/5_place.odb flow/crossings.tcl scripts/notch.tcl scripts/bre
 	grep -E '^crossings: fail: bank [0-9] reaches \S+ um into the notch$$' $(BAD)/crossings/bank_in_notch/crossings.log
 	$(call bad_copy,crossings,narrow_gap)
 	! LAYOUT_DIR=$(BAD)/crossings/narrow_gap $(LAYOUT_STAGE) flow/crossings.tcl > $(BAD)/crossings/narrow_gap/crossings.log 2>&1
-	grep -E '^crossings: fail: north row, east of bank 4: [0-9]+ nets on [0-9]+ derated tracks$$' $(BAD)/crossings/narrow_gap/crossings.log
+	grep -E '^crossings: fail: north row, east of bank [0-9]: [0-9]+ nets on [0-9]+ derated tracks$$' $(BAD)/crossings/narrow_gap/crossings.log
 	rm -f $(BAD)/crossings/*/5_place.odb $(BAD)/crossings/*/5_place.def

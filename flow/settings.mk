@@ -62,6 +62,9 @@ export NOTCH_WIDTH       = 0.35
 export NOTCH_HEIGHT      = 0.40
 export CORE_MARGIN       = 4.14
 export BANK_CHANNEL_MIN  = 60
+# Banks in the north row: three with bank 7 in the west arm at one lane, four at two
+# lanes, which leaves the north arm to the lanes (floorplan run record)
+export NORTH_ROW_BANKS   = $(if $(filter 1,$(LANES)),3,4)
 export SRAM_TOP_GRID     = 6.9
 export SRAM_TOP_LOW      = 0.8
 export SRAM_TOP_HIGH     = 1.5

@@ -40,9 +40,25 @@ switch $::env(FAULT) {
         $corner_bank setLocation $x [expr {$y + $steps * $grid}]
     }
     narrow_gap {
-        # Gap to the bank on its west down to 2 um
-        set west [[dict get $banks [expr {$corner_index - 1}]] getBBox]
-        $corner_bank setLocation [expr {$x - ([$box xMin] - [$west xMax]) + 2 * $dbu}] $y
+        # The north row packed west with 2 um gaps: its westmost bank stays and each bank
+        # east of it moves to 2 um from its neighbour, so the east end falls under the notch
+        set row {}
+        foreach index {4 5 6 7} {
+            set bank_box [[dict get $banks $index] getBBox]
+            if {[$bank_box yMin] < [$notch yMin]} {
+                lappend row [list $index [$bank_box xMin]]
+            }
+        }
+        set row [lmap entry [lsort -integer -index 1 $row] {lindex $entry 0}]
+        set edge [[[dict get $banks [lindex $row 0]] getBBox] xMax]
+        foreach index [lrange $row 1 end] {
+            set bank [dict get $banks $index]
+            lassign [$bank getLocation] bank_x bank_y
+            $bank setPlacementStatus PLACED
+            $bank setLocation [expr {$bank_x - ([[$bank getBBox] xMin] - $edge) + 2 * $dbu}] $bank_y
+            $bank setPlacementStatus FIRM
+            set edge [[$bank getBBox] xMax]
+        }
     }
     notch_raised {
         # Blockage and obstructions move up a row, the floorplan's figures stay

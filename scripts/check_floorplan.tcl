@@ -161,11 +161,14 @@ set status [catch {
         if {$index in {0 1 2 3} && [um [expr {[$box yMin] - [$die yMin]}]] > $::env(TAP_DISTANCE)} {
             fail "$name is not flush with the south edge"
         }
-        if {$index in {7 flag} && [um [expr {[$die yMax] - [$box yMax]}]] > $::env(TAP_DISTANCE)} {
+        # Bank 7 stands in the west arm beside the flag macro, or closes the north row
+        set north_edge [expr {$::env(NORTH_ROW_BANKS) == 3 ? {7 flag} : {flag}}]
+        if {$index in $north_edge && [um [expr {[$die yMax] - [$box yMax]}]] > $::env(TAP_DISTANCE)} {
             fail "$name is not flush with the north edge"
         }
     }
-    foreach {left right} {0 1 1 2 2 3 4 5 5 6} {
+    set row_pairs [expr {$::env(NORTH_ROW_BANKS) == 3 ? {0 1 1 2 2 3 4 5 5 6} : {0 1 1 2 2 3 7 4 4 5 5 6}}]
+    foreach {left right} $row_pairs {
         set gap [um [expr {[[[dict get $banks $right] getBBox] xMin] - [[[dict get $banks $left] getBBox] xMax]}]]
         if {$gap < $::env(BANK_CHANNEL_MIN) - 0.5} {
             fail [format "channel between banks %d and %d is %.1f um" $left $right $gap]
@@ -173,8 +176,12 @@ set status [catch {
     }
     set bank4 [[dict get $banks 4] getBBox]
     set bank0 [[dict get $banks 0] getBBox]
-    if {[$bank4 xMin] <= [$bank0 xMax]} {
+    set bank7 [[dict get $banks 7] getBBox]
+    if {$::env(NORTH_ROW_BANKS) == 3 && [$bank4 xMin] <= [$bank0 xMax]} {
         fail "the tile channel is closed at its west end"
+    }
+    if {$::env(NORTH_ROW_BANKS) == 4 && ([$bank7 yMin] != [$bank4 yMin] || [$bank7 xMax] > [$bank0 xMax])} {
+        fail "bank 7 does not close the north row over bank 0"
     }
 
     # Notch and halos
