@@ -275,9 +275,9 @@ check-sdc: views scripts/check_sdc.tcl
 		$(STA) -no_init -no_splash -exit scripts/check_sdc.tcl > $(VIEW_CHECKS)/check_sdc_bad.log 2>&1
 	grep '^check_sdc: func: FAIL' $(VIEW_CHECKS)/check_sdc_bad.log
 
-# Liberty models against flat timing of the routed block, at the slow and fast corners. The
+# Liberty models against flat timing of the routed block, at every corner. The
 # constraints are the functional mode's, which the models describe, less the port delays.
-TIMING_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TIMING_CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 TIMING_OPTIMISTIC := 0.010
 TIMING_PESSIMISTIC := 0.050
 CAPACITANCE_TOLERANCE := 0.05

@@ -87,7 +87,10 @@ export SCAN_APB_CHAIN    = 7
 
 # Placement
 export PLACE_DENSITY     = 0.65
-export PLACE_ROUTE_TARGET = 0.9
+# The placer swells cells where the routes it foresees pass this share of the tracks
+# left after the router's reserve: 90% at one lane; at two lanes 80% took the global
+# route's overflow from 22 to 9 gcell edges (floorplan run record of that grade).
+export PLACE_ROUTE_TARGET = $(if $(filter 1,$(LANES)),0.9,0.8)
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
