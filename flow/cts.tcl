@@ -65,8 +65,17 @@ detailed_placement
 # The SRAM clock pins are sinks of the core_clk tree like the registers, so bank 7 in
 # the far corner is balanced against the read registers beside it. A gate whose registers
 # lie in several clusters is copied for each, so that no gated branch has to span the L.
+# Given no list, the builder takes any buffer or inverter, and a third of release 1.0's
+# tree cells were buf and inv cells. Their rise and fall delays differ and drift apart
+# between corners, so a tree balanced at one corner skews at the other and narrows the
+# clock pulse branch by branch. The kit's clock buffers and inverters are balanced, at
+# about 25% more insertion delay (clock cells run record).
+set clock_cells {}
+foreach size {1 2 4 8 16} {
+    lappend clock_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
+}
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-    -root_buf $::env(CTS_ROOT_BUFFER) -clone_clock_gates -apply_ndr none
+    -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $clock_cells -clone_clock_gates -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $::env(LAYOUT_DIR)/6_cts_skew.rpt
