@@ -1,6 +1,7 @@
 # Clock trees for core_clk and apb_clk, then setup and hold repair at both corners
 
 source flow/corners.tcl
+source flow/clock_tree.tcl
 read_db $::env(LAYOUT_DIR)/5_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -113,6 +114,23 @@ foreach clock {core_clk apb_clk} {
         [[$root getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $trunk]]
 }
 
+# Tree kept as built
+# Repair could size a tree cell into a plain buffer or inverter of the same function,
+# and the router cures antennas on long clock nets with buf_1 load gates (three in release
+# 1.0). Tree cells and clock nets are marked dont_touch, which stays in the database. The
+# clock gates are left for repair to size.
+foreach clock {core_clk apb_clk} {
+    lassign [clock_tree $clock] cells nets
+    foreach inst $cells {
+        if {![string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+}
+
 # Timing after the tree
 # Port delays follow the tree only once the SDC is read again with the tree marked built.
 set ::clock_tree_built 1
@@ -163,5 +181,6 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
+check_clock_tree cts
 write_db $::env(LAYOUT_DIR)/6_cts.odb
 write_def $::env(LAYOUT_DIR)/6_cts.def

@@ -2,6 +2,7 @@
 # while setup, hold, slew or load still miss and a round still gains
 
 source flow/corners.tcl
+source flow/clock_tree.tcl
 read_db $::env(LAYOUT_DIR)/8_route.odb
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
@@ -71,6 +72,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean] && $gain > 0.
 
     # Rerouted long nets can break the antenna rules again.
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    repair_clock_antennas
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(LAYOUT_DIR)/9_eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 0
     global_connect
@@ -87,5 +89,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
     -digits 3 -corner slow > $::env(LAYOUT_DIR)/9_eco_paths.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 -corner fast >> $::env(LAYOUT_DIR)/9_eco_paths.rpt
 
+check_clock_tree eco
 write_db $::env(LAYOUT_DIR)/9_eco.odb
 write_def $::env(LAYOUT_DIR)/9_eco.def

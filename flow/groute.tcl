@@ -1,6 +1,7 @@
 # Global routing on met1 to met4, repair on routed estimates at both corners, antenna repair
 
 source flow/corners.tcl
+source flow/clock_tree.tcl
 read_db $::env(LAYOUT_DIR)/6_cts.odb
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
@@ -51,6 +52,7 @@ global_route -end_incremental
 # Antennas
 # The SRAM input pins carry a gate area in the kit's LEF copies, so nets into them count too.
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+repair_clock_antennas
 check_placement -verbose
 check_antennas -report_file $::env(LAYOUT_DIR)/7_groute_antennas.rpt
 global_connect
@@ -68,6 +70,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
     -digits 3 > $::env(LAYOUT_DIR)/7_groute_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast >> $::env(LAYOUT_DIR)/7_groute_paths.rpt
 
+check_clock_tree groute
 write_guides $::env(LAYOUT_DIR)/7_groute.guide
 write_db $::env(LAYOUT_DIR)/7_groute.odb
 write_def $::env(LAYOUT_DIR)/7_groute.def
