@@ -21,9 +21,11 @@ proc drives_clock {inst} {
     return [regexp {__(clkbuf|clkinv|clkinvlp|buf|bufbuf|inv|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|sdlclkp|dlclkp)_[0-9]+$} $master]
 }
 
+set kinds {}
 foreach clock {core_clk apb_clk} {
     set buffers 0
     set gates 0
+    set masters [dict create]
     set sinks {}
     set levels {}
     set pending [list [list [[$block findBTerm $clock] getNet] 0]]
@@ -39,6 +41,7 @@ foreach clock {core_clk apb_clk} {
                 continue
             }
             if {[drives_clock $inst]} {
+                dict incr masters [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
                 if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
                     incr gates
                 } else {
@@ -73,7 +76,13 @@ foreach clock {core_clk apb_clk} {
     puts $stream [format "%-8s %-8s %7d %9.3f %9.3f %9.3f %8.3f %3d-%-3d %7d %7d" $clock $corner [llength $sinks] \
         $low $high $mean [expr {$high - $low}] [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] \
         $buffers $gates]
+    set line "$clock cells:"
+    foreach master [lsort -dictionary [dict keys $masters]] {
+        append line " $master [dict get $masters $master]"
+    }
+    lappend kinds $line
 }
+puts $stream [join $kinds \n]
 
 # Power
 # The clock group of the power report: tree cells and clock nets, at the clocks' own toggle rates.
