@@ -105,6 +105,14 @@ run's own record gives its details.
      - 66
      - 0
      - 621,574
+   * - trial layouts of the clock cells run record (``build/layout_dev``), RTL 8df9cf5, cc2 by flow a1d04ac
+     - GDS (cc2), sign-off of slack, clocks and electrical only
+     - 1.014 (shift 3.404)
+     - 0
+     - 0.098
+     - 66
+     - not run
+     - not judged
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -115,5 +123,6 @@ the functional mode unless a figure names shift. Overflow is the global
 router's, in tracks over its adjusted capacity after repair, and the DRC count
 is that of the kit's deck on the GDS (the router's checker found none in any
 run). Area is sign-off's cell area, without fill, taps and macros. The route
-run record gives the details of runs 1 to 6, and the closure run record those
-of the trial layouts and run 7.
+run record gives the details of runs 1 to 6, the closure run record those
+of its trial layouts and run 7, and the clock cells run record those of its
+own trials.
