@@ -1,6 +1,7 @@
 # Clock trees for core_clk and apb_clk, then setup and hold repair at both corners
 
 source flow/corners.tcl
+source flow/clock_tree.tcl
 read_db $::env(LAYOUT_DIR)/5_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -65,8 +66,17 @@ detailed_placement
 # The SRAM clock pins are sinks of the core_clk tree like the registers, so bank 7 in
 # the far corner is balanced against the read registers beside it. A gate whose registers
 # lie in several clusters is copied for each, so that no gated branch has to span the L.
+# Given no list, the builder takes any buffer or inverter, and a third of release 1.0's
+# tree cells were buf and inv cells. Their rise and fall delays differ and drift apart
+# between corners, so a tree balanced at one corner skews at the other and narrows the
+# clock pulse branch by branch. The kit's clock buffers and inverters are balanced, at
+# about 25% more insertion delay (clock cells run record).
+set clock_cells {}
+foreach size {1 2 4 8 16} {
+    lappend clock_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
+}
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-    -root_buf $::env(CTS_ROOT_BUFFER) -clone_clock_gates -apply_ndr none
+    -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $clock_cells -clone_clock_gates -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $::env(LAYOUT_DIR)/6_cts_skew.rpt
@@ -102,6 +112,23 @@ foreach clock {core_clk apb_clk} {
     lassign [$root getLocation] x y
     puts [format "cts: %s root %s (%s) at %.1f %.1f, trunk of %d nets" $clock [$root getName] \
         [[$root getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $trunk]]
+}
+
+# Tree kept as built
+# Repair could size a tree cell into a plain buffer or inverter of the same function,
+# and the router cures antennas on long clock nets with buf_1 load gates (three in release
+# 1.0). Tree cells and clock nets are marked dont_touch, which stays in the database. The
+# clock gates are left for repair to size.
+foreach clock {core_clk apb_clk} {
+    lassign [clock_tree $clock] cells nets
+    foreach inst $cells {
+        if {![string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
 }
 
 # Timing after the tree
@@ -154,5 +181,6 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
+check_clock_tree cts
 write_db $::env(LAYOUT_DIR)/6_cts.odb
 write_def $::env(LAYOUT_DIR)/6_cts.def
