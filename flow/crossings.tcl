@@ -45,12 +45,17 @@ if {[llength $north_row] < 3} {
 set north_west [lindex $north_row 0]
 set north_bottom [tcl::mathfunc::min {*}[lmap index $north_row {edge $index yMin}]]
 set north_top [tcl::mathfunc::max {*}[lmap index $north_row {edge $index yMax}]]
+set north_middle [expr {($north_bottom + $north_top) / 2}]
+set north_west_edge [edge $north_west xMin]
+set north_east_edge [edge [lindex $north_row end] xMax]
 
 # Crossing nets
 # A net crosses the south row when it has pins on both sides of the line of the banks'
 # top edges, and the north row when it has pins south of the row and north of it. Each
 # pin is taken at its own shapes, so a macro pin counts on the side of the edge it sits
-# on, and cells in the gaps of the north row count on neither side.
+# on. A cell in a gap of the north row counts on its side of the row's middle line, so a
+# net buffered through the gap is counted once, on the part that passes the line; cells
+# beside the row's open ends count on neither side.
 set north_cross 0
 set north_gap_only 0
 set corner 0
@@ -66,6 +71,7 @@ foreach net [$block getNets] {
     set above_north {}
     foreach box $boxes {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[$box yMax] >= $south_top} {
             incr above_south
         } else {
@@ -75,6 +81,8 @@ foreach net [$block getNets] {
             lappend below_north $x
         } elseif {[$box yMax] >= $north_top} {
             lappend above_north $x
+        } elseif {$x > $north_west_edge && $x < $north_east_edge} {
+            lappend [expr {$y < $north_middle ? "below_north" : "above_north"}] $x
         }
     }
     if {$below_south && $above_south} {

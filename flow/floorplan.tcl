@@ -192,11 +192,14 @@ foreach inst [list {*}[dict values $banks] $flag_macro] {
 
 # Notch keep-out
 # Rows in the notch are cut back to its west edge, and every layer gets a blockage there.
+# So is the row just under the notch: its top rail lies on the notch's edge, where the
+# grid does not reach, and at two lanes its cells in gap 5|6 were left without ground.
 set notch_box [list [expr {round($notch_left * $dbu)}] [expr {round($notch_bottom * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+set row_pitch [expr {round($row_height * $dbu)}]
 foreach row [$block getRows] {
     set origin [$row getOrigin]
-    if {[lindex $origin 1] < [lindex $notch_box 1]} {
+    if {[lindex $origin 1] + $row_pitch < [lindex $notch_box 1]} {
         continue
     }
     set sites [expr {int(([lindex $notch_box 0] - [lindex $origin 0]) / [$row getSpacing])}]
