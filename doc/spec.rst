@@ -93,8 +93,8 @@ cycles on average.
 Lane count
 ----------
 
-The block has one lane (LANES = 1, the default of gansu_fec). The synthesis
-run record built the design at one, two and three lanes from the same RTL:
+The synthesis run record built the design at one, two and three lanes from
+the same RTL, before the RTL was frozen:
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +121,35 @@ run record built the design at one, two and three lanes from the same RTL:
      - 901,521
 
 A lane costs about 18,700 cells and the rest of the block about 25,000, half
-of it in the syndrome unit's accumulators. The plan sized the block at about
-38,000 cells. One lane comes nearest (14% over), while two lanes would be 70%
-over, so we build one. A row then takes 512 cycles, a stripe 8192, and a
-1024-row frame about 6.6 ms at 80 MHz. The 3.5 ms frame time of the sign-off
-goals is set for two lanes and does not apply to this build.
+of it in the syndrome unit's accumulators. The plan estimated the block at
+about 38,000 cells, which one lane comes nearest (14% over). The block is
+therefore built in two grades from the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - LANES
+     - cells at synthesis
+     - cycles a row
+     - 1024-row frame at 80 MHz
+   * - gansu_fec
+     - 1
+     - 43,717 (release 1.0)
+     - 512
+     - about 6.6 ms
+   * - gansu_fec_lanes2
+     - 2
+     - 63,654
+     - 256
+     - about 3.3 ms
+
+The two-lane figure is the measured size of that grade (synthesis run record,
+section Two-lane grade) and replaces the 38,000-cell estimate as its planned
+size. The lane count of a grade comes from the macro GANSU_FEC_LANES, which
+sets the default of LANES. Only the two-lane design file defines it, so the
+bench and sign-off instantiate gansu_fec without a parameter override, and
+the one-lane netlist is byte for byte that of release 1.0.
 
 Memories
 --------
@@ -984,3 +1008,104 @@ registers (the clock tree stage reports each macro's arrival against them).
    * - largest register lead over its macro, at the clock tree stage (ps)
      - 78 (120)
      -
+
+Two-lane grade
+~~~~~~~~~~~~~~
+
+The two-lane grade keeps the outline rule, the south bank row, the pins and
+the grid of the one-lane block. Its outline follows from its own synthesized
+area, A = 691,173 um2 (2,420,146 um2 with the macros, synthesis run record,
+section Two-lane grade):
+
+.. code-block:: none
+
+   L      = 1,728,974 + 507,600 + 691,173 / 0.45 = 3,772,514 um2
+   box    = L / 0.86 = 4,386,644 um2
+   height = sqrt(box / 1.2) = 1,911.9 um, width = 2,294.3 um
+
+On the grids this gives a die of 2,294.48 x 1,916.30 um (aspect 1.197) and a
+notch from (1,491.32, 1,147.84) um to the north-east corner, 803.16 x
+768.46 um. The L covers 3,779,716 um2, 0.2% over the rule. The outline is
+fixed from here on, like the one-lane block's.
+
+The second lane adds about 213,000 um2 of cells at synthesis (19,000
+cells), whose connections to the rest are narrow: each lane takes a syndrome
+byte a cycle from the syndrome unit, reads flag bytes through the flag store
+and hands (column, value) pairs to the tile, about 40 nets a lane with its
+control. Everything wide stays between the banks, the syndrome unit and the
+mover. So the lanes get an area of their own and the tile channel keeps its
+tracks for the tile:
+
+.. code-block:: none
+
+   +--------------+---------------------------+
+   | flag macro   |                           |
+   |              |   lanes                   |               notch
+   |--------------+                           |
+   |                                          |
+   +------------+  +------------+  +--------------+  +-------------+
+   | bank 7     |  | bank 4     |  | bank 5       |  | bank 6      |
+   +------------+  +------------+  +--------------+  +-------------+
+  AXI  mover      tile channel: tile, syndrome unit, frame control    |
+   +------------+  +------------+  +--------------+  +-------------+
+   | bank 0     |  | bank 1     |  | bank 2       |  | bank 3      |
+   +------------+--+------------+--+--------------+--+-------------+
+                 APB      clocks, resets, irq      scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+   * - banks 0 to 3
+     - as in the one-lane block, on the core bottom at x = 4.14, 606.28, 1,208.42 and 1,810.56 um
+     - MX
+   * - banks 7, 4, 5 and 6
+     - north row over banks 0 to 3, in that order, top edge 1,146.55 um (1.29 um under the notch)
+     - R0
+   * - flag macro
+     - north-west corner, flush with the west and north core edges (lower left at 4.14, 1,465.70 um)
+     - R0
+
+The tile channel is 340.67 um high and closed at its west end by bank 7, so
+the AXI pins take its whole mouth on the west edge, 5 um clear of either
+bank (413.38 to 744.05 um), which the 242 pins need at every second met3
+track. The north arm above the north row is 735 um high inside the halos and
+holds the lanes beside the flag macro. It offers 862,758 um2 of rows less the
+flag macro's halo, which the two lanes (426,400 um2 at synthesis) fill to 49%
+before scan and buffering. No region holds them there: the placer puts them
+there by their connections. On the placed design of the two-lane grade 90%
+of the lanes' 475,059 um2 of cells stand in the north arm and 10% in the tile
+channel, and the arm is 56% full. A placement region for the lanes was tried
+and dropped, because the placer then could not place the buffers that repair
+and the clock tree add beside the lanes (floorplan run record of that grade).
+
+With the one-lane arrangement (north row of three banks, bank 7 and the flag
+macro in the west arm) the placer spread one lane along the tile channel and
+the global route overflowed there by 560 tracks on 529 gcell edges (floorplan
+run record of the two-lane grade). The crossing count of the chosen
+arrangement, on its placed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets
+     - opening
+     - derated tracks
+   * - north row
+     - 39
+     - gaps 7|4 and 4|5, 244.7 um (gap 5|6 ends under the notch)
+     - 583
+   * - inside corner
+     - 6
+     - gaps 7|4 and 4|5
+     - 583
+   * - south row
+     - 588
+     - three gaps, 367.1 um
+     - 875
+
+The scan chains are balanced over the larger flop count: seven core_clk chains
+of 2,271 or 2,272 flops and the apb_clk chain of 253.

@@ -264,3 +264,79 @@ and the synthesis timer's worst slack at the slow corner is +0.41 ns with no
 negative endpoint. ``make equiv`` proved the netlist equal to the RTL. The
 outline in ``flow/settings.mk`` follows from this area by the 45% rule and is
 fixed from here on.
+
+Two-lane grade
+--------------
+
+The two-lane grade (``make synth GRADE=gansu_fec_lanes2``) was synthesized
+from the frozen RTL with LANES = 2 at commit dcecf41, at the slow corner with
+the functional constraints, as for the one-lane block. In the same run the
+one-lane netlist came out byte for byte equal to release 1.0's, so the macro
+that sets the lane count changed nothing at one lane.
+
+.. list-table:: Cells by unit (``build/synth/lanes2/units.tsv``)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - of which buffers and ties
+   * - u_regs
+     - 701
+     - 8
+   * - u_frame_ctrl
+     - 1,140
+     - 8
+   * - u_mover
+     - 4,026
+     - 86
+   * - u_tile
+     - 5,611
+     - 133
+   * - u_flags
+     - 772
+     - 7
+   * - u_syndrome
+     - 12,846
+     - 209
+   * - lane[0].u_lane
+     - 19,229
+     - 112
+   * - lane[1].u_lane
+     - 19,253
+     - 134
+   * - top
+     - 76
+     - 39
+   * - total
+     - 63,654
+     - 736
+
+.. list-table:: Totals
+   :header-rows: 1
+
+   * - figure
+     - two-lane grade
+   * - cells, with the nine macros
+     - 63,663
+   * - registers
+     - 16,152
+   * - area with macros (um2)
+     - 2,420,146
+   * - standard-cell area (um2)
+     - 691,173 (less 1,728,974 of macros)
+   * - worst slack, synthesis timer (ns)
+     - +0.22, no negative endpoint
+
+The deepest paths are inside the lanes' Berlekamp-Massey units, from the
+discrepancy register (delta_q) through a GF(256) multiply into the B
+registers, with +0.22 ns, then AXI write data from m_axi_wready (+0.88 ns)
+and a correction write into a bank's port address register (+0.99 ns). Every
+lane path has the same depth as at one lane, so the second lane adds cells
+and no new critical path.
+
+The 63,654 cells are 67% over the plan's estimate of 38,000 and within the
+locked ceiling of 76,000. The specification now gives this measured figure as
+the grade's planned size. ``make equiv GRADE=gansu_fec_lanes2`` proved the
+netlist equal to the RTL at LANES = 2. The outline of the grade follows from
+the 691,173 um2 by the 45% rule (specification, section Two-lane grade) and
+is fixed from here on.
