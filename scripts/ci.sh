@@ -54,6 +54,18 @@ step check_placed make check-placed
 step placed_equivalence make equiv-placed
 step placed_early make early-placed
 
+# Two-lane grade: sign-off's lock, design and bench checks, the bench-side tile checks,
+# and the flow through placement with its gates, equivalence proofs and early check
+two=GRADE=gansu_fec_lanes2
+step lanes2_bench make bench $two
+step lanes2_bench_tile make bench-tile $two
+step lanes2_synthesis_equivalence make equiv $two
+step lanes2_placement make place $two
+step lanes2_check_floorplan make check_floorplan $two
+step lanes2_check_placed make check-placed $two
+step lanes2_placed_equivalence make equiv-placed $two
+step lanes2_placed_early make early-placed $two
+
 echo
 cat "$summary"
 echo "known misses: $known"
