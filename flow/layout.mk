@@ -24,9 +24,9 @@ define run_stage
 endef
 
 .PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
-	final_picture check_floorplan crossings check_floorplan_bad crossings_bad
+	final_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
 
-layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad
+layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
 finish: gds final_picture
 
 floorplan: $(L)/1_floorplan.odb
@@ -43,7 +43,7 @@ gds: $(L)/10_final.gds
 picture: $(L)/layout.png
 final_picture: $(L)/final.png
 
-$(L)/1_floorplan.odb: flow/floorplan.tcl flow/settings.mk $(NETLIST)
+$(L)/1_floorplan.odb: flow/floorplan.tcl flow/reset_bypass.tcl flow/settings.mk $(NETLIST)
 	$(call run_stage,1_floorplan,floorplan.tcl)
 
 $(L)/2_scan_swap.odb: flow/scan_swap.tcl $(L)/1_floorplan.odb
@@ -119,6 +119,12 @@ check_floorplan_bad: $(L)/5_place.odb scripts/check_floorplan.tcl scripts/notch.
 		> $(BAD)/check_floorplan/notch_raised/check_floorplan.log 2>&1
 	grep -E '^check_floorplan: fail: notch_bottom is \S+ um in the database' $(BAD)/check_floorplan/notch_raised/check_floorplan.log
 	rm -f $(BAD)/check_floorplan/*/5_place.odb $(BAD)/check_floorplan/*/5_place.def
+
+# The reset bypass step must stop on a netlist in which a reset port reaches another gate.
+reset_bypass_bad: flow/reset_bypass.tcl scripts/break_reset_bypass.tcl $(NETLIST)
+	@mkdir -p $(BAD)/reset_bypass
+	! $(LAYOUT_STAGE) scripts/break_reset_bypass.tcl > $(BAD)/reset_bypass/break.log 2>&1
+	grep -F 'reset_bypass: apb_rst_n reaches reset_bypass_fault' $(BAD)/reset_bypass/break.log
 
 crossings_bad: $(L)/5_place.odb flow/crossings.tcl scripts/notch.tcl scripts/break_floorplan.tcl
 	$(call bad_copy,crossings,bank_in_notch)
