@@ -152,9 +152,11 @@ bench-tile:
 	$(BENCH_RUNNER) --listed $(BENCH_SIM) --out $(GRADE_DIR)/bench_tile/simulator || status=1; \
 	exit $$status
 
-# Runs too long for the listed ones, in the simulator (run record Long bench runs and tile checks)
+# Runs too long for the listed ones, in the simulator (run record Long bench runs and tile checks),
+# told the grade's lane count where it is not one
 bench-long:
-	$(BENCH_RUNNER) --runs tests/long/runs.txt $(BENCH_SIM) --out $(GRADE_DIR)/bench_long
+	$(BENCH_RUNNER) --runs tests/long/runs.txt $(if $(filter-out 1,$(LANES)),--append +lanes=$(LANES)) $(BENCH_SIM) \
+		--out $(GRADE_DIR)/bench_long
 
 # Continuous integration: each step in scripts/ci.sh, known misses listed in the pending files
 ci:

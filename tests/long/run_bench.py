@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--require", action="append", default=[], help="line that every passing log holds")
     parser.add_argument("--design", default="design.json",
                         help="design file of the grade; its defines reach Verilator, and the simulator command carries its own")
+    parser.add_argument("--append", default="", help="plusargs added to every run, such as the grade's +lanes")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--period-ns", type=float, default=12.5)
     args = parser.parse_args()
@@ -77,6 +78,8 @@ def main():
     rtl = [re.sub(r"^rtl/", args.rtl_dir.rstrip("/") + "/", name) for name in design["files"]]
     files = sorted(glob.glob("tb/models/*.v")) + rtl + args.bench_file + design["bench"]["files"]
     runs = design["bench"]["plusargs"] if args.listed else read_runs(args.runs)
+    if args.append:
+        runs = [" ".join([run] + [extra for extra in args.append.split() if extra not in run.split()]) for run in runs]
     if not runs:
         print("no runs to make")
         return 1
