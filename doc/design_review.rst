@@ -1,8 +1,9 @@
 Gansu-FEC design review
 =======================
 
-Two reviews of the plan found the faults below, and every fix is now in the
-design. For each fault we give the failing case, the fix (or why there is none) and what
+Two reviews of the plan and one of the two-lane grade's floorplan found the
+faults below, and every fix is now in the design unless the row says
+otherwise. For each fault we give the failing case, the fix (or why there is none) and what
 covers it in the repository today. Bench runs are named by their plusargs,
 checks of the reference model's self-test (``python3 -m model.selftest``) by
 name, and unit tests by their folder under ``tests/unit`` and the row or
@@ -137,3 +138,36 @@ Second review
      - serious
      - A stripe with a read error is not written back.
      - ``+test=apb_reset +seed=5`` (SLVERR on a data read of stripe 7: no write-back of that stripe, frame checked byte for byte). Self-test ``frame_axi_errors``. A flag read error in the last stripe passes in ``+test=case +case=axi_last_flag_error`` of ``make bench-long``: stripe 15 is not written back, the frame is checked byte for byte, and done follows within one stripe period of the last write response. A flag read error in stripe 9 runs in ``+test=more_cases``. Neither is a listed run.
+
+Review of the two-lane floorplan
+--------------------------------
+
+The two-lane grade's floorplan (specification, section Two-lane grade)
+changes the layout of the architecture, so it was reviewed the same way,
+from the requirements and the floorplan part of the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan gave the second lane about 100,000 um2, where the grades' synthesized areas give 213,190 um2 (691,173 - 477,983). The two lanes then fill the north arm's 862,758 um2 to 49% at synthesis, not 23%, and nothing holds them there, so part of a lane can be placed in the tile channel, the failure the arrangement was chosen to avoid.
+     - serious
+     - The specification gives the measured areas. A region that fences the lanes was tried and dropped, because the placer then could not place the lanes' repair buffers (floorplan run record of the two-lane grade). The outline stays by the 45% rule. The placed share of each lane in the north arm is measured instead.
+     - Floorplan run record of the two-lane grade, sections Lane region and Placed figures: 90% of the lanes' cells in the north arm, the arm 56% full. The global route's remaining overflow (15 gcell edges, one track each) stands open there.
+   * - L2
+     - The crossing count took cells in the north row's gaps on neither side, and at two lanes the gaps hold 62 um of rows, so a net buffered through a gap was not counted: 39 nets were counted where the interfaces need at least about 110.
+     - minor
+     - ``flow/crossings.tcl`` counts a cell in a gap on its side of the row's middle line.
+     - ``make crossings``: 196 nets on 583 derated tracks at two lanes (126 at one lane, where the gaps hold no rows), in the floorplan run record of the two-lane grade.
+   * - L3
+     - The unchanged grid was not re-derived: the north arm's straps, fed at the west end only, run 1,485.6 um against 1,388.5 um and carry both lanes, so the one-lane hand figure of 0.45% scales past the 0.5% that the integration notes give the block.
+     - minor
+     - Sign-off's static IR check on the two-lane layout, fed at its own strap ends (``signoff/power_sources_lanes2.toml``).
+     - Sign-off's IR check on the released two-lane layout (integration notes, section Two-lane grade).
+
