@@ -24,6 +24,8 @@ foreach layer {met1 met2 met3 met4} {
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
     -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET)
 
+source flow/reset_ports.tcl
+
 # Repair
 # scan_en is held at 0 by case analysis in the functional SDC, which would leave its
 # thousands of loads unbuffered: -case_ports has it buffered like any other net.

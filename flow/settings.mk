@@ -89,6 +89,18 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
+# Reset distribution
+# A strong receiver at each reset port and a repeater every 200 um over the rows up to the
+# synchronizers. At one lane the port wires cross their channels on met4 with 5 um free
+# on either side (reset network run record).
+export RESET_PORTS       = core_rst_n apb_rst_n scan_mode
+export RESET_PORT_BUFFER = sky130_fd_sc_hd__buf_16
+export RESET_PORT_LAYER  = met4
+export RESET_PORT_SPACING = 5.0
+export RESET_INPUT_BUFFER = sky130_fd_sc_hd__buf_8
+export RESET_INPUT_STEP  = 200
+export RESET_INPUT_SPACING = met1:met4 *2
+
 # Global routing
 export GRT_ADJUST_MET1   = 0.45
 export GRT_ADJUST_MET2   = 0.35
