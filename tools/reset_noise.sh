@@ -1,0 +1,36 @@
+#!/bin/bash
+# Reset noise check on LAYOUT_DIR: passes when the router flags no net ahead of a set or reset pin
+# and the repair it runs in changes nothing. Writes LAYOUT_DIR/reset_noise.log.
+
+set -u
+layout=${1:?usage: reset_noise.sh LAYOUT_DIR}
+log=$layout/reset_noise.log
+
+for file in 9_eco.odb 9_eco_slow.spef 9_eco_fast.spef; do
+    if [ ! -f "$layout/$file" ]; then
+        echo "reset noise: FAIL, $layout/$file missing"
+        exit 1
+    fi
+done
+
+if ! LAYOUT_DIR=$layout ${LAYPNR:-laypnr} -exit tools/reset_noise.tcl > "$log" 2>&1; then
+    tail -20 "$log"
+    echo "reset noise: FAIL, the check did not run"
+    exit 1
+fi
+changed=$(sed -n 's/^reset noise: \([0-9]*\) cells changed by the repair$/\1/p' "$log")
+if [ -z "$changed" ]; then
+    echo "reset noise: FAIL, the check did not finish"
+    exit 1
+fi
+
+grep 'RSZ-997' "$log"
+if grep -q 'RSZ-9971' "$log"; then
+    echo "reset noise: FAIL, nets ahead of set or reset pins can be flipped"
+    exit 1
+fi
+if [ "$changed" -ne 0 ]; then
+    echo "reset noise: FAIL, the repair changed $changed cells, so the layout is not what was judged"
+    exit 1
+fi
+echo "reset noise: PASS"
