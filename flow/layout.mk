@@ -24,7 +24,7 @@ define run_stage
 endef
 
 .PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
-	final_picture check_floorplan crossings
+	final_picture check_floorplan crossings reset_noise
 
 layout: groute picture check_floorplan crossings
 finish: gds final_picture
@@ -98,3 +98,7 @@ crossings: $(L)/crossings.rpt
 
 $(L)/crossings.rpt: flow/crossings.tcl $(L)/5_place.odb
 	$(LAYOUT_STAGE) flow/crossings.tcl > $(L)/crossings.log 2>&1 || { tail -20 $(L)/crossings.log; exit 1; }
+
+# Nets ahead of set or reset pins that switching neighbours could flip, on the extracted wires
+reset_noise: $(L)/9_eco.odb
+	$(RESET_NOISE_CHECK) $(L)
