@@ -105,6 +105,15 @@ run's own record gives its details.
      - 66
      - 0
      - 621,574
+   * - trial layouts of the reset network run record (``build/layout_dev/r*``
+       at one lane on run 7's floorplan, ``l2*`` at two lanes), RTL 8df9cf5
+     - r18 to GDS with sign-off of slack and electrical, l2fix5 to GDS
+     - 1.652 (shift 3.881), l2fix5 1.779 at the ECO stage
+     - 0
+     - 0.109, l2fix5 0.116 at the ECO stage
+     - 50 after the first route (l2fix5 20)
+     - not run
+     - not judged
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -115,5 +124,6 @@ the functional mode unless a figure names shift. Overflow is the global
 router's, in tracks over its adjusted capacity after repair, and the DRC count
 is that of the kit's deck on the GDS (the router's checker found none in any
 run). Area is sign-off's cell area, without fill, taps and macros. The route
-run record gives the details of runs 1 to 6, and the closure run record those
-of the trial layouts and run 7.
+run record gives the details of runs 1 to 6, the closure run record those of
+its trial layouts and run 7, and the reset network run record those of its
+trials.
