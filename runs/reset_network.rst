@@ -195,6 +195,12 @@ the recovery slack of the reset trees went from 3.816 to 3.651 ns. The trees beh
 the synchronizers are unchanged in kind (507 nets against 514, longest 536 um
 against 538).
 
+The checks that CI makes on the placement pass on r18: the floorplan and placed
+checks, the equivalence of the placed netlist with the RTL (the new cells are
+buffers) and sign-off's early checks on the placed DEF (lock, placement,
+exceptions, constrained, sdc). The finished layout has no router marker, wiring
+fault or antenna violation.
+
 Sign-off's setup slack fell from 2.109 to 1.652 ns. Its worst path is not a
 reset path. It runs from the AXI ready inputs into the mover as in run 7, and
 in r18 the m_axi_awready port buffer became a dlygate4sd1_1 for hold. Earlier trials of nearly the same flow scattered from 1.59 to 2.33 ns
@@ -271,9 +277,9 @@ Tried and not kept
 Not checked
 -----------
 
-* The whole sign-off was not run on r18, only its slack and electrical checks.
-  The kit's DRC and LVS, the equivalence of the routed netlist and IR drop are
-  not checked on it.
+* The whole sign-off was not run on r18, only its slack and electrical checks
+  and the early checks on its placement. The kit's DRC and LVS, the
+  equivalence of the routed netlist and IR drop are not checked on it.
 * The two-lane trials have no sign-off, since this branch has no two-lane
   sign-off configuration. Their timing is the stage reports' and the ECO
   stage's, and their floorplan comes from the main line while the later stages
