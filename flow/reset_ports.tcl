@@ -6,8 +6,8 @@
 # crosses a bank (at two lanes) or a channel between banks (at one lane) no cell can
 # stand. Each port gets a strong buffer on the row nearest to its pin and repeaters every
 # RESET_INPUT_STEP along the shortest way over the rows to its loads. At one lane the
-# port wires still cross the 440 um channels beside other port wires and the clock: they
-# run on met4 alone with 5 um kept free on either side, since neighbours 2.5 um off on
+# port wires still cross the 440 um channels beside other port wires and the clock, so
+# they run on met4 alone with 5 um kept free on either side. Neighbours 2.5 um off on
 # met4 still put 22 fF onto scan_mode.
 
 set block [ord::get_db_block]
