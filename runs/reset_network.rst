@@ -209,11 +209,11 @@ on this path at the ECO stage.
 Two lanes
 ~~~~~~~~~
 
-Both trials start from stages 1 to 4 of ``/work/main/build/lanes2/layout``
-(the two-lane floorplan of the main line, netlist
-``build/synth/lanes2/gansu_fec.v``) and run this branch's stage scripts from
-placement with ``PLACE_ROUTE_TARGET=0.8``, the main line's setting for that
-grade. Trial l2base (``build/layout_dev/l2base``) is the release flow, and
+Both trials start from the floorplan, grid and scan stages (1 to 4) of the main
+line's two-lane layout, built from ``build/synth/lanes2/gansu_fec.v`` before the
+main line rebuilt the apb_rst_n bypass (it is still the AND-OR-invert of
+synthesis here). From placement on they run this branch's stage scripts with
+``PLACE_ROUTE_TARGET=0.8``, the main line's setting for that grade. Trial l2base (``build/layout_dev/l2base``) is the release flow, and
 l2fix5 (``build/layout_dev/l2fix5``) this one, taken to GDS.
 
 .. list-table:: Two lanes, l2base against l2fix5
