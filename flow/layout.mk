@@ -24,7 +24,7 @@ define run_stage
 endef
 
 .PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
-	final_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
+	final_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise
 
 layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
 finish: gds final_picture
@@ -55,7 +55,7 @@ $(L)/3_pdn.odb: flow/pdn.tcl $(L)/2_scan_swap.odb
 $(L)/4_scan_stitch.odb: flow/scan_stitch.tcl $(L)/3_pdn.odb
 	$(call run_stage,4_scan_stitch,scan_stitch.tcl)
 
-$(L)/5_place.odb: flow/place.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
+$(L)/5_place.odb: flow/place.tcl flow/reset_ports.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
 	$(call run_stage,5_place,place.tcl)
 
 $(L)/6_cts.odb: flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl $(L)/5_place.odb $(SDC_FILE)
@@ -134,3 +134,7 @@ crossings_bad: $(L)/5_place.odb flow/crossings.tcl scripts/notch.tcl scripts/bre
 	! LAYOUT_DIR=$(BAD)/crossings/narrow_gap $(LAYOUT_STAGE) flow/crossings.tcl > $(BAD)/crossings/narrow_gap/crossings.log 2>&1
 	grep -E '^crossings: fail: north row, east of bank [0-9]: [0-9]+ nets on [0-9]+ derated tracks$$' $(BAD)/crossings/narrow_gap/crossings.log
 	rm -f $(BAD)/crossings/*/5_place.odb $(BAD)/crossings/*/5_place.def
+
+# Nets ahead of set or reset pins that switching neighbours could flip, on the extracted wires
+reset_noise: $(L)/9_eco.odb
+	$(RESET_NOISE_CHECK) $(L)
