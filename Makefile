@@ -359,13 +359,12 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # Both are run, and either failing fails the target.
 # The project's own checks beside the sign-off run: clock slew, scan shift, unknown outputs,
 # floorplan and scan targets (with utilization after macros and halos), placed-design gate,
-# hand-off views, the feed points, the bench-side tile checks, the long runs and the lane range
-# hand-off views, the feed points, the bench-side tile checks and the long runs, for each
-# grade, and the lane range once. The grades run one after the other, since a whole sign-off
-# run takes most of the machine.
+# hand-off views, the feed points, the reset nets' noise, the bench-side tile checks and the
+# long runs, for each grade, and the lane range once. The grades run one after the other,
+# since a whole sign-off run takes most of the machine.
 GRADES := gansu_fec gansu_fec_lanes2
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
-	check-power-sources bench-tile bench-long
+	check-power-sources reset_noise bench-tile bench-long
 
 .PHONY: signoff-grade
 
