@@ -16,11 +16,11 @@ Clock trees
 
 Run 6 built both trees from stock settings: a skew bound of 150 ps, a slew aim
 of 200 ps at the slow corner and a clkbuf_16 root, with the clock gates kept
-where the placer left them and never copied. The tree stage reported::
-
-   [WARNING CTS-0927] core_clk reaches a clock gate or divider 1775.5 ps before its last register.
-   [INFO CTS-0911] The tree is balanced: 307 ps are kept back for what cells, legalizing and routing may add ...
-   [INFO CTS-0901]  Latency 3867.5 - 3947.6 ps, skew 80.1 ps, largest slew at a register 198.1 ps
+where the placer left them and never copied. The tree stage reported that
+core_clk reached a clock gate 1,775.5 ps before its last register, that it had
+kept back 307 ps for cells, legalizing and routing, and a latency of 3,867.5
+to 3,947.6 ps with 80.1 ps of skew and at most 198.1 ps of slew at a register.
+The router's own lines are in ``tools/logs/clock_tree_run6.txt``.
 
 Tracing the deepest branch showed two causes. The gates stood by their enable
 logic, up to 1.2 mm from their registers (the BM's omega gate 1,204 um, the

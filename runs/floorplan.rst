@@ -333,7 +333,10 @@ congestion on run 7, before repair (``7_groute.log``):
    met3            254166        112482           44.26%             1 /  0 / 26
    met4            200450         45847           22.87%             0 /  0 /  0
    Total           995257        398190           40.01%             2 /  0 / 55
-   [INFO GRT-9011] Tightest area (1214.4, 593.4) (1242.0, 621.0) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The router named the area from (1,214.4, 593.4) to (1,242.0, 621.0) um as the
+tightest, at 99% of what detailed routing can fill, with none of the die above
+100%.
 
 That is 55 tracks over on 55 gcell edges, all of them with free tracks left,
 and 66 over on 66 edges after repair (run 6: 67). The tightest area is in the

@@ -151,7 +151,10 @@ detailed router. Its final report in run 5 (the first route, before repair):
    met3            254166        107752           42.39%             1 /  0 / 56
    met4            200450         46598           23.25%             0 /  1 /  1
    Total           995302        387746           38.96%             4 /  2 / 136
-   [INFO GRT-9011] Tightest area (690.0, 552.0) (717.6, 579.6) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The router named the area from (690.0, 552.0) to (717.6, 579.6) um as the
+tightest, at 101% of what detailed routing can fill, with none of the die
+above 100%.
 
 After repair, 91 gcell edges were over by 95 tracks. Every overflow is
 against the adjusted capacity only ("all have free tracks"), and no gcell
