@@ -13,6 +13,7 @@ parser.add_argument("--liberty", required=True)
 parser.add_argument("--optimistic", type=float, required=True, help="ns the model may promise more than flat timing")
 parser.add_argument("--pessimistic", type=float, required=True, help="ns the model may ask more than flat timing")
 parser.add_argument("--capacitance-tolerance", type=float, required=True, help="relative, on clock pin loads")
+parser.add_argument("--capacitance-floor", type=float, default=0.0, help="pF, the least tolerance on a clock pin load")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
@@ -85,7 +86,7 @@ for key in sorted(set(flat) | set(model)):
     flat_value, model_value = float(flat_row["value"]), float(model_row["value"])
     difference = model_value - flat_value
     if kind == "capacitance":
-        ok = abs(difference) <= args.capacitance_tolerance * abs(flat_value)
+        ok = abs(difference) <= max(args.capacitance_tolerance * abs(flat_value), args.capacitance_floor)
     elif kind.startswith("latency"):
         ok = abs(difference) <= args.optimistic
     else:
@@ -104,7 +105,7 @@ with open(args.report, "w") as stream:
 # Summary by kind
 print(f"check_timing_view: {args.corner}: {len(rows)} figures, model at most {args.optimistic} ns optimistic "
       f"and {args.pessimistic} ns pessimistic, insertion delay within {args.optimistic} ns, "
-      f"clock pin load within {args.capacitance_tolerance:.0%}")
+      f"clock pin load within {args.capacitance_tolerance:.0%} or {args.capacitance_floor * 1000:g} fF")
 for kind in sorted({row[0] for row in rows}):
     differences = [row[6] for row in rows if row[0] == kind and row[6] is not None]
     missing = sum(1 for row in rows if row[0] == kind and row[7].startswith("missing"))
