@@ -634,6 +634,101 @@ and its sign-off read, when the release step still edited them in place. A
 top that places these macros meets the same two limits and may need the same
 copies.
 
+Two-lane grade
+--------------
+
+gansu_fec_lanes2 is the same block with two decoder lanes: a row every 256
+cycles and a 1024-row frame in about 3.3 ms. It has the same ports, registers,
+constraints, clocks, resets, scan ports, supply and notch rule as the
+one-lane block, and its own layout, sign-off and views, made with
+``GRADE=gansu_fec_lanes2`` into ``build/lanes2``. The top integrates one
+grade or the other, never both, since the module is gansu_fec in either. The
+figures below come from two-lane layout run 1 and its whole sign-off run with
+``--record`` (SIGNOFF PASS, 29 checks passed, five not applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one lane
+     - two lanes
+   * - LEF SIZE (um)
+     - 2,145.44 x 1,785.74
+     - 2,294.48 x 1,916.30
+   * - notch, from (x, y) to the north-east corner (um)
+     - (1,394.26, 1,068.96)
+     - (1,491.32, 1,147.84)
+   * - AXI pins, west edge, met3 (y in um)
+     - 418.38 to 1,018.38
+     - 413.38 to 744.05
+   * - south gaps for the other pins (x in um)
+     - 483.92 to 556.60, 1,036.38 to 1,109.06, 1,588.84 to 1,661.52
+     - 483.92 to 606.28, 1,086.06 to 1,208.42, 1,688.20 to 1,810.56
+   * - registers, chains
+     - 10,942; seven of 1,527 and one of 253
+     - 16,152; seven of 2,271 or 2,272 and one of 253
+   * - longest chain load at 20 MHz
+     - 76.35 us
+     - 113.6 us
+
+The pins keep their edges and their groups: AXI on the west edge, which at
+two lanes is the whole mouth of the tile channel between banks 0 and 7, and
+APB, irq_done, clocks, resets and scan in the three gaps of the south bank
+row in the same order as at one lane. The abstract is drawn the same way, the
+L obstructed and the notch open.
+
+The clock pins' loads and insertion delays, from the two-lane Liberty models
+at the rising edge with zero transition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - core_clk, insertion delay
+     - 3.26 to 3.58 ns
+     - 1.80 to 1.97 ns
+     - 1.21 to 1.33 ns
+   * - core_clk, load
+     - 15.8 fF
+     - 15.2 fF
+     - 14.9 fF
+   * - apb_clk, insertion delay
+     - 0.84 to 0.85 ns
+     - 0.48 to 0.50 ns
+     - 0.33 to 0.35 ns
+   * - apb_clk, load
+     - 56.8 fF
+     - 52.1 fF
+     - 49.4 fF
+
+core_clk has 15,917 sinks. With the sign-off's buf_4 at the pin and the
+block's derates its tree reaches them in 3.53 to 3.87 ns at ss and 1.30 to
+1.44 ns at ff, with 337 and 134 ps of skew (clock tree report on the
+extracted layout); sign-off's figure for the skew between port registers is
+149 ps. The top balances against these delays as for the one-lane block.
+core_clk's pin load is a quarter of the one-lane block's because the wider
+south gaps of the two-lane outline hold rows, so its root buffer stands in
+the gap 35 um above the pin, where at one lane it stands at the gap's mouth,
+about 443 um up. apb_clk's root stands 291 um up.
+
+The grid has 34 met5 straps of each net. The top feeds both ends of each
+strap in the long arm, at x = 5.74 and 2,288.74 um, and the west end of each
+strap in the north arm, 54 points on VDD and 55 on VSS
+(``signoff/power_sources_lanes2.toml``). Sign-off's static IR check at those
+points gives 0.35% on each rail, 6.31 mV on VDD and 6.32 mV on VSS, both at
+the east end of the north arm beside the notch, the point farthest from a
+feed, within the 0.5% that the block claims. They rest on the sign-off
+power of 120.4 mW, of which 63.7 mW is the SRAMs' estimate, and are
+estimates as at one lane. Joining the north arm's straps at the notch too
+would lower the drop there.
+
+Every view check of the section Checks of the views passes on the two-lane
+views as on the one-lane ones, with the Liberty models compared at all three
+corners.
+
 Estimates
 ---------
 

@@ -965,8 +965,8 @@ three rules:
      - about four loads a level, in inverter pairs, and one stage per 300 to 400 um of the 1.96 mm reach at the slow corner, the two sharing most stages
      - 5 to 6 for fan-out, 9 to 11 on the longest branches
    * - insertion delay
-     - 0.28 to 0.30 ns a level at ss_100C_1v60, about 0.11 ns at ff_n40C_1v95
-     - 2.7 to 3.3 ns at ss, 1.0 to 1.2 ns at ff
+     - 0.33 to 0.37 ns a level at ss_100C_1v60 with clock buffers and clock inverters alone, about 0.13 ns at ff_n40C_1v95
+     - 3.3 to 4.1 ns at ss, 1.2 to 1.5 ns at ff
    * - skew
      - bound of 250 ps, 2% of the period, which sign-off allows between registers on port paths; the tree builder keeps part of it for legalization and routing
      - 100 to 250 ps after routing at ss
@@ -984,30 +984,58 @@ A bank's read register captures dout0 half a period after the macro's
 falling edge, so the tree keeps every macro's clock pin close to its read
 registers (the clock tree stage reports each macro's arrival against them).
 
-.. list-table:: Measured on layout run 7 (clock tree report on the extracted layout; run 6 in brackets)
+Both trees are built from the kit's clock buffers and clock inverters alone
+(clkbuf and clkinv), which the tree builder is given as its only cells, and
+later repair may not resize or replace a tree cell (clock cells run record).
+The tree costs about 0.6 ns more at ss than run 7's, which mixed in 267
+general-purpose buffers and inverters, faster per stage but with wider
+process spread. With the two-lane grade's 15,917 sinks the tree keeps 10 to
+11 levels, and its root stands in the south gap near the pin, since that
+outline's gaps hold rows.
+
+.. list-table:: Clock tree report on the extracted layouts of release 1.1 (one lane: layout run 8; two lanes: two-lane layout run 1)
    :header-rows: 1
 
    * - core_clk
-     - ss_100C_1v60
-     - ff_n40C_1v95
-   * - insertion delay, sinks (ns)
-     - 3.02 to 3.23 (3.95 to 4.16)
-     - 1.08 to 1.20 (1.40 to 1.54)
+     - one lane, ss_100C_1v60
+     - one lane, ff_n40C_1v95
+     - two lanes, ss_100C_1v60
+     - two lanes, ff_n40C_1v95
+   * - sinks
+     - 10,707
+     - 10,707
+     - 15,917
+     - 15,917
+   * - insertion delay (ns)
+     - 3.61 to 3.88
+     - 1.32 to 1.43
+     - 3.53 to 3.87
+     - 1.30 to 1.44
    * - skew (ps)
-     - 210 (216)
-     - 118 (132)
+     - 262
+     - 106
+     - 337
+     - 134
    * - levels
-     - 9 to 11 (11 to 14)
-     - 9 to 11 (11 to 14)
+     - 9 to 11
+     - 9 to 11
+     - 10 to 11
+     - 10 to 11
    * - tree cells, clock gates
-     - 748, 34 (945, 21)
-     - 748, 34 (945, 21)
+     - 890, 26
+     - 890, 26
+     - 1,106, 66
+     - 1,106, 66
    * - clock power, tree cells and clock nets (mW)
-     - 10.35 (10.95)
-     - 14.38 (15.12)
-   * - largest register lead over its macro, at the clock tree stage (ps)
-     - 78 (120)
-     -
+     - 10.69
+     - 14.78
+     - 13.41
+     - 18.61
+
+The skew at ss is over the 250 ps bound that the tree builder was given,
+because routing and the ECO's sizing move the leaves after the tree is
+built. Sign-off holds the registers on port paths instead, which it measures
+at 2% of the period: their skew is within the bound in both grades.
 
 Two-lane grade
 ~~~~~~~~~~~~~~

@@ -122,6 +122,38 @@ run's own record gives its details.
      - 50 after the first route (l2fix5 20)
      - not run
      - not judged
+   * - two-lane synthesis, RTL 8df9cf5 at LANES = 2 (commit dcecf41)
+     - synthesis
+     - +0.22 (synthesis timer)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 691,173
+   * - two-lane trial layouts of the floorplan run record of that grade (``build/lanes2/layout_dev``)
+     - global route; r3, r9, r10 and r11 to GDS; a whole sign-off on the layout of r4's flow and on r11
+     - +1.12 to +1.84 at the global route (r2 -5.05); r11 sign-off passed slack
+     - 0
+     - +0.10 to +0.12 at the global route
+     - 9 to 560 (r2: 61% of the die over)
+     - r4's flow and r11: 0
+     - not judged
+   * - layout run 8 (one lane), RTL 8df9cf5, flow of release 1.1
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - 1.769 (shift 3.787)
+     - 0
+     - 0.107
+     - 59
+     - 0
+     - 622,663
+   * - two-lane layout run 1, RTL 8df9cf5 at LANES = 2, flow of release 1.1
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - 1.322 (shift 4.560)
+     - 0
+     - 0.097
+     - 23
+     - 0
+     - 892,366
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -134,4 +166,5 @@ is that of the kit's deck on the GDS (the router's checker found none in any
 run). Area is sign-off's cell area, without fill, taps and macros. The route
 run record gives the details of runs 1 to 6, the closure run record those of
 its trial layouts and run 7, and the clock cells and reset network run records
-those of their own trials.
+those of their own trials. The two-lane grade's runs are in its floorplan and
+sign-off run records.

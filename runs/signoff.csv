@@ -2,18 +2,36 @@ name,figure,value
 gansu_fec,bench_frame_cycles,133530
 gansu_fec,bench_lanes,1
 gansu_fec,bench_row_cycles,512
-gansu_fec,cell_area_um2,621574
+gansu_fec,cell_area_um2,622663
 gansu_fec,core_area_um2,2.86585e+06
 gansu_fec,die_area_um2,3.8312e+06
-gansu_fec,excepted_endpoints,12183
+gansu_fec,excepted_endpoints,12191
 gansu_fec,exceptions,16
 gansu_fec,frame_1024_ms_at_two_lanes,0
-gansu_fec,hold_slack_ns,0.11079
+gansu_fec,hold_slack_ns,0.107114
 gansu_fec,max_delays_ns,77.5
 gansu_fec,period_ns,12.5
-gansu_fec,power_mw,101.819
+gansu_fec,power_mw,102.188
 gansu_fec,row_cycles_times_lanes,512
-gansu_fec,setup_slack_ns,2.10932
+gansu_fec,setup_slack_ns,1.76922
 gansu_fec,synth_cells,43737
-gansu_fec,timed_endpoints,65054
-gansu_fec,wire_length_um,2.77103e+06
+gansu_fec,timed_endpoints,65034
+gansu_fec,wire_length_um,2.76826e+06
+gansu_fec_lanes2,bench_frame_cycles,68250
+gansu_fec_lanes2,bench_lanes,2
+gansu_fec_lanes2,bench_row_cycles,256
+gansu_fec_lanes2,cell_area_um2,892366
+gansu_fec_lanes2,core_area_um2,4.34671e+06
+gansu_fec_lanes2,die_area_um2,4.39691e+06
+gansu_fec_lanes2,excepted_endpoints,13119
+gansu_fec_lanes2,exceptions,16
+gansu_fec_lanes2,frame_1024_ms_at_two_lanes,3.31073
+gansu_fec_lanes2,hold_slack_ns,0.096875
+gansu_fec_lanes2,max_delays_ns,77.5
+gansu_fec_lanes2,period_ns,12.5
+gansu_fec_lanes2,power_mw,120.439
+gansu_fec_lanes2,row_cycles_times_lanes,512
+gansu_fec_lanes2,setup_slack_ns,1.32212
+gansu_fec_lanes2,synth_cells,63654
+gansu_fec_lanes2,timed_endpoints,92126
+gansu_fec_lanes2,wire_length_um,3.6007e+06
