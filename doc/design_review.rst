@@ -74,7 +74,7 @@ Design review of the plan
      - Two rows of four banks leave about 140 derated tracks for about 240 nets into the tile channel.
      - serious
      - The mover at the channel's open west end beside the AXI pins, three banks in the north row, bank 7 and the flag macro in the west arm, every crossing counted.
-     - Floorplan run record, section Crossings of the bank rows: at two lanes, and at one lane on layout run 6 (450 nets against 521 derated tracks at the south row, 43 against 173 at the inside corner), whose detailed route ended with no marker.
+     - Floorplan run record, section Crossings of the bank rows: at two lanes, and at one lane on layout run 6 (450 nets against 521 derated tracks at the south row, 43 against 173 at the inside corner), whose detailed route ended with no marker. Recounted by the corrected crossing check on layout run 8: 158 nets against 518 at the south row, 38 against 172 at the inside corner.
    * - R10
      - The last flag group (columns 248 to 254) is never written, so stripe k - 2's flags stand there.
      - minor

@@ -785,7 +785,7 @@ record) has:
    * - L
      - 3,292,767 um2, 0.2% under the rule because the grids take 2.1 um off the height
    * - utilization after macros and halos
-     - 45.2% synthesized, 58.6% placed with scan flops, taps and buffers
+     - 45.3% synthesized, 54.4% placed with scan flops, taps and buffers, on the rows as cut (layout run 8)
 
 Macros
 ~~~~~~
@@ -831,9 +831,10 @@ the gap between banks 4 and 5 or round the row's open west end. Rows within 30 u
 cut, and pieces under 15 um are dropped.
 
 The outline leaves gaps of 72.68 um between the south banks and a tile
-channel of 257.87 um. The crossing count of layout run 7 (floorplan run
-record, Crossings of the bank rows), against the derated vertical tracks on
-met2 and met4:
+channel of 257.87 um. The crossing count (floorplan run record, Crossings of
+the bank rows), against the derated vertical tracks on met2 and met4, as the
+crossing check counts it on layout run 8 from the built notch and each pin's
+own shapes:
 
 .. list-table::
    :header-rows: 1
@@ -843,26 +844,27 @@ met2 and met4:
      - opening
      - derated tracks
    * - north row, all
-     - 124
+     - 126
      - gap 4|5 and the open west end, 629.3 um
-     - 1,504
+     - 1,503
    * - north row, every pin east of bank 4
-     - 119
+     - 121
      - gap 4|5, 72.7 um
-     - 173
+     - 172
    * - inside corner
-     - 36
+     - 38
      - gap 4|5 (gap 5|6 ends under the notch)
-     - 173
+     - 172
    * - south row
-     - 450
+     - 158
      - three gaps, 218.0 um
-     - 521
+     - 518
 
-The south row is the tight cut, at 86% of its tracks, and detailed routing
-of run 7 ended with no marker. Soft blockages over the south gaps, which move
-the tile and APB logic there up into the channel, are the first remedy if a
-later netlist needs more. The layout script refuses south gaps under 60 um.
+The tightest cut is the north row's gap 4|5, at 70% of its tracks, and
+detailed routing of runs 7 and 8 ended with no marker. The south row carries
+the ports and the south banks' side pins, 31% of its tracks. Bank 5's top
+edge is 5.21 um under the notch, 15 horizontal tracks. The layout script
+refuses south gaps under 60 um.
 
 Pins
 ~~~~

@@ -417,3 +417,44 @@ renamed one would be missed. The IR figure is static, on estimated SRAM power,
 and current density in the grid was not judged. The whole sign-off run on run
 7 with ``--record`` gave SIGNOFF PASS and wrote its figures to
 ``runs/signoff.csv``.
+
+Checks that read the built layout
+---------------------------------
+
+Release 1.1 corrected both checks of this record. The crossing check and the
+floorplan check now take the notch from its placement blockage in the
+database, each pin at its own shapes and the tracks from the track grids,
+where they used the nominal notch and the centre of each instance. On layout
+run 8 (one lane, release 1.1) the crossing check gives:
+
+.. code-block:: none
+
+   north row, all                  126 nets  the open west end and gap 4|5                629.3 um    1503 tracks
+   north row, east of bank 4       121 nets  gap 4|5 (gap 5|6 under the notch)             72.7 um     172 tracks
+   inside corner                    38 nets  gap 4|5 (gap 5|6 under the notch)             72.7 um     172 tracks
+   south row                       158 nets  three gaps between banks 0 to 3              218.0 um     518 tracks
+   gap 5|6 72.7 um, slot between bank 5 and the notch 5.21 um (15 tracks)
+   crossings: PASS
+
+The slot between bank 5 and the notch now reads 5.21 um, as built, where it
+read 7.7 um. The south row carries 158 nets and not 450, because the south
+banks' port 0 pins on the channel edge no longer count as crossing it, and
+no cell stands in the south gaps, whose rows (12.7 um between the halos) are
+under the 15 um minimum. The floorplan check gives placed utilization on the
+rows as cut, 54.4%, where it gave 58.6% against the nominal area after full
+halos.
+
+Each check is run once on a broken copy of the placed design in the layout
+goal (``make -f flow/layout.mk check_floorplan_bad crossings_bad``). On
+layout run 8 they reported:
+
+.. code-block:: none
+
+   check_floorplan: fail: u_tile.u_bank5.u_macro lies in the notch
+   check_floorplan: fail: notch_bottom is 1071.68 um in the database and 1068.960 um in floorplan.env
+   crossings: fail: bank 5 reaches 1.69 um into the notch
+   crossings: fail: north row, east of bank 4: 121 nets on 4 derated tracks
+
+The same faults failed both checks on the two-lane layout too (floorplan run
+record of the two-lane grade).
+
