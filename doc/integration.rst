@@ -9,9 +9,12 @@ and reset rules are the contract of the interface document. These notes say
 what the top has to provide and what it gets, and which figures are
 estimates.
 
-The released layout is layout run 7, made by the flow of commit 5bddfa3 from
-the frozen RTL of commit 8df9cf5. Every figure here comes from that layout
-and its whole sign-off run unless it names another run. That run, with
+The block comes in two grades, with one decoder lane (gansu_fec) and with
+two (gansu_fec_lanes2), from the same frozen RTL of commit 8df9cf5. These
+notes describe the one-lane grade, and the section Two-lane grade gives what
+differs at two lanes. The released one-lane layout is layout run 8, made by
+the flow of release 1.1. Every figure here comes from that layout and its
+whole sign-off run unless it names another run. That run, with
 ``--record``, gave SIGNOFF PASS (29 checks passed, five not applicable).
 
 Clocks
@@ -41,21 +44,21 @@ For the rising edge at zero transition on the pin they are:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk, insertion delay
-     - 2.53 to 2.73 ns
-     - 1.38 to 1.53 ns
-     - 0.91 to 1.03 ns
+     - 3.09 to 3.34 ns
+     - 1.71 to 1.85 ns
+     - 1.14 to 1.24 ns
    * - core_clk, load
-     - 65.7 fF
-     - 60.3 fF
-     - 57.4 fF
+     - 66.8 fF
+     - 61.4 fF
+     - 58.6 fF
    * - apb_clk, insertion delay
-     - 0.90 to 0.91 ns
-     - 0.52 ns
-     - 0.36 ns
+     - 1.13 to 1.14 ns
+     - 0.64 to 0.65 ns
+     - 0.43 to 0.44 ns
    * - apb_clk, load
-     - 90.0 fF
-     - 80.1 fF
-     - 74.5 fF
+     - 70.3 fF
+     - 64.7 fF
+     - 61.6 fF
 
 The delays grow with the transition that the top delivers to the pin, for
 core_clk by 0.10 ns at ss and 0.03 ns at ff for a 0.22 ns transition. The
@@ -70,39 +73,29 @@ that way, the trees give:
 
    * - clock, sinks
      - ss_100C_1v60
-     - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk, all 10,707 sinks
-     - 3.02 to 3.23 ns (mean 3.15)
-     - not reported
-     - 1.08 to 1.20 ns (mean 1.16)
-   * - core_clk, mean of the 362 port registers
-     - 3.04 ns
-     - 1.70 ns
-     - 1.14 ns
+     - 3.61 to 3.88 ns (mean 3.70)
+     - 1.32 to 1.43 ns (mean 1.37)
    * - apb_clk, all 253 sinks
-     - 1.43 ns
-     - not reported
-     - 0.53 ns
-   * - apb_clk, mean of the 249 port registers
-     - 1.44 ns
-     - 0.85 ns
-     - 0.57 ns
+     - 1.57 to 1.58 ns
+     - 0.59 ns
 
-The rows for all sinks come from the project's clock tree report on the
-extracted layout, and the port register means from sign-off. Layout run 6
-had a core_clk tree of 3.95 to 4.16 ns at ss.
+These come from the project's clock tree report on the extracted layout.
+Both trees are built of clock buffers and clock inverters only. Layout run 7
+of release 1.0, whose trees mixed in general-purpose buffers, had a core_clk
+tree of 3.02 to 3.23 ns at ss, and run 6 one of 3.95 to 4.16 ns.
 
 The port budgets (section Port timing) count from the mean arrival at the
 block's port registers. The top must therefore balance its own core_clk
 sinks on the AXI paths, the registers of the frame memory controller behind
 the port, to the block's insertion delay, and its APB bridge to apb_clk's in
-the same way. These delays are those of layout run 7, the released layout,
-and a later layout of the block will move them. 5% OCV applies on the
+the same way. These delays are those of layout run 8, the released one-lane
+layout, and a later layout of the block will move them. 5% OCV applies on the
 unshared part of the two clock paths, from the point where the top's tree
 branches towards the block's pin and towards the controller, and the block's
 own tree is all in that part. With the branch at the pin, at ss that is 5% of
-about 2.7 ns on either side, so about 0.27 ns is lost on every path between
+about 3.2 ns on either side, so about 0.32 ns is lost on every path between
 the block and the controller.
 
 Resets
@@ -282,21 +275,22 @@ the 51 points of each net, gives:
      - worst drop
      - at
    * - VDD
-     - 0.279% (5.03 mV)
+     - 0.280% (5.04 mV)
      - bank 4 (u_tile.u_bank4.u_macro)
    * - VSS
-     - 0.241% (4.34 mV)
-     - a core_clk tree buffer (clkbuf_3_2_0_core_clk)
+     - 0.233% (4.19 mV)
+     - a core_clk tree buffer (clkbuf_2_0_0_core_clk)
 
-These figures are estimates. They rest on the sign-off power of 101.8 mW,
+These figures are estimates. They rest on the sign-off power of 102.2 mW,
 from the workload run at tt_025C_1v80 in func, and the SRAMs' 63.7 mW of it
 comes from their typical-only Liberty view and the specification's limit of
 4 mW per SRAM, not from a power view of the macros. Static drop grows in
 proportion to the current, so the 0.5% claim holds up to about 180 mW drawn
 in the same pattern. Dynamic drop has not been analysed.
 
-The figure of 0.279% replaces the hand estimate of 0.45% in the floorplan
-run record, which assumed the same grid.
+Layout run 7 of release 1.0 gave 0.279% on VDD. These figures replace the
+hand estimate of 0.45% in the floorplan run record, which assumed the same
+grid.
 
 Placement and keep-out
 ----------------------
@@ -424,7 +418,7 @@ and net derates to the model cell, as it does to its own cells. The top
 balances its clock tree against these insertion delays (section Clocks).
 
 ``make check-timing-views`` compares each model with flat timing of the
-routed block on its SPEF, at ss_100C_1v60 and ff_n40C_1v95. Both are timed
+routed block on its SPEF, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Both are timed
 under the functional constraints less the port delays, the model in a
 wrapper with the block's ports. For every input and clock it takes the setup
 and hold requirement at the port with zero input delay, and for every output
@@ -444,36 +438,45 @@ model asks more or gives a later latest or an earlier earliest arrival.
      - 10 ps
      - 2 and 2
    * - clock pin load
-     - 5%
+     - 5% or 1.5 fF, whichever is more
      - 2
 
 The optimistic limit is a fifth of the 50 ps hold uncertainty, and the
-pessimistic one an eighth of the 0.4 ns setup uncertainty. On layout run 7
-the largest differences, model less flat timing, were:
+pessimistic one an eighth of the 0.4 ns setup uncertainty. Every model reads
+a clock pin load about 1 fF over flat timing, which at the two-lane grade's
+15 fF core_clk pin is 6%, hence the floor. On layout run 8 the largest
+differences, model less flat timing, were:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ss_100C_1v60 (ps)
+     - tt_025C_1v80 (ps)
      - ff_n40C_1v95 (ps)
    * - setup
-     - +1.5
+     - +1.1
+     - +1.2
      - +0.8
    * - hold
-     - +30.4
-     - +8.8
+     - +30.6
+     - +16.5
+     - +8.9
    * - latest clock-to-output
-     - +11.5
-     - -2.8
+     - +10.9
+     - +4.5
+     - -2.7
    * - earliest clock-to-output
-     - -4.7
-     - +3.5
-   * - insertion delay, shortest and longest
-     - +1.2, +0.6
-     - -0.1, 0.0
+     - -4.2
+     - -3.8
+     - +3.3
+   * - insertion delay, largest difference
+     - +1.0
+     - +0.1
+     - -0.1
    * - clock pin load
      - +1.0 fF
+     - +1.1 fF
      - +1.0 fF
 
 The resets core_rst_n and apb_rst_n are not compared. The SDC bounds them by
@@ -533,9 +536,9 @@ in exactly one chain.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The checks below ran on the views of layout run 7, after its whole sign-off
-run, with the rest of the project's own checks (``make
-check-views`` took 184 s there with THREADS=4).
+The checks below ran on the views of layout run 8 and of two-lane layout
+run 1, after their whole sign-off runs, with the rest of the project's own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -544,20 +547,19 @@ check-views`` took 184 s there with THREADS=4).
      - result
      - broken copy, rejected
    * - ``check-abstract``
-     - router's reader: 348 pins as in the layout, 675 obstruction shapes; KLayout's reader: 348 pins and 410 pin shapes equal to the GDS pin shapes, 11 layers obstructed, 7 pieces of other nets' metal in pin openings, all at least the minimum spacing from the pin; PASS
+     - router's reader: 348 pins as in the layout, 675 obstruction shapes at one lane and 679 at two; KLayout's reader: 348 pins and 410 (414) pin shapes equal to the GDS pin shapes, 11 layers obstructed, 4 (3) pieces of other nets' metal in pin openings, all at least the minimum spacing from the pin; PASS
      - apb_paddr[0] moved by one site (0.46 um)
    * - ``check-sdc``
      - func and shift: 346 ports constrained as by the original constraints, check_setup the same; PASS
      - func without m_axi_rvalid's delays
    * - ``check-timing-views``
-     - ss_100C_1v60 and ff_n40C_1v95 within tolerance, 4 reset figures not compared each; PASS
+     - ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 within tolerance, 4 reset figures not compared each; PASS
      - the fast model against slow flat timing
    * - ``check-scan-description``
-     - 8 chains, 10,942 cells, every scan cell of the netlist described; PASS
+     - 8 chains, 10,942 cells (16,152 at two lanes), every scan cell of the netlist described; PASS
      - two neighbouring cells of chain3 swapped
 
-Not checked: the tt_025C_1v80 model, which is written the same way, the
-SPEF views beyond their use in these checks, and the placement and routing
+Not checked: the SPEF views beyond their use in these checks, and the placement and routing
 of a real top with the rules of the section Placement and keep-out.
 
 Memory release
@@ -746,7 +748,7 @@ estimates:
      - the typical-only view, used at every corner with a 10% derate either way
    * - clock arrival at the nine SRAM clock pins
      - the SRAM clock pin load of the typical-only view
-   * - sign-off power (101.8 mW)
+   * - sign-off power (102.2 mW at one lane, 120.4 mW at two)
      - the typical-only view and the specification's limit of 4 mW per SRAM for the SRAMs' share, and activity from a run without cell delays, so glitch power is left out
-   * - IR drop (0.279% on VDD, 0.241% on VSS)
+   * - IR drop (0.280% on VDD and 0.233% on VSS at one lane, 0.35% on each at two)
      - that power, static analysis only, and the SRAMs' supply pins as their abstracts draw them, so the drop inside the macros is not included
