@@ -159,15 +159,15 @@ from the requirements and the floorplan part of the specification alone.
      - The plan gave the second lane about 100,000 um2, where the grades' synthesized areas give 213,190 um2 (691,173 - 477,983). The two lanes then fill the north arm's 862,758 um2 to 49% at synthesis, not 23%, and nothing holds them there, so part of a lane can be placed in the tile channel, the failure the arrangement was chosen to avoid.
      - serious
      - The specification gives the measured areas. A region that fences the lanes was tried and dropped, because the placer then could not place the lanes' repair buffers (floorplan run record of the two-lane grade). The outline stays by the 45% rule. The placed share of each lane in the north arm is measured instead.
-     - Floorplan run record of the two-lane grade, sections Lane region and Placed figures: 90% of the lanes' cells in the north arm, the arm 56% full. The global route's remaining overflow (15 gcell edges, one track each) stands open there.
+     - Floorplan run record of the two-lane grade, sections Lane region and Placed figures: about 90% of the lanes' cells in the north arm, the arm 56% full (89% on two-lane layout run 1). The global route's remaining overflow (23 gcell edges on layout run 1, one track each) stands open there.
    * - L2
      - The crossing count took cells in the north row's gaps on neither side, and at two lanes the gaps hold 62 um of rows, so a net buffered through a gap was not counted: 39 nets were counted where the interfaces need at least about 110.
      - minor
      - ``flow/crossings.tcl`` counts a cell in a gap on its side of the row's middle line.
-     - ``make crossings``: 196 nets on 583 derated tracks at two lanes (126 at one lane, where the gaps hold no rows), in the floorplan run record of the two-lane grade.
+     - ``make crossings``: 196 nets on 583 derated tracks at two lanes on trial r10 and 134 on layout run 1 (126 at one lane, where the gaps hold no rows), in the floorplan run record of the two-lane grade.
    * - L3
      - The unchanged grid was not re-derived: the north arm's straps, fed at the west end only, run 1,485.6 um against 1,388.5 um and carry both lanes, so the one-lane hand figure of 0.45% scales past the 0.5% that the integration notes give the block.
      - minor
      - Sign-off's static IR check on the two-lane layout, fed at its own strap ends (``signoff/power_sources_lanes2.toml``).
-     - Sign-off's IR check on the released two-lane layout (integration notes, section Two-lane grade).
+     - Sign-off's IR check on two-lane layout run 1, fed at those points: 0.35% on each rail (6.31 mV on VDD, 6.32 mV on VSS), worst at the east end of the north arm beside the notch, within the 0.5% (integration notes, section Two-lane grade).
 

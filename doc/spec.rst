@@ -1105,9 +1105,9 @@ track. The north arm above the north row is 735 um high inside the halos and
 holds the lanes beside the flag macro. It offers 862,758 um2 of rows less the
 flag macro's halo, which the two lanes (426,400 um2 at synthesis) fill to 49%
 before scan and buffering. No region holds them there: the placer puts them
-there by their connections. On the placed design of the two-lane grade 90%
-of the lanes' 475,059 um2 of cells stand in the north arm and 10% in the tile
-channel, and the arm is 56% full. A placement region for the lanes was tried
+there by their connections. On the placed design of two-lane layout run 1,
+89% of the lanes' 475,405 um2 of cells stand in the north arm and 11% in the
+tile channel, and the arm is 56% full. A placement region for the lanes was tried
 and dropped, because the placer then could not place the buffers that repair
 and the clock tree add beside the lanes (floorplan run record of that grade).
 
@@ -1115,7 +1115,8 @@ With the one-lane arrangement (north row of three banks, bank 7 and the flag
 macro in the west arm) the placer spread one lane along the tile channel and
 the global route overflowed there by 560 tracks on 529 gcell edges (floorplan
 run record of the two-lane grade). The crossing count of the chosen
-arrangement, on its placed design:
+arrangement on two-lane layout run 1, a cell in a north-row gap counted on its
+side of the row's middle line:
 
 .. list-table::
    :header-rows: 1
@@ -1125,15 +1126,15 @@ arrangement, on its placed design:
      - opening
      - derated tracks
    * - north row
-     - 39
+     - 134
      - gaps 7|4 and 4|5, 244.7 um (gap 5|6 ends under the notch)
      - 583
    * - inside corner
-     - 6
+     - 9
      - gaps 7|4 and 4|5
      - 583
    * - south row
-     - 588
+     - 506
      - three gaps, 367.1 um
      - 875
 
