@@ -129,8 +129,8 @@ What is open
 ------------
 
 The global route does not reach zero overflow. The best trial left 9 gcell
-edges one track over the router's adjusted capacity, and the released flow
-leaves 15, each with free tracks, where the met4 straps' via stacks thin the
+edges one track over the router's adjusted capacity, and two-lane layout
+run 1, made by the released flow, leaves 23, each with free tracks, where the met4 straps' via stacks thin the
 channel's horizontal tracks and beside bank 7's address pins. Detailed routing
 ended without a marker on every trial that reached it. The lanes are not
 fenced, so a later netlist can move part of a lane into the channel again.
