@@ -22,14 +22,16 @@ endif
 SIGNOFF_CONFIG           := signoff/$(GRADE).toml
 
 # Design and inputs
+# The grade's netlist, layout folder and cell area are set here, not taken from the
+# environment, because a make that runs another grade exports its own.
 export DESIGN_NAME       ?= gansu_fec
 export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/sky130hd
 export SC_LIB_DIR        ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export KIT_DIR           ?= build/kit
 export MACRO_VIEWS_DIR   ?= build/macro_views
-export NETLIST           ?= $(GRADE_NETLIST)
+export NETLIST           = $(GRADE_NETLIST)
 export SDC_FILE          ?= constraints/func.sdc
-export LAYOUT_DIR        ?= $(GRADE_DIR)/layout
+export LAYOUT_DIR        = $(GRADE_DIR)/layout
 export THREADS           ?= 4
 
 export TECH_LEF          = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -51,9 +53,9 @@ export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
 # Floorplan
 # Synthesized standard-cell area in um2 of each grade's frozen RTL (synthesis run record)
 ifeq ($(LANES),1)
-export SYNTH_CELL_AREA   ?= 477983
+export SYNTH_CELL_AREA   = 477983
 else
-export SYNTH_CELL_AREA   ?= 691173
+export SYNTH_CELL_AREA   = 691173
 endif
 export CORE_UTILIZATION  = 45
 export MACRO_HALO        = 30
