@@ -66,3 +66,26 @@ recounted by the corrected crossing check (floorplan run record, section
 Crossings of the bank rows): 126 nets on the north row against the 124 that
 the nominal notch gave, and 158 on the south row against 450, since the
 south banks' pins on the channel edge no longer count as crossing.
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of commit 2734084 rebuilt both grades and
+ran the whole sign-off and every project check on each, in 63 minutes (a CI
+run shared the machine for its first 12). Both recorded runs repeated within
+the record's bounds. Lines of its log:
+
+.. code-block:: none
+
+   PASS  slack        45 of 45 items passed, 184 s
+   PASS  ir           2 of 2 items passed, 566 s
+   PASS  drc          3 of 3 items passed, 978 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS gansu_fec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  slack        45 of 45 items passed, 230 s
+   PASS  ir           2 of 2 items passed, 712 s
+   PASS  drc          3 of 3 items passed, 1457 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS gansu_fec_lanes2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   lanes: PASS (3 runs, 12.5 ns a cycle)
+
