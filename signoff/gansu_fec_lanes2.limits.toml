@@ -89,3 +89,11 @@ max = 3.5
 figure = "bench_lanes"
 min = 2
 max = 2
+
+# Outline fixed at the two-lane grade's synthesis: the bounding box of the L that 45%
+# utilization of the area left after macros and halos gives for the two-lane netlist
+# (4,386,644 um2 by the rule; 2,294.48 x 1,916.30 um on the placement grids).
+[[goal]]
+figure = "die_area_um2"
+min = 4382000
+max = 4401300
