@@ -168,7 +168,7 @@ loaded with 10 fF.
      - out
      - 1
      - apb_clk
-     - done interrupt, level, high while STATUS.DONE and CTRL.IRQ_EN are set
+     - done interrupt, level, from a flip-flop (see Done interrupt)
    * - scan_en
      - in
      - 1
@@ -386,6 +386,48 @@ frame ends instead in the cycle in which that write-back would have started,
 at most 16 x 512 / LANES core_clk cycles after the previous stripe's last
 write response.
 
+Done interrupt
+--------------
+
+irq_done is a level on apb_clk. It is driven by a flip-flop, with only
+buffers between it and the pin, so it changes only just after a rising edge
+of apb_clk and never glitches. It follows STATUS and CTRL by exactly one
+apb_clk cycle:
+
+    irq_done in cycle n + 1 = (DONE or ABORTED) and IRQ_EN, as a read sampled in cycle n returns them
+
+A read's data is sampled in its setup cycle, so for every read of STATUS
+whose setup cycle is n, irq_done in its access cycle n + 1 equals
+(STATUS.DONE or STATUS.ABORTED) and CTRL.IRQ_EN. This gives the cycles below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - irq_done
+   * - the frame ends with IRQ_EN set
+     - rises one apb_clk cycle after the first cycle in which a STATUS read returns DONE, within 4 apb_clk cycles of the frame's last write response
+   * - core_rst_n alone during a frame, IRQ_EN set
+     - rises one apb_clk cycle after the first cycle in which a STATUS read returns ABORTED
+   * - core_rst_n alone during a frame, IRQ_EN clear
+     - stays low; it rises one cycle after a later write sets IRQ_EN while ABORTED is still set
+   * - core_rst_n alone with no frame running
+     - unchanged
+   * - a write of 1 to the STATUS bit that is set (DONE, ABORTED, or both when both are set)
+     - falls one apb_clk cycle after the rising edge that completes the write
+   * - a write of IRQ_EN = 0, or an accepted START
+     - falls one apb_clk cycle after the rising edge that completes the write
+   * - apb_rst_n asserted
+     - falls at once, without waiting for a clock edge, and stays low during the reset and after it until IRQ_EN is set again and a frame ends
+   * - a write of 1 to a STATUS bit that is clear, of 0 to either bit, or to any other register
+     - unchanged
+
+Software clears the interrupt by writing 1 to STATUS.DONE and STATUS.ABORTED
+(a single write of 0x0A clears both). Clearing IRQ_EN masks it without
+clearing the status. Release 1.1 drove irq_done from gates, as DONE and
+IRQ_EN, and did not raise it for ABORTED. ECO 1 (specification, section
+ECO 1) made it the registered level described here.
+
 Requests that meet
 ------------------
 
@@ -423,7 +465,7 @@ domain, so that a reset of one side never starts a frame or sets DONE.
      - effect
    * - core_rst_n alone
      - 16 core_clk cycles
-     - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset until two core_clk cycles after its release. On the APB side BUSY clears, ABORTED is set if BUSY was set, DONE is not set, and CORE_READY is low. Registers keep their values.
+     - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset until two core_clk cycles after its release. On the APB side BUSY clears, ABORTED is set if BUSY was set (and irq_done rises if IRQ_EN is set), DONE is not set, and CORE_READY is low. Registers keep their values.
    * - apb_rst_n alone
      - 4 apb_clk cycles
      - registers reset and irq_done low; apb_pready is low during the reset and two apb_clk cycles after its release, so no transfer completes. A running frame is abandoned: the core issues no new AXI transaction, completes the W beats of bursts whose AW was sent, accepts every outstanding response and becomes idle. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.

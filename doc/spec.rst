@@ -1140,3 +1140,88 @@ side of the row's middle line:
 
 The scan chains are balanced over the larger flop count: seven core_clk chains
 of 2,271 or 2,272 flops and the apb_clk chain of 253.
+
+ECO 1
+-----
+
+ECO 1 changes the done interrupt on the frozen, routed layouts of both
+grades. The RTL, the scripts and the layouts of release 1.1 stay as they
+are and can still be rebuilt, and the change is made on top of them.
+
+Reason
+~~~~~~
+
+Release 1.1 decoded irq_done from several apb_clk registers, as
+``(done | done_arrive) & irq_en`` with ``done_arrive = (done_sync ^
+done_seen) & busy``. In the cycle in which an arriving done toggle hands
+over to STATUS.DONE, done rises while done_seen and busy change, so the
+gates can glitch low for a moment. The top synchronizes irq_done into the
+CPU subsystem's clock, and an edge-sensitive input or a synchronizer there
+can take the glitch as a second interrupt. Also, a core reset that abandons a
+running frame sets STATUS.ABORTED but raised no interrupt, so software
+waiting on irq_done waited forever.
+
+Change
+~~~~~~
+
+irq_done now comes from one new apb_clk flip-flop, ``u_regs.irq_q``, with
+only the existing port buffer after it. Its input is
+
+.. code-block:: none
+
+   irq_q <= (done_view | aborted) & irq_en      (done_view = done | done_arrive)
+
+and it is cleared by the APB side's internal reset, like the other STATUS and
+CTRL bits. ``done_view & irq_en`` is the release 1.1 irq_done net, so the
+layout keeps the gate that drives it and adds one AND-OR gate and the flop.
+irq_done thus follows STATUS and CTRL by one apb_clk cycle, rises one cycle
+later than before at the end of a frame (within 4 apb_clk cycles of the last
+write response, where the limit on DONE stays 3), and also rises when ABORTED
+is set with IRQ_EN. The interface document's section Done interrupt gives its
+exact cycles and how software clears it.
+
+The flip-flop is a scan flip-flop with an asynchronous reset
+(``sky130_fd_sc_hd__sdfrtp_1``, as synthesis maps the other STATUS bits) and
+joins chain 7, the apb_clk chain, between the two chain neighbours nearest
+to it, which lengthens that chain by one. Its D input is timed within
+apb_clk, and its output path ends at the irq_done port budget of 22 ns, so
+both keep a wide margin.
+
+How it is made
+~~~~~~~~~~~~~~
+
+- The RTL change and the testbench's new checks are patches that make applies
+  to copies of the frozen files. Synthesis of the patched RTL gives each grade
+  a reference netlist, in which the new register has the name that the layout
+  gives it.
+- One script, the ECO stage, works on each grade's routed database. It finds
+  by query the irq_done port buffer and the net into it, the gate on that
+  net, the registers ``aborted`` and ``irq_en``, the apb_clk leaf net, reset
+  net and scan-enable net that those registers use, and the chain 7 link
+  nearest to the port path.
+- It takes out the fill cells in a window beside the port buffer, places the
+  flip-flop and the gate there in free sites with every other cell locked,
+  hangs the flip-flop on that existing apb_clk leaf net, and connects it.
+- Only the nets whose pins changed lose their wires and are routed again,
+  incrementally. Antenna repair and timing repair are allowed to touch only
+  the new cells and their nets. The window is filled again, and the supplies
+  are connected.
+- Each grade has its own sign-off configuration for the ECO. It includes that
+  grade's locked limits, judges equivalence against the patched RTL's
+  synthesis, and holds the ECO layout to the frozen one: ports, pins, pin
+  order, outline and placement are unchanged, no start cell moves, and the
+  cells added are only the change, its repair and the fill.
+
+Verification
+~~~~~~~~~~~~
+
+- The patched testbench checks irq_done cycle for cycle against STATUS and
+  CTRL on every read, and in directed runs: the end of a frame, a core reset
+  alone in mid-frame with IRQ_EN set and with it clear, the W1C of DONE and
+  of ABORTED, during and in the first cycle after an APB reset, and a START
+  in the first cycle after each reset. Each new check is seen to fail on the
+  frozen RTL.
+- A short check shows that irq_done's driver in each ECO netlist is a
+  flip-flop through buffers only, and fails on the frozen netlist.
+- The equivalence checker proves each ECO netlist equal to the patched RTL.
+- The tile latency and throughput goals run unchanged on the ECO design.
