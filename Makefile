@@ -19,14 +19,18 @@ SWEEP_LANES := 1 2 3
 
 KIT_DIR := build/kit
 MACRO_VIEWS_DIR := build/macro_views
-SYNTH_DIR := build/synth
+# An ECO grade synthesizes its patched RTL in its own folder.
+SYNTH_DIR := $(if $(ECO),$(GRADE_DIR)/synth,build/synth)
 STAMP_DIR := build/stamps
+SYNTH_STAMP_DIR := $(if $(ECO),$(GRADE_DIR)/stamps,$(STAMP_DIR))
+include eco/eco1.mk
 EQUIV_DIR := $(GRADE_DIR)/equiv
 FUNC_SDC := constraints/func.sdc
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-RTL_PRESENT := $(wildcard $(RTL_FILES))
-RTL_MISSING := $(filter-out $(RTL_PRESENT),$(RTL_FILES))
+# Read when a recipe runs, since an ECO grade's patched copies are made by an earlier step
+RTL_PRESENT = $(wildcard $(RTL_FILES))
+RTL_MISSING = $(filter-out $(RTL_PRESENT),$(RTL_FILES))
 # Modules kept as black boxes while their RTL is being written (each needs a declaration)
 BLACKBOXES ?=
 
@@ -76,12 +80,12 @@ test-memory-release: kit macro-views
 # Synthesis, one run at a time
 synth: $(GRADE_NETLIST) $(SYNTH_DIR)/lanes$(LANES)/units.tsv
 
-$(STAMP_DIR)/synth-lanes%.sha: FORCE | $(MACRO_VIEWS_DIR)/MANIFEST
+$(SYNTH_STAMP_DIR)/synth-lanes%.sha: FORCE | $(MACRO_VIEWS_DIR)/MANIFEST $(ECO_SOURCES)
 	$(call content_stamp,$(RTL_PRESENT) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(MACRO_VIEWS_DIR)/MANIFEST,\
 		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)")
 
 # Missing RTL files are left out only while black boxes stand in for their modules.
-$(SYNTH_DIR)/lanes%/gansu_fec.v: $(STAMP_DIR)/synth-lanes%.sha
+$(SYNTH_DIR)/lanes%/gansu_fec.v: $(SYNTH_STAMP_DIR)/synth-lanes%.sha
 	@if [ -n "$(RTL_MISSING)" ] && [ -z "$(BLACKBOXES)" ]; then \
 		echo "synthesis: missing RTL files $(RTL_MISSING), and no BLACKBOXES"; exit 1; fi
 	@mkdir -p $(@D)
@@ -112,7 +116,7 @@ clean-synth:
 # Equivalence with the RTL
 equiv: $(EQUIV_DIR)/synth/passed
 
-$(EQUIV_DIR)/synth/passed: $(GRADE_NETLIST) $(STAMP_DIR)/synth-lanes$(LANES).sha
+$(EQUIV_DIR)/synth/passed: $(GRADE_NETLIST) $(SYNTH_STAMP_DIR)/synth-lanes$(LANES).sha
 	@rm -f $@
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
 		$(EQUIVALENCE_JOB) $(@D) $< $(SYNTH_DIR)/lanes$(LANES)/stages

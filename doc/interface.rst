@@ -391,14 +391,18 @@ Done interrupt
 
 irq_done is a level on apb_clk. It is driven by a flip-flop, with only
 buffers between it and the pin, so it changes only just after a rising edge
-of apb_clk and never glitches. It follows STATUS and CTRL by exactly one
-apb_clk cycle:
+of apb_clk and never glitches. It follows the DONE, ABORTED and IRQ_EN
+register bits by exactly one apb_clk cycle:
 
-    irq_done in cycle n + 1 = (DONE or ABORTED) and IRQ_EN, as a read sampled in cycle n returns them
+    irq_done in cycle n + 1 = (DONE or ABORTED) and IRQ_EN, as held in cycle n
 
-A read's data is sampled in its setup cycle, so for every read of STATUS
-whose setup cycle is n, irq_done in its access cycle n + 1 equals
-(STATUS.DONE or STATUS.ABORTED) and CTRL.IRQ_EN. This gives the cycles below.
+A read's data is sampled in its setup cycle. A read of STATUS returns the
+ABORTED bit as held, but returns DONE already in the cycle in which the frame's
+end arrives, one cycle before the bit is set (section Registers). So for a read
+of STATUS and CTRL with its setup cycle n, irq_done in its access cycle n + 1
+equals (DONE or ABORTED) and IRQ_EN as read, with one exception: in the first
+read that returns DONE after a frame, irq_done may still be low, and it is
+then high one cycle later. This gives the cycles below.
 
 .. list-table::
    :header-rows: 1
@@ -406,14 +410,14 @@ whose setup cycle is n, irq_done in its access cycle n + 1 equals
    * - event
      - irq_done
    * - the frame ends with IRQ_EN set
-     - rises one apb_clk cycle after the first cycle in which a STATUS read returns DONE, within 4 apb_clk cycles of the frame's last write response
+     - rises two apb_clk cycles after the first cycle in which a STATUS read returns DONE, so within 5 apb_clk cycles of the end of the frame (section Registers)
    * - core_rst_n alone during a frame, IRQ_EN set
      - rises one apb_clk cycle after the first cycle in which a STATUS read returns ABORTED
    * - core_rst_n alone during a frame, IRQ_EN clear
-     - stays low; it rises one cycle after a later write sets IRQ_EN while ABORTED is still set
+     - stays low; it rises one cycle after the rising edge that completes a later write of IRQ_EN = 1 while ABORTED is still set
    * - core_rst_n alone with no frame running
      - unchanged
-   * - a write of 1 to the STATUS bit that is set (DONE, ABORTED, or both when both are set)
+   * - a write of 1 to each STATUS bit that is set (DONE, ABORTED, or both when both are set)
      - falls one apb_clk cycle after the rising edge that completes the write
    * - a write of IRQ_EN = 0, or an accepted START
      - falls one apb_clk cycle after the rising edge that completes the write
@@ -424,8 +428,8 @@ whose setup cycle is n, irq_done in its access cycle n + 1 equals
 
 Software clears the interrupt by writing 1 to STATUS.DONE and STATUS.ABORTED
 (a single write of 0x0A clears both). Clearing IRQ_EN masks it without
-clearing the status. Release 1.1 drove irq_done from gates, as DONE and
-IRQ_EN, and did not raise it for ABORTED. ECO 1 (specification, section
+clearing the status. Release 1.1 drove irq_done from gates, as DONE (as read)
+and IRQ_EN, and did not raise it for ABORTED. ECO 1 (specification, section
 ECO 1) made it the registered level described here.
 
 Requests that meet

@@ -1165,27 +1165,38 @@ Change
 ~~~~~~
 
 irq_done now comes from one new apb_clk flip-flop, ``u_regs.irq_q``, with
-only the existing port buffer after it. Its input is
+only buffers after it. Its input reads flip-flops only:
 
 .. code-block:: none
 
-   irq_q <= (done_view | aborted) & irq_en      (done_view = done | done_arrive)
+   irq_q <= (done | aborted) & irq_en
 
-and it is cleared by the APB side's internal reset, like the other STATUS and
-CTRL bits. ``done_view & irq_en`` is the release 1.1 irq_done net, so the
-layout keeps the gate that drives it and adds one AND-OR gate and the flop.
-irq_done thus follows STATUS and CTRL by one apb_clk cycle, rises one cycle
-later than before at the end of a frame (within 4 apb_clk cycles of the last
-write response, where the limit on DONE stays 3), and also rises when ABORTED
-is set with IRQ_EN. The interface document's section Done interrupt gives its
-exact cycles and how software clears it.
+It is cleared by the APB side's internal reset, like the other STATUS and
+CTRL bits. The input leaves out done_arrive on purpose. A core reset clears
+the APB end of the done crossing asynchronously, so done_arrive can fall at
+any moment, and a flop that sampled it could go metastable and show a runt
+before ABORTED raises it again. done and aborted have had a whole cycle to
+settle when irq_q samples them. irq_done thus follows the register bits by
+one apb_clk cycle. At the end of a frame it rises two cycles after STATUS
+first reads DONE (which a read shows one cycle before the bit is set), within
+5 apb_clk cycles of the end of the frame, where the limit on DONE stays 3. It
+also rises when ABORTED is set with IRQ_EN. The interface document's section
+Done interrupt gives its exact cycles and how software clears it.
 
 The flip-flop is a scan flip-flop with an asynchronous reset
-(``sky130_fd_sc_hd__sdfrtp_1``, as synthesis maps the other STATUS bits) and
-joins chain 7, the apb_clk chain, between the two chain neighbours nearest
-to it, which lengthens that chain by one. Its D input is timed within
-apb_clk, and its output path ends at the irq_done port budget of 22 ns, so
-both keep a wide margin.
+(``sky130_fd_sc_hd__sdfrtp_4``). The other STATUS bits use the smallest size,
+but this one drives the route's first wire, about 300 um at one lane, on which
+the smallest size gave a slew of 1.26 ns against the limit of 0.75 ns. It joins chain 7, the apb_clk chain, between the two chain
+neighbours nearest to it, which lengthens that chain to 254 at one lane. Its
+input is timed within apb_clk, and its output path ends at the irq_done port
+budget of 22 ns, so both keep a wide margin.
+
+In the layout, release 1.1's irq_done came from an AND gate beside the
+registers, over a route of inverters and buffers to the port's buffers. The
+gate and the inverters go, because the port may be reached through buffers
+only. An AND-OR gate and the flip-flop take the gate's place beside the
+registers, and the flip-flop drives the route's buffers, which stay where
+they are.
 
 How it is made
 ~~~~~~~~~~~~~~
@@ -1195,22 +1206,28 @@ How it is made
   a reference netlist, in which the new register has the name that the layout
   gives it.
 - One script, the ECO stage, works on each grade's routed database. It finds
-  by query the irq_done port buffer and the net into it, the gate on that
-  net, the registers ``aborted`` and ``irq_en``, the apb_clk leaf net, reset
-  net and scan-enable net that those registers use, and the chain 7 link
-  nearest to the port path.
-- It takes out the fill cells in a window beside the port buffer, places the
-  flip-flop and the gate there in free sites with every other cell locked,
-  hangs the flip-flop on that existing apb_clk leaf net, and connects it.
-- Only the nets whose pins changed lose their wires and are routed again,
-  incrementally. Antenna repair and timing repair are allowed to touch only
-  the new cells and their nets. The window is filled again, and the supplies
-  are connected.
+  by query the route from irq_done back through buffers and inverters to the
+  gate that computed release 1.1's irq_done, the registers ``done``,
+  ``aborted`` and ``irq_en``, the apb_clk leaf net, reset net and scan-enable
+  net that ``irq_en`` uses (the leaf must trace back to apb_clk through clock
+  buffers only, never a clock gate), and the chain 7 link nearest to the
+  gate.
+- It takes out that gate, the route's inverters and the fill cells in a
+  window around the gate, places the flip-flop and the new gate there in free
+  sites with every other cell locked, hangs the flip-flop on that existing
+  apb_clk leaf net, and connects it to the route's first buffer.
+- Nets that lost a pin lose their wires and are routed again. Nets that only
+  gained a pin (the clock leaf, the reset, the scan enable and the register
+  outputs) keep their wires, and the router adds the new branch to them.
+  Antenna and timing repair may touch only the new cells and their nets. The
+  window is filled again, and the supplies are connected.
 - Each grade has its own sign-off configuration for the ECO. It includes that
   grade's locked limits, judges equivalence against the patched RTL's
-  synthesis, and holds the ECO layout to the frozen one: ports, pins, pin
-  order, outline and placement are unchanged, no start cell moves, and the
-  cells added are only the change, its repair and the fill.
+  synthesis and the patched RTL, and holds the ECO layout to the frozen one:
+  ports, pins, pin order, outline and placement are unchanged but for the
+  removed gate, inverters and window fill, which are listed by name, no start
+  cell moves, and the cells added are only the change, its repair and the
+  fill.
 
 Verification
 ~~~~~~~~~~~~
@@ -1219,8 +1236,12 @@ Verification
   CTRL on every read, and in directed runs: the end of a frame, a core reset
   alone in mid-frame with IRQ_EN set and with it clear, the W1C of DONE and
   of ABORTED, during and in the first cycle after an APB reset, and a START
-  in the first cycle after each reset. Each new check is seen to fail on the
-  frozen RTL.
+  in the first cycle after each reset. Each new check of a behaviour that the
+  ECO changes is seen to fail on the frozen RTL. The checks during and after an
+  APB reset cannot fail there, because both designs hold irq_done low then, and
+  they stand as regression checks.
+- The scan shift simulation runs through all eight chains of each ECO
+  netlist, with chain 7 one flop longer.
 - A short check shows that irq_done's driver in each ECO netlist is a
   flip-flop through buffers only, and fails on the frozen netlist.
 - The equivalence checker proves each ECO netlist equal to the patched RTL.

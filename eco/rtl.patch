@@ -26,16 +26,18 @@
  
      // read mux
      always @(*) begin
-@@ -172,6 +175,14 @@
+@@ -172,6 +175,16 @@
          end
      end
  
-+    // done interrupt, one cycle behind STATUS as a read returns it
++    // Done interrupt, one cycle behind the STATUS and CTRL flops. It reads flops
++    // only: done_arrive can fall at any time when a core reset clears the crossing,
++    // and done has had a whole cycle to settle by then.
 +    always @(posedge apb_clk or negedge rst_n) begin
 +        if (!rst_n)
 +            irq_q <= 1'b0;
 +        else
-+            irq_q <= (done_view | aborted) & irq_en;
++            irq_q <= (done | aborted) & irq_en;
 +    end
 +
      // descriptor

@@ -70,8 +70,20 @@ $(L)/8_route.odb: flow/routed.tcl flow/clock_tree.tcl $(L)/7_groute.odb
 $(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(L)/8_route.odb
 	$(call run_stage,9_eco,eco.tcl)
 
+ifeq ($(ECO),)
 $(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/final.tcl $(L)/9_eco.odb
 	$(call run_stage,10_final,final.tcl)
+else
+# An ECO grade's final database is the ECO stage on the frozen grade's one.
+$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v $(L)/11_eco1.odb &: flow/eco1.tcl $(FROZEN_LAYOUT_DIR)/10_final.odb $(NETLIST)
+	$(call run_stage,11_eco1,eco1.tcl)
+
+$(L)/floorplan.env: $(FROZEN_LAYOUT_DIR)/floorplan.env
+	@mkdir -p $(@D)
+	cp $< $@
+
+finish: $(L)/floorplan.env
+endif
 
 $(L)/10_final.gds: flow/stream_gds.py $(L)/10_final.def
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --tech $(PLATFORM_DIR)/sky130hd.lyt --def $(L)/10_final.def \

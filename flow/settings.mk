@@ -16,10 +16,29 @@ GRADE_DIR                := build/lanes2
 DESIGN_JSON              := designs/gansu_fec_lanes2.json
 GRADE_NETLIST            := build/synth/lanes2/gansu_fec.v
 POWER_SOURCES            := signoff/power_sources_lanes2.toml
+else ifeq ($(GRADE),gansu_fec_eco1)
+LANES                    := 1
+GRADE_DIR                := build/eco1
+DESIGN_JSON              := designs/gansu_fec_eco1.json
+POWER_SOURCES            := signoff/power_sources.toml
+FROZEN_LAYOUT_DIR        := build/layout
+else ifeq ($(GRADE),gansu_fec_lanes2_eco1)
+LANES                    := 2
+GRADE_DIR                := build/lanes2/eco1
+DESIGN_JSON              := designs/gansu_fec_lanes2_eco1.json
+POWER_SOURCES            := signoff/power_sources_lanes2.toml
+FROZEN_LAYOUT_DIR        := build/lanes2/layout
 else
-$(error GRADE is gansu_fec or gansu_fec_lanes2, not $(GRADE))
+$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1 or gansu_fec_lanes2_eco1, not $(GRADE))
 endif
 SIGNOFF_CONFIG           := signoff/$(GRADE).toml
+
+# ECO 1 grades: the patched RTL's synthesis, and the ECO stage on the frozen grade's
+# routed database
+ECO                      := $(if $(FROZEN_LAYOUT_DIR),eco1)
+ifneq ($(ECO),)
+GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
+endif
 
 # Design and inputs
 # The grade's netlist, layout folder and cell area are set here, not taken from the
@@ -157,3 +176,12 @@ export FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky13
 export SC_GDS            = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 export MACRO_GDS         = $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
                            $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
+
+# ECO 1 (specification, section ECO 1)
+export FROZEN_LAYOUT_DIR
+# The flop drives the route's first wire, about 300 um at one lane, which leaves the
+# smallest size's output slew at 1.26 ns against the 0.75 ns limit.
+export ECO_FLOP_MASTER   = sky130_fd_sc_hd__sdfrtp_4
+export ECO_GATE_MASTER   = sky130_fd_sc_hd__o21a_1
+# How far from the removed gate the new cells may stand
+export ECO_SEARCH_DISTANCE = 60

@@ -1,0 +1,26 @@
+# ECO 1: the frozen RTL and testbench with eco/*.patch applied, in copies under build/eco1/src.
+# Both ECO grades read these copies (designs/gansu_fec*_eco1.json).
+
+ECO1_SOURCE_DIR := build/eco1/src
+ECO1_FROZEN_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO1_FROZEN_TB := tb/gansu_fec_tb.sv
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCES := $(if $(ECO),$(ECO1_SOURCE_DIR)/patched)
+
+.PHONY: eco-sources
+eco-sources: $(ECO1_SOURCE_DIR)/patched
+
+$(STAMP_DIR)/eco1_sources.sha: FORCE
+	$(call content_stamp,$(ECO1_FROZEN_RTL) $(ECO1_FROZEN_TB) $(wildcard $(ECO1_PATCHES)),)
+
+# A patch that no longer applies exactly (no fuzz) stops the build.
+$(ECO1_SOURCE_DIR)/patched: $(STAMP_DIR)/eco1_sources.sha
+	rm -rf $(@D)/rtl $(@D)/tb $@
+	mkdir -p $(@D)/rtl $(@D)/tb
+	cp $(ECO1_FROZEN_RTL) $(@D)/rtl/
+	cp $(ECO1_FROZEN_TB) $(@D)/tb/
+	for patch in $(ECO1_PATCHES); do \
+		test -f $$patch || { echo "eco1: $$patch missing"; exit 1; }; \
+		patch -p1 -F0 --no-backup-if-mismatch -s -d $(@D) < $$patch || exit 1; \
+	done
+	touch $@
