@@ -1,7 +1,7 @@
 # The router's noise check of nets ahead of set or reset pins, on a routed layout's extracted wires
 
 source flow/corners.tcl
-read_db $::env(LAYOUT_DIR)/9_eco.odb
+read_db $::env(LAYOUT_DIR)/$::env(RESET_NOISE_STAGE).odb
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -11,7 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(LAYOUT_DIR)/9_eco_$corner.spef
+    read_spef -corner $corner $::env(LAYOUT_DIR)/$::env(RESET_NOISE_STAGE)_$corner.spef
 }
 
 # The check runs inside the slew repair (RSZ-9970 and RSZ-9971), which may also cure nets

@@ -39,5 +39,5 @@ SCAN_SHIFT_SIM = $(POPPY) sim --top scan_shift_tb -DFUNCTIONAL -DUNIT_DELAY= -no
 # Layout stages and checks on a layout database
 LAYOUT_STAGE = $(LAYPNR) -exit
 
-# The router's noise check of reset nets on a routed layout: $(RESET_NOISE_CHECK) LAYOUT_DIR
+# The router's noise check of reset nets on a routed layout: $(RESET_NOISE_CHECK) LAYOUT_DIR STAGE
 RESET_NOISE_CHECK = LAYPNR=$(LAYPNR) tools/reset_noise.sh
