@@ -139,7 +139,7 @@ equiv-placed: $(PLACED_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
 early: $(GRADE_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(GRADE_DIR)/signoff/early_synth -j $(THREADS)
 
-bench:
+bench: $(ECO_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff/bench -j $(THREADS)
 
 # Bench runs with the tile checks bound into the RTL (tb/tile_checks.sv). Sign-off's bench
@@ -150,7 +150,7 @@ BENCH_SIM = --simulator "$(call SIM_RUN,gansu_fec_tb,1,1,1ns/1ps) $(call SIM_DEF
 .PHONY: bench-tile bench-long
 
 # The listed runs, built by Verilator as sign-off builds them and in the simulator
-bench-tile:
+bench-tile: $(ECO_SOURCES)
 	@status=0; \
 	$(BENCH_RUNNER) --listed --verilator verilator --out $(GRADE_DIR)/bench_tile/verilator || status=1; \
 	$(BENCH_RUNNER) --listed $(BENCH_SIM) --out $(GRADE_DIR)/bench_tile/simulator || status=1; \
@@ -158,7 +158,7 @@ bench-tile:
 
 # Runs too long for the listed ones, in the simulator (run record Long bench runs and tile checks),
 # told the grade's lane count where it is not one
-bench-long:
+bench-long: $(ECO_SOURCES)
 	$(BENCH_RUNNER) --runs tests/long/runs.txt $(if $(filter-out 1,$(LANES)),--append +lanes=$(LANES)) $(BENCH_SIM) \
 		--out $(GRADE_DIR)/bench_long
 
@@ -167,7 +167,7 @@ ci:
 	scripts/ci.sh
 
 # Sign-off's function checks that CI runs (coverage since RTL freeze)
-bench-ci:
+bench-ci: $(ECO_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_DIR)/signoff/ci -j 8
 
 # Constraints and taps of the placed design
@@ -175,10 +175,21 @@ early-placed: $(LAYOUT_DIR)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(GRADE_DIR)/signoff/early_placed -j $(THREADS)
 
 
-# Placed design: legal macros and connected supplies
-check-placed: $(LAYOUT_DIR)/5_place.odb
-	$(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
+# Placed design: legal macros and connected supplies (an ECO grade's routed layout)
+CHECKED_DB := $(if $(ECO),$(LAYOUT_DIR)/10_final.odb,$(LAYOUT_DIR)/5_place.odb)
+check-placed: $(CHECKED_DB)
+	CHECK_DB=$(CHECKED_DB) $(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
 		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log
+
+# ECO 1: irq_done comes from a flip-flop through buffers only, which the frozen layout's
+# netlist must fail
+.PHONY: check-irq-driver
+check-irq-driver: $(LAYOUT_DIR)/10_final.v scripts/check_irq_driver.py
+	@test -n "$(ECO)" || { echo "check-irq-driver: $(GRADE) is not an ECO grade"; exit 1; }
+	@mkdir -p $(GRADE_DIR)/checks
+	$(PYTHON) scripts/check_irq_driver.py $(LAYOUT_DIR)/10_final.v | tee $(GRADE_DIR)/checks/irq_driver.log
+	! $(PYTHON) scripts/check_irq_driver.py $(FROZEN_LAYOUT_DIR)/10_final.v > $(GRADE_DIR)/checks/irq_driver_frozen.log
+	grep '^check_irq_driver: FAIL, irq_done comes from' $(GRADE_DIR)/checks/irq_driver_frozen.log
 
 # Hand-off views of the final layout
 VIEWS_DIR := $(GRADE_DIR)/views
@@ -362,35 +373,65 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 		grep -q "^check_clock_slew: $$mode $$corner: PASS$$" $$log || status=1; \
 	done; done; exit $$status
 
-# Everything from the memory release to GDS and views, then the whole sign-off and our own checks.
-# Both are run, and either failing fails the target.
+# Everything from the memory release to GDS and views, then the whole sign-off and our own checks,
+# for both grades and both ECO 1 layouts. Both are run, and either failing fails the target.
 # The project's own checks beside the sign-off run: clock slew, scan shift, unknown outputs,
 # floorplan and scan targets (with utilization after macros and halos), placed-design gate,
 # hand-off views, the feed points, the reset nets' noise, the bench-side tile checks and the
-# long runs, for each grade, and the lane range once. The grades run one after the other,
-# since a whole sign-off run takes most of the machine.
+# long runs, for each grade, and the lane range once. An ECO grade also proves its netlist
+# equal to the patched RTL and checks irq_done's driver. Layouts of two grades are built side
+# by side, and two whole sign-off runs go at once, each on half the machine.
 GRADES := gansu_fec gansu_fec_lanes2
+ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
-	check-power-sources reset_noise bench-tile bench-long
+	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-placed check-irq-driver)
+SIGNOFF_THREADS ?= 7
 
-.PHONY: signoff-grade
+.PHONY: signoff-build signoff-run signoff-own
 
 signoff:
 	@status=0; \
-	for grade in $(GRADES); do \
-		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade || { echo "signoff: $$grade failed"; status=1; }; \
+	$(MAKE) --no-print-directory kit macro-views || status=1; \
+	for grade in $(GRADES) $(ECO_GRADES); do \
+		$(MAKE) --no-print-directory synth eco-sources GRADE=$$grade || status=1; \
+	done; \
+	for pair in "$(GRADES)" "$(ECO_GRADES)"; do \
+		pids=; \
+		for grade in $$pair; do $(MAKE) --no-print-directory signoff-build GRADE=$$grade & pids="$$pids $$!"; done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	for pair in "$(GRADES)" "$(ECO_GRADES)"; do \
+		for grade in $$pair; do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
+		wait; \
+	done; \
+	for grade in $(GRADES) $(ECO_GRADES); do \
+		$(MAKE) --no-print-directory signoff-own GRADE=$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory lanes || { echo "signoff: lanes failed"; status=1; }; \
+	for grade in $(GRADES) $(ECO_GRADES); do \
+		dir=$$($(MAKE) --no-print-directory -s print-grade-dir GRADE=$$grade); \
+		if [ -e $$dir/signoff/full.failed ]; then echo "signoff: $$grade: the sign-off run did not pass"; status=1; fi; \
+		if [ -e $$dir/signoff/own.failed ]; then echo "signoff: $$grade: a project check failed"; status=1; fi; \
+	done; \
 	exit $$status
 
-signoff-grade: kit synth layout finish views
-	@mkdir -p $(GRADE_DIR)/signoff && rm -f $(GRADE_DIR)/signoff/full.failed $(GRADE_DIR)/signoff/own.failed
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(GRADE_DIR)/signoff/full -j 8 || touch $(GRADE_DIR)/signoff/full.failed
+.PHONY: print-grade-dir
+print-grade-dir:
+	@echo $(GRADE_DIR)
+
+signoff-build: layout finish views
+
+signoff-run:
+	@mkdir -p $(GRADE_DIR)/signoff && rm -f $(GRADE_DIR)/signoff/full.failed
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(GRADE_DIR)/signoff/full -j $(SIGNOFF_THREADS) > $(GRADE_DIR)/signoff/full.log 2>&1 \
+		|| touch $(GRADE_DIR)/signoff/full.failed
+	@tail -3 $(GRADE_DIR)/signoff/full.log
+
+signoff-own:
+	@mkdir -p $(GRADE_DIR)/signoff && rm -f $(GRADE_DIR)/signoff/own.failed
 	@for check in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $(GRADE): $$check failed"; touch $(GRADE_DIR)/signoff/own.failed; }; \
 	done
-	@if [ -e $(GRADE_DIR)/signoff/full.failed ]; then echo "signoff: $(GRADE): the sign-off run did not pass"; exit 1; fi
-	@if [ -e $(GRADE_DIR)/signoff/own.failed ]; then echo "signoff: $(GRADE): a project check failed"; exit 1; fi
 
 # README picture: the routed layout's picture, scaled down (ImageMagick)
 readme-picture: $(LAYOUT_DIR)/final.png
@@ -402,7 +443,7 @@ scan-shift: $(PLACED_NETLIST)
 		$(dir $(PLACED_DB))scan_chains.txt $(GRADE_DIR)/verif/scan_shift
 
 # No unknown control output once both resets have acted, in the RTL and the synthesized netlist
-four-state: $(GRADE_NETLIST)
+four-state: $(GRADE_NETLIST) $(ECO_SOURCES)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM) $(call SIM_DEFINE,GANSU_FEC_LANES,$(LANES))" \
 		FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
 		RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh $(GRADE_DIR)/verif/four_state $<

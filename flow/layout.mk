@@ -26,7 +26,11 @@ endef
 .PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
 	final_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise
 
+ifeq ($(ECO),)
 layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
+else
+layout: $(L)/10_final.odb $(L)/floorplan.env
+endif
 finish: gds final_picture
 
 floorplan: $(L)/1_floorplan.odb
@@ -102,9 +106,16 @@ $(L)/layout.png: flow/picture.tcl $(L)/7_groute.odb
 $(L)/final.png: flow/picture.tcl $(L)/10_final.odb
 	$(call picture,$(L)/10_final.def,$@)
 
+ifeq ($(ECO),)
 check_floorplan: $(L)/5_place.odb
 	$(LAYOUT_STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(L)/check_floorplan.log; \
 		grep -q '^check_floorplan: PASS' $(L)/check_floorplan.log
+else
+# An ECO grade has no placement stage of its own: its routed layout is checked.
+check_floorplan: $(L)/10_final.def $(L)/floorplan.env
+	CHECK_DEF=$(L)/10_final.def $(LAYOUT_STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(L)/check_floorplan.log; \
+		grep -q '^check_floorplan: PASS' $(L)/check_floorplan.log
+endif
 
 crossings: $(L)/crossings.rpt
 
@@ -148,5 +159,10 @@ crossings_bad: $(L)/5_place.odb flow/crossings.tcl scripts/notch.tcl scripts/bre
 	rm -f $(BAD)/crossings/*/5_place.odb $(BAD)/crossings/*/5_place.def
 
 # Nets ahead of set or reset pins that switching neighbours could flip, on the extracted wires
+ifeq ($(ECO),)
 reset_noise: $(L)/9_eco.odb
-	$(RESET_NOISE_CHECK) $(L)
+	$(RESET_NOISE_CHECK) $(L) 9_eco
+else
+reset_noise: $(L)/11_eco1.odb
+	$(RESET_NOISE_CHECK) $(L) 11_eco1
+endif

@@ -38,6 +38,9 @@ SIGNOFF_CONFIG           := signoff/$(GRADE).toml
 ECO                      := $(if $(FROZEN_LAYOUT_DIR),eco1)
 ifneq ($(ECO),)
 GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
+# The ECO's routed database stands in for the placed one in the equivalence proof and the
+# scan shift simulation, with its own chain report.
+PLACED_DB                := $(GRADE_DIR)/layout/10_final.odb
 endif
 
 # Design and inputs

@@ -76,7 +76,7 @@ set status [catch {
             lappend macros $inst
         } elseif {[$master isBlock]} {
             fail "unexpected block [$inst getName]"
-        } else {
+        } elseif {![regexp {__fill_[0-9]+$} [$master getName]]} {
             lappend cells $inst
             set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
@@ -208,15 +208,27 @@ set status [catch {
                 }
             }
         }
+        # A routed net's box can span the notch while its wires go round it, so each
+        # segment is looked at.
         set wire [$net getWire]
         if {$wire ne "NULL" && [overlaps [$wire getBBox] $notch]} {
-            fail "wire of [$net getName] in the notch"
+            set segments [odb::dbWireShapeItr]
+            set shape [odb::dbShape]
+            $segments begin $wire
+            while {[$segments next $shape]} {
+                if {[overlaps $shape $notch]} {
+                    fail "wire of [$net getName] in the notch"
+                    break
+                }
+            }
         }
     }
     set covered {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[$box xMin] <= [$notch xMin] && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax] && [$box yMax] >= [$notch yMax]} {
+        # Global routing moves the met1 blockage's west edge one site east, off the rail ends.
+        set setback [expr {[[$box getTechLayer] getName] eq "met1" ? round($::env(NOTCH_MET1_SETBACK) * $dbu) : 0}]
+        if {[$box xMin] <= [$notch xMin] + $setback && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax] && [$box yMax] >= [$notch yMax]} {
             lappend covered [[$box getTechLayer] getName]
         }
     }

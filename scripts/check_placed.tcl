@@ -11,7 +11,7 @@ if {[catch {
     foreach lib $::env(LIB_FILES) {
         read_liberty $lib
     }
-    read_db $::env(LAYOUT_DIR)/5_place.odb
+    read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(LAYOUT_DIR)/5_place.odb"}]
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set grid [[ord::get_db_tech] getManufacturingGrid]
