@@ -66,6 +66,10 @@ step lanes2_check_placed make check-placed $two
 step lanes2_placed_equivalence make equiv-placed $two
 step lanes2_placed_early make early-placed $two
 
+# ECO 1 of both grades: sign-off's lock, design and bench checks on the patched copies
+step eco1_bench make bench GRADE=gansu_fec_eco1
+step lanes2_eco1_bench make bench GRADE=gansu_fec_lanes2_eco1
+
 echo
 cat "$summary"
 echo "known misses: $known"
