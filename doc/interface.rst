@@ -417,7 +417,7 @@ then high one cycle later. This gives the cycles below.
      - stays low; it rises one cycle after the rising edge that completes a later write of IRQ_EN = 1 while ABORTED is still set
    * - core_rst_n alone with no frame running
      - unchanged
-   * - a write of 1 to each STATUS bit that is set (DONE, ABORTED, or both when both are set)
+   * - a write of 1 to the STATUS bit that is set (DONE or ABORTED; the two are never set together, because a frame ends with one or the other and START clears both)
      - falls one apb_clk cycle after the rising edge that completes the write
    * - a write of IRQ_EN = 0, or an accepted START
      - falls one apb_clk cycle after the rising edge that completes the write
@@ -426,8 +426,8 @@ then high one cycle later. This gives the cycles below.
    * - a write of 1 to a STATUS bit that is clear, of 0 to either bit, or to any other register
      - unchanged
 
-Software clears the interrupt by writing 1 to STATUS.DONE and STATUS.ABORTED
-(a single write of 0x0A clears both). Clearing IRQ_EN masks it without
+Software clears the interrupt by writing 0x0A to STATUS, which clears DONE or
+ABORTED, whichever is set. Clearing IRQ_EN masks it without
 clearing the status. Release 1.1 drove irq_done from gates, as DONE (as read)
 and IRQ_EN, and did not raise it for ABORTED. ECO 1 (specification, section
 ECO 1) made it the registered level described here.
@@ -481,7 +481,10 @@ The first APB transfer after apb_rst_n may start in the first apb_clk cycle
 after the reset ends; it completes once apb_pready is high. The first AXI
 handshake after core_rst_n may be offered by the memory in the first core_clk
 cycle after the reset ends. core_rst_n must be asserted whenever the AXI
-interconnect's reset is, because it is the port's ARESETn.
+interconnect's reset is, because it is the port's ARESETn. CORE_READY
+rises at the second rising edge of apb_clk after core_rst_n is released, and
+a START is accepted from then on; one written earlier is refused with
+PSLVERR.
 
 Scan
 ----
