@@ -258,7 +258,20 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_scan.json: scripts/scan_description.tcl $(FINAL_DB)
 
 # Checks of the views against the routed layout. Each check is also run once on a broken copy
 # of its input, which it must reject.
-check-views: views check-abstract check-sdc check-timing-views check-scan-description
+check-views: views check-abstract check-sdc check-timing-views check-scan-description $(if $(ECO),check-lef-pins)
+
+# An ECO keeps every pin: the LEF's pin shapes equal the frozen grade's, which the broken
+# copy of check-abstract must fail.
+.PHONY: check-lef-pins
+LEF_PINS = awk '/^  PIN /,/^  END /' $(1)
+check-lef-pins: views check-abstract
+	$(call LEF_PINS,$(FROZEN_VIEWS_DIR)/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/frozen_pins.lef
+	$(call LEF_PINS,$(VIEWS_DIR)/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/pins.lef
+	test -s $(VIEW_CHECKS)/pins.lef
+	diff -q $(VIEW_CHECKS)/frozen_pins.lef $(VIEW_CHECKS)/pins.lef
+	@echo "check-lef-pins: $$(grep -c '^  PIN ' $(VIEW_CHECKS)/pins.lef) pins, equal to the frozen grade's"
+	$(call LEF_PINS,$(VIEW_CHECKS)/bad/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/bad/pins.lef
+	! diff -q $(VIEW_CHECKS)/frozen_pins.lef $(VIEW_CHECKS)/bad/pins.lef > /dev/null
 
 check-abstract: views scripts/check_lef.py scripts/read_abstract.tcl
 	@mkdir -p $(VIEW_CHECKS)/bad

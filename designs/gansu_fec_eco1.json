@@ -60,7 +60,10 @@
       "+test=core_reset +seed=4",
       "+test=apb_reset +seed=5",
       "+test=workload +lanes=1",
-      "+test=registers +seed=3"
+      "+test=registers +seed=3",
+      "+test=irq_frame",
+      "+test=irq_core_reset",
+      "+test=irq_apb_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,7 +60,10 @@
       "+test=core_reset +seed=4 +lanes=2",
       "+test=apb_reset +seed=5 +lanes=2",
       "+test=workload +lanes=2",
-      "+test=registers +seed=3 +lanes=2"
+      "+test=registers +seed=3 +lanes=2",
+      "+test=irq_frame +lanes=2",
+      "+test=irq_core_reset +lanes=2",
+      "+test=irq_apb_reset +lanes=2"
     ],
     "timescale": "1ns/1ps"
   },

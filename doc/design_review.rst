@@ -171,3 +171,67 @@ from the requirements and the floorplan part of the specification alone.
      - Sign-off's static IR check on the two-lane layout, fed at its own strap ends (``signoff/power_sources_lanes2.toml``).
      - Sign-off's IR check on two-lane layout run 1, fed at those points: 0.35% on each rail (6.31 mV on VDD, 6.32 mV on VSS), worst at the east end of the north arm beside the notch, within the 0.5% (integration notes, section Two-lane grade).
 
+
+Review of ECO 1
+---------------
+
+ECO 1 (specification, section ECO 1) was reviewed by one reviewer from the
+requirements, the interface document and the ECO plan alone. The plan then
+had the flip-flop read the STATUS value as a read returns it, including the
+arriving done toggle, and put the flip-flop beside the port's buffer. The
+fixes below are in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The flop's input held done_arrive, which a core reset clears asynchronously through the APB side's reset synchronizer. With IRQ_EN set and core_rst_n falling just before the edge that ends the cycle in which the done toggle arrives, the flop could go metastable, settle low, and rise a cycle later through ABORTED, so the pin could show a runt and then a second rise.
+     - serious
+     - The flop reads flip-flops only: ``irq_q <= (done | aborted) & irq_en``. done has had a whole cycle to settle when irq_q samples it.
+     - ``eco/rtl.patch``. Sign-off's equivalence and RTL checks of each ECO layout (ECO run record), and ``make equiv-placed`` for each ECO grade, prove the layout's input cone equal to that expression. The metastable case itself cannot be simulated.
+   * - E2
+     - With the E1 fix, irq_done no longer lags a STATUS read by exactly one cycle: a read shows DONE one cycle before the register is set, so a read in that cycle returns DONE while irq_done is still low one cycle later.
+     - serious
+     - The interface's section Done interrupt defines irq_done against the register bits, gives the read exception, and gives the frame-end bound as 5 apb_clk cycles.
+     - The patched bench's irq_done monitor, on every STATUS and CTRL read of every run, and ``+test=irq_frame``, which polls STATUS back to back at two frame ends.
+   * - E3
+     - A check during or just after an APB reset cannot fail on the frozen RTL, because both designs hold irq_done low then.
+     - minor
+     - The specification asks a failure on the frozen RTL only for behaviour that the ECO changes. The APB reset checks stand as regression checks.
+     - ``+test=irq_apb_reset`` passes on both; ``+test=irq_frame`` and ``+test=irq_core_reset`` fail on the frozen RTL, and ``+test=irq_apb_reset`` fails there too, on its W1C check.
+   * - E4
+     - The frame-end bound was anchored to the last write response, which a read error in the last stripe moves up to 16 x 512 / LANES core_clk cycles away from the frame's end.
+     - minor
+     - The bound is given from the end of the frame, as section Registers defines it.
+     - The patched bench's done-time check, in ``+test=case +case=axi_last_flag_error`` of ``make bench-long``.
+   * - E5
+     - Taking the clock leaf of irq_en without a check could hang the flop behind a clock gate, so it would load only when that gate opens.
+     - serious
+     - The ECO stage traces the leaf back to apb_clk and stops unless only clock buffers stand on the way.
+     - The ECO stage's log on both grades: clknet_leaf_8_apb_clk at one lane and clknet_leaf_6_apb_clk at two lanes, clock buffers only. No failing run of this trace was made.
+   * - E6
+     - Chain 7 is rewired by the script, and no check in functional mode would see a wrong link.
+     - serious
+     - The scan shift simulation runs through all eight chains of each ECO netlist, with chain 7 one flop longer.
+     - ``make scan-shift`` for each ECO grade, in ``make signoff``.
+   * - E7
+     - Nothing would see a tap, decap or diode taken out with the fill.
+     - minor
+     - Sign-off's frozen check keeps the placement, and its exception names the three removed cells of each grade one by one. Fill is taken out by master name alone.
+     - Sign-off's frozen check of each ECO configuration (cells_removed 3, each named).
+   * - E8
+     - Routing the clock leaf, reset and scan-enable nets again whole would change the clock arrival and slew at frozen registers, where repair may not act.
+     - minor
+     - Nets that only gained a pin keep their wires, and the router adds the branch.
+     - Sign-off's clocks, slack and electrical checks of each ECO configuration, and ``make check-clock-slew`` on each ECO layout.
+   * - E9
+     - Judging the layout only against a synthesis of the patched RTL would not show that the synthesis is right.
+     - minor
+     - None needed beyond what stands: sign-off's RTL check compares the ECO layout's netlist with the patched RTL itself.
+     - Sign-off's rtl check of each ECO configuration, and ``make equiv-placed`` for each ECO grade (the equivalence checker against the patched RTL).

@@ -176,10 +176,14 @@ apb_clk cycles after it. PSLVERR marks an unmapped address and a refused
 START. apb_prdata is zero outside a read's access phase, so it can be ORed
 into a read-data bus.
 
-irq_done is a level on apb_clk, high while STATUS.DONE and CTRL.IRQ_EN are
-both set, and low during apb_rst_n. Software clears it by writing 1 to
-STATUS.DONE. It is decoded from apb_clk registers rather than driven by one,
-so the top must synchronize it where it enters another clock domain.
+irq_done is a level on apb_clk. From ECO 1 on it comes from one apb_clk
+flip-flop through buffers only, so it never glitches, and it is high while
+STATUS.DONE or STATUS.ABORTED is set with CTRL.IRQ_EN, one apb_clk cycle
+behind those bits. It is low during apb_rst_n. Software clears it by writing
+0x0A to STATUS (the interface document, section Done interrupt). The top
+still synchronizes it where it enters another clock domain. Release 1.1's
+layouts decoded it from several registers, which could glitch once at the
+end of a frame, and did not raise it for an abandoned frame (section ECO 1).
 
 Port timing
 -----------
@@ -730,6 +734,44 @@ would lower the drop there.
 Every view check of the section Checks of the views passes on the two-lane
 views as on the one-lane ones, with the Liberty models compared at all three
 corners.
+
+ECO 1
+-----
+
+The hand-off is the ECO 1 layout of each grade, made on the routed layout of
+release 1.1 by the ECO stage (specification, section ECO 1). For the top,
+ECO 1 changes the following, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - ECO 1
+   * - irq_done
+     - gates from DONE (as read) and IRQ_EN
+     - a flip-flop, high while DONE or ABORTED is set with IRQ_EN
+   * - interrupt at the end of a frame
+     - within 3 apb_clk cycles of the frame's end
+     - within 5 apb_clk cycles
+   * - interrupt for an abandoned frame
+     - none
+     - raised when ABORTED is set with IRQ_EN
+   * - chain 7 (apb_clk)
+     - 253 registers at either grade
+     - 254 registers
+   * - LEF abstract, pins, outline, SDC
+     - as released
+     - unchanged (pins checked equal by ``make check-lef-pins``)
+   * - GDS, netlist, SPEF, Liberty, scan description
+     - as released
+     - rewritten from the ECO layout, with the same checks
+
+Software that waits on irq_done and clears it by writing 1 to STATUS.DONE
+alone keeps working, except after an abandoned frame, where it must also
+clear ABORTED (writing 0x0A clears either). The irq_done output arc in the
+Liberty models stays a clock-to-output arc from apb_clk, now from the new
+flip-flop, and moves by a few tens of picoseconds.
 
 Estimates
 ---------

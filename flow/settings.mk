@@ -22,12 +22,14 @@ GRADE_DIR                := build/eco1
 DESIGN_JSON              := designs/gansu_fec_eco1.json
 POWER_SOURCES            := signoff/power_sources.toml
 FROZEN_LAYOUT_DIR        := build/layout
+FROZEN_VIEWS_DIR         := build/views
 else ifeq ($(GRADE),gansu_fec_lanes2_eco1)
 LANES                    := 2
 GRADE_DIR                := build/lanes2/eco1
 DESIGN_JSON              := designs/gansu_fec_lanes2_eco1.json
 POWER_SOURCES            := signoff/power_sources_lanes2.toml
 FROZEN_LAYOUT_DIR        := build/lanes2/layout
+FROZEN_VIEWS_DIR         := build/lanes2/views
 else
 $(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1 or gansu_fec_lanes2_eco1, not $(GRADE))
 endif
