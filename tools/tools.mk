@@ -17,6 +17,8 @@ LAYOUT_TCL = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # Equivalence of a netlist with the RTL: JOB_DIR NETLIST [HINTS_DIR]
 EQUIVALENCE_JOB = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" tools/eqcheck_job.sh
 EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
+# A layout's netlist against a synthesized one, register by register: JOB_DIR GOLDEN NETLIST
+NETLIST_EQUIVALENCE_JOB = EQCHECK="$(EQCHECK)" tools/eqcheck_netlists.sh
 
 # Simulation
 SIM_TOOL = $(POPPY) sim
