@@ -135,6 +135,30 @@ equiv-placed: $(PLACED_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) SCAN=1 \
 		$(EQUIVALENCE_JOB) $(EQUIV_DIR)/placed $(PLACED_NETLIST)
 
+# An ECO layout's netlist is proved equal to the patched RTL in two steps: the patched RTL's
+# synthesis against the RTL (equiv), then the layout's netlist against that synthesis. The
+# second job must also fail on a copy in which the new gate computes A1 & A2 | B1, and name
+# the register whose input differs.
+FINAL_NETLIST := $(EQUIV_DIR)/final_netlist/gansu_fec.v
+
+$(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(LAYOUT_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
+		|| { tail -20 $(@D)/write.log; exit 1; }
+
+.PHONY: equiv-final
+equiv-final: equiv $(FINAL_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
+	@test -n "$(ECO)" || { echo "equiv-final: $(GRADE) is not an ECO grade"; exit 1; }
+	MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/final \
+		$(GRADE_NETLIST) $(FINAL_NETLIST)
+	sed 's/sky130_fd_sc_hd__o21a_1 eco1_irq_next /sky130_fd_sc_hd__a21o_1 eco1_irq_next /' $(FINAL_NETLIST) \
+		> $(EQUIV_DIR)/final_netlist/bad.v
+	! cmp -s $(FINAL_NETLIST) $(EQUIV_DIR)/final_netlist/bad.v
+	status=0; MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/final_bad \
+		$(GRADE_NETLIST) $(EQUIV_DIR)/final_netlist/bad.v > $(EQUIV_DIR)/final_bad.log 2>&1 || status=$$?; \
+		tail -1 $(EQUIV_DIR)/final_bad.log; test $$status -ne 0
+	grep -q 'u_regs.irq_q[^ ]*:data differs' $(EQUIV_DIR)/final_bad/eqcheck.log
+
 # Sign-off
 early: $(GRADE_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(GRADE_DIR)/signoff/early_synth -j $(THREADS)
@@ -392,12 +416,12 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # floorplan and scan targets (with utilization after macros and halos), placed-design gate,
 # hand-off views, the feed points, the reset nets' noise, the bench-side tile checks and the
 # long runs, for each grade, and the lane range once. An ECO grade also proves its netlist
-# equal to the patched RTL and checks irq_done's driver. Layouts of two grades are built side
+# equal to the patched RTL (in two steps) and checks irq_done's driver. Layouts of two grades are built side
 # by side, and two whole sign-off runs go at once, each on half the machine.
 GRADES := gansu_fec gansu_fec_lanes2
 ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
-	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-placed check-irq-driver)
+	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff-build signoff-run signoff-own
