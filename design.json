@@ -60,7 +60,8 @@
       "+test=core_reset +seed=4",
       "+test=apb_reset +seed=5",
       "+test=workload +lanes=1",
-      "+test=registers +seed=3"
+      "+test=registers +seed=3",
+      "+test=refill_sweep +lanes=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -61,6 +61,7 @@
       "+test=apb_reset +seed=5",
       "+test=workload +lanes=1",
       "+test=registers +seed=3",
+      "+test=refill_sweep +lanes=1",
       "+test=irq_frame",
       "+test=irq_core_reset",
       "+test=irq_apb_reset"

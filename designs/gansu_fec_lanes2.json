@@ -60,7 +60,8 @@
       "+test=core_reset +seed=4 +lanes=2",
       "+test=apb_reset +seed=5 +lanes=2",
       "+test=workload +lanes=2",
-      "+test=registers +seed=3 +lanes=2"
+      "+test=registers +seed=3 +lanes=2",
+      "+test=refill_sweep +lanes=2"
     ],
     "timescale": "1ns/1ps"
   },

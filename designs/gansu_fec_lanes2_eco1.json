@@ -61,6 +61,7 @@
       "+test=apb_reset +seed=5 +lanes=2",
       "+test=workload +lanes=2",
       "+test=registers +seed=3 +lanes=2",
+      "+test=refill_sweep +lanes=2",
       "+test=irq_frame +lanes=2",
       "+test=irq_core_reset +lanes=2",
       "+test=irq_apb_reset +lanes=2"

@@ -24,7 +24,7 @@ define run_stage
 endef
 
 .PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
-	final_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise
+	final_picture eco_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise
 
 ifeq ($(ECO),)
 layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
@@ -105,6 +105,12 @@ $(L)/layout.png: flow/picture.tcl $(L)/7_groute.odb
 
 $(L)/final.png: flow/picture.tcl $(L)/10_final.odb
 	$(call picture,$(L)/10_final.def,$@)
+
+# ECO 1: a close view of the new flip-flop and its gate
+eco_picture: $(L)/eco1.png
+
+$(L)/eco1.png: flow/picture.tcl $(L)/10_final.odb
+	PICTURE_CENTRE='u_regs.irq_q$$_DFF_PN0_' PICTURE_SPAN=60 $(call picture,$(L)/10_final.def,$@)
 
 ifeq ($(ECO),)
 check_floorplan: $(L)/5_place.odb

@@ -1856,6 +1856,62 @@ module gansu_fec_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Refills meeting the sweep
+
+    bit refills_over = 1'b0;
+    int refills_held = 0;
+
+    // first data read of every refill of one half, held back by the same count
+    task automatic hold_refills(input int half, input int hold);
+        refills_held = 0;
+        for (int stripe = half + 2; stripe < stripes; stripe += 2) begin
+            memory.stall_addr = params[0] + 32'(16 * stripe);
+            memory.stall_cycles = hold;
+            memory.stall_seen = 1'b0;
+            wait (memory.stall_seen || refills_over);
+            if (refills_over) break;
+            refills_held++;
+        end
+        memory.stall_cycles = 0;
+    endtask
+
+    // A whole frame whose refills of one half each arrive so late that the
+    // refill's column 0 is written in the very cycle in which the sweep of the
+    // stripe's first group starts. Once the first of them has made its rows late,
+    // the schedule follows the refill, so every later refill of that half meets
+    // its sweep the same way.
+    task automatic refill_frame(input string name, input int half, input int hold);
+        serve(SERVE_LOAD, name);
+        if (!case_loaded) return;
+        memory.read_latency = 64;
+        refills_over = 1'b0;
+        fork
+            hold_refills(half, hold);
+        join_none
+        serve(SERVE_RUN, name, (stripes / 2) * 2000);
+        refills_over = 1'b1;
+        core_cycles(2);
+        check(refills_held == stripes / 2 - 1,
+              $sformatf("%s: first read of every refill of half %0d held back %0d cycles", name, half, hold),
+              $sformatf("%0d of %0d held", refills_held, stripes / 2 - 1));
+    endtask
+
+    // With nothing held, the sweep of a refilled stripe's first group starts one
+    // stripe period less 1,555 cycles after the refill's column 0 is written, at
+    // a read latency of 64 and one to three lanes (frozen RTL, from simulation).
+    // Holding the first read that long makes the two fall in one cycle. +stall=N
+    // holds it N cycles instead.
+    task automatic test_refill_sweep();
+        int hold;
+
+        hold = 8192 / lanes - 1555;
+        void'($value$plusargs("stall=%d", hold));
+        refill_frame("small", 1, hold);
+        if (fail_count > 0) return;
+        refill_frame("workload", 0, hold);
+    endtask
+
+    // ------------------------------------------------------------------
     // Main sequence
 
     initial begin
@@ -1899,6 +1955,7 @@ module gansu_fec_tb;
             "idle_resets": test_idle_resets();
             "start_in_drain": test_start_in_drain();
             "late_rows":   test_late_rows();
+            "refill_sweep": test_refill_sweep();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
