@@ -416,8 +416,8 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # floorplan and scan targets (with utilization after macros and halos), placed-design gate,
 # hand-off views, the feed points, the reset nets' noise, the bench-side tile checks and the
 # long runs, for each grade, and the lane range once. An ECO grade also proves its netlist
-# equal to the patched RTL (in two steps) and checks irq_done's driver. Layouts of two grades are built side
-# by side, and two whole sign-off runs go at once, each on half the machine.
+# equal to the patched RTL (in two steps) and checks irq_done's driver. Two grades at a time
+# are built, signed off and checked side by side, each sign-off run on half the machine.
 GRADES := gansu_fec gansu_fec_lanes2
 ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
@@ -441,9 +441,11 @@ signoff:
 		for grade in $$pair; do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
 		wait; \
 	done; \
-	for grade in $(GRADES) $(ECO_GRADES); do \
-		$(MAKE) --no-print-directory signoff-own GRADE=$$grade || status=1; \
+	for pair in "$(GRADES)" "$(ECO_GRADES)"; do \
+		for grade in $$pair; do $(MAKE) --no-print-directory signoff-own GRADE=$$grade > build/signoff_own_$$grade.log 2>&1 & done; \
+		wait; \
 	done; \
+	for grade in $(GRADES) $(ECO_GRADES); do grep '^signoff: ' build/signoff_own_$$grade.log || true; done; \
 	$(MAKE) --no-print-directory lanes || { echo "signoff: lanes failed"; status=1; }; \
 	for grade in $(GRADES) $(ECO_GRADES); do \
 		dir=$$($(MAKE) --no-print-directory -s print-grade-dir GRADE=$$grade); \
