@@ -45,10 +45,12 @@ all: kit synth equiv early
 # Content stamps
 # A stamp holds the hashes of a step's inputs and settings, and is rewritten only when
 # they change, so the step reruns on content and not on file dates.
+# Each call writes its own temporary file and renames it, since make signoff runs two
+# grades at once and both stamp the shared sources.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1); printf '%s\n' $(2); } > $$tmp; \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 endef
 
 # Memory release

@@ -13,14 +13,17 @@ eco-sources: $(ECO1_SOURCE_DIR)/patched
 $(STAMP_DIR)/eco1_sources.sha: FORCE
 	$(call content_stamp,$(ECO1_FROZEN_RTL) $(ECO1_FROZEN_TB) $(wildcard $(ECO1_PATCHES)),)
 
-# A patch that no longer applies exactly (no fuzz) stops the build.
+# A patch that no longer applies exactly (no fuzz) stops the build. Two grades made at once
+# take turns by a lock, and the second finds the copies current.
 $(ECO1_SOURCE_DIR)/patched: $(STAMP_DIR)/eco1_sources.sha
-	rm -rf $(@D)/rtl $(@D)/tb $@
-	mkdir -p $(@D)/rtl $(@D)/tb
-	cp $(ECO1_FROZEN_RTL) $(@D)/rtl/
-	cp $(ECO1_FROZEN_TB) $(@D)/tb/
-	for patch in $(ECO1_PATCHES); do \
-		test -f $$patch || { echo "eco1: $$patch missing"; exit 1; }; \
-		patch -p1 -F0 --no-backup-if-mismatch -s -d $(@D) < $$patch || exit 1; \
-	done
-	touch $@
+	@mkdir -p $(@D)
+	flock $(@D).lock $(SHELL) -ec 'test $@ -nt $< && exit 0; \
+		rm -rf $(@D)/rtl $(@D)/tb $@; \
+		mkdir -p $(@D)/rtl $(@D)/tb; \
+		cp $(ECO1_FROZEN_RTL) $(@D)/rtl/; \
+		cp $(ECO1_FROZEN_TB) $(@D)/tb/; \
+		for patch in $(ECO1_PATCHES); do \
+			test -f $$patch || { echo "eco1: $$patch missing"; exit 1; }; \
+			patch -p1 -F0 --no-backup-if-mismatch -s -d $(@D) < $$patch || exit 1; \
+		done; \
+		touch $@'
