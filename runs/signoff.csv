@@ -17,6 +17,24 @@ gansu_fec,setup_slack_ns,1.76922
 gansu_fec,synth_cells,43737
 gansu_fec,timed_endpoints,65034
 gansu_fec,wire_length_um,2.76826e+06
+gansu_fec_eco1,bench_frame_cycles,133536
+gansu_fec_eco1,bench_lanes,1
+gansu_fec_eco1,bench_row_cycles,512
+gansu_fec_eco1,cell_area_um2,622703
+gansu_fec_eco1,core_area_um2,2.86585e+06
+gansu_fec_eco1,die_area_um2,3.8312e+06
+gansu_fec_eco1,excepted_endpoints,12196
+gansu_fec_eco1,exceptions,16
+gansu_fec_eco1,frame_1024_ms_at_two_lanes,0
+gansu_fec_eco1,hold_slack_ns,0.107114
+gansu_fec_eco1,max_delays_ns,77.5
+gansu_fec_eco1,period_ns,12.5
+gansu_fec_eco1,power_mw,102.189
+gansu_fec_eco1,row_cycles_times_lanes,512
+gansu_fec_eco1,setup_slack_ns,1.76922
+gansu_fec_eco1,synth_cells,43904
+gansu_fec_eco1,timed_endpoints,65041
+gansu_fec_eco1,wire_length_um,2.76852e+06
 gansu_fec_lanes2,bench_frame_cycles,68250
 gansu_fec_lanes2,bench_lanes,2
 gansu_fec_lanes2,bench_row_cycles,256
@@ -35,3 +53,21 @@ gansu_fec_lanes2,setup_slack_ns,1.32212
 gansu_fec_lanes2,synth_cells,63654
 gansu_fec_lanes2,timed_endpoints,92126
 gansu_fec_lanes2,wire_length_um,3.6007e+06
+gansu_fec_lanes2_eco1,bench_frame_cycles,68256
+gansu_fec_lanes2_eco1,bench_lanes,2
+gansu_fec_lanes2_eco1,bench_row_cycles,256
+gansu_fec_lanes2_eco1,cell_area_um2,892407
+gansu_fec_lanes2_eco1,core_area_um2,4.34671e+06
+gansu_fec_lanes2_eco1,die_area_um2,4.39691e+06
+gansu_fec_lanes2_eco1,excepted_endpoints,13124
+gansu_fec_lanes2_eco1,exceptions,16
+gansu_fec_lanes2_eco1,frame_1024_ms_at_two_lanes,3.3108
+gansu_fec_lanes2_eco1,hold_slack_ns,0.096875
+gansu_fec_lanes2_eco1,max_delays_ns,77.5
+gansu_fec_lanes2_eco1,period_ns,12.5
+gansu_fec_lanes2_eco1,power_mw,120.439
+gansu_fec_lanes2_eco1,row_cycles_times_lanes,512
+gansu_fec_lanes2_eco1,setup_slack_ns,1.32212
+gansu_fec_lanes2_eco1,synth_cells,63511
+gansu_fec_lanes2_eco1,timed_endpoints,92133
+gansu_fec_lanes2_eco1,wire_length_um,3.60122e+06
