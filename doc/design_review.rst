@@ -194,7 +194,7 @@ fixes below are in the design.
      - The flop's input held done_arrive, which a core reset clears asynchronously through the APB side's reset synchronizer. With IRQ_EN set and core_rst_n falling just before the edge that ends the cycle in which the done toggle arrives, the flop could go metastable, settle low, and rise a cycle later through ABORTED, so the pin could show a runt and then a second rise.
      - serious
      - The flop reads flip-flops only: ``irq_q <= (done | aborted) & irq_en``. done has had a whole cycle to settle when irq_q samples it.
-     - ``eco/rtl.patch``. Sign-off's equivalence and RTL checks of each ECO layout (ECO run record), and ``make equiv-placed`` for each ECO grade, prove the layout's input cone equal to that expression. The metastable case itself cannot be simulated.
+     - ``eco/rtl.patch``. Sign-off's equivalence and RTL checks of each ECO layout (ECO run record), and ``make equiv-final`` for each ECO grade (the patched RTL's synthesis against the RTL, then the layout's netlist against that synthesis), prove the layout's input cone equal to that expression. The metastable case itself cannot be simulated.
    * - E2
      - With the E1 fix, irq_done no longer lags a STATUS read by exactly one cycle: a read shows DONE one cycle before the register is set, so a read in that cycle returns DONE while irq_done is still low one cycle later.
      - serious
@@ -234,4 +234,4 @@ fixes below are in the design.
      - Judging the layout only against a synthesis of the patched RTL would not show that the synthesis is right.
      - minor
      - None needed beyond what stands: sign-off's RTL check compares the ECO layout's netlist with the patched RTL itself.
-     - Sign-off's rtl check of each ECO configuration, and ``make equiv-placed`` for each ECO grade (the equivalence checker against the patched RTL).
+     - Sign-off's rtl check of each ECO configuration, and ``make equiv-final`` for each ECO grade (the equivalence checker, in two steps, against the patched RTL).

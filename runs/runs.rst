@@ -154,6 +154,22 @@ run's own record gives its details.
      - 23
      - 0
      - 892,366
+   * - ECO 1 on layout run 8 (one lane), ECO patches of commit 390a578
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - 1.769 (shift 3.786)
+     - 0
+     - 0.107
+     - none (incremental)
+     - 0
+     - 622,703
+   * - ECO 1 on two-lane layout run 1, ECO patches of commit 390a578
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS
+     - 1.322 (shift 4.560)
+     - 0
+     - 0.097
+     - none (incremental)
+     - 0
+     - 892,407
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -167,4 +183,6 @@ run). Area is sign-off's cell area, without fill, taps and macros. The route
 run record gives the details of runs 1 to 6, the closure run record those of
 its trial layouts and run 7, and the clock cells and reset network run records
 those of their own trials. The two-lane grade's runs are in its floorplan and
-sign-off run records.
+sign-off run records, and the ECO runs in the run record ECO 1 on both
+grades, where "none (incremental)" means that the ECO stage's global route
+of the touched nets added no congestion marker to the frozen layout's.
