@@ -11,6 +11,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
