@@ -65,6 +65,20 @@ proc location {inst} {
     return [format "(%.2f, %.2f) um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Clock trace
+# From a clock net back through clock buffers and inverters. The trace ends on the port's
+# net or on the output net of the first other cell.
+proc clock_trace {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set cell [[driver_of $net] getInst]
+        if {![regexp {__clk(buf|inv)_[0-9]+$} [master_of $cell]]} {
+            break
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return $net
+}
+
 # Release 1.1's route
 # From irq_done back through buffers and inverters, each the only load of its input,
 # to the gate that computed irq_done. The route does not invert, so without its
@@ -99,20 +113,20 @@ say "release 1.1 route: [$old_gate getName] ([master_of $old_gate]) at [location
 # Registers and shared nets
 # The flop shares the clock leaf, reset and scan enable of irq_en. The leaf must come
 # from apb_clk through clock buffers alone, since a gated leaf would stop it.
+# ECO_CLOCK_LEAF_REGISTER names another register whose leaf the flop takes instead.
 set done_net [find_net u_regs.done]
 set aborted_net [find_net u_regs.aborted]
 set irq_en_net [find_net u_regs.irq_en]
 set irq_en_flop [[driver_of $irq_en_net] getInst]
-set clock_net [[$irq_en_flop findITerm CLK] getNet]
+set leaf_register [expr {[info exists ::env(ECO_CLOCK_LEAF_REGISTER)] ? $::env(ECO_CLOCK_LEAF_REGISTER) : "u_regs.irq_en"}]
+set leaf_flop [[driver_of [find_net $leaf_register]] getInst]
+set clock_net [[$leaf_flop findITerm CLK] getNet]
 set reset_net [[$irq_en_flop findITerm RESET_B] getNet]
 set enable_net [[$irq_en_flop findITerm SCE] getNet]
-set trace $clock_net
-while {[llength [$trace getBTerms]] == 0} {
+set trace [clock_trace $clock_net]
+if {[llength [$trace getBTerms]] == 0} {
     set cell [[driver_of $trace] getInst]
-    if {![regexp {__clk(buf|inv)_[0-9]+$} [master_of $cell]]} {
-        error "[$clock_net getName] passes through [$cell getName] ([master_of $cell])"
-    }
-    set trace [[$cell findITerm A] getNet]
+    error "[$clock_net getName] passes through [$cell getName] ([master_of $cell])"
 }
 if {[[lindex [$trace getBTerms] 0] getName] ne "apb_clk"} {
     error "[$clock_net getName] comes from [[lindex [$trace getBTerms] 0] getName], not apb_clk"

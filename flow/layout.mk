@@ -24,7 +24,8 @@ define run_stage
 endef
 
 .PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
-	final_picture eco_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise
+	final_picture eco_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise \
+	eco1_leaf_bad
 
 ifeq ($(ECO),)
 layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
@@ -87,6 +88,18 @@ $(L)/floorplan.env: $(FROZEN_LAYOUT_DIR)/floorplan.env
 	cp $< $@
 
 finish: $(L)/floorplan.env
+
+# The ECO stage must stop on a clock leaf that does not come from apb_clk through clock
+# buffers alone: a gated core_clk register's leaf and an ungated one's, each run in its
+# own folder.
+eco1_leaf_bad: flow/eco1.tcl $(FROZEN_LAYOUT_DIR)/10_final.odb
+	@mkdir -p $(BAD)/eco1_leaf/gated $(BAD)/eco1_leaf/core_clk
+	! ECO_CLOCK_LEAF_REGISTER='lane\[0\].u_lane.g_synd\[0\].entry_q\[0\]' LAYOUT_DIR=$(BAD)/eco1_leaf/gated \
+		$(LAYOUT_STAGE) flow/eco1.tcl > $(BAD)/eco1_leaf/gated/11_eco1.log 2>&1
+	grep -E 'clknet_\S+ passes through \S+ \(sky130_fd_sc_hd__sdlclkp_[0-9]+\)' $(BAD)/eco1_leaf/gated/11_eco1.log
+	! ECO_CLOCK_LEAF_REGISTER=u_flags.drain_half LAYOUT_DIR=$(BAD)/eco1_leaf/core_clk \
+		$(LAYOUT_STAGE) flow/eco1.tcl > $(BAD)/eco1_leaf/core_clk/11_eco1.log 2>&1
+	grep -E 'clknet_\S+ comes from core_clk, not apb_clk' $(BAD)/eco1_leaf/core_clk/11_eco1.log
 endif
 
 $(L)/10_final.gds: flow/stream_gds.py $(L)/10_final.def
