@@ -66,15 +66,19 @@ proc location {inst} {
 }
 
 # Clock trace
-# From a clock net back through clock buffers and inverters. The trace ends on the port's
-# net or on the output net of the first other cell.
-proc clock_trace {net} {
+# From a clock net back through clock buffers and inverters and, with gates set, clock
+# gates from GCLK to CLK. The trace ends on the port's net or on the output net of the
+# first other cell.
+proc clock_trace {net gates} {
     while {[llength [$net getBTerms]] == 0} {
         set cell [[driver_of $net] getInst]
-        if {![regexp {__clk(buf|inv)_[0-9]+$} [master_of $cell]]} {
+        if {[regexp {__clk(buf|inv)_[0-9]+$} [master_of $cell]]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {$gates && [regexp {__sdlclkp_[0-9]+$} [master_of $cell]]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
             break
         }
-        set net [[$cell findITerm A] getNet]
     }
     return $net
 }
@@ -123,7 +127,7 @@ set leaf_flop [[driver_of [find_net $leaf_register]] getInst]
 set clock_net [[$leaf_flop findITerm CLK] getNet]
 set reset_net [[$irq_en_flop findITerm RESET_B] getNet]
 set enable_net [[$irq_en_flop findITerm SCE] getNet]
-set trace [clock_trace $clock_net]
+set trace [clock_trace $clock_net 0]
 if {[llength [$trace getBTerms]] == 0} {
     set cell [[driver_of $trace] getInst]
     error "[$clock_net getName] passes through [$cell getName] ([master_of $cell])"
@@ -296,7 +300,8 @@ $clock_net setDoNotTouch 0
 $clock_net setDoNotTouch 1
 
 # Chain 7
-# The flop goes into the apb_clk chain between the linked pair nearest to it. A link
+# The flop goes into the apb_clk chain between the linked pair nearest to it. A flop is
+# in that chain when its clock traces back to apb_clk, clock gates included. A link
 # whose first flop is a synchronizer's first stage is passed over, since that stage
 # must drive nothing new.
 set best {}
@@ -307,7 +312,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match *apb_clk* [$clock getName]]} {
+    if {$clock eq "NULL"} {
+        continue
+    }
+    set ports [[clock_trace $clock 1] getBTerms]
+    if {[llength $ports] == 0 || [[lindex $ports 0] getName] ne "apb_clk"} {
         continue
     }
     set previous [[driver_of [$scd getNet]] getInst]
