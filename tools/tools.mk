@@ -9,6 +9,8 @@ POPPY ?= poppy
 # Synthesis
 SYNTH_TOOL = $(GATESYN) tools/synth.tcl
 SYNTH_VERSION = $(shell $(GATESYN) --version)
+# The low-power grade: units with inferred clock gates, then the top
+GATED_SYNTH_TOOL = env GATESYN="$(GATESYN)" tools/synth_gated.sh
 
 # OpenROAD Tcl scripts: linking a netlist against the views, writing a layout's netlist
 LINK_TOOL = $(LAYPNR) -exit -no_splash -threads 1
