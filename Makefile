@@ -21,9 +21,9 @@ SWEEP_LANES := 1 2 3
 KIT_DIR := build/kit
 MACRO_VIEWS_DIR := build/macro_views
 # An ECO grade synthesizes its patched RTL in its own folder.
-SYNTH_DIR := $(if $(ECO),$(GRADE_DIR)/synth,build/synth)
+SYNTH_DIR := $(if $(ECO)$(LOW_POWER),$(GRADE_DIR)/synth,build/synth)
 STAMP_DIR := build/stamps
-SYNTH_STAMP_DIR := $(if $(ECO),$(GRADE_DIR)/stamps,$(STAMP_DIR))
+SYNTH_STAMP_DIR := $(if $(ECO)$(LOW_POWER),$(GRADE_DIR)/stamps,$(STAMP_DIR))
 include eco/eco1.mk
 EQUIV_DIR := $(GRADE_DIR)/equiv
 FUNC_SDC := constraints/func.sdc
@@ -84,8 +84,10 @@ test-memory-release: kit macro-views
 synth: $(GRADE_NETLIST) $(SYNTH_DIR)/lanes$(LANES)/units.tsv
 
 $(SYNTH_STAMP_DIR)/synth-lanes%.sha: FORCE | $(MACRO_VIEWS_DIR)/MANIFEST $(ECO_SOURCES)
-	$(call content_stamp,$(RTL_PRESENT) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(MACRO_VIEWS_DIR)/MANIFEST,\
-		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)")
+	$(call content_stamp,$(RTL_PRESENT) tools/synth.tcl tools/synth_setup.tcl tools/tools.mk $(FUNC_SDC) \
+		$(MACRO_VIEWS_DIR)/MANIFEST $(if $(LOW_POWER),tools/synth_gated.sh tools/synth_unit.tcl $(UNIT_SDC_FILE)),\
+		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)" \
+		$(if $(LOW_POWER),"gates $(CLOCK_GATE_UNITS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS)"))
 
 # Missing RTL files are left out only while black boxes stand in for their modules.
 $(SYNTH_DIR)/lanes%/gansu_fec.v: $(SYNTH_STAMP_DIR)/synth-lanes%.sha
@@ -94,7 +96,7 @@ $(SYNTH_DIR)/lanes%/gansu_fec.v: $(SYNTH_STAMP_DIR)/synth-lanes%.sha
 	@mkdir -p $(@D)
 	LANES=$* RTL_FILES="$(RTL_PRESENT)" BLACKBOXES="$(BLACKBOXES)" MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) \
 		SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
-		flock $(SYNTH_DIR)/.lock $(SYNTH_TOOL) > $(@D)/synth.rpt 2> $(@D)/synth.log \
+		flock $(SYNTH_DIR)/.lock $(if $(LOW_POWER),$(GATED_SYNTH_TOOL),$(SYNTH_TOOL)) > $(@D)/synth.rpt 2> $(@D)/synth.log \
 		|| { tail -30 $(@D)/synth.log; exit 1; }
 	@test -s $@
 
@@ -124,6 +126,30 @@ $(EQUIV_DIR)/synth/passed: $(GRADE_NETLIST) $(SYNTH_STAMP_DIR)/synth-lanes$(LANE
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
 		$(EQUIVALENCE_JOB) $(@D) $< $(SYNTH_DIR)/lanes$(LANES)/stages
 	@echo "$(EQUIVALENCE_VERSION)" > $@
+
+# The low-power grade: a copy of the netlist whose first inferred clock gate is held open
+# must fail. Against the RTL that job reaches no verdict (after 10 minutes at eight
+# threads, no relation between the registers), so it has two minutes and must not pass,
+# and against the netlist itself, register by register, it must differ at that gate alone.
+GATED_BAD_NETLIST := $(EQUIV_DIR)/gate_open/gansu_fec.v
+GATED_BAD_GATE := u_mover.clockgate$$_1
+
+.PHONY: equiv-gated
+equiv-gated: equiv
+	@test -n "$(LOW_POWER)" || { echo "equiv-gated: $(GRADE) has no inferred clock gates"; exit 1; }
+	@mkdir -p $(dir $(GATED_BAD_NETLIST))
+	awk '$$2 == "\\$(GATED_BAD_GATE)" { open = 1 } \
+		open && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b1)"); open = 0 } { print }' \
+		$(GRADE_NETLIST) > $(GATED_BAD_NETLIST)
+	! cmp -s $(GRADE_NETLIST) $(GATED_BAD_NETLIST)
+	status=0; RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
+		EQCHECK_WALL=120 $(EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open.log 2>&1 \
+		|| status=$$?; tail -1 $(EQUIV_DIR)/gate_open.log | cut -c1-120; test $$status -ne 0
+	status=0; MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open_self \
+		$(GRADE_NETLIST) $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open_self.log 2>&1 || status=$$?; \
+		tail -1 $(EQUIV_DIR)/gate_open_self.log | cut -c1-120; test $$status -eq 1
+	$(PYTHON) tools/check_equiv_difference.py $(EQUIV_DIR)/gate_open_self/report.json \
+		'$(GATED_BAD_GATE):data' '$(GATED_BAD_GATE):input'
 
 # The placed netlist has stitched chains: scan_en is held low and scan_out is not compared.
 PLACED_DB ?= $(LAYOUT_DIR)/5_place.odb

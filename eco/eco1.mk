@@ -1,11 +1,12 @@
 # ECO 1: the frozen RTL and testbench with eco/*.patch applied, in copies under build/eco1/src.
-# Both ECO grades read these copies (designs/gansu_fec*_eco1.json).
+# Both ECO grades and the low-power grade read these copies (designs/gansu_fec*_eco1.json,
+# designs/gansu_fec_lanes2_lp.json).
 
 ECO1_SOURCE_DIR := build/eco1/src
 ECO1_FROZEN_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO1_FROZEN_TB := tb/gansu_fec_tb.sv
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SOURCES := $(if $(ECO),$(ECO1_SOURCE_DIR)/patched)
+ECO_SOURCES := $(if $(ECO)$(LOW_POWER),$(ECO1_SOURCE_DIR)/patched)
 
 .PHONY: eco-sources
 eco-sources: $(ECO1_SOURCE_DIR)/patched

@@ -30,10 +30,23 @@ DESIGN_JSON              := designs/gansu_fec_lanes2_eco1.json
 POWER_SOURCES            := signoff/power_sources_lanes2.toml
 FROZEN_LAYOUT_DIR        := build/lanes2/layout
 FROZEN_VIEWS_DIR         := build/lanes2/views
+else ifeq ($(GRADE),gansu_fec_lanes2_lp)
+LANES                    := 2
+GRADE_DIR                := build/lanes2_lp
+DESIGN_JSON              := designs/gansu_fec_lanes2_lp.json
+POWER_SOURCES            := signoff/power_sources_lanes2.toml
+LOW_POWER                := lp
+REFERENCE_VIEWS_DIR      := build/lanes2/views
 else
-$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1 or gansu_fec_lanes2_eco1, not $(GRADE))
+$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1, gansu_fec_lanes2_eco1 or gansu_fec_lanes2_lp, not $(GRADE))
 endif
 SIGNOFF_CONFIG           := signoff/$(GRADE).toml
+
+# The low-power grade synthesizes the ECO 1 sources with inferred clock gates and takes the
+# whole layout flow.
+ifneq ($(LOW_POWER),)
+GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
+endif
 
 # ECO 1 grades: the patched RTL's synthesis, and the ECO stage on the frozen grade's
 # routed database
@@ -73,6 +86,18 @@ export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_
                            sky130_fd_sc_hd__and2_0
 export BANK_MASTER       = sky130_sram_1kbyte_1rw1r_32x256_8
 export FLAG_MASTER       = sky130_sram_1kbyte_1rw1r_8x1024_8
+
+# Inferred clock gates (low-power grade)
+# Each unit is synthesized alone with the kit's scan clock gate, whose test enable the scan
+# step puts on scan_en. A gate costs about what one idle flop does (3.3 against 3.1 to
+# 3.6 uW on the two-lane workload run), and the registers it can reach keep their value in
+# 98% of their clocked cycles, so four is the smallest group; 32 keeps a group near its gate
+# (specification, Low-power revision).
+export CLOCK_GATE_UNITS  = fec_mover fec_tile fec_frame_ctrl fec_flags fec_bm
+export CLOCK_GATE_CELL   = sky130_fd_sc_hd__sdlclkp_2
+export CLOCK_GATE_MIN_BITS = 4
+export CLOCK_GATE_MAX_BITS = 32
+export UNIT_SDC_FILE     = constraints/unit.sdc
 
 # Floorplan
 # Synthesized standard-cell area in um2 of each grade's frozen RTL (synthesis run record)
