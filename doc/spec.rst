@@ -1246,3 +1246,87 @@ Verification
   flip-flop through buffers only, and fails on the frozen netlist.
 - The equivalence checker proves each ECO netlist equal to the patched RTL.
 - The tile latency and throughput goals run unchanged on the ECO design.
+
+Low-power revision
+------------------
+
+The receiver runs from a battery, and the two-lane grade is the one it
+plans on. Its ECO 1 layout draws 120.4 mW on the workload run, so the
+two-lane grade gets a low-power implementation, gansu_fec_lanes2_lp, with a
+goal of 110 mW. It is built from the ECO 1 sources (the frozen RTL and
+testbench with the patches of ``eco/``), so function, ports, testbench and
+workload are those of gansu_fec_lanes2_eco1, and only the implementation
+changes. Outline, macro places, pins and power grid are the two-lane
+grade's, so its LEF abstract can replace that grade's at the top.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The run record Power breakdown of the two-lane ECO layout splits the
+120.4 mW by class and unit. In short:
+
+- The nine SRAMs take 63.7 mW: the limits' 4 mW each and 27.7 mW of Liberty
+  power, which the kit's model charges on every edge of clk0, selected or not.
+- The clock tree takes 15.9 mW, most of it the charge of the clock nets, and
+  the flops 28.7 mW, most of it their internal power on clock edges.
+- Combinational cells take 12.8 mW and the repair and port buffers 4.9 mW.
+- 87% of all register cycles keep the value. The hand-instantiated gates
+  already hold the syndrome accumulators and most of each lane's datapath.
+  Of the 4,841 flops on a free clock, 3,610 have an enable in the RTL and
+  keep their value in 97.7% of their cycles. They take 12.7 mW.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - expected saving
+   * - clock gates inferred by synthesis, with the kit's sdlclkp and its test
+       enable on scan_en, over the enabled registers of the mover, tile, frame
+       control, flag store and both Berlekamp-Massey units (3,015 bits)
+     - 10 mW of flop power and 5 to 6 mW of clock-net charge
+   * - a clock tree re-planned for the gated netlist: gates at their
+       registers, the kit's clock buffers and inverters only, fewer levels
+       where the gated branches allow, skew at ss after routing within 250 ps
+     - up to 1 mW
+   * - downsizing where setup slack at ss in func exceeds 0.5 ns, with hold
+       met at ff
+     - under 1 mW
+
+Together they should reach about 105 mW. The setup margin of 0.5 ns at ss
+leaves the block room for later ECOs.
+
+Clock gating
+~~~~~~~~~~~~
+
+A gate costs about what one idle flop on a free clock does (3.3 uW against
+3.1 to 3.6 uW), and a group behind it keeps its value in 98% of its cycles,
+so a group of four returns about three flops' clock power and is the
+smallest that synthesis gates. A group holds at most 32 flops, so that each
+gate drives a small tree near its registers. Registers behind the RTL's own
+gates get none.
+
+Synthesis gates no core_clk register when it reads the whole design,
+because every clear there comes through the scan_mode bypass of a reset
+synchronizer, which is neither a reset port nor a timed signal to it. Each
+of the five units is therefore synthesized alone, with its ports timed at
+about half the period, and the top is synthesized with their netlists. The
+netlist has 167 inferred gates over 3,015 bits, and the 38 gates of the RTL.
+The scan step puts each inferred gate's test enable on scan_en, so that
+shift clocks every flop.
+
+What only the RTL could save
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The banks' and the flag macro's clk0 pins: 27.6 mW, charged on every edge.
+  The banks are deselected in about 90% of the workload's cycles and the flag
+  macro in 76%, so a gate in each memory wrapper, opened by the select, would
+  save about 24.5 mW and 2.3 mW.
+- Registers that the RTL loads every cycle, with no enable that synthesis
+  could gate: 1,231 flops on a free clock, among them the banks' 624 port
+  and read registers (2.3 mW, 93.5% of their cycles kept), 189 in the tile
+  and 200 in the Chien-Forney units.
+- The enables that synthesis left ungated in small groups or on late paths
+  (595 bits of the 3,610).
