@@ -21,7 +21,7 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc $::env(UNIT_SDC_FILE)
 
 set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
-    -max_bits $::env(CLOCK_GATE_MAX_BITS)
+    -max_bits $::env(CLOCK_GATE_MAX_BITS) -except $::env(CLOCK_GATE_EXCEPT)
 synthesize -stages $out/$unit.stages
 write_netlist -flat -paths $out/$unit.v
 
