@@ -87,7 +87,7 @@ $(SYNTH_STAMP_DIR)/synth-lanes%.sha: FORCE | $(MACRO_VIEWS_DIR)/MANIFEST $(ECO_S
 	$(call content_stamp,$(RTL_PRESENT) tools/synth.tcl tools/synth_setup.tcl tools/tools.mk $(FUNC_SDC) \
 		$(MACRO_VIEWS_DIR)/MANIFEST $(if $(LOW_POWER),tools/synth_gated.sh tools/synth_unit.tcl $(UNIT_SDC_FILE)),\
 		"lanes $*" "blackboxes $(BLACKBOXES)" "$(SYNTH_VERSION)" \
-		$(if $(LOW_POWER),"gates $(CLOCK_GATE_UNITS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS)"))
+		$(if $(LOW_POWER),"gates $(CLOCK_GATE_UNITS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(CLOCK_GATE_EXCEPT)"))
 
 # Missing RTL files are left out only while black boxes stand in for their modules.
 $(SYNTH_DIR)/lanes%/gansu_fec.v: $(SYNTH_STAMP_DIR)/synth-lanes%.sha
@@ -133,14 +133,15 @@ $(EQUIV_DIR)/synth/passed: $(GRADE_NETLIST) $(SYNTH_STAMP_DIR)/synth-lanes$(LANE
 # and against the netlist itself, register by register, it must differ at that gate alone.
 GATED_BAD_NETLIST := $(EQUIV_DIR)/gate_open/gansu_fec.v
 GATED_BAD_GATE := u_mover.clockgate$$_1
+# $(call gate_open,NETLIST,COPY): the copy with GATED_BAD_GATE's enable tied high
+gate_open = awk '$$2 == "\\$(GATED_BAD_GATE)" { open = 1 } \
+	open && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b1)"); open = 0 } { print }' $(1) > $(2)
 
 .PHONY: equiv-gated
 equiv-gated: equiv
 	@test -n "$(LOW_POWER)" || { echo "equiv-gated: $(GRADE) has no inferred clock gates"; exit 1; }
 	@mkdir -p $(dir $(GATED_BAD_NETLIST))
-	awk '$$2 == "\\$(GATED_BAD_GATE)" { open = 1 } \
-		open && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b1)"); open = 0 } { print }' \
-		$(GRADE_NETLIST) > $(GATED_BAD_NETLIST)
+	$(call gate_open,$(GRADE_NETLIST),$(GATED_BAD_NETLIST))
 	! cmp -s $(GRADE_NETLIST) $(GATED_BAD_NETLIST)
 	status=0; RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
 		EQCHECK_WALL=120 $(EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open.log 2>&1 \
@@ -164,14 +165,23 @@ equiv-placed: $(PLACED_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
 	RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) SCAN=1 \
 		$(EQUIVALENCE_JOB) $(EQUIV_DIR)/placed $(PLACED_NETLIST)
 
-# An ECO layout's netlist is proved equal to the patched RTL in two steps: the patched RTL's
-# synthesis against the RTL (equiv), then the layout's netlist against that synthesis. The
-# second job must also fail on a copy in which the new gate computes A1 & A2 | B1. On that
-# copy it ends with no answer (exit 2, registers that no name pairs: the clock tree's copies
-# of clock gates), and the register it names depends on the thread count, so a third job
+# An ECO layout's or the low-power layout's netlist is proved equal to the patched RTL in two
+# steps: the grade's synthesis against the RTL (equiv), then the layout's netlist against
+# that synthesis. The second job must also fail on a copy with a fault planted (ECO: the new
+# gate computes A1 & A2 | B1; low-power: one inferred clock gate held open). On that copy
+# it ends with no answer (exit 2, registers that no name pairs: the clock tree's copies of
+# clock gates), and the register it names depends on the thread count, so a third job
 # compares the copy with the layout's own netlist, where every register pairs by name: it
-# must find them different (exit 1) at the new register's input and nowhere else.
+# must find them different (exit 1) at the planted fault and nowhere else.
 FINAL_NETLIST := $(EQUIV_DIR)/final_netlist/gansu_fec.v
+FINAL_BAD_NETLIST := $(EQUIV_DIR)/final_netlist/bad.v
+ifneq ($(ECO),)
+final_bad_copy = sed 's/sky130_fd_sc_hd__o21a_1 eco1_irq_next /sky130_fd_sc_hd__a21o_1 eco1_irq_next /' $(1) > $(2)
+FINAL_BAD_POINTS := 'u_regs.irq_q$$_DFF_PN0_:data'
+else
+final_bad_copy = $(call gate_open,$(1),$(2))
+FINAL_BAD_POINTS := '$(GATED_BAD_GATE):data' '$(GATED_BAD_GATE):input'
+endif
 
 $(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -180,19 +190,18 @@ $(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb scripts/write_netlist.tcl
 
 .PHONY: equiv-final
 equiv-final: equiv $(FINAL_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
-	@test -n "$(ECO)" || { echo "equiv-final: $(GRADE) is not an ECO grade"; exit 1; }
+	@test -n "$(ECO)$(LOW_POWER)" || { echo "equiv-final: $(GRADE) is neither an ECO grade nor the low-power grade"; exit 1; }
 	MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/final \
 		$(GRADE_NETLIST) $(FINAL_NETLIST)
-	sed 's/sky130_fd_sc_hd__o21a_1 eco1_irq_next /sky130_fd_sc_hd__a21o_1 eco1_irq_next /' $(FINAL_NETLIST) \
-		> $(EQUIV_DIR)/final_netlist/bad.v
-	! cmp -s $(FINAL_NETLIST) $(EQUIV_DIR)/final_netlist/bad.v
+	$(call final_bad_copy,$(FINAL_NETLIST),$(FINAL_BAD_NETLIST))
+	! cmp -s $(FINAL_NETLIST) $(FINAL_BAD_NETLIST)
 	status=0; MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/final_bad \
-		$(GRADE_NETLIST) $(EQUIV_DIR)/final_netlist/bad.v > $(EQUIV_DIR)/final_bad.log 2>&1 || status=$$?; \
+		$(GRADE_NETLIST) $(FINAL_BAD_NETLIST) > $(EQUIV_DIR)/final_bad.log 2>&1 || status=$$?; \
 		tail -1 $(EQUIV_DIR)/final_bad.log; test $$status -ne 0
 	status=0; MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/final_bad_self \
-		$(FINAL_NETLIST) $(EQUIV_DIR)/final_netlist/bad.v > $(EQUIV_DIR)/final_bad_self.log 2>&1 || status=$$?; \
+		$(FINAL_NETLIST) $(FINAL_BAD_NETLIST) > $(EQUIV_DIR)/final_bad_self.log 2>&1 || status=$$?; \
 		tail -1 $(EQUIV_DIR)/final_bad_self.log; test $$status -eq 1
-	$(PYTHON) tools/check_equiv_difference.py $(EQUIV_DIR)/final_bad_self/report.json 'u_regs.irq_q$$_DFF_PN0_:data'
+	$(PYTHON) tools/check_equiv_difference.py $(EQUIV_DIR)/final_bad_self/report.json $(FINAL_BAD_POINTS)
 
 # Sign-off
 early: $(GRADE_NETLIST)
@@ -317,18 +326,19 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_scan.json: scripts/scan_description.tcl $(FINAL_DB)
 
 # Checks of the views against the routed layout. Each check is also run once on a broken copy
 # of its input, which it must reject.
-check-views: views check-abstract check-sdc check-timing-views check-scan-description $(if $(ECO),check-lef-pins)
+check-views: views check-abstract check-sdc check-timing-views check-scan-description $(if $(ECO)$(LOW_POWER),check-lef-pins)
 
-# An ECO keeps every pin: the LEF's pin shapes equal the frozen grade's, which the broken
-# copy of check-abstract must fail.
+# An ECO keeps every pin, and the low-power grade replaces the two-lane grade at the top:
+# the LEF's pin shapes equal those of the grade it stands for, which the broken copy of
+# check-abstract must fail.
 .PHONY: check-lef-pins
 LEF_PINS = awk '/^  PIN /,/^  END /' $(1)
 check-lef-pins: views check-abstract
-	$(call LEF_PINS,$(FROZEN_VIEWS_DIR)/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/frozen_pins.lef
+	$(call LEF_PINS,$(or $(FROZEN_VIEWS_DIR),$(REFERENCE_VIEWS_DIR))/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/frozen_pins.lef
 	$(call LEF_PINS,$(VIEWS_DIR)/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/pins.lef
 	test -s $(VIEW_CHECKS)/pins.lef
 	diff -q $(VIEW_CHECKS)/frozen_pins.lef $(VIEW_CHECKS)/pins.lef
-	@echo "check-lef-pins: $$(grep -c '^  PIN ' $(VIEW_CHECKS)/pins.lef) pins, equal to the frozen grade's"
+	@echo "check-lef-pins: $$(grep -c '^  PIN ' $(VIEW_CHECKS)/pins.lef) pins, equal to those of $(or $(FROZEN_VIEWS_DIR),$(REFERENCE_VIEWS_DIR))/$(DESIGN_NAME).lef"
 	$(call LEF_PINS,$(VIEW_CHECKS)/bad/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/bad/pins.lef
 	! diff -q $(VIEW_CHECKS)/frozen_pins.lef $(VIEW_CHECKS)/bad/pins.lef > /dev/null
 
@@ -415,6 +425,27 @@ check-scan-description: views scripts/check_scan_description.py
 	! $(PYTHON) scripts/check_scan_description.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
 		--description $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_scan.json --top $(DESIGN_NAME) > $(VIEW_CHECKS)/check_scan_bad.log
 	grep 'chain3: cell 10 ' $(VIEW_CHECKS)/check_scan_bad.log
+
+# The project's clock tree report at every corner on the final layout, with each view's
+# parasitics. The low-power grade holds core_clk's skew at ss within the specification's
+# 250 ps, and the check must fail on a copy of the report with 1 ps more than the bound.
+CLOCK_TREE_DIR := $(GRADE_DIR)/checks/clock_tree
+CLOCK_SKEW_BOUND := 0.250
+
+.PHONY: clock-tree-report
+clock-tree-report: scripts/clock_tree_report.tcl scripts/check_clock_skew.py $(FINAL_DB) $(VIEW_SPEFS)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+		REPORT_CORNER=$$corner REPORT_LIBS="$(call corner_libs,$$corner)" REPORT_DB=$(FINAL_DB) \
+			REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef \
+			REPORT_OUT=$(CLOCK_TREE_DIR)/$$corner.rpt $(LAYOUT_TCL) scripts/clock_tree_report.tcl \
+			> $(CLOCK_TREE_DIR)/$$corner.log 2>&1 || { tail -5 $(CLOCK_TREE_DIR)/$$corner.log; exit 1; }; \
+		head -3 $(CLOCK_TREE_DIR)/$$corner.rpt; \
+	done
+	$(if $(LOW_POWER),$(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/$(word 1,$(VIEW_CORNERS)).rpt core_clk $(CLOCK_SKEW_BOUND))
+	$(if $(LOW_POWER),awk '$$1 == "core_clk" { $$7 = sprintf("%.3f", $(CLOCK_SKEW_BOUND) + 0.001) } { print }' \
+		$(CLOCK_TREE_DIR)/$(word 1,$(VIEW_CORNERS)).rpt > $(CLOCK_TREE_DIR)/bad.rpt)
+	$(if $(LOW_POWER),! $(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/bad.rpt core_clk $(CLOCK_SKEW_BOUND))
 
 # Feed points of the supply straps for sign-off's IR check, from the routed layout. The
 # committed copy must equal what the layout gives.

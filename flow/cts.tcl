@@ -75,8 +75,12 @@ set clock_cells {}
 foreach size {1 2 4 8 16} {
     lappend clock_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
 }
+set tree_options {}
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+    lappend tree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-    -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $clock_cells -clone_clock_gates -apply_ndr none
+    -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $clock_cells -clone_clock_gates -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $::env(LAYOUT_DIR)/6_cts_skew.rpt
@@ -118,11 +122,12 @@ foreach clock {core_clk apb_clk} {
 # Repair could size a tree cell into a plain buffer or inverter of the same function,
 # and the router cures antennas on long clock nets with buf_1 load gates (three in release
 # 1.0). Tree cells and clock nets are marked dont_touch, which stays in the database. The
-# clock gates are left for repair to size.
+# clock gates are left for repair to size, but for the low-power grade's, whose hundreds
+# of gated branches the tree was balanced with.
 foreach clock {core_clk apb_clk} {
     lassign [clock_tree $clock] cells nets
     foreach inst $cells {
-        if {![string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]]} {
+        if {$::env(CTS_GATES_FIXED) ne "" || ![string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
         }
     }

@@ -46,6 +46,24 @@ global_route -start_incremental
 repair_slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Power recovery (low-power grade): cells on paths with slack to spare get smaller, down
+# to the given setup margin at the slow corner, and hold is repaired again.
+# The clock gates keep their sizes, since the tree was balanced with them.
+if {$::env(POWER_RECOVERY_MARGIN) ne ""} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend gates $inst
+        }
+    }
+    repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    foreach inst $gates {
+        $inst setDoNotTouch 0
+    }
+}
 detailed_placement
 global_route -end_incremental
 

@@ -26,6 +26,15 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 
 source flow/reset_ports.tcl
 
+# The lane region, made with the chains, holds the lanes through global placement and a
+# first legalization, and then goes before repair adds its buffers.
+if {$::env(LANE_REGION) ne ""} {
+    source flow/lane_region.tcl
+    detailed_placement
+    puts "place: [lane_cells_outside] lane cells outside the north arm"
+    remove_lane_region
+}
+
 # Repair
 # scan_en is held at 0 by case analysis in the functional SDC, which would leave its
 # thousands of loads unbuffered: -case_ports has it buffered like any other net.

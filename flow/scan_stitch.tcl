@@ -9,6 +9,12 @@ read_db $::env(LAYOUT_DIR)/3_pdn.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Lanes held in the north arm (low-power grade), so that the chains follow where they stand
+if {$::env(LANE_REGION) ne ""} {
+    source flow/lane_region.tcl
+    create_lane_region
+}
+
 # First placement, for locations only
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 

@@ -46,6 +46,63 @@ dict for {master count} $by_master {
     puts [format "scan_swap: %6d %s" $count $master]
 }
 
+# Clock gates
+# Synthesis ties the test enable of the gates that it infers low. In shift every gate must
+# be open, so each of them takes scan_en like the RTL's own gates, and a tie cell left
+# without a load goes.
+proc tie_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$pin getInst] getMaster] getName]]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+set ties {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set tie [tie_of [$test_enable getNet]]
+    if {$tie eq ""} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    lappend ties $tie
+    incr gates
+}
+set removed 0
+foreach tie [lsort -unique $ties] {
+    set loads 0
+    foreach pin [$tie getITerms] {
+        set net [$pin getNet]
+        if {[$pin isOutputSignal] && $net ne "NULL"} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+    }
+    if {$loads > 0} {
+        continue
+    }
+    foreach pin [$tie getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $tie
+    incr removed
+}
+puts "scan_swap: $gates inferred clock gates put on scan_en, $removed tie cells left without a load removed"
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [tie_of [[$inst findITerm SCE] getNet]] ne ""} {
+        error "clock gate [$inst getName] has its test enable tied"
+    }
+}
+
 # No plain flop may be left
 foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__e?df} [[$inst getMaster] getName]]} {

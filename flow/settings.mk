@@ -97,6 +97,9 @@ export CLOCK_GATE_UNITS  = fec_mover fec_tile fec_frame_ctrl fec_flags fec_bm
 export CLOCK_GATE_CELL   = sky130_fd_sc_hd__sdlclkp_2
 export CLOCK_GATE_MIN_BITS = 4
 export CLOCK_GATE_MAX_BITS = 32
+# The mover's AXI port registers stay on free branches, beside the other registers on port
+# paths, whose skew sign-off holds within 2% of the period.
+export CLOCK_GATE_EXCEPT = m_axi_* rfifo_*
 export UNIT_SDC_FILE     = constraints/unit.sdc
 
 # Floorplan
@@ -145,6 +148,8 @@ export PLACE_ROUTE_TARGET = $(if $(filter 1,$(LANES)),0.9,0.8)
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+# The low-power grade holds every lane cell in the north arm after global placement.
+export LANE_REGION       = $(if $(LOW_POWER),north_arm)
 
 # Reset distribution
 # A strong receiver at each reset port and a repeater every 200 um over the rows up to the
@@ -186,8 +191,15 @@ export CTS_MAX_SLEW      = 0.2
 export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
 export CTS_GATE_MASTER   = sky130_fd_sc_hd__sdlclkp_*
 export CTS_TRUNK_LEVELS  = 2
+# Low-power grade: the gates keep the sizes that the tree was balanced with, and the
+# leaf clusters span at most this many microns
+export CTS_GATES_FIXED   = $(if $(LOW_POWER),1)
+export CTS_CLUSTER_DIAMETER =
 export SETUP_MARGIN      = 0.1
 export HOLD_MARGIN       = 0.1
+# The low-power grade downsizes after the global route wherever setup at ss keeps 0.5 ns,
+# with 0.1 ns more for the detailed routes (specification, Low-power revision).
+export POWER_RECOVERY_MARGIN = $(if $(LOW_POWER),0.6)
 
 # Detailed routing stops with its markers left after this many seconds
 export ROUTE_TIME_LIMIT  = 2700
