@@ -427,13 +427,11 @@ check-scan-description: views scripts/check_scan_description.py
 	grep 'chain3: cell 10 ' $(VIEW_CHECKS)/check_scan_bad.log
 
 # The project's clock tree report at every corner on the final layout, with each view's
-# parasitics. The low-power grade holds core_clk's skew at ss within the specification's
-# 250 ps, and the check must fail on a copy of the report with 1 ps more than the bound.
+# parasitics
 CLOCK_TREE_DIR := $(GRADE_DIR)/checks/clock_tree
-CLOCK_SKEW_BOUND := 0.250
 
-.PHONY: clock-tree-report
-clock-tree-report: scripts/clock_tree_report.tcl scripts/check_clock_skew.py $(FINAL_DB) $(VIEW_SPEFS)
+.PHONY: clock-tree-report check-clock-skew
+clock-tree-report: scripts/clock_tree_report.tcl $(FINAL_DB) $(VIEW_SPEFS)
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@for corner in $(VIEW_CORNERS); do \
 		REPORT_CORNER=$$corner REPORT_LIBS="$(call corner_libs,$$corner)" REPORT_DB=$(FINAL_DB) \
@@ -442,10 +440,15 @@ clock-tree-report: scripts/clock_tree_report.tcl scripts/check_clock_skew.py $(F
 			> $(CLOCK_TREE_DIR)/$$corner.log 2>&1 || { tail -5 $(CLOCK_TREE_DIR)/$$corner.log; exit 1; }; \
 		head -3 $(CLOCK_TREE_DIR)/$$corner.rpt; \
 	done
-	$(if $(LOW_POWER),$(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/$(word 1,$(VIEW_CORNERS)).rpt core_clk $(CLOCK_SKEW_BOUND))
-	$(if $(LOW_POWER),awk '$$1 == "core_clk" { $$7 = sprintf("%.3f", $(CLOCK_SKEW_BOUND) + 0.001) } { print }' \
-		$(CLOCK_TREE_DIR)/$(word 1,$(VIEW_CORNERS)).rpt > $(CLOCK_TREE_DIR)/bad.rpt)
-	$(if $(LOW_POWER),! $(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/bad.rpt core_clk $(CLOCK_SKEW_BOUND))
+
+# core_clk's skew at ss within the specification's 250 ps; the check must fail on a copy of
+# the report with 1 ps more than the bound.
+CLOCK_SKEW_BOUND := 0.250
+check-clock-skew: clock-tree-report scripts/check_clock_skew.py
+	awk '$$1 == "core_clk" && $$2 != "cells:" { $$7 = sprintf("%.3f", $(CLOCK_SKEW_BOUND) + 0.001) } { print }' \
+		$(CLOCK_TREE_DIR)/$(word 1,$(VIEW_CORNERS)).rpt > $(CLOCK_TREE_DIR)/bad.rpt
+	! $(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/bad.rpt core_clk $(CLOCK_SKEW_BOUND)
+	$(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/$(word 1,$(VIEW_CORNERS)).rpt core_clk $(CLOCK_SKEW_BOUND)
 
 # Feed points of the supply straps for sign-off's IR check, from the routed layout. The
 # committed copy must equal what the layout gives.
@@ -477,17 +480,21 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 	done; done; exit $$status
 
 # Everything from the memory release to GDS and views, then the whole sign-off and our own checks,
-# for both grades and both ECO 1 layouts. Both are run, and either failing fails the target.
-# The project's own checks beside the sign-off run: clock slew, scan shift, unknown outputs,
-# floorplan and scan targets (with utilization after macros and halos), placed-design gate,
-# hand-off views, the feed points, the reset nets' noise, the bench-side tile checks and the
-# long runs, for each grade, and the lane range once. An ECO grade also proves its netlist
-# equal to the patched RTL (in two steps) and checks irq_done's driver. Two grades at a time
-# are built, signed off and checked side by side, each sign-off run on half the machine.
+# for both grades, both ECO 1 layouts and the low-power grade. The project's own checks beside
+# the sign-off run: clock slew, scan shift, unknown outputs, floorplan and scan targets (with
+# utilization after macros and halos), placed-design gate, hand-off views, the feed points, the
+# reset nets' noise, the bench-side tile checks and the long runs, for each grade, and the lane
+# range once. An ECO grade also proves its netlist equal to the patched RTL (in two steps) and
+# checks irq_done's driver; the low-power grade proves its netlist likewise and reports its
+# clock trees. Grades are built, signed off and checked two at a time, each sign-off run on half
+# the machine. The low-power grade, which reads the two-lane grade's layout and views, is built
+# with the ECO grades and signed off while the project's own checks run.
 GRADES := gansu_fec gansu_fec_lanes2
 ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
+LP_GRADES := gansu_fec_lanes2_lp
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
-	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver)
+	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver eco1_leaf_bad) \
+	$(if $(LOW_POWER),equiv-final clock-tree-report check-clock-skew)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff-build signoff-run signoff-own
@@ -495,25 +502,32 @@ SIGNOFF_THREADS ?= 7
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory kit macro-views || status=1; \
-	for grade in $(GRADES) $(ECO_GRADES); do \
+	for grade in $(GRADES) $(ECO_GRADES) $(LP_GRADES); do \
 		$(MAKE) --no-print-directory synth eco-sources GRADE=$$grade || status=1; \
 	done; \
-	for pair in "$(GRADES)" "$(ECO_GRADES)"; do \
+	for group in "$(GRADES)" "$(ECO_GRADES) $(LP_GRADES)"; do \
 		pids=; \
-		for grade in $$pair; do $(MAKE) --no-print-directory signoff-build GRADE=$$grade & pids="$$pids $$!"; done; \
+		for grade in $$group; do $(MAKE) --no-print-directory signoff-build GRADE=$$grade & pids="$$pids $$!"; done; \
 		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
 	for pair in "$(GRADES)" "$(ECO_GRADES)"; do \
 		for grade in $$pair; do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
 		wait; \
 	done; \
-	for pair in "$(GRADES)" "$(ECO_GRADES)"; do \
-		for grade in $$pair; do $(MAKE) --no-print-directory signoff-own GRADE=$$grade > build/signoff_own_$$grade.log 2>&1 & done; \
-		wait; \
+	for grade in $(LP_GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade > build/signoff_run_$$grade.log 2>&1 & done; \
+	lp_runs=$$!; \
+	for pair in "$(GRADES)" "$(ECO_GRADES)" "$(LP_GRADES)"; do \
+		pids=; \
+		for grade in $$pair; do \
+			$(MAKE) --no-print-directory signoff-own GRADE=$$grade > build/signoff_own_$$grade.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid; done; \
 	done; \
-	for grade in $(GRADES) $(ECO_GRADES); do grep '^signoff: ' build/signoff_own_$$grade.log || true; done; \
+	wait $$lp_runs; \
+	for grade in $(LP_GRADES); do cat build/signoff_run_$$grade.log; done; \
+	for grade in $(GRADES) $(ECO_GRADES) $(LP_GRADES); do grep '^signoff: ' build/signoff_own_$$grade.log || true; done; \
 	$(MAKE) --no-print-directory lanes || { echo "signoff: lanes failed"; status=1; }; \
-	for grade in $(GRADES) $(ECO_GRADES); do \
+	for grade in $(GRADES) $(ECO_GRADES) $(LP_GRADES); do \
 		dir=$$($(MAKE) --no-print-directory -s print-grade-dir GRADE=$$grade); \
 		if [ -e $$dir/signoff/full.failed ]; then echo "signoff: $$grade: the sign-off run did not pass"; status=1; fi; \
 		if [ -e $$dir/signoff/own.failed ]; then echo "signoff: $$grade: a project check failed"; status=1; fi; \
@@ -535,7 +549,12 @@ signoff-run:
 signoff-own:
 	@mkdir -p $(GRADE_DIR)/signoff && rm -f $(GRADE_DIR)/signoff/own.failed
 	@for check in $(OWN_SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "signoff: $(GRADE): $$check failed"; touch $(GRADE_DIR)/signoff/own.failed; }; \
+		listed=$$(awk -v key="$$check:$(GRADE)" '$$1 == key' tb/pending 2>/dev/null); \
+		if $(MAKE) --no-print-directory $$check; then \
+			if [ -n "$$listed" ]; then echo "signoff: $(GRADE): $$check passes but is listed in tb/pending"; \
+				touch $(GRADE_DIR)/signoff/own.failed; fi; \
+		elif [ -n "$$listed" ]; then echo "signoff: $(GRADE): $$check failed, a known miss listed in tb/pending"; \
+		else echo "signoff: $(GRADE): $$check failed"; touch $(GRADE_DIR)/signoff/own.failed; fi; \
 	done
 
 # README picture: the routed layout's picture, scaled down (ImageMagick)

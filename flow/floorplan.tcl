@@ -250,9 +250,53 @@ set_io_pin_constraint -pin_names [get_ports {apb_prdata* apb_pready apb_pslverr 
     -region $gap_b
 set_io_pin_constraint -pin_names [get_ports {scan_en scan_mode scan_in* scan_out*}] -region $gap_c
 
-place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) \
-    -exclude [format "top:%.2f-%.2f" $notch_left $die_width] \
-    -exclude [format "right:%.2f-%.2f" $notch_bottom $die_height]
+# A grade that stands in for another at the top takes that grade's pin shapes from its
+# floorplan, since the pin placer orders pins by the netlist it sees.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set stream [open $def_file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "no PINS section in $def_file"
+    }
+    set copied 0
+    foreach entry [lrange [split [string map {"\n    - " "\x01"} $section] "\x01"] 1 end] {
+        if {![string match "*+ USE SIGNAL*" $entry]} {
+            continue
+        }
+        if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+                $entry -> name layer x1 y1 x2 y2 x y]} {
+            error "pin entry not understood in $def_file: [string range $entry 0 80]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$def_file has pin $name, which this netlist lacks"
+        }
+        foreach old_pin [$bterm getBPins] {
+            odb::dbBPin_destroy $old_pin
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+            error "pin [$bterm getName] has no shape in $def_file"
+        }
+    }
+    puts "floorplan: $copied pin shapes copied from $def_file"
+}
+
+if {$::env(PIN_PLACEMENT_DEF) ne ""} {
+    copy_pins $::env(PIN_PLACEMENT_DEF)
+} else {
+    place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) \
+        -exclude [format "top:%.2f-%.2f" $notch_left $die_width] \
+        -exclude [format "right:%.2f-%.2f" $notch_bottom $die_height]
+}
 
 # Outline figures for the run record and the floorplan check
 set figures [open $::env(LAYOUT_DIR)/floorplan.env w]

@@ -48,7 +48,7 @@ gds: $(L)/10_final.gds
 picture: $(L)/layout.png
 final_picture: $(L)/final.png
 
-$(L)/1_floorplan.odb: flow/floorplan.tcl flow/reset_bypass.tcl flow/settings.mk $(NETLIST)
+$(L)/1_floorplan.odb: flow/floorplan.tcl flow/reset_bypass.tcl flow/settings.mk $(NETLIST) $(PIN_PLACEMENT_DEF)
 	$(call run_stage,1_floorplan,floorplan.tcl)
 
 $(L)/2_scan_swap.odb: flow/scan_swap.tcl $(L)/1_floorplan.odb

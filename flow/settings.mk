@@ -127,6 +127,8 @@ export TAP_CELL          = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE      = 14
 export PIN_LAYER_HOR     = met3
 export PIN_LAYER_VER     = met2
+# The low-power grade takes the two-lane grade's pin shapes, so that its LEF can replace it.
+export PIN_PLACEMENT_DEF = $(if $(LOW_POWER),build/lanes2/layout/1_floorplan.def)
 
 # Power grid (derivation in the floorplan run record)
 export RAIL_WIDTH        = 0.48

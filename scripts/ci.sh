@@ -70,6 +70,12 @@ step lanes2_placed_early make early-placed $two
 step eco1_bench make bench GRADE=gansu_fec_eco1
 step lanes2_eco1_bench make bench GRADE=gansu_fec_lanes2_eco1
 
+# Low-power grade: sign-off's lock, design and bench checks, and its synthesis with inferred
+# clock gates, proved equal to the patched RTL and seen to fail with one gate held open
+lp=GRADE=gansu_fec_lanes2_lp
+step lanes2_lp_bench make bench $lp
+step lanes2_lp_synthesis_equivalence make equiv-gated $lp
+
 echo
 cat "$summary"
 echo "known misses: $known"
