@@ -43,13 +43,6 @@ report_worst_slack -max > $::env(LAYOUT_DIR)/7_groute_timing.rpt
 report_worst_slack -min >> $::env(LAYOUT_DIR)/7_groute_timing.rpt
 
 global_route -start_incremental
-
-# Clock skew trim (low-power grade)
-if {$::env(CLOCK_TRIM_PASSES) ne ""} {
-    source flow/clock_trim.tcl
-    trim_on_global_routes $::env(CLOCK_TRIM_PASSES) $::env(CLOCK_TRIM_WINDOW)
-}
-
 repair_slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -66,7 +66,7 @@ $(L)/5_place.odb: flow/place.tcl flow/reset_ports.tcl flow/lane_region.tcl $(L)/
 $(L)/6_cts.odb: flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl $(L)/5_place.odb $(SDC_FILE)
 	$(call run_stage,6_cts,cts.tcl)
 
-$(L)/7_groute.odb: flow/groute.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(L)/6_cts.odb
+$(L)/7_groute.odb: flow/groute.tcl flow/clock_tree.tcl $(L)/6_cts.odb
 	$(call run_stage,7_groute,groute.tcl)
 
 $(L)/8_route.odb: flow/routed.tcl flow/clock_tree.tcl $(L)/7_groute.odb

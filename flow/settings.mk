@@ -197,10 +197,6 @@ export CTS_TRUNK_LEVELS  = 2
 # leaf clusters span at most this many microns
 export CTS_GATES_FIXED   = $(if $(LOW_POWER),1)
 export CTS_CLUSTER_DIAMETER =
-# Low-power grade: passes of the leaf sizing after the global route, towards a window of
-# core_clk arrivals at ss around their median
-export CLOCK_TRIM_PASSES = $(if $(LOW_POWER),4)
-export CLOCK_TRIM_WINDOW = 0.15
 export SETUP_MARGIN      = 0.1
 export HOLD_MARGIN       = 0.1
 # The low-power grade downsizes after the global route wherever setup at ss keeps 0.5 ns,
