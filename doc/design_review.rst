@@ -235,3 +235,93 @@ fixes below are in the design.
      - minor
      - None needed beyond what stands: sign-off's RTL check compares the ECO layout's netlist with the patched RTL itself.
      - Sign-off's rtl check of each ECO configuration, and ``make equiv-final`` for each ECO grade (the equivalence checker, in two steps, against the patched RTL).
+
+Review of the low-power revision
+--------------------------------
+
+The low-power revision (specification, section Low-power revision) was
+reviewed by one reviewer from the requirements, the specification and the
+plan's power breakdown, with the flow's scripts as they then stood. The plan
+then gated the mover's AXI port registers too, held the lanes in a region
+made after global placement, and left the clock gates for repair to size.
+The fixes below are in the design unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The mover's AXI port registers (m_axi_wdata, m_axi_awaddr, m_axi_araddr, the read FIFO words) have enables, so synthesis gates them, and a gated port register arrives a gate stage away from the free ones beside it, against sign-off's skew bound for registers on port paths and the 5.0 ns port budgets.
+     - serious
+     - Registers named m_axi_* and rfifo_* get no gate (271 bits stay free).
+     - The mover's synthesis note (40 gates for 899 bits, where it gated 1,170 with them). Sign-off's clocks and slack checks of gansu_fec_lanes2_lp.
+   * - L2
+     - An sdlclkp_2 meets the clock slew limit only up to about ten flops, so most gates need a buffer under them or a larger size, and a gate that repair resizes after the tree is built moves its whole branch.
+     - serious
+     - The tree builder puts buffers under the gates and sizes them; the low-power grade's gates are marked dont_touch with the tree, and during downsizing.
+     - Sign-off's clocks check (slew at the register pins) and ``make check-clock-slew`` at each corner and mode. The clock tree report gives the levels (10 to 11 on every branch), so the gated branches did not come out shallower.
+   * - L3
+     - The 250 ps skew bound names no measure or corner, and the two-lane tree already measured 337 ps at ss after routing.
+     - serious
+     - The bound is on the project's clock tree report: the spread of the rising clock arrival over every register and SRAM clock pin of core_clk, on the extracted final layout, at ss. ``make check-clock-skew`` holds it, and is seen to fail on a copy of the report 1 ps over the bound.
+     - ``make check-clock-skew`` fails: 401 ps at ss (232 ps at tt, 168 ps at ff). The bound is not met, and the miss is listed in ``tb/pending``. Sign-off's own skew bound for registers on port paths passes.
+   * - L4
+     - Gated and free registers clock apart, and the chains link gated and free flops by bare wires, so short paths between them can break hold at ff.
+     - serious
+     - Hold repair runs with scan_en free after the tree and after the global route, at a margin of 0.1 ns.
+     - Sign-off's slack check at ff in func and shift.
+   * - L5
+     - Each unit is synthesized alone with its ports at 6.0 ns (5.0 ns for AXI), so the gating choices and the enables' slack rest on budgets that ignore the paths through unit ports.
+     - serious
+     - The layout times and repairs the whole netlist, the gates' latch checks among the paths; unit budgets taken from flat timing were not tried.
+     - Sign-off's slack check at ss (setup margin of 0.5 ns asked). The budgets themselves stay as assumed.
+   * - L6
+     - A failing copy (one gate held open) ends with no verdict against the RTL, so the proof has never shown a counterexample for a wrong gate; scan_en is held low in every proof.
+     - serious
+     - ``make equiv`` must end EQUIVALENT with exit 0 (a checked certificate, no undecided point). ``make equiv-gated`` asks that the held-open copy fail against the RTL and differ from the netlist at that gate alone. A copy with the gate held shut was tried too and also ends with no verdict against the RTL (tools notes). Scan is covered by simulation (L7).
+     - ``make equiv-gated`` in CI, ``make equiv-final`` on the routed netlist, sign-off's equiv and rtl checks. No counterexample against the RTL is produced; this stays open.
+   * - L7
+     - An inferred gate whose test enable stays on its tie cell follows its functional enable in shift and corrupts its chain, which no proof with scan_en low can see.
+     - serious
+     - The scan swap stage moves every tied test enable onto scan_en and stops if any gate is left on a tie cell.
+     - The scan shift simulation through all eight chains of the placed netlist (``make scan-shift``). The capture cycle (scan_en falling before a gate's latch closes) is not simulated.
+   * - L8
+     - A lane region made after global placement makes legalization drag a tenth of the lane cells across the north row, and the chains were stitched before it.
+     - serious
+     - The region is made before the chains' placement and the main global placement, holds the lanes through the first legalization and is taken off before repair; the legalizer kept the tree's buffers out of a region, which spread the tree to 2.8 ns before that change.
+     - The placement log (0 lane cells outside the north arm after the first legalization) and the final layout (3 of 38,740 outside); layout run record Low-power layout.
+   * - L9
+     - The plan's clock saving assumes 7 fF a gated flop and leaves out the gates' copies and the buffers under them.
+     - minor
+     - The saving is measured, not estimated.
+     - Sign-off's power check and ``scripts/power_breakdown.py`` on the low-power layout (layout run record Low-power layout).
+   * - L10
+     - Downsizing can shrink the gates after the tree is balanced.
+     - minor
+     - The gates are dont_touch during downsizing.
+     - The clock tree report at the clock tree stage and on the final layout (same tree cells and gates).
+   * - L11
+     - Uneven padding of free branches near the banks could cost hold at the SRAM inputs at ff.
+     - minor
+     - The banks' port and read registers and the macro clock pins stay on free branches.
+     - The clock tree stage's macro report, and sign-off's slack check at ff at the macro pins.
+   * - L12
+     - A LEF that equals the two-lane grade's does not make the rest of the hand-off equal: insertion delay, pin loads, chain order and the scan_en rule change.
+     - minor
+     - The integration notes give a section for the low-power grade, and its views are one set.
+     - ``make check-views`` on the low-power layout, with ``check-lef-pins`` against the two-lane grade's LEF.
+   * - L13
+     - Inferred gates have no reset, so a gate whose enable reads an unreset register could leave registers unknown after reset.
+     - minor
+     - None needed beyond the check.
+     - ``make four-state`` on the low-power grade's RTL and synthesized netlist passes.
+   * - L14
+     - Gating makes the current burstier, which the static IR check cannot see.
+     - minor
+     - None; the static drop is far under the limit.
+     - Sign-off's IR check at the workload's average power. A peak-window drop was not computed.

@@ -773,6 +773,67 @@ clear ABORTED (writing 0x0A clears either). The irq_done output arc in the
 Liberty models stays a clock-to-output arc from apb_clk, now from the new
 flip-flop, and moves by a few tens of picoseconds.
 
+Low-power grade
+---------------
+
+gansu_fec_lanes2_lp is the two-lane grade's low-power implementation
+(specification, section Low-power revision): the same ECO 1 sources with
+clock gates inferred by synthesis, built with ``GRADE=gansu_fec_lanes2_lp``
+into ``build/lanes2_lp``. It is the two-lane hand-off of release 1.3 and
+replaces gansu_fec_lanes2_eco1 at the top without a change to the top's
+floorplan or wiring. The one-lane grade keeps its ECO 1 layout. The figures
+below come from the grade's whole sign-off run with ``--record`` (layout run
+record Low-power layout, run 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - gansu_fec_lanes2_eco1
+     - gansu_fec_lanes2_lp
+   * - module, ports, registers, function
+     - gansu_fec, two lanes
+     - unchanged
+   * - outline, notch, pins, LEF pin shapes, grid
+     - release 1.1's two-lane floorplan
+     - unchanged (``make check-lef-pins`` against the two-lane LEF, and sign-off's frozen check on ports, pins, pin order and outline)
+   * - power on the workload run
+     - 120.4 mW
+     - 109.6 mW
+   * - core_clk load at the pin, ss, tt, ff
+     - 15.8, 15.2, 14.9 fF
+     - 18.5, 17.8, 17.3 fF
+   * - core_clk arrival at the sinks, ss (clock tree report)
+     - 3.53 to 3.87 ns
+     - 3.60 to 4.05 ns
+   * - core_clk arrival at the sinks, ff
+     - 1.30 to 1.44 ns
+     - 1.29 to 1.47 ns
+   * - clock gates
+     - 38 in the RTL (66 with the tree's copies)
+     - 38 in the RTL and 156 inferred (474 with the copies)
+   * - chains
+     - seven of 2,271 or 2,272 and one of 254
+     - the same lengths, in another order
+   * - timing views, netlist, SPEF, SDC, scan description
+     - as released
+     - new, from this layout, with the same checks
+
+For the top this means:
+
+- The Liberty models, netlist, SPEF and scan description are one set with
+  the layout and must be taken together. The SDC of both modes is the same
+  as the two-lane grade's.
+- The top balances its frame memory controller's registers to the new
+  core_clk insertion delay of the models (about 0.1 ns later at ss than the
+  ECO 1 layout's).
+- Every inferred clock gate opens on scan_en, like the RTL's gates, so scan_en
+  must be high on every shift cycle and low in mission mode, as before. The
+  chain order changes, so the tester's patterns come from this grade's scan
+  description. The capture cycle through the gates was not simulated.
+- The block's power falls by 10.8 mW, which lowers its share of the top's
+  supply current and IR drop.
+
 Estimates
 ---------
 

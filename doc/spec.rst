@@ -1211,7 +1211,7 @@ How it is made
   ``aborted`` and ``irq_en``, the apb_clk leaf net, reset net and scan-enable
   net that ``irq_en`` uses (the leaf must trace back to apb_clk through clock
   buffers only, never a clock gate), and the chain 7 link nearest to the
-  gate.
+  gate. Chain 7's flops are those whose clock traces back to apb_clk.
 - It takes out that gate, the route's inverters and the fill cells in a
   window around the gate, places the flip-flop and the new gate there in free
   sites with every other cell locked, hangs the flip-flop on that existing
@@ -1242,6 +1242,8 @@ Verification
   they stand as regression checks.
 - The scan shift simulation runs through all eight chains of each ECO
   netlist, with chain 7 one flop longer.
+- The ECO stage stops when the leaf it is given comes through a clock gate or
+  from core_clk (``make eco1_leaf_bad``, on both grades).
 - A short check shows that irq_done's driver in each ECO netlist is a
   flip-flop through buffers only, and fails on the frozen netlist.
 - The equivalence checker proves each ECO netlist equal to the patched RTL.
@@ -1285,7 +1287,8 @@ Levers
      - expected saving
    * - clock gates inferred by synthesis, with the kit's sdlclkp and its test
        enable on scan_en, over the enabled registers of the mover, tile, frame
-       control, flag store and both Berlekamp-Massey units (3,015 bits)
+       control, flag store and both Berlekamp-Massey units (3,015 bits in
+       the plan)
      - 10 mW of flop power and 5 to 6 mW of clock-net charge
    * - a clock tree re-planned for the gated netlist: gates at their
        registers, the kit's clock buffers and inverters only, fewer levels
@@ -1305,17 +1308,22 @@ A gate costs about what one idle flop on a free clock does (3.3 uW against
 3.1 to 3.6 uW), and a group behind it keeps its value in 98% of its cycles,
 so a group of four returns about three flops' clock power and is the
 smallest that synthesis gates. A group holds at most 32 flops, so that each
-gate drives a small tree near its registers. Registers behind the RTL's own
-gates get none.
+gate drives a small tree near its registers. The mover's AXI port registers
+(m_axi_* and the read FIFO words, 271 bits) stay on free branches, beside the
+other registers on port paths, whose skew sign-off holds within 2% of the
+period.
 
 Synthesis gates no core_clk register when it reads the whole design,
 because every clear there comes through the scan_mode bypass of a reset
 synchronizer, which is neither a reset port nor a timed signal to it. Each
 of the five units is therefore synthesized alone, with its ports timed at
 about half the period, and the top is synthesized with their netlists. The
-netlist has 167 inferred gates over 3,015 bits, and the 38 gates of the RTL.
+netlist has 156 inferred gates over 2,744 bits (mover 899, tile 712, flag
+store 273, frame control 244, each Berlekamp-Massey unit 308), beside the 38
+gates of the RTL, and 62,568 cells against the two-lane ECO grade's 63,511.
 The scan step puts each inferred gate's test enable on scan_en, so that
-shift clocks every flop.
+shift clocks every flop, and stops if a gate is left with a tied test
+enable.
 
 What only the RTL could save
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1328,5 +1336,8 @@ What only the RTL could save
   could gate: 1,231 flops on a free clock, among them the banks' 624 port
   and read registers (2.3 mW, 93.5% of their cycles kept), 189 in the tile
   and 200 in the Chien-Forney units.
-- The enables that synthesis left ungated in small groups or on late paths
-  (595 bits of the 3,610).
+- The enables left on free branches: 866 bits of the 3,610, 2.7 mW on the
+  low-power layout. They are the mover's 271 port registers, by choice, and
+  registers in small groups, on late enables or in units that are not
+  synthesized apart (the Chien-Forney units, the syndrome unit, the APB
+  registers).
