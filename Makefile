@@ -252,11 +252,12 @@ check-placed: $(CHECKED_DB)
 # ECO 1: irq_done comes from a flip-flop through buffers only, which the frozen layout's
 # netlist must fail
 .PHONY: check-irq-driver
+IRQ_REFERENCE_LAYOUT_DIR := $(or $(FROZEN_LAYOUT_DIR),build/lanes2/layout)
 check-irq-driver: $(LAYOUT_DIR)/10_final.v scripts/check_irq_driver.py
-	@test -n "$(ECO)" || { echo "check-irq-driver: $(GRADE) is not an ECO grade"; exit 1; }
+	@test -n "$(ECO)$(LOW_POWER)" || { echo "check-irq-driver: $(GRADE) is built from the frozen RTL"; exit 1; }
 	@mkdir -p $(GRADE_DIR)/checks
 	$(PYTHON) scripts/check_irq_driver.py $(LAYOUT_DIR)/10_final.v | tee $(GRADE_DIR)/checks/irq_driver.log
-	! $(PYTHON) scripts/check_irq_driver.py $(FROZEN_LAYOUT_DIR)/10_final.v > $(GRADE_DIR)/checks/irq_driver_frozen.log
+	! $(PYTHON) scripts/check_irq_driver.py $(IRQ_REFERENCE_LAYOUT_DIR)/10_final.v > $(GRADE_DIR)/checks/irq_driver_frozen.log
 	grep '^check_irq_driver: FAIL, irq_done comes from' $(GRADE_DIR)/checks/irq_driver_frozen.log
 
 # Hand-off views of the final layout
@@ -494,7 +495,7 @@ ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
 LP_GRADES := gansu_fec_lanes2_lp
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
 	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver eco1_leaf_bad) \
-	$(if $(LOW_POWER),equiv-final clock-tree-report check-clock-skew)
+	$(if $(LOW_POWER),equiv-final check-irq-driver clock-tree-report check-clock-skew)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff-build signoff-run signoff-own

@@ -60,7 +60,7 @@ $(L)/3_pdn.odb: flow/pdn.tcl $(L)/2_scan_swap.odb
 $(L)/4_scan_stitch.odb: flow/scan_stitch.tcl flow/lane_region.tcl $(L)/3_pdn.odb
 	$(call run_stage,4_scan_stitch,scan_stitch.tcl)
 
-$(L)/5_place.odb: flow/place.tcl flow/reset_ports.tcl flow/lane_region.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
+$(L)/5_place.odb: flow/place.tcl flow/reset_ports.tcl flow/lane_region.tcl flow/irq_path.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
 	$(call run_stage,5_place,place.tcl)
 
 $(L)/6_cts.odb: flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl $(L)/5_place.odb $(SDC_FILE)

@@ -47,6 +47,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# irq_done through buffers only (low-power grade; the ECO grades' stage does it there)
+if {$::env(IRQ_BUFFERS_ONLY) ne ""} {
+    source flow/irq_path.tcl
+    if {[irq_buffers_only]} {
+        detailed_placement
+    }
+}
 check_placement -verbose
 
 set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]

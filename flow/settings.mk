@@ -150,6 +150,8 @@ export PLACE_ROUTE_TARGET = $(if $(filter 1,$(LANES)),0.9,0.8)
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+# The low-power grade keeps irq_done's route to buffers, as ECO 1 made it.
+export IRQ_BUFFERS_ONLY  = $(if $(LOW_POWER),1)
 # The low-power grade holds every lane cell in the north arm after global placement.
 export LANE_REGION       = $(if $(LOW_POWER),north_arm)
 
