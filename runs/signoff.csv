@@ -74,18 +74,18 @@ gansu_fec_lanes2_eco1,wire_length_um,3.60122e+06
 gansu_fec_lanes2_lp,bench_frame_cycles,68256
 gansu_fec_lanes2_lp,bench_lanes,2
 gansu_fec_lanes2_lp,bench_row_cycles,256
-gansu_fec_lanes2_lp,cell_area_um2,877967
+gansu_fec_lanes2_lp,cell_area_um2,876912
 gansu_fec_lanes2_lp,core_area_um2,4.34671e+06
 gansu_fec_lanes2_lp,die_area_um2,4.39691e+06
 gansu_fec_lanes2_lp,excepted_endpoints,12678
 gansu_fec_lanes2_lp,exceptions,16
 gansu_fec_lanes2_lp,frame_1024_ms_at_two_lanes,3.3108
-gansu_fec_lanes2_lp,hold_slack_ns,0.119635
+gansu_fec_lanes2_lp,hold_slack_ns,0.095795
 gansu_fec_lanes2_lp,max_delays_ns,77.5
 gansu_fec_lanes2_lp,period_ns,12.5
-gansu_fec_lanes2_lp,power_mw,109.627
+gansu_fec_lanes2_lp,power_mw,109.612
 gansu_fec_lanes2_lp,row_cycles_times_lanes,512
-gansu_fec_lanes2_lp,setup_slack_ns,1.16997
+gansu_fec_lanes2_lp,setup_slack_ns,1.05166
 gansu_fec_lanes2_lp,synth_cells,62568
 gansu_fec_lanes2_lp,timed_endpoints,93353
-gansu_fec_lanes2_lp,wire_length_um,3.57663e+06
+gansu_fec_lanes2_lp,wire_length_um,3.56456e+06
