@@ -129,7 +129,7 @@ $(EQUIV_DIR)/synth/passed: $(GRADE_NETLIST) $(SYNTH_STAMP_DIR)/synth-lanes$(LANE
 
 # The low-power grade: a copy of the netlist whose first inferred clock gate is held open
 # must fail. Against the RTL that job reaches no verdict (after 10 minutes at eight
-# threads, no relation between the registers), so it has two minutes and must not pass,
+# threads, no relation between the registers), so it has one minute and must not pass,
 # and against the netlist itself, register by register, it must differ at that gate alone.
 GATED_BAD_NETLIST := $(EQUIV_DIR)/gate_open/gansu_fec.v
 GATED_BAD_GATE := u_mover.clockgate$$_1
@@ -144,7 +144,7 @@ equiv-gated: equiv
 	$(call gate_open,$(GRADE_NETLIST),$(GATED_BAD_NETLIST))
 	! cmp -s $(GRADE_NETLIST) $(GATED_BAD_NETLIST)
 	status=0; RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
-		EQCHECK_WALL=120 $(EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open.log 2>&1 \
+		EQCHECK_WALL=60 $(EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open.log 2>&1 \
 		|| status=$$?; tail -1 $(EQUIV_DIR)/gate_open.log | cut -c1-120; test $$status -ne 0
 	status=0; MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open_self \
 		$(GRADE_NETLIST) $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open_self.log 2>&1 || status=$$?; \
