@@ -269,7 +269,7 @@ The fixes below are in the design unless the row says otherwise.
      - The 250 ps skew bound names no measure or corner, and the two-lane tree already measured 337 ps at ss after routing.
      - serious
      - The bound is on the project's clock tree report: the spread of the rising clock arrival over every register and SRAM clock pin of core_clk, on the extracted final layout, at ss. ``make check-clock-skew`` holds it, and is seen to fail on a copy of the report 1 ps over the bound.
-     - ``make check-clock-skew`` fails: 401 ps at ss (232 ps at tt, 168 ps at ff). The bound is not met, and the miss is listed in ``tb/pending``. Sign-off's own skew bound for registers on port paths passes.
+     - ``make check-clock-skew`` fails: 446 ps at ss (229 ps at tt, 165 ps at ff). The bound is not met, and the miss is listed in ``tb/pending``. Sign-off's own skew bound for registers on port paths passes.
    * - L4
      - Gated and free registers clock apart, and the chains link gated and free flops by bare wires, so short paths between them can break hold at ff.
      - serious

@@ -783,7 +783,7 @@ into ``build/lanes2_lp``. It is the two-lane hand-off of release 1.3 and
 replaces gansu_fec_lanes2_eco1 at the top without a change to the top's
 floorplan or wiring. The one-lane grade keeps its ECO 1 layout. The figures
 below come from the grade's whole sign-off run with ``--record`` (layout run
-record Low-power layout, run 7).
+record Low-power layout, run 8).
 
 .. list-table::
    :header-rows: 1
@@ -802,13 +802,13 @@ record Low-power layout, run 7).
      - 109.6 mW
    * - core_clk load at the pin, ss, tt, ff
      - 15.8, 15.2, 14.9 fF
-     - 18.5, 17.8, 17.3 fF
+     - 18.7, 18.0, 17.4 fF
    * - core_clk arrival at the sinks, ss (clock tree report)
      - 3.53 to 3.87 ns
-     - 3.60 to 4.05 ns
+     - 3.59 to 4.04 ns
    * - core_clk arrival at the sinks, ff
      - 1.30 to 1.44 ns
-     - 1.29 to 1.47 ns
+     - 1.29 to 1.45 ns
    * - clock gates
      - 38 in the RTL (66 with the tree's copies)
      - 38 in the RTL and 156 inferred (474 with the copies)
@@ -825,8 +825,9 @@ For the top this means:
   the layout and must be taken together. The SDC of both modes is the same
   as the two-lane grade's.
 - The top balances its frame memory controller's registers to the new
-  core_clk insertion delay of the models (about 0.1 ns later at ss than the
-  ECO 1 layout's).
+  core_clk insertion delay of the models: 3.30 to 3.73 ns at ss (3.26 to
+  3.58 ns for the ECO 1 layout) and 1.18 to 1.34 ns at ff (1.21 to 1.33 ns),
+  at the rising edge with zero transition.
 - Every inferred clock gate opens on scan_en, like the RTL's gates, so scan_en
   must be high on every shift cycle and low in mission mode, as before. The
   chain order changes, so the tester's patterns come from this grade's scan

@@ -1341,3 +1341,59 @@ What only the RTL could save
   registers in small groups, on late enables or in units that are not
   synthesized apart (the Chien-Forney units, the syndrome unit, the APB
   registers).
+
+Layout
+~~~~~~
+
+The layout keeps the two-lane grade's floorplan: the same outline, macro
+places and grid, and the pin shapes copied from that grade's floorplan, since
+the pin placer would order pins by the gated netlist. The lanes are held in
+the north arm by a placement region over the arm (west of the notch, above
+the north bank row and its halo), made before the placement from which the
+chains are stitched and kept through global placement and a first
+legalization. It is then taken off, because the legalizer keeps cells of no
+group out of a region, and the tree's and repair's buffers for lane
+registers would stand outside it. The tree is built as for the other
+grades, and the gates keep their sizes once it is built. After the global
+route, cells on paths with slack to spare are made smaller down to 0.6 ns of
+setup at ss, the clock gates excepted. Placement's repair may drive
+irq_done's route with inverters; each gives way to a buffer of the same
+drive, as ECO 1 requires.
+
+Results
+~~~~~~~
+
+.. list-table:: Sign-off of gansu_fec_lanes2_lp with --record (layout run record Low-power layout, run 8)
+   :header-rows: 1
+
+   * - figure
+     - gansu_fec_lanes2_eco1
+     - gansu_fec_lanes2_lp
+   * - power on the workload run (goal 110 mW)
+     - 120.4 mW
+     - 109.61 mW
+   * - clock, sequential, combinational power
+     - 15.2, 28.7, 12.8 mW
+     - 13.9, 20.0, 12.0 mW
+   * - setup at ss in func (0.5 ns asked), hold at ff
+     - +1.322, +0.097 ns
+     - +1.052, +0.096 ns
+   * - core_clk skew at ss after routing, clock tree report (bound 250 ps)
+     - 337 ps (release 1.1's tree)
+     - 446 ps
+   * - core_clk skew at tt and ff
+     - not recorded
+     - 229 and 165 ps
+   * - tree cells and clock gates (with copies)
+     - 1,106 and 66
+     - 1,235 and 474
+   * - levels from the port to a sink
+     - 10 to 11
+     - 9 to 12
+
+The goal is met, by a small margin. The gates saved what the plan expected
+of the flops, but the clock tree saved much less, since the gated netlist
+needs more tree cells and every gate's clock pin still toggles each cycle.
+The skew bound is not met (section Clock trees gives 337 ps for the two-lane
+tree). The gated branches did not come out with fewer levels, because the
+tree builder puts buffers under most gates to meet the slew limit.

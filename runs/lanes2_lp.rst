@@ -62,7 +62,13 @@ Runs
      - +0.03, +0.41
      - +1.70, +0.10
      - +0.87, +0.11
-     - The layout that sign-off judged (below). Routed with 7 gcell edges one track over at the global route and no DRC marker.
+     - SIGNOFF PASS with ``--record`` (109.63 mW). ``make check-irq-driver`` then failed on it: placement's repair had driven irq_done's route with an inverter pair (inv_2 and inv_8), where ECO 1 asks for buffers only.
+   * - 8
+     - after placement, each inverter on irq_done's route gives way to a buffer of the same drive, and the route's inner nets are kept (``flow/irq_path.tcl``)
+     - +0.03, +0.41
+     - +1.74, +0.10
+     - +0.98, +0.11
+     - The layout that sign-off judged (below). irq_done comes from u_regs.irq_q through three buffers; 10 gcell edges one track over at the global route, and no DRC marker.
 
 Clock tree trials
 -----------------
@@ -121,3 +127,136 @@ spread worse in each pass (368, 430, 446 ps).
 Two placement trials on run 5's chains aimed at the overflow: a routability
 target of 70% gave 188 tracks over on 128 gcell edges, and a density of 0.60
 gave 15. Run 5's settings stayed, with 7 edges one track over.
+
+Result
+------
+
+Run 8's whole sign-off run with ``--record`` gave SIGNOFF PASS (30 checks passed; rebuilt, levels, faults and record not applicable). Its figures
+against the two-lane ECO 1 layout's recorded ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gansu_fec_lanes2_eco1
+     - gansu_fec_lanes2_lp, run 8
+   * - power, workload run
+     - 120.44 mW
+     - 109.61 mW
+   * - internal, switching, leakage
+     - 63.44, 20.92, 0.09 mW
+     - 54.65, 18.88, 0.09 mW
+   * - clock, sequential, combinational, macro
+     - 15.21, 28.73, 12.84, 63.66 mW
+     - 13.88, 20.03, 12.04, 63.66 mW
+   * - setup at ss, func and shift
+     - +1.322, +4.560 ns
+     - +1.052, +4.517 ns
+   * - hold at ff
+     - +0.097 ns
+     - +0.096 ns
+   * - sign-off's clock skew, and skew of the registers on port paths
+     - 258, 149 ps
+     - 401, 220 ps
+   * - clock slew at the register pins (typical)
+     - 134 ps
+     - 136 ps
+   * - static IR drop
+     - 0.351%
+     - 0.348%
+   * - cell area (no fill, taps or macros)
+     - 892,407 um2
+     - 876,912 um2
+   * - global route overflow
+     - 23 gcell edges
+     - 10 gcell edges
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+
+The clock tree report on run 8, from the extracted views at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - arrival at the sinks
+     - 3.592 to 4.038 ns
+     - 1.949 to 2.178 ns
+     - 1.286 to 1.452 ns
+   * - skew (bound 250 ps at ss)
+     - 446 ps
+     - 229 ps
+     - 165 ps
+   * - levels, tree cells, clock gates with copies
+     - 9 to 12, 1,235, 474
+     - likewise
+     - likewise
+   * - clock power of the tree and clock nets, at the clocks' full rates
+     - 14.51 mW
+     - 17.78 mW
+     - 20.25 mW
+
+By unit, from ``scripts/power_breakdown.py`` on run 8 (mW, the SRAM
+allowances included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gansu_fec_lanes2_eco1
+     - gansu_fec_lanes2_lp
+   * - banks and flag macro
+     - 63.66
+     - 63.66
+   * - bank port and read registers
+     - 2.32
+     - 2.32
+   * - tile
+     - 3.66
+     - 1.47
+   * - flag store
+     - 1.10
+     - 0.18
+   * - mover
+     - 4.40
+     - 1.47
+   * - syndrome unit
+     - 5.51
+     - 5.50
+   * - Berlekamp-Massey, lanes 0 and 1
+     - 2.58, 2.56
+     - 3.32, 3.32
+   * - Chien-Forney, lanes 0 and 1
+     - 3.25, 3.23
+     - 3.24, 3.26
+   * - syndrome buffer and control, lanes 0 and 1
+     - 2.88, 2.91
+     - 1.32, 1.26
+   * - frame control
+     - 1.29
+     - 0.46
+   * - APB registers and reset synchronizers
+     - 0.31
+     - 0.31
+   * - clock tree
+     - 15.85
+     - 13.82
+   * - port, repair and hold buffers
+     - 4.92
+     - 4.69
+
+The Berlekamp-Massey rows grow because the inferred gates stand in that
+unit and the charge of the gated clock nets behind them is counted there.
+Of the 16,153 flops, 2,097 stay on a free clock (4,841 before), 866 of them
+with an RTL enable, and they take 2.75 mW.
+
+The gates took the flops from 28.73 to 20.03 mW, as the plan expected (10 mW).
+The clock tree gave back only 1.3 mW of the 5 to 6 mW expected: the
+tree has more cells than before (the gates and their copies, 474 against 66,
+and 1,235 buffers against 1,106), each gate's clock pin toggles every
+cycle, and the charge behind a gate is only part of a leaf net. Downsizing
+and the other levers gave the rest.

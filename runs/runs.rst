@@ -170,6 +170,70 @@ run's own record gives its details.
      - none (incremental)
      - 0
      - 892,407
+   * - synthesis, low-power grade (units alone with inferred clock gates, then the top), ECO 1 sources
+     - synthesis
+     - -0.67 (estimate +0.14)
+     - -16
+     - not timed
+     - n/a
+     - n/a
+     - 674,550
+   * - low-power layout run 1 (lane region after global placement)
+     - placement, stopped
+     - -18.43 (stage report)
+     - not recorded
+     - +0.15
+     - not reached
+     - not reached
+     - 1,162,211
+   * - low-power layout run 2 (lane region kept through the tree)
+     - clock tree, stopped
+     - +0.98 (stage report)
+     - 0
+     - +0.10
+     - not reached
+     - not reached
+     - not recorded
+   * - low-power layout run 3 (lane region taken off after placement)
+     - GDS, sign-off's power check alone (109.33 mW)
+     - +0.83 (global route's report)
+     - 0
+     - +0.10
+     - 10
+     - 0 (router)
+     - not recorded
+   * - low-power layout run 4 (port registers ungated, gates kept at size)
+     - GDS, whole sign-off stopped after the frozen check failed (pins moved)
+     - +1.46 (global route's report)
+     - 0
+     - +0.10
+     - not recorded
+     - not reached
+     - not recorded
+   * - low-power layout run 6 (clock skew trim)
+     - GDS, whole sign-off stopped after the clocks check failed (clock slew at tt)
+     - +1.44 (global route's report)
+     - 0
+     - +0.11
+     - 7
+     - 0 (router)
+     - not recorded
+   * - low-power layout run 7 (run 5 again, without the trim)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS (109.63 mW)
+     - 1.170 (shift 4.257)
+     - 0
+     - 0.120
+     - 7
+     - 0
+     - 877,967
+   * - low-power layout run 8 (irq_done through buffers only)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS (109.61 mW)
+     - 1.052 (shift 4.517)
+     - 0
+     - 0.096
+     - 10
+     - 0
+     - 876,912
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -185,4 +249,7 @@ its trial layouts and run 7, and the clock cells and reset network run records
 those of their own trials. The two-lane grade's runs are in its floorplan and
 sign-off run records, and the ECO runs in the run record ECO 1 on both
 grades, where "none (incremental)" means that the ECO stage's global route
-of the touched nets added no congestion marker to the frozen layout's.
+of the touched nets added no congestion marker to the frozen layout's. The
+low-power grade's runs are in the run record Low-power layout; a row that
+stopped before sign-off gives its stage's own report, which a later row
+names.
