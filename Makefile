@@ -331,9 +331,10 @@ check-views: views check-abstract check-sdc check-timing-views check-scan-descri
 
 # An ECO keeps every pin, and the low-power grade replaces the two-lane grade at the top:
 # the LEF's pin shapes equal those of the grade it stands for, which the broken copy of
-# check-abstract must fail.
+# check-abstract must fail. The antenna figures follow each layout's own wiring and are
+# left out.
 .PHONY: check-lef-pins
-LEF_PINS = awk '/^  PIN /,/^  END /' $(1)
+LEF_PINS = awk '/^  PIN /,/^  END /' $(1) | grep -v ' ANTENNA'
 check-lef-pins: views check-abstract
 	$(call LEF_PINS,$(or $(FROZEN_VIEWS_DIR),$(REFERENCE_VIEWS_DIR))/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/frozen_pins.lef
 	$(call LEF_PINS,$(VIEWS_DIR)/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/pins.lef
