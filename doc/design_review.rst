@@ -214,7 +214,7 @@ fixes below are in the design.
      - Taking the clock leaf of irq_en without a check could hang the flop behind a clock gate, so it would load only when that gate opens.
      - serious
      - The ECO stage traces the leaf back to apb_clk and stops unless only clock buffers stand on the way.
-     - The ECO stage's log on both grades: clknet_leaf_8_apb_clk at one lane and clknet_leaf_6_apb_clk at two lanes, clock buffers only. No failing run of this trace was made.
+     - The ECO stage's log on both grades: clknet_leaf_8_apb_clk at one lane and clknet_leaf_6_apb_clk at two lanes, clock buffers only. ``make eco1_leaf_bad`` sees the trace stop the stage on a gated and on a core_clk leaf at both grades (ECO run record, section Leaf trace and chain 7 by clock).
    * - E6
      - Chain 7 is rewired by the script, and no check in functional mode would see a wrong link.
      - serious

@@ -215,10 +215,37 @@ cells than release 1.1's at one lane and 143 fewer at two, which is
 synthesis run again on a changed RTL and not the layout: each layout adds
 four cells and removes three.
 
+Leaf trace and chain 7 by clock (release 1.3)
+---------------------------------------------
+
+The stage's trace of the new flop's clock leaf back to apb_clk is now a
+procedure that also decides which flops are chain 7's: a scan flop belongs
+to the apb_clk chain when its clock traces back to the apb_clk port through
+clock buffers, inverters and clock gates, where the stage matched "apb_clk"
+in the clock net's name before. In both frozen layouts the two rules pick the
+same 253 flops, none of them gated. Both ECO layouts were rebuilt with the
+change and came out the same: the final DEF, netlist, chain report and the
+stage's report equal the earlier ones byte for byte, and the GDS differ only
+in their date records (KLayout's strmcmp finds no difference).
+
+``make eco1_leaf_bad`` runs the stage with the leaf of another register in
+place of irq_en's, once a gated core_clk register's (lane 0's syndrome
+entry) and once a free one's (u_flags.drain_half), each into a folder of its
+own, and passes only when the stage stops with the trace's error. It did at
+both grades:
+
+.. code-block:: none
+
+   one lane:   clknet_leaf_12_lane_0__u_lane__00009_ passes through
+               clone_1_lane_0__u_lane_u_synd_gate_u_cell (sky130_fd_sc_hd__sdlclkp_4)
+               clknet_leaf_150_core_clk comes from core_clk, not apb_clk
+   two lanes:  clknet_leaf_6_lane_0__u_lane__00009_ passes through
+               clone_1_lane_0__u_lane_u_synd_gate_u_cell (sky130_fd_sc_hd__sdlclkp_4)
+               clknet_leaf_112_core_clk comes from core_clk, not apb_clk
+
 Not checked
 -----------
 
 The metastable case that the design review found (E1) cannot be simulated;
 the fix rests on the flip-flop reading flip-flops only, which the
-equivalence proofs show. The trace of the clock leaf back to apb_clk was not
-run on a layout with a gated leaf, so it was not seen to fail.
+equivalence proofs show.
