@@ -325,3 +325,68 @@ The fixes below are in the design unless the row says otherwise.
      - minor
      - None; the static drop is far under the limit.
      - Sign-off's IR check at the workload's average power. A peak-window drop was not computed.
+
+Review of the memory clock gating revision
+------------------------------------------
+
+The memory clock gating revision (specification, section Memory clock gating
+revision) was reviewed from its plan by two readers. The first gave M1 to
+M5. The second, given the requirements, the specification and the plan, gave
+N1 to N4, working the kit's SRAM netlist and Liberty and small timing runs of
+one wrapper. The plan then tied port 1's clock low. The fixes below are in
+the design unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The flag wrapper has no port registers: csb0 is the inverted enable, combinational from the lanes' requests. A select register for the gate would move the flag read one cycle against flag_rvalid, so each lane would seed group g with group g-1's erasure flags (a row with one erasure at column 8 seeded at column 16).
+     - serious
+     - The flag gate takes the signal that drives csb0, no register goes in front of the macro, and the path from the lanes to the gate is timed at ss with the 0.5 ns margin.
+     - The listed bench runs and ``make bench-tile`` on the revision (every erasure count is checked against the model), the memory gate checks in ``make bench-memory-gates``, and the setup report at ss of the gate's enable (run record Memory clock gating layout).
+   * - M2
+     - The tree stage moves every sdlclkp to its sinks' mean origin. For a memory gate that is the macro's corner, and the mirrored south banks have clk0 about 400 um away, so the gated net (about 75 fF) slews about 0.23 ns at tt against the 150 ps limit.
+     - serious
+     - Each memory gate is moved to its macro's clk0 pin at placement, legalized and fixed, and the tree stage leaves fixed gates in place.
+     - ``make check-placed`` reports each gate's distance to its pin and fails past 90 um (the flag macro's pin faces the die edge), and sign-off's clocks check.
+   * - M3
+     - The plan asked for 250 ps of skew but changed nothing in the tree method that gave 446 ps, and the revision adds nine single-sink gated branches.
+     - serious
+     - The tree method changes (specification, section Memory clock gating revision), shown first on release 1.3's placement.
+     - ``make check-clock-skew`` on the revision's layout, and the tree trials in the run record Memory clock gating layout.
+   * - M4
+     - The 27.6 mW is charged on clk0 and clk1 alike (9.59 pJ a pin and edge), not on clk0 alone; gating clk0 alone would give about 95 mW, over the goal.
+     - minor
+     - Port 1's clock is tied off, clk0 is gated and the bank registers get enables.
+     - Sign-off's power check with the goal, and the breakdown by class and unit (run record Memory clock gating layout).
+   * - M5
+     - The tile, the flag store and the top carry no scan_en to the wrappers, so the gates' test enable could not be scan_en in the RTL, and a tied enable rewired by the scan step would make RTL and netlist differ in shift.
+     - minor
+     - scan_en passes down through gansu_fec, fec_tile and fec_flags to each wrapper's gate.
+     - ``make equiv`` and ``make equiv-final`` (the scan step finds no tied test enable on these gates), ``make scan-shift`` and ``make scan-capture``.
+   * - N1
+     - Tied low, port 1's clock leaves the macro's port 1 control as it powered up. In the kit's netlist the port 1 wordline enable is the inverted clock AND the select flop, which only that clock loads, so with the clock low and the flop powered up selected, a port 1 wordline stays open on whatever row its address flops hold, with its precharge off, while port 0 writes.
+     - serious
+     - Port 1's clock is tied high: the inverted clock is then low, and the wordline and sense enables stay off whatever the flop holds. No edge reaches clk1, so it draws no clock charge. Sign-off's constrained check passes with the pin unclocked.
+     - ``make check-placed`` fails unless each macro's clk1 is driven by a tie-high output (seen failing on release 1.3's low-power layout, where clk1 is on the clock). The memory gate checks hold clk1 still in simulation.
+   * - N2
+     - The memory gate's own delay (sdlclkp_4 CLK to GCLK about 0.39 ns at ss with a light load) is in the path to clk0 and not to the bank's port registers, so if the tree builder balances the gate's clock pin like a register's, clk0 arrives a gate delay late, and that alone is over 250 ps at ss.
+     - serious
+     - The tree is balanced at the sinks behind the gates (specification, section Memory clock gating revision), and the memory gates are in the netlist on which the tree method is judged last.
+     - The clock tree stage's macro report (clk0 arrival against the registers on its paths) and ``make clock-tree-report`` at every corner on the revision's layout.
+   * - N3
+     - The read data register now sits behind an inferred gate, which adds 0.6 to 1.2 ns of insertion at ss before the buffers under it. If balanced as a register, the north-row banks' read registers could launch late on the full-cycle path across the inside corner to the sweep multiplexer register.
+     - serious
+     - None in the RTL: the tree balances the register behind its gate, and the path is timed. If the layout cannot keep the 0.5 ns margin on it, the read register goes back to a free clock.
+     - The setup report at ss in func from the read registers of the north-row banks on the revision's layout (run record Memory clock gating layout).
+   * - N4
+     - The kit's typical Liberty charges clk0 9.59 pJ an edge whether the macro is selected or not, while its netlist holds the wordline, write, sense and precharge enables off on a deselected edge, so most of the saving is a saving in the model, and the battery will see only part of it.
+     - minor
+     - The specification says that the power figures rest on the kit's typical Liberty, and that no silicon figure exists. The goal is judged as sign-off measures it.
+     - None can measure it here. The run record gives the macro and clock power next to this note.
