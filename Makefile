@@ -25,6 +25,7 @@ SYNTH_DIR := $(if $(ECO)$(LOW_POWER),$(GRADE_DIR)/synth,build/synth)
 STAMP_DIR := build/stamps
 SYNTH_STAMP_DIR := $(if $(ECO)$(LOW_POWER),$(GRADE_DIR)/stamps,$(STAMP_DIR))
 include eco/eco1.mk
+include eco/memory_gating.mk
 EQUIV_DIR := $(GRADE_DIR)/equiv
 FUNC_SDC := constraints/func.sdc
 
