@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
     if {![string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]]} {
         continue
     }
+    # fixed at a macro's clock pin by the placement stage
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set sinks 0

@@ -35,6 +35,12 @@ if {$::env(LANE_REGION) ne ""} {
     remove_lane_region
 }
 
+# Memory clock gates fixed at their macros' clock pins (memory clock gating revision)
+if {$::env(MEMORY_GATES_AT_PINS) ne ""} {
+    source flow/memory_gates.tcl
+    puts "place: [place_memory_gates] memory gates fixed at their macros"
+}
+
 # Repair
 # scan_en is held at 0 by case analysis in the functional SDC, which would leave its
 # thousands of loads unbuffered: -case_ports has it buffered like any other net.

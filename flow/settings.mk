@@ -37,13 +37,21 @@ DESIGN_JSON              := designs/gansu_fec_lanes2_lp.json
 POWER_SOURCES            := signoff/power_sources_lanes2.toml
 LOW_POWER                := lp
 REFERENCE_VIEWS_DIR      := build/lanes2/views
+else ifeq ($(GRADE),gansu_fec_lanes2_lp2)
+LANES                    := 2
+GRADE_DIR                := build/lanes2_lp2
+DESIGN_JSON              := designs/gansu_fec_lanes2_lp2.json
+POWER_SOURCES            := signoff/power_sources_lanes2.toml
+LOW_POWER                := lp2
+MEMORY_GATING            := 1
+REFERENCE_VIEWS_DIR      := build/lanes2/views
 else
-$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1, gansu_fec_lanes2_eco1 or gansu_fec_lanes2_lp, not $(GRADE))
+$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1, gansu_fec_lanes2_eco1, gansu_fec_lanes2_lp or gansu_fec_lanes2_lp2, not $(GRADE))
 endif
 SIGNOFF_CONFIG           := signoff/$(GRADE).toml
 
-# The low-power grade synthesizes the ECO 1 sources with inferred clock gates and takes the
-# whole layout flow.
+# The low-power grades synthesize the ECO 1 sources with inferred clock gates and take the
+# whole layout flow. The memory clock gating revision adds its own patch to those sources.
 ifneq ($(LOW_POWER),)
 GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
 endif
@@ -154,6 +162,11 @@ export MIN_CLK_ROUTING_LAYER = met3
 export IRQ_BUFFERS_ONLY  = $(if $(LOW_POWER),1)
 # The low-power grade holds every lane cell in the north arm after global placement.
 export LANE_REGION       = $(if $(LOW_POWER),north_arm)
+# The memory clock gating revision fixes each memory gate at its macro's clk0 pin, and the
+# placed-design check fails a gate further than this many microns from its pin. The flag
+# macro's pin faces the die edge, so its gate stands past the halo below it (about 80 um).
+export MEMORY_GATES_AT_PINS = $(MEMORY_GATING)
+export MEMORY_GATE_MAX_DISTANCE = $(if $(MEMORY_GATING),90)
 
 # Reset distribution
 # A strong receiver at each reset port and a repeater every 200 um over the rows up to the

@@ -50,6 +50,33 @@ if {[catch {
         }
     }
 
+    # memory clock gates beside their macros' clock pins
+    if {[info exists ::env(MEMORY_GATE_MAX_DISTANCE)] && $::env(MEMORY_GATE_MAX_DISTANCE) ne ""} {
+        set limit $::env(MEMORY_GATE_MAX_DISTANCE)
+        foreach macro $macros {
+            set clock_pin [$macro findITerm clk0]
+            set driver [[$clock_pin getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+                fail "[$macro getName]/clk0 is not driven by a clock gate"
+                continue
+            }
+            lassign [$clock_pin getAvgXY] found pin_x pin_y
+            lassign [$driver getAvgXY] found gate_x gate_y
+            set distance [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / 1000.0}]
+            puts [format "check_placed: %s at %.1f um from %s/clk0 (%s)" [[$driver getInst] getName] $distance \
+                [$macro getName] [[$driver getInst] getPlacementStatus]]
+            if {$distance > $limit} {
+                fail [format "%s is %.1f um from its macro's clk0, over %s um" [[$driver getInst] getName] $distance $limit]
+            }
+
+            # port 1 clock held high: a low clock would leave its wordline enable as it powered up
+            set port1_driver [[[$macro findITerm clk1] getNet] getFirstOutput]
+            if {$port1_driver eq "NULL" || [[$port1_driver getMTerm] getName] ne "HI"} {
+                fail "[$macro getName]/clk1 is not tied high"
+            }
+        }
+    }
+
     # every supply pin on a supply net
     set open 0
     foreach inst [$block getInsts] {
