@@ -250,6 +250,17 @@ check-placed: $(CHECKED_DB)
 	CHECK_DB=$(CHECKED_DB) $(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
 		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log
 
+# The memory gate part of that check must fail on release 1.3's low-power placement, whose
+# macros take the tree's clock on both ports.
+MEMORY_GATING_BAD_DB := build/lanes2_lp/layout/5_place.odb
+.PHONY: check-placed-bad
+check-placed-bad: $(MEMORY_GATING_BAD_DB)
+	@test -n "$(MEMORY_GATING)" || { echo "check-placed-bad: $(GRADE) has no memory gates"; exit 1; }
+	! CHECK_DB=$< $(LAYOUT_TCL) scripts/check_placed.tcl > $(LAYOUT_DIR)/check_placed_bad.log 2>&1
+	grep -c 'is not tied high' $(LAYOUT_DIR)/check_placed_bad.log | grep -qx 9
+	grep -c 'is not driven by a clock gate' $(LAYOUT_DIR)/check_placed_bad.log | grep -qx 9
+	@echo "check-placed-bad: the memory gate check fails on $< (9 clk1 pins, 9 clk0 pins)"
+
 # ECO 1: irq_done comes from a flip-flop through buffers only, which the frozen layout's
 # netlist must fail
 .PHONY: check-irq-driver

@@ -54,6 +54,12 @@ if {[catch {
     if {[info exists ::env(MEMORY_GATE_MAX_DISTANCE)] && $::env(MEMORY_GATE_MAX_DISTANCE) ne ""} {
         set limit $::env(MEMORY_GATE_MAX_DISTANCE)
         foreach macro $macros {
+            # port 1 clock held high: a low clock would leave its wordline enable as it powered up
+            set port1_driver [[[$macro findITerm clk1] getNet] getFirstOutput]
+            if {$port1_driver eq "NULL" || [[$port1_driver getMTerm] getName] ne "HI"} {
+                fail "[$macro getName]/clk1 is not tied high"
+            }
+
             set clock_pin [$macro findITerm clk0]
             set driver [[$clock_pin getNet] getFirstOutput]
             if {$driver eq "NULL" || ![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
@@ -67,12 +73,6 @@ if {[catch {
                 [$macro getName] [[$driver getInst] getPlacementStatus]]
             if {$distance > $limit} {
                 fail [format "%s is %.1f um from its macro's clk0, over %s um" [[$driver getInst] getName] $distance $limit]
-            }
-
-            # port 1 clock held high: a low clock would leave its wordline enable as it powered up
-            set port1_driver [[[$macro findITerm clk1] getNet] getFirstOutput]
-            if {$port1_driver eq "NULL" || [[$port1_driver getMTerm] getName] ne "HI"} {
-                fail "[$macro getName]/clk1 is not tied high"
             }
         }
     }
