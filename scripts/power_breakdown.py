@@ -84,6 +84,7 @@ def main():
     if None in clock_ports:
         sys.exit('power_breakdown: no activity for the clock ports')
 
+    macro_rows = []
     by_unit = collections.defaultdict(lambda: collections.Counter())
     by_class = collections.Counter()
     registers = collections.defaultdict(lambda: collections.Counter())
@@ -98,6 +99,8 @@ def main():
                 by_unit[unit][column] += float(row[f'{column}_w']) * 1e3
             by_class[kind] += float(row['total_w']) * 1e3
             if kind == 'macro':
+                macro_rows.append((instance, float(row['internal_w']) * 1e3,
+                                   toggles.get(f'{instance}.clk0'), toggles.get(f'{instance}.clk1')))
                 macros += 1
                 by_unit[unit]['total'] += args.macro_mw
                 by_unit[unit]['allowance'] += args.macro_mw
@@ -150,6 +153,23 @@ def main():
         print(f'{unit:34s} {values["internal"]:9.3f} {values["switching"]:9.3f} {values["leakage"]:8.4f} '
               f'{values["allowance"]:8.1f} {values["total"]:9.3f} {100 * values["total"] / total:5.1f}%')
     print(f'{"total":34s} {"":9s} {"":9s} {"":8s} {"":8s} {total:9.3f}')
+    print()
+    # The kit's Liberty charges each clock pin a fixed energy for every transition, so the
+    # macro's internal power splits between clk0 and clk1 by their transition rates.
+    print('Macro clock pins: transitions against the clock port, and their charge (Liberty internal power)')
+    print(f'{"macro":28s} {"clk0":>6s} {"clk1":>6s} {"clk0 mW":>8s} {"clk1 mW":>8s} {"pJ each":>8s}')
+    pin_sums = collections.Counter()
+    for instance, internal, clk0, clk1 in sorted(macro_rows):
+        if clk0 is None or clk1 is None:
+            sys.exit(f'power_breakdown: no activity for the clock pins of {instance}')
+        transitions = clk0 + clk1
+        energy = internal * 1e-3 / transitions * 1e12 if transitions else 0.0
+        clk0_mw = internal * clk0 / transitions if transitions else 0.0
+        clk1_mw = internal * clk1 / transitions if transitions else 0.0
+        pin_sums.update({'clk0': clk0_mw, 'clk1': clk1_mw})
+        print(f'{instance:28s} {percent(clk0, clock_ports[0])} {percent(clk1, clock_ports[0])} '
+              f'{clk0_mw:8.3f} {clk1_mw:8.3f} {energy:8.2f}')
+    print(f'{"all":28s} {"":6s} {"":6s} {pin_sums["clk0"]:8.3f} {pin_sums["clk1"]:8.3f}')
     print()
     print('Registers: clocked cycles in which the value is kept (workload run)')
     print(f'{"unit":34s} {"flops":>6s} {"ungated":>7s} {"kept":>6s} {"enabled":>7s} {"kept":>6s} {"flop mW":>8s} {"enabled mW":>10s}')
