@@ -39,6 +39,8 @@ FOUR_STATE_NETLIST_SIM = $(POPPY) sim --top four_state_tb -DFUNCTIONAL -DUNIT_DE
 
 # Scan shift through a stitched netlist
 SCAN_SHIFT_SIM = $(POPPY) sim --top scan_shift_tb -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
+# Load, capture and unload through clock gates of a stitched netlist
+SCAN_CAPTURE_SIM = $(POPPY) sim --top scan_capture_tb -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
 
 # Layout stages and checks on a layout database
 LAYOUT_STAGE = $(LAYPNR) -exit
