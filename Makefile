@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/layout.mk
 include tests/lanes/lanes.mk
+include tests/memory_gating/memory_gating.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -508,7 +509,8 @@ ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
 LP_GRADES := gansu_fec_lanes2_lp
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
 	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver eco1_leaf_bad) \
-	$(if $(LOW_POWER),equiv-final check-irq-driver clock-tree-report check-clock-skew)
+	$(if $(LOW_POWER),equiv-final check-irq-driver clock-tree-report check-clock-skew scan-capture scan-capture-bad) \
+	$(if $(MEMORY_GATING),check-placed-bad bench-memory-gates memory-gate-checks-bad)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff-build signoff-run signoff-own

@@ -76,6 +76,11 @@ lp=GRADE=gansu_fec_lanes2_lp
 step lanes2_lp_bench make bench $lp
 step lanes2_lp_synthesis_equivalence make equiv-gated $lp
 
+# Memory clock gating revision: the same on its patch over ECO 1's
+lp2=GRADE=gansu_fec_lanes2_lp2
+step lanes2_lp2_bench make bench $lp2
+step lanes2_lp2_synthesis_equivalence make equiv-gated $lp2
+
 echo
 cat "$summary"
 echo "known misses: $known"

@@ -1,0 +1,459 @@
+#!/bin/bash
+# Scan capture through clock gates of a stitched netlist: NETLIST CHAINS WORK_DIR [PLUSARGS]
+set -eo pipefail
+
+netlist=$1
+chains=$2
+work=$3
+shift 3
+if [ -z "$SCAN_CAPTURE_SIM" ] || [ ! -s "$netlist" ] || [ ! -s "$chains" ]; then
+    echo "scan capture: needs SCAN_CAPTURE_SIM, a netlist and the stitching's chain report" >&2
+    exit 1
+fi
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# The patterns are made from PATTERN_NETLIST when it is set, so that a broken copy
+# is tested with the patterns of the netlist it was made from.
+pattern_netlist=${PATTERN_NETLIST:-$netlist}
+gates=${SCAN_CAPTURE_GATES:-inferred rtl memory}
+
+mkdir -p "$work"
+rm -f "$work/scan_capture_cells.sv"
+
+# Gates, registers and chain positions
+status=0
+python3 - "$pattern_netlist" "$chains" "$liberty" "$work/scan_capture_cells.sv" $gates > "$work/cells.log" <<'EOF' \
+    || status=$?
+import collections
+import itertools
+import random
+import re
+import sys
+
+netlist, report, liberty, output = sys.argv[1:5]
+kinds = sys.argv[5:]
+ROUNDS = 3
+
+
+def stop(message):
+    print(f"scan capture: {message}")
+    sys.exit(1)
+
+
+def plain(name):
+    return name.lstrip("\\")
+
+
+# Netlist
+text = open(netlist).read()
+body = text.split(");", 1)[1]
+ports = set()
+for names in re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s*)?([^;]+);", body, re.M):
+    ports.update(name.strip() for name in names.split(","))
+cells = {}
+assigns = {}
+instance = re.compile(r"(\S+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+connection = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", re.S)
+for statement in body.split(";"):
+    statement = statement.strip()
+    if statement.startswith("assign"):
+        left, right = statement[6:].split("=")
+        assigns[left.strip()] = right.strip()
+        continue
+    if not statement or statement.split()[0] in ("wire", "input", "output", "endmodule"):
+        continue
+    match = instance.match(statement)
+    if match:
+        cell, name, pins = match.groups()
+        cells[name] = (cell, dict(connection.findall(pins)))
+
+# Output functions of the kit's cells
+functions = collections.defaultdict(dict)
+cell = pin = None
+for line in open(liberty):
+    match = re.match(r'\s*(cell|pin)\s*\(\s*"?(\w+)"?\s*\)', line)
+    if match:
+        if match.group(1) == "cell":
+            cell = match.group(2)
+        else:
+            pin = match.group(2)
+        continue
+    match = re.match(r'\s*function\s*:\s*"(.*)"', line)
+    if match and cell:
+        functions[cell][pin] = match.group(1)
+
+driver = {}
+for name, (cell, pins) in cells.items():
+    for pin, net in pins.items():
+        if pin in functions[cell] or pin in ("Q", "Q_N", "GCLK"):
+            driver[net] = (name, pin)
+        elif pin.startswith("dout"):
+            for bit in net.strip("{}").split(","):
+                driver[bit.strip()] = (name, pin)
+for left, right in assigns.items():
+    driver[left] = (None, right)
+
+
+def through_buffers(net):
+    """The net behind buffers and inverters, and the number of inversions (mod 2)."""
+    parity = 0
+    while net in driver:
+        name, pin = driver[net]
+        if name is None:
+            net = pin
+            continue
+        cell, pins = cells[name]
+        function = functions[cell].get(pin)
+        if function == "(A)":
+            net = pins["A"]
+        elif function == "(!A)":
+            net = pins["A"]
+            parity ^= 1
+        else:
+            break
+    return net, parity
+
+
+def drives(net, pin):
+    return net in driver and driver[net][1] == pin
+
+
+# Chains, traced from each scan_in bit through the flops' SCD pins
+flops = [name for name, (cell, pins) in cells.items() if "SCD" in pins]
+successor = {}
+first = {}
+for flop in flops:
+    net, parity = through_buffers(cells[flop][1]["SCD"])
+    if drives(net, "Q"):
+        successor[driver[net][0]] = (flop, parity)
+    else:
+        first[net] = (flop, parity)
+
+reported = {}
+for line in open(report):
+    fields = line.split()
+    if len(fields) == 6 and fields[0] == "chain":
+        reported[int(fields[1])] = (int(fields[3]), fields[4].replace("\\", ""), fields[5].replace("\\", ""))
+if sorted(reported) != list(range(8)):
+    stop(f"{report} does not list eight chains")
+
+position = {}
+lengths = []
+end_parity = []
+for chain in range(8):
+    if f"scan_in[{chain}]" not in first:
+        stop(f"no flop reads scan_in[{chain}]")
+    flop, parity = first[f"scan_in[{chain}]"]
+    order = []
+    while True:
+        if flop in position:
+            stop(f"chain {chain} comes back to {plain(flop)}")
+        position[flop] = (chain, len(order), parity)
+        order.append(flop)
+        if flop not in successor:
+            break
+        flop, step = successor[flop]
+        parity ^= step
+    net, step = through_buffers(f"scan_out[{chain}]")
+    if not drives(net, "Q") or driver[net][0] != order[-1]:
+        stop(f"scan_out[{chain}] is not driven by the last flop of its chain")
+    length, head, tail = reported[chain]
+    if (len(order), order[0].lstrip("\\"), order[-1].lstrip("\\")) != (length, head, tail):
+        stop(f"chain {chain} traced as {len(order)} flops from {plain(order[0])} to {plain(order[-1])}, "
+             f"the report gives {length} from {head} to {tail}")
+    lengths.append(len(order))
+    end_parity.append(parity ^ step)
+
+# Gate enables as functions of the loaded flops, with the bench's fixed inputs
+fixed = {"scan_mode": 1, "core_rst_n": 1, "apb_rst_n": 1, "scan_en": 0, "1'b1": 1, "1'b0": 0}
+
+
+def port(net):
+    return net.split("[")[0] in ports
+
+
+def cone(net):
+    """Flops that a net reads, or None when it reads anything that a load cannot set."""
+    support = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in seen or net in fixed or port(net):
+            continue
+        seen.add(net)
+        if net not in driver:
+            return None
+        name, pin = driver[net]
+        if name is None:
+            stack.append(pin)
+            continue
+        cell, pins = cells[name]
+        if pin == "Q" and name in position:
+            support.add(name)
+            continue
+        if pin not in functions[cell]:
+            return None
+        stack.extend(pins[operand] for operand in re.findall(r"\w+", functions[cell][pin]) if operand in pins)
+    return sorted(support)
+
+
+def value(net, state, memo):
+    if net in fixed:
+        return fixed[net]
+    if port(net):
+        return 0
+    if net not in memo:
+        name, pin = driver[net]
+        if name is None:
+            memo[net] = value(pin, state, memo)
+        elif pin == "Q" and name in state:
+            memo[net] = state[name]
+        else:
+            cell, pins = cells[name]
+            function = functions[cell][pin]
+            inputs = {operand: bool(value(pins[operand], state, memo))
+                      for operand in re.findall(r"\w+", function) if operand in pins}
+            python = function.replace("!", " not ").replace("&", " and ").replace("|", " or ").replace("+", " or ")
+            memo[net] = int(eval(python, {}, inputs))
+    return memo[net]
+
+
+members = collections.defaultdict(list)
+for flop in flops:
+    net, parity = through_buffers(cells[flop][1]["CLK"])
+    if drives(net, "GCLK") and parity == 0 and flop in position:
+        members[driver[net][0]].append(flop)
+
+
+def candidate(name):
+    """(support, assignments by enable value) of a gate that a load can open and close."""
+    cell, pins = cells[name]
+    if through_buffers(pins["CLK"]) != ("core_clk", 0) or through_buffers(pins["SCE"]) != ("scan_en", 0):
+        return None
+    support = cone(pins["GATE"])
+    if not support or len(support) > 10:
+        return None
+    outcomes = {0: [], 1: []}
+    for bits in itertools.product((0, 1), repeat=len(support)):
+        outcomes[value(pins["GATE"], dict(zip(support, bits)), {})].append(bits)
+    if not outcomes[0] or not outcomes[1]:
+        return None
+    return support, outcomes
+
+
+# A register that loads a macro's output would take an unknown word here.
+def usable(name):
+    sources = [driver.get(through_buffers(cells[flop][1]["D"])[0], (None, ""))[1] for flop in members[name]]
+    return members[name] and not any(source.startswith("dout") for source in sources)
+
+
+gates = sorted(name for name, (cell, pins) in cells.items() if "sdlclkp" in cell)
+rules = {
+    "inferred": lambda name: ".clockgate$" in name and usable(name),
+    "rtl": lambda name: name.endswith(".u_cell") and ".u_macro_gate." not in name and usable(name),
+    "memory": lambda name: re.search(r"\.u_bank\d+\.u_macro_gate\.u_cell$", name),
+}
+chosen = {}
+for kind in kinds:
+    found = [(len(c[0]), -len(members[name]), name, c)
+             for name in gates if rules[kind](name) for c in [candidate(name)] if c]
+    if not found:
+        stop(f"no {kind} clock gate that a load can open and close")
+    chosen[kind] = min(found)[2:]
+
+# Loaded values: each gate open in one round and closed in another
+loads = {}
+
+
+def require(flop, round, bit):
+    values = loads.setdefault(flop, [None] * ROUNDS)
+    if values[round] not in (None, bit):
+        stop(f"{plain(flop)} is needed at {values[round]} and {bit} in round {round + 1}")
+    values[round] = bit
+
+
+plan = {"inferred": (1, 0, None), "rtl": (0, 1, None)}
+for kind, opens in plan.items():
+    if kind not in chosen:
+        continue
+    name, (support, outcomes) = chosen[kind]
+    for round, enable in enumerate(opens):
+        if enable is None:
+            continue
+        for bits in outcomes[enable]:
+            if all(loads.get(flop, [None] * ROUNDS)[round] in (None, bit) for flop, bit in zip(support, bits)):
+                for flop, bit in zip(support, bits):
+                    require(flop, round, bit)
+                break
+        else:
+            stop(f"no load opens or closes {plain(name)} in round {round + 1} beside the other gates")
+
+memory = None
+if "memory" in chosen:
+    name, (support, outcomes) = chosen["memory"]
+    wrapper = name[: -len("u_macro_gate.u_cell")]
+    macro = wrapper + "u_macro"
+    if macro not in cells or through_buffers(cells[macro][1]["clk0"])[0] != cells[name][1]["GCLK"]:
+        stop(f"{plain(macro)} is not clocked by {plain(name)}")
+    registers = {}
+    for flop in flops:
+        match = re.match(re.escape(wrapper) + r"(\w+)(?:\[(\d+)\])?\$", flop)
+        if match:
+            registers[(match.group(1), int(match.group(2) or 0))] = flop
+    widths = {"port_select_n": 1, "port_write_n": 1, "port_mask": 4, "port_address": 8, "port_data": 32,
+              "read_pending": 1, "read_data": 32}
+    for register, width in widths.items():
+        for bit in range(width):
+            if (register, bit) not in registers or registers[(register, bit)] not in position:
+                stop(f"{plain(wrapper)}{register}[{bit}] is not on a chain")
+    select = registers[("port_select_n", 0)]
+    if support != [select] or outcomes[1] != [(0,)]:
+        stop(f"{plain(name)} is not opened by a low {plain(select)}")
+    generator = random.Random(1)
+    address = generator.randrange(256)
+    idle_address = (address + 1 + generator.randrange(255)) % 256
+    words = [generator.getrandbits(32), generator.getrandbits(32)]
+    # round 1 writes, round 2 leaves the gate closed, round 3 reads the written address
+    rounds = [(0, 0, address, words[0]), (1, 0, idle_address, words[1]), (0, 1, address, words[1])]
+    for round, (select_n, write_n, where, word) in enumerate(rounds):
+        require(select, round, select_n)
+        require(registers[("port_write_n", 0)], round, write_n)
+        require(registers[("read_pending", 0)], round, 0)
+        for bit in range(4):
+            require(registers[("port_mask", bit)], round, 1)
+        for bit in range(8):
+            require(registers[("port_address", bit)], round, (where >> bit) & 1)
+        for bit in range(32):
+            require(registers[("port_data", bit)], round, (word >> bit) & 1)
+    memory = (name, macro, registers, address, idle_address, words[0])
+
+# Registers that the bench loads and compares: 0 inferred, 1 RTL, 2 memory wrapper
+checked = []
+for index, kind in enumerate(("inferred", "rtl")):
+    if kind in chosen:
+        checked += [(flop, index) for flop in sorted(members[chosen[kind][0]])]
+if memory:
+    checked += [(flop, 2) for key, flop in sorted(memory[2].items())]
+read_data = [-1] * 32
+if memory:
+    for index, (flop, gate) in enumerate(checked):
+        for bit in range(32):
+            if memory[2][("read_data", bit)] == flop:
+                read_data[bit] = index
+
+
+def escaped(name):
+    return name + " " if name.startswith("\\") else name
+
+
+def array(values):
+    return "'{" + ", ".join(str(value) for value in values) + "}"
+
+
+def strings(values):
+    return "'{" + ", ".join('"' + value.replace("\\", "\\\\") + '"' for value in values) + "}"
+
+
+top = "scan_capture_tb.dut."
+gate_names = [chosen[kind][0] if kind in chosen else None for kind in ("inferred", "rtl", "memory")]
+sets = sorted(loads.items(), key=lambda item: position[item[0]])
+lines = [
+    f"// Cells picked from {netlist} for the scan capture bench",
+    "package scan_capture_plan;",
+    "",
+    f"    localparam int LENGTH [8] = {array(lengths)};",
+    f"    localparam bit END_PARITY [8] = {array(end_parity)};",
+    f"    localparam int SHIFTS = {max(lengths)};",
+    "",
+    f"    localparam bit GATE_PRESENT [3] = {array([int(name is not None) for name in gate_names])};",
+    f"    localparam string GATE_NAME [3] = {strings([plain(name) if name else '' for name in gate_names])};",
+    "",
+    f"    localparam int SETS = {len(sets)};",
+    f"    localparam int SET_CHAIN [SETS] = {array([position[flop][0] for flop, values in sets])};",
+    f"    localparam int SET_POSITION [SETS] = {array([position[flop][1] for flop, values in sets])};",
+    f"    localparam bit SET_PARITY [SETS] = {array([position[flop][2] for flop, values in sets])};",
+    "    localparam int SET_VALUE [SETS][3] = '{"
+    + ", ".join(array(-1 if bit is None else bit for bit in values) for flop, values in sets) + "};",
+    "",
+    f"    localparam int REGISTERS = {len(checked)};",
+    f"    localparam string REGISTER_NAME [REGISTERS] = {strings([plain(flop) for flop, gate in checked])};",
+    f"    localparam int REGISTER_GATE [REGISTERS] = {array([gate for flop, gate in checked])};",
+    f"    localparam int REGISTER_CHAIN [REGISTERS] = {array([position[flop][0] for flop, gate in checked])};",
+    f"    localparam int REGISTER_POSITION [REGISTERS] = {array([position[flop][1] for flop, gate in checked])};",
+    f"    localparam bit REGISTER_PARITY [REGISTERS] = {array([position[flop][2] for flop, gate in checked])};",
+    "",
+    f"    localparam int READ_DATA [32] = {array(read_data)};",
+    f"    localparam int MEMORY_ADDRESS = {memory[3] if memory else 0};",
+    f"    localparam int MEMORY_IDLE_ADDRESS = {memory[4] if memory else 0};",
+    f"    localparam logic [31:0] MEMORY_WORD = 32'h{memory[5] if memory else 0:08x};",
+    "",
+    "endpackage",
+    "",
+    "module scan_capture_probes;",
+    "    import scan_capture_plan::*;",
+    "",
+    "    wire [2:0] gate_enable;",
+    "    wire [2:0] gate_clock;",
+]
+for index, name in enumerate(gate_names):
+    if name:
+        lines.append(f"    assign gate_enable[{index}] = {top}{escaped(cells[name][1]['GATE'])};")
+        lines.append(f"    assign gate_clock[{index}] = {top}{escaped(name)}.GCLK;")
+    else:
+        lines.append(f"    assign gate_enable[{index}] = 1'b0;")
+        lines.append(f"    assign gate_clock[{index}] = 1'b0;")
+lines += [
+    "",
+    "    wire [REGISTERS-1:0] register_d;",
+    "    wire [REGISTERS-1:0] register_q;",
+]
+for index, (flop, gate) in enumerate(checked):
+    lines.append(f"    assign register_d[{index}] = {top}{escaped(flop)}.D;")
+    lines.append(f"    assign register_q[{index}] = {top}{escaped(flop)}.Q;")
+lines.append("")
+if memory:
+    lines += [
+        f"    wire macro_clock = {top}{escaped(memory[1])}.clk0;",
+        "",
+        "    function automatic logic [31:0] macro_word(input int address);",
+        f"        return {top}{escaped(memory[1])}.mem[address];",
+        "    endfunction",
+    ]
+else:
+    lines += [
+        "    wire macro_clock = 1'b0;",
+        "",
+        "    function automatic logic [31:0] macro_word(input int address);",
+        "        return 'x;",
+        "    endfunction",
+    ]
+lines += ["", "endmodule", ""]
+open(output, "w").write("\n".join(lines))
+
+print(f"scan capture: chains of {', '.join(map(str, lengths))} flops")
+for kind, label in (("inferred", "inferred"), ("rtl", "RTL"), ("memory", "memory")):
+    if kind in chosen:
+        name, (support, outcomes) = chosen[kind]
+        clocks = plain(memory[1]) if kind == "memory" else f"{len(members[name])} registers"
+        print(f"scan capture: {label} gate {plain(name)} clocks {clocks}, "
+              f"enable from {', '.join(plain(flop) for flop in support)}")
+print(f"scan capture: {len(sets)} loaded bits set, {len(checked)} registers checked")
+EOF
+cat "$work/cells.log"
+if [ "$status" -ne 0 ]; then
+    echo "scan capture: FAIL, no patterns for $pattern_netlist" >&2
+    exit 1
+fi
+
+# Simulation
+log=$work/scan_capture.log
+$SCAN_CAPTURE_SIM "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+    tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+    "$netlist" "$work/scan_capture_cells.sv" scripts/scan_capture_sim.sv "$@" > "$log" 2>&1 || status=$?
+grep '^scan capture' "$log" || true
+if [ "$status" -ne 0 ] || ! grep -q '^scan capture: PASS' "$log"; then
+    echo "scan capture: FAIL, see $log" >&2
+    exit 1
+fi

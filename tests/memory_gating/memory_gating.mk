@@ -1,0 +1,116 @@
+# Memory clock gating revision: gate checks in the bench, and scan capture through clock gates
+#
+# The recipes read the Makefile's variables when they run, so this file may be included
+# anywhere after flow/settings.mk.
+
+MEMORY_GATE_CHECKS := tests/memory_gating/memory_gate_checks.sv
+MEMORY_GATE_RUNNER = $(BENCH_RUNNER) --bench-file $(MEMORY_GATE_CHECKS) --require 'memory gate checks:'
+
+.PHONY: bench-memory-gates memory-gate-checks-bad scan-capture scan-capture-bad
+
+# Listed runs with the tile and memory gate checks bound in, in Verilator and the simulator
+bench-memory-gates:
+	@test -n "$(MEMORY_GATING)" || { echo "bench-memory-gates: $(GRADE) has no memory clock gates"; exit 1; }
+	@$(MAKE) --no-print-directory memory-gating-sources
+	@status=0; \
+	$(MEMORY_GATE_RUNNER) --listed --verilator verilator --out $(GRADE_DIR)/bench_memory_gates/verilator || status=1; \
+	$(MEMORY_GATE_RUNNER) --listed $(BENCH_SIM) --out $(GRADE_DIR)/bench_memory_gates/simulator || status=1; \
+	exit $$status
+
+# Broken copies of the patched RTL
+# Each copy runs one listed run in both simulators, which must fail with the check's own
+# message: every bank gate held open, the flag gate opened one cycle late, and the banks'
+# port 1 clocked again.
+MEMORY_GATE_BAD_DIR = $(GRADE_DIR)/memory_gate_bad
+MEMORY_GATE_BAD_RUN := +test=case +case=sizes_512 +lanes=2
+MEMORY_GATE_BAD_COPIES := bank_gate_open flag_gate_late bank_port1_clock
+
+bank_gate_open_file := fec_sram_256x32.v
+bank_gate_open_edit := -e "s/\.enable\( *\)(!port_select_n)/.enable\1(1'b1)/"
+bank_gate_open_message := rising edges at clk0 of an idle bank macro
+
+flag_gate_late_file := fec_sram_1024x8.v
+flag_gate_late_edit := -e "s/\.enable\( *\)(enable)/.enable\1(enable_late)/" \
+	-e "/fec_clock_gate u_macro_gate/i\    reg enable_late;\n    always @(posedge clk) enable_late <= enable;\n"
+flag_gate_late_message := flag
+
+bank_port1_clock_file := fec_sram_256x32.v
+bank_port1_clock_edit := -e "s/\.clk1\( *\)(1'b[01])/.clk1\1(clk)/"
+bank_port1_clock_message := clk1 moved
+
+# $(call memory_gate_copy,COPY): the patched RTL with one file broken, and a design file naming it
+define memory_gate_copy
+	rm -rf $(MEMORY_GATE_BAD_DIR)/$(1) && mkdir -p $(MEMORY_GATE_BAD_DIR)/$(1)
+	cp -r $(MEMORY_GATING_SOURCE_DIR)/rtl $(MEMORY_GATE_BAD_DIR)/$(1)/rtl
+	sed $($(1)_edit) $(MEMORY_GATING_SOURCE_DIR)/rtl/$($(1)_file) > $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/$($(1)_file)
+	! cmp -s $(MEMORY_GATING_SOURCE_DIR)/rtl/$($(1)_file) $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/$($(1)_file)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]]; \
+		json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+		$(DESIGN_JSON) $(MEMORY_GATING_SOURCE_DIR)/rtl/ $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/ \
+		$(MEMORY_GATE_BAD_DIR)/$(1)/design.json
+	echo '$(MEMORY_GATE_BAD_RUN)' > $(MEMORY_GATE_BAD_DIR)/$(1)/runs.txt
+
+endef
+
+# $(call memory_gate_bad_run,COPY,TOOL OPTIONS,FOLDER): the run must fail, with the copy's message
+define memory_gate_bad_run
+	status=0; $(MEMORY_GATE_RUNNER) --design $(MEMORY_GATE_BAD_DIR)/$(1)/design.json \
+		--runs $(MEMORY_GATE_BAD_DIR)/$(1)/runs.txt $(2) --out $(MEMORY_GATE_BAD_DIR)/$(1)/$(3) \
+		> $(MEMORY_GATE_BAD_DIR)/$(1)/$(3).log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "memory-gate-checks-bad: $(1) passed in $(3)"; exit 1; }; \
+	grep -h -m 2 'memory gate check: .*$($(1)_message)' $(MEMORY_GATE_BAD_DIR)/$(1)/$(3)/*.log | cut -c1-160 | grep . \
+		|| { echo "memory-gate-checks-bad: $(1) failed in $(3) without the check's message"; exit 1; }
+
+endef
+
+memory-gate-checks-bad:
+	@test -n "$(MEMORY_GATING)" || { echo "memory-gate-checks-bad: $(GRADE) has no memory clock gates"; exit 1; }
+	@$(MAKE) --no-print-directory memory-gating-sources
+	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_copy,$(copy)))
+	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_bad_run,$(copy),--verilator verilator,verilator))
+	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_bad_run,$(copy),$(BENCH_SIM),simulator))
+
+# Scan capture through an inferred, an RTL and a memory clock gate of the placed netlist.
+# Release 1.3's low-power grade has no memory gates and is run without that part.
+SCAN_CAPTURE_GATES = inferred rtl $(if $(MEMORY_GATING),memory)
+SCAN_CAPTURE_CHAINS = $(dir $(PLACED_DB))scan_chains.txt
+
+scan-capture:
+	@$(MAKE) --no-print-directory $(PLACED_NETLIST)
+	SCAN_CAPTURE_SIM="$(SCAN_CAPTURE_SIM)" SCAN_CAPTURE_GATES="$(SCAN_CAPTURE_GATES)" \
+		scripts/scan_capture_sim.sh $(PLACED_NETLIST) $(SCAN_CAPTURE_CHAINS) $(GRADE_DIR)/verif/scan_capture
+
+# Broken copies of the placed netlist, tested with the patterns of the netlist itself
+# Each must fail at a gate that passed the wrong number of edges: the memory gates (else the
+# RTL gates) held open, the inferred gates' test enable tied high, and the memory gates'
+# test enable tied low.
+SCAN_CAPTURE_BAD_DIR = $(GRADE_DIR)/verif/scan_capture_bad
+SCAN_CAPTURE_BAD_COPIES = gate_open test_enable_high $(if $(MEMORY_GATING),memory_test_enable_low)
+gate_open_tie = $(if $(MEMORY_GATING),u_bank[0-9]+\\.u_macro_gate,\\.u_cell$$) GATE 1'b1
+test_enable_high_tie = \\.clockgate\\$$_ SCE 1'b1
+memory_test_enable_low_tie = u_bank[0-9]+\\.u_macro_gate SCE 1'b0
+
+# $(call tie_gate_pin,PATTERN PIN VALUE,NETLIST,COPY): PIN of every clock gate whose name
+# matches PATTERN tied to VALUE
+tie_gate_pin = awk -v pattern='$(word 1,$(1))' -v pin=$(word 2,$(1)) -v value="$(word 3,$(1))" \
+	'$$1 ~ /sdlclkp/ && $$2 ~ pattern { tie = 1 } \
+	tie && index($$0, "." pin "(") { ties += sub("\\." pin "\\([^)]*\\)", "." pin "(" value ")"); tie = 0 } \
+	{ print } END { if (!ties) exit 1 }' $(2) > $(3)
+
+define scan_capture_bad_run
+	mkdir -p $(SCAN_CAPTURE_BAD_DIR)/$(1)
+	$(call tie_gate_pin,$($(1)_tie),$(PLACED_NETLIST),$(SCAN_CAPTURE_BAD_DIR)/$(1)/gansu_fec.v)
+	status=0; PATTERN_NETLIST=$(PLACED_NETLIST) SCAN_CAPTURE_SIM="$(SCAN_CAPTURE_SIM)" \
+		SCAN_CAPTURE_GATES="$(SCAN_CAPTURE_GATES)" scripts/scan_capture_sim.sh \
+		$(SCAN_CAPTURE_BAD_DIR)/$(1)/gansu_fec.v $(SCAN_CAPTURE_CHAINS) $(SCAN_CAPTURE_BAD_DIR)/$(1) \
+		> $(SCAN_CAPTURE_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "scan-capture-bad: $(1) passed"; exit 1; }; \
+	grep -h -m 2 'scan capture: round .*edges' $(SCAN_CAPTURE_BAD_DIR)/$(1)/scan_capture.log | cut -c1-160 | grep . \
+		|| { echo "scan-capture-bad: $(1) failed without a wrong edge count"; exit 1; }
+
+endef
+
+scan-capture-bad:
+	@$(MAKE) --no-print-directory $(PLACED_NETLIST)
+	$(foreach copy,$(SCAN_CAPTURE_BAD_COPIES),$(call scan_capture_bad_run,$(copy)))
