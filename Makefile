@@ -465,6 +465,30 @@ check-clock-skew: clock-tree-report scripts/check_clock_skew.py
 	! $(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/bad.rpt core_clk $(CLOCK_SKEW_BOUND)
 	$(PYTHON) scripts/check_clock_skew.py $(CLOCK_TREE_DIR)/$(word 1,$(VIEW_CORNERS)).rpt core_clk $(CLOCK_SKEW_BOUND)
 
+# Memory wrapper paths (memory clock gating revision): setup at ss in func with the block's
+# 0.5 ns margin and hold at ff, into each gate enable and macro input and out of each read
+# data register. The same reports must fail against a bound over the largest setup slack.
+MEMORY_PATHS_DIR := $(GRADE_DIR)/checks/memory_paths
+MEMORY_SETUP_MARGIN := 0.5
+# $(call memory_paths_verdict,REPORT,BOUND): fails on a slack under BOUND or a row with no path
+memory_paths_verdict = awk -v bound=$(2) 'NR > 1 { rows++; if ($$4 == "-" || $$4 + 0 < bound) { print "memory paths: " $$0; bad++ } } \
+	END { if (!rows || bad) exit 1 }' $(1)
+.PHONY: check-memory-paths
+check-memory-paths: scripts/memory_paths.tcl $(FINAL_DB) $(VIEW_SPEFS)
+	@test -n "$(MEMORY_GATING)" || { echo "check-memory-paths: $(GRADE) has no memory clock gates"; exit 1; }
+	@mkdir -p $(MEMORY_PATHS_DIR)
+	@for run in $(word 1,$(VIEW_CORNERS)):max $(word 3,$(VIEW_CORNERS)):min; do \
+		corner=$${run%%:*}; \
+		REPORT_CHECK=$${run##*:} REPORT_LIBS="$(call corner_libs,$$corner)" REPORT_DB=$(FINAL_DB) REPORT_SDC=$(FUNC_SDC) \
+			REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef REPORT_OUT=$(MEMORY_PATHS_DIR)/$$corner.rpt \
+			$(LAYOUT_TCL) scripts/memory_paths.tcl > $(MEMORY_PATHS_DIR)/$$corner.log 2>&1 \
+			|| { tail -5 $(MEMORY_PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	! $(call memory_paths_verdict,$(MEMORY_PATHS_DIR)/$(word 1,$(VIEW_CORNERS)).rpt,20) > /dev/null
+	$(call memory_paths_verdict,$(MEMORY_PATHS_DIR)/$(word 1,$(VIEW_CORNERS)).rpt,$(MEMORY_SETUP_MARGIN))
+	$(call memory_paths_verdict,$(MEMORY_PATHS_DIR)/$(word 3,$(VIEW_CORNERS)).rpt,0)
+	@echo "check-memory-paths: PASS"
+
 # Feed points of the supply straps for sign-off's IR check, from the routed layout. The
 # committed copy must equal what the layout gives.
 FLOORPLAN_FIGURE = $$(sed -n 's/^$(1) //p' $(LAYOUT_DIR)/floorplan.env)
@@ -510,7 +534,7 @@ LP_GRADES := gansu_fec_lanes2_lp
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
 	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver eco1_leaf_bad) \
 	$(if $(LOW_POWER),equiv-final check-irq-driver clock-tree-report check-clock-skew scan-capture scan-capture-bad) \
-	$(if $(MEMORY_GATING),check-placed-bad bench-memory-gates memory-gate-checks-bad)
+	$(if $(MEMORY_GATING),check-placed-bad check-memory-paths bench-memory-gates memory-gate-checks-bad)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff-build signoff-run signoff-own
