@@ -519,18 +519,20 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 	done; done; exit $$status
 
 # Everything from the memory release to GDS and views, then the whole sign-off and our own checks,
-# for both grades, both ECO 1 layouts and the low-power grade. The project's own checks beside
-# the sign-off run: clock slew, scan shift, unknown outputs, floorplan and scan targets (with
-# utilization after macros and halos), placed-design gate, hand-off views, the feed points, the
-# reset nets' noise, the bench-side tile checks and the long runs, for each grade, and the lane
-# range once. An ECO grade also proves its netlist equal to the patched RTL (in two steps) and
-# checks irq_done's driver; the low-power grade proves its netlist likewise and reports its
-# clock trees. Grades are built, signed off and checked two at a time, each sign-off run on half
-# the machine. The low-power grade, which reads the two-lane grade's layout and views, is built
-# with the ECO grades and signed off while the project's own checks run.
+# for both grades, both ECO 1 layouts and the two low-power grades. The project's own checks
+# beside the sign-off run: clock slew, scan shift, unknown outputs, floorplan and scan targets
+# (with utilization after macros and halos), placed-design gate, hand-off views, the feed points,
+# the reset nets' noise, the bench-side tile checks and the long runs, for each grade, and the
+# lane range once. An ECO grade also proves its netlist equal to the patched RTL (in two steps)
+# and checks irq_done's driver; a low-power grade proves its netlist likewise, reports its clock
+# trees and simulates a scan capture through its clock gates, and the memory clock gating
+# revision adds its memory gate and path checks. Grades are built, signed off and checked two at
+# a time, each sign-off run on half the machine. The low-power grades, which read the two-lane
+# grade's layout and views, are built with the ECO grades and signed off while the project's own
+# checks run.
 GRADES := gansu_fec gansu_fec_lanes2
 ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
-LP_GRADES := gansu_fec_lanes2_lp
+LP_GRADES := gansu_fec_lanes2_lp gansu_fec_lanes2_lp2
 OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
 	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver eco1_leaf_bad) \
 	$(if $(LOW_POWER),equiv-final check-irq-driver clock-tree-report check-clock-skew scan-capture scan-capture-bad) \

@@ -1397,3 +1397,105 @@ needs more tree cells and every gate's clock pin still toggles each cycle.
 The skew bound is not met (section Clock trees gives 337 ps for the two-lane
 tree). The gated branches did not come out with fewer levels, because the
 tree builder puts buffers under most gates to meet the slew limit.
+
+Memory clock gating revision
+----------------------------
+
+Release 1.3's low-power layout draws 109.6 mW on the workload run, and 27.6
+mW of it is the nine SRAMs' clock pins. The kit's Liberty charges clk0 and
+clk1 9.59 pJ on every transition, selected or not, which is 1.53 mW a pin at
+80 MHz. Port 1 is never selected, the banks are deselected in about 90% of
+the workload's cycles and the flag macro in 76%, and the banks' 624 port and
+read registers load every cycle although 93.5% of their cycles keep the value
+(2.3 mW). The revision gansu_fec_lanes2_lp2 takes those savings in the RTL:
+about 13.8 mW from port 1, 12.2 mW from gating clk0 and 2 mW from the
+registers, so about 83 mW against a goal of at most 90 mW (the power
+breakdown in the run record Memory clock gating layout).
+
+The change is a patch, ``eco/memory_gating.patch``, which make applies to a
+copy of the sources after ECO 1's patches. It touches both memory wrappers,
+and passes scan_en down through gansu_fec, fec_tile and fec_flags. Nothing
+at the block's ports changes, nor the tile's four-cycle read, the row
+throughput, the scan modes or the register map, so ``doc/interface.rst`` is
+unchanged and the ECO 1 testbench runs on the revision as it is.
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bank (fec_sram_256x32)
+     - flag memory (fec_sram_1024x8)
+   * - clk0
+     - through the wrapper's fec_clock_gate, opened by the registered select
+     - through the wrapper's fec_clock_gate, opened by the signal that drives csb0
+   * - gate test enable
+     - scan_en
+     - scan_en
+   * - clk1, csb1
+     - tied high, deselected
+     - tied high, deselected
+   * - port write, mask, address and data registers
+     - load only when the bank is accessed
+     - none (the macro's inputs come from the flag store's logic)
+   * - select register
+     - loads every cycle, cleared by reset
+     - none
+   * - read data register
+     - loads only in the cycle after a read, cleared by reset
+     - loads every cycle, as before
+
+A bank's access sits in its port registers for one cycle, and the macro
+latches it at the next rising edge. The gate's enable is the select
+register's output, so it is stable from the start of that cycle, and the gate
+passes exactly the edge that latches the access. The macro drives dout0
+after the falling edge of the following cycle, and a one-bit register set by
+a latched read enables the read data register at the end of that cycle. The
+flag store has no port registers, and its macro latches csb0 at the end of
+the cycle in which the store asserts enable. Its gate therefore takes that
+enable, a path from the lanes' request registers and the drain state that
+has all of the low phase to settle. A select register in front of the flag
+macro would move the read a cycle later than flag_rvalid, and every lane
+would seed a row with the previous group's flags.
+
+Port 1's clock is tied high, not low. In the kit's netlist the port 1
+wordline enable is the inverted clock ANDed with the port's select flop,
+which only that clock loads. With the clock low, the enable would follow
+whatever the flop powered up to, and could hold a port 1 wordline open
+while port 0 writes. With the clock high, the wordline and sense enables
+stay off. The pin then has no clock, which sign-off's constraint check
+accepts.
+
+Scan
+~~~~
+
+Both gates open on scan_en, so in shift mode every macro sees every edge and
+latches whatever the chains shift through its port registers. The macros'
+contents are therefore undefined after a scan load, as they were when the
+macros ran on the free clock. In capture the gates follow their selects like
+any other gate. The scan capture simulation loads, captures and unloads
+through one inferred gate, one RTL gate and bank 0's gate, with the macro
+written and read back (``make scan-capture``).
+
+Deselected cycles
+~~~~~~~~~~~~~~~~~
+
+The SRAM model drives dout0 unknown 1 ns after each rising edge of clk0 and
+the read word after the falling edge. Before the revision the macros saw
+every edge, so dout0 was unknown in every cycle without a read. With the
+gate closed the model sees no edge, and dout0 holds the last word read until
+the next access. No reader depends on either, because each takes its word
+only in the cycle that its read names, and the read data register now loads
+only in that cycle.
+
+Power figures
+~~~~~~~~~~~~~
+
+The saving is measured with the kit's typical Liberty, which charges a clock
+transition the same energy whether the macro is selected or not. In the
+macro's netlist a deselected edge switches only the clock buffers and the
+input flops, since the select holds the wordline, write, sense and precharge
+enables off. Much of the saving is therefore a saving in the model, and a
+silicon figure does not exist. The goal is judged as sign-off measures it.
