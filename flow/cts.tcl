@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/clock_tree.tcl
+source flow/clock_trim.tcl
 read_db $::env(LAYOUT_DIR)/5_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -120,6 +121,22 @@ foreach clock {core_clk apb_clk} {
     lassign [$root getLocation] x y
     puts [format "cts: %s root %s (%s) at %.1f %.1f, trunk of %d nets" $clock [$root getName] \
         [[$root getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $trunk]]
+}
+
+# Skew trim at the slow corner
+# The builder balances on its own delay estimate, while the bound is judged at ss, so the
+# tree is trimmed on the timer's slow corner before repair.
+if {$::env(CTS_TRIM_WINDOW) ne ""} {
+    for {set pass 1} {$pass <= $::env(CLOCK_TRIM_PASSES)} {incr pass} {
+        estimate_parasitics -placement
+        if {![llength [trim_clock_pass core_clk $::env(CTS_TRIM_WINDOW) $::env(CTS_MAX_SLEW) cts]]} {
+            break
+        }
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    puts [format "cts: core_clk arrivals %.3f to %.3f ns at the slow corner after the trim" \
+        {*}[lrange [clock_spread core_clk] 0 1]]
 }
 
 # Tree kept as built

@@ -3,6 +3,7 @@
 
 source flow/corners.tcl
 source flow/clock_tree.tcl
+source flow/clock_trim.tcl
 read_db $::env(LAYOUT_DIR)/8_route.odb
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
@@ -17,45 +18,98 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/extract.tcl
 
 set block [ord::get_db_block]
-set stem $::env(LAYOUT_DIR)/9_eco
-extract_corners $stem
-set log [open $::env(LAYOUT_DIR)/9_eco_rounds.txt w]
-puts $log "routed: [timing_figures]"
 
-set gain 1.0
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean] && $gain > 0.001} {incr round} {
-    set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
+proc cell_masters {} {
     set masters {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    return $masters
+}
 
-    global_route -start_incremental
-    repair_slew
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-    # Only new and resized cells move; the rest are locked while they are legalized.
+# Legalizing and routing after an edit
+# Only new and resized cells move, with the cells within room microns of them; the rest
+# are locked while they are legalized. Nets of the cells that changed or moved
+# lose their wires and are routed again, and rerouted long nets can break the antenna rules
+# again. Returns the counts of those cells and of the rerouted nets.
+proc route_changes {masters {room 0}} {
+    set block [ord::get_db_block]
     set changed {}
+    set names [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-        } else {
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
             lappend changed $inst
+            dict set names $name 1
         }
     }
+
+    # Neighbourhood, by bins of the room's size
+    set step [expr {max(1, round($room * [$block getDbUnitsPerMicron]))}]
+    set bins [dict create]
+    if {$room > 0} {
+        foreach inst $changed {
+            lassign [$inst getLocation] x y
+            dict set bins [expr {$x / $step}],[expr {$y / $step}] 1
+        }
+    }
+    set locations [dict create]
+    set padded {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $names [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set near 0
+        if {[dict size $bins]} {
+            set column [expr {$x / $step}]
+            set row [expr {$y / $step}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
+                        set near 1
+                    }
+                }
+            }
+        }
+        # Tree cells stay where they are, so that no clock net but a changed one is routed
+        # anew. The router leaves diodes and load gates beside tie cells, inside their
+        # padding (npc.2), and only a free tie cell or diode is moved clear by the legalizer.
+        set near [expr {$near && ![$inst isDoNotTouch]}]
+        set tie [regexp {__(conb|diode)_} [[$inst getMaster] getName]]
+        if {$near || ($room > 0 && $tie)} {
+            dict set locations [$inst getName] [list $x $y]
+        } else {
+            $inst setPlacementStatus LOCKED
+        }
+        if {$near && !$tie} {
+            lappend padded [$inst getName]
+        }
+    }
+
+    # The legalizer keeps the padding of the cell it places, not that of a tie cell beside
+    # it, so the cells that move aside keep a site clear on either side.
+    if {$room > 0} {
+        set moving [get_cells [concat [lmap inst $changed {$inst getName}] $padded]]
+        set_placement_padding -instances $moving -left 1 -right 1
+    }
     detailed_placement
+    if {$room > 0} {
+        set_placement_padding -instances $moving -left 0 -right 0
+    }
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
     }
     check_placement
+    dict for {name location} $locations {
+        set inst [$block findInst $name]
+        if {[$inst getLocation] ne $location} {
+            lappend changed $inst
+        }
+    }
 
-    # Nets of the changed cells lose their wires and are routed again.
     set nets {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -70,16 +124,53 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean] && $gain > 0.
     }
     global_route -end_incremental
 
-    # Rerouted long nets can break the antenna rules again.
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
     repair_clock_antennas
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(LAYOUT_DIR)/9_eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 0
     global_connect
+    return [list [llength $changed] [dict size $nets]]
+}
+
+set stem $::env(LAYOUT_DIR)/9_eco
+extract_corners $stem
+set log [open $::env(LAYOUT_DIR)/9_eco_rounds.txt w]
+puts $log "routed: [timing_figures]"
+
+# Skew trim on the extracted wires
+# The routes move each group's arrival by up to 0.3 ns against the estimate that the tree
+# stage trimmed on, so the trim is run again at the slow corner here, ahead of the repair
+# rounds, which then mend any hold path that it moved.
+if {$::env(ECO_TRIM_WINDOW) ne ""} {
+    for {set pass 1} {$pass <= $::env(CLOCK_TRIM_PASSES)} {incr pass} {
+        set masters [cell_masters]
+        global_route -start_incremental
+        if {![llength [trim_clock_pass core_clk $::env(ECO_TRIM_WINDOW) $::env(CTS_MAX_SLEW) eco]]} {
+            global_route -end_incremental
+            break
+        }
+        lassign [route_changes $masters $::env(CLOCK_TRIM_ROOM)] cells nets
+        extract_corners $stem
+        puts $log [format "trim pass %d: %d cells changed, %d nets rerouted, core_clk %.3f to %.3f ns at the slow corner, %s" \
+            $pass $cells $nets {*}[lrange [clock_spread core_clk] 0 1] [timing_figures]]
+        flush $log
+    }
+}
+
+set gain 1.0
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean] && $gain > 0.001} {incr round} {
+    set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
+    set masters [cell_masters]
+
+    global_route -start_incremental
+    repair_slew
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    lassign [route_changes $masters] cells nets
 
     extract_corners $stem
     set gain [expr {max([sta::worst_slack -max] - [lindex $before 0], [sta::worst_slack -min] - [lindex $before 1])}]
-    puts $log "round $round: [llength $changed] cells changed, [dict size $nets] nets rerouted, [timing_figures]"
+    puts $log "round $round: $cells cells changed, $nets nets rerouted, [timing_figures]"
     flush $log
 }
 close $log

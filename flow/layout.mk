@@ -63,7 +63,7 @@ $(L)/4_scan_stitch.odb: flow/scan_stitch.tcl flow/lane_region.tcl $(L)/3_pdn.odb
 $(L)/5_place.odb: flow/place.tcl flow/reset_ports.tcl flow/lane_region.tcl flow/irq_path.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
 	$(call run_stage,5_place,place.tcl)
 
-$(L)/6_cts.odb: flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl $(L)/5_place.odb $(SDC_FILE)
+$(L)/6_cts.odb: flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(L)/5_place.odb $(SDC_FILE)
 	$(call run_stage,6_cts,cts.tcl)
 
 $(L)/7_groute.odb: flow/groute.tcl flow/clock_tree.tcl $(L)/6_cts.odb
@@ -72,7 +72,7 @@ $(L)/7_groute.odb: flow/groute.tcl flow/clock_tree.tcl $(L)/6_cts.odb
 $(L)/8_route.odb: flow/routed.tcl flow/clock_tree.tcl $(L)/7_groute.odb
 	$(call run_stage,8_route,routed.tcl)
 
-$(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(L)/8_route.odb
+$(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(L)/8_route.odb
 	$(call run_stage,9_eco,eco.tcl)
 
 ifeq ($(ECO),)

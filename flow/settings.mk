@@ -212,6 +212,18 @@ export CTS_TRUNK_LEVELS  = 2
 # leaf clusters span at most this many microns
 export CTS_GATES_FIXED   = $(if $(LOW_POWER),1)
 export CTS_CLUSTER_DIAMETER =
+# Skew trim of core_clk at the slow corner (memory clock gating revision): the width in ns
+# of the window that the sink arrivals are brought into, after the tree on placement
+# estimates and in the ECO stage on the extracted wires, and the most passes of each. An
+# empty window leaves that stage's tree as built.
+export CTS_TRIM_WINDOW   = $(if $(MEMORY_GATING),0.23)
+export ECO_TRIM_WINDOW   = $(if $(MEMORY_GATING),0.23)
+export CLOCK_TRIM_PASSES = $(if $(MEMORY_GATING),8)
+# The least that a clock buffer in front of a tree cell adds at ss: a branch that would
+# land past the window with it is not given one.
+export CLOCK_TRIM_BUFFER_DELAY = $(if $(MEMORY_GATING),0.18)
+# Microns round each changed tree cell in which other cells may move aside in the ECO stage
+export CLOCK_TRIM_ROOM   = $(if $(MEMORY_GATING),5)
 export SETUP_MARGIN      = 0.1
 export HOLD_MARGIN       = 0.1
 # The low-power grade downsizes after the global route wherever setup at ss keeps 0.5 ns,
