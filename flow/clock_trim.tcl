@@ -181,8 +181,10 @@ proc unbuffer_clock_input {buffer inst input_name} {
 # more, which makes every sibling later, so its input may lose at most half of what its
 # sinks gain (5 ps at least), and a weaker one must keep its own output slew within twice
 # the limit. Where no step is taken, the cells below are tried. A cell whose own sinks are
-# over the slew limit is made stronger in any case, and never weaker again. Returns the cells it added or changed.
-proc trim_clock_pass {clock width max_slew stage} {
+# over the slew limit is made stronger in any case, and never weaker again, unless its
+# input then comes later than a given slip allows. The window holds the most sinks, or it
+# ends at a given top. Returns the cells it added or changed.
+proc trim_clock_pass {clock width max_slew stage {top ""} {slew_slip ""}} {
     global trim_input trim_children trim_sinks trim_arrival clock_trim_held
     if {![info exists clock_trim_held]} {
         set clock_trim_held [dict create]
@@ -191,6 +193,10 @@ proc trim_clock_pass {clock width max_slew stage} {
     set queue [trim_tree $clock]
     set arrivals [lmap {pin arrival} [array get trim_arrival] {set arrival}]
     lassign [clock_window $arrivals $width] low high
+    if {$top ne ""} {
+        set high $top
+        set low [expr {$top - $width}]
+    }
     set buffer_delay $::env(CLOCK_TRIM_BUFFER_DELAY)
     set changed {}
     set counts [dict create faster 0 buffered 0 slower 0 undone 0]
@@ -217,11 +223,12 @@ proc trim_clock_pass {clock width max_slew stage} {
                 resize_clock_cell $inst $stronger
                 lassign [sink_figures $pins] now_earliest now_latest now_slew
                 set gain [expr {$latest - $now_latest}]
-                if {$own_slew > $max_slew && $now_slew < $slew} {
+                set slip [expr {[pin_arrival $trim_input($name)] - $input}]
+                if {$own_slew > $max_slew && $now_slew < $slew
+                        && ($slew_slip eq "" || $slip <= $slew_slip)} {
                     dict set clock_trim_held $name 1
                     set taken 1
-                } elseif {$gain >= 0.003 && $now_earliest >= $low - 0.005
-                        && [pin_arrival $trim_input($name)] - $input <= max(0.005, $gain / 2)} {
+                } elseif {$gain >= 0.003 && $now_earliest >= $low - 0.005 && $slip <= max(0.005, $gain / 2)} {
                     set taken 1
                 }
                 if {$taken} {
@@ -275,4 +282,75 @@ proc trim_clock_pass {clock width max_slew stage} {
         $stage $clock $low $high [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
         [dict get $counts faster] [dict get $counts buffered] [dict get $counts slower] [dict get $counts undone]]
     return [lsort -unique $changed]
+}
+
+# Slow nets split in two
+# A tree cell of the largest size cannot be made stronger, so where it drives leaf cells
+# alone and its net still slews past the limit at them, it gets a copy beside it and the
+# leaves are shared between the two by location (halves along the longer side of their
+# box). Both stay where the cell was, so the net above gains one input and no wire. An
+# inverter's copy keeps the branch's polarity. Returns the copies.
+proc split_clock_nets {clock max_slew} {
+    global trim_input trim_children trim_sinks
+    set block [ord::get_db_block]
+    set copies {}
+    trim_tree $clock
+    foreach name [lsort [array names trim_input]] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clkbuf|clkinv)_[0-9]+$} $master] || [clock_cell_step $master 1] ne ""} {
+            continue
+        }
+        set output [$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]]
+        set net [$output getNet]
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal] && ![string match *__diode_* [[[$pin getInst] getMaster] getName]]} {
+                lappend loads $pin
+            }
+        }
+        if {[llength $loads] < 4 || [llength $trim_sinks($name)]} {
+            continue
+        }
+        set leaves 1
+        foreach child $trim_children($name) {
+            if {[llength $trim_children($child)] || ![llength $trim_sinks($child)]} {
+                set leaves 0
+            }
+        }
+        if {!$leaves} {
+            continue
+        }
+        set names [lmap pin $loads {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+        set slew [lindex [sink_figures $names] 2]
+        if {$slew <= $max_slew} {
+            continue
+        }
+
+        set points [lmap pin $loads {concat $pin {*}[[$pin getInst] getLocation]}]
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set points [lsort -integer -index $index $points]
+        set half [expr {[llength $points] / 2}]
+        set second [lrange $points $half end]
+
+        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+        set copy_net [odb::dbNet_create $block [$net getName]_split]
+        $copy_net setSigType [$net getSigType]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        foreach point $second {
+            set pin [lindex $point 0]
+            $pin disconnect
+            $pin connect $copy_net
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        lappend copies $copy
+        puts [format "split: %s (%s) with %d loads at %.3f ns slew, half to %s" $name \
+            [string map {sky130_fd_sc_hd__ {}} $master] [llength $loads] $slew [$copy getName]]
+    }
+    return $copies
 }

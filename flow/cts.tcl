@@ -129,7 +129,15 @@ foreach clock {core_clk apb_clk} {
 if {$::env(CTS_TRIM_WINDOW) ne ""} {
     for {set pass 1} {$pass <= $::env(CLOCK_TRIM_PASSES)} {incr pass} {
         estimate_parasitics -placement
-        if {![llength [trim_clock_pass core_clk $::env(CTS_TRIM_WINDOW) $::env(CTS_MAX_SLEW) cts]]} {
+        set copies {}
+        if {$::env(CLOCK_SPLIT_SLEW) ne ""} {
+            set copies [split_clock_nets core_clk $::env(CLOCK_SPLIT_SLEW)]
+            if {[llength $copies]} {
+                detailed_placement
+                estimate_parasitics -placement
+            }
+        }
+        if {![llength [trim_clock_pass core_clk $::env(CTS_TRIM_WINDOW) $::env(CTS_MAX_SLEW) cts]] && ![llength $copies]} {
             break
         }
         detailed_placement

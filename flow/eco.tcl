@@ -142,10 +142,24 @@ puts $log "routed: [timing_figures]"
 # stage trimmed on, so the trim is run again at the slow corner here, ahead of the repair
 # rounds, which then mend any hold path that it moved.
 if {$::env(ECO_TRIM_WINDOW) ne ""} {
+    # Window top
+    # The window can end at a percentile of the routed tree's arrivals (100 for the latest
+    # sink), so that early branches are slowed towards the late ones. It is held for every
+    # pass, since a window that followed the latest sink would climb with each stronger
+    # cell that loads the net above it.
+    set top ""
+    if {$::env(ECO_TRIM_ANCHOR) ne ""} {
+        trim_tree core_clk
+        set arrivals [lsort -real [lmap {pin arrival} [array get trim_arrival] {set arrival}]]
+        set index [expr {min([llength $arrivals] - 1, int([llength $arrivals] * $::env(ECO_TRIM_ANCHOR) / 100.0))}]
+        set top [lindex $arrivals $index]
+        puts $log [format "trim window ends at %.3f ns (percentile %s)" $top $::env(ECO_TRIM_ANCHOR)]
+    }
     for {set pass 1} {$pass <= $::env(CLOCK_TRIM_PASSES)} {incr pass} {
         set masters [cell_masters]
         global_route -start_incremental
-        if {![llength [trim_clock_pass core_clk $::env(ECO_TRIM_WINDOW) $::env(CTS_MAX_SLEW) eco]]} {
+        if {![llength [trim_clock_pass core_clk $::env(ECO_TRIM_WINDOW) $::env(CTS_MAX_SLEW) eco \
+                $top $::env(ECO_TRIM_SLEW_SLIP)]]} {
             global_route -end_incremental
             break
         }

@@ -219,9 +219,19 @@ export CTS_CLUSTER_DIAMETER =
 export CTS_TRIM_WINDOW   = $(if $(MEMORY_GATING),0.23)
 export ECO_TRIM_WINDOW   = $(if $(MEMORY_GATING),0.23)
 export CLOCK_TRIM_PASSES = $(if $(MEMORY_GATING),8)
+# The ECO stage's window holds the most sinks, or it ends at this percentile of the
+# routed tree's arrivals at ss (100 for the latest sink).
+export ECO_TRIM_ANCHOR   = $(if $(MEMORY_GATING),100)
+# The most in ns that a tree cell made stronger in the ECO stage for its own slew may
+# delay the net above it, which delays every sibling too; empty for no bound
+export ECO_TRIM_SLEW_SLIP = $(if $(MEMORY_GATING),0.005)
 # The least that a clock buffer in front of a tree cell adds at ss: a branch that would
 # land past the window with it is not given one.
 export CLOCK_TRIM_BUFFER_DELAY = $(if $(MEMORY_GATING),0.18)
+# A tree net whose driver is already the largest clock cell and which slews past this at
+# its loads (ns at ss, 1.5 times the tree's aim) is split between the cell and a copy
+# before each trim pass of the tree stage.
+export CLOCK_SPLIT_SLEW  = $(if $(MEMORY_GATING),0.3)
 # Microns round each changed tree cell in which other cells may move aside in the ECO stage
 export CLOCK_TRIM_ROOM   = $(if $(MEMORY_GATING),5)
 export SETUP_MARGIN      = 0.1
