@@ -73,9 +73,10 @@ proc route_changes {masters {room 0}} {
             }
         }
         # Tree cells stay where they are, so that no clock net but a changed one is routed
-        # anew. The router leaves diodes and load gates beside tie cells, inside their
+        # anew, and so do the well taps, which the legalizer would otherwise move off their
+        # grid. The router leaves diodes and load gates beside tie cells, inside their
         # padding (npc.2), and only a free tie cell or diode is moved clear by the legalizer.
-        set near [expr {$near && ![$inst isDoNotTouch]}]
+        set near [expr {$near && ![$inst isDoNotTouch] && [[$inst getMaster] getType] ne "CORE_WELLTAP"}]
         set tie [regexp {__(conb|diode)_} [[$inst getMaster] getName]]
         if {$near || ($room > 0 && $tie)} {
             dict set locations [$inst getName] [list $x $y]
