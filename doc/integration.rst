@@ -835,6 +835,69 @@ For the top this means:
 - The block's power falls by 10.8 mW, which lowers its share of the top's
   supply current and IR drop.
 
+Memory clock gating revision
+----------------------------
+
+gansu_fec_lanes2_lp2 is the two-lane grade's memory clock gating revision
+(specification, section Memory clock gating revision): the ECO 1 sources with
+``eco/memory_gating.patch`` applied, built like the low-power grade with
+``GRADE=gansu_fec_lanes2_lp2`` into ``build/lanes2_lp2``. Nothing changes at
+the pins or the outline, so its LEF abstract replaces the low-power grade's
+at the top. The figures below come from the grade's whole sign-off run with
+``--record`` (layout run record Memory clock gating layout, run 6) and from
+its views' checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - gansu_fec_lanes2_lp
+     - gansu_fec_lanes2_lp2
+   * - module, ports, registers, function
+     - gansu_fec, two lanes
+     - unchanged
+   * - outline, notch, pins, LEF pin shapes, grid
+     - release 1.1's two-lane floorplan
+     - unchanged (``make check-lef-pins`` against the two-lane LEF, and sign-off's frozen check on ports, pins, pin order and outline)
+   * - power on the workload run
+     - 109.6 mW
+     - 81.4 mW
+   * - core_clk load at the pin, ss, tt, ff
+     - 18.7, 18.0, 17.4 fF
+     - 20.9, 19.4, 18.5 fF
+   * - core_clk insertion delay of the models, ss
+     - 3.30 to 3.73 ns
+     - 3.16 to 3.41 ns
+   * - core_clk insertion delay of the models, ff
+     - 1.18 to 1.34 ns
+     - 1.14 to 1.28 ns
+   * - clock gates
+     - 38 in the RTL and 156 inferred (474 with the copies)
+     - 47 in the RTL (nine of them memory gates) and 180 inferred (627 with the copies)
+   * - chains
+     - seven of 2,271 or 2,272 and one of 254
+     - seven of 2,272 or 2,273 and one of 254 (eight more flops, the banks' read flags)
+   * - timing views, netlist, SPEF, SDC, scan description
+     - as released
+     - new, from this layout, with the same checks
+
+For the top this means:
+
+- The Liberty models, netlist, SPEF and scan description are one set with
+  the layout and must be taken together. The SDC of both modes is unchanged.
+- The top balances its frame memory controller's registers to the new
+  core_clk insertion delay of the models, given above at the rising edge
+  with zero transition.
+- The SRAMs' contents are undefined after a scan load, as before: in shift
+  mode every memory gate is open on scan_en, and each macro latches whatever
+  the chains shift through its port registers, writes included. A test that
+  needs known memory contents loads them after the last shift.
+- Each macro's port 1 clock is tied high and its port 1 select off. Nothing
+  at the top connects to port 1.
+- The block's power falls by 28.2 mW against the low-power grade, which
+  lowers its share of the top's supply current and IR drop (static drop
+  0.338% on each rail).
+
 Estimates
 ---------
 
