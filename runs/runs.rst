@@ -234,6 +234,62 @@ run's own record gives its details.
      - 10
      - 0
      - 876,912
+   * - synthesis, memory clock gating revision
+     - synthesis with inferred clock gates (180, and 47 in the RTL)
+     - -0.33 (synthesis's own estimate)
+     - not recorded
+     - not timed
+     - n/a
+     - n/a
+     - 62,525 cells
+   * - memory gating layout run 1 (port 1's clock tied low, release 1.3's tree method)
+     - GDS, clock tree report (393 ps at ss)
+     - +2.36 (ECO stage's report)
+     - 0
+     - +0.10
+     - 14
+     - 0 (router)
+     - not recorded
+   * - memory gating layout run 2 (port 1's clock tied high)
+     - GDS, sign-off's power and clocks checks (81.30 mW), clock tree report (370 ps)
+     - +1.37 (ECO stage's report)
+     - 0
+     - +0.09
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - memory gating layout run 3 (slow-corner trim)
+     - GDS, whole sign-off without ``--record``: clocks (slew at tt) and taps failed; 343 ps
+     - +1.35 (ECO stage's report)
+     - 0
+     - +0.12
+     - 145
+     - 0 (router)
+     - not recorded
+   * - memory gating layout run 4 (slow tree nets split), in a trial folder
+     - GDS, clock tree report (330 ps)
+     - +1.37 (ECO stage's report)
+     - 0
+     - +0.12
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - memory gating layout run 5 (ECO window held at the latest sink)
+     - GDS, whole sign-off stopped after the tap check failed; 259 ps
+     - +1.30 (ECO stage's report)
+     - 0
+     - +0.12
+     - 154
+     - 0 (router)
+     - not recorded
+   * - memory gating layout run 6 (taps held in place)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS (81.42 mW); 264 ps
+     - 1.353 (shift 4.871)
+     - 0
+     - 0.101
+     - 154
+     - 0
+     - 887,923
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -250,6 +306,8 @@ those of their own trials. The two-lane grade's runs are in its floorplan and
 sign-off run records, and the ECO runs in the run record ECO 1 on both
 grades, where "none (incremental)" means that the ECO stage's global route
 of the touched nets added no congestion marker to the frozen layout's. The
-low-power grade's runs are in the run record Low-power layout; a row that
-stopped before sign-off gives its stage's own report, which a later row
-names.
+low-power grade's runs are in the run record Low-power layout, and the
+memory clock gating revision's in the run record Memory clock gating layout,
+where the skew in a row is core_clk's at ss by the project's clock tree
+report; a row that stopped before sign-off gives its stage's own report,
+which a later row names.
