@@ -340,7 +340,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_scan.json: scripts/scan_description.tcl $(FINAL_DB)
 
 # Checks of the views against the routed layout. Each check is also run once on a broken copy
 # of its input, which it must reject.
-check-views: views check-abstract check-sdc check-timing-views check-scan-description $(if $(ECO)$(LOW_POWER),check-lef-pins)
+check-views: views check-abstract check-sdc check-scan-description $(if $(ECO)$(LOW_POWER),check-lef-pins) check-timing-views
 
 # An ECO keeps every pin, and the low-power grade replaces the two-lane grade at the top:
 # the LEF's pin shapes equal those of the grade it stands for, which the broken copy of
