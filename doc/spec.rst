@@ -1499,3 +1499,66 @@ macro's netlist a deselected edge switches only the clock buffers and the
 input flops, since the select holds the wordline, write, sense and precharge
 enables off. Much of the saving is therefore a saving in the model, and a
 silicon figure does not exist. The goal is judged as sign-off measures it.
+
+Layout
+~~~~~~
+
+The layout is the low-power grade's on the two-lane grade's outline, macro
+places, pins and grid, with the lanes held in the north arm through
+placement. Each memory gate is moved to its macro's clk0 pin after global
+placement, legalized to the nearest free site and fixed, because the tree
+stage moves every other gate to the middle of its registers, which for a
+macro is its corner (about 400 um from clk0 on a mirrored south bank). The
+banks' gates stand 35 to 41 um from their pins, past the 30 um halo, and the
+flag macro's 82 um, since its pin faces the die's edge.
+
+Release 1.3's tree missed the 250 ps skew bound at ss because the tree
+builder balances on its own delay estimate, while the gates are the slowest
+stages at ss and routing moves each sink by about 0.14 ns, differently on
+every branch. The tree is therefore trimmed at the slow corner, after it is
+built on the placement's estimates and again in the ECO stage on the
+extracted wires: each pass walks the tree from the port, and sizes a clock
+cell one step or puts a clock buffer in front of it where its sinks lie on
+one side of a 230 ps window, keeping a step only where its sinks land in the
+window within the 0.2 ns slew aim. A slow leaf-level net whose driver is
+already the largest clock cell is split between that cell and a copy. In the
+ECO stage the window ends at the latest sink, so early branches are slowed
+towards the late ones. After the global route, cells are made smaller where
+setup at ss keeps 0.6 ns, the clock gates excepted.
+
+Results
+~~~~~~~
+
+.. list-table:: Sign-off of gansu_fec_lanes2_lp2 with --record (layout run record Memory clock gating layout, run 6)
+   :header-rows: 1
+
+   * - figure
+     - gansu_fec_lanes2_lp
+     - gansu_fec_lanes2_lp2
+   * - power on the workload run (goal 90 mW)
+     - 109.61 mW
+     - 81.42 mW
+   * - the SRAMs' clk0 and clk1 pins
+     - 13.78 and 13.78 mW
+     - 1.57 and 0 mW
+   * - bank port and read registers
+     - 2.32 mW
+     - 0.34 mW
+   * - setup at ss in func (0.5 ns asked), hold at ff
+     - +1.052, +0.096 ns
+     - +1.353, +0.101 ns
+   * - core_clk skew at ss after routing, clock tree report (bound 250 ps)
+     - 446 ps
+     - 264 ps
+   * - core_clk skew at tt and ff
+     - 229 and 165 ps
+     - 179 and 143 ps
+   * - tree cells and clock gates (with copies)
+     - 1,235 and 474
+     - 1,148 and 627
+
+The power goal is met with 8.6 mW to spare, close to the 83 mW expected. The
+skew bound is missed by 14 ps: the latest sinks hang off a trunk net that
+routes slower than its estimate, behind gates already at their largest size,
+and the earliest are leaves that a clock buffer would overshoot. On release
+1.3's placement the same trim reached 226 ps.

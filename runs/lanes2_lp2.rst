@@ -9,6 +9,45 @@ each stage's timing report gives them. Skew is core_clk's at ss_100C_1v60
 after routing by the project's clock tree report (``make
 clock-tree-report``), whose bound is 250 ps.
 
+Synthesis
+---------
+
+The low-power grade's synthesis (the mover, tile, frame control, flag store
+and both Berlekamp-Massey units alone with inferred gates, then the top with
+their netlists) on the revision's sources, against the same synthesis of
+release 1.3's sources (sign-off's cell count; area from synthesis's report,
+without the macros' 1,728,974 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gansu_fec_lanes2_lp
+     - gansu_fec_lanes2_lp2
+   * - cells
+     - 62,568
+     - 62,525
+   * - standard-cell area
+     - 674,551 um2
+     - 675,300 um2
+   * - inferred clock gates, bits behind them
+     - 156, 2,744
+     - 180, 3,360
+   * - clock gates of the RTL
+     - 38
+     - 47 (nine memory gates)
+   * - tile's inferred gates, bits
+     - 35, 712
+     - 59, 1,328
+   * - worst slack by synthesis's own estimate
+     - -0.29 ns
+     - -0.33 ns
+
+The tile's 24 new gates hold each bank's port registers (two gates, since a
+group stops at 32 bits) and its read data register. ``make equiv`` proves
+the netlist equal to the patched RTL, and ``make equiv-gated`` sees its copy
+with one inferred gate held open fail.
+
 Clock tree method on release 1.3's placement
 --------------------------------------------
 
