@@ -349,7 +349,7 @@ the design unless the row says otherwise.
      - The flag wrapper has no port registers: csb0 is the inverted enable, combinational from the lanes' requests. A select register for the gate would move the flag read one cycle against flag_rvalid, so each lane would seed group g with group g-1's erasure flags (a row with one erasure at column 8 seeded at column 16).
      - serious
      - The flag gate takes the signal that drives csb0, no register goes in front of the macro, and the path from the lanes to the gate is timed at ss with the 0.5 ns margin.
-     - The listed bench runs and ``make bench-tile`` on the revision (every erasure count is checked against the model), the memory gate checks in ``make bench-memory-gates``, and the setup report at ss of the gate's enable (run record Memory clock gating layout).
+     - The listed bench runs and ``make bench-tile`` on the revision (the frames written back are compared with the reference model's), the memory gate checks in ``make bench-memory-gates``, and ``make check-memory-paths`` (5.97 ns of setup slack at ss into the gate's enable; run record Memory clock gating layout).
    * - M2
      - The tree stage moves every sdlclkp to its sinks' mean origin. For a memory gate that is the macro's corner, and the mirrored south banks have clk0 about 400 um away, so the gated net (about 75 fF) slews about 0.23 ns at tt against the 150 ps limit.
      - serious

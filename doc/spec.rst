@@ -1455,8 +1455,8 @@ after the falling edge of the following cycle, and a one-bit register set by
 a latched read enables the read data register at the end of that cycle. The
 flag store has no port registers, and its macro latches csb0 at the end of
 the cycle in which the store asserts enable. Its gate therefore takes that
-enable, a path from the lanes' request registers and the drain state that
-has all of the low phase to settle. A select register in front of the flag
+enable, a full-cycle path from the lanes' request registers and the drain
+state into the gate's latch, which closes at the rising edge. A select register in front of the flag
 macro would move the read a cycle later than flag_rvalid, and every lane
 would seed a row with the previous group's flags.
 
