@@ -1456,9 +1456,10 @@ a latched read enables the read data register at the end of that cycle. The
 flag store has no port registers, and its macro latches csb0 at the end of
 the cycle in which the store asserts enable. Its gate therefore takes that
 enable, a full-cycle path from the lanes' request registers and the drain
-state into the gate's latch, which closes at the rising edge. A select register in front of the flag
-macro would move the read a cycle later than flag_rvalid, and every lane
-would seed a row with the previous group's flags.
+state into the gate's latch, which closes at the rising edge. A select
+register in front of the flag macro would move the read a cycle later than
+flag_rvalid, and every lane would seed a row with the previous group's
+flags.
 
 Port 1's clock is tied high, not low. In the kit's netlist the port 1
 wordline enable is the inverted clock ANDed with the port's select flop,
