@@ -71,4 +71,5 @@ CI
 
 ``.ci/run`` on a clean clone of commit 2535af4 with an empty HOME and a bare
 PATH, beside the first 19 minutes of the release run: 26 passed, 0 failed,
-1,157 s. No CI run was timed on a quiet machine at this release.
+1,157 s. On commit fe089ee, the release's documents added, on a quiet
+machine: 26 passed, 0 failed, 1,029 s.
