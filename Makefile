@@ -214,7 +214,8 @@ bench: $(ECO_SOURCES)
 
 # Bench runs with the tile checks bound into the RTL (tb/tile_checks.sv). Sign-off's bench
 # may not bind into the design, so these are run here, four at a time on one thread each.
-BENCH_RUNNER = $(PYTHON) tests/long/run_bench.py --design $(DESIGN_JSON) --bench-file tb/tile_checks.sv --require 'tile checks:' --jobs 4
+BENCH_RUNNER = $(PYTHON) tests/long/run_bench.py --design $(DESIGN_JSON) --bench-file tb/tile_checks.sv \
+	$(addprefix --bench-file ,$(CELL_MODELS)) --require 'tile checks:' --jobs 4
 BENCH_SIM = --simulator "$(call SIM_RUN,gansu_fec_tb,1,1,1ns/1ps) $(call SIM_DEFINE,GANSU_FEC_LANES,$(LANES))"
 
 .PHONY: bench-tile bench-long
@@ -616,6 +617,6 @@ scan-shift: $(PLACED_NETLIST)
 four-state: $(GRADE_NETLIST) $(ECO_SOURCES)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM) $(call SIM_DEFINE,GANSU_FEC_LANES,$(LANES))" \
 		FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
-		RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh $(GRADE_DIR)/verif/four_state $<
+		RTL_FILES="$(RTL_FILES) $(CELL_MODELS)" scripts/four_state_sim.sh $(GRADE_DIR)/verif/four_state $<
 
 .PHONY: scan-shift four-state readme-picture readme-eco-picture

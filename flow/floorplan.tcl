@@ -10,7 +10,7 @@ foreach lib $::env(LIB_FILES) {
 }
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
-source flow/reset_bypass.tcl
+source $::env(RESET_BYPASS_SCRIPT)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -48,7 +48,7 @@ gds: $(L)/10_final.gds
 picture: $(L)/layout.png
 final_picture: $(L)/final.png
 
-$(L)/1_floorplan.odb: flow/floorplan.tcl flow/reset_bypass.tcl flow/settings.mk $(NETLIST) $(PIN_PLACEMENT_DEF)
+$(L)/1_floorplan.odb: flow/floorplan.tcl $(RESET_BYPASS_SCRIPT) flow/settings.mk $(NETLIST) $(PIN_PLACEMENT_DEF)
 	$(call run_stage,1_floorplan,floorplan.tcl)
 
 $(L)/2_scan_swap.odb: flow/scan_swap.tcl $(L)/1_floorplan.odb
@@ -163,10 +163,10 @@ check_floorplan_bad: $(L)/5_place.odb scripts/check_floorplan.tcl scripts/notch.
 	rm -f $(BAD)/check_floorplan/*/5_place.odb $(BAD)/check_floorplan/*/5_place.def
 
 # The reset bypass step must stop on a netlist in which a reset port reaches another gate.
-reset_bypass_bad: flow/reset_bypass.tcl scripts/break_reset_bypass.tcl $(NETLIST)
+reset_bypass_bad: $(RESET_BYPASS_SCRIPT) scripts/break_reset_bypass.tcl $(NETLIST)
 	@mkdir -p $(BAD)/reset_bypass
 	! $(LAYOUT_STAGE) scripts/break_reset_bypass.tcl > $(BAD)/reset_bypass/break.log 2>&1
-	grep -F 'reset_bypass: apb_rst_n reaches reset_bypass_fault' $(BAD)/reset_bypass/break.log
+	grep -E 'reset_bypass(_check)?: apb_rst_n reaches reset_bypass_fault' $(BAD)/reset_bypass/break.log
 
 crossings_bad: $(L)/5_place.odb flow/crossings.tcl scripts/notch.tcl scripts/break_floorplan.tcl
 	$(call bad_copy,crossings,bank_in_notch)

@@ -111,6 +111,10 @@ export CLOCK_GATE_EXCEPT = m_axi_* rfifo_*
 export UNIT_SDC_FILE     = constraints/unit.sdc
 
 # Floorplan
+# The floorplan stage rebuilds a reset bypass gate of synthesis's as the multiplexer that
+# it stands for (flow/reset_bypass.tcl). The memory clock gating revision's RTL holds each
+# bypass as a kit cell, so its stage only checks the reset ports' loads.
+export RESET_BYPASS_SCRIPT = $(if $(MEMORY_GATING),flow/reset_bypass_check.tcl,flow/reset_bypass.tcl)
 # Synthesized standard-cell area in um2 of each grade's frozen RTL (synthesis run record)
 ifeq ($(LANES),1)
 export SYNTH_CELL_AREA   = 477983

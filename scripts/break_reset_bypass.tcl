@@ -15,4 +15,4 @@ set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__a
 [$gate findITerm A] connect [[$block findBTerm apb_rst_n] getNet]
 [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
 
-source flow/reset_bypass.tcl
+source $::env(RESET_BYPASS_SCRIPT)
