@@ -336,8 +336,13 @@ proc split_clock_nets {clock max_slew} {
         set half [expr {[llength $points] / 2}]
         set second [lrange $points $half end]
 
-        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-        set copy_net [odb::dbNet_create $block [$net getName]_split]
+        # a net split in an earlier pass may be split again
+        set suffix _split
+        for {set count 2} {[$block findInst $name$suffix] ne "NULL" || [$block findNet [$net getName]$suffix] ne "NULL"} {incr count} {
+            set suffix _split$count
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] $name$suffix]
+        set copy_net [odb::dbNet_create $block [$net getName]$suffix]
         $copy_net setSigType [$net getSigType]
         [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
         [$copy findITerm A] connect [[$inst findITerm A] getNet]
