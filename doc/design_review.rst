@@ -333,7 +333,9 @@ The memory clock gating revision (specification, section Memory clock gating
 revision) was reviewed from its plan by two readers. The first gave M1 to
 M5. The second, given the requirements, the specification and the plan, gave
 N1 to N4, working the kit's SRAM netlist and Liberty and small timing runs of
-one wrapper. The plan then tied port 1's clock low. The fixes below are in
+one wrapper. Row N5 comes from the two-lane grade's first
+sign-off run, not from a reader, and was taken into the revision with release
+1.5. The plan then tied port 1's clock low. The fixes below are in
 the design unless the row says otherwise.
 
 .. list-table::
@@ -390,3 +392,8 @@ the design unless the row says otherwise.
      - minor
      - The specification says that the power figures rest on the kit's typical Liberty, and that no silicon figure exists. The goal is judged as sign-off measures it.
      - None can measure it here. The run record gives the macro and clock power next to this note.
+   * - N5
+     - The revision inherits the frozen RTL's reset bypass, an assign that synthesis maps freely. At two lanes it built the APB reset's core-side bypass as an AND-OR-invert whose redundant third term, apb_rst_n AND the synchronizer's output, passes the port into the reset tree whatever scan_mode holds, and sign-off's crossing check rejected 15,071 paths (run record Sign-off of the two-lane grade). The floorplan stage's rewrite of that gate by netlist pattern would miss any other form of the term.
+     - serious
+     - ``eco/reset_bypass.patch`` holds each synchronizer's bypass as a kit mux2_1 in the wrapper. The revision's floorplan stage rewrites nothing and stops the flow if a reset port reaches anything but a synchronizer flip-flop or the A1 pin of a bypass cell selected by scan_mode.
+     - Sign-off's crossing check (10 of 10 items), ``make equiv``, ``make scan-shift``, ``make four-state`` and the bench's reset runs on the revision, and ``make reset_bypass_bad`` (the check stops on a netlist with an AND gate added on apb_rst_n).

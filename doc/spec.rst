@@ -1413,7 +1413,8 @@ registers, so about 83 mW against a goal of at most 90 mW (the power
 breakdown in the run record Memory clock gating layout).
 
 The change is a patch, ``eco/memory_gating.patch``, which make applies to a
-copy of the sources after ECO 1's patches. It touches both memory wrappers,
+copy of the sources after ECO 1's patches (and a second one for the reset
+bypasses, section Reset bypass below). It touches both memory wrappers,
 and passes scan_en down through gansu_fec, fec_tile and fec_flags. Nothing
 at the block's ports changes, nor the tile's four-cycle read, the row
 throughput, the scan modes or the register map, so ``doc/interface.rst`` is
@@ -1479,6 +1480,24 @@ macros ran on the free clock. In capture the gates follow their selects like
 any other gate. The scan capture simulation loads, captures and unloads
 through one inferred gate, one RTL gate and bank 0's gate, with the macro
 written and read back (``make scan-capture``).
+
+Reset bypass
+~~~~~~~~~~~~
+
+In test mode each internal reset follows its port past the synchronizer
+(section Resets). In the frozen RTL that bypass is an assign, and synthesis
+is free to map it. At two lanes it once built the APB reset's core-side
+bypass as an AND-OR-invert gate whose third term, the port ANDed with the
+synchronizer's output, is redundant but passes the port into the reset tree
+whatever scan_mode holds, a path that sign-off's crossing check rejects. The
+other configurations rebuild such a gate in the floorplan stage. The
+revision instead holds each of the four bypasses as a kit cell in the
+synchronizer wrapper (sky130_fd_sc_hd__mux2_1, port on A1, second flip-flop
+on A0, select scan_mode), the way fec_clock_gate holds its gate, through a
+second patch, ``eco/reset_bypass.patch``, which make applies after the memory
+gating patch. The floorplan stage then rewrites nothing. It only checks that
+each reset port reaches the flip-flops of its synchronizers and these cells,
+and stops the flow otherwise.
 
 Deselected cycles
 ~~~~~~~~~~~~~~~~~
