@@ -67,6 +67,10 @@ Crossings of the bank rows): 126 nets on the north row against the 124 that
 the nominal notch gave, and 158 on the south row against 450, since the
 south banks' pins on the channel edge no longer count as crossing.
 
+Release 1.1 also signs off the two-lane grade, gansu_fec_lanes2, on
+two-lane layout run 1 with ``--record`` (Sign-off run record, two-lane
+grade). The record Configurations gives both grades' recorded figures.
+
 Release run
 -----------
 

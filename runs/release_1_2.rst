@@ -52,5 +52,10 @@ The last two check lines appear once for each ECO layout. No project check
 wrote a failure to ``build/signoff_own_GRADE.log``, and make ended with
 status 0.
 
+With release 1.2's bench, sign-off's mutant check catches 90% of all
+mutants and 80% of the control mutants on gansu_fec_lanes2, against 90% and
+75% with release 1.1's bench. Both ECO layouts' figures are in the record
+Configurations.
+
 The two-lane grade's goals now include the locked die area (4,382,000 to
 4,401,300 um2), which its frozen layout, 4,396,912 um2, meets.

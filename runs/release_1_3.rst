@@ -2,9 +2,15 @@ Release 1.3
 ===========
 
 Release 1.3 adds the low-power implementation of the two-lane grade,
-gansu_fec_lanes2_lp, which becomes the two-lane hand-off (run records Power
-breakdown of the two-lane ECO layout and Low-power layout), and keeps
-release 1.1's and 1.2's layouts buildable and signed off.
+gansu_fec_lanes2_lp, which becomes the two-lane hand-off (specification,
+section Low-power revision; run records Power breakdown of the two-lane ECO
+layout and Low-power layout; the design review's section on the revision;
+integration notes, section Low-power grade). Release 1.1's and 1.2's layouts
+stay buildable and signed off, and their recorded figures are unchanged.
+
+The ECO stage now finds chain 7's flops by the clock they trace back to, and
+its leaf trace has been seen to fail on a gated and on a core_clk leaf
+(``make eco1_leaf_bad``). Both ECO layouts rebuild unchanged.
 
 Release run
 -----------
@@ -60,6 +66,23 @@ traces (``make eco1_leaf_bad``), which the one-lane grade's log repeats with
 its own nets. The ECO grades' irq_done driver and equivalence lines are
 those of release 1.2. No other project check wrote a failure to
 ``build/signoff_own_GRADE.log``, and make ended with status 0.
+
+Every configuration gave SIGNOFF PASS, sign-off's lock and record checks
+included: gansu_fec and gansu_fec_lanes2 with 30 checks passed (frozen,
+rebuilt, levels and faults not applicable), gansu_fec_eco1 and
+gansu_fec_lanes2_eco1 with 31 (the frozen check among them), and
+gansu_fec_lanes2_lp with 31 (the frozen check on ports, pins, pin order and
+outline, and the power goal, among them). The project's own checks passed on
+all five: scan shift through all eight chains, four-state simulation of the
+RTL and the synthesized netlist, clock slew at every tree pin at each corner
+and mode, the floorplan and placed-design gates, the view checks, the feed
+points, the reset noise check, the bench-side tile checks and the long bench
+runs. On the ECO layouts they also include the two-step equivalence proof,
+the irq_done driver check and the ECO stage's failing leaf traces, and on
+the low-power layout the two-step equivalence proof, the irq_done driver
+check and the clock tree report. The one exception is the low-power grade's
+clock skew bound, a known miss listed in ``tb/pending``. The lane range
+passed once.
 
 CI
 --

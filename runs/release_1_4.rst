@@ -2,23 +2,41 @@ Release 1.4
 ===========
 
 Release 1.4 adds the memory clock gating revision of the two-lane grade,
-gansu_fec_lanes2_lp2, which becomes the two-lane hand-off (run record Memory
-clock gating layout), and keeps release 1.1's, 1.2's and 1.3's layouts
-buildable and signed off.
+gansu_fec_lanes2_lp2, which becomes the two-lane hand-off (specification,
+section Memory clock gating revision; run record Memory clock gating layout;
+the design review's section on the revision; integration notes, section
+Memory clock gating revision). It also adds the scan capture simulation
+through clock gates on both low-power grades. Release 1.1's, 1.2's and 1.3's
+layouts stay buildable and signed off, and their recorded figures are
+unchanged.
+
+Before the release run, the revision gave SIGNOFF PASS with ``--record`` on
+memory gating layout run 6, with 30 checks passed, the frozen check on
+ports, pins, pin order and outline and the 90 mW power goal among them. The
+project's own checks passed on it: scan shift and the scan capture through
+an inferred, an RTL and a memory gate, four-state simulation, clock slew,
+the floorplan and placed-design gates with the memory gates' distances and
+port 1's tie, the memory paths, the memory gate checks in every listed run
+with their failing copies, the bench-side tile checks and the long runs, the
+feed points, the reset noise check, the two-step equivalence proof, the
+irq_done driver and the clock tree report. Two known misses listed in
+``tb/pending`` remain, the 250 ps skew bound (264 ps) and one figure of the
+ss timing view.
 
 Release run
 -----------
 
 ``make signoff`` on a clean checkout of commit e892ec1, with an empty build
 folder, rebuilt the memory release, both grades' frozen layouts, their ECO 1
-layouts, the low-power layout, the memory clock gating layout and all six
-sets of hand-off views, and ran the whole sign-off and every project check
-on all six configurations, in 101 minutes. A CI run of commit 2535af4 (the
-same code for every CI step) shared the machine for its first 19 minutes.
-Each configuration's 18 recorded figures repeated to the digits that
+layouts, the low-power layout, the memory clock gating layout and all six sets
+of hand-off views, and ran the whole sign-off and every project check on all
+six configurations, in 101 minutes. Every configuration gave SIGNOFF PASS,
+sign-off's lock and record checks included. A CI run of commit 2535af4 (the
+same code for every CI step) shared the machine for its first 19 minutes. Each
+configuration's 18 recorded figures repeated to the digits that
 ``runs/signoff.csv`` keeps: the five earlier configurations' against their
-earlier records, and the memory clock gating layout's against its
-``--record`` run on layout run 6. Lines of its logs:
+earlier records, and the memory clock gating layout's against its ``--record``
+run on layout run 6. Lines of its logs:
 
 .. code-block:: none
 
@@ -64,7 +82,8 @@ of the three broken copies, and the scan capture's three broken netlists
 failed. No other project check wrote a failure to
 ``build/signoff_own_GRADE.log``, and make ended with status 0. The known
 misses are the low-power grade's and the revision's skew bound (446 and 264
-ps) and one figure of the revision's ss timing view.
+ps) and one figure of the revision's ss timing view. The lane range passed
+once.
 
 CI
 --

@@ -1,0 +1,527 @@
+Configurations
+==============
+
+Gansu-FEC is built in six configurations from the same frozen RTL. ``make``
+and sign-off take the configuration as ``GRADE`` (``gansu_fec`` by default).
+The first two are the grades of release 1.1, one lane at 512 cycles a row and
+two lanes at 256 cycles a row (a 1024-row frame in about 3.3 ms). Each
+grade's routed layout of release 1.1 carries ECO 1 in its ECO configuration
+(specification, section ECO 1): irq_done comes from an apb_clk flip-flop and
+also rises for a frame that a core reset abandons. The two-lane grade also
+has a low-power implementation of the ECO 1 sources, with clock gates
+inferred by synthesis (specification, section Low-power revision), and a
+memory clock gating revision of it, whose RTL patch gates each SRAM's clock
+in its wrapper (specification, section Memory clock gating revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - what it is
+     - sources
+     - run records
+   * - gansu_fec
+     - one lane, release 1.1's layout
+     - frozen RTL
+     - Synthesis, Floorplan, Route, Closure, Clock cells and Reset network run records; Release 1.1
+   * - gansu_fec_lanes2
+     - two lanes, release 1.1's layout
+     - frozen RTL at LANES = 2
+     - Floorplan and Sign-off run records, two-lane grade
+   * - gansu_fec_eco1
+     - ECO 1 on gansu_fec's layout; the one-lane hand-off
+     - copies of the frozen RTL and bench with ECO 1's patches of ``eco/``, in ``build/eco1/src``
+     - ECO 1 on both grades
+   * - gansu_fec_lanes2_eco1
+     - ECO 1 on gansu_fec_lanes2's layout
+     - the same copies at LANES = 2
+     - ECO 1 on both grades; Power breakdown of the two-lane ECO layout
+   * - gansu_fec_lanes2_lp
+     - low-power layout of its own, on the two-lane outline and pins
+     - the ECO 1 copies, synthesized with inferred clock gates
+     - Low-power layout
+   * - gansu_fec_lanes2_lp2
+     - memory clock gating revision, a layout of its own on the same outline and pins; the two-lane hand-off
+     - the ECO 1 copies with ``eco/memory_gating.patch`` and then ``eco/reset_bypass.patch`` applied, in ``build/lanes2_lp2/src``; the second patch came after release 1.4
+     - Memory clock gating layout
+
+The two-lane hand-off is the memory clock gating revision. On the workload
+run it takes 81.4 mW, against the low-power layout's 109.6 mW and the
+two-lane ECO 1 layout's 120.4 mW. It keeps the same ports, outline, pins,
+LEF pin shapes and grid, so it replaces gansu_fec_lanes2_lp at the top
+(integration notes, section Memory clock gating revision). Its timing views,
+netlist, SPEF and scan description are new and go with it as one set. The
+one-lane hand-off stays gansu_fec_eco1. The other four configurations stay
+buildable, and ``make signoff`` signs all six off again with every release.
+
+``doc/eco1_lanes2.png`` and ``doc/eco1_lanes1.png`` are 60 um views centred
+on the new flip-flop of each ECO configuration (``make readme-eco-picture``).
+
+Recorded figures
+----------------
+
+Each column names the whole sign-off run with ``--record`` that made its
+figures. The release 1.1 layouts were recorded by layout run 8 and two-lane
+layout run 1 (commit 2734084), and the ECO layouts on the rebuild of commit
+390a578 (run record ECO 1 on both grades), whose 99 figures the release 1.2
+run of commit 9a03a45 repeated exactly. The low-power layout was recorded by
+its layout run 8 (run record Low-power layout) and the memory clock gating
+revision by memory gating layout run 6 (run record Memory clock gating
+layout), each with the project's clock tree report on the same layout. The
+release 1.4 run of commit e892ec1 repeated the 18 figures that
+``runs/signoff.csv`` keeps for every configuration, to the digits kept there.
+A cell that quotes another run names it. Figures that involve the SRAMs rest
+on their typical-only timing views and the limits' 4 mW a macro, and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - gansu_fec
+     - gansu_fec_lanes2
+     - gansu_fec_eco1
+     - gansu_fec_lanes2_eco1
+     - gansu_fec_lanes2_lp
+     - gansu_fec_lanes2_lp2
+   * - recorded by
+     -
+     - layout run 8, release 1.1
+     - two-lane layout run 1, release 1.1
+     - ECO 1 on layout run 8, commit 390a578, release 1.2
+     - ECO 1 on two-lane layout run 1, commit 390a578, release 1.2
+     - low-power layout run 8, release 1.3
+     - memory gating layout run 6, release 1.4
+   * - core_clk, setup at ss_100C_1v60, func
+     - 12.5 ns, 0.4 ns uncertainty, 5% OCV
+     - +1.769 ns
+     - +1.322 ns
+     - +1.769 ns
+     - +1.322 ns
+     - +1.052 ns (0.5 ns asked)
+     - +1.353 ns (0.5 ns asked)
+   * - scan shift (both clocks 50 ns), setup at ss
+     - 50 ns
+     - +3.787 ns
+     - +4.560 ns
+     - +3.786 ns
+     - +4.560 ns
+     - +4.517 ns
+     - +4.871 ns
+   * - hold, fast corner ff_n40C_1v95, both modes
+     - 0.05 ns uncertainty
+     - +0.107 ns
+     - +0.097 ns
+     - +0.107 ns
+     - +0.097 ns
+     - +0.096 ns
+     - +0.101 ns
+   * - apb_clk
+     - 40 ns, 1.0 ns uncertainty
+     - met (in the slacks above)
+     - met
+     - met
+     - met
+     - met
+     - met
+   * - AXI, APB and irq_done port budgets
+     - 5.0, 18 and 22 ns
+     - sdc and slack checks pass; irq_done 12.270 ns to spare at ss by the ECO stage's timing (from u_regs.busy)
+     - sdc and slack checks pass; irq_done 13.568 ns to spare likewise
+     - sdc and slack checks pass; irq_done 13.901 ns to spare at ss by the ECO stage's timing
+     - sdc and slack checks pass; irq_done 14.297 ns to spare likewise
+     - sdc and slack checks pass
+     - sdc and slack checks pass
+   * - irq_done's driver
+     - a flip-flop through buffers only (specification, section ECO 1)
+     - not applicable (before ECO 1)
+     - not applicable (before ECO 1)
+     - u_regs.irq_q through 5 buffers (``make check-irq-driver``)
+     - likewise
+     - u_regs.irq_q through 3 buffers (``make check-irq-driver``)
+     - u_regs.irq_q through 7 buffers (``make check-irq-driver``)
+   * - ECO: start cells moved, cells added and removed
+     - 0; the change and its repair only
+     - not applicable
+     - not applicable
+     - 0; 4 added (flip-flop, gate, two buffers), 3 removed; 18 nets rerouted
+     - 0; 4 added, 3 removed; 15 nets rerouted
+     - not applicable (a layout of its own)
+     - not applicable (a layout of its own)
+   * - tile read, registered address to syndrome input
+     - 4 cycles, checked cycle for cycle
+     - exactly 4: RTL assertion in every bench run, and the bench-side check in ``make bench-tile`` on the listed runs
+     - exactly 4, likewise at two lanes
+     - exactly 4, likewise
+     - exactly 4, likewise
+     - exactly 4, likewise
+     - exactly 4, likewise
+   * - row throughput, row_cycles x LANES
+     - 512 (512, 256 or 171 cycles a row)
+     - 512 (512.00 cycles a row)
+     - 512 (256.00 cycles a row)
+     - 512 (512.00 cycles a row)
+     - 512 (256.00 cycles a row)
+     - 512 (256.00 cycles a row)
+     - 512 (256.00 cycles a row)
+   * - bench frame, workload run (core_clk cycles)
+     -
+     - 133,530
+     - 68,250
+     - 133,536
+     - 68,256
+     - 68,256
+     - 68,256
+   * - 1024-row frame at two lanes
+     - 3.5 ms
+     - not applicable (about 6.6 ms at one lane)
+     - 3.311 ms, projected by sign-off's goal from the workload run
+     - not applicable (about 6.6 ms at one lane)
+     - 3.311 ms, likewise
+     - 3.311 ms
+     - 3.311 ms
+   * - standard cells (synthesized)
+     - 38,000 estimated; 76,000 ceiling
+     - 43,737
+     - 63,654
+     - 43,904 from the patched RTL; the layout is release 1.1's with 4 cells added and 3 removed
+     - 63,511 from the patched RTL; likewise
+     - 62,568 from the patched RTL, 156 clock gates inferred
+     - 62,525 from the patched RTL, 180 clock gates inferred
+   * - cell area without fill, taps and macros
+     -
+     - 622,663 um2
+     - 892,366 um2
+     - 622,703 um2
+     - 892,407 um2
+     - 876,912 um2
+     - 887,923 um2
+   * - utilization after macros and halos
+     - 45% at the start
+     - 45.3% synthesized, 54.4% placed
+     - 44.8% synthesized, 53.9% placed
+     - 45.3% synthesized, 54.4% placed (release 1.1's layout)
+     - 44.8% synthesized, 53.9% placed (likewise)
+     - 43.9% synthesized, 60.6% placed
+     - 60.8% placed
+   * - outline
+     - L, about 1.2:1, 35% x 40% notch, by the 45% rule
+     - 2,145.44 x 1,785.74 um (die area goal 3,827,400 to 3,835,000 um2 met)
+     - 2,294.48 x 1,916.30 um (die area goal 4,382,000 to 4,401,300 um2 met, a goal since release 1.2)
+     - 2,145.44 x 1,785.74 um (die area goal 3,827,400 to 3,835,000 um2 met)
+     - 2,294.48 x 1,916.30 um (die area goal 4,382,000 to 4,401,300 um2 met)
+     - the two-lane grade's (frozen check on ports, pins, pin order and outline)
+     - the two-lane grade's (frozen check on ports, pins, pin order and outline)
+   * - die and core area
+     -
+     - 3.8312 and 2.86585 mm2
+     - 4.39691 and 4.34671 mm2
+     - 3.8312 and 2.86585 mm2
+     - 4.39691 and 4.34671 mm2
+     - 4.39691 and 4.34671 mm2
+     - 4.39691 and 4.34671 mm2
+   * - wire length
+     -
+     - 2,768.26 mm
+     - 3,600.7 mm
+     - 2,768.52 mm
+     - 3,601.22 mm
+     - 3,564.56 mm
+     - 3,939.88 mm
+   * - timed and excepted endpoints
+     -
+     - 65,034 and 12,191
+     - 92,126 and 13,119
+     - 65,041 and 12,196
+     - 92,133 and 13,124
+     - 93,353 and 12,678
+     - 93,873 and 12,698
+   * - exceptions, their max delays, period
+     -
+     - 16, 77.5 ns, 12.5 ns
+     - 16, 77.5 ns, 12.5 ns
+     - 16, 77.5 ns, 12.5 ns
+     - 16, 77.5 ns, 12.5 ns
+     - 16, 77.5 ns, 12.5 ns
+     - 16, 77.5 ns, 12.5 ns
+   * - core_clk insertion delay, ss and ff
+     - none (the top balances to it)
+     - 3.61 to 3.88 ns, 1.32 to 1.43 ns
+     - 3.53 to 3.87 ns, 1.30 to 1.44 ns
+     - 3.61 to 3.88 ns, 1.32 to 1.43 ns (release 1.1's tree, which the ECO does not touch)
+     - 3.53 to 3.87 ns, 1.30 to 1.44 ns (likewise)
+     - 3.59 to 4.04 ns, 1.29 to 1.45 ns (its own tree)
+     - 3.46 to 3.72 ns, 1.25 to 1.39 ns (its own tree)
+   * - core_clk skew at ss after routing (clock tree report)
+     - 250 ps
+     - 262 ps
+     - 337 ps
+     - 262 ps (release 1.1's tree)
+     - 337 ps (likewise)
+     - 446 ps, missed (listed in ``tb/pending``)
+     - 264 ps, missed (listed in ``tb/pending``)
+   * - clock tree cells
+     - the kit's clock buffers and inverters
+     - 890, none general-purpose
+     - 1,106, none general-purpose
+     - 890, none general-purpose; the new flip-flop hangs on an apb_clk leaf
+     - 1,106, none general-purpose; likewise
+     - 1,235 buffers and inverters and 474 clock gates (156 inferred and 38 of the RTL, with the tree's copies), none general-purpose
+     - 1,148 buffers and inverters and 627 clock gates (180 inferred and 47 of the RTL, nine of them memory gates, with the tree's copies), none general-purpose
+   * - static IR drop, each rail
+     - 3% (0.5% claimed by the block)
+     - 0.280% (5.04 mV)
+     - 0.351% (6.32 mV)
+     - 0.280% (5.04 mV)
+     - 0.351% (6.32 mV)
+     - 0.348% (6.26 mV)
+     - 0.338% (6.09 mV)
+   * - power, workload run
+     - 110 mW for the low-power grade, 90 mW for the memory clock gating revision, none for the others
+     - 102.2 mW, 63.7 mW of it the SRAMs
+     - 120.4 mW, 63.7 mW of it the SRAMs
+     - 102.2 mW, 63.7 mW of it the SRAMs
+     - 120.4 mW, 63.7 mW of it the SRAMs
+     - 109.6 mW, 63.7 mW of it the SRAMs
+     - 81.4 mW (goal 90 mW), 37.7 mW of it the SRAMs
+   * - routing layers
+     - signals met1 to met4, grid met4 and met5
+     - routing check passes
+     - routing check passes
+     - routing check passes
+     - routing check passes
+     - routing check passes
+     - routing check passes
+   * - DRC, LVS, antennas
+     - clean
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+     - 0 markers, clean, 0 violations
+   * - clock slew at register pins (typical)
+     - 150 ps
+     - 128 ps
+     - 134 ps
+     - 128 ps
+     - 134 ps
+     - 136 ps
+     - 135 ps
+   * - coverage, lines and branches
+     - 90%
+     - 100% and 99.65%
+     - 100% and 99.88%
+     - 100% and 99.65%
+     - 100% and 99.88%
+     - 100% and 99.88%
+     - 100% and 99.88%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - 90% and 80%
+     - 90% and 75% with release 1.1's bench, 90% and 80% with release 1.2's
+     - 90% and 85%
+     - 90% and 80%
+     - 90% and 80%
+     - 93% and 80%
+   * - reset nets that switching neighbours could flip
+     - none (release 1.0 review)
+     - none on the routed layout (``make reset_noise``)
+     - none on the routed layout
+     - none on the routed layout
+     - none on the routed layout
+     - none on the routed layout
+     - none on the routed layout
+
+``runs/signoff.csv`` keeps more digits of the setup and hold slacks, power,
+areas and wire length than the table shows.
+
+Hand-off views
+--------------
+
+``make views`` writes the views to the configuration's folder, and ``make
+check-views`` checks them against its routed layout. For an ECO or low-power
+configuration it also checks that every LEF pin's name, layer and shape
+equals those of the grade that the configuration stands for (integration
+notes, sections Hand-off views, Two-lane grade, ECO 1, Low-power grade and
+Memory clock gating revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - views folder
+   * - gansu_fec
+     - ``build/views``
+   * - gansu_fec_lanes2
+     - ``build/lanes2/views``
+   * - gansu_fec_eco1
+     - ``build/eco1/views``
+   * - gansu_fec_lanes2_eco1
+     - ``build/lanes2/eco1/views``
+   * - gansu_fec_lanes2_lp
+     - ``build/lanes2_lp/views``
+   * - gansu_fec_lanes2_lp2
+     - ``build/lanes2_lp2/views``
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - checked by
+   * - GDS (pins on datatypes 16 and 20)
+     - sign-off's DRC and LVS; pin shapes compared with the LEF
+   * - LEF abstract (the L obstructed on li1 to met4, met5 outside the supply straps, notch open)
+     - read back by the router and by KLayout; every pin's name, layer and shape equal to the GDS
+   * - Liberty for ss, tt and ff (func mode)
+     - every port's setup, hold, clock-to-output, the clock pins' latency and load against flat timing of the routed block, at all three corners
+   * - stand-alone SDC for func and shift
+     - read with the netlist and libraries alone; every port constrained as by the original constraints
+   * - netlist with the SRAMs and the stitched chains, SPEF per corner
+     - sign-off's LVS and parasitics checks
+   * - scan chain description
+     - every link of the eight chains checked on the delivered netlist
+   * - memory-release set-up script
+     - ``make test-memory-release`` against the installed kit
+
+Checks of each configuration
+----------------------------
+
+``make ci`` runs the following for gansu_fec: the memory-release test, the
+reference model's self-test, the check that the committed test cases are
+current, sign-off's lock, design, bench, coverage and mutant checks, the
+listed bench runs with the tile checks bound in and the long bench runs,
+synthesis with its equivalence proof, the layout through placement with the
+floorplan, placement and equivalence gates, and the early checks on the
+placed design. For gansu_fec_lanes2 it runs sign-off's lock, design and
+bench checks, the listed bench runs with the tile checks bound in, synthesis
+with its equivalence proof, and the same flow through placement with its
+gates, equivalence proof and early checks. For each ECO configuration it
+runs sign-off's lock, design and bench checks on the patched RTL and bench.
+For gansu_fec_lanes2_lp and gansu_fec_lanes2_lp2 it runs the same checks and
+their synthesis with inferred clock gates, with the equivalence proof and
+its failing copy (``make equiv-gated``). A step whose name stands in
+``tb/pending`` is a known miss.
+
+Everything else runs only in ``make signoff``. For gansu_fec_lanes2 that is
+sign-off's coverage and mutant checks and the long bench runs. For both ECO
+configurations and both low-power ones it is everything past the bench and
+its synthesis, the revision's memory gate checks among them (about four
+minutes in both simulators, which would take CI past its 20-minute aim).
+For all six it is the layout past placement, every check that
+reads it, the views and the whole sign-off run. There a failing project
+check counts as a known miss only where ``tb/pending`` lists it as
+CHECK:GRADE.
+
+The targets below serve particular configurations. Each takes ``GRADE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``equiv-final``, ``check-irq-driver``
+     - an ECO or low-power layout's netlist against the patched RTL, and irq_done's driver
+   * - ``equiv-gated``
+     - the low-power netlist's proof and its failing copy
+   * - ``eco1_leaf_bad``
+     - the ECO stage on a gated and on a core_clk leaf, which must stop it
+   * - ``eco_picture``, ``readme-eco-picture``
+     - the close view of an ECO configuration's new cells
+   * - ``clock-tree-report``, ``check-clock-skew``
+     - the clock tree figures at every corner, and the low-power configurations' skew bound
+   * - ``scan-capture``, ``scan-capture-bad``
+     - load, capture and unload through clock gates, and its failing copies
+   * - ``bench-memory-gates``, ``memory-gate-checks-bad``
+     - the memory gate checks in the listed runs, and their failing copies
+   * - ``check-memory-paths``
+     - the revision's paths into and out of the memory gates
+   * - ``check-placed-bad``
+     - the memory gate part of the placed-design check on a layout without memory gates
+
+On gansu_fec_lanes2_lp2 the project's checks cover scan shift and the scan
+capture through an inferred, an RTL and a memory gate, four-state
+simulation, clock slew, the floorplan and placed-design gates with the
+memory gates' distances and port 1's tie, the memory paths, the memory gate
+checks in every listed run with their failing copies, the bench-side tile
+checks and the long runs, the feed points, the reset noise check, the
+two-step equivalence proof, the irq_done driver and the clock tree report.
+
+Open items
+----------
+
+These are the open items and estimates of release 1.4. ``tb/pending`` lists
+the known misses, each with its reason.
+
+All configurations
+~~~~~~~~~~~~~~~~~~
+
+- The global router ends with gcell edges over its adjusted capacity by one
+  track each: 58 on gansu_fec, 23 on gansu_fec_lanes2 and 10 on
+  gansu_fec_lanes2_lp. They lie in the tile channel, where the met4 straps'
+  via stacks thin the horizontal tracks, and there is no real shortage of
+  tracks. On gansu_fec_lanes2_lp2 there are 154 edges over by 183 tracks,
+  in and above the gap between banks 1 and 2. Detailed routing reaches no
+  marker on any of them. At two lanes three well-founded changes (four banks
+  in the north row, the routability aim, the row under the notch) took the
+  overflow from 560 tracks to between 9 and 23. On the low-power layout a
+  lower routability aim and a lower density made it worse (run record
+  Low-power layout).
+- Timing through the SRAMs, power and IR drop rest on the SRAMs'
+  typical-only views and the limits' 4 mW a macro. The notch treatment of
+  the LEF was not tried in a real top.
+- ``tb/pending`` lists six one-lane mutants argued invisible at the ports,
+  and mutant 101 of the tile's write-back hazard, which the bench-side
+  service check catches on a patched copy of the RTL while sign-off's mutant
+  check still counts it. At two lanes it also lists the mutant of lane 1's
+  row timer (bit 5 inverted), argued invisible at the ports: it moves lane
+  1's stage 2 by 32 cycles inside its window, which no port shows.
+- The bench-side tile checks (read latency and write-back service) run in
+  ``make bench-tile`` and CI, not inside sign-off's bench, gate and mutant
+  runs, because sign-off's bench may not reach inside the design.
+
+ECO and low-power configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An ECO layout's netlist is proved equal to the patched RTL in two steps,
+  the patched RTL's synthesis against the RTL and then the netlist against
+  that synthesis, because the equivalence checker reaches no verdict on the
+  routed netlist against the RTL directly. On a failing copy the second step
+  ends with no answer rather than "not equivalent" (Tools, section Notes).
+- The metastable case of the old irq_done decode cannot be simulated. ECO 1
+  removes it by reading flip-flops only, which the equivalence proofs show.
+- gansu_fec_lanes2_lp holds its lanes in the north arm by a region through
+  placement (no lane cell outside it then, 3 of 38,740 on the final layout).
+  gansu_fec_lanes2_eco1 is not fenced and has 10% of its lanes in the tile
+  channel.
+- A copy of the low-power netlist with one clock gate held open or shut
+  ends with no verdict against the RTL, not a counterexample. Against the
+  netlist itself it differs at that gate alone (Tools, section Clock
+  gating).
+
+gansu_fec_lanes2_lp
+~~~~~~~~~~~~~~~~~~~
+
+- The layout misses the specification's 250 ps bound on core_clk's skew at
+  ss after routing: the project's clock tree report gives 446 ps, where the
+  two-lane grade's tree gives 337 ps. Sign-off's bound on the registers of
+  port paths holds (220 ps against 250).
+- The 110 mW power goal is met by 0.39 mW.
+
+gansu_fec_lanes2_lp2
+~~~~~~~~~~~~~~~~~~~~
+
+- The revision trims its clock tree at the slow corner and misses the
+  250 ps skew bound by 14 ps (264 ps, and 136 ps on port paths) after three
+  attempts. The same trim gave 226 ps on release 1.3's placement.
+- One figure of its ss timing view, apb_pready's clock-to-output, is 10.7 ps
+  optimistic against the 10 ps that ``make check-views`` allows.
+- It meets its 90 mW goal with 81.4 mW. The saving on the SRAMs' clock pins
+  rests on the kit's typical Liberty, which charges an edge whether or not
+  the macro is selected, so much of it is a saving in the model
+  (specification, section Memory clock gating revision).
+- The scan capture simulation covers one gate of each kind (an inferred
+  gate, an RTL gate and bank 0's memory gate), and sign-off's mutant check
+  drew no mutant of a memory gate's enable. The memory gate checks catch a
+  gate held open on a broken copy.
