@@ -1478,8 +1478,12 @@ latches whatever the chains shift through its port registers. The macros'
 contents are therefore undefined after a scan load, as they were when the
 macros ran on the free clock. In capture the gates follow their selects like
 any other gate. The scan capture simulation loads, captures and unloads
-through one inferred gate, one RTL gate and bank 0's gate, with the macro
-written and read back (``make scan-capture``).
+through one inferred gate, one RTL gate, bank 0's gate and the flag macro's
+gate. Each of the two macros is written in the first capture, sees no clock
+edge in the second and is read back in the third (``make scan-capture``).
+The flag gate's enable is decoded from the lanes' read requests and the
+write buffer rather than held in a select register, so the loads that write,
+close and read are found by a search of the netlist.
 
 Reset bypass
 ~~~~~~~~~~~~

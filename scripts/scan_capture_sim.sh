@@ -16,7 +16,7 @@ liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_
 # The patterns are made from PATTERN_NETLIST when it is set, so that a broken copy
 # is tested with the patterns of the netlist it was made from.
 pattern_netlist=${PATTERN_NETLIST:-$netlist}
-gates=${SCAN_CAPTURE_GATES:-inferred rtl memory}
+gates=${SCAN_CAPTURE_GATES:-inferred rtl memory flag}
 
 mkdir -p "$work"
 rm -f "$work/scan_capture_cells.sv"
@@ -43,6 +43,11 @@ def stop(message):
 
 def plain(name):
     return name.lstrip("\\")
+
+
+def bus(connection):
+    """Nets of a bus connection, least significant bit first."""
+    return [bit.strip() for bit in connection.strip("{}").split(",")][::-1]
 
 
 # Netlist
@@ -220,6 +225,65 @@ def value(net, state, memo):
     return memo[net]
 
 
+def known(net, state, memo):
+    """0 or 1 where the flops set in state decide the net, else None."""
+    if net in fixed:
+        return fixed[net]
+    if port(net):
+        return 0
+    if net not in memo:
+        name, pin = driver[net]
+        if name is None:
+            memo[net] = known(pin, state, memo)
+        elif pin == "Q" and name in position:
+            memo[net] = state.get(name)
+        else:
+            cell, pins = cells[name]
+            function = functions[cell][pin]
+            operands = sorted(set(operand for operand in re.findall(r"\w+", function) if operand in pins))
+            inputs = {operand: known(pins[operand], state, memo) for operand in operands}
+            undecided = [operand for operand in operands if inputs[operand] is None]
+            python = function.replace("!", " not ").replace("&", " and ").replace("|", " or ").replace("+", " or ")
+            results = set()
+            for bits in itertools.product((False, True), repeat=len(undecided)):
+                inputs.update(zip(undecided, bits))
+                results.add(int(eval(python, {}, {operand: bool(bit) for operand, bit in inputs.items()})))
+            memo[net] = results.pop() if len(results) == 1 else None
+    return memo[net]
+
+
+def justify(targets, state):
+    """Flop values, beside those of state, that drive each net of targets to its value."""
+    supports = {net: cone(net) for net in targets}
+    if None in supports.values():
+        return None
+    budget = 20000
+
+    def search(state):
+        nonlocal budget
+        budget -= 1
+        if budget < 0:
+            return None
+        memo = {}
+        undecided = None
+        for net, bit in targets.items():
+            found = known(net, state, memo)
+            if found is None:
+                undecided = undecided or net
+            elif found != bit:
+                return None
+        if undecided is None:
+            return state
+        flop = next(flop for flop in supports[undecided] if flop not in state)
+        for bit in (0, 1):
+            found = search({**state, flop: bit})
+            if found is not None:
+                return found
+        return None
+
+    return search(dict(state))
+
+
 members = collections.defaultdict(list)
 for flop in flops:
     net, parity = through_buffers(cells[flop][1]["CLK"])
@@ -257,6 +321,8 @@ rules = {
 }
 chosen = {}
 for kind in kinds:
+    if kind == "flag":
+        continue
     found = [(len(c[0]), -len(members[name]), name, c)
              for name in gates if rules[kind](name) for c in [candidate(name)] if c]
     if not found:
@@ -329,7 +395,73 @@ if "memory" in chosen:
             require(registers[("port_data", bit)], round, (word >> bit) & 1)
     memory = (name, macro, registers, address, idle_address, words[0])
 
-# Registers that the bench loads and compares: 0 inferred, 1 RTL, 2 memory wrapper
+
+def grouped(values):
+    """Loaded values by register, most significant bit first."""
+    registers = collections.defaultdict(dict)
+    for flop, bit in values.items():
+        register, index = re.match(r"(.*?)(?:\[(\d+)\])?(?:\$\w+)?$", plain(flop)).groups()
+        registers[register][int(index or 0)] = bit
+    return ", ".join(register + " " + "".join(str(bits.get(index, "x")) for index in range(max(bits), -1, -1))
+                     for register, bits in sorted(registers.items()))
+
+
+# The flag gate's enable is the flag macro's select, decoded from the lanes' read requests
+# and the write buffer, so its loads are searched for rather than listed.
+flag = None
+if "flag" in kinds:
+    name = next((name for name in gates if plain(name) == "u_flags.u_memory.u_macro_gate.u_cell"), None)
+    if name is None:
+        stop("no flag clock gate u_flags.u_memory.u_macro_gate.u_cell")
+    pins = cells[name][1]
+    if through_buffers(pins["CLK"]) != ("core_clk", 0) or through_buffers(pins["SCE"]) != ("scan_en", 0):
+        stop(f"{plain(name)} is not clocked by core_clk with scan_en as its test enable")
+    wrapper = name[: -len("u_macro_gate.u_cell")]
+    macro = wrapper + "u_macro"
+    if macro not in cells or through_buffers(cells[macro][1]["clk0"])[0] != pins["GCLK"]:
+        stop(f"{plain(macro)} is not clocked by {plain(name)}")
+    macro_pins = cells[macro][1]
+    address_bits = bus(macro_pins["addr0"])
+    data_bits = bus(macro_pins["din0"])
+    dout_bits = bus(macro_pins["dout0"])
+    if (len(address_bits), len(data_bits), len(dout_bits)) != (10, 8, 8):
+        stop(f"{plain(macro)} is not a 1024x8 macro")
+    flag_registers = {}
+    for flop in flops:
+        match = re.match(re.escape(wrapper) + r"read_data(?:\[(\d+)\])?\$", flop)
+        if match:
+            flag_registers[int(match.group(1) or 0)] = flop
+    for bit, net in enumerate(dout_bits):
+        if bit not in flag_registers or flag_registers[bit] not in position:
+            stop(f"{plain(wrapper)}read_data[{bit}] is not on a chain")
+        if through_buffers(cells[flag_registers[bit]][1]["D"]) != (net, 0):
+            stop(f"{plain(wrapper)}read_data[{bit}] does not load bit {bit} of {plain(macro)} dout0")
+
+    generator = random.Random(2)
+    address = generator.randrange(1 << len(address_bits))
+    word = generator.getrandbits(len(data_bits))
+    at_address = {net: (address >> bit) & 1 for bit, net in enumerate(address_bits)}
+    with_word = {net: (word >> bit) & 1 for bit, net in enumerate(data_bits)}
+    selected = {pins["GATE"]: 1, macro_pins["csb0"]: 0}
+    # round 1 writes, round 2 leaves the gate closed, round 3 reads the written address
+    targets = [
+        ("write through", {**selected, macro_pins["web0"]: 0, **at_address, **with_word}),
+        ("close", {pins["GATE"]: 0}),
+        ("read through", {**selected, macro_pins["web0"]: 1, **at_address}),
+    ]
+    enable_support = cone(pins["GATE"])
+    enable_loads = []
+    for round, (action, target) in enumerate(targets):
+        state = {flop: values[round] for flop, values in loads.items() if values[round] is not None}
+        found = justify(target, state)
+        if found is None:
+            stop(f"no load can {action} {plain(name)} in round {round + 1} beside the other gates")
+        for flop, bit in found.items():
+            require(flop, round, bit)
+        enable_loads.append({flop: found[flop] for flop in enable_support if flop in found})
+    flag = (name, macro, flag_registers, address, word, enable_support, enable_loads)
+
+# Registers that the bench loads and compares: 0 inferred, 1 RTL, 2 memory wrapper, 3 flag read data
 checked = []
 for index, kind in enumerate(("inferred", "rtl")):
     if kind in chosen:
@@ -342,6 +474,11 @@ if memory:
         for bit in range(32):
             if memory[2][("read_data", bit)] == flop:
                 read_data[bit] = index
+flag_read_data = [-1] * 8
+if flag:
+    for bit, flop in sorted(flag[2].items()):
+        flag_read_data[bit] = len(checked)
+        checked.append((flop, 3))
 
 
 def escaped(name):
@@ -358,17 +495,23 @@ def strings(values):
 
 top = "scan_capture_tb.dut."
 gate_names = [chosen[kind][0] if kind in chosen else None for kind in ("inferred", "rtl", "memory")]
+gate_names.append(flag[0] if flag else None)
 sets = sorted(loads.items(), key=lambda item: position[item[0]])
 lines = [
     f"// Cells picked from {netlist} for the scan capture bench",
+]
+if flag:
+    lines += [f"// {plain(flag[0])} enable in round {round + 1} from {grouped(values)}"
+              for round, values in enumerate(flag[6])]
+lines += [
     "package scan_capture_plan;",
     "",
     f"    localparam int LENGTH [8] = {array(lengths)};",
     f"    localparam bit END_PARITY [8] = {array(end_parity)};",
     f"    localparam int SHIFTS = {max(lengths)};",
     "",
-    f"    localparam bit GATE_PRESENT [3] = {array([int(name is not None) for name in gate_names])};",
-    f"    localparam string GATE_NAME [3] = {strings([plain(name) if name else '' for name in gate_names])};",
+    f"    localparam bit GATE_PRESENT [4] = {array([int(name is not None) for name in gate_names])};",
+    f"    localparam string GATE_NAME [4] = {strings([plain(name) if name else '' for name in gate_names])};",
     "",
     f"    localparam int SETS = {len(sets)};",
     f"    localparam int SET_CHAIN [SETS] = {array([position[flop][0] for flop, values in sets])};",
@@ -389,13 +532,17 @@ lines = [
     f"    localparam int MEMORY_IDLE_ADDRESS = {memory[4] if memory else 0};",
     f"    localparam logic [31:0] MEMORY_WORD = 32'h{memory[5] if memory else 0:08x};",
     "",
+    f"    localparam int FLAG_READ_DATA [8] = {array(flag_read_data)};",
+    f"    localparam int FLAG_ADDRESS = {flag[3] if flag else 0};",
+    f"    localparam logic [7:0] FLAG_WORD = 8'h{flag[4] if flag else 0:02x};",
+    "",
     "endpackage",
     "",
     "module scan_capture_probes;",
     "    import scan_capture_plan::*;",
     "",
-    "    wire [2:0] gate_enable;",
-    "    wire [2:0] gate_clock;",
+    "    wire [3:0] gate_enable;",
+    "    wire [3:0] gate_clock;",
 ]
 for index, name in enumerate(gate_names):
     if name:
@@ -429,6 +576,39 @@ else:
         "        return 'x;",
         "    endfunction",
     ]
+lines.append("")
+if flag:
+    flag_macro = top + escaped(flag[1])
+    lines += [
+        f"    wire flag_clock = {flag_macro}.clk0;",
+        f"    wire flag_select_n = {flag_macro}.csb0;",
+        f"    wire flag_write_n = {flag_macro}.web0;",
+        f"    wire [9:0] flag_address = {flag_macro}.addr0;",
+        f"    wire [7:0] flag_data = {flag_macro}.din0;",
+        "",
+        "    function automatic logic [7:0] flag_word(input int address);",
+        f"        return {flag_macro}.mem[address];",
+        "    endfunction",
+        "",
+        "    task automatic flag_put(input int address, input logic [7:0] word);",
+        f"        {flag_macro}.mem[address] = word;",
+        "    endtask",
+    ]
+else:
+    lines += [
+        "    wire flag_clock = 1'b0;",
+        "    wire flag_select_n = 1'b1;",
+        "    wire flag_write_n = 1'b1;",
+        "    wire [9:0] flag_address = '0;",
+        "    wire [7:0] flag_data = '0;",
+        "",
+        "    function automatic logic [7:0] flag_word(input int address);",
+        "        return 'x;",
+        "    endfunction",
+        "",
+        "    task automatic flag_put(input int address, input logic [7:0] word);",
+        "    endtask",
+    ]
 lines += ["", "endmodule", ""]
 open(output, "w").write("\n".join(lines))
 
@@ -439,6 +619,10 @@ for kind, label in (("inferred", "inferred"), ("rtl", "RTL"), ("memory", "memory
         clocks = plain(memory[1]) if kind == "memory" else f"{len(members[name])} registers"
         print(f"scan capture: {label} gate {plain(name)} clocks {clocks}, "
               f"enable from {', '.join(plain(flop) for flop in support)}")
+if flag:
+    units = sorted(set(plain(flop).rsplit(".", 1)[0] for flop in flag[5]))
+    print(f"scan capture: flag gate {plain(flag[0])} clocks {plain(flag[1])}, "
+          f"enable from {len(flag[5])} flops of {', '.join(units)}")
 print(f"scan capture: {len(sets)} loaded bits set, {len(checked)} registers checked")
 EOF
 cat "$work/cells.log"

@@ -1,12 +1,12 @@
-// Scan load, capture and unload of a stitched netlist through three clock gates
+// Scan load, capture and unload of a stitched netlist through four clock gates
 `timescale 1ns/1ps
 
 module scan_capture_tb;
     import scan_capture_plan::*;
 
     // Round 1 opens the inferred gate, closes the RTL gate and writes through the memory
-    // gate. Round 2 closes the inferred and memory gates and opens the RTL gate. Round 3
-    // reads the written address back over two capture edges.
+    // and flag gates. Round 2 closes the inferred, memory and flag gates and opens the RTL
+    // gate. Round 3 reads both written addresses back over two capture edges.
     localparam int ROUNDS = 3;
     localparam int PULSES [ROUNDS] = '{1, 1, 2};
     localparam int HALF = 25;
@@ -57,10 +57,18 @@ module scan_capture_tb;
     bit   compared [REGISTERS];
     logic before_d [REGISTERS];
     logic before_q [REGISTERS];
-    logic [2:0] before_enable;
+    logic [3:0] before_enable;
     bit   sampling = 1'b0;
-    int   gate_edges [3] = '{0, 0, 0};
+    int   gate_edges [4] = '{default: 0};
     int   macro_edges = 0;
+    int   flag_edges = 0;
+    logic before_flag_select_n;
+    logic before_flag_write_n;
+    logic [9:0] before_flag_address;
+    logic [7:0] before_flag_data;
+    logic [7:0] flag_before [1024];
+    logic [7:0] flag_read_word = 'x;
+    bit   flag_overwritten = 1'b0;
     int   changed [2][2];
     int   held [2][2];
     logic [31:0] read_word;
@@ -78,9 +86,12 @@ module scan_capture_tb;
     always @(posedge probes.gate_clock[0]) gate_edges[0]++;
     always @(posedge probes.gate_clock[1]) gate_edges[1]++;
     always @(posedge probes.gate_clock[2]) gate_edges[2]++;
+    always @(posedge probes.gate_clock[3]) gate_edges[3]++;
     always @(posedge probes.macro_clock) macro_edges++;
+    always @(posedge probes.flag_clock) flag_edges++;
 
-    // Just before a capture edge: each register's D and Q, and each gate's enable
+    // Just before a capture edge: each register's D and Q, each gate's enable and the flag
+    // macro's port
     always @(negedge core_clk) begin
         #(HALF - 1);
         if (sampling) begin
@@ -89,6 +100,10 @@ module scan_capture_tb;
                 before_q[i] = probes.register_q[i];
             end
             before_enable = probes.gate_enable;
+            before_flag_select_n = probes.flag_select_n;
+            before_flag_write_n = probes.flag_write_n;
+            before_flag_address = probes.flag_address;
+            before_flag_data = probes.flag_data;
         end
     end
 
@@ -98,7 +113,7 @@ module scan_capture_tb;
 
     // Every gate passes every shift edge.
     function automatic void check_shift(input int round);
-        for (int gate = 0; gate < 3; gate++) begin
+        for (int gate = 0; gate < 4; gate++) begin
             if (GATE_PRESENT[gate] && gate_edges[gate] != SHIFTS)
                 fail($sformatf("round %0d: %0d rising edges out of %s in a load of %0d shift edges", round + 1,
                                gate_edges[gate], GATE_NAME[gate], SHIFTS));
@@ -106,6 +121,9 @@ module scan_capture_tb;
         if (GATE_PRESENT[2] && macro_edges != SHIFTS)
             fail($sformatf("round %0d: %0d clock edges at the macro in a load of %0d shift edges", round + 1,
                            macro_edges, SHIFTS));
+        if (GATE_PRESENT[3] && flag_edges != SHIFTS)
+            fail($sformatf("round %0d: %0d clock edges at the flag macro in a load of %0d shift edges", round + 1,
+                           flag_edges, SHIFTS));
     endfunction
 
     // Loaded values after the last shift edge
@@ -193,6 +211,62 @@ module scan_capture_tb;
         end
     endfunction
 
+    // Flag gate: round 1 writes, round 2 leaves the gate closed, and round 3 reads the
+    // written address into the flag read data register at the second edge.
+    function automatic void check_flag(input int round, input int pulse);
+        logic [7:0] word;
+        int         changed_words = 0;
+        int         i;
+
+        if (pulse == 0) begin
+            if (before_enable[3] !== (round != 1))
+                fail($sformatf("round %0d: enable of %s is %b where the load set %b", round + 1, GATE_NAME[3],
+                               before_enable[3], round != 1));
+            if (flag_edges != int'(round != 1))
+                fail($sformatf("round %0d: %0d clock edges at the flag macro with %s %s", round + 1, flag_edges,
+                               GATE_NAME[3], state(round != 1)));
+        end
+        if (round == 0) begin
+            if (before_flag_select_n !== 1'b0 || before_flag_write_n !== 1'b0 ||
+                before_flag_address !== FLAG_ADDRESS[9:0] || before_flag_data !== FLAG_WORD)
+                fail($sformatf({"round 1: the flag macro saw csb0 %b, web0 %b, address %0d, data %h, ",
+                                "the load set a write of %h at %0d"}, before_flag_select_n, before_flag_write_n,
+                               before_flag_address, before_flag_data, FLAG_WORD, FLAG_ADDRESS));
+            word = probes.flag_word(FLAG_ADDRESS);
+            if (word !== FLAG_WORD)
+                fail($sformatf("round 1: the flag macro holds %h at %0d after a captured write of %h", word,
+                               FLAG_ADDRESS, FLAG_WORD));
+        end else if (round == 2 && pulse == 0) begin
+            if (before_flag_select_n !== 1'b0 || before_flag_write_n !== 1'b1 ||
+                before_flag_address !== FLAG_ADDRESS[9:0])
+                fail($sformatf("round 3: the flag macro saw csb0 %b, web0 %b, address %0d, the load set a read at %0d",
+                               before_flag_select_n, before_flag_write_n, before_flag_address, FLAG_ADDRESS));
+        end else if (round == 2) begin
+            for (int bit_index = 0; bit_index < 8; bit_index++) begin
+                i = FLAG_READ_DATA[bit_index];
+                word[bit_index] = probes.register_q[i];
+                captured[i] = FLAG_WORD[bit_index];
+                compared[i] = 1'b1;
+            end
+            flag_read_word = word;
+            if (word !== FLAG_WORD)
+                fail($sformatf("round 3: the flag read data register holds %h after a read of %h at %0d", word,
+                               FLAG_WORD, FLAG_ADDRESS));
+        end
+
+        // Only a write may change the flag macro, and only at its own address.
+        if (round < 2 && pulse == 0) begin
+            for (int address = 0; address < 1024; address++) begin
+                if (round == 0 && address == FLAG_ADDRESS) continue;
+                if (probes.flag_word(address) !== flag_before[address]) changed_words++;
+            end
+            if (changed_words != 0)
+                fail($sformatf("round %0d: %0d words of the flag macro changed %s", round + 1, changed_words,
+                               round == 0 ? $sformatf("beside the write at %0d", FLAG_ADDRESS) :
+                               $sformatf("with %s closed", GATE_NAME[3])));
+        end
+    endfunction
+
     // One capture cycle, with scan_en low from one falling edge to the next
     task automatic capture(input int round, input int pulse);
         logic [31:0] word_before;
@@ -200,8 +274,21 @@ module scan_capture_tb;
 
         word_before = probes.macro_word(MEMORY_ADDRESS);
         idle_before = probes.macro_word(MEMORY_IDLE_ADDRESS);
-        gate_edges = '{0, 0, 0};
+        if (GATE_PRESENT[3]) begin
+            // Every shift edge also writes the flag macro wherever the chains point its port,
+            // and a load can leave unknown bits there. The bench therefore clears the word
+            // before the write, so that only the capture edge can set it, and puts the written
+            // word back before the read.
+            if (round == 0 && pulse == 0) probes.flag_put(FLAG_ADDRESS, 'x);
+            if (round == 2 && pulse == 0 && probes.flag_word(FLAG_ADDRESS) !== FLAG_WORD) begin
+                flag_overwritten = 1'b1;
+                probes.flag_put(FLAG_ADDRESS, FLAG_WORD);
+            end
+            for (int address = 0; address < 1024; address++) flag_before[address] = probes.flag_word(address);
+        end
+        gate_edges = '{default: 0};
         macro_edges = 0;
+        flag_edges = 0;
         scan_en = 1'b0;
         scan_in = '0;
         sampling = 1'b1;
@@ -214,6 +301,7 @@ module scan_capture_tb;
             if (GATE_PRESENT[1]) check_gate(1, round, round == 1);
         end
         if (GATE_PRESENT[2]) check_memory(round, pulse, word_before, idle_before);
+        if (GATE_PRESENT[3]) check_flag(round, pulse);
     endtask
 
     // Unload: before shift edge t, chain n shows the register at position LENGTH - 1 - t.
@@ -257,8 +345,9 @@ module scan_capture_tb;
         @(negedge core_clk);
         #1;
         for (int round = 0; round <= ROUNDS; round++) begin
-            gate_edges = '{0, 0, 0};
+            gate_edges = '{default: 0};
             macro_edges = 0;
+            flag_edges = 0;
             for (int t = 0; t < SHIFTS; t++) begin
                 if (round > 0) check_unload(round - 1, t);
                 scan_en = 1'b1;
@@ -282,6 +371,11 @@ module scan_capture_tb;
             overwritten = read_word === MEMORY_WORD ? "" : " (the load of round 3 had written over it)";
             $display("scan capture: memory gate %s wrote %h at %0d in round 1, closed in round 2, read %h in round 3%s",
                      GATE_NAME[2], MEMORY_WORD, MEMORY_ADDRESS, read_word, overwritten);
+        end
+        if (GATE_PRESENT[3]) begin
+            overwritten = flag_overwritten ? " (put back after the load of round 3 had written over it)" : "";
+            $display("scan capture: flag gate %s wrote %h at %0d in round 1, closed in round 2, read %h in round 3%s",
+                     GATE_NAME[3], FLAG_WORD, FLAG_ADDRESS, flag_read_word, overwritten);
         end
         $display("scan capture: %0d registers loaded in each of %0d rounds, %0d captured bits unloaded", REGISTERS,
                  ROUNDS, unloaded);

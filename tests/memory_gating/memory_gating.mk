@@ -71,9 +71,10 @@ memory-gate-checks-bad:
 	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_bad_run,$(copy),--verilator verilator,verilator))
 	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_bad_run,$(copy),$(BENCH_SIM),simulator))
 
-# Scan capture through an inferred, an RTL and a memory clock gate of the placed netlist.
-# Release 1.3's low-power grade has no memory gates and is run without that part.
-SCAN_CAPTURE_GATES = inferred rtl $(if $(MEMORY_GATING),memory)
+# Scan capture through an inferred, an RTL, a bank memory and the flag memory clock gate of
+# the placed netlist. Release 1.3's low-power grade has no memory gates and is run without
+# the last two.
+SCAN_CAPTURE_GATES = inferred rtl $(if $(MEMORY_GATING),memory flag)
 SCAN_CAPTURE_CHAINS = $(dir $(PLACED_DB))scan_chains.txt
 
 scan-capture:
@@ -83,13 +84,16 @@ scan-capture:
 
 # Broken copies of the placed netlist, tested with the patterns of the netlist itself
 # Each must fail at a gate that passed the wrong number of edges: the memory gates (else the
-# RTL gates) held open, the inferred gates' test enable tied high, and the memory gates'
-# test enable tied low.
+# RTL gates) held open, the inferred gates' test enable tied high, the memory gates' test
+# enable tied low, and the flag gate held open and with its test enable tied low.
 SCAN_CAPTURE_BAD_DIR = $(GRADE_DIR)/verif/scan_capture_bad
-SCAN_CAPTURE_BAD_COPIES = gate_open test_enable_high $(if $(MEMORY_GATING),memory_test_enable_low)
+SCAN_CAPTURE_BAD_COPIES = gate_open test_enable_high \
+	$(if $(MEMORY_GATING),memory_test_enable_low flag_gate_open flag_test_enable_low)
 gate_open_tie = $(if $(MEMORY_GATING),u_bank[0-9]+\\.u_macro_gate,\\.u_cell$$) GATE 1'b1
 test_enable_high_tie = \\.clockgate\\$$_ SCE 1'b1
 memory_test_enable_low_tie = u_bank[0-9]+\\.u_macro_gate SCE 1'b0
+flag_gate_open_tie = u_flags\\.u_memory\\.u_macro_gate GATE 1'b1
+flag_test_enable_low_tie = u_flags\\.u_memory\\.u_macro_gate SCE 1'b0
 
 # $(call tie_gate_pin,PATTERN PIN VALUE,NETLIST,COPY): PIN of every clock gate whose name
 # matches PATTERN tied to VALUE
