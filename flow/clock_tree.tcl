@@ -31,6 +31,33 @@ proc clock_tree {clock} {
     return [list $cells $nets]
 }
 
+# A clock's port net and the nets of its tree levels 0 to the given one, level 0 being the
+# root buffer's, through clock buffers and inverters
+proc trunk_nets {clock levels} {
+    set nets {}
+    set pending [list [list [[[ord::get_db_block] findBTerm $clock] getNet] -1]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net level
+        lappend nets $net
+        if {$level >= $levels} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isOutputSignal] || ![regexp {__(clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 # Only the kit's clock buffers and inverters and the clock gates may stand in a tree.
 # A stage that finds any other buffer, inverter or delay cell on a clock net stops.
 proc check_clock_tree {stage} {

@@ -321,6 +321,20 @@ proc split_clock_nets {clock max_slew} {
         if {!$leaves} {
             continue
         }
+
+        # A clock gate keeps its one load. The gate is far weaker than the clkinv_16 after
+        # it: on the revision's netlist the inverter behind row 3's syndrome gate was
+        # copied four times over three passes, and the gate's output then slewed 0.97 ns
+        # at ss, which made its 512 registers the latest.
+        set above ""
+        foreach pin [[[$inst findITerm A] getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set above [[[$pin getInst] getMaster] getName]
+            }
+        }
+        if {![regexp {__(clkbuf|clkinv)_[0-9]+$} $above]} {
+            continue
+        }
         set names [lmap pin $loads {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
         set slew [lindex [sink_figures $names] 2]
         if {$slew <= $max_slew} {

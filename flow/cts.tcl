@@ -105,13 +105,22 @@ detailed_placement
 # No row reaches a clock pin between the south banks, so the root buffer stands at the
 # mouth of that gap. The port net up the gap and the nets of the top three levels are
 # the trunk, at twice the width and spacing on met3 and met4.
-create_ndr -name clock_trunk -width "met3:met4 *2" -spacing "met3:met4 *2"
+# The memory clock gating revision takes its trunk one level deeper and by level from the
+# port, since the builder names some of those nets leaves. Its wires keep single width with
+# the spacing doubled alone: the double width routed 0.07 to 0.10 ns slower than the tree
+# stage's estimate down to level 3 at ss, which the trim had balanced on.
+set trunk_width [expr {$::env(CLOCK_TRUNK_WIDTH) ne "" ? $::env(CLOCK_TRUNK_WIDTH) : 2}]
+create_ndr -name clock_trunk -width "met3:met4 *$trunk_width" -spacing "met3:met4 *2"
 foreach clock {core_clk apb_clk} {
     set port_net [[$block findBTerm $clock] getNet]
     set trunk [list [$port_net getName]]
-    foreach net [$block getNets] {
-        if {[regexp "^clknet_\[0-$::env(CTS_TRUNK_LEVELS)\]_(.*_)?$clock\$" [$net getName]]} {
-            lappend trunk [$net getName]
+    if {$::env(CLOCK_TRUNK_DEPTH) ne ""} {
+        set trunk [lmap net [trunk_nets $clock $::env(CLOCK_TRUNK_DEPTH)] {$net getName}]
+    } else {
+        foreach net [$block getNets] {
+            if {[regexp "^clknet_\[0-$::env(CTS_TRUNK_LEVELS)\]_(.*_)?$clock\$" [$net getName]]} {
+                lappend trunk [$net getName]
+            }
         }
     }
     foreach net $trunk {

@@ -77,6 +77,17 @@ proc route_changes {masters {room 0}} {
         # grid. The router leaves diodes and load gates beside tie cells, inside their
         # padding (npc.2), and only a free tie cell or diode is moved clear by the legalizer.
         set near [expr {$near && ![$inst isDoNotTouch] && [[$inst getMaster] getType] ne "CORE_WELLTAP"}]
+        # Cells with an input on a dont_touch net, the clock sinks among them, stay too, for
+        # the same reason. One register that moved 59 um aside lengthened its gate's net
+        # until its clock slew at tt passed sign-off's 150 ps.
+        if {$near} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm getIoType] eq "INPUT" && [$net isDoNotTouch] && ![$net isSpecial]} {
+                    set near 0
+                }
+            }
+        }
         set tie [regexp {__(conb|diode)_} [[$inst getMaster] getName]]
         if {$near || ($room > 0 && $tie)} {
             dict set locations [$inst getName] [list $x $y]

@@ -212,6 +212,12 @@ export CTS_MAX_SLEW      = 0.2
 export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
 export CTS_GATE_MASTER   = sky130_fd_sc_hd__sdlclkp_*
 export CTS_TRUNK_LEVELS  = 2
+# Memory clock gating revision: the trunk runs down to this level, found by a walk from the
+# port, and its rule keeps this width on met3 and met4 at double spacing (twice the width
+# when empty), because the wide trunk routed slower than the tree stage's estimate
+# (layout run record Memory clock gating hand-off)
+export CLOCK_TRUNK_DEPTH = $(if $(MEMORY_GATING),3)
+export CLOCK_TRUNK_WIDTH = $(if $(MEMORY_GATING),1)
 # Low-power grade: the gates keep the sizes that the tree was balanced with, and the
 # leaf clusters span at most this many microns
 export CTS_GATES_FIXED   = $(if $(LOW_POWER),1)
