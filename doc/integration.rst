@@ -409,6 +409,16 @@ the shift mode. Each corner's model is written in a session of its own,
 because with several corners loaded the fast model got the slow corner's
 clock-to-output, which hides hold misses at the top. The views' SDC leaves
 out set_driving_cell, which would count the port driver into every arc.
+
+Case analysis holds each reset synchronizer's scan bypass multiplexer on the
+synchronizer, but OpenSTA still lets the multiplexer's other arcs (from the
+reset port and from scan_mode) set the slew at its output, and flat timing at
+the top will do the same. The router's timer leaves those arcs out. When a
+model is written, the loads of every gate with such arcs are therefore timed
+once more without the case settings and keep the slews found. On release
+1.4's layout of the memory clock gating revision this moved apb_pready's
+falling clock-to-output at ss from 10.7 ps optimistic to 0.4 ps pessimistic.
+
 Every arc through an SRAM rests on the SRAMs' typical-only view, derated by
 10% either way at every corner, and is an estimate.
 
