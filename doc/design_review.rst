@@ -351,7 +351,7 @@ the design unless the row says otherwise.
      - The flag wrapper has no port registers: csb0 is the inverted enable, combinational from the lanes' requests. A select register for the gate would move the flag read one cycle against flag_rvalid, so each lane would seed group g with group g-1's erasure flags (a row with one erasure at column 8 seeded at column 16).
      - serious
      - The flag gate takes the signal that drives csb0, no register goes in front of the macro, and the path from the lanes to the gate is timed at ss with the 0.5 ns margin.
-     - The listed bench runs and ``make bench-tile`` on the revision (the frames written back are compared with the reference model's), the memory gate checks in ``make bench-memory-gates``, and ``make check-memory-paths`` (5.97 ns of setup slack at ss into the gate's enable; run record Memory clock gating layout).
+     - The listed bench runs and ``make bench-tile`` on the revision (the frames written back are compared with the reference model's), the memory gate checks in ``make bench-memory-gates``, ``make check-memory-paths`` (5.97 ns of setup slack at ss into the gate's enable on release 1.4's layout, 5.16 ns on release 1.5's), and ``make scan-capture``, which loads, captures and unloads through the flag gate with a write, an idle cycle and a read (run records Memory clock gating layout and Memory clock gating hand-off).
    * - M2
      - The tree stage moves every sdlclkp to its sinks' mean origin. For a memory gate that is the macro's corner, and the mirrored south banks have clk0 about 400 um away, so the gated net (about 75 fF) slews about 0.23 ns at tt against the 150 ps limit.
      - serious
@@ -361,7 +361,7 @@ the design unless the row says otherwise.
      - The plan asked for 250 ps of skew but changed nothing in the tree method that gave 446 ps, and the revision adds nine single-sink gated branches.
      - serious
      - The tree method changes (specification, section Memory clock gating revision), shown first on release 1.3's placement.
-     - ``make check-clock-skew`` on the revision's layout, and the tree trials in the run record Memory clock gating layout.
+     - ``make check-clock-skew`` on the revision's layout: 264 ps at ss on release 1.4's layout after three attempts, 231 ps on release 1.5's with the trunk at single width and double spacing (tree trials in the run records Memory clock gating layout and Memory clock gating hand-off).
    * - M4
      - The 27.6 mW is charged on clk0 and clk1 alike (9.59 pJ a pin and edge), not on clk0 alone; gating clk0 alone would give about 95 mW, over the goal.
      - minor
@@ -396,4 +396,4 @@ the design unless the row says otherwise.
      - The revision inherits the frozen RTL's reset bypass, an assign that synthesis maps freely. At two lanes it built the APB reset's core-side bypass as an AND-OR-invert whose redundant third term, apb_rst_n AND the synchronizer's output, passes the port into the reset tree whatever scan_mode holds, and sign-off's crossing check rejected 15,071 paths (run record Sign-off of the two-lane grade). The floorplan stage's rewrite of that gate by netlist pattern would miss any other form of the term.
      - serious
      - ``eco/reset_bypass.patch`` holds each synchronizer's bypass as a kit mux2_1 in the wrapper. The revision's floorplan stage rewrites nothing and stops the flow if a reset port reaches anything but a synchronizer flip-flop or the A1 pin of a bypass cell selected by scan_mode.
-     - Sign-off's crossing check (10 of 10 items), ``make equiv``, ``make scan-shift``, ``make four-state`` and the bench's reset runs on the revision, and ``make reset_bypass_bad`` (the check stops on a netlist with an AND gate added on apb_rst_n).
+     - Sign-off's crossing check (10 of 10 items), ``make equiv``, ``make scan-shift``, ``make four-state`` and the bench's reset runs on the revision (layout runs 7 and 8 of release 1.5), and ``make reset_bypass_bad`` (the check stops on a netlist with an AND gate added on apb_rst_n).

@@ -417,7 +417,9 @@ the top will do the same. The router's timer leaves those arcs out. When a
 model is written, the loads of every gate with such arcs are therefore timed
 once more without the case settings and keep the slews found. On release
 1.4's layout of the memory clock gating revision this moved apb_pready's
-falling clock-to-output at ss from 10.7 ps optimistic to 0.4 ps pessimistic.
+falling clock-to-output at ss from 10.7 ps optimistic to 0.4 ps pessimistic,
+and on the revision's release 1.5 layout every figure is within the view
+check's tolerance at all three corners.
 
 Every arc through an SRAM rests on the SRAMs' typical-only view, derated by
 10% either way at every corner, and is an estimate.
@@ -850,12 +852,13 @@ Memory clock gating revision
 
 gansu_fec_lanes2_lp2 is the two-lane grade's memory clock gating revision
 (specification, section Memory clock gating revision): the ECO 1 sources with
-``eco/memory_gating.patch`` applied, built like the low-power grade with
-``GRADE=gansu_fec_lanes2_lp2`` into ``build/lanes2_lp2``. Nothing changes at
+``eco/memory_gating.patch`` and ``eco/reset_bypass.patch`` applied, built
+like the low-power grade with ``GRADE=gansu_fec_lanes2_lp2`` into
+``build/lanes2_lp2``. Nothing changes at
 the pins or the outline, so its LEF abstract replaces the low-power grade's
 at the top. The figures below come from the grade's whole sign-off run with
-``--record`` (layout run record Memory clock gating layout, run 6) and from
-its views' checks.
+``--record`` on layout run 8 of release 1.5 (run record Memory clock gating
+hand-off) and from its views' checks.
 
 .. list-table::
    :header-rows: 1
@@ -871,19 +874,19 @@ its views' checks.
      - unchanged (``make check-lef-pins`` against the two-lane LEF, and sign-off's frozen check on ports, pins, pin order and outline)
    * - power on the workload run
      - 109.6 mW
-     - 81.4 mW
+     - 82.4 mW
    * - core_clk load at the pin, ss, tt, ff
      - 18.7, 18.0, 17.4 fF
-     - 20.9, 19.4, 18.5 fF
+     - 13.6, 13.2, 12.9 fF (the trunk up the pin's gap is at single width)
    * - core_clk insertion delay of the models, ss
      - 3.30 to 3.73 ns
-     - 3.16 to 3.41 ns
+     - 3.22 to 3.44 ns
    * - core_clk insertion delay of the models, ff
      - 1.18 to 1.34 ns
-     - 1.14 to 1.28 ns
+     - 1.16 to 1.30 ns
    * - clock gates
      - 38 in the RTL and 156 inferred (474 with the copies)
-     - 47 in the RTL (nine of them memory gates) and 180 inferred (627 with the copies)
+     - 47 in the RTL (nine of them memory gates) and 180 inferred (564 with the copies)
    * - chains
      - seven of 2,271 or 2,272 and one of 254
      - seven of 2,272 or 2,273 and one of 254 (eight more flops, the banks' read flags)
@@ -904,9 +907,13 @@ For the top this means:
   needs known memory contents loads them after the last shift.
 - Each macro's port 1 clock is tied high and its port 1 select off. Nothing
   at the top connects to port 1.
-- The block's power falls by 28.2 mW against the low-power grade, which
+- The block's power falls by 27.2 mW against the low-power grade, which
   lowers its share of the top's supply current and IR drop (static drop
-  0.338% on each rail).
+  0.343% on VDD and 0.337% on VSS).
+- Each reset's scan bypass is a kit multiplexer. apb_pready follows the APB
+  reset synchronizer's output, so in shift mode it follows apb_rst_n through
+  that multiplexer (4.13 ns of slack at ss against the 18 ns output
+  budget).
 
 Estimates
 ---------

@@ -946,7 +946,9 @@ and 2 and apb_clk in the gap between banks 0 and 1. No row reaches into a
 gap, so each root buffer (clkbuf_16) stands at the gap's mouth, about 446 um
 above the pin, and the wire up the gap is the first part of the trunk. The
 trunk (that wire and the nets of the tree's top three levels) is routed at
-twice the width and twice the spacing on met3 and met4.
+twice the width and twice the spacing on met3 and met4. The memory clock
+gating revision routes its trunk, one level deeper, at single width and
+twice the spacing (section Memory clock gating revision).
 
 core_clk has 10,707 sinks, the nine SRAM clock pins among them, spread over
 the whole L. Seen from its root at (1,071, 446) um, the farthest sinks are in
@@ -1545,15 +1547,27 @@ extracted wires: each pass walks the tree from the port, and sizes a clock
 cell one step or puts a clock buffer in front of it where its sinks lie on
 one side of a 230 ps window, keeping a step only where its sinks land in the
 window within the 0.2 ns slew aim. A slow leaf-level net whose driver is
-already the largest clock cell is split between that cell and a copy. In the
-ECO stage the window ends at the latest sink, so early branches are slowed
-towards the late ones. After the global route, cells are made smaller where
-setup at ss keeps 0.6 ns, the clock gates excepted.
+already the largest clock cell is split between that cell and a copy, unless
+a clock gate drives the net above it, since the gate is far weaker than the
+copy's input. In the ECO stage the window ends at the latest sink, so early
+branches are slowed towards the late ones, and the clock sinks stay where
+the tree was built for them. After the global route, cells are made smaller
+where setup at ss keeps 0.6 ns, the clock gates excepted.
+
+The trim balances on the placement's wire estimate, so the trunk must route
+as the estimate expects. At twice the width, the trunk's nets (400 to 1,400
+um, driven by clkbuf_16 and clkinv_16) routed 73 to 102 ps slower than their
+estimate down to level 3 at ss, because the wide wire adds more capacitance
+than it saves in resistance. The revision's trunk therefore keeps single
+width with the spacing doubled, and runs down to level 3, found from the
+port since the builder names some of those nets leaves. Its inputs at level
+3 then route 16 to 32 ps faster than estimated, and the trim holds after
+routing.
 
 Results
 ~~~~~~~
 
-.. list-table:: Sign-off of gansu_fec_lanes2_lp2 with --record (layout run record Memory clock gating layout, run 6)
+.. list-table:: Sign-off of gansu_fec_lanes2_lp2 with --record (run record Memory clock gating hand-off, layout run 8)
    :header-rows: 1
 
    * - figure
@@ -1561,28 +1575,27 @@ Results
      - gansu_fec_lanes2_lp2
    * - power on the workload run (goal 90 mW)
      - 109.61 mW
-     - 81.42 mW
+     - 82.43 mW
    * - the SRAMs' clk0 and clk1 pins
      - 13.78 and 13.78 mW
      - 1.57 and 0 mW
    * - bank port and read registers
      - 2.32 mW
-     - 0.34 mW
+     - 0.33 mW
    * - setup at ss in func (0.5 ns asked), hold at ff
      - +1.052, +0.096 ns
-     - +1.353, +0.101 ns
+     - +1.432, +0.044 ns
    * - core_clk skew at ss after routing, clock tree report (bound 250 ps)
      - 446 ps
-     - 264 ps
+     - 231 ps
    * - core_clk skew at tt and ff
      - 229 and 165 ps
-     - 179 and 143 ps
-   * - tree cells and clock gates (with copies)
+     - 172 and 150 ps
+   * - tree buffers and inverters, and clock gates (with copies)
      - 1,235 and 474
-     - 1,148 and 627
+     - 1,948 and 564
 
-The power goal is met with 8.6 mW to spare, close to the 83 mW expected. The
-skew bound is missed by 14 ps: the latest sinks hang off a trunk net that
-routes slower than its estimate, behind gates already at their largest size,
-and the earliest are leaves that a clock buffer would overshoot. On release
-1.3's placement the same trim reached 226 ps.
+The power goal is met with 7.6 mW to spare, close to the 83 mW expected,
+and the skew bound with 19 ps. Release 1.4's layout (81.42 mW) missed the
+bound at 264 ps, because its double-width trunk routed slower than the
+estimate that the trim had balanced on.

@@ -42,11 +42,11 @@ in its wrapper (specification, section Memory clock gating revision).
      - Low-power layout
    * - gansu_fec_lanes2_lp2
      - memory clock gating revision, a layout of its own on the same outline and pins; the two-lane hand-off
-     - the ECO 1 copies with ``eco/memory_gating.patch`` and then ``eco/reset_bypass.patch`` applied, in ``build/lanes2_lp2/src``; the second patch came after release 1.4
-     - Memory clock gating layout
+     - the ECO 1 copies with ``eco/memory_gating.patch`` and then ``eco/reset_bypass.patch`` applied, in ``build/lanes2_lp2/src``; the second patch came with release 1.5
+     - Memory clock gating layout; Memory clock gating hand-off
 
 The two-lane hand-off is the memory clock gating revision. On the workload
-run it takes 81.4 mW, against the low-power layout's 109.6 mW and the
+run it takes 82.4 mW, against the low-power layout's 109.6 mW and the
 two-lane ECO 1 layout's 120.4 mW. It keeps the same ports, outline, pins,
 LEF pin shapes and grid, so it replaces gansu_fec_lanes2_lp at the top
 (integration notes, section Memory clock gating revision). Its timing views,
@@ -66,10 +66,11 @@ layout run 1 (commit 2734084), and the ECO layouts on the rebuild of commit
 390a578 (run record ECO 1 on both grades), whose 99 figures the release 1.2
 run of commit 9a03a45 repeated exactly. The low-power layout was recorded by
 its layout run 8 (run record Low-power layout) and the memory clock gating
-revision by memory gating layout run 6 (run record Memory clock gating
-layout), each with the project's clock tree report on the same layout. The
-release 1.4 run of commit e892ec1 repeated the 18 figures that
-``runs/signoff.csv`` keeps for every configuration, to the digits kept there.
+revision by memory gating layout run 8 of release 1.5 (run record Memory
+clock gating hand-off), each with the project's clock tree report on the
+same layout. Each release run repeats the 18 figures that
+``runs/signoff.csv`` keeps for every configuration, to the digits kept there
+(release records).
 A cell that quotes another run names it. Figures that involve the SRAMs rest
 on their typical-only timing views and the limits' 4 mW a macro, and are
 estimates.
@@ -92,7 +93,7 @@ estimates.
      - ECO 1 on layout run 8, commit 390a578, release 1.2
      - ECO 1 on two-lane layout run 1, commit 390a578, release 1.2
      - low-power layout run 8, release 1.3
-     - memory gating layout run 6, release 1.4
+     - memory gating layout run 8, release 1.5
    * - core_clk, setup at ss_100C_1v60, func
      - 12.5 ns, 0.4 ns uncertainty, 5% OCV
      - +1.769 ns
@@ -100,7 +101,7 @@ estimates.
      - +1.769 ns
      - +1.322 ns
      - +1.052 ns (0.5 ns asked)
-     - +1.353 ns (0.5 ns asked)
+     - +1.432 ns (0.5 ns asked)
    * - scan shift (both clocks 50 ns), setup at ss
      - 50 ns
      - +3.787 ns
@@ -108,7 +109,7 @@ estimates.
      - +3.786 ns
      - +4.560 ns
      - +4.517 ns
-     - +4.871 ns
+     - +4.130 ns
    * - hold, fast corner ff_n40C_1v95, both modes
      - 0.05 ns uncertainty
      - +0.107 ns
@@ -116,7 +117,7 @@ estimates.
      - +0.107 ns
      - +0.097 ns
      - +0.096 ns
-     - +0.101 ns
+     - +0.044 ns
    * - apb_clk
      - 40 ns, 1.0 ns uncertainty
      - met (in the slacks above)
@@ -140,7 +141,7 @@ estimates.
      - u_regs.irq_q through 5 buffers (``make check-irq-driver``)
      - likewise
      - u_regs.irq_q through 3 buffers (``make check-irq-driver``)
-     - u_regs.irq_q through 7 buffers (``make check-irq-driver``)
+     - u_regs.irq_q through 4 buffers (``make check-irq-driver``)
    * - ECO: start cells moved, cells added and removed
      - 0; the change and its repair only
      - not applicable
@@ -188,7 +189,7 @@ estimates.
      - 43,904 from the patched RTL; the layout is release 1.1's with 4 cells added and 3 removed
      - 63,511 from the patched RTL; likewise
      - 62,568 from the patched RTL, 156 clock gates inferred
-     - 62,525 from the patched RTL, 180 clock gates inferred
+     - 62,685 from the patched RTL, 180 clock gates inferred
    * - cell area without fill, taps and macros
      -
      - 622,663 um2
@@ -196,7 +197,7 @@ estimates.
      - 622,703 um2
      - 892,407 um2
      - 876,912 um2
-     - 887,923 um2
+     - 887,115 um2
    * - utilization after macros and halos
      - 45% at the start
      - 45.3% synthesized, 54.4% placed
@@ -228,7 +229,7 @@ estimates.
      - 2,768.52 mm
      - 3,601.22 mm
      - 3,564.56 mm
-     - 3,939.88 mm
+     - 3,640.4 mm
    * - timed and excepted endpoints
      -
      - 65,034 and 12,191
@@ -236,7 +237,7 @@ estimates.
      - 65,041 and 12,196
      - 92,133 and 13,124
      - 93,353 and 12,678
-     - 93,873 and 12,698
+     - 93,679 and 12,690
    * - exceptions, their max delays, period
      -
      - 16, 77.5 ns, 12.5 ns
@@ -252,7 +253,7 @@ estimates.
      - 3.61 to 3.88 ns, 1.32 to 1.43 ns (release 1.1's tree, which the ECO does not touch)
      - 3.53 to 3.87 ns, 1.30 to 1.44 ns (likewise)
      - 3.59 to 4.04 ns, 1.29 to 1.45 ns (its own tree)
-     - 3.46 to 3.72 ns, 1.25 to 1.39 ns (its own tree)
+     - 3.48 to 3.71 ns, 1.25 to 1.40 ns (its own tree)
    * - core_clk skew at ss after routing (clock tree report)
      - 250 ps
      - 262 ps
@@ -260,7 +261,7 @@ estimates.
      - 262 ps (release 1.1's tree)
      - 337 ps (likewise)
      - 446 ps, missed (listed in ``tb/pending``)
-     - 264 ps, missed (listed in ``tb/pending``)
+     - 231 ps
    * - clock tree cells
      - the kit's clock buffers and inverters
      - 890, none general-purpose
@@ -268,7 +269,7 @@ estimates.
      - 890, none general-purpose; the new flip-flop hangs on an apb_clk leaf
      - 1,106, none general-purpose; likewise
      - 1,235 buffers and inverters and 474 clock gates (156 inferred and 38 of the RTL, with the tree's copies), none general-purpose
-     - 1,148 buffers and inverters and 627 clock gates (180 inferred and 47 of the RTL, nine of them memory gates, with the tree's copies), none general-purpose
+     - 1,948 buffers and inverters and 564 clock gates (180 inferred and 47 of the RTL, nine of them memory gates, with the tree's copies), none general-purpose
    * - static IR drop, each rail
      - 3% (0.5% claimed by the block)
      - 0.280% (5.04 mV)
@@ -276,7 +277,7 @@ estimates.
      - 0.280% (5.04 mV)
      - 0.351% (6.32 mV)
      - 0.348% (6.26 mV)
-     - 0.338% (6.09 mV)
+     - 0.343% (6.18 mV)
    * - power, workload run
      - 110 mW for the low-power grade, 90 mW for the memory clock gating revision, none for the others
      - 102.2 mW, 63.7 mW of it the SRAMs
@@ -284,7 +285,7 @@ estimates.
      - 102.2 mW, 63.7 mW of it the SRAMs
      - 120.4 mW, 63.7 mW of it the SRAMs
      - 109.6 mW, 63.7 mW of it the SRAMs
-     - 81.4 mW (goal 90 mW), 37.7 mW of it the SRAMs
+     - 82.4 mW (goal 90 mW), 37.7 mW of it the SRAMs
    * - routing layers
      - signals met1 to met4, grid met4 and met5
      - routing check passes
@@ -308,7 +309,7 @@ estimates.
      - 128 ps
      - 134 ps
      - 136 ps
-     - 135 ps
+     - 136 ps
    * - coverage, lines and branches
      - 90%
      - 100% and 99.65%
@@ -316,7 +317,7 @@ estimates.
      - 100% and 99.65%
      - 100% and 99.88%
      - 100% and 99.88%
-     - 100% and 99.88%
+     - 100% and 100%
    * - mutants caught, all and control
      - 85% and 70%
      - 90% and 80%
@@ -441,17 +442,19 @@ The targets below serve particular configurations. Each takes ``GRADE``.
      - the memory gate part of the placed-design check on a layout without memory gates
 
 On gansu_fec_lanes2_lp2 the project's checks cover scan shift and the scan
-capture through an inferred, an RTL and a memory gate, four-state
+capture through an inferred, an RTL, a bank's and the flag macro's gate, four-state
 simulation, clock slew, the floorplan and placed-design gates with the
 memory gates' distances and port 1's tie, the memory paths, the memory gate
 checks in every listed run with their failing copies, the bench-side tile
 checks and the long runs, the feed points, the reset noise check, the
-two-step equivalence proof, the irq_done driver and the clock tree report.
+two-step equivalence proof, the irq_done driver, the clock tree report with
+the 250 ps skew bound, and the floorplan stage's reset bypass check with its
+failing netlist (``make reset_bypass_bad``).
 
 Open items
 ----------
 
-These are the open items and estimates of release 1.4. ``tb/pending`` lists
+These are the open items and estimates of release 1.5. ``tb/pending`` lists
 the known misses, each with its reason.
 
 All configurations
@@ -461,8 +464,11 @@ All configurations
   track each: 58 on gansu_fec, 23 on gansu_fec_lanes2 and 10 on
   gansu_fec_lanes2_lp. They lie in the tile channel, where the met4 straps'
   via stacks thin the horizontal tracks, and there is no real shortage of
-  tracks. On gansu_fec_lanes2_lp2 there are 154 edges over by 183 tracks,
-  in and above the gap between banks 1 and 2. Detailed routing reaches no
+  tracks. On gansu_fec_lanes2_lp2 there are 23 edges over by 24 tracks
+  after repair, in the channel, where release 1.4's layout had 154 over by
+  183 tracks in and above the gap between banks 1 and 2, because global
+  placement had put the tile's shared logic over that gap (run record
+  Memory clock gating hand-off). Detailed routing reaches no
   marker on any of them. At two lanes three well-founded changes (four banks
   in the north row, the routability aim, the row under the notch) took the
   overflow from 560 tracks to between 9 and 23. On the low-power layout a
@@ -512,16 +518,21 @@ gansu_fec_lanes2_lp
 gansu_fec_lanes2_lp2
 ~~~~~~~~~~~~~~~~~~~~
 
-- The revision trims its clock tree at the slow corner and misses the
-  250 ps skew bound by 14 ps (264 ps, and 136 ps on port paths) after three
-  attempts. The same trim gave 226 ps on release 1.3's placement.
-- One figure of its ss timing view, apb_pready's clock-to-output, is 10.7 ps
-  optimistic against the 10 ps that ``make check-views`` allows.
-- It meets its 90 mW goal with 81.4 mW. The saving on the SRAMs' clock pins
+- Hold at ff keeps 44 ps (101 ps in release 1.4), since the ECO stage ended
+  clean after its clock trim and ran no repair round.
+- No placement setting holds the tile's shared logic west of the gap between
+  banks 1 and 2 on every netlist, so a later netlist can bring back release
+  1.4's overflow.
+- It meets its 90 mW goal with 82.4 mW. The saving on the SRAMs' clock pins
   rests on the kit's typical Liberty, which charges an edge whether or not
   the macro is selected, so much of it is a saving in the model
   (specification, section Memory clock gating revision).
 - The scan capture simulation covers one gate of each kind (an inferred
-  gate, an RTL gate and bank 0's memory gate), and sign-off's mutant check
-  drew no mutant of a memory gate's enable. The memory gate checks catch a
-  gate held open on a broken copy.
+  gate, an RTL gate, bank 0's memory gate and the flag macro's gate), and
+  sign-off's mutant check drew no mutant of a memory gate's enable. The
+  memory gate checks catch a gate held open on a broken copy. Its check of
+  bank 0's word fails at seeds 3 and 5, which ``make scan-capture`` does not
+  use, because the load of round 3 leaves unknown bits in the word read back.
+- The timing views hold the slews behind case analysis at the model
+  writer's own sampled point, and constants from tie cells are not freed by
+  lifting case analysis (run record Memory clock gating hand-off).

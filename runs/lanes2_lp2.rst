@@ -204,8 +204,8 @@ take past the slew aim. Splitting the trunk's nets in the tree stage against
 a limit scaled for the estimate's error is the next thing to try.
 ``check-clock-skew`` is listed in ``tb/pending`` for this grade.
 
-The global router's first pass on the revision's placement leaves 154 gcell
-edges over the adjusted capacity by 183 tracks, all with free tracks,
+The global router's first pass on the revision's placement leaves 152 gcell
+edges over the adjusted capacity by 183 tracks (154 after repair), all with free tracks,
 against 14 edges on run 1's placement (port 1's clock tied low) and 10 on
 release 1.3's. Most lie in and above the gap between banks 1 and 2, where
 the trunk goes up to the root. Detailed routing ended with no marker in
@@ -365,3 +365,6 @@ What failed or went unchecked
 - Sign-off's mutant check drew no mutant of a memory gate's enable. A gate
   held open is caught by the memory gate checks on a broken copy (``make
   memory-gate-checks-bad``), which sign-off's bench cannot bind.
+
+Release 1.5 takes up the skew bound, the overflow and the timing view on a
+new netlist (run record Memory clock gating hand-off).

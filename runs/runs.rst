@@ -290,6 +290,30 @@ run's own record gives its details.
      - 154
      - 0
      - 887,923
+   * - synthesis, memory clock gating revision with the reset bypasses as kit cells
+     - synthesis with inferred clock gates (180, and 47 in the RTL)
+     - -0.68 (synthesis's own estimate, latest path apb_rst_n to apb_pready)
+     - not recorded
+     - not timed
+     - n/a
+     - n/a
+     - 62,685 cells
+   * - memory gating layout run 7 (the new netlist, release 1.4's method)
+     - GDS, clock tree report (246 ps), clock slew check failed (0.969 ns at a syndrome gate)
+     - +2.10 (ECO stage's report)
+     - 0
+     - +0.12
+     - 14
+     - 0 (router)
+     - not recorded
+   * - memory gating layout run 8 (trunk at single width and double spacing to level 3)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS (82.43 mW); 231 ps
+     - 1.432 (shift 4.130)
+     - 0
+     - 0.044
+     - 24
+     - 0
+     - 887,115
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -307,7 +331,8 @@ sign-off run records, and the ECO runs in the run record ECO 1 on both
 grades, where "none (incremental)" means that the ECO stage's global route
 of the touched nets added no congestion marker to the frozen layout's. The
 low-power grade's runs are in the run record Low-power layout, and the
-memory clock gating revision's in the run record Memory clock gating layout,
+memory clock gating revision's in the run records Memory clock gating layout
+(runs 1 to 6) and Memory clock gating hand-off (runs 7 and 8),
 where the skew in a row is core_clk's at ss by the project's clock tree
 report; a row that stopped before sign-off gives its stage's own report,
 which a later row names.
