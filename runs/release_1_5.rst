@@ -81,4 +81,8 @@ CI
 
 ``.ci/run`` on a clean clone of commit abf1930 with an empty HOME and a bare
 PATH, beside the first 19 minutes of the release run: 26 passed, 0 failed,
-1,111 s.
+1,111 s. On commit c7c428f, the release's documents added, with the machine
+otherwise idle: 26 passed, 0 failed, 1,228 s, which is 28 s over CI's
+20-minute aim. Each step took about as long as in the first run or a few
+seconds longer (the one-lane bench 305 s against 290 s), and no step was
+added, so the difference is the machine's from run to run.
