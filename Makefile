@@ -27,6 +27,7 @@ STAMP_DIR := build/stamps
 SYNTH_STAMP_DIR := $(if $(ECO)$(LOW_POWER),$(GRADE_DIR)/stamps,$(STAMP_DIR))
 include eco/eco1.mk
 include eco/memory_gating.mk
+include eco/eco2.mk
 EQUIV_DIR := $(GRADE_DIR)/equiv
 FUNC_SDC := constraints/func.sdc
 
@@ -266,7 +267,8 @@ check-placed-bad: $(MEMORY_GATING_BAD_DB)
 # ECO 1: irq_done comes from a flip-flop through buffers only, which the frozen layout's
 # netlist must fail
 .PHONY: check-irq-driver
-IRQ_REFERENCE_LAYOUT_DIR := $(or $(FROZEN_LAYOUT_DIR),build/lanes2/layout)
+# The reference is release 1.1's layout of the grade's lane count.
+IRQ_REFERENCE_LAYOUT_DIR := $(if $(filter 1,$(LANES)),build/layout,build/lanes2/layout)
 check-irq-driver: $(LAYOUT_DIR)/10_final.v scripts/check_irq_driver.py
 	@test -n "$(ECO)$(LOW_POWER)" || { echo "check-irq-driver: $(GRADE) is built from the frozen RTL"; exit 1; }
 	@mkdir -p $(GRADE_DIR)/checks
@@ -520,23 +522,25 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 	done; done; exit $$status
 
 # Everything from the memory release to GDS and views, then the whole sign-off and our own checks,
-# for both grades, both ECO 1 layouts and the two low-power grades. The project's own checks
-# beside the sign-off run: clock slew, scan shift, unknown outputs, floorplan and scan targets
-# (with utilization after macros and halos), placed-design gate, hand-off views, the feed points,
-# the reset nets' noise, the bench-side tile checks and the long runs, for each grade, and the
-# lane range once. An ECO grade also proves its netlist equal to the patched RTL (in two steps)
-# and checks irq_done's driver; a low-power grade proves its netlist likewise, reports its clock
-# trees and simulates a scan capture through its clock gates, and the memory clock gating
-# revision adds its memory gate and path checks. Grades are built, signed off and checked two at
-# a time, each sign-off run on half the machine. The low-power grades, which read the two-lane
-# grade's layout and views, are built with the ECO grades and signed off while the project's own
-# checks run.
+# for the six configurations. The project's own checks beside the sign-off run: clock slew and
+# the clock tree report with its skew bound, scan shift, unknown outputs, floorplan and scan
+# targets (with utilization after macros and halos), placed-design gate, hand-off views, the feed
+# points, the reset nets' noise, the bench-side tile checks and the long runs, for each
+# configuration, and the lane range once. An ECO configuration also proves its netlist equal to
+# the patched RTL (in two steps) and checks irq_done's driver and its ECO stage's failing runs;
+# the memory clock gating revision and its ECO proves its netlist likewise, simulates a scan
+# capture through its clock gates and adds its memory gate and path checks. Configurations are
+# built in pairs, each pair on the one before (the frozen grades, then ECO 1 and the
+# memory clock gating revision, then the two ECO 2 hand-offs), signed off two at a time on half
+# the machine each, the last pair while the project's own checks run.
 GRADES := gansu_fec gansu_fec_lanes2
-ECO_GRADES := gansu_fec_eco1 gansu_fec_lanes2_eco1
-LP_GRADES := gansu_fec_lanes2_lp gansu_fec_lanes2_lp2
-OWN_SIGNOFF_CHECKS = check-clock-slew scan-shift four-state check_floorplan check-placed check-views \
-	check-power-sources reset_noise bench-tile bench-long $(if $(ECO),equiv-final check-irq-driver eco1_leaf_bad) \
-	$(if $(LOW_POWER),equiv-final check-irq-driver clock-tree-report check-clock-skew scan-capture scan-capture-bad) \
+START_GRADES := gansu_fec_eco1 gansu_fec_lanes2_lp2
+HANDOFF_GRADES := gansu_fec_eco2 gansu_fec_lanes2_lp2_eco2
+ALL_GRADES := $(GRADES) $(START_GRADES) $(HANDOFF_GRADES)
+OWN_SIGNOFF_CHECKS = check-clock-slew clock-tree-report check-clock-skew scan-shift four-state check_floorplan \
+	check-placed check-views check-power-sources reset_noise bench-tile bench-long \
+	$(if $(ECO)$(LOW_POWER),equiv-final check-irq-driver) $(if $(filter eco1,$(ECO)),eco1_leaf_bad) \
+	$(if $(filter eco2%,$(ECO)),eco2_bad) $(if $(LOW_POWER),scan-capture scan-capture-bad) \
 	$(if $(MEMORY_GATING),check-placed-bad check-memory-paths bench-memory-gates memory-gate-checks-bad)
 SIGNOFF_THREADS ?= 7
 
@@ -545,32 +549,33 @@ SIGNOFF_THREADS ?= 7
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory kit macro-views || status=1; \
-	for grade in $(GRADES) $(ECO_GRADES) $(LP_GRADES); do \
+	for grade in $(ALL_GRADES); do \
 		$(MAKE) --no-print-directory synth eco-sources GRADE=$$grade || status=1; \
 	done; \
-	for group in "$(GRADES)" "$(ECO_GRADES) $(LP_GRADES)"; do \
+	for group in "$(GRADES)" "$(START_GRADES)" "$(HANDOFF_GRADES)"; do \
 		pids=; \
 		for grade in $$group; do $(MAKE) --no-print-directory signoff-build GRADE=$$grade & pids="$$pids $$!"; done; \
 		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pair in "$(GRADES)" "$(ECO_GRADES)"; do \
-		for grade in $$pair; do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
-		wait; \
-	done; \
-	for grade in $(LP_GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade > build/signoff_run_$$grade.log 2>&1 & done; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
+	wait; \
+	for grade in gansu_fec_eco1 gansu_fec_eco2; do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
+	wait; \
+	for grade in gansu_fec_lanes2_lp2 gansu_fec_lanes2_lp2_eco2; do \
+		$(MAKE) --no-print-directory signoff-run GRADE=$$grade > build/signoff_run_$$grade.log 2>&1 & done; \
 	lp_runs=$$!; \
-	for pair in "$(GRADES)" "$(ECO_GRADES)" "$(LP_GRADES)"; do \
+	for pair in "$(GRADES)" "$(START_GRADES)" "$(HANDOFF_GRADES)"; do \
 		pids=; \
 		for grade in $$pair; do \
 			$(MAKE) --no-print-directory signoff-own GRADE=$$grade > build/signoff_own_$$grade.log 2>&1 & pids="$$pids $$!"; \
 		done; \
 		for pid in $$pids; do wait $$pid; done; \
 	done; \
-	wait $$lp_runs; \
-	for grade in $(LP_GRADES); do cat build/signoff_run_$$grade.log; done; \
-	for grade in $(GRADES) $(ECO_GRADES) $(LP_GRADES); do grep '^signoff: ' build/signoff_own_$$grade.log || true; done; \
+	wait; \
+	for grade in gansu_fec_lanes2_lp2 gansu_fec_lanes2_lp2_eco2; do cat build/signoff_run_$$grade.log; done; \
+	for grade in $(ALL_GRADES); do grep '^signoff: ' build/signoff_own_$$grade.log || true; done; \
 	$(MAKE) --no-print-directory lanes || { echo "signoff: lanes failed"; status=1; }; \
-	for grade in $(GRADES) $(ECO_GRADES) $(LP_GRADES); do \
+	for grade in $(ALL_GRADES); do \
 		dir=$$($(MAKE) --no-print-directory -s print-grade-dir GRADE=$$grade); \
 		if [ -e $$dir/signoff/full.failed ]; then echo "signoff: $$grade: the sign-off run did not pass"; status=1; fi; \
 		if [ -e $$dir/signoff/own.failed ]; then echo "signoff: $$grade: a project check failed"; status=1; fi; \

@@ -1,6 +1,6 @@
 # ECO 1: the frozen RTL and testbench with eco/*.patch applied, in copies under build/eco1/src.
-# Both ECO grades and the low-power grade read these copies (designs/gansu_fec*_eco1.json,
-# designs/gansu_fec_lanes2_lp.json).
+# gansu_fec_eco1 reads these copies (designs/gansu_fec_eco1.json), and the later patches start
+# from them.
 
 ECO1_SOURCE_DIR := build/eco1/src
 ECO1_FROZEN_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -23,20 +23,6 @@ DESIGN_JSON              := designs/gansu_fec_eco1.json
 POWER_SOURCES            := signoff/power_sources.toml
 FROZEN_LAYOUT_DIR        := build/layout
 FROZEN_VIEWS_DIR         := build/views
-else ifeq ($(GRADE),gansu_fec_lanes2_eco1)
-LANES                    := 2
-GRADE_DIR                := build/lanes2/eco1
-DESIGN_JSON              := designs/gansu_fec_lanes2_eco1.json
-POWER_SOURCES            := signoff/power_sources_lanes2.toml
-FROZEN_LAYOUT_DIR        := build/lanes2/layout
-FROZEN_VIEWS_DIR         := build/lanes2/views
-else ifeq ($(GRADE),gansu_fec_lanes2_lp)
-LANES                    := 2
-GRADE_DIR                := build/lanes2_lp
-DESIGN_JSON              := designs/gansu_fec_lanes2_lp.json
-POWER_SOURCES            := signoff/power_sources_lanes2.toml
-LOW_POWER                := lp
-REFERENCE_VIEWS_DIR      := build/lanes2/views
 else ifeq ($(GRADE),gansu_fec_lanes2_lp2)
 LANES                    := 2
 GRADE_DIR                := build/lanes2_lp2
@@ -45,8 +31,27 @@ POWER_SOURCES            := signoff/power_sources_lanes2.toml
 LOW_POWER                := lp2
 MEMORY_GATING            := 1
 REFERENCE_VIEWS_DIR      := build/lanes2/views
+else ifeq ($(GRADE),gansu_fec_eco2)
+LANES                    := 1
+GRADE_DIR                := build/eco2
+DESIGN_JSON              := designs/gansu_fec_eco2.json
+POWER_SOURCES            := signoff/power_sources.toml
+FROZEN_LAYOUT_DIR        := build/eco1/layout
+FROZEN_VIEWS_DIR         := build/eco1/views
+ECO_KIND                 := eco2
+else ifeq ($(GRADE),gansu_fec_lanes2_lp2_eco2)
+LANES                    := 2
+GRADE_DIR                := build/lanes2_lp2_eco2
+DESIGN_JSON              := designs/gansu_fec_lanes2_lp2_eco2.json
+POWER_SOURCES            := signoff/power_sources_lanes2.toml
+LOW_POWER                := lp2
+MEMORY_GATING            := 1
+REFERENCE_VIEWS_DIR      := build/lanes2/views
+FROZEN_LAYOUT_DIR        := build/lanes2_lp2/layout
+FROZEN_VIEWS_DIR         := build/lanes2_lp2/views
+ECO_KIND                 := eco2_spares
 else
-$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1, gansu_fec_lanes2_eco1, gansu_fec_lanes2_lp or gansu_fec_lanes2_lp2, not $(GRADE))
+$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_eco1, gansu_fec_lanes2_lp2, gansu_fec_eco2 or gansu_fec_lanes2_lp2_eco2, not $(GRADE))
 endif
 SIGNOFF_CONFIG           := signoff/$(GRADE).toml
 
@@ -56,9 +61,11 @@ ifneq ($(LOW_POWER),)
 GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
 endif
 
-# ECO 1 grades: the patched RTL's synthesis, and the ECO stage on the frozen grade's
-# routed database
-ECO                      := $(if $(FROZEN_LAYOUT_DIR),eco1)
+# ECO grades: the patched RTL's synthesis, and the ECO stage on the start grade's routed
+# database (ECO 1 on release 1.1's one-lane layout, ECO 2 on ECO 1's and, with spare cells
+# and metal only, on the memory clock gating revision's)
+ECO_KIND                 ?= $(if $(FROZEN_LAYOUT_DIR),eco1)
+ECO                      := $(ECO_KIND)
 ifneq ($(ECO),)
 GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
 # The ECO's routed database stands in for the placed one in the equivalence proof and the

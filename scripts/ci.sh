@@ -66,20 +66,19 @@ step lanes2_check_placed make check-placed $two
 step lanes2_placed_equivalence make equiv-placed $two
 step lanes2_placed_early make early-placed $two
 
-# ECO 1 of both grades: sign-off's lock, design and bench checks on the patched copies
+# ECO 1 of the one-lane grade: sign-off's lock, design and bench checks on the patched copies
 step eco1_bench make bench GRADE=gansu_fec_eco1
-step lanes2_eco1_bench make bench GRADE=gansu_fec_lanes2_eco1
 
-# Low-power grade: sign-off's lock, design and bench checks, and its synthesis with inferred
-# clock gates, proved equal to the patched RTL and seen to fail with one gate held open
-lp=GRADE=gansu_fec_lanes2_lp
-step lanes2_lp_bench make bench $lp
-step lanes2_lp_synthesis_equivalence make equiv-gated $lp
-
-# Memory clock gating revision: the same on its patch over ECO 1's
+# Memory clock gating revision (the spare-cell base): the same on its patches over ECO 1's,
+# and its synthesis with inferred clock gates, proved equal to the patched RTL and seen to
+# fail with one gate held open
 lp2=GRADE=gansu_fec_lanes2_lp2
 step lanes2_lp2_bench make bench $lp2
 step lanes2_lp2_synthesis_equivalence make equiv-gated $lp2
+
+# ECO 2 on both hand-offs: sign-off's lock, design and bench checks on the patched copies
+step eco2_bench make bench GRADE=gansu_fec_eco2
+step lanes2_lp2_eco2_bench make bench GRADE=gansu_fec_lanes2_lp2_eco2
 
 echo
 cat "$summary"

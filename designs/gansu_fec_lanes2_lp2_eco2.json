@@ -1,23 +1,23 @@
 {
   "top": "gansu_fec",
   "files": [
-    "build/eco1/src/rtl/fec_gf_mul.v",
-    "build/eco1/src/rtl/fec_gf_inv.v",
-    "build/eco1/src/rtl/fec_clock_gate.v",
-    "build/eco1/src/rtl/fec_sync.v",
-    "build/eco1/src/rtl/fec_reset_sync.v",
-    "build/eco1/src/rtl/fec_sram_256x32.v",
-    "build/eco1/src/rtl/fec_sram_1024x8.v",
-    "build/eco1/src/rtl/fec_tile.v",
-    "build/eco1/src/rtl/fec_flags.v",
-    "build/eco1/src/rtl/fec_syndrome.v",
-    "build/eco1/src/rtl/fec_bm.v",
-    "build/eco1/src/rtl/fec_chien_forney.v",
-    "build/eco1/src/rtl/fec_lane.v",
-    "build/eco1/src/rtl/fec_mover.v",
-    "build/eco1/src/rtl/fec_frame_ctrl.v",
-    "build/eco1/src/rtl/fec_apb_regs.v",
-    "build/eco1/src/rtl/gansu_fec.v"
+    "build/lanes2_lp2_eco2/src/rtl/fec_gf_mul.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_gf_inv.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_clock_gate.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_sync.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_reset_sync.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_sram_256x32.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_sram_1024x8.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_tile.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_flags.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_syndrome.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_bm.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_chien_forney.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_lane.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_mover.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_frame_ctrl.v",
+    "build/lanes2_lp2_eco2/src/rtl/fec_apb_regs.v",
+    "build/lanes2_lp2_eco2/src/rtl/gansu_fec.v"
   ],
   "inc": [],
   "clocks": [
@@ -47,7 +47,7 @@
   "bench": {
     "top": "gansu_fec_tb",
     "files": [
-      "build/eco1/src/tb/gansu_fec_tb.sv"
+      "build/lanes2_lp2_eco2/src/tb/gansu_fec_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,0 +1,28 @@
+include = ["signoff/gansu_fec.limits.toml", "signoff/power_sources.toml", "signoff/gansu_fec_common.toml"]
+design = "designs/gansu_fec_eco2.json"
+
+[files]
+synth = "build/eco2/synth/lanes1/gansu_fec.v"
+def = "build/eco2/layout/10_final.def"
+gds = "build/eco2/layout/10_final.gds"
+
+# ECO 2 on ECO 1's routed layout, the one-lane hand-off of release 1.5 (specification,
+# section ECO 2)
+[frozen]
+start = "build/eco1/layout/10_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 2 adds the refusal logic beside its loads in the one-lane hand-off and moves no cell"
+
+# The ECO's own targets: no start cell moves or goes, and the cells added are the cone that
+# the change needs (specification, section ECO 2)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 16
