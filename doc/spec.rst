@@ -1481,11 +1481,29 @@ contents are therefore undefined after a scan load, as they were when the
 macros ran on the free clock. In capture the gates follow their selects like
 any other gate. The scan capture simulation loads, captures and unloads
 through one inferred gate, one RTL gate, bank 0's gate and the flag macro's
-gate. Each of the two macros is written in the first capture, sees no clock
-edge in the second and is read back in the third (``make scan-capture``).
-The flag gate's enable is decoded from the lanes' read requests and the
-write buffer rather than held in a select register, so the loads that write,
-close and read are found by a search of the netlist.
+gate, once at each of five seeds (``make scan-capture``). Each of the two
+macros is written in the first capture, sees no clock edge in the second and
+is read back in the third. The flag gate's enable is decoded from the lanes'
+read requests and the write buffer rather than held in a select register, so
+the loads that write, close and read are found by a search of the netlist.
+
+Bank 0's word must come through the two loads between its write and its read
+unchanged, and every bit read back is compared with the word written. The
+first shift edges of a load pass the captured state of the flops ahead of the
+port registers through them, so the bank's enable is held low in the first
+two captures, and the select then captures 1 while the other port registers
+keep their loaded values. Where those edges would otherwise show a write at
+the address, a bit of the loaded data word that passes through the select or
+an address register is chosen to block it. On later edges the testbench sets
+bits of its random fill for the same purpose.
+
+The flag macro is read twice more, in the fourth and fifth captures, with
+words that the testbench puts at the address before each read. Bit i of the
+n-th word is bit n of a code for position i, and the eight codes differ, so
+every pair of read data bits differs in at least one of the three words and
+a swap of two bits changes a word read back. With the words 0x99, 0xcc and
+0x78, for example, bits 0 and 4 are equal in the first two and differ only
+in the third.
 
 Reset bypass
 ~~~~~~~~~~~~

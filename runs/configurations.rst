@@ -530,9 +530,9 @@ gansu_fec_lanes2_lp2
 - The scan capture simulation covers one gate of each kind (an inferred
   gate, an RTL gate, bank 0's memory gate and the flag macro's gate), and
   sign-off's mutant check drew no mutant of a memory gate's enable. The
-  memory gate checks catch a gate held open on a broken copy. Its check of
-  bank 0's word fails at seeds 3 and 5, which ``make scan-capture`` does not
-  use, because the load of round 3 leaves unknown bits in the word read back.
+  memory gate checks catch a gate held open on a broken copy. The second and
+  third flag words are put into the macro by the testbench, so only the first
+  passes through the flag macro's write port.
 - The timing views hold the slews behind case analysis at the model
   writer's own sampled point, and constants from tie cells are not freed by
   lifting case analysis (run record Memory clock gating hand-off).

@@ -17,6 +17,11 @@ liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_
 # is tested with the patterns of the netlist it was made from.
 pattern_netlist=${PATTERN_NETLIST:-$netlist}
 gates=${SCAN_CAPTURE_GATES:-inferred rtl memory flag}
+bench=${SCAN_CAPTURE_BENCH:-scripts/scan_capture_sim.sv}
+if [ ! -s "$bench" ]; then
+    echo "scan capture: no bench $bench" >&2
+    exit 1
+fi
 
 mkdir -p "$work"
 rm -f "$work/scan_capture_cells.sv"
@@ -33,7 +38,8 @@ import sys
 
 netlist, report, liberty, output = sys.argv[1:5]
 kinds = sys.argv[5:]
-ROUNDS = 3
+# Rounds 4 and 5 read two more words out of the flag macro.
+ROUNDS = 5 if "flag" in kinds else 3
 
 
 def stop(message):
@@ -204,6 +210,17 @@ def cone(net):
     return sorted(support)
 
 
+# Liberty functions as compiled Python, since the searches evaluate them many times
+compiled = {}
+
+
+def evaluate(function, inputs):
+    if function not in compiled:
+        python = function.replace("!", " not ").replace("&", " and ").replace("|", " or ").replace("+", " or ")
+        compiled[function] = compile(python, function, "eval")
+    return int(eval(compiled[function], {}, inputs))
+
+
 def value(net, state, memo):
     if net in fixed:
         return fixed[net]
@@ -220,8 +237,7 @@ def value(net, state, memo):
             function = functions[cell][pin]
             inputs = {operand: bool(value(pins[operand], state, memo))
                       for operand in re.findall(r"\w+", function) if operand in pins}
-            python = function.replace("!", " not ").replace("&", " and ").replace("|", " or ").replace("+", " or ")
-            memo[net] = int(eval(python, {}, inputs))
+            memo[net] = evaluate(function, inputs)
     return memo[net]
 
 
@@ -232,24 +248,55 @@ def known(net, state, memo):
     if port(net):
         return 0
     if net not in memo:
+        if net not in driver:
+            memo[net] = None
+            return None
         name, pin = driver[net]
         if name is None:
             memo[net] = known(pin, state, memo)
         elif pin == "Q" and name in position:
             memo[net] = state.get(name)
+        elif pin not in functions[cells[name][0]] or any(
+                operand not in cells[name][1] and not operand.isdigit()
+                for operand in re.findall(r"\w+", functions[cells[name][0]][pin])):
+            # a macro output, or a flop off the chains
+            memo[net] = None
         else:
             cell, pins = cells[name]
             function = functions[cell][pin]
             operands = sorted(set(operand for operand in re.findall(r"\w+", function) if operand in pins))
             inputs = {operand: known(pins[operand], state, memo) for operand in operands}
             undecided = [operand for operand in operands if inputs[operand] is None]
-            python = function.replace("!", " not ").replace("&", " and ").replace("|", " or ").replace("+", " or ")
             results = set()
             for bits in itertools.product((False, True), repeat=len(undecided)):
                 inputs.update(zip(undecided, bits))
-                results.add(int(eval(python, {}, {operand: bool(bit) for operand, bit in inputs.items()})))
+                results.add(evaluate(function, {operand: bool(bit) for operand, bit in inputs.items()}))
             memo[net] = results.pop() if len(results) == 1 else None
     return memo[net]
+
+
+def captured(flop, state, memo):
+    """0 or 1 that one capture edge leaves in a chain flop where state decides it, else None."""
+    cell, pins = cells[flop]
+    for pin in ("RESET_B", "SET_B"):
+        if pin in pins and known(pins[pin], state, memo) != 1:
+            return None
+    clock, parity = through_buffers(pins["CLK"])
+    if (clock, parity) in (("core_clk", 0), ("apb_clk", 0)):
+        return known(pins["D"], state, memo)
+    if parity or not drives(clock, "GCLK"):
+        return None
+    gate_pins = cells[driver[clock][0]][1]
+    if through_buffers(gate_pins["CLK"]) != ("core_clk", 0) or through_buffers(gate_pins["SCE"]) != ("scan_en", 0):
+        return None
+    enable = known(gate_pins["GATE"], state, memo)
+    loaded = state.get(flop)
+    if enable == 0:
+        return loaded
+    data = known(pins["D"], state, memo)
+    if enable == 1:
+        return data
+    return loaded if loaded == data else None
 
 
 def justify(targets, state):
@@ -393,7 +440,69 @@ if "memory" in chosen:
             require(registers[("port_address", bit)], round, (where >> bit) & 1)
         for bit in range(32):
             require(registers[("port_data", bit)], round, (word >> bit) & 1)
-    memory = (name, macro, registers, address, idle_address, words[0])
+
+    # Hold the port registers in the captures of rounds 1 and 2
+    # Every shift edge is also a macro edge. The first edges of the next load pass the
+    # captured state of the flops ahead of the port registers through them, and a write at
+    # the address there would replace the word before round 3 reads it. With the bank's
+    # enable low the select captures 1 and the other port registers keep their loads.
+    hold = {cells[select][1]["D"]: 1}
+    for (register, bit), flop in registers.items():
+        clock = through_buffers(cells[flop][1]["CLK"])[0]
+        if register.startswith("port_") and register != "port_select_n" and drives(clock, "GCLK"):
+            hold[cells[driver[clock][0]][1]["GATE"]] = 0
+    for round in (0, 1):
+        state = {flop: values[round] for flop, values in loads.items() if values[round] is not None}
+        found = justify(hold, state)
+        if found is None:
+            stop(f"no load holds the port registers of {plain(wrapper)} in round {round + 1}")
+        for flop, bit in found.items():
+            require(flop, round, bit)
+
+    # A shift edge cannot write the address while the select shows 1, the write enable
+    # shows 1 or an address bit shows the other value. Before the nearest of these
+    # registers takes a shifted-in bit, they show captured values only, so each such edge
+    # of the loads of rounds 2 and 3 needs one known blocking value there. Where none is
+    # known, a data bit of the round before is chosen to block it. The bench keeps the
+    # later edges off the address with bits of its fill.
+    guards = [(select, 1), (registers[("port_write_n", 0)], 1)]
+    guards += [(registers[("port_address", bit)], 1 - ((address >> bit) & 1)) for bit in range(8)]
+    window = min(position[flop][1] for flop, block in guards)
+    at_position = {(chain, index): flop for flop, (chain, index, parity) in position.items()}
+    data_bits = {registers[("port_data", bit)]: bit for bit in range(32)}
+    pinned = {}
+    changed = [0, 0]
+    for round in (1, 2):
+        before = round - 1
+        for shifts in range(window + 1):
+            state = {flop: values[before] for flop, values in loads.items() if values[before] is not None}
+            memo = {}
+            blocking = None
+            free = None
+            for flop, block in guards:
+                chain, index, parity = position[flop]
+                source = at_position[(chain, index - shifts)]
+                need = block ^ parity ^ position[source][2]
+                if captured(source, state, memo) == need:
+                    blocking = (source, need)
+                    break
+                if free is None and source in data_bits and (before, source) not in pinned:
+                    free = (source, need)
+            blocking = blocking or free
+            if blocking is None:
+                stop(f"no data word keeps shift edge {shifts + 1} of round {round + 1} off address {address} "
+                     f"of {plain(macro)}")
+            source, need = blocking
+            if source in data_bits:
+                pinned[(before, source)] = need
+                changed[before] += loads[source][before] != need
+                loads[source][before] = need
+                words[before] = words[before] & ~(1 << data_bits[source]) | need << data_bits[source]
+    for round in (0, 1):
+        state = {flop: values[round] for flop, values in loads.items() if values[round] is not None}
+        if any(known(net, state, {}) != bit for net, bit in hold.items()):
+            stop(f"the chosen data words open the port registers of {plain(wrapper)} in round {round + 1}")
+    memory = (name, macro, registers, address, idle_address, words[0], guards, window, changed)
 
 
 def grouped(values):
@@ -439,16 +548,20 @@ if "flag" in kinds:
 
     generator = random.Random(2)
     address = generator.randrange(1 << len(address_bits))
-    word = generator.getrandbits(len(data_bits))
+    # Bit i of word n is bit n of code i. The eight codes differ, so any two bit positions
+    # hold different values in at least one of the three words, and a swap of two read
+    # data bits changes a word that is read back.
+    codes = generator.sample(range(8), 8)
+    words = [sum(((codes[bit] >> index) & 1) << bit for bit in range(8)) for index in range(3)]
     at_address = {net: (address >> bit) & 1 for bit, net in enumerate(address_bits)}
-    with_word = {net: (word >> bit) & 1 for bit, net in enumerate(data_bits)}
+    with_word = {net: (words[0] >> bit) & 1 for bit, net in enumerate(data_bits)}
     selected = {pins["GATE"]: 1, macro_pins["csb0"]: 0}
-    # round 1 writes, round 2 leaves the gate closed, round 3 reads the written address
+    # round 1 writes, round 2 leaves the gate closed, rounds 3 to 5 read the address
     targets = [
         ("write through", {**selected, macro_pins["web0"]: 0, **at_address, **with_word}),
         ("close", {pins["GATE"]: 0}),
-        ("read through", {**selected, macro_pins["web0"]: 1, **at_address}),
     ]
+    targets += [("read through", {**selected, macro_pins["web0"]: 1, **at_address})] * 3
     enable_support = cone(pins["GATE"])
     enable_loads = []
     for round, (action, target) in enumerate(targets):
@@ -459,8 +572,10 @@ if "flag" in kinds:
         for flop, bit in found.items():
             require(flop, round, bit)
         enable_loads.append({flop: found[flop] for flop in enable_support if flop in found})
-    flag = (name, macro, flag_registers, address, word, enable_support, enable_loads)
+    flag = (name, macro, flag_registers, address, words, enable_support, enable_loads)
 
+# Shift edges that the bench keeps off the bank word: the register's place and its blocking value
+guards = [(*position[flop], block) for flop, block in memory[6]] if memory else []
 # Registers that the bench loads and compares: 0 inferred, 1 RTL, 2 memory wrapper, 3 flag read data
 checked = []
 for index, kind in enumerate(("inferred", "rtl")):
@@ -497,6 +612,7 @@ top = "scan_capture_tb.dut."
 gate_names = [chosen[kind][0] if kind in chosen else None for kind in ("inferred", "rtl", "memory")]
 gate_names.append(flag[0] if flag else None)
 sets = sorted(loads.items(), key=lambda item: position[item[0]])
+rows = guards or [(0, 0, 0, 0)]
 lines = [
     f"// Cells picked from {netlist} for the scan capture bench",
 ]
@@ -509,6 +625,7 @@ lines += [
     f"    localparam int LENGTH [8] = {array(lengths)};",
     f"    localparam bit END_PARITY [8] = {array(end_parity)};",
     f"    localparam int SHIFTS = {max(lengths)};",
+    f"    localparam int ROUNDS = {ROUNDS};",
     "",
     f"    localparam bit GATE_PRESENT [4] = {array([int(name is not None) for name in gate_names])};",
     f"    localparam string GATE_NAME [4] = {strings([plain(name) if name else '' for name in gate_names])};",
@@ -517,7 +634,7 @@ lines += [
     f"    localparam int SET_CHAIN [SETS] = {array([position[flop][0] for flop, values in sets])};",
     f"    localparam int SET_POSITION [SETS] = {array([position[flop][1] for flop, values in sets])};",
     f"    localparam bit SET_PARITY [SETS] = {array([position[flop][2] for flop, values in sets])};",
-    "    localparam int SET_VALUE [SETS][3] = '{"
+    "    localparam int SET_VALUE [SETS][ROUNDS] = '{"
     + ", ".join(array(-1 if bit is None else bit for bit in values) for flop, values in sets) + "};",
     "",
     f"    localparam int REGISTERS = {len(checked)};",
@@ -531,10 +648,16 @@ lines += [
     f"    localparam int MEMORY_ADDRESS = {memory[3] if memory else 0};",
     f"    localparam int MEMORY_IDLE_ADDRESS = {memory[4] if memory else 0};",
     f"    localparam logic [31:0] MEMORY_WORD = 32'h{memory[5] if memory else 0:08x};",
+    f"    localparam int GUARDS = {len(guards)};",
+    f"    localparam int GUARD_CHAIN [{len(rows)}] = {array([row[0] for row in rows])};",
+    f"    localparam int GUARD_POSITION [{len(rows)}] = {array([row[1] for row in rows])};",
+    f"    localparam bit GUARD_PARITY [{len(rows)}] = {array([row[2] for row in rows])};",
+    f"    localparam bit GUARD_BLOCK [{len(rows)}] = {array([row[3] for row in rows])};",
     "",
     f"    localparam int FLAG_READ_DATA [8] = {array(flag_read_data)};",
     f"    localparam int FLAG_ADDRESS = {flag[3] if flag else 0};",
-    f"    localparam logic [7:0] FLAG_WORD = 8'h{flag[4] if flag else 0:02x};",
+    "    localparam logic [7:0] FLAG_WORDS [3] = '{"
+    + ", ".join(f"8'h{word:02x}" for word in (flag[4] if flag else [0] * 3)) + "};",
     "",
     "endpackage",
     "",
@@ -619,10 +742,15 @@ for kind, label in (("inferred", "inferred"), ("rtl", "RTL"), ("memory", "memory
         clocks = plain(memory[1]) if kind == "memory" else f"{len(members[name])} registers"
         print(f"scan capture: {label} gate {plain(name)} clocks {clocks}, "
               f"enable from {', '.join(plain(flop) for flop in support)}")
+if memory:
+    print(f"scan capture: memory gate {plain(memory[0])}: port registers held in the captures of rounds 1 "
+          f"and 2, {memory[8][0]} and {memory[8][1]} of their data bits set to keep the first {memory[7] + 1} "
+          f"shift edges of rounds 2 and 3 off address {memory[3]}")
 if flag:
     units = sorted(set(plain(flop).rsplit(".", 1)[0] for flop in flag[5]))
     print(f"scan capture: flag gate {plain(flag[0])} clocks {plain(flag[1])}, "
-          f"enable from {len(flag[5])} flops of {', '.join(units)}")
+          f"enable from {len(flag[5])} flops of {', '.join(units)}, "
+          f"words {', '.join(f'{word:02x}' for word in flag[4])}")
 print(f"scan capture: {len(sets)} loaded bits set, {len(checked)} registers checked")
 EOF
 cat "$work/cells.log"
@@ -635,7 +763,7 @@ fi
 log=$work/scan_capture.log
 $SCAN_CAPTURE_SIM "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
-    "$netlist" "$work/scan_capture_cells.sv" scripts/scan_capture_sim.sv "$@" > "$log" 2>&1 || status=$?
+    "$netlist" "$work/scan_capture_cells.sv" "$bench" "$@" > "$log" 2>&1 || status=$?
 grep '^scan capture' "$log" || true
 if [ "$status" -ne 0 ] || ! grep -q '^scan capture: PASS' "$log"; then
     echo "scan capture: FAIL, see $log" >&2

@@ -6,9 +6,8 @@ module scan_capture_tb;
 
     // Round 1 opens the inferred gate, closes the RTL gate and writes through the memory
     // and flag gates. Round 2 closes the inferred, memory and flag gates and opens the RTL
-    // gate. Round 3 reads both written addresses back over two capture edges.
-    localparam int ROUNDS = 3;
-    localparam int PULSES [ROUNDS] = '{1, 1, 2};
+    // gate. Round 3 reads both written addresses back over two capture edges. With the flag
+    // gate, rounds 4 and 5 read two more words out of the flag macro in the same way.
     localparam int HALF = 25;
 
     logic       core_clk = 1'b0;
@@ -67,11 +66,12 @@ module scan_capture_tb;
     logic [9:0] before_flag_address;
     logic [7:0] before_flag_data;
     logic [7:0] flag_before [1024];
-    logic [7:0] flag_read_word = 'x;
+    logic [7:0] flag_read_words [3] = '{default: 'x};
     bit   flag_overwritten = 1'b0;
     int   changed [2][2];
     int   held [2][2];
-    logic [31:0] read_word;
+    logic [31:0] read_word = 'x;
+    int   guard_bits [ROUNDS] = '{default: 0};
 
     function automatic void fail(input string message);
         errors++;
@@ -80,6 +80,10 @@ module scan_capture_tb;
 
     function automatic string state(input bit open);
         return open ? "open" : "closed";
+    endfunction
+
+    function automatic int pulses(input int round);
+        return round < 2 ? 1 : 2;
     endfunction
 
     // Rising edges of the gated clocks, counted over each load and each capture cycle
@@ -109,6 +113,52 @@ module scan_capture_tb;
 
     function automatic bit loaded_bit(input int round, input int chain, input int position, input bit parity);
         return pattern[round][chain][SHIFTS - 1 - position] ^ parity;
+    endfunction
+
+    // Keep the memory word through the loads of rounds 2 and 3
+    // The memory gate passes every shift edge, so the macro latches whatever the chains put
+    // through the bank's port registers. Once one of the guard registers (select, write
+    // enable and address) holds a shifted-in bit at an edge, one of them must show a value
+    // that blocks a write at MEMORY_ADDRESS: a bit of the fill already does, or a free one
+    // is set. Edges before that show only the captured state, which the plan blocks. Each
+    // bit relied on is kept, so that a later setting cannot undo an earlier edge.
+    function automatic void guard_memory_word(input int round);
+        bit kept [8][];
+        int chain;
+        int t;
+        int controlled;
+        bit blocked;
+
+        for (int n = 0; n < 8; n++) kept[n] = new[SHIFTS];
+        for (int k = 0; k < SETS; k++)
+            if (SET_VALUE[k][round] >= 0) kept[SET_CHAIN[k]][SHIFTS - 1 - SET_POSITION[k]] = 1'b1;
+
+        for (int shifts = 0; shifts < SHIFTS; shifts++) begin
+            controlled = 0;
+            blocked = 1'b0;
+            for (int g = 0; g < GUARDS && !blocked; g++) begin
+                if (GUARD_POSITION[g] >= shifts) continue;
+                controlled++;
+                chain = GUARD_CHAIN[g];
+                t = shifts - 1 - GUARD_POSITION[g];
+                if ((pattern[round][chain][t] ^ GUARD_PARITY[g]) == GUARD_BLOCK[g]) begin
+                    kept[chain][t] = 1'b1;
+                    blocked = 1'b1;
+                end
+            end
+            for (int g = 0; g < GUARDS && !blocked; g++) begin
+                chain = GUARD_CHAIN[g];
+                t = shifts - 1 - GUARD_POSITION[g];
+                if (GUARD_POSITION[g] >= shifts || kept[chain][t]) continue;
+                pattern[round][chain][t] = GUARD_BLOCK[g] ^ GUARD_PARITY[g];
+                kept[chain][t] = 1'b1;
+                blocked = 1'b1;
+                guard_bits[round]++;
+            end
+            if (controlled != 0 && !blocked)
+                fail($sformatf("round %0d: no free bit of the fill keeps shift edge %0d off address %0d of %s",
+                               round + 1, shifts + 1, MEMORY_ADDRESS, GATE_NAME[2]));
+        end
     endfunction
 
     // Every gate passes every shift edge.
@@ -170,9 +220,8 @@ module scan_capture_tb;
 
     // Memory gate: round 1 writes, round 2 leaves the gate closed, and round 3 reads the
     // written address, whose word reaches the read data register at the second edge. The
-    // gate passes every shift edge, so each load also writes the macro wherever the port
-    // registers happen to point. Round 3 therefore expects the word that the macro holds
-    // when the read is captured, which need not be the one written in round 1.
+    // word must still be the one written in round 1, since the loads in between are kept
+    // off its address.
     function automatic void check_memory(input int round, input int pulse, input logic [31:0] word_before,
                                          input logic [31:0] idle_before);
         logic [31:0] word;
@@ -193,26 +242,29 @@ module scan_capture_tb;
                 fail($sformatf("round 2: %0d clock edges at the macro with %s closed", macro_edges, GATE_NAME[2]));
             if (probes.macro_word(MEMORY_IDLE_ADDRESS) !== idle_before)
                 fail("round 2: the macro changed with its gate closed");
-        end else if (pulse == 0) begin
+        end else if (round == 2 && pulse == 0) begin
             if (macro_edges != 1)
                 fail($sformatf("round 3: %0d clock edges at the macro for a read through %s", macro_edges,
                                GATE_NAME[2]));
-            read_word = word_before;
-        end else begin
+            if (word_before !== MEMORY_WORD)
+                fail($sformatf("round 3: the macro holds %h at %0d before the read, %h was written in round 1",
+                               word_before, MEMORY_ADDRESS, MEMORY_WORD));
+        end else if (round == 2) begin
             for (int bit_index = 0; bit_index < 32; bit_index++) begin
                 i = READ_DATA[bit_index];
                 word[bit_index] = probes.register_q[i];
-                captured[i] = read_word[bit_index];
+                captured[i] = MEMORY_WORD[bit_index];
                 compared[i] = 1'b1;
             end
-            if ($isunknown(read_word) || word !== read_word)
-                fail($sformatf("round 3: the read data register holds %h, the macro's word at %0d was %h", word,
-                               MEMORY_ADDRESS, read_word));
+            read_word = word;
+            if (word !== MEMORY_WORD)
+                fail($sformatf("round 3: the read data register holds %h after a read of %h at %0d", word,
+                               MEMORY_WORD, MEMORY_ADDRESS));
         end
     endfunction
 
-    // Flag gate: round 1 writes, round 2 leaves the gate closed, and round 3 reads the
-    // written address into the flag read data register at the second edge.
+    // Flag gate: round 1 writes, round 2 leaves the gate closed, and rounds 3 to 5 read the
+    // written address into the flag read data register at the second edge, one word each.
     function automatic void check_flag(input int round, input int pulse);
         logic [7:0] word;
         int         changed_words = 0;
@@ -228,30 +280,31 @@ module scan_capture_tb;
         end
         if (round == 0) begin
             if (before_flag_select_n !== 1'b0 || before_flag_write_n !== 1'b0 ||
-                before_flag_address !== FLAG_ADDRESS[9:0] || before_flag_data !== FLAG_WORD)
+                before_flag_address !== FLAG_ADDRESS[9:0] || before_flag_data !== FLAG_WORDS[0])
                 fail($sformatf({"round 1: the flag macro saw csb0 %b, web0 %b, address %0d, data %h, ",
                                 "the load set a write of %h at %0d"}, before_flag_select_n, before_flag_write_n,
-                               before_flag_address, before_flag_data, FLAG_WORD, FLAG_ADDRESS));
+                               before_flag_address, before_flag_data, FLAG_WORDS[0], FLAG_ADDRESS));
             word = probes.flag_word(FLAG_ADDRESS);
-            if (word !== FLAG_WORD)
+            if (word !== FLAG_WORDS[0])
                 fail($sformatf("round 1: the flag macro holds %h at %0d after a captured write of %h", word,
-                               FLAG_ADDRESS, FLAG_WORD));
-        end else if (round == 2 && pulse == 0) begin
+                               FLAG_ADDRESS, FLAG_WORDS[0]));
+        end else if (round >= 2 && pulse == 0) begin
             if (before_flag_select_n !== 1'b0 || before_flag_write_n !== 1'b1 ||
                 before_flag_address !== FLAG_ADDRESS[9:0])
-                fail($sformatf("round 3: the flag macro saw csb0 %b, web0 %b, address %0d, the load set a read at %0d",
-                               before_flag_select_n, before_flag_write_n, before_flag_address, FLAG_ADDRESS));
-        end else if (round == 2) begin
+                fail($sformatf("round %0d: the flag macro saw csb0 %b, web0 %b, address %0d, the load set a read at %0d",
+                               round + 1, before_flag_select_n, before_flag_write_n, before_flag_address,
+                               FLAG_ADDRESS));
+        end else if (round >= 2) begin
             for (int bit_index = 0; bit_index < 8; bit_index++) begin
                 i = FLAG_READ_DATA[bit_index];
                 word[bit_index] = probes.register_q[i];
-                captured[i] = FLAG_WORD[bit_index];
+                captured[i] = FLAG_WORDS[round - 2][bit_index];
                 compared[i] = 1'b1;
             end
-            flag_read_word = word;
-            if (word !== FLAG_WORD)
-                fail($sformatf("round 3: the flag read data register holds %h after a read of %h at %0d", word,
-                               FLAG_WORD, FLAG_ADDRESS));
+            flag_read_words[round - 2] = word;
+            if (word !== FLAG_WORDS[round - 2])
+                fail($sformatf("round %0d: the flag read data register holds %h after a read of %h at %0d", round + 1,
+                               word, FLAG_WORDS[round - 2], FLAG_ADDRESS));
         end
 
         // Only a write may change the flag macro, and only at its own address.
@@ -278,12 +331,14 @@ module scan_capture_tb;
             // Every shift edge also writes the flag macro wherever the chains point its port,
             // and a load can leave unknown bits there. The bench therefore clears the word
             // before the write, so that only the capture edge can set it, and puts the written
-            // word back before the read.
+            // word back before the read. Rounds 4 and 5 read the other two words, which the
+            // bench puts at the address before each read.
             if (round == 0 && pulse == 0) probes.flag_put(FLAG_ADDRESS, 'x);
-            if (round == 2 && pulse == 0 && probes.flag_word(FLAG_ADDRESS) !== FLAG_WORD) begin
+            if (round == 2 && pulse == 0 && probes.flag_word(FLAG_ADDRESS) !== FLAG_WORDS[0]) begin
                 flag_overwritten = 1'b1;
-                probes.flag_put(FLAG_ADDRESS, FLAG_WORD);
+                probes.flag_put(FLAG_ADDRESS, FLAG_WORDS[0]);
             end
+            if (round > 2 && pulse == 0) probes.flag_put(FLAG_ADDRESS, FLAG_WORDS[round - 2]);
             for (int address = 0; address < 1024; address++) flag_before[address] = probes.flag_word(address);
         end
         gate_edges = '{default: 0};
@@ -328,6 +383,7 @@ module scan_capture_tb;
 
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
+        $display("scan capture: seed %0d", seed);
         for (int i = 0; i < REGISTERS; i++) register_at[REGISTER_CHAIN[i]][REGISTER_POSITION[i]] = i;
         for (int round = 0; round < ROUNDS; round++) begin
             for (int n = 0; n < 8; n++) begin
@@ -339,6 +395,7 @@ module scan_capture_tb;
                     pattern[round][SET_CHAIN[k]][SHIFTS - 1 - SET_POSITION[k]] =
                         SET_VALUE[k][round][0] ^ SET_PARITY[k];
             end
+            if (GATE_PRESENT[2] && (round == 1 || round == 2)) guard_memory_word(round);
         end
 
         // Drive after falling edges. Each round's load unloads the round before.
@@ -358,7 +415,7 @@ module scan_capture_tb;
             if (round == ROUNDS) break;
             check_shift(round);
             check_load(round);
-            for (int pulse = 0; pulse < PULSES[round]; pulse++) capture(round, pulse);
+            for (int pulse = 0; pulse < pulses(round); pulse++) capture(round, pulse);
         end
 
         if (GATE_PRESENT[0])
@@ -367,15 +424,17 @@ module scan_capture_tb;
         if (GATE_PRESENT[1])
             $display("scan capture: RTL gate %s closed in round 1 (%0d registers held), open in round 2 (%0d changed)",
                      GATE_NAME[1], held[1][0], changed[1][1]);
-        if (GATE_PRESENT[2]) begin
-            overwritten = read_word === MEMORY_WORD ? "" : " (the load of round 3 had written over it)";
-            $display("scan capture: memory gate %s wrote %h at %0d in round 1, closed in round 2, read %h in round 3%s",
-                     GATE_NAME[2], MEMORY_WORD, MEMORY_ADDRESS, read_word, overwritten);
-        end
+        if (GATE_PRESENT[2])
+            $display("%s", $sformatf({"scan capture: memory gate %s wrote %h at %0d in round 1, closed in round 2, ",
+                                      "read %h in round 3 (%0d and %0d fill bits set to keep the loads of rounds 2 ",
+                                      "and 3 off the address)"}, GATE_NAME[2], MEMORY_WORD, MEMORY_ADDRESS,
+                                     read_word, guard_bits[1], guard_bits[2]));
         if (GATE_PRESENT[3]) begin
             overwritten = flag_overwritten ? " (put back after the load of round 3 had written over it)" : "";
-            $display("scan capture: flag gate %s wrote %h at %0d in round 1, closed in round 2, read %h in round 3%s",
-                     GATE_NAME[3], FLAG_WORD, FLAG_ADDRESS, flag_read_word, overwritten);
+            $display("%s", $sformatf({"scan capture: flag gate %s wrote %h at %0d in round 1, closed in round 2, ",
+                                      "read %h in round 3%s, %h and %h in rounds 4 and 5 (put there before each ",
+                                      "read)"}, GATE_NAME[3], FLAG_WORDS[0], FLAG_ADDRESS, flag_read_words[0],
+                                     overwritten, flag_read_words[1], flag_read_words[2]));
         end
         $display("scan capture: %0d registers loaded in each of %0d rounds, %0d captured bits unloaded", REGISTERS,
                  ROUNDS, unloaded);

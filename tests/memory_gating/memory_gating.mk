@@ -72,28 +72,46 @@ memory-gate-checks-bad:
 	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_bad_run,$(copy),$(BENCH_SIM),simulator))
 
 # Scan capture through an inferred, an RTL, a bank memory and the flag memory clock gate of
-# the placed netlist. Release 1.3's low-power grade has no memory gates and is run without
-# the last two.
+# the placed netlist, once for each seed in a folder of its own. Release 1.3's low-power grade
+# has no memory gates and is run without the last two.
 SCAN_CAPTURE_GATES = inferred rtl $(if $(MEMORY_GATING),memory flag)
 SCAN_CAPTURE_CHAINS = $(dir $(PLACED_DB))scan_chains.txt
+SCAN_CAPTURE_SEEDS := 1 2 3 4 5
+SCAN_CAPTURE_DIR = $(GRADE_DIR)/verif/scan_capture
 
 scan-capture:
 	@$(MAKE) --no-print-directory $(PLACED_NETLIST)
-	SCAN_CAPTURE_SIM="$(SCAN_CAPTURE_SIM)" SCAN_CAPTURE_GATES="$(SCAN_CAPTURE_GATES)" \
-		scripts/scan_capture_sim.sh $(PLACED_NETLIST) $(SCAN_CAPTURE_CHAINS) $(GRADE_DIR)/verif/scan_capture
+	@failed=; \
+	for seed in $(SCAN_CAPTURE_SEEDS); do \
+		echo "scan-capture: seed $$seed in $(SCAN_CAPTURE_DIR)/seed_$$seed"; \
+		start=$$(date +%s); \
+		SCAN_CAPTURE_SIM="$(SCAN_CAPTURE_SIM)" SCAN_CAPTURE_GATES="$(SCAN_CAPTURE_GATES)" \
+			scripts/scan_capture_sim.sh $(PLACED_NETLIST) $(SCAN_CAPTURE_CHAINS) $(SCAN_CAPTURE_DIR)/seed_$$seed \
+			+seed=$$seed || failed="$$failed $$seed"; \
+		echo "scan-capture: seed $$seed took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	test -z "$$failed" || { echo "scan-capture: FAIL at seed$(if $(word 2,$(SCAN_CAPTURE_SEEDS)),s)$$failed"; exit 1; }; \
+	echo "scan-capture: PASS at seeds $(SCAN_CAPTURE_SEEDS)"
 
-# Broken copies of the placed netlist, tested with the patterns of the netlist itself
-# Each must fail at a gate that passed the wrong number of edges: the memory gates (else the
-# RTL gates) held open, the inferred gates' test enable tied high, the memory gates' test
-# enable tied low, and the flag gate held open and with its test enable tied low.
+# Broken copies of the placed netlist, tested at the first seed with the patterns of the
+# netlist itself
+# A copy with a tied pin must fail at a gate that passed the wrong number of edges: the memory
+# gates (else the RTL gates) held open, the inferred gates' test enable tied high, the memory
+# gates' test enable tied low, and the flag gate held open and with its test enable tied low.
+# The swapped copy exchanges bits 0 and 4 of the flag macro's read data, which hold equal
+# values in the first two flag words, so only the read of round 5 can see it.
 SCAN_CAPTURE_BAD_DIR = $(GRADE_DIR)/verif/scan_capture_bad
+SCAN_CAPTURE_BAD_SEED = $(firstword $(SCAN_CAPTURE_SEEDS))
 SCAN_CAPTURE_BAD_COPIES = gate_open test_enable_high \
-	$(if $(MEMORY_GATING),memory_test_enable_low flag_gate_open flag_test_enable_low)
+	$(if $(MEMORY_GATING),memory_test_enable_low flag_gate_open flag_test_enable_low flag_read_swap)
 gate_open_tie = $(if $(MEMORY_GATING),u_bank[0-9]+\\.u_macro_gate,\\.u_cell$$) GATE 1'b1
 test_enable_high_tie = \\.clockgate\\$$_ SCE 1'b1
 memory_test_enable_low_tie = u_bank[0-9]+\\.u_macro_gate SCE 1'b0
 flag_gate_open_tie = u_flags\\.u_memory\\.u_macro_gate GATE 1'b1
 flag_test_enable_low_tie = u_flags\\.u_memory\\.u_macro_gate SCE 1'b0
+flag_read_swap_swap = u_flags.u_memory.u_macro 0 4
+flag_read_swap_message = round 5: the flag read data register holds
+flag_read_swap_expected = a wrong read in round 5
 
 # $(call tie_gate_pin,PATTERN PIN VALUE,NETLIST,COPY): PIN of every clock gate whose name
 # matches PATTERN tied to VALUE
@@ -102,19 +120,50 @@ tie_gate_pin = awk -v pattern='$(word 1,$(1))' -v pin=$(word 2,$(1)) -v value="$
 	tie && index($$0, "." pin "(") { ties += sub("\\." pin "\\([^)]*\\)", "." pin "(" value ")"); tie = 0 } \
 	{ print } END { if (!ties) exit 1 }' $(2) > $(3)
 
+# $(call swap_macro_bits,MACRO BIT BIT,NETLIST,COPY): two bits of MACRO's dout0 exchanged
+swap_macro_bits = $(PYTHON) -c 'import re, sys; \
+	macro, first, second = sys.argv[1], int(sys.argv[2]), int(sys.argv[3]); text = open(sys.argv[4]).read(); \
+	found = re.search(re.escape("\\" + macro) + r" +\(.*?\.dout0\(\{(.*?)\}\)", text, re.S); \
+	nets = [net.strip() for net in found.group(1).split(",")]; \
+	nets[-1 - first], nets[-1 - second] = nets[-1 - second], nets[-1 - first]; \
+	open(sys.argv[5], "w").write(text[:found.start(1)] + " ,\n    ".join(nets) + " " + text[found.end(1):])' \
+	$(1) $(2) $(3)
+
 define scan_capture_bad_run
 	mkdir -p $(SCAN_CAPTURE_BAD_DIR)/$(1)
-	$(call tie_gate_pin,$($(1)_tie),$(PLACED_NETLIST),$(SCAN_CAPTURE_BAD_DIR)/$(1)/gansu_fec.v)
+	$(if $($(1)_swap),$(call swap_macro_bits,$($(1)_swap),$(PLACED_NETLIST),$(SCAN_CAPTURE_BAD_DIR)/$(1)/gansu_fec.v),$(call tie_gate_pin,$($(1)_tie),$(PLACED_NETLIST),$(SCAN_CAPTURE_BAD_DIR)/$(1)/gansu_fec.v))
+	! cmp -s $(PLACED_NETLIST) $(SCAN_CAPTURE_BAD_DIR)/$(1)/gansu_fec.v
 	status=0; PATTERN_NETLIST=$(PLACED_NETLIST) SCAN_CAPTURE_SIM="$(SCAN_CAPTURE_SIM)" \
 		SCAN_CAPTURE_GATES="$(SCAN_CAPTURE_GATES)" scripts/scan_capture_sim.sh \
 		$(SCAN_CAPTURE_BAD_DIR)/$(1)/gansu_fec.v $(SCAN_CAPTURE_CHAINS) $(SCAN_CAPTURE_BAD_DIR)/$(1) \
-		> $(SCAN_CAPTURE_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
+		+seed=$(SCAN_CAPTURE_BAD_SEED) > $(SCAN_CAPTURE_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
 	test $$status -ne 0 || { echo "scan-capture-bad: $(1) passed"; exit 1; }; \
-	grep -h -m 2 'scan capture: round .*edges' $(SCAN_CAPTURE_BAD_DIR)/$(1)/scan_capture.log | cut -c1-160 | grep . \
-		|| { echo "scan-capture-bad: $(1) failed without a wrong edge count"; exit 1; }
+	grep -h -m 2 'scan capture: $(or $($(1)_message),round .*edges)' $(SCAN_CAPTURE_BAD_DIR)/$(1)/scan_capture.log \
+		| cut -c1-160 | grep . \
+		|| { echo "scan-capture-bad: $(1) failed without $(or $($(1)_expected),a wrong edge count)"; exit 1; }
+
+endef
+
+# A copy of the bench without its fill guard on the netlist itself: the loads of rounds 2 and 3
+# then write over the bank word, which round 3 must report.
+SCAN_CAPTURE_UNGUARDED_DIR = $(SCAN_CAPTURE_BAD_DIR)/unguarded_fill
+
+define scan_capture_unguarded_run
+	mkdir -p $(SCAN_CAPTURE_UNGUARDED_DIR)
+	sed '/guard_memory_word(round);$$/d' scripts/scan_capture_sim.sv > $(SCAN_CAPTURE_UNGUARDED_DIR)/scan_capture_sim.sv
+	! cmp -s scripts/scan_capture_sim.sv $(SCAN_CAPTURE_UNGUARDED_DIR)/scan_capture_sim.sv
+	status=0; SCAN_CAPTURE_BENCH=$(SCAN_CAPTURE_UNGUARDED_DIR)/scan_capture_sim.sv \
+		SCAN_CAPTURE_SIM="$(SCAN_CAPTURE_SIM)" SCAN_CAPTURE_GATES="$(SCAN_CAPTURE_GATES)" scripts/scan_capture_sim.sh \
+		$(PLACED_NETLIST) $(SCAN_CAPTURE_CHAINS) $(SCAN_CAPTURE_UNGUARDED_DIR) +seed=$(SCAN_CAPTURE_BAD_SEED) \
+		> $(SCAN_CAPTURE_UNGUARDED_DIR).log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "scan-capture-bad: unguarded_fill passed"; exit 1; }; \
+	grep -h -m 2 'scan capture: round 3: the macro holds' $(SCAN_CAPTURE_UNGUARDED_DIR)/scan_capture.log \
+		| cut -c1-160 | grep . \
+		|| { echo "scan-capture-bad: unguarded_fill failed without a word written over"; exit 1; }
 
 endef
 
 scan-capture-bad:
 	@$(MAKE) --no-print-directory $(PLACED_NETLIST)
 	$(foreach copy,$(SCAN_CAPTURE_BAD_COPIES),$(call scan_capture_bad_run,$(copy)))
+	$(if $(MEMORY_GATING),$(scan_capture_unguarded_run))
