@@ -178,18 +178,27 @@ equiv-placed: $(PLACED_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
 # must find them different (exit 1) at the planted fault and nowhere else.
 FINAL_NETLIST := $(EQUIV_DIR)/final_netlist/gansu_fec.v
 FINAL_BAD_NETLIST := $(EQUIV_DIR)/final_netlist/bad.v
-ifneq ($(ECO),)
+ifeq ($(ECO),eco1)
 final_bad_copy = sed 's/sky130_fd_sc_hd__o21a_1 eco1_irq_next /sky130_fd_sc_hd__a21o_1 eco1_irq_next /' $(1) > $(2)
 FINAL_BAD_POINTS := 'u_regs.irq_q$$_DFF_PN0_:data'
+else ifneq ($(filter eco2%,$(ECO)),)
+# ECO 2: the refusal flop's input tied low
+ECO2_REFUSAL_REGISTER := u_regs.refused_q$$_SDFF_PP0_
+final_bad_copy = $(PYTHON) scripts/eco2_names.py --tie-d '$(ECO2_REFUSAL_REGISTER)' $(1) $(2)
+FINAL_BAD_POINTS := '$(ECO2_REFUSAL_REGISTER):data'
 else
 final_bad_copy = $(call gate_open,$(1),$(2))
 FINAL_BAD_POINTS := '$(GATED_BAD_GATE):data' '$(GATED_BAD_GATE):input'
 endif
 
-$(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb scripts/write_netlist.tcl
+# With spare cells, the new registers keep their spare names in the layout; the proof's copy
+# takes the register names (ECO 2's stage lists them).
+$(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb scripts/write_netlist.tcl scripts/eco2_names.py
 	@mkdir -p $(@D)
-	DATABASE=$< NETLIST=$@ $(LAYOUT_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
+	DATABASE=$< NETLIST=$(@D)/layout.v $(LAYOUT_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
 		|| { tail -20 $(@D)/write.log; exit 1; }
+	$(if $(filter spares,$(ECO2_CELLS)),$(PYTHON) scripts/eco2_names.py --names $(LAYOUT_DIR)/11_eco2_names.txt \
+		$(@D)/layout.v $@,mv $(@D)/layout.v $@)
 
 .PHONY: equiv-final
 equiv-final: equiv $(FINAL_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST

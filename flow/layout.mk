@@ -23,7 +23,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(L)/run_times.txt
 endef
 
-.PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
+.PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture eco2_bad \
 	final_picture eco_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise \
 	eco1_leaf_bad
 
@@ -78,10 +78,53 @@ $(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/clock_tri
 ifeq ($(ECO),)
 $(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/final.tcl $(L)/9_eco.odb
 	$(call run_stage,10_final,final.tcl)
-else
-# An ECO grade's final database is the ECO stage on the frozen grade's one.
-$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v $(L)/11_eco1.odb &: flow/eco1.tcl $(FROZEN_LAYOUT_DIR)/10_final.odb $(NETLIST)
+else ifeq ($(ECO),eco1)
+# An ECO grade's final database is the ECO stage on the start grade's one.
+$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v $(L)/11_eco1.odb &: flow/eco1.tcl flow/eco_procs.tcl \
+		$(FROZEN_LAYOUT_DIR)/10_final.odb $(NETLIST)
 	$(call run_stage,11_eco1,eco1.tcl)
+else
+# ECO 2: the change mapped onto the start layout's netlist, then the stage that makes it,
+# with new cells or, metal only, with spare cells and a scratch route of the changed nets
+$(ECO2_PLAN): scripts/eco2_map.py $(FROZEN_LAYOUT_DIR)/10_final.v $(FROZEN_LAYOUT_DIR)/10_final.def $(NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco2_map.py --netlist $(FROZEN_LAYOUT_DIR)/10_final.v --def $(FROZEN_LAYOUT_DIR)/10_final.def \
+		--liberty $(ECO2_LIBERTY) --synth $(NETLIST) --plan $@ > $(L)/11_eco2_map.log 2>&1 \
+		|| { rm -f $@; tail -5 $(L)/11_eco2_map.log; exit 1; }
+	tail -2 $(L)/11_eco2_map.log
+
+ifeq ($(ECO2_CELLS),spares)
+$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/eco2.tcl flow/eco_procs.tcl flow/eco2_scratch.tcl \
+		scripts/eco2_splice.py flow/eco2_final.tcl $(FROZEN_LAYOUT_DIR)/10_final.odb $(ECO2_PLAN)
+	$(call run_stage,11_eco2,eco2.tcl)
+	$(call run_stage,12_eco2_scratch,eco2_scratch.tcl)
+	$(PYTHON) scripts/eco2_splice.py $(L)/11_eco2_patched.def $(L)/12_eco2_scratch.def $(L)/11_eco2_changed.txt \
+		$(L)/12_eco2_spliced.def
+	$(call run_stage,13_eco2_final,eco2_final.tcl)
+else
+$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/eco2.tcl flow/eco_procs.tcl \
+		$(FROZEN_LAYOUT_DIR)/10_final.odb $(ECO2_PLAN)
+	$(call run_stage,11_eco2,eco2.tcl)
+endif
+endif
+
+# The mapping's comparison with the patched synthesis must fail on a plan with a wrong term
+# (START_REFUSED's W1C without its data bit), and the splice on a scratch route that left the
+# changed nets without wires.
+eco2_bad: scripts/eco2_map.py scripts/eco2_splice.py $(FROZEN_LAYOUT_DIR)/10_final.v $(FROZEN_LAYOUT_DIR)/10_final.def \
+		$(NETLIST) $(L)/10_final.odb
+	@mkdir -p $(BAD)/eco2
+	! $(PYTHON) scripts/eco2_map.py --netlist $(FROZEN_LAYOUT_DIR)/10_final.v --def $(FROZEN_LAYOUT_DIR)/10_final.def \
+		--liberty $(ECO2_LIBERTY) --synth $(NETLIST) --plan $(BAD)/eco2/plan.tsv --fault refused_clear \
+		> $(BAD)/eco2/map.log 2>&1
+	grep -E '^eco2_map: FAIL: .*differ.*u_regs\.start_refused' $(BAD)/eco2/map.log | cut -c1-160
+ifeq ($(ECO2_CELLS),spares)
+	! $(PYTHON) scripts/eco2_splice.py $(L)/11_eco2_patched.def $(L)/11_eco2_patched.def $(L)/11_eco2_changed.txt \
+		$(BAD)/eco2/spliced.def > $(BAD)/eco2/splice.log 2>&1
+	grep -E '^eco2_splice: FAIL: net \S+ has no wires in the scratch route' $(BAD)/eco2/splice.log
+endif
+
+ifneq ($(ECO),)
 
 $(L)/floorplan.env: $(FROZEN_LAYOUT_DIR)/floorplan.env
 	@mkdir -p $(@D)
@@ -182,6 +225,7 @@ ifeq ($(ECO),)
 reset_noise: $(L)/9_eco.odb
 	$(RESET_NOISE_CHECK) $(L) 9_eco
 else
-reset_noise: $(L)/11_eco1.odb
-	$(RESET_NOISE_CHECK) $(L) 11_eco1
+ECO_NOISE_STAGE := $(if $(filter eco1,$(ECO)),11_eco1,$(if $(filter spares,$(ECO2_CELLS)),13_eco2,11_eco2))
+reset_noise: $(L)/10_final.odb
+	$(RESET_NOISE_CHECK) $(L) $(ECO_NOISE_STAGE)
 endif

@@ -275,6 +275,16 @@ export SC_GDS            = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky1
 export MACRO_GDS         = $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
                            $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
 
+# ECO 2 (specification, section ECO 2): the plan of the change on the start netlist, made with
+# the cells' functions from this Liberty view, and the cells that make it: new cells (one
+# lane) or the start layout's spare cells (metal only)
+export ECO2_PLAN         = $(LAYOUT_DIR)/11_eco2_plan.tsv
+export ECO2_LIBERTY      = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export ECO2_CELLS        = $(if $(filter eco2_spares,$(ECO)),spares,new)
+# A net of the change whose pins span more than this (half perimeter, um) gets a size 4
+# driver or a spare buffer: a size 1 cell reached the 0.75 ns slew limit at about 150 um
+export ECO2_BUFFER_SPAN  = 120
+
 # ECO 1 (specification, section ECO 1)
 export FROZEN_LAYOUT_DIR
 # The flop drives the route's first wire, about 300 um at one lane, which leaves the
