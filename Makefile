@@ -259,19 +259,32 @@ early-placed: $(LAYOUT_DIR)/5_place.def
 # Placed design: legal macros and connected supplies (an ECO grade's routed layout)
 CHECKED_DB := $(if $(ECO),$(LAYOUT_DIR)/10_final.odb,$(LAYOUT_DIR)/5_place.odb)
 check-placed: $(CHECKED_DB)
-	CHECK_DB=$(CHECKED_DB) $(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
+	CHECK_DB=$(CHECKED_DB) $(if $(filter spares,$(ECO2_CELLS)),SPARES_USED=$(LAYOUT_DIR)/11_eco2_used.txt) \
+		$(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
 		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log
 
-# The memory gate part of that check must fail on release 1.3's low-power placement, whose
-# macros take the tree's clock on both ports.
-MEMORY_GATING_BAD_DB := build/lanes2_lp/layout/5_place.odb
+# The memory gate part of that check must fail on a copy of the placement whose macros take
+# the tree's clock on both ports, and the spare group part on six broken groups of that copy.
+PLACED_BAD_DIR := $(LAYOUT_DIR)/bad/check_placed
 .PHONY: check-placed-bad
-check-placed-bad: $(MEMORY_GATING_BAD_DB)
+check-placed-bad: $(LAYOUT_DIR)/5_place.odb scripts/break_placed.tcl scripts/check_placed.tcl
 	@test -n "$(MEMORY_GATING)" || { echo "check-placed-bad: $(GRADE) has no memory gates"; exit 1; }
-	! CHECK_DB=$< $(LAYOUT_TCL) scripts/check_placed.tcl > $(LAYOUT_DIR)/check_placed_bad.log 2>&1
+	@mkdir -p $(PLACED_BAD_DIR)
+	BAD_DIR=$(PLACED_BAD_DIR) $(LAYOUT_TCL) scripts/break_placed.tcl > $(PLACED_BAD_DIR)/break.log 2>&1 \
+		|| { tail -20 $(PLACED_BAD_DIR)/break.log; exit 1; }
+	! CHECK_DB=$(PLACED_BAD_DIR)/5_place.odb $(LAYOUT_TCL) scripts/check_placed.tcl > $(LAYOUT_DIR)/check_placed_bad.log 2>&1
 	grep -c 'is not tied high' $(LAYOUT_DIR)/check_placed_bad.log | grep -qx 9
 	grep -c 'is not driven by a clock gate' $(LAYOUT_DIR)/check_placed_bad.log | grep -qx 9
-	@echo "check-placed-bad: the memory gate check fails on $< (9 clk1 pins, 9 clk0 pins)"
+ifneq ($(SPARE_GROUPS),)
+	grep -E '^check_placed: fail: spare_g01 at \S+ \S+ um lies in the gap between banks 1 and 2$$' $(LAYOUT_DIR)/check_placed_bad.log
+	grep -E '^check_placed: fail: spare_g02_xor0 is PLACED, not FIXED$$' $(LAYOUT_DIR)/check_placed_bad.log
+	grep -E '^check_placed: fail: spare_g03 is incomplete: no dly0$$' $(LAYOUT_DIR)/check_placed_bad.log
+	grep -E '^check_placed: fail: spare_g04_nand0/A is on spare_g04_used, not spare_g04_lo$$' $(LAYOUT_DIR)/check_placed_bad.log
+	grep -E '^check_placed: fail: spare_g05 at \S+ \S+ um lies in the halo of u_tile.u_bank0.u_macro$$' $(LAYOUT_DIR)/check_placed_bad.log
+	grep -E '^check_placed: fail: spare_g06_tie is not between its fill cells$$' $(LAYOUT_DIR)/check_placed_bad.log
+endif
+	rm -f $(PLACED_BAD_DIR)/5_place.odb
+	@echo "check-placed-bad: the memory gate check fails on a copy of $(LAYOUT_DIR)/5_place.odb (9 clk1 pins, 9 clk0 pins)"
 
 # ECO 1: irq_done comes from a flip-flop through buffers only, which the frozen layout's
 # netlist must fail
@@ -452,6 +465,16 @@ check-scan-description: views scripts/check_scan_description.py
 	! $(PYTHON) scripts/check_scan_description.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
 		--description $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_scan.json --top $(DESIGN_NAME) > $(VIEW_CHECKS)/check_scan_bad.log
 	grep 'chain3: cell 10 ' $(VIEW_CHECKS)/check_scan_bad.log
+ifneq ($(SPARE_GROUPS),)
+	sed '/ spare_g00_ff0 (/,/;/ s/\.CLK(spare_g00_lo)/.CLK(core_clk)/; s/ spare_g01_ff1 (/ kept_g01_ff1 (/' \
+		$(VIEWS_DIR)/$(DESIGN_NAME).v > $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_spares.v
+	! $(PYTHON) scripts/check_scan_description.py --netlist $(VIEW_CHECKS)/bad/$(DESIGN_NAME)_spares.v \
+		--description $(VIEWS_DIR)/$(DESIGN_NAME)_scan.json --top $(DESIGN_NAME) > $(VIEW_CHECKS)/check_scan_spares_bad.log
+	grep "scan cell spare_g00_ff0 is in no chain: it has a spare name, but its clock is not on a tie cell's LO" \
+		$(VIEW_CHECKS)/check_scan_spares_bad.log
+	grep "scan cell kept_g01_ff1 is in no chain: its clock is tied low, but it has no spare name" \
+		$(VIEW_CHECKS)/check_scan_spares_bad.log
+endif
 
 # The project's clock tree report at every corner on the final layout, with each view's
 # parasitics
@@ -550,7 +573,7 @@ OWN_SIGNOFF_CHECKS = check-clock-slew clock-tree-report check-clock-skew scan-sh
 	check-placed check-views check-power-sources reset_noise bench-tile bench-long \
 	$(if $(ECO)$(LOW_POWER),equiv-final check-irq-driver) $(if $(filter eco1,$(ECO)),eco1_leaf_bad) \
 	$(if $(filter eco2%,$(ECO)),eco2_bad) $(if $(LOW_POWER),scan-capture scan-capture-bad) \
-	$(if $(MEMORY_GATING),check-placed-bad check-memory-paths bench-memory-gates memory-gate-checks-bad)
+	$(if $(MEMORY_GATING),$(if $(ECO),,check-placed-bad) check-memory-paths bench-memory-gates memory-gate-checks-bad)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff-build signoff-run signoff-own

@@ -544,6 +544,12 @@ put on the way) to the scan_out port:
 
 The chains and their lengths are given in the section Scan.
 
+On gansu_fec_lanes2_lp2 the netlist also holds 96 spare flip-flops
+(spare_g00_ff0 to spare_g47_ff1, specification section Spare cells) with
+CLK, D, SCD and SCE tied low and RESET_B tied high. They are in no chain, and
+the top's test insertion must leave them as they are, as it must every other
+spare cell.
+
 ``make check-scan-description`` parses the delivered netlist on its own and
 checks every link of every chain, each cell's clock and scan enable back to
 their ports without inversion, and that each of the netlist's scan cells is

@@ -1582,6 +1582,83 @@ port since the builder names some of those nets leaves. Its inputs at level
 3 then route 16 to 32 ps faster than estimated, and the trim holds after
 routing.
 
+Spare cells
+~~~~~~~~~~~
+
+The revision's layout carries 48 groups of spare cells for metal-only fixes,
+816 cells in all, which is 1.0% of the routed block's 79,986 cells (taps and
+fill left out). Each group is named spare_gNN, with NN from 00 to 47, and its
+cells spare_gNN_ROLE:
+
+.. list-table::
+   :header-rows: 1
+
+   * - roles
+     - cell (sky130_fd_sc_hd)
+   * - ff0, ff1
+     - sdfrtp_1
+   * - mux0
+     - mux2_1
+   * - nand0, nand1
+     - nand2_1
+   * - nor0, nor1
+     - nor2_1
+   * - aoi0, aoi1
+     - a21oi_1
+   * - oai0
+     - o21ai_1
+   * - xor0
+     - xor2_1
+   * - inv0, inv1, inv2
+     - inv_1
+   * - buf0
+     - buf_2
+   * - dly0
+     - dlygate4sd3_1
+   * - tie
+     - conb_1, the group's own tie cell
+
+Every input of a group is on its tie cell's LO net (spare_gNN_lo), except
+the flip-flops' RESET_B, which are on its HI net (spare_gNN_hi). The
+flip-flops' CLK, D, SCD and SCE are therefore low, they are out of reset, and
+they stand on no scan chain. Every output is open. A fix cuts the inputs it
+needs off the tie net and wires them in metal.
+
+The groups are placed after global placement and before the first
+legalization, and the detailed placer then legalizes the other cells around
+them. Four stand among the register block's cells (u_regs), near the APB
+pins, because the register block is where a fix is most likely, while it
+holds under 1% of the cells. The other 44 are shared out over square bins of
+150 um by the cells that global placement put in each: each group in turn
+goes to the bin with the most cells per group it would hold, and the groups
+of one bin stand at the middles of equal runs of its cells. No group touches
+a macro halo, the gap between banks 1 and 2 up to the top of their halos, or
+the tile channel over banks 0 to 2 (x 300 to 1,700 um, y 400 to 750 um),
+where the global route runs over capacity (run record Spare cells). A
+group's cells fill three rows within a window 30 um wide, on the free sites
+nearest its target, and are fixed there. On the current layout 38 groups
+stand in the north arm among the lanes, four in the gap between banks 0
+and 1, one at the west end of the tile channel and five in the channel over
+bank 3 and the gap west of it.
+
+The tie cell stands between two fixed fill cells, in the sites that the
+flow's padding of tie cells keeps clear (npc.2), because the legalizer keeps
+no padding round a fixed cell. The cells and both tie nets are dont_touch
+from placement on, so that no repair uses, sizes or removes them. The
+flip-flops are marked in the clock tree stage once the tree is built, since a
+dont_touch register can stop the tree builder.
+
+The floorplan gate and the scan description check count the unused spare
+flip-flops apart from the chains. A flip-flop is an unused spare when its
+name is a group's ff0 or ff1 and its CLK is on a tie cell's LO. Any other
+flop off the chains is a fault, and so is a spare-named flop whose clock is
+not tied low, or a tied-clock flop without a spare name. The placed-design
+check reports each group's place and contents. It fails when a group is
+incomplete, off the row sites, not fixed, not tied off as above, wider than
+its window, in a halo or in the gap, or elsewhere than the placement stage
+put it (``spares.rpt`` in the layout folder). The flow runs it on the final
+database too.
+
 Results
 ~~~~~~~
 

@@ -86,6 +86,16 @@ if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
 }
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
     -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $clock_cells -clone_clock_gates -apply_ndr none {*}$tree_options
+
+# Spare flip-flops are kept as they stand from here on. The placement stage left them
+# unmarked, since a dont_touch register can stop the tree builder.
+if {$::env(SPARE_GROUPS) ne ""} {
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_g[0-9]+_ff[0-9]+$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $::env(LAYOUT_DIR)/6_cts_skew.rpt

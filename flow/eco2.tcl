@@ -435,6 +435,16 @@ if {$spares} {
         puts $stream "[[dict get $planned $role] getName] [lindex [dict get $flops $role] 0]"
     }
     close $stream
+    set stream [open $::env(LAYOUT_DIR)/11_eco2_used.txt w]
+    foreach inst [lsort -unique [dict values $planned]] {
+        puts $stream [$inst getName]
+    }
+    foreach inst $plan_cells {
+        if {[string match spare_g* [$inst getName]]} {
+            puts $stream [$inst getName]
+        }
+    }
+    close $stream
     set stream [open $::env(LAYOUT_DIR)/11_eco2_changed.txt w]
     puts $stream [join [lsort [dict keys $touched]] \n]
     close $stream

@@ -60,7 +60,7 @@ $(L)/3_pdn.odb: flow/pdn.tcl $(L)/2_scan_swap.odb
 $(L)/4_scan_stitch.odb: flow/scan_stitch.tcl flow/lane_region.tcl $(L)/3_pdn.odb
 	$(call run_stage,4_scan_stitch,scan_stitch.tcl)
 
-$(L)/5_place.odb: flow/place.tcl flow/reset_ports.tcl flow/lane_region.tcl flow/irq_path.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
+$(L)/5_place.odb: flow/place.tcl flow/spares.tcl flow/reset_ports.tcl flow/lane_region.tcl flow/irq_path.tcl $(L)/4_scan_stitch.odb $(SDC_FILE)
 	$(call run_stage,5_place,place.tcl)
 
 $(L)/6_cts.odb: flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(L)/5_place.odb $(SDC_FILE)
@@ -179,6 +179,17 @@ check_floorplan: $(L)/10_final.def $(L)/floorplan.env
 		grep -q '^check_floorplan: PASS' $(L)/check_floorplan.log
 endif
 
+# Spare groups at the end of the flow as the placement stage fixed them: the placed-design
+# check on the final database
+ifneq ($(SPARE_GROUPS),)
+.PHONY: spares_kept
+finish: spares_kept
+spares_kept: $(L)/10_final.odb scripts/check_placed.tcl
+	CHECK_DB=$(L)/10_final.odb $(LAYOUT_STAGE) scripts/check_placed.tcl > $(L)/check_placed_final.log 2>&1; \
+		grep -E '^check_placed: (fail|FAIL|PASS|[0-9]+ spare groups)' $(L)/check_placed_final.log; \
+		grep -q '^check_placed: PASS' $(L)/check_placed_final.log
+endif
+
 crossings: $(L)/crossings.rpt
 
 $(L)/crossings.rpt: flow/crossings.tcl scripts/notch.tcl $(L)/5_place.odb
@@ -203,6 +214,20 @@ check_floorplan_bad: $(L)/5_place.odb scripts/check_floorplan.tcl scripts/notch.
 	! CHECK_DEF=$(BAD)/check_floorplan/notch_raised/5_place.def $(LAYOUT_STAGE) scripts/check_floorplan.tcl \
 		> $(BAD)/check_floorplan/notch_raised/check_floorplan.log 2>&1
 	grep -E '^check_floorplan: fail: notch_bottom is \S+ um in the database' $(BAD)/check_floorplan/notch_raised/check_floorplan.log
+ifneq ($(SPARE_GROUPS),)
+	$(call bad_copy,check_floorplan,flops_off_chains)
+	! CHECK_DEF=$(BAD)/check_floorplan/flops_off_chains/5_place.def $(LAYOUT_STAGE) scripts/check_floorplan.tcl \
+		> $(BAD)/check_floorplan/flops_off_chains/check_floorplan.log 2>&1
+	grep -E "^check_floorplan: fail: spare_g00_ff0 is on no chain: it has a spare name, but its clock is on core_clk, not a tie cell's LO$$" \
+		$(BAD)/check_floorplan/flops_off_chains/check_floorplan.log
+	grep -E "^check_floorplan: fail: kept_g01_ff1 is on no chain: its clock is tied low, but it has no spare name$$" \
+		$(BAD)/check_floorplan/flops_off_chains/check_floorplan.log
+	name=$$(sed -n 's/^break_floorplan: \(.*\) taken off its chain$$/\1/p' $(BAD)/check_floorplan/flops_off_chains/break.log); \
+		test -n "$$name" && grep -F -x "check_floorplan: fail: $$name is on no chain" \
+		$(BAD)/check_floorplan/flops_off_chains/check_floorplan.log
+	grep -E '^check_floorplan: fail: [0-9]+ of [0-9]+ scan flops are on the chains$$' \
+		$(BAD)/check_floorplan/flops_off_chains/check_floorplan.log
+endif
 	rm -f $(BAD)/check_floorplan/*/5_place.odb $(BAD)/check_floorplan/*/5_place.def
 
 # The reset bypass step must stop on a netlist in which a reset port reaches another gate.

@@ -24,6 +24,12 @@ foreach layer {met1 met2 met3 met4} {
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
     -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET)
 
+# Spare-cell groups, fixed before the first legalization
+if {$::env(SPARE_GROUPS) ne ""} {
+    source flow/spares.tcl
+    puts "place: [place_spare_groups] spare groups fixed"
+}
+
 source flow/reset_ports.tcl
 
 # The lane region, made with the chains, holds the lanes through global placement and a

@@ -178,6 +178,22 @@ export LANE_REGION       = $(if $(LOW_POWER),north_arm)
 # macro's pin faces the die edge, so its gate stands past the halo below it (about 80 um).
 export MEMORY_GATES_AT_PINS = $(MEMORY_GATING)
 export MEMORY_GATE_MAX_DISTANCE = $(if $(MEMORY_GATING),90)
+# Spare-cell groups of 16 spare cells and a tie cell each, about 1% of the cells, fixed after
+# global placement (memory clock gating revision alone). The register block's groups stand
+# among the cells named here, and the rest are shared out over square bins of this many um
+# by the cells that global placement put in each.
+export SPARE_GROUPS      = $(if $(MEMORY_GATING),48)
+export SPARE_REGISTER_GROUPS = 4
+export SPARE_REGISTER_CELLS = u_regs.*
+export SPARE_BIN_SIZE    = 150
+# A group's three rows stand in a window this many um wide, at most this many um from its
+# target.
+export SPARE_GROUP_WIDTH = 30
+export SPARE_SEARCH      = 200
+# Boxes that no group may touch (x0 y0 x1 y1 in um), beside the macro halos and the gap
+# between banks 1 and 2: the tile channel over banks 0 to 2, where the global route runs
+# over capacity (run record Spare cells)
+export SPARE_KEEP_OUT    = 300 400 1700 750
 
 # Reset distribution
 # A strong receiver at each reset port and a repeater every 200 um over the rows up to the

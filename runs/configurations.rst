@@ -439,12 +439,13 @@ The targets below serve particular configurations. Each takes ``GRADE``.
    * - ``check-memory-paths``
      - the revision's paths into and out of the memory gates
    * - ``check-placed-bad``
-     - the memory gate part of the placed-design check on a layout without memory gates
+     - the placed-design check on a copy of the revision's placement with its macros on the tree's clock and six spare groups broken
 
 On gansu_fec_lanes2_lp2 the project's checks cover scan shift and the scan
 capture through an inferred, an RTL, a bank's and the flag macro's gate, four-state
 simulation, clock slew, the floorplan and placed-design gates with the
-memory gates' distances and port 1's tie, the memory paths, the memory gate
+memory gates' distances, port 1's tie and the spare groups (also on the
+final database), the memory paths, the memory gate
 checks in every listed run with their failing copies, the bench-side tile
 checks and the long runs, the feed points, the reset noise check, the
 two-step equivalence proof, the irq_done driver, the clock tree report with

@@ -314,6 +314,38 @@ run's own record gives its details.
      - 24
      - 0
      - 887,115
+   * - spare run 1 (48 spare groups, kept out of the halos and the gap between banks 1 and 2)
+     - GDS; 261 ps by the ECO stage's trim
+     - +1.86 (ECO stage's report)
+     - 0
+     - +0.12
+     - 25
+     - 0 (router)
+     - not recorded
+   * - spare run 2 (the tile channel from x 300 to 1,100 um kept clear of groups)
+     - GDS; 257 ps by the ECO stage's trim
+     - +1.99 (ECO stage's report)
+     - 0
+     - +0.09
+     - 16
+     - 0 (router)
+     - not recorded
+   * - spare run 3 (the tile channel from x 300 to 1,700 um kept clear)
+     - GDS and the project's checks, no sign-off; 226 ps
+     - +0.86 (ECO stage's report)
+     - 0
+     - +0.13
+     - 23
+     - 0 (router)
+     - not recorded
+   * - spare run 4 (the tile channel from x 0 to 1,700 um kept clear)
+     - GDS; 239 ps by the ECO stage's trim
+     - +1.14 (ECO stage's report)
+     - 0
+     - +0.11
+     - 25
+     - 0 (router)
+     - not recorded
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -332,7 +364,7 @@ grades, where "none (incremental)" means that the ECO stage's global route
 of the touched nets added no congestion marker to the frozen layout's. The
 low-power grade's runs are in the run record Low-power layout, and the
 memory clock gating revision's in the run records Memory clock gating layout
-(runs 1 to 6) and Memory clock gating hand-off (runs 7 and 8),
-where the skew in a row is core_clk's at ss by the project's clock tree
-report; a row that stopped before sign-off gives its stage's own report,
-which a later row names.
+(runs 1 to 6) and Memory clock gating hand-off (runs 7 and 8), and its
+spare runs in the run record Spare cells, where the skew in a row is
+core_clk's at ss by the project's clock tree report; a row that stopped
+before sign-off gives its stage's own report, which a later row names.

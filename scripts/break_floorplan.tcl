@@ -80,8 +80,46 @@ switch $::env(FAULT) {
             }
         }
     }
+    flops_off_chains {
+        # Three flops off the chains: an unused spare flop clocked by core_clk, another that
+        # has lost its spare name, and a flop of a chain that the next one's scan input passes by
+        proc reconnect {iterm net} {
+            foreach held [list [$iterm getNet] $net] {
+                $held setDoNotTouch 0
+            }
+            $iterm disconnect
+            $iterm connect $net
+        }
+        reconnect [[$block findInst spare_g00_ff0] findITerm CLK] [[$block findBTerm core_clk] getNet]
+        [$block findInst spare_g01_ff1] rename kept_g01_ff1
+        set passed ""
+        foreach inst [$block getInsts] {
+            set scan_in [$inst findITerm SCD]
+            if {$scan_in eq "NULL" || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            set from [[$scan_in getNet] getFirstOutput]
+            if {$from eq "NULL" || [[$from getMTerm] getName] ne "Q"} {
+                continue
+            }
+            set output [[$inst findITerm Q] getNet]
+            set next [lmap iterm [$output getITerms] {
+                expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+            }]
+            if {[llength $next] == 1} {
+                set passed $inst
+                break
+            }
+        }
+        if {$passed eq ""} {
+            error "no flop between two flops of a chain"
+        }
+        reconnect [lindex $next 0] [$scan_in getNet]
+        reconnect $scan_in $output
+        puts "break_floorplan: [$passed getName] taken off its chain"
+    }
     default {
-        error "FAULT is bank_in_notch, narrow_gap or notch_raised, not $::env(FAULT)"
+        error "FAULT is bank_in_notch, narrow_gap, notch_raised or flops_off_chains, not $::env(FAULT)"
     }
 }
 

@@ -316,16 +316,41 @@ set status [catch {
         }
         return ""
     }
-    set flop_count 0
+    # An unused spare flop has a spare group's name and its clock on a tie cell's LO. It is
+    # on no chain and is counted apart, while one with only the name or only the tie counts
+    # as any other flop.
+    proc tied_low {net} {
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "LO"
+                    && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    proc spare_name {name} {
+        return [regexp {^spare_g[0-9]+_ff[0-9]+$} $name]
+    }
+    set scan_flops {}
+    set spares {}
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
             fail "[$inst getName] is a plain flop ($master)"
         }
-        if {[$inst findITerm SCD] ne "NULL"} {
-            incr flop_count
+        if {[$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        if {[spare_name [$inst getName]] && [tied_low [[$inst findITerm CLK] getNet]]} {
+            lappend spares [$inst getName]
+        } else {
+            lappend scan_flops $inst
         }
     }
+    set flop_count [expr {[llength $scan_flops] + [llength $spares]}]
     # Scan loads of a net, looking through the buffers and inverter pairs that repair may
     # have put in. A load reached through an odd number of inverters counts as a fault.
     proc scan_loads {net} {
@@ -371,6 +396,7 @@ set status [catch {
     }
 
     set on_chain 0
+    set chained [dict create]
     set core_lengths {}
     for {set index 0} {$index < 8} {incr index} {
         set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -395,6 +421,7 @@ set status [catch {
             }
             incr length
             set last $load
+            dict set chained [$load getName] $index
             set root [clock_root [[$load findITerm CLK] getNet]]
             if {$root ne $want} {
                 fail "chain $index on $want holds [$load getName] clocked by '$root'"
@@ -413,8 +440,37 @@ set status [catch {
             lappend core_lengths $length
         }
     }
-    if {$on_chain != $flop_count} {
-        fail "$on_chain of $flop_count scan flops are on the chains"
+    if {[llength $spares]} {
+        note "[llength $spares] unused spare flops, not on chains: [join [lsort -dictionary $spares] { }]"
+    }
+    foreach name $spares {
+        if {[dict exists $chained $name]} {
+            fail "unused spare flop $name is on chain [dict get $chained $name]"
+        }
+    }
+    set off {}
+    foreach inst $scan_flops {
+        if {![dict exists $chained [$inst getName]]} {
+            lappend off $inst
+        }
+    }
+    foreach inst [lrange $off 0 9] {
+        set name [$inst getName]
+        set clock [[$inst findITerm CLK] getNet]
+        if {[spare_name $name]} {
+            fail "$name is on no chain: it has a spare name, but its clock is on\
+                [expr {$clock eq "NULL" ? "no net" : [$clock getName]}], not a tie cell's LO"
+        } elseif {[tied_low $clock]} {
+            fail "$name is on no chain: its clock is tied low, but it has no spare name"
+        } else {
+            fail "$name is on no chain"
+        }
+    }
+    if {[llength $off] > 10} {
+        fail "[expr {[llength $off] - 10}] more flops are on no chain"
+    }
+    if {$on_chain != [llength $scan_flops]} {
+        fail "$on_chain of [llength $scan_flops] scan flops are on the chains"
     }
     set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
     if {$spread > 2} {

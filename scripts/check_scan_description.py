@@ -160,15 +160,35 @@ for chain in description["chains"]:
         if len(ends) != 1 or ends[0][2] % 2:
             fail(f"{label}: the last cell does not reach {chain['scan_out']}")
 
-# Every scan cell of the netlist is in a chain
+# Every scan cell of the netlist is in a chain, but unused spare flops: a spare group's
+# name and the clock on a tie cell's LO
+SPARE_FLOP = re.compile(r"spare_g\d+_ff\d+$")
+
+
+def tied_low(net):
+    driver = drivers.get(root(net)) if net else None
+    return driver is not None and driver[1] == "LO" and "__conb_" in cells[driver[0]][0]
+
+
 scan_cells = {name for name, (master, cell_pins) in cells.items() if pins["scan_in"] in cell_pins and pins["clock"] in cell_pins}
-for cell in sorted(scan_cells - described)[:10]:
-    fail(f"scan cell {cell} is in no chain")
-if scan_cells - described:
-    fail(f"{len(scan_cells - described)} scan cells in no chain")
+spares = sorted(name for name in scan_cells if SPARE_FLOP.match(name) and tied_low(cells[name][1][pins["clock"]]))
+if spares:
+    print(f"check_scan_description: {len(spares)} unused spare flops, not on chains: {' '.join(spares)}")
+for cell in sorted(described.intersection(spares)):
+    fail(f"unused spare flop {cell} is in a chain")
+missing = sorted(scan_cells - described - set(spares))
+for cell in missing[:10]:
+    if SPARE_FLOP.match(cell):
+        fail(f"scan cell {cell} is in no chain: it has a spare name, but its clock is not on a tie cell's LO")
+    elif tied_low(cells[cell][1][pins["clock"]]):
+        fail(f"scan cell {cell} is in no chain: its clock is tied low, but it has no spare name")
+    else:
+        fail(f"scan cell {cell} is in no chain")
+if missing:
+    fail(f"{len(missing)} scan cells in no chain")
 
 print(f"check_scan_description: {len(description['chains'])} chains, {len(described)} cells described, "
-      f"{len(scan_cells)} scan cells in the netlist of {len(cells)} cells")
+      f"{len(scan_cells) - len(spares)} scan cells and {len(spares)} unused spare flops in the netlist of {len(cells)} cells")
 if failures:
     print(f"check_scan_description: FAIL, {len(failures)} faults")
     sys.exit(1)
