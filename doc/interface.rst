@@ -319,8 +319,8 @@ changes nothing.
      - writing START = 1 starts a frame; START reads 0
    * - 0x04
      - STATUS
-     - 0 BUSY, 1 DONE, 2 AXI_ERR, 3 ABORTED, 4 CORE_READY
-     - RO, W1C, W1C, W1C, RO
+     - 0 BUSY, 1 DONE, 2 AXI_ERR, 3 ABORTED, 4 CORE_READY, 5 START_REFUSED
+     - RO, W1C, W1C, W1C, RO, W1C
      - 0
      - see below
    * - 0x08
@@ -367,11 +367,27 @@ STATUS bits:
 - AXI_ERR and ERR_ADDR are described under Transfers.
 - ABORTED is set when a core reset ends a frame that was running.
 - CORE_READY is high while the core is out of reset.
+- START_REFUSED is set by a START write that is refused or lost (below). It
+  is sticky and is cleared by writing 1 to it, by an accepted START and by
+  apb_rst_n. It is no interrupt source.
 
-A START write is accepted only while BUSY is clear and CORE_READY is set. It
-then clears DONE, AXI_ERR, ABORTED, CORRECTED, FAILED and ERR_ADDR and sets
-BUSY. Otherwise the whole CTRL write, IRQ_EN included, completes with PSLVERR
-and changes nothing. A value of PAD over 190 is written as 190.
+A START write is accepted only while BUSY is clear and CORE_READY is set, as
+seen in the transfer's setup cycle. It then clears DONE, AXI_ERR, ABORTED,
+START_REFUSED, CORRECTED, FAILED and ERR_ADDR and sets BUSY. Otherwise the
+START is refused: the whole CTRL write, IRQ_EN included, changes nothing, the
+transfer completes without an error response, and START_REFUSED is set. A
+START whose setup cycle saw the core ready but whose completing edge finds
+CORE_READY already low (a core reset that starts in the access cycle) is lost:
+the write completes OKAY and sets IRQ_EN from its bit 1, the frame does not
+start, and START_REFUSED is set. So after every START issued with BUSY,
+ABORTED and START_REFUSED clear, exactly one of the three is set once the
+START and any core reset around it have taken effect. A value of PAD over 190
+is written as 190.
+
+The hand-offs of release 1.6 (gansu_fec_eco2 and gansu_fec_lanes2_lp2_eco2)
+behave as described here. Before ECO 2 (specification, section ECO 2) a
+refused START completed with PSLVERR, STATUS bit 5 read 0, and a lost START
+completed OKAY with nothing set.
 
 The descriptor (FRAME_BASE, BITMAP_BASE, GEOMETRY) is copied at an accepted
 START. Writing it while BUSY is allowed and takes effect at the next START.
@@ -441,10 +457,18 @@ Requests that meet
    * - case
      - outcome
    * - START while BUSY
-     - PSLVERR, ignored; the running frame goes on
+     - completes OKAY, ignored (IRQ_EN not written), START_REFUSED set; the running frame goes on
    * - START while the core is in reset (CORE_READY low)
-     - PSLVERR, ignored
-   * - START in the same cycle as a W1C of DONE
+     - completes OKAY, ignored (IRQ_EN not written), START_REFUSED set
+   * - START whose setup cycle falls in the cycle in which a frame ends, or later
+     - BUSY as held in the setup cycle decides: while it is still set the START is refused as above and DONE follows for the frame that ended; from the first cycle after it clears the START is accepted
+   * - core reset starting in the access cycle of a START (CORE_READY low at the completing edge)
+     - completes OKAY, IRQ_EN written, the frame does not start, START_REFUSED set
+   * - core reset starting after the START's completing edge
+     - the START is accepted and the frame is abandoned: BUSY clears and ABORTED is set
+   * - START to an unmapped address (bit 0 of the data set)
+     - PSLVERR, ignored, START_REFUSED unchanged
+   * - START in the same cycle as a W1C of DONE, or a refused START in the same cycle as a W1C of START_REFUSED
      - cannot happen: both are writes, one per transfer
    * - two corrections in one tile word
      - both are kept, because each writes only its own byte
@@ -472,7 +496,7 @@ domain, so that a reset of one side never starts a frame or sets DONE.
      - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset until two core_clk cycles after its release. On the APB side BUSY clears, ABORTED is set if BUSY was set (and irq_done rises if IRQ_EN is set), DONE is not set, and CORE_READY is low. Registers keep their values.
    * - apb_rst_n alone
      - 4 apb_clk cycles
-     - registers reset and irq_done low; apb_pready is low during the reset and two apb_clk cycles after its release, so no transfer completes. A running frame is abandoned: the core issues no new AXI transaction, completes the W beats of bursts whose AW was sent, accepts every outstanding response and becomes idle. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.
+     - registers reset (START_REFUSED included) and irq_done low; apb_pready is low during the reset and two apb_clk cycles after its release, so no transfer completes. A transfer held by apb_pready through the reset completes with the registers as reset: a START in it is judged at the cycle before its completing edge (refused while CORE_READY is still low), and an unmapped address still gets PSLVERR. A running frame is abandoned: the core issues no new AXI transaction, completes the W beats of bursts whose AW was sent, accepts every outstanding response and becomes idle. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.
    * - both
      - the longer of the two
      - everything is reset
@@ -483,8 +507,8 @@ handshake after core_rst_n may be offered by the memory in the first core_clk
 cycle after the reset ends. core_rst_n must be asserted whenever the AXI
 interconnect's reset is, because it is the port's ARESETn. CORE_READY
 rises at the second rising edge of apb_clk after core_rst_n is released, and
-a START is accepted from then on; one written earlier is refused with
-PSLVERR.
+a START is accepted from then on; one written earlier is refused and sets
+START_REFUSED.
 
 Scan
 ----
