@@ -44,6 +44,10 @@ SCAN_CAPTURE_SIM = $(POPPY) sim --top scan_capture_tb -DFUNCTIONAL -DUNIT_DELAY=
 
 # Layout stages and checks on a layout database
 LAYOUT_STAGE = $(LAYPNR) -exit
+# The detailed route of a metal-only ECO (flow/eco2_scratch.tcl): laypnr's router cures
+# antenna violations at the end of a route with diodes and repeaters unless told to use
+# metal bridges alone
+export METAL_ONLY_ROUTE_OPTIONS = -bridge_antennas
 
 # The router's noise check of reset nets on a routed layout: $(RESET_NOISE_CHECK) LAYOUT_DIR STAGE
 RESET_NOISE_CHECK = LAYPNR=$(LAYPNR) tools/reset_noise.sh
