@@ -1,0 +1,43 @@
+# ECO 2: the bench's new and changed checks seen to fail, in Verilator and the simulator
+#
+# The recipes read the Makefile's variables when they run, so this file may be included
+# anywhere after flow/settings.mk.
+
+ECO2_BAD_DIR = $(GRADE_DIR)/bench_eco2_bad
+ECO2_BAD_RUNS := tests/eco2/bad_runs.txt
+ECO2_BAD_RUNNER = $(PYTHON) tests/long/run_bench.py $(addprefix --bench-file ,$(CELL_MODELS)) --jobs 4 \
+	$(if $(filter-out 1,$(LANES)),--append +lanes=$(LANES))
+# the sources that ECO 2 starts from: ECO 1's, or the memory clock gating revision's
+ECO2_START_DESIGN = $(if $(filter eco2,$(ECO)),designs/gansu_fec_eco1.json,designs/gansu_fec_lanes2_lp2.json)
+
+.PHONY: bench-eco2-bad
+
+# $(call eco2_bad_runs,RTL,DESIGN,TOOL OPTIONS,FOLDER): the rows of RTL run, and each must
+# fail with its row's message
+define eco2_bad_runs
+	awk -F' *[|] *' '$$1 == "$(1)" { print $$2 }' $(ECO2_BAD_RUNS) > $(ECO2_BAD_DIR)/$(1)_runs.txt
+	test -s $(ECO2_BAD_DIR)/$(1)_runs.txt
+	status=0; $(ECO2_BAD_RUNNER) --design $(2) --runs $(ECO2_BAD_DIR)/$(1)_runs.txt $(3) \
+		--out $(ECO2_BAD_DIR)/$(1)/$(4) > $(ECO2_BAD_DIR)/$(1)/$(4).log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "bench-eco2-bad: every $(1) run passed in $(4)"; exit 1; }
+	awk -F' *[|] *' '$$1 == "$(1)" { print $$2 "|" $$3 }' $(ECO2_BAD_RUNS) | while IFS='|' read -r run message; do \
+		name=$$(echo "$$run$(if $(filter-out 1,$(LANES)), +lanes=$(LANES))" | sed 's/^+//; s/ +/,/g'); \
+		log=$(ECO2_BAD_DIR)/$(1)/$(4)/$$name.log; \
+		grep -qx 'BENCH FAIL' $$log && grep '^FAIL ' $$log | grep -m 1 -F "$$message" | cut -c1-150 | grep . \
+			|| { echo "bench-eco2-bad: $$run on the $(1) RTL did not fail with '$$message' in $(4)"; exit 1; }; \
+	done
+
+endef
+
+bench-eco2-bad:
+	@test -n "$(filter eco2%,$(ECO))" || { echo "bench-eco2-bad: $(GRADE) is not an ECO 2 grade"; exit 1; }
+	@$(MAKE) --no-print-directory eco-sources
+	@mkdir -p $(ECO2_BAD_DIR)/own $(ECO2_BAD_DIR)/start
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["bench"] = json.load(open(sys.argv[2]))["bench"]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+		$(ECO2_START_DESIGN) $(DESIGN_JSON) $(ECO2_BAD_DIR)/start_design.json
+	$(call eco2_bad_runs,own,$(DESIGN_JSON),--verilator verilator,verilator)
+	$(call eco2_bad_runs,own,$(DESIGN_JSON),$(BENCH_SIM),simulator)
+	$(call eco2_bad_runs,start,$(ECO2_BAD_DIR)/start_design.json,--verilator verilator,verilator)
+	$(call eco2_bad_runs,start,$(ECO2_BAD_DIR)/start_design.json,$(BENCH_SIM),simulator)
+	@echo "bench-eco2-bad: every run of $(ECO2_BAD_RUNS) failed with its message in both simulators"
