@@ -4,6 +4,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include tests/lanes/lanes.mk
 include tests/memory_gating/memory_gating.mk
+include tests/eco2/eco2.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -572,7 +573,7 @@ ALL_GRADES := $(GRADES) $(START_GRADES) $(HANDOFF_GRADES)
 OWN_SIGNOFF_CHECKS = check-clock-slew clock-tree-report check-clock-skew scan-shift four-state check_floorplan \
 	check-placed check-views check-power-sources reset_noise bench-tile bench-long \
 	$(if $(ECO)$(LOW_POWER),equiv-final check-irq-driver) $(if $(filter eco1,$(ECO)),eco1_leaf_bad) \
-	$(if $(filter eco2%,$(ECO)),eco2_bad) $(if $(LOW_POWER),scan-capture scan-capture-bad) \
+	$(if $(filter eco2%,$(ECO)),eco2_bad bench-eco2-bad) $(if $(LOW_POWER),scan-capture scan-capture-bad) \
 	$(if $(MEMORY_GATING),$(if $(ECO),,check-placed-bad) check-memory-paths bench-memory-gates memory-gate-checks-bad)
 SIGNOFF_THREADS ?= 7
 
@@ -641,6 +642,10 @@ signoff-own:
 readme-picture: $(LAYOUT_DIR)/final.png
 	convert $< -resize 640x640 -colors 128 doc/layout.png
 
+# The spare-cell base's picture with each spare group ringed (register block's in yellow)
+readme-spares-picture: $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/spares.rpt scripts/spares_picture.py
+	$(PYTHON) scripts/spares_picture.py $< $(LAYOUT_DIR)/spares.rpt $(LAYOUT_DIR)/10_final.def doc/spares.png
+
 # README close-up of an ECO grade's new cells (make eco_picture's view, scaled down)
 readme-eco-picture: $(LAYOUT_DIR)/eco1.png
 	convert $< -resize 600x600 -colors 128 doc/eco1_lanes$(LANES).png
@@ -656,4 +661,4 @@ four-state: $(GRADE_NETLIST) $(ECO_SOURCES)
 		FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
 		RTL_FILES="$(RTL_FILES) $(CELL_MODELS)" scripts/four_state_sim.sh $(GRADE_DIR)/verif/four_state $<
 
-.PHONY: scan-shift four-state readme-picture readme-eco-picture
+.PHONY: scan-shift four-state readme-picture readme-eco-picture readme-spares-picture

@@ -13,9 +13,10 @@ foreach lib $::env(FAST_LIB_FILES) {
 # scan_mode is held by case analysis in both modes, and the timer then gives its net no
 # real slew. Sign-off holds that net to the limit all the same, so it is freed for the
 # repair and held at 0 again after it, as the functional SDC has it.
-proc repair_slew {} {
+# A margin (percent) repairs slews that far under the limit as well.
+proc repair_slew {{margin ""}} {
     unset_case_analysis [get_ports scan_mode]
-    repair_design -case_ports
+    repair_design -case_ports {*}[expr {$margin ne "" ? [list -slew_margin $margin] : {}}]
     set_case_analysis 0 [get_ports scan_mode]
 }
 

@@ -189,7 +189,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_clean] && $gain > 0.
     set masters [cell_masters]
 
     global_route -start_incremental
-    repair_slew
+    repair_slew $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     lassign [route_changes $masters] cells nets

@@ -153,6 +153,19 @@ proc target_of {input_nets output_net} {
     return [list [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
+# Microns from target to the nearest free spare of a master (a large figure when none is left)
+proc nearest_free {master_name target} {
+    global free dbu
+    lassign $target tx ty
+    set best 1e9
+    if {[dict exists $free $master_name]} {
+        foreach inst [dict get $free $master_name] {
+            lassign [$inst getLocation] x y
+            set best [expr {min($best, (abs($x - $tx) + abs($y - $ty)) / double($dbu))}]
+        }
+    }
+    return $best
+}
 proc take_cell {id master_name why target} {
     global spares free block db new_cells planned
     lassign $target target_x target_y
@@ -315,7 +328,8 @@ foreach role {refused_q start_refused} {
 
 # Long nets of the change
 # A net whose pins of the change span more than ECO2_BUFFER_SPAN microns (half perimeter)
-# would slew past the limit from the smallest cells. A new cell driving it takes the kit's
+# would slew past the limit from the smallest cells; a start net, which already carries its
+# own loads, is held to ECO2_BUFFER_SPAN_START. A new cell driving it takes the kit's
 # size 4 of its master; otherwise a buffer (new, or the spare nearest to the point halfway
 # from the driver to the loads' middle) drives the loads of the change.
 set buffers 0
@@ -364,7 +378,7 @@ foreach name [lsort [dict keys $touched]] {
         lappend points [[$load getInst] getLocation]
     }
     set span [spread $points]
-    if {$span <= $span_limit} {
+    if {$span <= ($ours || $spares ? $span_limit : $::env(ECO2_BUFFER_SPAN_START))} {
         continue
     }
     if {$ours && !$spares} {
@@ -388,6 +402,12 @@ foreach name [lsort [dict keys $touched]] {
     lassign [$driver_cell getLocation] dx dy
     set middle [list [expr {round(([::tcl::mathop::+ {*}$xs] / double([llength $xs]) + $dx) / 2)}] \
         [expr {round(([::tcl::mathop::+ {*}$ys] / double([llength $ys]) + $dy) / 2)}]]
+    # a spare buffer further than ECO2_SPARE_REACH um would only lengthen the net
+    if {$spares && [nearest_free sky130_fd_sc_hd__buf_2 $middle] > $::env(ECO2_SPARE_REACH)} {
+        say [format "%s over %.0f um from %s: no free spare buffer within %s um, left as it is" $name $span \
+            [$driver_cell getName] $::env(ECO2_SPARE_REACH)]
+        continue
+    }
     set buffer [take_cell eco2_buffer[incr buffers] sky130_fd_sc_hd__buf_2 "buffer of $name" $middle]
     lappend plan_cells $buffer
     set far [plan_net eco2_buffered[set buffers]_[string map {\\ {} [ _ ] _ . _} [$net getName]]]

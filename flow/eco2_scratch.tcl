@@ -61,6 +61,7 @@ foreach net [$block getNets] {
     incr held
 }
 puts "eco2_scratch: $held nets held as $boxes special boxes, [dict size $changed] nets to route"
+set cells_before [llength [$block getInsts]]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -69,9 +70,14 @@ set_global_routing_layer_adjustment met2 $::env(GRT_ADJUST_MET2)
 set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
 set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
 global_route -verbose
+# no cell may be added, antenna diodes included (METAL_ONLY_ROUTE_OPTIONS, tools/tools.mk)
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(LAYOUT_DIR)/12_eco2_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+    -output_drc $::env(LAYOUT_DIR)/12_eco2_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+    {*}$::env(METAL_ONLY_ROUTE_OPTIONS)
 
+if {[llength [$block getInsts]] != $cells_before} {
+    error "eco2_scratch: the route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+}
 set unrouted {}
 foreach name [dict keys $changed] {
     if {[[$block findNet $name] getWire] eq "NULL"} {

@@ -280,6 +280,10 @@ export ROUTE_TIME_LIMIT  = 2700
 export ECO_ROUNDS        = 2
 export ECO_SETUP_MARGIN  = 0.0
 export ECO_HOLD_MARGIN   = 0.05
+# Slew repair in the ECO stage down to this share under the limit (percent), on the spare-cell
+# base: sign-off's extraction read 0.839 ns on a data pin where the stage's read under 0.75
+# (run record ECO 2 on both hand-offs); empty for the limit itself
+export ECO_SLEW_MARGIN   = $(if $(SPARE_GROUPS),15)
 export RCX_RULES_MAX     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export RCX_RULES_MIN     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 # Ohms a cut, which the rules leave out
@@ -300,6 +304,13 @@ export ECO2_CELLS        = $(if $(filter eco2_spares,$(ECO)),spares,new)
 # A net of the change whose pins span more than this (half perimeter, um) gets a size 4
 # driver or a spare buffer: a size 1 cell reached the 0.75 ns slew limit at about 150 um
 export ECO2_BUFFER_SPAN  = 120
+# A start net that the change loads as well, whose driver already has its own loads: a size 1
+# repair buffer with its loads reached 0.78 ns with one more load 110 um away (one lane)
+export ECO2_BUFFER_SPAN_START = 60
+# With spares, a long net takes a spare buffer only within this many um of where it should
+# stand (start nets are held to ECO2_BUFFER_SPAN there, as the register block's groups hold
+# four buffers)
+export ECO2_SPARE_REACH  = 100
 
 # ECO 1 (specification, section ECO 1)
 export FROZEN_LAYOUT_DIR

@@ -413,6 +413,7 @@ class Mapper:
         self.built = {}
         self.family_memo = {}
         self.output_ports = set(netlist.outputs)
+        self.input_ports = set(netlist.inputs)
         self.resimulate()
 
     def resimulate(self):
@@ -449,13 +450,16 @@ class Mapper:
     def usable(self, net):
         if net.startswith("clknet") or net.startswith("spare_g") or net.startswith("eco2_"):
             return net.startswith("eco2_")
-        # an output port's net would carry the new load to the pin
-        if net in self.output_ports:
+        # a port's own net would carry a new load to the pin (an output), or meet logic with no
+        # buffer between (an input): sign-off asks for a buffer at every port
+        if net in self.output_ports or net in self.input_ports:
             return False
         driver = self.netlist.driver.get(net)
         if driver is not None:
             master = self.netlist.cells[driver[0]][0]
-            if re.search(r"__(conb|clkbuf|clkinv|clkdlybuf|sdlclkp|dlclkp)_", master):
+            # tie cells and clock gates; clock buffers drive data too (repair uses them), and
+            # the clock nets are left out by name
+            if re.search(r"__(conb|sdlclkp|dlclkp)_", master):
                 return False
         return True
 

@@ -13,8 +13,9 @@ start = "build/eco1/layout/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 2 adds the refusal logic beside its loads in the one-lane hand-off and moves no cell"
 
-# The ECO's own targets: no start cell moves or goes, and the cells added are the cone that
-# the change needs (specification, section ECO 2)
+# The ECO's own targets: no start cell moves or goes, and the cells added are what the change
+# needs: the mapping's 18 gates and 2 flip-flops, and a buffer on each of the 6 start nets that
+# it loads far from their drivers (specification, section ECO 2)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -25,4 +26,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 26
