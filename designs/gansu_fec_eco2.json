@@ -64,7 +64,9 @@
       "+test=refill_sweep +lanes=1",
       "+test=irq_frame",
       "+test=irq_core_reset",
-      "+test=irq_apb_reset"
+      "+test=irq_apb_reset",
+      "+test=start_refused",
+      "+test=start_races"
     ],
     "timescale": "1ns/1ps"
   },
