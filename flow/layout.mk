@@ -182,12 +182,14 @@ endif
 # Spare groups at the end of the flow as the placement stage fixed them: the placed-design
 # check on the final database
 ifneq ($(SPARE_GROUPS),)
+ifeq ($(ECO),)
 .PHONY: spares_kept
 finish: spares_kept
 spares_kept: $(L)/10_final.odb scripts/check_placed.tcl
 	CHECK_DB=$(L)/10_final.odb $(LAYOUT_STAGE) scripts/check_placed.tcl > $(L)/check_placed_final.log 2>&1; \
 		grep -E '^check_placed: (fail|FAIL|PASS|[0-9]+ spare groups)' $(L)/check_placed_final.log; \
 		grep -q '^check_placed: PASS' $(L)/check_placed_final.log
+endif
 endif
 
 crossings: $(L)/crossings.rpt

@@ -92,18 +92,18 @@ gansu_fec_lanes2_lp,wire_length_um,3.56456e+06
 gansu_fec_lanes2_lp2,bench_frame_cycles,68256
 gansu_fec_lanes2_lp2,bench_lanes,2
 gansu_fec_lanes2_lp2,bench_row_cycles,256
-gansu_fec_lanes2_lp2,cell_area_um2,887115
+gansu_fec_lanes2_lp2,cell_area_um2,886849
 gansu_fec_lanes2_lp2,core_area_um2,4.34671e+06
 gansu_fec_lanes2_lp2,die_area_um2,4.39691e+06
-gansu_fec_lanes2_lp2,excepted_endpoints,12690
+gansu_fec_lanes2_lp2,excepted_endpoints,12632
 gansu_fec_lanes2_lp2,exceptions,16
 gansu_fec_lanes2_lp2,frame_1024_ms_at_two_lanes,3.3108
-gansu_fec_lanes2_lp2,hold_slack_ns,0.044479
+gansu_fec_lanes2_lp2,hold_slack_ns,0.100346
 gansu_fec_lanes2_lp2,max_delays_ns,77.5
 gansu_fec_lanes2_lp2,period_ns,12.5
-gansu_fec_lanes2_lp2,power_mw,82.4288
+gansu_fec_lanes2_lp2,power_mw,80.8267
 gansu_fec_lanes2_lp2,row_cycles_times_lanes,512
-gansu_fec_lanes2_lp2,setup_slack_ns,1.43202
+gansu_fec_lanes2_lp2,setup_slack_ns,0.954025
 gansu_fec_lanes2_lp2,synth_cells,62685
-gansu_fec_lanes2_lp2,timed_endpoints,93679
-gansu_fec_lanes2_lp2,wire_length_um,3.64044e+06
+gansu_fec_lanes2_lp2,timed_endpoints,93035
+gansu_fec_lanes2_lp2,wire_length_um,3.63874e+06
