@@ -35,6 +35,24 @@ gansu_fec_eco1,setup_slack_ns,1.76922
 gansu_fec_eco1,synth_cells,43904
 gansu_fec_eco1,timed_endpoints,65041
 gansu_fec_eco1,wire_length_um,2.76852e+06
+gansu_fec_eco2,bench_frame_cycles,133536
+gansu_fec_eco2,bench_lanes,1
+gansu_fec_eco2,bench_row_cycles,512
+gansu_fec_eco2,cell_area_um2,622884
+gansu_fec_eco2,core_area_um2,2.86585e+06
+gansu_fec_eco2,die_area_um2,3.8312e+06
+gansu_fec_eco2,excepted_endpoints,12210
+gansu_fec_eco2,exceptions,16
+gansu_fec_eco2,frame_1024_ms_at_two_lanes,0
+gansu_fec_eco2,hold_slack_ns,0.107114
+gansu_fec_eco2,max_delays_ns,77.5
+gansu_fec_eco2,period_ns,12.5
+gansu_fec_eco2,power_mw,102.193
+gansu_fec_eco2,row_cycles_times_lanes,512
+gansu_fec_eco2,setup_slack_ns,1.76917
+gansu_fec_eco2,synth_cells,44049
+gansu_fec_eco2,timed_endpoints,65054
+gansu_fec_eco2,wire_length_um,2.77079e+06
 gansu_fec_lanes2,bench_frame_cycles,68250
 gansu_fec_lanes2,bench_lanes,2
 gansu_fec_lanes2,bench_row_cycles,256
@@ -107,3 +125,21 @@ gansu_fec_lanes2_lp2,setup_slack_ns,0.954025
 gansu_fec_lanes2_lp2,synth_cells,62685
 gansu_fec_lanes2_lp2,timed_endpoints,93035
 gansu_fec_lanes2_lp2,wire_length_um,3.63874e+06
+gansu_fec_lanes2_lp2_eco2,bench_frame_cycles,68256
+gansu_fec_lanes2_lp2_eco2,bench_lanes,2
+gansu_fec_lanes2_lp2_eco2,bench_row_cycles,256
+gansu_fec_lanes2_lp2_eco2,cell_area_um2,886849
+gansu_fec_lanes2_lp2_eco2,core_area_um2,4.34671e+06
+gansu_fec_lanes2_lp2_eco2,die_area_um2,4.39691e+06
+gansu_fec_lanes2_lp2_eco2,excepted_endpoints,12644
+gansu_fec_lanes2_lp2_eco2,exceptions,16
+gansu_fec_lanes2_lp2_eco2,frame_1024_ms_at_two_lanes,3.3108
+gansu_fec_lanes2_lp2_eco2,hold_slack_ns,0.100346
+gansu_fec_lanes2_lp2_eco2,max_delays_ns,77.5
+gansu_fec_lanes2_lp2_eco2,period_ns,12.5
+gansu_fec_lanes2_lp2_eco2,power_mw,80.8301
+gansu_fec_lanes2_lp2_eco2,row_cycles_times_lanes,512
+gansu_fec_lanes2_lp2_eco2,setup_slack_ns,0.954025
+gansu_fec_lanes2_lp2_eco2,synth_cells,62889
+gansu_fec_lanes2_lp2_eco2,timed_endpoints,93047
+gansu_fec_lanes2_lp2_eco2,wire_length_um,3.64038e+06
