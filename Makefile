@@ -260,7 +260,8 @@ early-placed: $(LAYOUT_DIR)/5_place.def
 # Placed design: legal macros and connected supplies (an ECO grade's routed layout)
 CHECKED_DB := $(if $(ECO),$(LAYOUT_DIR)/10_final.odb,$(LAYOUT_DIR)/5_place.odb)
 check-placed: $(CHECKED_DB)
-	CHECK_DB=$(CHECKED_DB) $(if $(filter spares,$(ECO2_CELLS)),SPARES_USED=$(LAYOUT_DIR)/11_eco2_used.txt) \
+	CHECK_DB=$(CHECKED_DB) $(if $(filter spares,$(ECO2_CELLS)),SPARES_USED=$(LAYOUT_DIR)/11_eco2_used.txt \
+		SPARES_REPORT=$(FROZEN_LAYOUT_DIR)/spares.rpt) \
 		$(LAYOUT_TCL) scripts/check_placed.tcl 2>&1 | tee $(LAYOUT_DIR)/check_placed.log; \
 		grep -q '^check_placed: PASS' $(LAYOUT_DIR)/check_placed.log
 
@@ -373,7 +374,11 @@ check-views: views check-abstract check-sdc check-scan-description $(if $(ECO)$(
 # check-abstract must fail. The antenna figures follow each layout's own wiring and are
 # left out.
 .PHONY: check-lef-pins
-LEF_PINS = awk '/^  PIN /,/^  END /' $(1) | grep -v ' ANTENNA'
+# each PIN block of a LEF, in the order of the pin names (a layout read back from DEF lists
+# the supply pins first)
+LEF_PINS = awk '/^  PIN /,/^  END /' $(1) | grep -v ' ANTENNA' \
+	| awk '/^  PIN / { if (b != "") print b; b = $$0; next } { b = b "\001" $$0 } END { if (b != "") print b }' \
+	| LC_ALL=C sort | tr '\001' '\n'
 check-lef-pins: views check-abstract
 	$(call LEF_PINS,$(or $(FROZEN_VIEWS_DIR),$(REFERENCE_VIEWS_DIR))/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/frozen_pins.lef
 	$(call LEF_PINS,$(VIEWS_DIR)/$(DESIGN_NAME).lef) > $(VIEW_CHECKS)/pins.lef

@@ -43,7 +43,8 @@ proc check_spares {block macros} {
     set dbu [$block getDbUnitsPerMicron]
 
     # Where the placement stage fixed each cell
-    set report $::env(LAYOUT_DIR)/spares.rpt
+    # an ECO layout is checked against its start layout's report
+    set report [expr {[info exists ::env(SPARES_REPORT)] ? $::env(SPARES_REPORT) : "$::env(LAYOUT_DIR)/spares.rpt"}]
     if {![file exists $report]} {
         error "no $report"
     }
