@@ -397,3 +397,46 @@ the design unless the row says otherwise.
      - serious
      - ``eco/reset_bypass.patch`` holds each synchronizer's bypass as a kit mux2_1 in the wrapper. The revision's floorplan stage rewrites nothing and stops the flow if a reset port reaches anything but a synchronizer flip-flop or the A1 pin of a bypass cell selected by scan_mode.
      - Sign-off's crossing check (10 of 10 items), ``make equiv``, ``make scan-shift``, ``make four-state`` and the bench's reset runs on the revision (layout runs 7 and 8 of release 1.5), and ``make reset_bypass_bad`` (the check stops on a netlist with an AND gate added on apb_rst_n).
+
+Review of spare cells and ECO 2
+-------------------------------
+
+The plan of the spare-cell base and of ECO 2 (specification, sections Spare
+cells and ECO 2) was worked case by case from the requirements, the plan and
+the present RTL, flow, sign-off configurations and records before the base
+was frozen. It gave S1 to S5, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With both used spare flip-flops on the APB reset, the refusal flop, which stands in for error_q, is reset too. A CTRL write of 0x3 whose access phase meets apb_rst_n (4 apb_clk cycles) and core_rst_n (16 core_clk cycles) together completes at 260 ns with CORE_READY still low: a reset refusal flop lets IRQ_EN be written with START_REFUSED clear, and a read of 0x040 held through apb_rst_n completes without PSLVERR.
+     - serious
+     - refused_q has no reset in the RTL, like error_q, and its spare's reset pin stays on the tie cell's HI net; only start_refused takes the APB reset.
+     - The bench patch's runs of a refused START and of an unmapped read, each held by pready through apb_rst_n (``+test=start_refused``); the ECO stage stops unless the refusal flop's reset pin is tied high.
+   * - S2
+     - A START whose setup sees the core ready but whose access cycle meets the start of a core reset is lost: write_ok is set, the core-reset branch keeps BUSY clear, ABORTED is not set because BUSY was clear, and the refusal flop sampled 0, so the driver sees OKAY and BUSY, DONE, ABORTED and START_REFUSED all clear.
+     - serious
+     - START_REFUSED is also set by a START that completes with CORE_READY low; IRQ_EN is written in that cycle, as the interface document states.
+     - The bench requires exactly one of BUSY, ABORTED or START_REFUSED after every START, with a core reset in each cycle of a START (``+test=start_races``).
+   * - S3
+     - Unchained spare flip-flops fail the floorplan check's chain count and the scan description check on the base and on the ECO, and the nearest chain may be a core_clk chain, whose link to an apb_clk flop fails the same checks and is not timed for hold in shift.
+     - serious
+     - Both checks count unused spares apart, found by tied clock and spare name; the ECO stage puts used spares into chain 7 (apb_clk) only, never after a synchronizer's first stage.
+     - ``check_floorplan`` and ``check-views`` on the base and on the ECO, with failing copies for a spare-named flop on a clock and a tied-clock flop without the name; ``make scan-shift`` through all eight chains of the ECO netlist.
+   * - S4
+     - check-placed-bad of the memory clock gating revision reads the retired low-power grade's placement, so make signoff on a clean checkout stops with no rule for that file.
+     - serious
+     - The failing copy is made from the base's own placement by scripts/break_placed.tcl.
+     - ``make signoff`` from a clean checkout (release 1.6).
+   * - S5
+     - One group (one each of the logic cells, two flip-flops) is used up by the change, leaving nothing for hold or antenna repair, and the register block earns about half a group by cell count.
+     - minor
+     - The cone was mapped onto the base before the base was frozen (specification, section ECO 2), and the register block has four groups.
+     - The run record ECO 2 on both hand-offs lists the spare cells used and those left near the register block.

@@ -921,6 +921,37 @@ For the top this means:
   that multiplexer (4.13 ns of slack at ss against the 18 ns output
   budget).
 
+ECO 2 hand-offs
+---------------
+
+Release 1.6 hands off gansu_fec_eco2 (one lane, ECO 2 on gansu_fec_eco1) and
+gansu_fec_lanes2_lp2_eco2 (two lanes, ECO 2 by spare cells and metal alone on
+the spare-cell base gansu_fec_lanes2_lp2), specification section ECO 2.
+
+What changes for the top:
+
+- Register map: STATUS bit 5 is START_REFUSED (W1C), and a refused START
+  completes without PSLVERR. A START that meets a core reset in its access
+  cycle completes OKAY and sets START_REFUSED. PSLVERR now comes only from an
+  unmapped address, so a driver that treated PSLVERR on a CTRL write as
+  "refused" must poll STATUS.START_REFUSED instead (interface document,
+  section Registers).
+- Scan: chain 7 (apb_clk) is two flip-flops longer, 256 registers on both
+  hand-offs, and the scan descriptions give the new order. On the two-lane
+  hand-off the two new registers keep their spare names (spare_gNN_ffK) in the
+  netlist and the scan description; the 94 unused spare flip-flops are in no
+  chain, as on the base.
+- The hand-off set is new: netlist, SPEF, the Liberty views at ss, tt and ff,
+  the SDC of both modes, the scan description and the GDS. The top must take
+  them as one set.
+
+What does not change: ports, pins and pin order, outline, LEF abstract
+(``make check-lef-pins`` compares the pins with the start grade's), the power
+grid and its feed points, and the clock pins' positions. On the two-lane
+hand-off the placement and the base layers are the spare-cell base's, so a
+top that has placed the base takes the ECO as a metal change; its clock trees
+are the base's but for the two apb_clk leaf nets that the new flops joined, which were routed again.
+
 Estimates
 ---------
 

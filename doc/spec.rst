@@ -1694,3 +1694,179 @@ The power goal is met with 7.6 mW to spare, close to the 83 mW expected,
 and the skew bound with 19 ps. Release 1.4's layout (81.42 mW) missed the
 bound at 264 ps, because its double-width trunk routed slower than the
 estimate that the trim had balanced on.
+
+ECO 2
+-----
+
+ECO 2 changes how a refused START is reported, on both hand-offs: by spare
+cells and metal alone on the two-lane revision (gansu_fec_lanes2_lp2_eco2, on
+the spare-cell base above), and by an ordinary ECO on the one-lane hand-off
+(gansu_fec_eco2, on gansu_fec_eco1). The frozen RTL, ECO 1's patches, the
+memory clock gating and reset bypass patches and the locked bench stay as
+they are; eco/eco2.patch and eco/eco2_tb.patch go on top of them in copies.
+
+Reason
+~~~~~~
+
+Up to release 1.5 a CTRL write with START = 1 that is refused, because BUSY
+is set or CORE_READY is low, completes with PSLVERR. The receiver's CPU
+subsystem turns PSLVERR into a bus fault, while a START that meets the end of
+a frame or a core reset is an ordinary race for a driver that polls STATUS.
+A START whose setup cycle sees the core ready but whose access cycle meets
+the start of a core reset is worse: it completes OKAY, BUSY stays clear, and
+ABORTED is not set because BUSY was clear, so the driver sees nothing at all
+and waits for ever. PSLVERR is kept for what it is meant for, an address that
+no register answers.
+
+Change
+~~~~~~
+
+- A refused START completes without PSLVERR, changes nothing (IRQ_EN
+  included) and sets STATUS bit 5, START_REFUSED.
+- A START that completes with CORE_READY already low at its completing edge
+  also sets START_REFUSED. In that cycle the write is otherwise OKAY and
+  writes IRQ_EN from its bit 1, as before ECO 2; only the START is lost. So
+  after every START from idle exactly one of BUSY, ABORTED or START_REFUSED
+  follows.
+- START_REFUSED is sticky: it is cleared by writing 1 to it, by an accepted
+  START and by apb_rst_n, and is no interrupt source.
+- An unmapped address still completes with PSLVERR, also with data bit 0 set,
+  and leaves START_REFUSED alone.
+
+In fec_apb_regs this is one more flip-flop, refused_q, which holds the
+refusal apart from the unmapped-address error and blocks the write as
+error_q does. Like error_q it has no reset, so that a transfer held by
+pready through apb_rst_n sees the reset values at its first ready cycle: a
+CTRL write of 0x3 whose access phase meets apb_rst_n and core_rst_n together
+completes with CORE_READY still low, is refused and sets START_REFUSED, and
+does not write IRQ_EN. The sticky bit start_refused is the second flip-flop,
+on the APB reset. prdata and pslverr still come straight from flip-flops.
+
+.. code-block:: none
+
+   error_q       <= sample & unmapped
+   refused_q     <= sample & refused & ~unmapped
+   write_ok       = access & pready & pwrite & ~error_q & ~refused_q
+   start_refused <= (access & pready & refused_q) | (start_ok & ~core_ready) ? 1
+                  : start_ok | (write_ok & STATUS & pwdata[5])            ? 0 : start_refused
+   STATUS[5]      = start_refused
+
+Mapping onto the base netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/eco2_map.py maps the change onto the start layout's netlist. Each
+net gets a signature over random words at the cut points (ports, register
+and macro outputs, tie cells), computed from the cells' Liberty functions,
+and each term of the change, written in the RTL's signals, is looked up
+among them in either polarity; a match is then proved over every value of
+the cut points under it. Only what no net carries is built, each term with
+the fewest cells for the polarity wanted. On the base the change reads these
+nets of the synthesized register block:
+
+.. list-table:: The change on the base netlist (a net name of the synthesized base, found by the mapping)
+   :header-rows: 1
+
+   * - term
+     - start net
+     - cells of the change
+   * - error_q's present input, sample & (unmapped | refused)
+     - error_q's D net
+     - error_q's new input sample & unmapped: an inverter and a NOR2 with ~unmapped; refused_q's input: a NAND2 and an inverter
+   * - ~unmapped
+     - an address decode net
+     - (read by both)
+   * - write block, ~error_q & ~refused_q
+     - the write logic's load of error_q
+     - a NOR2 and an inverter give error_q | refused_q, which takes that load
+   * - access & pready
+     - ~(penable & pready) and a copy of psel
+     - an inverter and a NOR2; a NAND2 with refused_q gives the refusal's completion
+   * - start_ok, the write of STATUS, ~core_ready
+     - the start toggle's enable, the STATUS write decode, the core reset synchronizer's copy
+     - START_REFUSED's next state: an inverter and a NAND2 (W1C with pwdata[5]), two NAND2 and a multiplexer on start_ok
+   * - the read strobe and the STATUS decode
+     - sample & ~pwrite & ~unmapped, word == 1
+     - two NAND2 and two NOR2 and an inverter put start_refused into read_q[5]'s input
+
+That is about 20 gates, two flip-flops and up to four buffers for the
+register block's spread (its cells stand over about 800 um of the south
+edge, so a term found far from the others needs a buffer). It sets the
+groups: two flip-flops and about ten gates use most of one group, and the
+change needs inverters, NAND2 and NOR2 most. The register block therefore
+gets four groups (eight flip-flops, twelve inverters, eight NAND2, eight
+NOR2, four multiplexers and four buffers among them), which hold the change
+with cells left over for hold and antenna repair on the new nets: the
+delay cells, AND-OR-invert, OR-AND-invert and XOR2 gates are all free after
+it, with half the flip-flops and multiplexers.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+- flow/eco2.tcl takes the nearest free spare of each cell's master to where
+  the cell should stand (the middle of the cells it reads and drives), cuts
+  the inputs it uses off the group's tie net, and wires them. The refusal
+  flop keeps its reset pin on the tie cell's HI net; start_refused's reset
+  joins the APB reset net of the nearest register block flop whose reset is
+  the APB reset synchronizer's output alone (found by its function). Each
+  flop's clock pin joins the nearest apb_clk leaf net (a leaf that traces back
+  to apb_clk through clock buffers alone), and the flop joins chain 7 between
+  the nearest linked pair of apb_clk flops, never after a synchronizer's
+  first stage.
+- A net of the change whose pins span more than 120 um gets a spare buffer
+  halfway from its driver to its loads (a new size-4 driver in the one-lane
+  ECO).
+- The changed nets lose their wires, and the patched layout is written as
+  DEF. flow/eco2_scratch.tcl reads it in a scratch session, turns every
+  other net's wires into special wiring of that net (which the routers keep
+  as it is), and routes the changed nets alone. scripts/eco2_splice.py takes
+  their wires into the patched DEF, checking that each joins the same pins,
+  and flow/eco2_final.tcl reads the result back, checks it and writes the
+  final database. No cell is added, removed, moved or resized, fill
+  included; every other wire is the base's.
+- The proof pairs registers by name, and the used spare flops keep their
+  spare names in the layout: the netlist copy that make equiv-final proves
+  takes the register names from the stage's list.
+
+One-lane ECO
+~~~~~~~~~~~~
+
+gansu_fec_eco1 has no spares. The same mapping on its netlist gives 18 gates
+and the two flops, placed as new cells in free sites beside what they read
+with every start cell locked, the refusal flop as a scan flop without reset.
+A new cell whose net spans more than 120 um takes the kit's size 4. The
+changed nets are routed with the router's incremental mode, as in ECO 1.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench patch adds runs for a refused START while BUSY and while
+  CORE_READY is low, a START in each cycle around a frame's end, a core reset
+  starting in each cycle of a START (exactly one of BUSY, ABORTED or
+  START_REFUSED after it), the two transfers held through apb_rst_n, the
+  bit's W1C and its clearing by an accepted START and by apb_rst_n, and an
+  unmapped address with START = 1.
+- The mapping compares its planned netlist with the patched RTL's synthesis,
+  register by register and port by port, over random cycles and, for the
+  register block and the APB ports, over every value of their cut points; it
+  must fail on a plan with a wrong term (make eco2_bad). The equivalence
+  checker then proves the final netlist equal to the patched synthesis, which
+  is proved equal to the patched RTL (make equiv, make equiv-final).
+- Scan shift runs through all eight chains of each ECO netlist, chain 7 two
+  flops longer.
+
+Results
+~~~~~~~
+
+Both ECO 2 configurations gave SIGNOFF PASS with ``--record`` before release
+1.6 (run record ECO 2 on both hand-offs). The metal-only ECO used 25 spare
+cells of the register block's four groups (20 gates, the two flip-flops and
+three buffers), routed 48 nets with every other net held, and added,
+removed, moved or resized no cell; sign-off found the base layers and the
+placement unchanged. Setup at ss (+0.954 ns in func), hold at ff (+0.100 ns),
+core_clk skew (226 ps at ss) and power (80.83 mW) are the base's. The
+one-lane ECO added 26 cells (18 gates, two flops and six buffers), moved and
+removed none, and keeps gansu_fec_eco1's timing (setup +1.769 ns, hold
++0.107 ns) and its tree's 262 ps of skew. The router's noise check flags one
+held net of the register block's reset distribution beside a new wire of the
+metal-only ECO; its cure would be a buffer, which the ECO may not add, and it
+is listed in ``tb/pending``.

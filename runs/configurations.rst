@@ -4,14 +4,17 @@ Configurations
 Gansu-FEC is built in six configurations from the same frozen RTL. ``make``
 and sign-off take the configuration as ``GRADE`` (``gansu_fec`` by default).
 The first two are the grades of release 1.1, one lane at 512 cycles a row and
-two lanes at 256 cycles a row (a 1024-row frame in about 3.3 ms). Each
-grade's routed layout of release 1.1 carries ECO 1 in its ECO configuration
-(specification, section ECO 1): irq_done comes from an apb_clk flip-flop and
-also rises for a frame that a core reset abandons. The two-lane grade also
-has a low-power implementation of the ECO 1 sources, with clock gates
-inferred by synthesis (specification, section Low-power revision), and a
-memory clock gating revision of it, whose RTL patch gates each SRAM's clock
-in its wrapper (specification, section Memory clock gating revision).
+two lanes at 256 cycles a row (a 1024-row frame in about 3.3 ms). The
+one-lane grade's routed layout carries ECO 1 (specification, section ECO 1):
+irq_done comes from an apb_clk flip-flop and also rises for a frame that a
+core reset abandons. The two-lane grade has a memory clock gating revision of
+the ECO 1 sources, with clock gates inferred by synthesis and each SRAM's
+clock gated in its wrapper (specification, section Memory clock gating
+revision), whose layout carries 48 groups of spare cells since release 1.6
+(specification, section Spare cells). ECO 2 (specification, section ECO 2)
+changes how a refused START is reported, by an ordinary ECO on the one-lane
+ECO 1 layout and by spare cells and metal alone on the spare-cell base; the
+two ECO 2 configurations are the hand-offs of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -29,36 +32,118 @@ in its wrapper (specification, section Memory clock gating revision).
      - frozen RTL at LANES = 2
      - Floorplan and Sign-off run records, two-lane grade
    * - gansu_fec_eco1
-     - ECO 1 on gansu_fec's layout; the one-lane hand-off
+     - ECO 1 on gansu_fec's layout; ECO 2's start
      - copies of the frozen RTL and bench with ECO 1's patches of ``eco/``, in ``build/eco1/src``
      - ECO 1 on both grades
-   * - gansu_fec_lanes2_eco1
-     - ECO 1 on gansu_fec_lanes2's layout
-     - the same copies at LANES = 2
-     - ECO 1 on both grades; Power breakdown of the two-lane ECO layout
-   * - gansu_fec_lanes2_lp
-     - low-power layout of its own, on the two-lane outline and pins
-     - the ECO 1 copies, synthesized with inferred clock gates
-     - Low-power layout
    * - gansu_fec_lanes2_lp2
-     - memory clock gating revision, a layout of its own on the same outline and pins; the two-lane hand-off
-     - the ECO 1 copies with ``eco/memory_gating.patch`` and then ``eco/reset_bypass.patch`` applied, in ``build/lanes2_lp2/src``; the second patch came with release 1.5
-     - Memory clock gating layout; Memory clock gating hand-off
+     - memory clock gating revision, a layout of its own on the two-lane outline and pins, with spare cells; ECO 2's start
+     - the ECO 1 copies with ``eco/memory_gating.patch`` and then ``eco/reset_bypass.patch`` applied, in ``build/lanes2_lp2/src``
+     - Memory clock gating layout; Memory clock gating hand-off; Spare cells
+   * - gansu_fec_eco2
+     - ECO 2 on gansu_fec_eco1's layout, new cells; the one-lane hand-off
+     - the ECO 1 copies with ``eco/eco2.patch`` and ``eco/eco2_tb.patch``, in ``build/eco2/src``
+     - ECO 2 on both hand-offs
+   * - gansu_fec_lanes2_lp2_eco2
+     - ECO 2 on gansu_fec_lanes2_lp2's layout, spare cells and metal only; the two-lane hand-off
+     - the memory clock gating copies with ECO 2's patches, in ``build/lanes2_lp2_eco2/src``
+     - ECO 2 on both hand-offs
 
-The two-lane hand-off is the memory clock gating revision. On the workload
-run it takes 82.4 mW, against the low-power layout's 109.6 mW and the
-two-lane ECO 1 layout's 120.4 mW. It keeps the same ports, outline, pins,
-LEF pin shapes and grid, so it replaces gansu_fec_lanes2_lp at the top
-(integration notes, section Memory clock gating revision). Its timing views,
-netlist, SPEF and scan description are new and go with it as one set. The
-one-lane hand-off stays gansu_fec_eco1. The other four configurations stay
-buildable, and ``make signoff`` signs all six off again with every release.
+Release 1.6 retired gansu_fec_lanes2_eco1 (ECO 1 on the two-lane layout,
+release 1.2's two-lane hand-off) and gansu_fec_lanes2_lp (the low-power
+layout, release 1.3's). They left make, ``make signoff``, CI, ``signoff/``
+and ``tb/pending``; release 1.5's commit (abf1930) builds and signs them off,
+and their run records and release records stay. Their columns below are
+release 1.5's.
+
+The two-lane hand-off keeps the two-lane grade's ports, outline, pins, LEF
+pin shapes and grid, so it replaces any earlier two-lane view at the top
+(integration notes, section ECO 2 hand-offs). Its timing views, netlist, SPEF
+and scan description are new and go with it as one set. The other four
+configurations stay buildable, and ``make signoff`` signs all six off again
+with every release.
 
 ``doc/eco1_lanes2.png`` and ``doc/eco1_lanes1.png`` are 60 um views centred
-on the new flip-flop of each ECO configuration (``make readme-eco-picture``).
+on the new flip-flop of each ECO 1 configuration (``make readme-eco-picture``),
+and ``doc/spares.png`` rings the spare groups on the base's layout
+(``make readme-spares-picture``).
 
 Recorded figures
 ----------------
+
+Release 1.6 rebuilt the memory clock gating revision with spare cells and
+added the two ECO 2 configurations. Their figures come from their whole
+sign-off runs with ``--record`` before the release run (spare run 5 of the
+run record Spare cells, and the run record ECO 2 on both hand-offs), with the
+project's clock tree report on the base; the release run repeats them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - gansu_fec_lanes2_lp2 (spare-cell base)
+     - gansu_fec_eco2
+     - gansu_fec_lanes2_lp2_eco2
+   * - core_clk, setup at ss_100C_1v60, func
+     - 12.5 ns, 0.4 ns uncertainty, 5% OCV
+     - +0.954 ns (0.5 ns asked)
+     - +1.769 ns
+     - +0.954 ns (0.5 ns asked)
+   * - scan shift (both clocks 50 ns), setup at ss
+     - 50 ns
+     - +4.121 ns
+     - +3.659 ns
+     - +4.122 ns
+   * - hold, ff_n40C_1v95, both modes
+     - 0.05 ns uncertainty
+     - +0.100 ns
+     - +0.107 ns
+     - +0.100 ns
+   * - power, workload run
+     - 90 mW (two lanes)
+     - 80.83 mW
+     - 102.19 mW
+     - 80.83 mW
+   * - static IR drop, VDD
+     - 3%
+     - 0.349%
+     - 0.280%
+     - 0.349%
+   * - synthesized cells; cells placed
+     - 76,000 ceiling
+     - 62,685; 79,990 with 816 spares
+     - 44,049; 56,420
+     - 62,889; 79,990
+   * - core_clk skew at ss, tt, ff (clock tree report)
+     - 250 ps at ss
+     - 226, 127, 95 ps
+     - 262 ps at ss (gansu_fec_eco1's tree)
+     - the base's tree, core_clk unchanged
+   * - clock slew at registers, tt
+     - 150 ps
+     - 135 ps
+     - 128 ps
+     - 135 ps
+   * - ECO goals: cells added, removed, moved, resized; nets rerouted
+     - 
+     - 
+     - 26 (at most 26), 0, 0, 0; 64
+     - 0, 0, 0, 0 (all at most 0), base layers unchanged; 48
+   * - global-route overflow after repair
+     - release 1.5's 23 edges at most
+     - 23 edges (23 tracks)
+     - gansu_fec_eco1's
+     - the base's
+   * - coverage, lines and branches; mutants, all and control
+     - 90%; 85%, 70%
+     - 100%, 100%; 93.3%, 80%
+     - 100%, 99.65%; 93.3%, 80%
+     - 100%, 100%; 93.3%, 80%
+
+The table below is release 1.5's. Its gansu_fec_lanes2_lp2 column is that
+release's layout of the revision, without spare cells, and the columns of
+gansu_fec_lanes2_eco1 and gansu_fec_lanes2_lp, which release 1.6 retired,
+are built by release 1.5's commit.
 
 Each column names the whole sign-off run with ``--record`` that made its
 figures. The release 1.1 layouts were recorded by layout run 8 and two-lane
@@ -345,8 +430,8 @@ Hand-off views
 check-views`` checks them against its routed layout. For an ECO or low-power
 configuration it also checks that every LEF pin's name, layer and shape
 equals those of the grade that the configuration stands for (integration
-notes, sections Hand-off views, Two-lane grade, ECO 1, Low-power grade and
-Memory clock gating revision).
+notes, sections Hand-off views, Two-lane grade, ECO 1, Memory clock gating
+revision and ECO 2 hand-offs).
 
 .. list-table::
    :header-rows: 1
@@ -359,12 +444,12 @@ Memory clock gating revision).
      - ``build/lanes2/views``
    * - gansu_fec_eco1
      - ``build/eco1/views``
-   * - gansu_fec_lanes2_eco1
-     - ``build/lanes2/eco1/views``
-   * - gansu_fec_lanes2_lp
-     - ``build/lanes2_lp/views``
    * - gansu_fec_lanes2_lp2
      - ``build/lanes2_lp2/views``
+   * - gansu_fec_eco2
+     - ``build/eco2/views``
+   * - gansu_fec_lanes2_lp2_eco2
+     - ``build/lanes2_lp2_eco2/views``
 
 .. list-table::
    :header-rows: 1
@@ -400,16 +485,18 @@ bench checks, the listed bench runs with the tile checks bound in, synthesis
 with its equivalence proof, and the same flow through placement with its
 gates, equivalence proof and early checks. For each ECO configuration it
 runs sign-off's lock, design and bench checks on the patched RTL and bench.
-For gansu_fec_lanes2_lp and gansu_fec_lanes2_lp2 it runs the same checks and
-their synthesis with inferred clock gates, with the equivalence proof and
-its failing copy (``make equiv-gated``). A step whose name stands in
+For gansu_fec_lanes2_lp2 it runs the same checks and its synthesis with
+inferred clock gates, with the equivalence proof and its failing copy
+(``make equiv-gated``). A step whose name stands in
 ``tb/pending`` is a known miss.
 
 Everything else runs only in ``make signoff``. For gansu_fec_lanes2 that is
-sign-off's coverage and mutant checks and the long bench runs. For both ECO
-configurations and both low-power ones it is everything past the bench and
-its synthesis, the revision's memory gate checks among them (about four
-minutes in both simulators, which would take CI past its 20-minute aim).
+sign-off's coverage and mutant checks and the long bench runs. For the ECO
+configurations and the revision it is everything past the bench and its
+synthesis: the revision's memory gate checks (about four minutes in both
+simulators), ECO 2's failing bench runs (about four minutes) and the ECO 2
+stages' failing runs (a mapping with a wrong term, about five minutes), which
+would take CI past its 20-minute aim.
 For all six it is the layout past placement, every check that
 reads it, the views and the whole sign-off run. There a failing project
 check counts as a known miss only where ``tb/pending`` lists it as
@@ -431,7 +518,9 @@ The targets below serve particular configurations. Each takes ``GRADE``.
    * - ``eco_picture``, ``readme-eco-picture``
      - the close view of an ECO configuration's new cells
    * - ``clock-tree-report``, ``check-clock-skew``
-     - the clock tree figures at every corner, and the low-power configurations' skew bound
+     - the clock tree figures at every corner, and the specification's skew bound, on every configuration (the release 1.1 trees miss it, listed in ``tb/pending``)
+   * - ``eco2_bad``, ``bench-eco2-bad``
+     - ECO 2's mapping on a wrong term and the splice on an unrouted net, which must fail, and ECO 2's bench checks seen failing
    * - ``scan-capture``, ``scan-capture-bad``
      - load, capture and unload through clock gates, and its failing copies
    * - ``bench-memory-gates``, ``memory-gate-checks-bad``
@@ -440,6 +529,8 @@ The targets below serve particular configurations. Each takes ``GRADE``.
      - the revision's paths into and out of the memory gates
    * - ``check-placed-bad``
      - the placed-design check on a copy of the revision's placement with its macros on the tree's clock and six spare groups broken
+   * - ``readme-spares-picture``
+     - the base's picture with each spare group ringed
 
 On gansu_fec_lanes2_lp2 the project's checks cover scan shift and the scan
 capture through an inferred, an RTL, a bank's and the flag macro's gate, four-state
@@ -455,18 +546,23 @@ failing netlist (``make reset_bypass_bad``).
 Open items
 ----------
 
-These are the open items and estimates of release 1.5. ``tb/pending`` lists
+These are the open items and estimates of release 1.6. ``tb/pending`` lists
 the known misses, each with its reason.
+
+- The one-lane configurations (gansu_fec, gansu_fec_eco1 and the hand-off
+  gansu_fec_eco2) keep release 1.1's tree, 262 ps of core_clk skew at ss
+  against the specification's 250 ps, and gansu_fec_lanes2 keeps 334 ps;
+  each is a listed miss of ``check-clock-skew``. Sign-off's own skew check
+  between port registers passes on all of them.
 
 All configurations
 ~~~~~~~~~~~~~~~~~~
 
 - The global router ends with gcell edges over its adjusted capacity by one
-  track each: 58 on gansu_fec, 23 on gansu_fec_lanes2 and 10 on
-  gansu_fec_lanes2_lp. They lie in the tile channel, where the met4 straps'
+  track each: 58 on gansu_fec and 23 on gansu_fec_lanes2. They lie in the tile channel, where the met4 straps'
   via stacks thin the horizontal tracks, and there is no real shortage of
-  tracks. On gansu_fec_lanes2_lp2 there are 23 edges over by 24 tracks
-  after repair, in the channel, where release 1.4's layout had 154 over by
+  tracks. On gansu_fec_lanes2_lp2 there are 23 edges over by 23 tracks
+  after repair on the spare-cell base (24 in release 1.5), in the channel, where release 1.4's layout had 154 over by
   183 tracks in and above the gap between banks 1 and 2, because global
   placement had put the tile's shared logic over that gap (run record
   Memory clock gating hand-off). Detailed routing reaches no
@@ -498,33 +594,24 @@ ECO and low-power configurations
   ends with no answer rather than "not equivalent" (Tools, section Notes).
 - The metastable case of the old irq_done decode cannot be simulated. ECO 1
   removes it by reading flip-flops only, which the equivalence proofs show.
-- gansu_fec_lanes2_lp holds its lanes in the north arm by a region through
-  placement (no lane cell outside it then, 3 of 38,740 on the final layout).
-  gansu_fec_lanes2_eco1 is not fenced and has 10% of its lanes in the tile
-  channel.
+- The revision holds its lanes in the north arm by a region through
+  placement.
 - A copy of the low-power netlist with one clock gate held open or shut
   ends with no verdict against the RTL, not a counterexample. Against the
   netlist itself it differs at that gate alone (Tools, section Clock
   gating).
 
-gansu_fec_lanes2_lp
-~~~~~~~~~~~~~~~~~~~
-
-- The layout misses the specification's 250 ps bound on core_clk's skew at
-  ss after routing: the project's clock tree report gives 446 ps, where the
-  two-lane grade's tree gives 337 ps. Sign-off's bound on the registers of
-  port paths holds (220 ps against 250).
-- The 110 mW power goal is met by 0.39 mW.
-
 gansu_fec_lanes2_lp2
 ~~~~~~~~~~~~~~~~~~~~
 
-- Hold at ff keeps 44 ps (101 ps in release 1.4), since the ECO stage ended
-  clean after its clock trim and ran no repair round.
+- The spare cells change the tree that the builder makes even where no sink
+  moves, so the base's skew (226 ps at ss) is one draw of four trial
+  placements, and its core_clk insertion is 0.66 ns later than release
+  1.5's (run record Spare cells).
 - No placement setting holds the tile's shared logic west of the gap between
   banks 1 and 2 on every netlist, so a later netlist can bring back release
   1.4's overflow.
-- It meets its 90 mW goal with 82.4 mW. The saving on the SRAMs' clock pins
+- It meets its 90 mW goal with 80.8 mW. The saving on the SRAMs' clock pins
   rests on the kit's typical Liberty, which charges an edge whether or not
   the macro is selected, so much of it is a saving in the model
   (specification, section Memory clock gating revision).
@@ -537,3 +624,19 @@ gansu_fec_lanes2_lp2
 - The timing views hold the slews behind case analysis at the model
   writer's own sampled point, and constants from tie cells are not freed by
   lifting case analysis (run record Memory clock gating hand-off).
+
+ECO 2 configurations
+~~~~~~~~~~~~~~~~~~~~
+
+- The used spare flops keep their spare names in the two-lane hand-off's
+  netlist; the project's proof renames them in its own copy, and sign-off's
+  equivalence check paired them unaided.
+- On the two-lane hand-off psel's copy reaches the change over 286 um with
+  no spare buffer within reach; the net is within the slew limit in
+  sign-off, with no margin recorded for it.
+- Three hand-made mutants of the new logic survive the bench; each differs
+  only in an APB sequence that the protocol forbids or under a reset that
+  holds START_REFUSED (run record ECO 2 on both hand-offs).
+- The mapping's own comparison with the patched synthesis is by simulation
+  (exact for cones of at most 22 cut points); the proof is the equivalence
+  checker's.

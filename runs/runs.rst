@@ -346,6 +346,30 @@ run's own record gives its details.
      - 25
      - 0 (router)
      - not recorded
+   * - spare run 5 (run 3 with the ECO stage's slew repair 15% under the limit): the spare-cell base
+     - SIGNOFF PASS with --record; 226 ps
+     - +0.954
+     - 0
+     - +0.100
+     - 23
+     - 0
+     - 886,849
+   * - ECO 2 with spare cells on spare run 5 (gansu_fec_lanes2_lp2_eco2)
+     - SIGNOFF PASS with --record; 226 ps
+     - +0.954
+     - 0
+     - +0.100
+     - 48 nets routed alone
+     - 0
+     - not recorded
+   * - ECO 2 with new cells on ECO 1's layout (gansu_fec_eco2)
+     - SIGNOFF PASS with --record; 262 ps
+     - +1.769
+     - 0
+     - +0.107
+     - none (incremental)
+     - 0
+     - 622,884
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -365,6 +389,7 @@ of the touched nets added no congestion marker to the frozen layout's. The
 low-power grade's runs are in the run record Low-power layout, and the
 memory clock gating revision's in the run records Memory clock gating layout
 (runs 1 to 6) and Memory clock gating hand-off (runs 7 and 8), and its
-spare runs in the run record Spare cells, where the skew in a row is
+spare runs in the run record Spare cells, and the ECO 2 runs in the run
+record ECO 2 on both hand-offs, where the skew in a row is
 core_clk's at ss by the project's clock tree report; a row that stopped
 before sign-off gives its stage's own report, which a later row names.

@@ -53,8 +53,23 @@ Runs
      - 8 and 25 edges
      - 3.643 to 3.882 ns, 239 ps
      - +1.144, +0.111 ns
+   * - spare run 5 (run 3, ECO stage's slew repair 15% under the limit)
+     - as run 3
+     - 38, 10
+     - 3 and 23 edges
+     - 4.135 to 4.364 ns, 229 ps
+     - +0.855, +0.127 ns
 
-Run 3 is kept (``SPARE_KEEP_OUT = 300 400 1700 750``). Built again from the
+Run 3 is kept (``SPARE_KEEP_OUT = 300 400 1700 750``). Its first sign-off
+failed on one data pin's slew at ss (0.839 ns at
+``lane[1].u_lane.u_bm.acc3_q[0]``'s D pin, from an xor2_1), where the ECO
+stage's own extraction had read it under 0.75 ns, so run 5 repeats run 3 with
+that stage's slew repair taken 15% under the limit (``ECO_SLEW_MARGIN``): its
+one repair round changed 494 cells against run 3's 490, and every figure of
+the table stayed. Run 5 is the spare-cell base, signed off with ``--record``
+(SIGNOFF PASS, 30 passed: 80.83 mW, setup +0.954 ns at ss in func and
++4.121 ns in shift, hold +0.100 ns at ff, IR drop 0.349%, DRC and LVS
+clean). Built again from the
 floorplan in the grade's own folder, it repeated every figure of the table.
 Every run ended with no router marker, wiring fault or antenna violation.
 
@@ -147,7 +162,7 @@ Result
 
    * - figure
      - release 1.5, run 8
-     - spare run 3
+     - spare runs 3 and 5
    * - cells, taps and fill left out
      - not recorded
      - 79,986, of them 816 spare cells (1.0%)
@@ -182,11 +197,8 @@ Result
 What failed or went unchecked
 -----------------------------
 
-- Sign-off was not run on run 3, so power, IR drop, DRC and LVS of the
-  kit's decks, the timing checks and the recorded figures of
-  ``runs/signoff.csv`` are not known for it. Sign-off's record check will
-  fail on the changed figures until the revision is signed off again with
-  ``--record``.
+- Sign-off of run 3 failed on one slew (above); run 5 passed and its
+  figures replaced the revision's row of ``runs/signoff.csv``.
 - core_clk's insertion delay at ss is 0.66 ns later than release 1.5's, and
   the integration notes' insertion figures for the models are those of
   release 1.5.

@@ -1,0 +1,223 @@
+ECO 2 on both hand-offs
+=======================
+
+ECO 2 (specification, section ECO 2) is made twice: with spare cells and
+metal alone on the spare-cell base gansu_fec_lanes2_lp2 (run record Spare
+cells), giving gansu_fec_lanes2_lp2_eco2, and with new cells on
+gansu_fec_eco1, giving gansu_fec_eco2. Every figure below names the run that
+made it. Layouts are at four threads.
+
+Spare plan and where the groups stand
+-------------------------------------
+
+.. image:: ../doc/spares.png
+   :width: 480
+   :alt: the spare-cell base with each spare group ringed
+
+The base is spare run 5 of the run record Spare cells: run 3's placement and
+groups, with the ECO stage's slew repair taken 15% under the limit (the first
+sign-off of run 3's routed layout read 0.839 ns at
+``lane[1].u_lane.u_bm.acc3_q[0]``'s D pin, where the stage's own extraction
+had it under 0.75 ns). The register block's four groups (yellow) stand in
+the gap between banks 0 and 1 beside the APB pins, 38 groups in the north
+arm among the lanes, and six along the tile channel's ends (cyan); none in a
+halo or in the gap between banks 1 and 2.
+
+Mapping onto the base
+---------------------
+
+``scripts/eco2_map.py`` on the base's final netlist found 15 start nets that
+carry terms of the change and built the rest from 20 gates and the two
+flip-flops. Its comparison with the patched synthesis agreed on 16,366
+registers and ports over 1,024 plain and 1,024 biased random cycles, and on
+255 register block registers and APB ports over every value of their cut
+points (32 read data and similar registers have too many cut points to
+enumerate; the equivalence proof covers them). The ECO stage then took the
+spares nearest to where each cell should stand; all came from the register
+block's groups g00 to g03.
+
+.. list-table:: ECO 2 on gansu_fec_lanes2_lp2 (from ``11_eco2_plan.tsv`` and ``11_eco2_report.txt``)
+   :header-rows: 1
+
+   * - RTL term
+     - start nets read
+     - spare cells
+   * - write block, error_q | refused_q
+     - error_q's output net1774; the write decode's load u_regs._0549_/B moves to the new net
+     - spare_g03_nor1, spare_g02_inv2
+   * - error_q's input, sample & unmapped; refused_q's input, sample & refused & ~unmapped
+     - error_q's present input u_regs._0185_, ~unmapped (net14384, through spare_g00_buf0)
+     - spare_g02_inv1, spare_g02_nor1 (error_q); spare_g01_nand1, spare_g01_inv2 (refused_q)
+   * - refused_q
+     - its reset pin stays on spare_g02_hi
+     - spare_g02_ff0
+   * - refusal completes, access & pready & refused_q
+     - ~(penable & pready) u_regs._0085_, psel's input buffer net16968
+     - spare_g00_inv2, spare_g01_nor1, spare_g01_nand0
+   * - W1C of bit 5, write_ok & STATUS & pwdata[5]
+     - the STATUS write decode u_regs._0166_, pwdata[5]'s copy net1488
+     - spare_g02_inv0, spare_g00_nand0
+   * - START_REFUSED's next state, start_ok ? ~core_ready : (refusal | hold)
+     - start_ok's complement (net19206, through spare_g03_buf0), ~core_ready net14701
+     - spare_g00_nand1, spare_g02_nand0, spare_g03_inv2, spare_g03_mux0
+   * - start_refused
+     - the APB reset net net2791 of the nearest register block flop; clock leaf clknet_leaf_7_apb_clk
+     - spare_g02_ff1, and spare_g02_buf0 on its output (129 um of loads)
+   * - STATUS[5] into read_q[5]
+     - the read strobe u_regs._0086_, ~pwrite u_regs._0026_, the STATUS decode u_regs._0018_, read_q[5]'s present input u_regs._0116_
+     - spare_g02_nand1, spare_g03_nand0, spare_g02_nor0, spare_g03_nor0, spare_g03_inv1
+
+refused_q joined clock leaf clknet_leaf_6_apb_clk. Chain 7 takes refused_q
+between ``u_regs.bitmap_base[18]`` and ``u_regs.frame_base[0]``, and
+start_refused ahead of it, so the chain is 256 long. psel's input buffer
+stands 286 um from the loads of the change and no free spare buffer was
+within 100 um, so that net was left without one; its slew is within the
+limit in sign-off.
+
+Spares used and left near the register block: 25 of the 64 cells of groups
+g00 to g03 are used (7 NAND2, 5 NOR2, 7 inverters, 1 multiplexer, 2
+flip-flops, 3 buffers). Left there for hold and antenna repair: 6
+flip-flops, 3 multiplexers, 1 NAND2, 3 NOR2, 8 AND-OR-invert, 4
+OR-AND-invert, 4 XOR2, 5 inverters, 1 buffer and 4 delay cells. No other
+group was touched.
+
+Nets routed
+-----------
+
+The ECO stage changed 48 nets: the 25 new ones of the change, the start nets
+that gained or lost a pin (the tie nets of the four groups, the two clock
+leaves, the APB reset net, the chain links, the scan enable, the nets moved
+onto or read by the change). The scratch session held the other 79,552
+nets as 1,340,113 special boxes and routed those 48 in 8 s with no router
+marker; laypnr's detailed route was told to cure antennas with metal bridges
+alone (tools/README.rst), and the splice checked that each net joins the same
+pins as in the patched DEF. The read back layout had no router marker, wiring
+fault or antenna violation, and timing on its extraction gave setup +0.870
+ns, hold +0.112 ns, no slew or load over its limit.
+
+The one-lane ECO (``GRADE=gansu_fec_eco2``) mapped 18 gates and the two
+flops on gansu_fec_eco1's netlist, 16 start nets read, and placed them as new
+cells beside what they read with every start cell locked. Four new cells got
+size 4 for their nets' spans (the write block's inverter, refused_q's input
+NOR2 and both flops), and six start nets that the change loads far from
+their drivers got a new buffer. 47 nets were routed again in the router's
+incremental mode, with no marker; setup +1.736 ns and hold +0.106 ns on the
+stage's extraction.
+
+Results
+-------
+
+.. list-table:: Two lanes: release 1.5's layout (memory gating run 8), the spare-cell base (spare run 5) and the metal-only ECO, each by its whole sign-off run with --record and the project's clock tree report
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - base
+     - gansu_fec_lanes2_lp2_eco2
+   * - setup at ss in func (0.5 ns asked), in shift
+     - +1.432, +4.130 ns
+     - +0.954, +4.121 ns
+     - +0.954, +4.122 ns
+   * - hold at ff
+     - +0.044 ns
+     - +0.100 ns
+     - +0.100 ns
+   * - core_clk skew at ss, tt, ff (bound 250 ps at ss)
+     - 231, 172, 150 ps
+     - 226, 127, 95 ps
+     - 226, 127, 95 ps
+   * - core_clk insertion at ss
+     - 3.476 to 3.707 ns
+     - 4.138 to 4.364 ns
+     - 4.138 to 4.364 ns
+   * - apb_clk sinks, skew at ss
+     - 254, 20 ps
+     - 254, 40 ps
+     - 256, 40 ps
+   * - global-route overflow after repair
+     - 23 edges, 24 tracks
+     - 23 edges, 23 tracks
+     - no global route of its own; 48 nets routed in detail with every other net held
+   * - DRC, LVS, router markers, antennas
+     - clean
+     - clean
+     - clean
+   * - power on the workload run (goal 90 mW)
+     - 82.43 mW
+     - 80.83 mW
+     - 80.83 mW
+   * - static IR drop on VDD
+     - 0.343%
+     - 0.349%
+     - 0.349%
+   * - cells added, removed, moved, resized
+     - 
+     - 816 spare cells and 48 tie cells
+     - 0, 0, 0, 0; base layers unchanged
+   * - mutants, all and control
+     - 93%, 80%
+     - 93.3%, 80%
+     - 93.3%, 80%
+
+.. list-table:: One lane: gansu_fec_eco1 (release 1.5) against gansu_fec_eco2
+   :header-rows: 1
+
+   * - figure
+     - gansu_fec_eco1
+     - gansu_fec_eco2
+   * - setup at ss in func, in shift
+     - +1.769, +3.786 ns
+     - +1.769, +3.659 ns
+   * - hold at ff
+     - +0.107 ns
+     - +0.107 ns
+   * - core_clk skew at ss (bound 250 ps)
+     - 262 ps
+     - 262 ps (the same tree; a listed miss)
+   * - power on the workload run
+     - 102.2 mW
+     - 102.19 mW
+   * - static IR drop on VDD
+     - 0.280%
+     - 0.280%
+   * - cells added, removed, moved; nets rerouted
+     - 
+     - 26 (goal at most 26), 0, 0; 64
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+The project's checks of both ECO configurations passed
+but for check-clock-skew at one lane (the release 1.1 tree) and reset_noise
+on the metal-only ECO, both listed in ``tb/pending``: the router's noise
+check there flags one held net of the register block's reset distribution
+beside a new wire, whose cure would be a buffer. Routing the changed nets at
+twice the spacing moved the coupling onto a second net (a copy of
+~CORE_READY that the change reads), so it was dropped.
+
+What failed or went unchecked
+-----------------------------
+
+- The first metal-only trials on run 3 of the base showed that a start net
+  whose driver stands far from the register block makes the change slow and
+  slews past the limit (1.34 ns on error_q's inverted copy by the pslverr
+  port, 671 um away), and that laypnr's detailed route adds antenna diodes
+  unless told not to, which the splice caught as a net joining other pins.
+  The mapping now counts one cell for each 250 um between a start net's
+  driver and the register block, and takes no port net; the route cures
+  antennas with metal alone.
+- The base's first sign-off failed on one data pin's slew at ss (0.839 ns),
+  which the flow's ECO stage had read under the limit; the base was rebuilt
+  with a 15% slew margin in that stage (spare run 5).
+- The change's spare cells stand up to 30 um from where the mapping would
+  put them, and the register block spans about 800 um, so its nets are long
+  for the smallest cells; hold was not short anywhere, but the margin on
+  slew rests on the buffers alone.
+- The mapping's own comparison is by simulation, exact only where a cone
+  has at most 22 cut points; the proof is the equivalence checker's (make
+  equiv and equiv-final).
+- Sign-off's mutant check drew few mutants of the new logic (three of
+  fec_apb_regs at one lane, two at two lanes, all caught). The bench patch
+  was also run against 29 hand-made mutants of the new logic: three survive,
+  each differing only in a sequence that APB forbids (penable high outside an
+  access phase) or under a reset that holds START_REFUSED.
