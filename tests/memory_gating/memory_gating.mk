@@ -38,16 +38,19 @@ bank_port1_clock_file := fec_sram_256x32.v
 bank_port1_clock_edit := -e "s/\.clk1\( *\)(1'b[01])/.clk1\1(clk)/"
 bank_port1_clock_message := clk1 moved
 
+# The configuration's own patched sources (the revision's, or ECO 2's on top of them)
+MEMORY_GATE_SOURCE_DIR = $(patsubst %/patched,%,$(ECO_SOURCES))
+
 # $(call memory_gate_copy,COPY): the patched RTL with one file broken, and a design file naming it
 define memory_gate_copy
 	rm -rf $(MEMORY_GATE_BAD_DIR)/$(1) && mkdir -p $(MEMORY_GATE_BAD_DIR)/$(1)
-	cp -r $(MEMORY_GATING_SOURCE_DIR)/rtl $(MEMORY_GATE_BAD_DIR)/$(1)/rtl
-	sed $($(1)_edit) $(MEMORY_GATING_SOURCE_DIR)/rtl/$($(1)_file) > $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/$($(1)_file)
-	! cmp -s $(MEMORY_GATING_SOURCE_DIR)/rtl/$($(1)_file) $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/$($(1)_file)
+	cp -r $(MEMORY_GATE_SOURCE_DIR)/rtl $(MEMORY_GATE_BAD_DIR)/$(1)/rtl
+	sed $($(1)_edit) $(MEMORY_GATE_SOURCE_DIR)/rtl/$($(1)_file) > $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/$($(1)_file)
+	! cmp -s $(MEMORY_GATE_SOURCE_DIR)/rtl/$($(1)_file) $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/$($(1)_file)
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 		design["files"] = [name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]]; \
 		json.dump(design, open(sys.argv[4], "w"), indent=2)' \
-		$(DESIGN_JSON) $(MEMORY_GATING_SOURCE_DIR)/rtl/ $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/ \
+		$(DESIGN_JSON) $(MEMORY_GATE_SOURCE_DIR)/rtl/ $(MEMORY_GATE_BAD_DIR)/$(1)/rtl/ \
 		$(MEMORY_GATE_BAD_DIR)/$(1)/design.json
 	echo '$(MEMORY_GATE_BAD_RUN)' > $(MEMORY_GATE_BAD_DIR)/$(1)/runs.txt
 
@@ -66,7 +69,7 @@ endef
 
 memory-gate-checks-bad:
 	@test -n "$(MEMORY_GATING)" || { echo "memory-gate-checks-bad: $(GRADE) has no memory clock gates"; exit 1; }
-	@$(MAKE) --no-print-directory memory-gating-sources
+	@$(MAKE) --no-print-directory eco-sources
 	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_copy,$(copy)))
 	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_bad_run,$(copy),--verilator verilator,verilator))
 	$(foreach copy,$(MEMORY_GATE_BAD_COPIES),$(call memory_gate_bad_run,$(copy),$(BENCH_SIM),simulator))
