@@ -221,3 +221,12 @@ What failed or went unchecked
   was also run against 29 hand-made mutants of the new logic: three survive,
   each differing only in a sequence that APB forbids (penable high outside an
   access phase) or under a reset that holds START_REFUSED.
+- The memory gate checks' failing copies were first made from the memory
+  clock gating revision's sources on the ECO 2 hand-off too, so they ran the
+  unbroken RTL there and the check failed in the release run; the copies now
+  come from each configuration's own patched sources (run record Release
+  1.6).
+- The ECO stages' project checks first failed on two defects of their own,
+  found before the release run: the LEF pin comparison followed the order
+  of the pins (a layout read back from DEF lists the supply pins first), and
+  the placed-design check looked for the spare report in the ECO's folder.
