@@ -109,4 +109,16 @@ other than 04e5b45. The other known misses are the release 1.1 trees' skew
 CI
 --
 
-CI_LINES
+``.ci/run`` from a clean clone with ``env -i`` (PATH only) and an empty HOME
+gave 25 passed, 0 failed three times: in 795 s on commit 546cb4f (beside
+project checks of the base), in 1,263 s on commit 8d70a2b beside the
+release run's two last sign-off runs and project checks, and in 871 s on
+commit d9efe55 (the last code commit) with the machine otherwise idle. The
+retired configurations' two bench steps and the low-power grade's gated
+synthesis proof left CI, and the two ECO 2 configurations' lock, design and
+bench checks joined it (52 and 45 s in the last run). Left to ``make
+signoff``, as before, are the layout past placement and everything that reads
+it, the views and the whole sign-off run; of the checks that need no layout,
+the memory gate checks (about four minutes), ECO 2's failing bench runs
+(about four minutes a configuration) and the coverage and mutant checks of
+all but gansu_fec, which together would take CI past its 20-minute aim.
