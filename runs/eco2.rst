@@ -89,7 +89,7 @@ that gained or lost a pin (the tie nets of the four groups, the two clock
 leaves, the APB reset net, the chain links, the scan enable, the nets moved
 onto or read by the change). The scratch session held the other 79,552
 nets as 1,340,113 special boxes and routed those 48 in 8 s with no router
-marker; laypnr's detailed route was told to cure antennas with metal bridges
+marker; the router's detailed route was told to cure antennas with metal bridges
 alone (tools/README.rst), and the splice checked that each net joins the same
 pins as in the patched DEF. The read back layout had no router marker, wiring
 fault or antenna violation, and timing on its extraction gave setup +0.870
@@ -201,7 +201,7 @@ What failed or went unchecked
 - The first metal-only trials on run 3 of the base showed that a start net
   whose driver stands far from the register block makes the change slow and
   slews past the limit (1.34 ns on error_q's inverted copy by the pslverr
-  port, 671 um away), and that laypnr's detailed route adds antenna diodes
+  port, 671 um away), and that the router's detailed route adds antenna diodes
   unless told not to, which the splice caught as a net joining other pins.
   The mapping now counts one cell for each 250 um between a start net's
   driver and the register block, and takes no port net; the route cures
