@@ -5,8 +5,10 @@ kit = "sky130hd"
 # Planned size at two lanes is about 38,000 cells; this is a ceiling of twice that.
 cells = 76000
 
+# The specification's 3% static drop is shared with the receiver top's grid, and the block
+# keeps 0.5% of it (specification, Power grid).
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 0.5
 
 # Signals on met1 to met4; the grid on met4 and met5.
 [routing]
