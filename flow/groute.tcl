@@ -65,7 +65,10 @@ if {$::env(POWER_RECOVERY_MARGIN) ne ""} {
     }
 }
 detailed_placement
-global_route -end_incremental
+# The congestion after repair, which the specification's overflow bound counts, goes to a
+# report of its own; the first pass's report above stays as it was written.
+global_route -end_incremental \
+    -congestion_report_file $::env(LAYOUT_DIR)/7_groute_congestion_repaired.rpt
 
 # Antennas
 # The SRAM input pins carry a gate area in the kit's LEF copies, so nets into them count too.
