@@ -543,6 +543,21 @@ check-power-sources:
 		--notch-bottom $(call FLOORPLAN_FIGURE,notch_bottom) --out $(GRADE_DIR)/checks/power_sources.toml
 	diff $(POWER_SOURCES) $(GRADE_DIR)/checks/power_sources.toml
 
+# Gcell edges over capacity after the global route's repair, against the specification's
+# bound. The check must fail on a copy of the report with every entry doubled and on one cut
+# off inside an entry.
+GROUTE_REPORT = $(GROUTE_LAYOUT_DIR)/7_groute_congestion_repaired.rpt
+.PHONY: check-groute-overflow
+check-groute-overflow: scripts/check_groute_overflow.py
+	@test -n "$(GROUTE_OVERFLOW_BOUND)" || { echo "check-groute-overflow: $(GRADE) has no overflow bound"; exit 1; }
+	@mkdir -p $(GRADE_DIR)/checks/groute_overflow
+	cat $(GROUTE_REPORT) $(GROUTE_REPORT) > $(GRADE_DIR)/checks/groute_overflow/doubled.rpt
+	head -n -1 $(GROUTE_REPORT) > $(GRADE_DIR)/checks/groute_overflow/cut.rpt
+	! $(PYTHON) scripts/check_groute_overflow.py $(GRADE_DIR)/checks/groute_overflow/doubled.rpt \
+		$$(( $$(grep -c '^violation type' $(GROUTE_REPORT)) * 2 - 1 ))
+	! $(PYTHON) scripts/check_groute_overflow.py $(GRADE_DIR)/checks/groute_overflow/cut.rpt 100000
+	$(PYTHON) scripts/check_groute_overflow.py $(GROUTE_REPORT) $(GROUTE_OVERFLOW_BOUND)
+
 # Clock-tree slew in each mode and corner, against the SDC's max transition
 check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 	@mkdir -p $(VIEWS_DIR)/clock_slew
@@ -574,6 +589,7 @@ HANDOFF_GRADES := gansu_fec_lanes2_lp2_eco2
 ALL_GRADES := $(GRADES) $(REVISION_GRADES) $(HANDOFF_GRADES)
 OWN_SIGNOFF_CHECKS = check-clock-slew clock-tree-report check-clock-skew scan-shift four-state check_floorplan \
 	check-placed check-views check-power-sources reset_noise bench-tile bench-long \
+	$(if $(GROUTE_OVERFLOW_BOUND),check-groute-overflow) \
 	$(if $(ECO)$(LOW_POWER),equiv-final check-irq-driver) \
 	$(if $(filter eco2%,$(ECO)),eco2_bad) $(if $(filter eco2%,$(ECO))$(ECO2_RTL),bench-eco2-bad) \
 	$(if $(LOW_POWER),scan-capture scan-capture-bad) \

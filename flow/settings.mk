@@ -50,6 +50,13 @@ $(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_lanes2_lp2, gansu_fec_la
 endif
 SIGNOFF_CONFIG           := signoff/$(GRADE).toml
 
+# The specification's bound on gcell edges over capacity after the global route's repair
+# (Floorplan and routing: release 1.1's 58 edges for the one-lane revision, the two-lane
+# base's 23 for it and its metal-only ECO, which keeps the base's route). The frozen grades
+# have none.
+GROUTE_OVERFLOW_BOUND    := $(if $(filter gansu_fec_lp2,$(GRADE)),58,$(if $(filter gansu_fec_lanes2_lp2%,$(GRADE)),23))
+GROUTE_LAYOUT_DIR         = $(or $(FROZEN_LAYOUT_DIR),$(LAYOUT_DIR))
+
 # The low-power grades synthesize the ECO 1 sources with inferred clock gates and take the
 # whole layout flow. The memory clock gating revisions add their own patches to those sources
 # (at one lane ECO 2's as well).
