@@ -30,5 +30,109 @@ add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
 
+# Trial setting STRAP4_UNFED, empty for every grade: met4 straps that feed no rails in given
+# areas, for the overflow trials of the one-lane revision (run record One-lane grid over the
+# tile channel). Each area is {MODE LEFT BOTTOM RIGHT TOP}, each edge an INSTANCE:SIDE of a
+# placed macro. MODE all takes the met1-to-met4 via stacks of every strap out of the area, and
+# alternate those of every other strap of each net, counted from the west; both keep the straps
+# and their met5 vias. MODE removed takes the straps out of the area as well.
+proc macro_edge {block edge} {
+    lassign [split $edge :] name side
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "pdn: STRAP4_UNFED names no instance $name"
+    }
+    set box [$inst getBBox]
+    switch -- $side {
+        left { return [$box xMin] }
+        right { return [$box xMax] }
+        bottom { return [$box yMin] }
+        top { return [$box yMax] }
+        default { error "pdn: STRAP4_UNFED side $side is not left, right, bottom or top" }
+    }
+}
+
+proc unfeed_straps {block area} {
+    lassign $area mode left bottom right top
+    if {$mode ni {all alternate removed}} {
+        error "pdn: STRAP4_UNFED mode $mode is not all, alternate or removed"
+    }
+    set x1 [macro_edge $block $left]
+    set y1 [macro_edge $block $bottom]
+    set x2 [macro_edge $block $right]
+    set y2 [macro_edge $block $top]
+    if {$x1 >= $x2 || $y1 >= $y2} {
+        error "pdn: STRAP4_UNFED area $area is empty"
+    }
+    set removed 0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        # The net's met4 straps whose centre line lies in the area, west to east
+        set straps {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "met4"
+                    && [$box dy] > [$box dx] && [$box xCenter] > $x1 && [$box xCenter] < $x2
+                    && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                    lappend straps [$box xCenter]
+                }
+            }
+        }
+        set straps [lsort -integer -unique $straps]
+        set unfed {}
+        set index 0
+        foreach x $straps {
+            if {$mode ne "alternate" || $index % 2 == 1} {
+                lappend unfed $x
+            }
+            incr index
+        }
+        set doomed {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                set via [expr {$via eq "NULL" ? [$box getTechVia] : $via}]
+                if {$mode ne "removed" && [[$via getTopLayer] getName] ni {met2 met3 met4}} {
+                    continue
+                }
+                set x [$box xCenter]
+                set y [$box yCenter]
+                if {$x in $unfed && $y > $y1 && $y < $y2} {
+                    lappend doomed $box
+                }
+            }
+        }
+        if {$mode eq "removed"} {
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box xCenter] in $unfed
+                        && [$box yCenter] > $y1 && [$box yCenter] < $y2} {
+                        lappend doomed $box
+                    }
+                }
+            }
+        }
+        foreach box $doomed {
+            odb::dbSBox_destroy $box
+        }
+        incr removed [llength $doomed]
+        set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+        puts "pdn: $mode $net_name: [llength $unfed] of [llength $straps] straps unfed in\
+            [expr {$x1 / double($microns)}] [expr {$y1 / double($microns)}] [expr {$x2 / double($microns)}] [expr {$y2 / double($microns)}]:\
+            [lmap x $unfed {expr {$x / double($microns)}}]"
+    }
+    if {$removed == 0} {
+        error "pdn: STRAP4_UNFED area $area takes nothing away"
+    }
+    puts "pdn: $removed shapes taken away"
+}
+
+foreach area $::env(STRAP4_UNFED) {
+    unfeed_straps [ord::get_db_block] $area
+}
+
 write_db $::env(LAYOUT_DIR)/3_pdn.odb
 write_def $::env(LAYOUT_DIR)/3_pdn.def

@@ -22,8 +22,8 @@ foreach layer {met1 met2 met3 met4} {
     set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_[string toupper $layer])
 }
 # One-lane memory clock gating revision: room counted on either side of each cell, density
-# limits over the crossroads where the met4 straps' via stacks cut the horizontal tracks,
-# and the placer's seed, all for global placement alone
+# limits over the tile channel's crossroads and the placer's seed, all for global placement
+# alone. PLACE_KEEP_RESIZE_BELOW_OVERFLOW is a trial setting, empty for every grade.
 set options {}
 if {$::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) ne ""} {
     lappend options -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
@@ -31,6 +31,9 @@ if {$::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) ne ""} {
 }
 if {$::env(PLACE_SEED) ne ""} {
     lappend options -random_seed $::env(PLACE_SEED)
+}
+if {$::env(PLACE_KEEP_RESIZE_BELOW_OVERFLOW) ne ""} {
+    lappend options -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE_BELOW_OVERFLOW)
 }
 set limits {}
 foreach {x0 y0 x1 y1 percent} $::env(PLACE_DENSITY_LIMITS) {

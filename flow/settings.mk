@@ -158,6 +158,9 @@ export STRAP4_WIDTH      = 1.6
 export STRAP4_PITCH      = 108.8
 export STRAP5_WIDTH      = 3.2
 export STRAP5_PITCH      = 55.2
+# Trial setting: areas in which the met4 straps feed no rails or are taken out (flow/pdn.tcl),
+# empty for every grade
+export STRAP4_UNFED      =
 
 # Scan
 export SCAN_CORE_CHAINS  = 7
@@ -182,6 +185,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(if $(ONE_LANE_GATED),2)
 # clock gating hand-off). Empty for none, and the placer's own seed.
 export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),560 438.4 1040 636.2 40 880 1099 1120 1350 40)
 export PLACE_SEED        = $(if $(ONE_LANE_GATED),3)
+# Trial setting: the overflow at or under which global placement keeps its repair, empty
+# for every grade
+export PLACE_KEEP_RESIZE_BELOW_OVERFLOW =
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
