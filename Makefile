@@ -667,6 +667,15 @@ SPARES_PICTURE ?= doc/spares.png
 readme-spares-picture: $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/spares.rpt scripts/spares_picture.py
 	$(PYTHON) scripts/spares_picture.py $< $(LAYOUT_DIR)/spares.rpt $(LAYOUT_DIR)/10_final.def $(SPARES_PICTURE)
 
+# Map of the gcells over capacity after the global route's repair against the met4 straps,
+# the density boxes and the areas whose straps feed no rails (doc/overflow_map_lp2.png for the
+# one-lane revision)
+OVERFLOW_MAP ?= doc/overflow_map_lp2.png
+overflow-map: $(LAYOUT_DIR)/final.png scripts/overflow_map.py
+	$(PYTHON) scripts/overflow_map.py $< $(LAYOUT_DIR)/3_pdn.def $(LAYOUT_DIR)/7_groute_congestion_repaired.rpt \
+		$(OVERFLOW_MAP) --boxes "$$(echo $(PLACE_DENSITY_LIMITS) | awk '{ for (i = 1; i + 4 <= NF; i += 5) printf "%s %s %s %s ", $$i, $$(i + 1), $$(i + 2), $$(i + 3) }')" \
+		--unfed "$$(sed -nE 's/^pdn: .* straps unfed in ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+):.*/\1 \2 \3 \4/p' $(LAYOUT_DIR)/3_pdn.log | sort -u | tr '\n' ' ')"
+
 # Scan shift through every chain of the placed netlist
 scan-shift: $(PLACED_NETLIST)
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(PLACED_NETLIST) \
@@ -678,4 +687,4 @@ four-state: $(GRADE_NETLIST) $(ECO_SOURCES)
 		FOUR_STATE_NETLIST_SIM="$(FOUR_STATE_NETLIST_SIM)" \
 		RTL_FILES="$(RTL_FILES) $(CELL_MODELS)" scripts/four_state_sim.sh $(GRADE_DIR)/verif/four_state $<
 
-.PHONY: scan-shift four-state readme-picture readme-spares-picture
+.PHONY: scan-shift four-state readme-picture readme-spares-picture overflow-map
