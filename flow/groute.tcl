@@ -34,7 +34,12 @@ set_global_routing_layer_adjustment met2 $::env(GRT_ADJUST_MET2)
 set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
 set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
 
-global_route -allow_congestion -verbose \
+# GROUTE_CRITICAL_NETS_PERCENTAGE is a trial setting, empty for every grade
+set options {}
+if {$::env(GROUTE_CRITICAL_NETS_PERCENTAGE) ne ""} {
+    lappend options -critical_nets_percentage $::env(GROUTE_CRITICAL_NETS_PERCENTAGE)
+}
+global_route -allow_congestion -verbose {*}$options \
     -congestion_report_file $::env(LAYOUT_DIR)/7_groute_congestion.rpt
 
 # Repair on the routes

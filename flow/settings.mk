@@ -235,6 +235,9 @@ export GRT_ADJUST_MET1   = 0.45
 export GRT_ADJUST_MET2   = 0.35
 export GRT_ADJUST_MET3   = 0.15
 export GRT_ADJUST_MET4   = 0.10
+# Trial setting: the share of nets that the global route weights by slack, empty for every
+# grade (the router's default)
+export GROUTE_CRITICAL_NETS_PERCENTAGE =
 
 # The notch obstruction on met1 starts one site east of the rail ends (wide-metal spacing)
 export NOTCH_MET1_SETBACK = 0.46
