@@ -69,9 +69,12 @@ Run 1 ended 395 edges over after repair. The
 congestion report and a map of its edges put them in two places: the tile
 channel over bank 1 (x 560 to 1,040 um) and, fewer, the north arm's channel
 where it meets the pocket east of the flag macro. 83 of the 93 congested
-places of run 2's first pass lie within one gcell of a met4 strap. The
-straps' via stacks take horizontal met3 tracks in every gcell they cross,
-and the channel over bank 1 is where the tile's logic meets the traffic from
+places of run 2's first pass lie within one gcell of a met4 strap. We took
+the straps' via stacks to take horizontal met3 tracks in every gcell they
+cross; release 1.8's trials showed that they do not enter the router's
+capacity and that the edges follow every eighth gcell column, which the
+straps only nearly follow (run record One-lane grid over the tile channel).
+The channel over bank 1 is where the tile's logic meets the traffic from
 the west column. Across x = 850 um in the channel, run 2's routes carry 554
 nets: 227 within the tile, 63 from the tile to the mover, 33 of the register
 block's read data to its pins in the gap between banks 1 and 2, and the port

@@ -410,6 +410,22 @@ run's own record gives its details.
      - 64 (60 edges)
      - 0
      - 625,821
+   * - one-lane grid trials K0 to K5, KB1, KB2, KC (seeds 1 to 15 each) and KR0 (six seeds)
+     - global route
+     - +0.74 to +2.12 (global route)
+     - 0
+     - +0.09 to +0.12 (global route)
+     - medians 83 to 147 edges (55 to 928)
+     - not reached
+     - not recorded
+   * - one-lane revision run 4 again (release 1.8), at the 0.5% IR share
+     - SIGNOFF PASS with --record; 207 ps
+     - +1.774
+     - 0
+     - +0.115
+     - 64 (60 edges; 63 by the check)
+     - 0
+     - 625,821
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -433,4 +449,6 @@ spare runs in the run record Spare cells, the ECO 2 runs in the run
 record ECO 2 on both hand-offs, and the one-lane revision's runs in the run
 record One-lane memory clock gating hand-off, where the skew in a row is
 core_clk's at ss by the project's clock tree report; a row that stopped
-before sign-off gives its stage's own report, which a later row names.
+before sign-off gives its stage's own report, which a later row names. The
+one-lane grid trials are in the run record One-lane grid over the tile
+channel.
