@@ -472,3 +472,45 @@ plan before its first layout. It gave L1 to L3.
      - low
      - The path is closed by placing the lane's request registers near the flag macro; a free flag clock at one lane would be a patch for gansu_fec_lp2 alone.
      - ``make check-memory-paths`` on gansu_fec_lp2 (the gate's enable keeps 6.9 ns of setup at ss, with the lane region holding the request registers in the north arm, so no patch was needed), seen failing on a bound over the largest slack.
+
+Review of the one-lane grid over the tile channel
+-------------------------------------------------
+
+The plan to change the one-lane revision's met4 pattern where its global
+route overflows was checked against the requirements before the first trial
+layout. It gave G1 to G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The proposed overflow check had nothing to read: the groute stage kept only one congestion report, and the after-repair figure was in the log beside the first pass's. On layout run 4 the first pass is 143 edges and the repair leaves 60, and the router's summary counts tracks (64) beside edges.
+     - serious
+     - The stage writes the after-repair congestion to its own report, and ``make check-groute-overflow`` counts its gcell edges against each configuration's bound (58 for the one-lane revision, 23 for the two-lane base and its ECO), failing on a missing or unparsed report.
+     - The check in ``make signoff``'s project checks, seen failing on run 4's first-pass report (up to 145 edges) and, in the target itself, on a doubled and a cut copy. A report entry sums the layers of one direction, so the check reads 52 to 63 edges where the router's summary gives 60, and judges at 63.
+   * - G2
+     - A median of five draws decides nothing: run 4's draws 1 to 5 have median 68, draws 6 to 10 and 11 to 15 median 112.
+     - serious
+     - One fixed set, seeds 1 to 15, for every candidate and density box; screening on fewer is allowed, the verdict is the median of all fifteen with the spread recorded.
+     - The draw table of the run record One-lane grid over the tile channel: nine settings, seven of them on all fifteen seeds. Both density boxes lower the median (99 against 125 and 147) and stay.
+   * - G3
+     - Spacing met4 out over the logic would cut the straps west of bank 4 that tie the north arm's met5 to the long arm's, and nothing held the drop to the 0.5% promised to the top.
+     - serious
+     - Changes only where the mapped edges are, the tying straps kept; every configuration's locked ir_drop_pct is 0.5.
+     - Sign-off's IR check on every configuration at the 0.5% limit. No grid change was kept, since none lowered the overflow (the trials kept the tying straps).
+   * - G4
+     - The hand model put a quarter of the real current in each rail and via stack, and electromigration was judged by the same model.
+     - medium
+     - The model is redone with the rails' two rows, the rows' own density and the channel's, before any pattern is chosen, with the stack and strap currents against the kit's limits.
+     - ``scripts/grid_model.py`` on run 4 and its sign-off analysis (specification, section Power grid): rails within 40% of the analysis' resistor currents, every grid part under 6% of the techlef's limits.
+   * - G5
+     - "Nine in ten of the edges beside a strap" was counted on run 2's first pass, and 40 to 50% of gcells lie within one gcell of a strap by chance.
+     - low
+     - Map run 4's after-repair edges against the straps before choosing the pattern.
+     - ``doc/overflow_map_lp2_run4.png``: 51 of 52 gcells beside a strap against 38% of the columns, but the edges sit in every eighth gcell column whatever the grid, which the straps only nearly follow; taking stacks or straps out left them there.

@@ -268,33 +268,47 @@ counted in the figures below.
 
 The specification's limits allow 3% IR drop. In a hierarchy the drops of the
 levels add, so the 3% (54 mV at 1.8 V) is shared between the block's grid and
-the top's grid up to the feed points. The block claims 0.5% (9 mV) and leaves
-2.5% (45 mV) to the top. Sign-off's static analysis, with ideal supplies at
-the 51 points of each net, gives:
+the top's grid up to the feed points. The block claims 0.5% (9 mV), which
+each configuration's sign-off limits hold, and leaves 2.5% (45 mV) to the
+top. Sign-off's static analysis of each hand-off, with ideal supplies at the
+strap ends (51 points a net on the one-lane outline, 54 on VDD and 55 on VSS
+on the two-lane one), gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
-     - worst drop
-     - at
-   * - VDD
-     - 0.280% (5.04 mV)
-     - bank 4 (u_tile.u_bank4.u_macro)
-   * - VSS
-     - 0.233% (4.19 mV)
-     - a core_clk tree buffer (clkbuf_2_0_0_core_clk)
+   * - hand-off
+     - VDD
+     - VSS
+     - power
+     - headroom in the 9 mV share
+   * - gansu_fec_lp2 (one lane)
+     - 0.270% (4.87 mV)
+     - 0.246% (4.43 mV)
+     - 63.71 mW
+     - up to about 118 mW, 54 mW more
+   * - gansu_fec_lanes2_lp2_eco2 (two lanes)
+     - 0.349% (6.28 mV)
+     - 0.345% (6.21 mV)
+     - 80.83 mW
+     - up to about 116 mW, 35 mW more
 
-These figures are estimates. They rest on the sign-off power of 102.2 mW,
-from the workload run at tt_025C_1v80 in func, and the SRAMs' 63.7 mW of it
-comes from their typical-only Liberty view and the specification's limit of
-4 mW per SRAM, not from a power view of the macros. Static drop grows in
-proportion to the current, so the 0.5% claim holds up to about 180 mW drawn
-in the same pattern. Dynamic drop has not been analysed.
+The one-lane worst points lie in the north arm, 5 um from where its met5
+straps end at the notch (a core_clk tree buffer, clkbuf_3_2_0_core_clk, on
+VSS), and the two-lane ones at the top of the second lane's arm. Static drop
+grows in proportion to the current, so each headroom is the power at which
+the hand-off's own worst point would reach 9 mV, drawn in the same pattern.
+The figures are estimates: they rest on the sign-off power from the workload
+run at tt_025C_1v80 in func, whose SRAM share (36.9 mW of 63.71 mW at one
+lane) comes from their typical-only Liberty view and the specification's
+limit of 4 mW per SRAM, not from a power view of the macros. Dynamic drop
+has not been analysed.
 
-Layout run 7 of release 1.0 gave 0.279% on VDD. These figures replace the
-hand estimate of 0.45% in the floorplan run record, which assumed the same
-grid.
+The grid inside the block is the same on every configuration: met1 rails on
+every row, met4 straps at 108.8 um over the logic and the met5 straps that
+are the supply pins. Release 1.8 tried other met4 patterns in the one-lane
+revision's tile channel and kept this one (specification, section Power
+grid), so nothing changed inside the block for the top.
 
 Placement and keep-out
 ----------------------

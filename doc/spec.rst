@@ -929,14 +929,72 @@ There are 32 met5 straps of each net. The top can join them only where they
 end at the block's edges: both ends of the 19 straps in the long arm, and the
 west end of the 13 in the west arm, whose straps end at the notch.
 
-The grid is sized for 3% drop with the straps fed at those ends only. The
-floorplan run record derives it by hand for the one-lane L and finds the
-worst drop along the west arm's straps, about 0.45%. Sign-off's static IR
-check, fed at the same 51 ends of each net, measured 0.279% (5.03 mV) on
-layout run 7, at bank 4 in the long arm, and 0.28% (5.07 mV) on run 6. That is
-within the 0.5% that the integration notes claim for the block, so the grid
-was not changed. The figure rests on estimated SRAM power, and current
-density was not checked.
+The specification's 3% static drop is shared between the block's grid and
+the top's grid up to the feed points, since the drops of the two levels add.
+The block keeps 0.5% (9 mV at 1.8 V) of it and leaves 2.5% to the top, and
+the limits of every configuration hold its sign-off to that share
+(ir_drop_pct = 0.5). Sign-off's static IR check feeds the grid at the 51
+strap ends of each net that the top can reach.
+
+The floorplan run record sized the grid by hand with 100 mW spread evenly
+over the L. That model understates the rails: a rail feeds the rows on both
+sides of it (5.44 um), and the logic's current flows over the rows alone.
+Redone on the one-lane revision's layout and sign-off (run record One-lane
+grid over the tile channel), the logic draws 26.8 mW (14.9 mA) over 1.14 mm2
+of rows, or 1.31e-8 A/um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - drop, even current
+     - with the placed cells
+   * - met1 rail between stacks 108.8 um apart (0.260 ohm/um, 7.1e-8 A/um)
+     - 0.027 mV
+     - 0.80 mV at worst, beside a clock buffer near mid-span
+   * - met1 rails fed every 652.8 um (no stacks over the channel)
+     - 0.99 mV
+     - 1.8 mV
+   * - via stack (2.61 ohm)
+     - 7.7 uA
+     - 68 uA beside the largest clock inverter
+   * - met5, north arm fed at the west edge only
+     - 5.1 mV
+     - 4.87 mV (sign-off, 5 um from the notch)
+
+The clock buffers, 20 to 56 uA each against under 3 uA for a flop, set the
+worst rail, since each adds I R L / 4 at mid-span. Against the kit's
+electromigration limits (average current at 90 C in the techlef), rails,
+stacks, straps and met5 stay under 6%, and only the lumped macro currents
+come near a limit (bank 7's via4 at 79% of a cut's). No check measures
+current density, so these are hand estimates.
+
+The straps keep their pitch on every configuration. On the one-lane revision
+the overflow was traced to the router's gcell columns rather than to the
+met4 straps, so taking stacks or straps out of the tile channel would have
+raised its drop (to 7.8 mV at the junction) for no gain. Sign-off measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - worst drop
+     - power on the workload run
+   * - gansu_fec
+     - 0.280% (5.04 mV)
+     - 102.19 mW
+   * - gansu_fec_lanes2
+     - 0.351% (6.32 mV)
+     - 120.44 mW
+   * - gansu_fec_lp2
+     - 0.270% (4.87 mV)
+     - 63.71 mW
+   * - gansu_fec_lanes2_lp2 and its ECO
+     - 0.349% (6.28 mV)
+     - 80.83 mW
+
+The figures are release 1.7's sign-off, repeated by release 1.8's. They rest
+on the SRAMs' estimated power (4 mW a macro beside their typical Liberty).
 
 Clock trees
 ~~~~~~~~~~~
@@ -1930,23 +1988,33 @@ The outline was sized at 45% for the frozen netlist. The revision places at
 54.1% of the rows, against release 1.1's 54.4%, so density was not the
 difficulty. The global route was: with the one-lane grade's placement
 settings it ended 395 gcell edges over its adjusted capacity after repair,
-against release 1.1's 58. Nearly all of them stand beside a met4 strap,
-whose via stacks take horizontal tracks from every gcell they cross, in the
-tile channel over bank 1, where the tile's logic meets the traffic from the
-west column (the mover, the register block's read data on their way to the
-pins in the gap between banks 1 and 2, and banks 0, 4 and 7). Global
-placement therefore aims at 70% of the tracks with two sites of room counted
-on either side of each cell, and keeps the density to 40% over two boxes
-during global placement alone: the channel over bank 1 (x 560 to 1,040 um)
-and the north arm's channel where it meets the east pocket by the flag macro
-(x 880 to 1,120 um, y 1,099 to 1,350 um). The overflow changes by up to a factor of two from
-one draw of the placer's seed to the next, so settings were compared over
-several draws, and the layout takes seed 3, the fewest edges of fifteen
-draws (60, median 99). The tile's shared logic has no dead-end gap to stand
-in at one lane, since the gaps between the banks hold no rows, and bank
-places were not moved, because the one free place that would open the
-channel over bank 1 lies beside the AXI pins on the west edge. The miss of
-two edges is listed in ``tb/pending``; detailed routing ends with no marker.
+against release 1.1's 58. The edges lie in the tile channel over bank 1 and
+in the gap column west of it, where the tile's logic meets the traffic from
+the west column (the mover, the register block's read data on their way to
+the pins in the gap between banks 1 and 2, and banks 0, 4 and 7), and at the
+north arm's junction by the flag macro. Global placement therefore aims at
+70% of the tracks with two sites of room counted on either side of each
+cell, and keeps the density to 40% over two boxes during global placement
+alone: the channel over bank 1 (x 560 to 1,040 um) and the north arm's
+channel where it meets the east pocket by the flag macro (x 880 to 1,120 um,
+y 1,099 to 1,350 um). Each box lowers the median over fifteen draws (99
+edges with both, 125 and 147 with one). The overflow changes by up to a
+factor of two from one draw of the placer's seed to the next, so settings
+are judged on seeds 1 to 15, and the layout takes seed 3, draw 3 of the
+fifteen and their fewest edges (60), as the best layout that signs off.
+
+The edges stand next to met4 straps, but that is an alias: they gather in
+every eighth column of the router's gcells (55.2 um), which the straps, 54.4
+um apart, nearly follow across the channel. Taking the via stacks or the
+straps out of the channel and the junction left the edges in the same
+columns and the median between 83 and 102 (run record One-lane grid over
+the tile channel), so the grid stays the one-lane grade's. The tile's shared
+logic has no dead-end gap to stand in at one lane, since the gaps between
+the banks hold no rows, and bank places were not moved, because the one
+free place that would open the channel over bank 1 lies beside the AXI pins
+on the west edge. The bound is missed by two edges by the router's summary
+and by five at ``make check-groute-overflow``'s larger reading (63), which
+``tb/pending`` lists; detailed routing ends with no marker.
 
 The flag gate's enable path, from the lane's read request registers to the
 gate, keeps 6.9 ns of setup at ss (``make check-memory-paths``), since the

@@ -69,8 +69,10 @@ readme-spares-picture``).
 Recorded figures
 ----------------
 
-Release 1.7 added gansu_fec_lp2 and rebuilt the two-lane ECO with its new
-nets numbered after the base's. Their figures come from their whole sign-off
+Release 1.8 signs gansu_fec_lp2 off again with ``--record`` on the same
+layout at the block's 0.5% IR share (run record One-lane grid over the tile
+channel), and the figures below repeat. Release 1.7 added gansu_fec_lp2 and
+rebuilt the two-lane ECO with its new nets numbered after the base's. Their figures come from their whole sign-off
 runs with ``--record`` before the release run (layout run 4 of the run record
 One-lane memory clock gating hand-off, and the run record ECO 2 on both
 hand-offs), with the project's clock tree report on each layout; the release
@@ -106,7 +108,7 @@ rebuild repeats, and gansu_fec_eco2's column is release 1.6's.
      - 80.83 mW
      - 102.19 mW
    * - static IR drop, VDD
-     - 3%
+     - 0.5% from release 1.8 (3% before)
      - 0.270%
      - 0.349%
      - 0.280%
@@ -132,7 +134,7 @@ rebuild repeats, and gansu_fec_eco2's column is release 1.6's.
      - 26 (at most 26), 0, 0, 0; 64
    * - global-route overflow after repair
      - release 1.1's 58 edges (one lane), release 1.5's 23 (two lanes)
-     - 60 edges (64 tracks), missed
+     - 60 edges (64 tracks), 63 by ``make check-groute-overflow``, missed
      - the base's, 23 edges
      - gansu_fec_eco1's, release 1.1's 58 edges
    * - coverage, lines and branches; mutants, all and control
@@ -596,6 +598,10 @@ The targets below serve particular configurations. Each takes ``GRADE``.
      - the placed-design check on a copy of a revision's placement with its macros on the tree's clock and six spare groups broken
    * - ``readme-picture``, ``readme-spares-picture``
      - a layout's picture for the documents, and a revision's picture with each spare group ringed
+   * - ``check-groute-overflow``
+     - the gcell edges over capacity after the global route's repair against the specification's bound (gansu_fec_lp2 and the two-lane revision and its ECO), with its failing copies
+   * - ``overflow-map``
+     - those gcells drawn on the layout with the met4 straps and density boxes
 
 On gansu_fec_lp2 and gansu_fec_lanes2_lp2 the project's checks cover scan shift and the scan
 capture through an inferred, an RTL, a bank's and the flag macro's gate, four-state
@@ -611,7 +617,7 @@ failing netlist (``make reset_bypass_bad``).
 Open items
 ----------
 
-These are the open items and estimates of release 1.7. ``tb/pending`` lists
+These are the open items and estimates of release 1.8. ``tb/pending`` lists
 the known misses, each with its reason.
 
 - The frozen grades keep release 1.1's trees: gansu_fec 262 ps of core_clk
@@ -619,18 +625,21 @@ the known misses, each with its reason.
   each is a listed miss of ``check-clock-skew``. Sign-off's own skew check
   between port registers passes on both. Both hand-offs meet the bound.
 - gansu_fec_lp2's global route ends 60 edges over its adjusted capacity
-  after repair, two more than the bound of release 1.1's 58 (listed, with
-  the attempts, in ``tb/pending`` and the run record One-lane memory clock
-  gating hand-off). Detailed routing ends with no marker.
+  after repair by the router's summary, 63 at ``make
+  check-groute-overflow``'s larger reading, against the bound of release
+  1.1's 58, and its settings give a median of 99 over seeds 1 to 15 (listed,
+  with the attempts, in ``tb/pending`` and the run record One-lane grid over
+  the tile channel). Detailed routing ends with no marker.
 
 All configurations
 ~~~~~~~~~~~~~~~~~~
 
 - The global router ends with gcell edges over its adjusted capacity by one
   track each: 58 on gansu_fec, 23 on gansu_fec_lanes2 and 60 on
-  gansu_fec_lp2. They lie in the tile channel, where the met4 straps'
-  via stacks thin the horizontal tracks, and there is no real shortage of
-  tracks. On gansu_fec_lanes2_lp2 there are 23 edges over by 23 tracks
+  gansu_fec_lp2. They lie in the tile channel, in every eighth column of the
+  router's gcells, which the met4 straps only nearly follow (taking the
+  straps' via stacks out changes neither the router's capacity nor the
+  edges), and there is no real shortage of tracks. On gansu_fec_lanes2_lp2 there are 23 edges over by 23 tracks
   after repair on the spare-cell base (24 in release 1.5), in the channel, where release 1.4's layout had 154 over by
   183 tracks in and above the gap between banks 1 and 2, because global
   placement had put the tile's shared logic over that gap (run record
@@ -700,6 +709,8 @@ gansu_fec_lp2
 - Its placement settings (density limits over the channel and the north
   arm's junction, the placer's seed 3) were judged over fifteen draws of the
   seed; a later netlist may land anywhere in that spread (60 to 130 edges).
+  Release 1.8's trials of other met4 patterns and settings are in the run
+  record One-lane grid over the tile channel.
 - It meets its 75 mW goal with 63.7 mW, on the same typical Liberty as the
   two-lane revision, whose charge of every clock edge makes much of the
   SRAMs' saving a saving in the model.
