@@ -1057,7 +1057,7 @@ estimates:
      - the typical-only view, used at every corner with a 10% derate either way
    * - clock arrival at the nine SRAM clock pins
      - the SRAM clock pin load of the typical-only view
-   * - sign-off power (102.2 mW at one lane, 120.4 mW at two)
+   * - sign-off power (63.7 mW for the one-lane hand-off, 80.8 mW for the two-lane one)
      - the typical-only view and the specification's limit of 4 mW per SRAM for the SRAMs' share, and activity from a run without cell delays, so glitch power is left out
-   * - IR drop (0.280% on VDD and 0.233% on VSS at one lane, 0.35% on each at two)
+   * - IR drop (0.270% on VDD and 0.246% on VSS for the one-lane hand-off, 0.349% and 0.345% for the two-lane one)
      - that power, static analysis only, and the SRAMs' supply pins as their abstracts draw them, so the drop inside the macros is not included

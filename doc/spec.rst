@@ -2075,8 +2075,8 @@ Results
      - 4.18 to 4.39, 1.51 to 1.62 ns
    * - global route overflow after repair (bound 58 edges)
      - 58 edges (release 1.1's route)
-     - 60 edges (64 tracks)
-   * - static IR drop
+     - 60 edges (64 tracks), 63 by ``make check-groute-overflow``
+   * - static IR drop (0.5% from release 1.8)
      - 0.280%
      - 0.270%
    * - spare cells
