@@ -508,7 +508,7 @@ layout. It gave G1 to G5.
      - The hand model put a quarter of the real current in each rail and via stack, and electromigration was judged by the same model.
      - medium
      - The model is redone with the rails' two rows, the rows' own density and the channel's, before any pattern is chosen, with the stack and strap currents against the kit's limits.
-     - ``scripts/grid_model.py`` on run 4 and its sign-off analysis (specification, section Power grid): rails within 40% of the analysis' resistor currents, every grid part under 6% of the techlef's limits.
+     - ``scripts/grid_model.py`` on run 4 and its sign-off analysis (specification, section Power grid): rails within 40% of the analysis' resistor currents, every grid part under 8% of the techlef's limits (under 6% but the straps' via4s).
    * - G5
      - "Nine in ten of the edges beside a strap" was counted on run 2's first pass, and 40 to 50% of gcells lie within one gcell of a strap by chance.
      - low

@@ -965,8 +965,9 @@ of rows, or 1.31e-8 A/um2:
 The clock buffers, 20 to 56 uA each against under 3 uA for a flop, set the
 worst rail, since each adds I R L / 4 at mid-span. Against the kit's
 electromigration limits (average current at 90 C in the techlef), rails,
-stacks, straps and met5 stay under 6%, and only the lumped macro currents
-come near a limit (bank 7's via4 at 79% of a cut's). No check measures
+stacks, straps and met5 stay under 6% and the straps' via4s under 8%, and
+only the lumped macro currents come near a limit (bank 7's via4 at 79% of a
+cut's). No check measures
 current density, so these are hand estimates.
 
 The straps keep their pitch on every configuration. On the one-lane revision

@@ -234,7 +234,7 @@ own drops, on run 4's placement:
 
 Against the kit's techlef limits (average current at 90 C), the rails carry
 at most 4.3% (57.3 uA on 0.48 um against 2.8 mA/um), a via1 cut 4.8%, a core
-strap 5.0% and a met5 strap 5.7%. The highest shares are at the macros: bank
+strap 5.0%, a met5 strap 5.7% and a via4 cut at a core strap 7.4%. The highest shares are at the macros: bank
 7's via4 at 79% of a cut's limit and bank 3's vssd1 strip at 21%, both from
 the analysis putting a macro's whole current on one node, so they are upper
 bounds. No candidate changes them. These are hand estimates, since no check
