@@ -24,7 +24,9 @@ core_clk runs the decoder at 80 MHz and apb_clk the registers at 25 MHz. The
 two are asynchronous, and the block needs no frequency or phase relation
 between them, because every crossing inside is a toggle with held data. The
 top should treat them as unrelated clocks and time no path between them
-through the block. In scan shift both run at 20 MHz (50 ns).
+through the block. apb_clk may stop between APB transfers, and core_clk while
+no frame runs or drains. A crossing completes once its clock runs again, and
+the cycle counts run from then. In scan shift both run at 20 MHz (50 ns).
 
 Both clock pins are on the south edge, apb_clk in the gap between banks 0
 and 1 and core_clk in the gap between banks 1 and 2. Each drives a root
@@ -172,9 +174,8 @@ The APB slave has a 12-bit byte address and 32-bit data, with registers
 on whole words. Address bits 1:0 are ignored, and there are no PPROT or
 PSTRB ports, so a write always writes the whole word. Transfers have no wait
 states, except that apb_pready stays low during apb_rst_n and for two
-apb_clk cycles after it. PSLVERR marks an unmapped address and a refused
-START. apb_prdata is zero outside a read's access phase, so it can be ORed
-into a read-data bus.
+apb_clk cycles after it. PSLVERR marks an unmapped address. apb_prdata is
+zero outside a read's access phase, so it can be ORed into a read-data bus.
 
 irq_done is a level on apb_clk. From ECO 1 on it comes from one apb_clk
 flip-flop through buffers only, so it never glitches, and it is high while
@@ -785,7 +786,7 @@ ECO 1 changes the following, and nothing else.
      - a flip-flop, high while DONE or ABORTED is set with IRQ_EN
    * - interrupt at the end of a frame
      - within 3 apb_clk cycles of the frame's end
-     - within 5 apb_clk cycles
+     - within 2 core_clk cycles plus 4 apb_clk cycles
    * - interrupt for an abandoned frame
      - none
      - raised when ABORTED is set with IRQ_EN

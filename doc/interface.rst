@@ -282,16 +282,20 @@ Outstanding transactions: at most 32 reads and 8 writes. Read data is accepted
 at up to one beat a cycle, and the decoder may hold rready low. With the
 single ID, responses come in order.
 
-With a fixed read latency of up to 64 cycles and no back-pressure, decoding is
-periodic: the last W beat of stripe k + 1 follows that of stripe k by exactly
+With a fixed read latency of up to 64 cycles (counted from the AR handshake to
+the first R beat, the second beat following in the next cycle) and no
+back-pressure, decoding is periodic: the last W beat of stripe k + 1 follows
+that of stripe k by exactly
 floor((16k + 31) * 512 / LANES) - floor((16k + 15) * 512 / LANES) core_clk
 cycles, for every stripe k from 2 on. Back-pressure and longer latency may
 delay the rows, and then every later row moves by the same delay; nothing is
-lost.
+lost. A late refill can also delay the write-back of the stripe before it.
 
 A response other than OKAY on any read or write of stripe k sets STATUS.AXI_ERR
 (sticky) and, for the first such response since START, ERR_ADDR, the address
-of its transaction. All 16 rows of that stripe count as failed. After a read
+of its transaction, when the frame's DONE is set. When a read error and a
+write error are taken in the same cycle, ERR_ADDR holds the read's address.
+All 16 rows of that stripe count as failed. After a read
 error the stripe is not written back, so frame memory keeps its received
 bytes. The frame goes on to its done.
 
@@ -360,10 +364,14 @@ changes nothing.
      - 0
      - address of the first failing AXI transaction
 
+Bits not listed read 0, and writes to them are ignored.
+
 STATUS bits:
 
 - BUSY is set by an accepted START and cleared with DONE, or by a core reset.
-- DONE is set when the frame ends; CORRECTED and FAILED are then valid.
+- DONE is set when the frame ends and loads CORRECTED, FAILED, AXI_ERR and
+  ERR_ADDR with the frame's values. These read 0 from an accepted START until
+  DONE, and a frame that ends without DONE leaves them at 0.
 - AXI_ERR and ERR_ADDR are described under Transfers.
 - ABORTED is set when a core reset ends a frame that was running.
 - CORE_READY is high while the core is out of reset.
@@ -372,7 +380,8 @@ STATUS bits:
   apb_rst_n. It is no interrupt source.
 
 A START write is accepted only while BUSY is clear and CORE_READY is set, as
-seen in the transfer's setup cycle. It then clears DONE, AXI_ERR, ABORTED,
+sampled at the rising edge of apb_clk that ends the setup cycle. It then
+clears DONE, AXI_ERR, ABORTED,
 START_REFUSED, CORRECTED, FAILED and ERR_ADDR and sets BUSY. Otherwise the
 START is refused: the whole CTRL write, IRQ_EN included, changes nothing, the
 transfer completes without an error response, and START_REFUSED is set. A
@@ -394,10 +403,13 @@ START. Writing it while BUSY is allowed and takes effect at the next START.
 
 The core starts reading frame memory within 20 core_clk cycles plus 3 apb_clk
 cycles of the START write. A START accepted while the core still drains after
-an APB reset is held until the drain ends, so its first read may come later.
+an APB reset is held until the drain ends, and its first read comes within
+20 core_clk cycles plus 3 apb_clk cycles of the drain's last response.
 
-DONE is set within 3 apb_clk cycles of the end of the frame, which is its last
-write response. When a read error skips the last stripe's write-back, the
+DONE is set at most 3 core_clk cycles plus 3 apb_clk cycles after the end of
+the frame, which is its last write response. A STATUS read sampled at that
+edge already returns it. When a read error skips the last stripe's
+write-back, the
 frame ends instead in the cycle in which that write-back would have started,
 at most 16 x 512 / LANES core_clk cycles after the previous stripe's last
 write response.
@@ -414,7 +426,9 @@ register bits by exactly one apb_clk cycle:
 
 A read's data is sampled in its setup cycle. A read of STATUS returns the
 ABORTED bit as held, but returns DONE already in the cycle in which the frame's
-end arrives, one cycle before the bit is set (section Registers). So for a read
+end arrives, one cycle before the bit is set (section Registers). That read,
+and a read of any register in that cycle, also returns BUSY clear and the
+frame's AXI_ERR, CORRECTED, FAILED and ERR_ADDR. So for a read
 of STATUS and CTRL with its setup cycle n, irq_done in its access cycle n + 1
 equals (DONE or ABORTED) and IRQ_EN as read, with one exception: in the first
 read that returns DONE after a frame, irq_done may still be low, and it is
@@ -426,7 +440,7 @@ then high one cycle later. This gives the cycles below.
    * - event
      - irq_done
    * - the frame ends with IRQ_EN set
-     - rises two apb_clk cycles after the first cycle in which a STATUS read returns DONE, so within 5 apb_clk cycles of the end of the frame (section Registers)
+     - rises two apb_clk cycles after the first cycle in which a STATUS read returns DONE, so within 3 core_clk cycles plus 4 apb_clk cycles of the end of the frame (section Registers)
    * - core_rst_n alone during a frame, IRQ_EN set
      - rises one apb_clk cycle after the first cycle in which a STATUS read returns ABORTED
    * - core_rst_n alone during a frame, IRQ_EN clear
@@ -470,6 +484,8 @@ Requests that meet
      - PSLVERR, ignored, START_REFUSED unchanged
    * - START in the same cycle as a W1C of DONE, or a refused START in the same cycle as a W1C of START_REFUSED
      - cannot happen: both are writes, one per transfer
+   * - a write of 1 to a STATUS bit that completes at the edge that sets the bit (DONE arriving, ABORTED by a core reset)
+     - the bit is left set
    * - two corrections in one tile word
      - both are kept, because each writes only its own byte
    * - a refill of a column and the sweep of the other half
@@ -493,10 +509,10 @@ domain, so that a reset of one side never starts a frame or sets DONE.
      - effect
    * - core_rst_n alone
      - 16 core_clk cycles
-     - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset until two core_clk cycles after its release. On the APB side BUSY clears, ABORTED is set if BUSY was set (and irq_done rises if IRQ_EN is set), DONE is not set, and CORE_READY is low. Registers keep their values.
+     - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset and may first rise after the third rising edge of core_clk after the release. On the APB side BUSY clears, ABORTED is set if BUSY was set (and irq_done rises if IRQ_EN is set), DONE is not set, and CORE_READY is low. Registers keep their values.
    * - apb_rst_n alone
      - 4 apb_clk cycles
-     - registers reset (START_REFUSED included) and irq_done low; apb_pready is low during the reset and two apb_clk cycles after its release, so no transfer completes. A transfer held by apb_pready through the reset completes with the registers as reset: a START in it is judged at the cycle before its completing edge (refused while CORE_READY is still low), and an unmapped address still gets PSLVERR. A running frame is abandoned: the core issues no new AXI transaction, completes the W beats of bursts whose AW was sent, accepts every outstanding response and becomes idle. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.
+     - registers reset (START_REFUSED included) and irq_done low; apb_pready is low during the reset and at the first two rising edges of apb_clk after the release, and high from the third, so no transfer completes before then. A transfer held by apb_pready through the reset completes with the registers as reset: a START in it is judged at the cycle before its completing edge (refused while CORE_READY is still low), and an unmapped address still gets PSLVERR. A running frame is abandoned: the core offers no new AXI transaction from the third rising edge of core_clk after apb_rst_n falls and holds an offer already made until its handshake. It completes the W beats of bursts whose AW was sent, with the column's corrected bytes, accepts every outstanding response and becomes idle. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.
    * - both
      - the longer of the two
      - everything is reset

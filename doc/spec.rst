@@ -249,8 +249,9 @@ issues the corrections of application columns to the tile. The lane reports
 the row done with its outcome no later than 1024 cycles after its start.
 
 Write-back of stripe k starts exactly 1024 + 4 cycles after the start of its
-last row, 16k + 15. The mover issues one column every 4 cycles (AW and two W
-beats), for columns 0 to 190 - PAD. Right behind, at the same cadence of one
+last row, 16k + 15, or once the mover has finished the previous job, if that
+is later. The mover issues one column every 4 cycles (AW and two W beats),
+for columns 0 to 190 - PAD. Right behind, at the same cadence of one
 column every 4 cycles from the write-back's start, it issues the data read
 and the flag read of column c of stripe k + 2 for c = 0 to 254, if that
 stripe exists. At the start of a frame stripes 0 and 1 are fetched at that
@@ -1240,8 +1241,9 @@ before ABORTED raises it again. done and aborted have had a whole cycle to
 settle when irq_q samples them. irq_done thus follows the register bits by
 one apb_clk cycle. At the end of a frame it rises two cycles after STATUS
 first reads DONE (which a read shows one cycle before the bit is set), within
-5 apb_clk cycles of the end of the frame, where the limit on DONE stays 3. It
-also rises when ABORTED is set with IRQ_EN. The interface document's section
+2 core_clk cycles plus 4 apb_clk cycles of the end of the frame, one apb_clk
+cycle beyond the limit on DONE. It also rises when ABORTED is set with
+IRQ_EN. The interface document's section
 Done interrupt gives its exact cycles and how software clears it.
 
 The flip-flop is a scan flip-flop with an asynchronous reset
