@@ -5,6 +5,8 @@ include tools/tools.mk
 include tests/lanes/lanes.mk
 include tests/memory_gating/memory_gating.mk
 include tests/eco2/eco2.mk
+include tests/eco3/eco3.mk
+include tests/reset_crossings/reset_crossings.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -29,6 +31,7 @@ SYNTH_STAMP_DIR := $(if $(ECO)$(LOW_POWER),$(GRADE_DIR)/stamps,$(STAMP_DIR))
 include eco/eco1.mk
 include eco/memory_gating.mk
 include eco/eco2.mk
+include eco/eco3.mk
 EQUIV_DIR := $(GRADE_DIR)/equiv
 FUNC_SDC := constraints/func.sdc
 
@@ -179,24 +182,14 @@ equiv-placed: $(PLACED_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
 # must find them different (exit 1) at the planted fault and nowhere else.
 FINAL_NETLIST := $(EQUIV_DIR)/final_netlist/gansu_fec.v
 FINAL_BAD_NETLIST := $(EQUIV_DIR)/final_netlist/bad.v
-ifneq ($(filter eco2%,$(ECO)),)
-# ECO 2: the refusal flop's input tied low
-ECO2_REFUSAL_REGISTER := u_regs.refused_q$$_SDFF_PP0_
-final_bad_copy = $(PYTHON) scripts/eco2_names.py --tie-d '$(ECO2_REFUSAL_REGISTER)' $(1) $(2)
-FINAL_BAD_POINTS := '$(ECO2_REFUSAL_REGISTER):data'
-else
 final_bad_copy = $(call gate_open,$(1),$(2))
 FINAL_BAD_POINTS := '$(GATED_BAD_GATE):data' '$(GATED_BAD_GATE):input'
-endif
 
-# With spare cells, the new registers keep their spare names in the layout; the proof's copy
-# takes the register names (ECO 2's stage lists them).
-$(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb scripts/write_netlist.tcl scripts/eco2_names.py
+$(FINAL_NETLIST): $(LAYOUT_DIR)/10_final.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$(@D)/layout.v $(LAYOUT_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
 		|| { tail -20 $(@D)/write.log; exit 1; }
-	$(if $(filter spares,$(ECO2_CELLS)),$(PYTHON) scripts/eco2_names.py --names $(LAYOUT_DIR)/11_eco2_names.txt \
-		$(@D)/layout.v $@,mv $(@D)/layout.v $@)
+	mv $(@D)/layout.v $@
 
 .PHONY: equiv-final
 equiv-final: equiv $(FINAL_NETLIST) | $(MACRO_VIEWS_DIR)/MANIFEST
@@ -585,13 +578,13 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # half the machine each, the last one while the project's own checks run.
 GRADES := gansu_fec gansu_fec_lanes2
 REVISION_GRADES := gansu_fec_lp2 gansu_fec_lanes2_lp2
-HANDOFF_GRADES := gansu_fec_lanes2_lp2_eco2
-ALL_GRADES := $(GRADES) $(REVISION_GRADES) $(HANDOFF_GRADES)
+ALL_GRADES := $(GRADES) $(REVISION_GRADES)
 OWN_SIGNOFF_CHECKS = check-clock-slew clock-tree-report check-clock-skew scan-shift four-state check_floorplan \
 	check-placed check-views check-power-sources reset_noise bench-tile bench-long \
+	check-reset-crossings check-reset-crossings-bad \
 	$(if $(GROUTE_OVERFLOW_BOUND),check-groute-overflow) \
 	$(if $(ECO)$(LOW_POWER),equiv-final check-irq-driver) \
-	$(if $(filter eco2%,$(ECO)),eco2_bad) $(if $(filter eco2%,$(ECO))$(ECO2_RTL),bench-eco2-bad) \
+	$(if $(MEMORY_GATING),bench-eco2-bad bench-eco3 bench-eco3-bad) \
 	$(if $(LOW_POWER),scan-capture scan-capture-bad) \
 	$(if $(MEMORY_GATING),$(if $(ECO),,check-placed-bad) check-memory-paths bench-memory-gates memory-gate-checks-bad)
 SIGNOFF_THREADS ?= 7
@@ -604,25 +597,25 @@ signoff:
 	for grade in $(ALL_GRADES); do \
 		$(MAKE) --no-print-directory synth eco-sources GRADE=$$grade || status=1; \
 	done; \
-	for group in "$(GRADES)" "$(REVISION_GRADES)" "$(HANDOFF_GRADES)"; do \
+	for group in "$(GRADES)" "$(REVISION_GRADES)"; do \
 		pids=; \
 		for grade in $$group; do $(MAKE) --no-print-directory signoff-build GRADE=$$grade & pids="$$pids $$!"; done; \
 		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for group in "$(GRADES)" "$(REVISION_GRADES)"; do \
-		for grade in $$group; do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
-		wait; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade & done; \
+	wait; \
+	for grade in $(REVISION_GRADES); do \
+		$(MAKE) --no-print-directory signoff-run GRADE=$$grade > build/signoff_run_$$grade.log 2>&1 & \
 	done; \
-	$(MAKE) --no-print-directory signoff-run GRADE=$(HANDOFF_GRADES) > build/signoff_run_$(HANDOFF_GRADES).log 2>&1 & \
-	for pair in "$(GRADES)" "$(REVISION_GRADES)" "$(HANDOFF_GRADES)"; do \
-		pids=; \
-		for grade in $$pair; do \
-			$(MAKE) --no-print-directory signoff-own GRADE=$$grade > build/signoff_own_$$grade.log 2>&1 & pids="$$pids $$!"; \
-		done; \
-		for pid in $$pids; do wait $$pid; done; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory signoff-own GRADE=$$grade > build/signoff_own_$$grade.log 2>&1 & \
 	done; \
 	wait; \
-	cat build/signoff_run_$(HANDOFF_GRADES).log; \
+	for grade in $(REVISION_GRADES); do \
+		$(MAKE) --no-print-directory signoff-own GRADE=$$grade > build/signoff_own_$$grade.log 2>&1 & \
+	done; \
+	wait; \
+	for grade in $(REVISION_GRADES); do cat build/signoff_run_$$grade.log; done; \
 	for grade in $(ALL_GRADES); do grep '^signoff: ' build/signoff_own_$$grade.log || true; done; \
 	$(MAKE) --no-print-directory lanes || { echo "signoff: lanes failed"; status=1; }; \
 	for grade in $(ALL_GRADES); do \

@@ -64,7 +64,9 @@
       "+test=refill_sweep +lanes=2",
       "+test=irq_frame +lanes=2",
       "+test=irq_core_reset +lanes=2",
-      "+test=irq_apb_reset +lanes=2"
+      "+test=irq_apb_reset +lanes=2",
+      "+test=start_refused +lanes=2",
+      "+test=start_races +lanes=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,11 +1,10 @@
 # Memory clock gating revision: copies of the ECO 1 sources with eco/memory_gating.patch
-# and then eco/reset_bypass.patch applied, under build/lanes2_lp2/src
-# (designs/gansu_fec_lanes2_lp2.json)
+# and then eco/reset_bypass.patch applied, under build/src/memory_gating, from which ECO 2
+# starts (eco/eco2.mk)
 
-MEMORY_GATING_SOURCE_DIR := build/lanes2_lp2/src
+MEMORY_GATING_SOURCE_DIR := build/src/memory_gating
 MEMORY_GATING_PATCHES := eco/memory_gating.patch eco/reset_bypass.patch
 ifneq ($(MEMORY_GATING),)
-ECO_SOURCES := $(MEMORY_GATING_SOURCE_DIR)/patched
 # Models of the kit cells that the revision's RTL instances, for the project's own RTL
 # simulations
 CELL_MODELS := tests/models/sky130_fd_sc_hd__mux2_1.v

@@ -23,14 +23,10 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(L)/run_times.txt
 endef
 
-.PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture eco2_bad \
+.PHONY: layout finish floorplan scan_swap pdn scan_stitch place cts groute route eco final gds picture \
 	final_picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad reset_noise
 
-ifeq ($(ECO),)
 layout: groute picture check_floorplan crossings check_floorplan_bad crossings_bad reset_bypass_bad
-else
-layout: $(L)/10_final.odb $(L)/floorplan.env
-endif
 finish: gds final_picture
 
 floorplan: $(L)/1_floorplan.odb
@@ -74,59 +70,8 @@ $(L)/8_route.odb: flow/routed.tcl flow/clock_tree.tcl $(L)/7_groute.odb
 $(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(L)/8_route.odb
 	$(call run_stage,9_eco,eco.tcl)
 
-ifeq ($(ECO),)
 $(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/final.tcl $(L)/9_eco.odb
 	$(call run_stage,10_final,final.tcl)
-else
-# ECO 2: the change mapped onto the start layout's netlist, then the stage that makes it,
-# with new cells or, metal only, with spare cells and a scratch route of the changed nets
-$(ECO2_PLAN): scripts/eco2_map.py $(FROZEN_LAYOUT_DIR)/10_final.v $(FROZEN_LAYOUT_DIR)/10_final.def $(NETLIST)
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco2_map.py --netlist $(FROZEN_LAYOUT_DIR)/10_final.v --def $(FROZEN_LAYOUT_DIR)/10_final.def \
-		--liberty $(ECO2_LIBERTY) --synth $(NETLIST) --plan $@ > $(L)/11_eco2_map.log 2>&1 \
-		|| { rm -f $@; tail -5 $(L)/11_eco2_map.log; exit 1; }
-	tail -2 $(L)/11_eco2_map.log
-
-ifeq ($(ECO2_CELLS),spares)
-$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/eco2.tcl flow/eco_procs.tcl flow/eco2_scratch.tcl \
-		scripts/eco2_splice.py flow/eco2_final.tcl $(FROZEN_LAYOUT_DIR)/10_final.odb $(FROZEN_LAYOUT_DIR)/10_final.def \
-		$(ECO2_PLAN)
-	$(call run_stage,11_eco2,eco2.tcl)
-	$(call run_stage,12_eco2_scratch,eco2_scratch.tcl)
-	$(PYTHON) scripts/eco2_splice.py $(L)/11_eco2_patched.def $(L)/12_eco2_scratch.def $(L)/11_eco2_changed.txt \
-		$(FROZEN_LAYOUT_DIR)/10_final.def $(L)/12_eco2_spliced.def
-	$(call run_stage,13_eco2_final,eco2_final.tcl)
-else
-$(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/eco2.tcl flow/eco_procs.tcl \
-		$(FROZEN_LAYOUT_DIR)/10_final.odb $(ECO2_PLAN)
-	$(call run_stage,11_eco2,eco2.tcl)
-endif
-endif
-
-# The mapping's comparison with the patched synthesis must fail on a plan with a wrong term
-# (START_REFUSED's W1C without its data bit), and the splice on a scratch route that left the
-# changed nets without wires.
-eco2_bad: scripts/eco2_map.py scripts/eco2_splice.py $(FROZEN_LAYOUT_DIR)/10_final.v $(FROZEN_LAYOUT_DIR)/10_final.def \
-		$(NETLIST) $(L)/10_final.odb
-	@mkdir -p $(BAD)/eco2
-	! $(PYTHON) scripts/eco2_map.py --netlist $(FROZEN_LAYOUT_DIR)/10_final.v --def $(FROZEN_LAYOUT_DIR)/10_final.def \
-		--liberty $(ECO2_LIBERTY) --synth $(NETLIST) --plan $(BAD)/eco2/plan.tsv --fault refused_clear \
-		> $(BAD)/eco2/map.log 2>&1
-	grep -E '^eco2_map: FAIL: .*differ.*u_regs\.start_refused' $(BAD)/eco2/map.log | cut -c1-160
-ifeq ($(ECO2_CELLS),spares)
-	! $(PYTHON) scripts/eco2_splice.py $(L)/11_eco2_patched.def $(L)/11_eco2_patched.def $(L)/11_eco2_changed.txt \
-		$(FROZEN_LAYOUT_DIR)/10_final.def $(BAD)/eco2/spliced.def > $(BAD)/eco2/splice.log 2>&1
-	grep -E '^eco2_splice: FAIL: net \S+ has no wires in the scratch route' $(BAD)/eco2/splice.log
-endif
-
-ifneq ($(ECO),)
-
-$(L)/floorplan.env: $(FROZEN_LAYOUT_DIR)/floorplan.env
-	@mkdir -p $(@D)
-	cp $< $@
-
-finish: $(L)/floorplan.env
-endif
 
 $(L)/10_final.gds: flow/stream_gds.py $(L)/10_final.def
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --tech $(PLATFORM_DIR)/sky130hd.lyt --def $(L)/10_final.def \
@@ -225,11 +170,5 @@ crossings_bad: $(L)/5_place.odb flow/crossings.tcl scripts/notch.tcl scripts/bre
 	rm -f $(BAD)/crossings/*/5_place.odb $(BAD)/crossings/*/5_place.def
 
 # Nets ahead of set or reset pins that switching neighbours could flip, on the extracted wires
-ifeq ($(ECO),)
 reset_noise: $(L)/9_eco.odb
 	$(RESET_NOISE_CHECK) $(L) 9_eco
-else
-ECO_NOISE_STAGE := $(if $(filter spares,$(ECO2_CELLS)),13_eco2,11_eco2)
-reset_noise: $(L)/10_final.odb
-	$(RESET_NOISE_CHECK) $(L) $(ECO_NOISE_STAGE)
-endif

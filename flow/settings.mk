@@ -1,8 +1,7 @@
 # Gansu-FEC layout settings, by stage
 
 # Grade: gansu_fec has one decoder lane, gansu_fec_lanes2 two, and the memory clock gating
-# revisions gansu_fec_lp2 and gansu_fec_lanes2_lp2 and the metal-only ECO on the latter take
-# those lane counts. Each has its own sign-off configuration, design file and build folder,
+# revisions gansu_fec_lp2 and gansu_fec_lanes2_lp2, the hand-offs, take those lane counts. Each has its own sign-off configuration, design file and build folder,
 # and the one-lane block keeps the folders of release 1.0.
 export GRADE             ?= gansu_fec
 ifeq ($(GRADE),gansu_fec)
@@ -25,17 +24,6 @@ POWER_SOURCES            := signoff/power_sources_lanes2.toml
 LOW_POWER                := lp2
 MEMORY_GATING            := 1
 REFERENCE_VIEWS_DIR      := build/lanes2/views
-else ifeq ($(GRADE),gansu_fec_lanes2_lp2_eco2)
-LANES                    := 2
-GRADE_DIR                := build/lanes2_lp2_eco2
-DESIGN_JSON              := designs/gansu_fec_lanes2_lp2_eco2.json
-POWER_SOURCES            := signoff/power_sources_lanes2.toml
-LOW_POWER                := lp2
-MEMORY_GATING            := 1
-REFERENCE_VIEWS_DIR      := build/lanes2/views
-FROZEN_LAYOUT_DIR        := build/lanes2_lp2/layout
-FROZEN_VIEWS_DIR         := build/lanes2_lp2/views
-ECO_KIND                 := eco2_spares
 else ifeq ($(GRADE),gansu_fec_lp2)
 LANES                    := 1
 GRADE_DIR                := build/lp2
@@ -44,35 +32,22 @@ POWER_SOURCES            := signoff/power_sources.toml
 LOW_POWER                := lp2
 MEMORY_GATING            := 1
 REFERENCE_VIEWS_DIR      := build/views
-ECO2_RTL                 := 1
 else
-$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_lanes2_lp2, gansu_fec_lanes2_lp2_eco2 or gansu_fec_lp2, not $(GRADE))
+$(error GRADE is gansu_fec, gansu_fec_lanes2, gansu_fec_lanes2_lp2 or gansu_fec_lp2, not $(GRADE))
 endif
 SIGNOFF_CONFIG           := signoff/$(GRADE).toml
 
 # The specification's bound on gcell edges over capacity after the global route's repair
-# (Floorplan and routing: release 1.1's 58 edges for the one-lane revision, the two-lane
-# base's 23 for it and its metal-only ECO, which keeps the base's route). The frozen grades
-# have none.
+# (Floorplan and routing: release 1.1's 58 edges for the one-lane revision, and 23 for the
+# two-lane one). The frozen grades have none.
 GROUTE_OVERFLOW_BOUND    := $(if $(filter gansu_fec_lp2,$(GRADE)),58,$(if $(filter gansu_fec_lanes2_lp2%,$(GRADE)),23))
-GROUTE_LAYOUT_DIR         = $(or $(FROZEN_LAYOUT_DIR),$(LAYOUT_DIR))
+GROUTE_LAYOUT_DIR         = $(LAYOUT_DIR)
 
 # The low-power grades synthesize the ECO 1 sources with inferred clock gates and take the
-# whole layout flow. The memory clock gating revisions add their own patches to those sources
-# (at one lane ECO 2's as well).
+# whole layout flow. The memory clock gating revisions add their own patches and ECO 2's and
+# ECO 3's to those sources.
 ifneq ($(LOW_POWER),)
 GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
-endif
-
-# ECO grades: the patched RTL's synthesis, and the ECO stage on the start grade's routed
-# database (ECO 2 with spare cells and metal only, on the two-lane memory clock gating
-# revision's)
-ECO                      := $(ECO_KIND)
-ifneq ($(ECO),)
-GRADE_NETLIST            := $(GRADE_DIR)/synth/lanes$(LANES)/gansu_fec.v
-# The ECO's routed database stands in for the placed one in the equivalence proof and the
-# scan shift simulation, with its own chain report.
-PLACED_DB                := $(GRADE_DIR)/layout/10_final.odb
 endif
 
 # Design and inputs
@@ -328,24 +303,3 @@ export FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky13
 export SC_GDS            = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 export MACRO_GDS         = $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
                            $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
-
-# ECO 2 (specification, section ECO 2): the plan of the change on the start netlist, made with
-# the cells' functions from this Liberty view, and the cells that make it: new cells (one
-# lane) or the start layout's spare cells (metal only)
-export ECO2_PLAN         = $(LAYOUT_DIR)/11_eco2_plan.tsv
-export ECO2_LIBERTY      = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-export ECO2_CELLS        = $(if $(filter eco2_spares,$(ECO)),spares,new)
-# A net of the change whose pins span more than this (half perimeter, um) gets a size 4
-# driver or a spare buffer: a size 1 cell reached the 0.75 ns slew limit at about 150 um
-export ECO2_BUFFER_SPAN  = 120
-# A start net that the change loads as well, whose driver already has its own loads: a size 1
-# repair buffer with its loads reached 0.78 ns with one more load 110 um away (one lane)
-export ECO2_BUFFER_SPAN_START = 60
-# With spares, a long net takes a spare buffer only within this many um of where it should
-# stand (start nets are held to ECO2_BUFFER_SPAN there, as the register block's groups hold
-# four buffers)
-export ECO2_SPARE_REACH  = 100
-
-# The start layout of an ECO, and how far from its planned place a new cell may stand
-export FROZEN_LAYOUT_DIR
-export ECO_SEARCH_DISTANCE = 60

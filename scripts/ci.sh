@@ -66,10 +66,9 @@ step lanes2_check_placed make check-placed $two
 step lanes2_placed_equivalence make equiv-placed $two
 step lanes2_placed_early make early-placed $two
 
-# Memory clock gating revisions (the one-lane hand-off and the two-lane spare-cell base):
-# sign-off's lock, design and bench checks on their patched sources, and their synthesis
-# with inferred clock gates, proved equal to the patched RTL and seen to fail with one gate
-# held open
+# Memory clock gating revisions, the hand-offs: sign-off's lock, design and bench checks on
+# their patched sources, and their synthesis with inferred clock gates, proved equal to the
+# patched RTL and seen to fail with one gate held open
 lp2=GRADE=gansu_fec_lp2
 step lp2_bench make bench $lp2
 step lp2_synthesis_equivalence make equiv-gated $lp2
@@ -77,8 +76,11 @@ lanes2_lp2=GRADE=gansu_fec_lanes2_lp2
 step lanes2_lp2_bench make bench $lanes2_lp2
 step lanes2_lp2_synthesis_equivalence make equiv-gated $lanes2_lp2
 
-# ECO 2 on the two-lane hand-off: sign-off's lock, design and bench checks on the patched copies
-step lanes2_lp2_eco2_bench make bench GRADE=gansu_fec_lanes2_lp2_eco2
+# ECO 3's bench runs on both hand-offs, and seen to fail on the ECO 2 RTL
+step lp2_bench_eco3 make bench-eco3 $lp2
+step lp2_bench_eco3_bad make bench-eco3-bad $lp2
+step lanes2_lp2_bench_eco3 make bench-eco3 $lanes2_lp2
+step lanes2_lp2_bench_eco3_bad make bench-eco3-bad $lanes2_lp2
 
 echo
 cat "$summary"

@@ -5,43 +5,42 @@
 
 ECO2_BAD_DIR = $(GRADE_DIR)/bench_eco2_bad
 ECO2_BAD_RUNS := tests/eco2/bad_runs.txt
-ECO2_BAD_RUNNER = $(PYTHON) tests/long/run_bench.py $(addprefix --bench-file ,$(CELL_MODELS)) --jobs 4 \
+BAD_RUNNER = $(PYTHON) tests/long/run_bench.py $(addprefix --bench-file ,$(CELL_MODELS)) --jobs 4 \
 	$(if $(filter-out 1,$(LANES)),--append +lanes=$(LANES))
-# the sources that ECO 2 starts from: the memory clock gating revision's, at the configuration's
-# own lane count
-ECO2_START_DESIGN := designs/gansu_fec_lanes2_lp2.json
+# The grade's design file with its RTL taken from another folder of patched sources (the bench
+# stays the grade's): $(call design_from,FOLDER,OUT)
+design_from = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	design["files"] = [sys.argv[2] + "/rtl/" + name.split("/")[-1] for name in design["files"]]; \
+	json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(1) $(2)
 
 .PHONY: bench-eco2-bad
 
-# $(call eco2_bad_runs,RTL,DESIGN,TOOL OPTIONS,FOLDER): the rows of RTL run, and each must
-# fail with its row's message
-define eco2_bad_runs
-	awk -F' *[|] *' '$$1 == "$(1)" { print $$2 }' $(ECO2_BAD_RUNS) > $(ECO2_BAD_DIR)/$(1)_runs.txt
-	test -s $(ECO2_BAD_DIR)/$(1)_runs.txt
-	status=0; $(ECO2_BAD_RUNNER) --design $(2) --runs $(ECO2_BAD_DIR)/$(1)_runs.txt $(3) \
-		--out $(ECO2_BAD_DIR)/$(1)/$(4) > $(ECO2_BAD_DIR)/$(1)/$(4).log 2>&1 || status=$$?; \
-	test $$status -ne 0 || { echo "bench-eco2-bad: every $(1) run passed in $(4)"; exit 1; }
-	awk -F' *[|] *' '$$1 == "$(1)" { print $$2 "|" $$3 }' $(ECO2_BAD_RUNS) | while IFS='|' read -r run message; do \
+# $(call bad_runs,TABLE,DIR,RTL,DESIGN,TOOL OPTIONS,FOLDER,TARGET): the rows of TABLE for RTL
+# run under DIR, and each must fail with its row's message
+define bad_runs
+	awk -F' *[|] *' '$$1 == "$(3)" { print $$2 }' $(1) > $(2)/$(3)_runs.txt
+	test -s $(2)/$(3)_runs.txt
+	status=0; $(BAD_RUNNER) --design $(4) --runs $(2)/$(3)_runs.txt $(5) \
+		--out $(2)/$(3)/$(6) > $(2)/$(3)/$(6).log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "$(7): every $(3) run passed in $(6)"; exit 1; }
+	awk -F' *[|] *' '$$1 == "$(3)" { print $$2 "|" $$3 }' $(1) | while IFS='|' read -r run message; do \
 		name=$$(echo "$$run$(if $(filter-out 1,$(LANES)), +lanes=$(LANES))" | sed 's/^+//; s/ +/,/g'); \
-		log=$(ECO2_BAD_DIR)/$(1)/$(4)/$$name.log; \
+		log=$(2)/$(3)/$(6)/$$name.log; \
 		grep -qx 'BENCH FAIL' $$log && grep '^FAIL ' $$log | grep -m 1 -F "$$message" | cut -c1-150 | grep . \
-			|| { echo "bench-eco2-bad: $$run on the $(1) RTL did not fail with '$$message' in $(4)"; exit 1; }; \
+			|| { echo "$(7): $$run on the $(3) RTL did not fail with '$$message' in $(6)"; exit 1; }; \
 	done
 
 endef
 
 bench-eco2-bad:
-	@test -n "$(filter eco2%,$(ECO))$(ECO2_RTL)" || { echo "bench-eco2-bad: $(GRADE) has no ECO 2 RTL"; exit 1; }
-	@$(MAKE) --no-print-directory eco-sources
+	@test -n "$(MEMORY_GATING)" || { echo "bench-eco2-bad: $(GRADE) has no ECO 2 RTL"; exit 1; }
+	@$(MAKE) --no-print-directory eco-sources memory-gating-sources
 	@mkdir -p $(ECO2_BAD_DIR)/own $(ECO2_BAD_DIR)/start
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); own = json.load(open(sys.argv[2])); \
-		design["bench"] = own["bench"]; design.pop("defines", None); design.update({"defines": own["defines"]} if "defines" in own else {}); \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-		$(ECO2_START_DESIGN) $(DESIGN_JSON) $(ECO2_BAD_DIR)/start_design.json
-	$(call eco2_bad_runs,own,$(DESIGN_JSON),--verilator verilator,verilator)
-	$(call eco2_bad_runs,own,$(DESIGN_JSON),$(BENCH_SIM),simulator)
-	$(call eco2_bad_runs,start,$(ECO2_BAD_DIR)/start_design.json,--verilator verilator,verilator)
-	$(call eco2_bad_runs,start,$(ECO2_BAD_DIR)/start_design.json,$(BENCH_SIM),simulator)
+	$(call design_from,$(MEMORY_GATING_SOURCE_DIR),$(ECO2_BAD_DIR)/start_design.json)
+	$(call bad_runs,$(ECO2_BAD_RUNS),$(ECO2_BAD_DIR),own,$(DESIGN_JSON),--verilator verilator,verilator,bench-eco2-bad)
+	$(call bad_runs,$(ECO2_BAD_RUNS),$(ECO2_BAD_DIR),own,$(DESIGN_JSON),$(BENCH_SIM),simulator,bench-eco2-bad)
+	$(call bad_runs,$(ECO2_BAD_RUNS),$(ECO2_BAD_DIR),start,$(ECO2_BAD_DIR)/start_design.json,--verilator verilator,verilator,bench-eco2-bad)
+	$(call bad_runs,$(ECO2_BAD_RUNS),$(ECO2_BAD_DIR),start,$(ECO2_BAD_DIR)/start_design.json,$(BENCH_SIM),simulator,bench-eco2-bad)
 	@echo "bench-eco2-bad: every run of $(ECO2_BAD_RUNS) failed with its message in both simulators"
 
 # Hand-made mutants of ECO 2's logic in fec_apb_regs.v (tests/eco2/mutants.tsv), each run
