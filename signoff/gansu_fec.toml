@@ -1,4 +1,4 @@
-include = ["signoff/gansu_fec.limits.toml", "signoff/power_sources.toml", "signoff/gansu_fec_common.toml"]
+include = ["signoff/gansu_fec.limits.toml", "signoff/power_sources.toml", "signoff/gansu_fec_common.toml", "signoff/crossings_frozen.toml"]
 design = "design.json"
 
 # A trial layout is judged with -D layout=build/layout_dev/NAME.

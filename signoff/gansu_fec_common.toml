@@ -84,33 +84,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the kit's 0.04 ns limit on the SRAM address and mask pins is met by no cell of the library at the slow corner; the run-time Liberty copy drops it and the SDC's max transition holds these pins"
 
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.start_toggle"]
-reason = "START toggle from the APB side into frame control's two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.desc_frame_base", "u_regs.desc_bitmap_base", "u_regs.desc_rows_code", "u_regs.desc_pad", "u_regs.desc_punc"]
-reason = "descriptor copy, changed only at an accepted START and taken by the core when the synchronized start toggle changes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_frame_ctrl.done_toggle"]
-reason = "done toggle from the core into the register block's two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_frame_ctrl.done_corrected", "u_frame_ctrl.done_failed", "u_frame_ctrl.done_axi_err", "u_frame_ctrl.done_err_addr"]
-reason = "counts and error status, held by the core from before the done toggle changes until the next frame ends"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously and are released through a reset synchronizer in each domain; CORE_READY is the core reset's synchronizer on apb_clk"
-
+# Crossings in scan shift; the functional ones are in crossings.toml (the hand-offs' RTL)
+# and crossings_frozen.toml (the frozen RTL)
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]

@@ -1,4 +1,4 @@
-include = ["signoff/gansu_fec_lanes2_lp2.limits.toml", "signoff/power_sources_lanes2.toml", "signoff/gansu_fec_common.toml"]
+include = ["signoff/gansu_fec_lanes2_lp2.limits.toml", "signoff/power_sources_lanes2.toml", "signoff/gansu_fec_common.toml", "signoff/crossings.toml"]
 design = "designs/gansu_fec_lanes2_lp2.json"
 
 # A trial layout is judged with -D layout=build/lanes2_lp2/layout_dev/NAME.
