@@ -155,11 +155,14 @@ export PLACE_ROUTE_TARGET = $(if $(ONE_LANE_GATED),0.7,$(if $(filter 1,$(LANES))
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(if $(ONE_LANE_GATED),2)
 # The one-lane revision also keeps global placement at 40% density (x0 y0 x1 y1 in um, and the
 # percentage) in the tile channel over bank 1 and where the north arm's channel meets its east
-# pocket by the flag macro, which took the median of the draws from 166 (five) to 99 (fifteen), and
-# takes the placer's seed 3, the fewest of fifteen draws (60 edges; run record One-lane memory
-# clock gating hand-off). Empty for none, and the placer's own seed.
+# pocket by the flag macro, which took the median of the draws from 166 (five) to 99 (fifteen).
+# Empty for none.
 export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),560 438.4 1040 636.2 40 880 1099 1120 1350 40)
-export PLACE_SEED        = $(if $(ONE_LANE_GATED),3)
+# Each memory clock gating revision takes the placer's seed of the fewest gcell edges over
+# capacity after the global route's repair among seeds 1 to 15 of its ECO 3 netlist: 4 at one lane
+# (87 edges, median 121) and 9 at two (13 edges, median 47; run record ECO 3 on both hand-offs).
+# Empty for the placer's own seed.
+export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),4,9))
 # Trial setting: the overflow at or under which global placement keeps its repair, empty
 # for every grade
 export PLACE_KEEP_RESIZE_BELOW_OVERFLOW =
