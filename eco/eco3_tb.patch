@@ -135,7 +135,26 @@
          end
      end
  
-@@ -792,6 +854,8 @@
+@@ -776,13 +838,17 @@
+     // it for sure, and a block known to be idle and ready takes it, unless
+     // CORE_READY is low again at the completing edge, which loses it. A START
+     // that may meet BUSY leaves the outcome open until STATUS and CTRL are
+-    // read again.
++    // read again. CORE_READY here is the synchronized bit that STATUS shows.
+     localparam int START_OPEN = 0;
+     localparam int START_TAKEN = 1;
+     localparam int START_REFUSED_SEEN = 2;
+ 
+     int          start_verdict = START_OPEN;
+     int          core_ready_edges = 0;
++    logic [1:0]  core_ready_late = 2'b00;
++    bit          core_ready_seen = 1'b0;
++    bit          core_ready_error_seen = 1'b0;
++    int          core_fall_edge = -1;
+     bit          irq_enable_known = 1'b1;
+     bit          refused_model = 1'b0;
+     bit          refused_known = 1'b1;
+@@ -792,6 +858,8 @@
      int          starts_lost = 0;
      // set by the tests after a START that they refuse on purpose
      bit          refused_due = 1'b0;
@@ -144,19 +163,69 @@
  
      always @(posedge irq_done) begin
          if (apb_armed && apb_rst_n) begin
-@@ -947,9 +1011,10 @@
+@@ -839,6 +907,7 @@
+         abort_raise = 1'b1;
+         core_ready_edges = 0;
+         core_fall_time = $realtime;
++        core_fall_edge = apb_edges + 1;
+     end
+ 
+     realtime     core_rise_time = 0.0;
+@@ -885,6 +954,11 @@
+ 
+         // the cycle just ended
+         if (apb_armed && apb_rst_n && !reset_in_cycle) begin
++            if (status_read && apb_prdata[4] !== core_ready_seen && !core_ready_error_seen) begin
++                core_ready_error_seen = 1'b1;
++                fail($sformatf("STATUS reads %08x, CORE_READY %0d where the core reset's edges left %0d",
++                               apb_prdata, apb_prdata[4], core_ready_seen));
++            end
+             if (status_read && refused_known) begin
+                 refused_reads_checked++;
+                 if (apb_prdata[5] !== refused_model && !refused_error_seen) begin
+@@ -942,14 +1016,20 @@
+             flags_known = 1'b0;
+         end
+ 
+-        // CORE_READY rises at the second edge after core_rst_n is released
++        // The block's reset synchronizer for core_rst_n rises at the second edge
++        // after the release and falls with core_rst_n. A second synchronizer
++        // adds two edges, so an edge samples CORE_READY high from A5 after the
++        // release and low from A3 after the fall (A1 the first edge after it).
+         if (!core_rst_n) core_ready_edges = 0;
          else if (core_ready_edges < 3) core_ready_edges++;
++        core_ready_seen = core_ready_late[1];
++        core_ready_late = {core_ready_late[0], core_ready_edges >= 3};
  
          // a START judged at an edge that samples it
 +        if (apb_psel && !apb_rst_n) held_by_reset = 1'b1;
          if (apb_psel && !(apb_penable && apb_pready) && apb_pwrite && apb_paddr[11:2] == REG_CTRL[11:2]
              && apb_pwdata[0]) begin
 -            if (core_ready_edges < 3) start_verdict = START_REFUSED_SEEN;
-+            if (core_ready_edges < 3 || held_by_reset) start_verdict = START_REFUSED_SEEN;
++            if (!core_ready_seen || held_by_reset) start_verdict = START_REFUSED_SEEN;
              else if (flags_known && !status_seen[0]) start_verdict = START_TAKEN;
              else start_verdict = START_OPEN;
          end
-@@ -995,6 +1060,7 @@
+@@ -966,7 +1046,7 @@
+                     irq_enable = apb_pwdata[1];
+                     irq_enable_known = 1'b1;
+                     refused_known = 1'b1;
+-                    if (!core_rst_n) begin
++                    if (!core_ready_seen) begin
+                         starts_lost++;
+                         refused_model = 1'b1;
+                     end else begin
+@@ -974,7 +1054,8 @@
+                         status_seen = BUSY | CORE_READY;
+                         flags_known = 1'b1;
+                         start_settling = 1'b1;
+-                        abort_raise = 1'b0;
++                        // a core reset that the block has not seen yet aborts the frame
++                        abort_raise = !core_rst_n;
+                         refused_model = 1'b0;
+                     end
+                 end else if (start_verdict == START_REFUSED_SEEN) begin
+@@ -995,6 +1076,7 @@
                  end
              end
          end
@@ -164,7 +233,7 @@
          reset_in_cycle = 1'b0;
      end
  
-@@ -1269,6 +1335,166 @@
+@@ -1269,6 +1351,166 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -331,7 +400,7 @@
      // Frames
  
      longint  start_cycle = 0;
-@@ -1459,6 +1685,7 @@
+@@ -1459,6 +1701,7 @@
      localparam int SERVE_PROGRAM = 4;
      localparam int SERVE_PARTIAL = 5;
      localparam int SERVE_FRAME = 6;
@@ -339,7 +408,7 @@
  
      bit    service_busy = 1'b0;
      int    service_command = 0;
-@@ -1486,6 +1713,7 @@
+@@ -1486,6 +1729,7 @@
                  check_frame_memory();
                  check_traffic();
              end
@@ -347,7 +416,116 @@
              default:       fail("unknown service request");
          endcase
          service_busy = 1'b0;
-@@ -3118,6 +3346,202 @@
+@@ -1937,8 +2181,9 @@
+                 @(posedge apb_clk);
+                 @(negedge apb_clk);
+                 #(5.0);
++                // held_start leaves both resets high, so the START is accepted
+                 core_rst_n = inject == "held_start";
+-                apb_rst_n = 1'b0;
++                apb_rst_n = inject == "held_start";
+                 fork
+                     begin
+                         #(4.0 * apb_period);
+@@ -1988,12 +2233,14 @@
+         check_refused_coverage();
+     endtask
+ 
+-    // Core resets falling in each core_clk cycle from two APB cycles before a
+-    // START transfer from idle, with IRQ_EN clear, to its end and one cycle
+-    // after. A reset that falls before the setup edge refuses the START. One
+-    // that falls between the setup and the completing edge loses it, and the
+-    // write's IRQ_EN is taken. A later one aborts the frame it started. Each
+-    // leaves exactly one of BUSY, ABORTED and START_REFUSED set.
++    // Core resets falling in each core_clk cycle from four APB cycles before
++    // the setup edge S of a START transfer from idle, with IRQ_EN clear, to a
++    // cycle after its completing edge. The register block sees a fall from
++    // the third apb_clk edge after it (A3). A reset that falls before S - 2
++    // refuses the START. One that falls before S - 1 loses it, and the write's
++    // IRQ_EN is taken. A later one aborts the frame it started, with ABORTED
++    // set at A3 and irq_done rising at A4. Each leaves exactly one of BUSY,
++    // ABORTED and START_REFUSED set.
+     task automatic core_reset_in_start();
+         logic [31:0] status;
+         logic [31:0] ctrl;
+@@ -2020,7 +2267,7 @@
+             common++;
+         @(negedge apb_clk);
+         anchor = $realtime;
+-        for (int d = 0; d < 16; d++) begin
++        for (int d = 0; d < 22; d++) begin
+             apb_write(REG_STATUS, ABORTED | START_REFUSED);
+             apb_write(REG_CTRL, 32'h0);
+             memory.clear_record();
+@@ -2029,7 +2276,7 @@
+             while (int'(($realtime - anchor) / apb_period) % common != 0);
+             fork
+                 begin
+-                    repeat (2) @(negedge apb_clk);
++                    repeat (4) @(negedge apb_clk);
+                     apb_transfer(1'b1, REG_CTRL, START | IRQ_EN, unused, slverr, 1'b1);
+                 end
+                 begin
+@@ -2038,7 +2285,8 @@
+                 end
+             join
+             memory.quiet_from = core_cycle;
+-            kind = core_fall_time < setup_edge_time ? 0 : core_fall_time < complete_edge_time ? 1 : 2;
++            kind = core_fall_time < setup_edge_time - 2.0 * apb_period ? 0
++                   : core_fall_time < setup_edge_time - apb_period ? 1 : 2;
+             if (inject == "lost" && kind == 1) kind = 2;
+             seen[kind]++;
+             expected = kind == 2 ? ABORTED : START_REFUSED;
+@@ -2052,6 +2300,10 @@
+                   $sformatf("%0s: %0s, only %0s set, IRQ_EN %0d", label, names[kind],
+                             kind == 2 ? "ABORTED" : "START_REFUSED", kind != 0),
+                   $sformatf("PSLVERR %0d, STATUS %08x, CTRL %08x, irq_done %0d", slverr, status, ctrl, irq_done));
++            if (kind == 2)
++                check(irq_rise_edge == core_fall_edge + 3, {label, ": irq_done rises at A4 of the core reset"},
++                      irq_rise_edge >= core_fall_edge ? $sformatf("rise at A%0d", irq_rise_edge - core_fall_edge + 1)
++                                                      : "no rise after the fall");
+             core_cycles(300);
+             if (kind != 2) check(!memory.first_read_seen, {label, ": no frame starts"});
+             memory.quiet_from = -1;
+@@ -2208,10 +2460,10 @@
+     endtask
+ 
+     // A START from idle placed in each core_clk cycle around the rise of
+-    // CORE_READY after a core reset, which comes at the second rising edge of
+-    // apb_clk after core_rst_n is released. A START whose setup edge comes at
+-    // that edge or before is refused, also when CORE_READY is high by its
+-    // completing edge, and changes nothing but START_REFUSED. A later one is
++    // CORE_READY after a core reset, which comes at the fourth rising edge of
++    // apb_clk after core_rst_n is released (A4). A START whose setup edge comes
++    // at that edge or before is refused, also when CORE_READY is high by its
++    // completing edge, and changes nothing but START_REFUSED. One from A5 on is
+     // accepted, and the next core reset aborts its frame.
+     task automatic test_start_ready_rise();
+         logic [31:0] status;
+@@ -2243,11 +2495,11 @@
+             memory.clear_record();
+             irq_expect = 0;
+ 
+-            // the release swept over five apb_clk cycles up to the START's setup edge
++            // the release swept over five apb_clk cycles, from seven to two before the START's setup edge
+             @(negedge apb_clk);
+             fork
+                 begin
+-                    repeat (4) @(negedge apb_clk);
++                    repeat (6) @(negedge apb_clk);
+                     apb_transfer(1'b1, REG_CTRL, START | IRQ_EN, unused, slverr, 1'b1);
+                 end
+                 begin
+@@ -2258,7 +2510,7 @@
+                 end
+             join
+             edges = core_rise_time < setup_edge_time ? int'($ceil((setup_edge_time - core_rise_time) / apb_period)) : 0;
+-            kind = edges <= 1 ? 0 : edges == 2 ? 1 : 2;
++            kind = edges <= 3 ? 0 : edges == 4 ? 1 : 2;
+             seen[kind]++;
+             expected = kind == 2 ? BUSY : START_REFUSED;
+             label = $sformatf("START with its setup edge %0d apb_clk edges after the core reset's release", edges);
+@@ -3118,6 +3370,202 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -550,7 +728,7 @@
      // Main sequence
  
      initial begin
-@@ -3181,6 +3605,9 @@
+@@ -3181,6 +3629,9 @@
              "start_in_drain": test_start_in_drain();
              "late_rows":   test_late_rows();
              "refill_sweep": test_refill_sweep();
