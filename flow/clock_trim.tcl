@@ -285,6 +285,35 @@ proc trim_clock_pass {clock width max_slew stage {top ""} {slew_slip ""}} {
     return [lsort -unique $changed]
 }
 
+# Leaf slew guard
+# A tree cell whose own sinks slew past the limit is made stronger, step by step, up to the
+# largest size, whatever it delays the net above it. Returns the cells changed.
+proc strengthen_slow_leaves {clock limit} {
+    global trim_sinks
+    set block [ord::get_db_block]
+    set changed {}
+    trim_tree $clock
+    foreach name [lsort [array names trim_sinks]] {
+        if {![llength $trim_sinks($name)]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set slew [lindex [sink_figures $trim_sinks($name)] 2]
+        while {$slew > $limit} {
+            set stronger [clock_cell_step [[$inst getMaster] getName] 1]
+            if {$stronger eq ""} {
+                break
+            }
+            resize_clock_cell $inst $stronger
+            set slew [lindex [sink_figures $trim_sinks($name)] 2]
+            if {[lsearch -exact $changed $inst] < 0} {
+                lappend changed $inst
+            }
+        }
+    }
+    return $changed
+}
+
 # Slow nets split in two
 # A tree cell of the largest size cannot be made stronger, so where it drives leaf cells
 # alone and its net still slews past the limit at them, it gets a copy beside it and the

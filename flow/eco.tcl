@@ -183,6 +183,26 @@ if {$::env(ECO_TRIM_WINDOW) ne ""} {
     }
 }
 
+# Register clock slew at the slow corner
+# The trim refuses a stronger cell that delays the net above it by more than its slip, and
+# sign-off's extraction reads register clock slews at tt up to 8% above this stage's, so
+# every tree cell whose own sinks still slew past the guard is made stronger here.
+if {$::env(ECO_CLOCK_SINK_SLEW) ne ""} {
+    set masters [cell_masters]
+    global_route -start_incremental
+    set stronger [strengthen_slow_leaves core_clk $::env(ECO_CLOCK_SINK_SLEW)]
+    if {[llength $stronger]} {
+        lassign [route_changes $masters $::env(CLOCK_TRIM_ROOM)] cells nets
+        extract_corners $stem
+        puts $log [format "sink slew guard: %s made stronger, %d cells changed, %d nets rerouted, core_clk %.3f to %.3f ns at the slow corner, %s" \
+            [lmap inst $stronger {$inst getName}] $cells $nets {*}[lrange [clock_spread core_clk] 0 1] [timing_figures]]
+    } else {
+        global_route -end_incremental
+        puts $log "sink slew guard: no tree cell over [format %.3f $::env(ECO_CLOCK_SINK_SLEW)] ns"
+    }
+    flush $log
+}
+
 # The router's noise check of nets ahead of set or reset pins runs inside the slew repair, so
 # a layout that is clean already takes ECO_MIN_ROUNDS rounds all the same.
 set gain 1.0

@@ -262,6 +262,11 @@ export ECO_TRIM_ANCHOR   = $(if $(MEMORY_GATING),100)
 # The most in ns that a tree cell made stronger in the ECO stage for its own slew may
 # delay the net above it, which delays every sibling too; empty for no bound
 export ECO_TRIM_SLEW_SLIP = $(if $(MEMORY_GATING),0.005)
+# ns at ss past which a tree cell's own sinks make it stronger after the ECO stage's trim,
+# whatever the slip: about 0.14 ns at tt, where sign-off bounds register clock pins to 0.15 ns
+# on an extraction that read up to 8% above this flow's (gansu_fec_lanes2_lp2's first ECO 3
+# layout: 0.160 ns against 0.148 at a tile leaf that the trim had kept at 0.260 ns at ss)
+export ECO_CLOCK_SINK_SLEW = $(if $(MEMORY_GATING),0.22)
 # The least that a clock buffer in front of a tree cell adds at ss: a branch that would
 # land past the window with it is not given one.
 export CLOCK_TRIM_BUFFER_DELAY = $(if $(MEMORY_GATING),0.18)
