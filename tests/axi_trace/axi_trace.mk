@@ -1,0 +1,11 @@
+# AXI traffic of both hand-offs' listed runs and ECO 3's runs, traced on the ECO 3 RTL and on
+# the ECO 2 RTL in Verilator and compared run by run: a run fails when it differs where
+# tests/axi_trace/expected_differences.txt names no cause, or not at the line it names.
+# About ten minutes on three jobs; neither make signoff nor CI runs it.
+
+AXI_TRACE_DIR := build/axi_trace
+
+.PHONY: axi-trace
+axi-trace:
+	@$(MAKE) --no-print-directory eco3-sources
+	$(PYTHON) tests/axi_trace/compare_traces.py --out $(AXI_TRACE_DIR) --runs $(ECO3_RUNS) --jobs 3
