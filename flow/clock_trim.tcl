@@ -285,27 +285,25 @@ proc trim_clock_pass {clock width max_slew stage {top ""} {slew_slip ""}} {
     return [lsort -unique $changed]
 }
 
-# Leaf slew guard
-# A tree cell whose own sinks slew past the limit is made stronger, step by step, up to the
-# largest size, whatever it delays the net above it. Returns the cells changed.
-proc strengthen_slow_leaves {clock limit} {
-    global trim_sinks
+# Slew guard
+# A tree cell whose own sinks slew past sink_limit, or whose tree cells below slew past
+# tree_limit at their clock inputs, is made stronger, step by step, up to the largest
+# size, whatever it delays the net above it. Returns the cells changed.
+proc strengthen_slow_leaves {clock sink_limit tree_limit} {
+    global trim_input trim_children trim_sinks
     set block [ord::get_db_block]
     set changed {}
     trim_tree $clock
-    foreach name [lsort [array names trim_sinks]] {
-        if {![llength $trim_sinks($name)]} {
-            continue
-        }
+    foreach name [lsort [array names trim_input]] {
         set inst [$block findInst $name]
-        set slew [lindex [sink_figures $trim_sinks($name)] 2]
-        while {$slew > $limit} {
+        set inputs [lmap child $trim_children($name) {set trim_input($child)}]
+        while {([llength $trim_sinks($name)] && [lindex [sink_figures $trim_sinks($name)] 2] > $sink_limit)
+                || ([llength $inputs] && [lindex [sink_figures $inputs] 2] > $tree_limit)} {
             set stronger [clock_cell_step [[$inst getMaster] getName] 1]
             if {$stronger eq ""} {
                 break
             }
             resize_clock_cell $inst $stronger
-            set slew [lindex [sink_figures $trim_sinks($name)] 2]
             if {[lsearch -exact $changed $inst] < 0} {
                 lappend changed $inst
             }

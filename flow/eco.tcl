@@ -149,6 +149,33 @@ extract_corners $stem
 set log [open $::env(LAYOUT_DIR)/9_eco_rounds.txt w]
 puts $log "routed: [timing_figures]"
 
+# Clock slew at the slow corner
+# The trim refuses a stronger cell that delays the net above it by more than its slip, and
+# sign-off's extraction reads register clock slews at tt up to 8% above this stage's, so
+# every tree cell whose own sinks slew past the guard is made stronger, and so is one whose
+# clock gates or buffers below slew past twice the tree's aim, the most that the trim leaves
+# a weaker cell's output, since a slow gate input delays its whole branch. The guard runs
+# ahead of the skew trim, which then balances the stronger branches.
+proc slew_guard {log stem} {
+    set masters [cell_masters]
+    global_route -start_incremental
+    set stronger [strengthen_slow_leaves core_clk $::env(ECO_CLOCK_SINK_SLEW) [expr {2 * $::env(CTS_MAX_SLEW)}]]
+    if {[llength $stronger]} {
+        lassign [route_changes $masters $::env(CLOCK_TRIM_ROOM)] cells nets
+        extract_corners $stem
+        puts $log [format "slew guard: %s made stronger, %d cells changed, %d nets rerouted, core_clk %.3f to %.3f ns at the slow corner, %s" \
+            [lmap inst $stronger {$inst getName}] $cells $nets {*}[lrange [clock_spread core_clk] 0 1] [timing_figures]]
+    } else {
+        global_route -end_incremental
+        puts $log "slew guard: no tree cell over [format %.3f $::env(ECO_CLOCK_SINK_SLEW)] ns at its sinks or [format %.3f [expr {2 * $::env(CTS_MAX_SLEW)}]] ns below"
+    }
+    flush $log
+}
+
+if {$::env(ECO_CLOCK_SINK_SLEW) ne ""} {
+    slew_guard $log $stem
+}
+
 # Skew trim on the extracted wires
 # The routes move each group's arrival by up to 0.3 ns against the estimate that the tree
 # stage trimmed on, so the trim is run again at the slow corner here, ahead of the repair
@@ -183,26 +210,6 @@ if {$::env(ECO_TRIM_WINDOW) ne ""} {
     }
 }
 
-# Register clock slew at the slow corner
-# The trim refuses a stronger cell that delays the net above it by more than its slip, and
-# sign-off's extraction reads register clock slews at tt up to 8% above this stage's, so
-# every tree cell whose own sinks still slew past the guard is made stronger here.
-if {$::env(ECO_CLOCK_SINK_SLEW) ne ""} {
-    set masters [cell_masters]
-    global_route -start_incremental
-    set stronger [strengthen_slow_leaves core_clk $::env(ECO_CLOCK_SINK_SLEW)]
-    if {[llength $stronger]} {
-        lassign [route_changes $masters $::env(CLOCK_TRIM_ROOM)] cells nets
-        extract_corners $stem
-        puts $log [format "sink slew guard: %s made stronger, %d cells changed, %d nets rerouted, core_clk %.3f to %.3f ns at the slow corner, %s" \
-            [lmap inst $stronger {$inst getName}] $cells $nets {*}[lrange [clock_spread core_clk] 0 1] [timing_figures]]
-    } else {
-        global_route -end_incremental
-        puts $log "sink slew guard: no tree cell over [format %.3f $::env(ECO_CLOCK_SINK_SLEW)] ns"
-    }
-    flush $log
-}
-
 # The router's noise check of nets ahead of set or reset pins runs inside the slew repair, so
 # a layout that is clean already takes ECO_MIN_ROUNDS rounds all the same.
 set gain 1.0
@@ -222,6 +229,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)
     set gain [expr {max([sta::worst_slack -max] - [lindex $before 0], [sta::worst_slack -min] - [lindex $before 1])}]
     puts $log "round $round: $cells cells changed, $nets nets rerouted, [timing_figures]"
     flush $log
+}
+
+# irq_done through buffers only, again after the repair, which may rebuffer the port's own
+# net with an inverter pair (specification, section ECO 1)
+if {$::env(IRQ_BUFFERS_ONLY) ne ""} {
+    source flow/irq_path.tcl
+    set masters [cell_masters]
+    global_route -start_incremental
+    set replaced [irq_buffers_only]
+    if {$replaced} {
+        lassign [route_changes $masters] cells nets
+        extract_corners $stem
+        puts $log "irq path: $replaced inverters replaced by buffers, $cells cells changed, $nets nets rerouted, [timing_figures]"
+    } else {
+        global_route -end_incremental
+        puts $log "irq path: buffers only"
+    }
 }
 close $log
 

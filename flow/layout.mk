@@ -67,7 +67,7 @@ $(L)/7_groute.odb: flow/groute.tcl flow/clock_tree.tcl $(L)/6_cts.odb
 $(L)/8_route.odb: flow/routed.tcl flow/clock_tree.tcl $(L)/7_groute.odb
 	$(call run_stage,8_route,routed.tcl)
 
-$(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(L)/8_route.odb
+$(L)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/clock_trim.tcl flow/irq_path.tcl $(L)/8_route.odb
 	$(call run_stage,9_eco,eco.tcl)
 
 $(L)/10_final.odb $(L)/10_final.def $(L)/10_final.v &: flow/final.tcl $(L)/9_eco.odb

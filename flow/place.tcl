@@ -81,7 +81,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-# irq_done through buffers only (low-power grade; the ECO grades' stage does it there)
+# irq_done through buffers only (low-power grade; the ECO stage does it again after its repair)
 if {$::env(IRQ_BUFFERS_ONLY) ne ""} {
     source flow/irq_path.tcl
     if {[irq_buffers_only]} {
