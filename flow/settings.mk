@@ -158,11 +158,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(if $(ONE_LANE_GATED),2)
 # pocket by the flag macro, which took the median of the draws from 166 (five) to 99 (fifteen).
 # Empty for none.
 export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),560 438.4 1040 636.2 40 880 1099 1120 1350 40)
-# Each memory clock gating revision takes the placer's seed of the fewest gcell edges over
-# capacity after the global route's repair among seeds 1 to 15 of its ECO 3 netlist: 4 at one lane
-# (87 edges, median 121) and 9 at two (13 edges, median 47; run record ECO 3 on both hand-offs).
-# Empty for the placer's own seed.
-export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),4,9))
+# Each memory clock gating revision takes a placer seed among seeds 1 to 15 of its ECO 3 netlist
+# by the gcell edges over capacity after the global route's repair: 4 at one lane, the fewest
+# (87 edges, median 121), and 8 at two (22 edges, median 47), whose tree meets the skew bound
+# where seed 9's, with 13 edges, ended 355 ps (run record ECO 3 on both hand-offs). Empty for
+# the placer's own seed.
+export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),4,8))
 # Trial setting: the overflow at or under which global placement keeps its repair, empty
 # for every grade
 export PLACE_KEEP_RESIZE_BELOW_OVERFLOW =
