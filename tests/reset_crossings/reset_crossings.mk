@@ -10,12 +10,10 @@ reset_crossings = $(PYTHON) scripts/check_reset_crossings.py --top $(DESIGN_NAME
 	$(addprefix --liberty ,$(RESET_CROSSINGS_LIBERTY)) --netlist $(1)
 
 # Planted fault, as register and source pairs of which the first found is taken: the second
-# stage of the register block's core-ready synchronizer samples the core reset's APB-side
-# synchronizer output itself. The frozen RTL has no core-ready synchronizer, and its done
-# synchronizer is cleared by both resets, so there the APB-side core reset synchronizer's
-# second stage samples the APB reset synchronizer instead.
-RESET_CROSSINGS_FAULTS := u_regs.u_core_ready_sync.stage2*:u_core_rst_apb.u_bypass \
-	u_core_rst_apb.stage2*:u_apb_rst_apb.stage2*
+# stage of the APB-side core reset synchronizer samples the APB reset synchronizer's output.
+# Both RTLs have it. A register without an asynchronous reset, such as the core-ready
+# synchronizer, would not do, since the check does not look at those.
+RESET_CROSSINGS_FAULTS := u_core_rst_apb.stage2*:u_apb_rst_apb.stage2*
 
 .PHONY: check-reset-crossings check-reset-crossings-bad
 
