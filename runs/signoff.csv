@@ -110,21 +110,21 @@ gansu_fec_lanes2_lp,wire_length_um,3.56456e+06
 gansu_fec_lanes2_lp2,bench_frame_cycles,68256
 gansu_fec_lanes2_lp2,bench_lanes,2
 gansu_fec_lanes2_lp2,bench_row_cycles,256
-gansu_fec_lanes2_lp2,cell_area_um2,886849
+gansu_fec_lanes2_lp2,cell_area_um2,889700
 gansu_fec_lanes2_lp2,core_area_um2,4.34671e+06
 gansu_fec_lanes2_lp2,die_area_um2,4.39691e+06
-gansu_fec_lanes2_lp2,excepted_endpoints,12632
+gansu_fec_lanes2_lp2,excepted_endpoints,12092
 gansu_fec_lanes2_lp2,exceptions,16
 gansu_fec_lanes2_lp2,frame_1024_ms_at_two_lanes,3.3108
-gansu_fec_lanes2_lp2,hold_slack_ns,0.100346
+gansu_fec_lanes2_lp2,hold_slack_ns,0.076239
 gansu_fec_lanes2_lp2,max_delays_ns,77.5
 gansu_fec_lanes2_lp2,period_ns,12.5
-gansu_fec_lanes2_lp2,power_mw,80.8267
+gansu_fec_lanes2_lp2,power_mw,80.6644
 gansu_fec_lanes2_lp2,row_cycles_times_lanes,512
-gansu_fec_lanes2_lp2,setup_slack_ns,0.954025
-gansu_fec_lanes2_lp2,synth_cells,62685
-gansu_fec_lanes2_lp2,timed_endpoints,93035
-gansu_fec_lanes2_lp2,wire_length_um,3.63874e+06
+gansu_fec_lanes2_lp2,setup_slack_ns,2.15099
+gansu_fec_lanes2_lp2,synth_cells,62555
+gansu_fec_lanes2_lp2,timed_endpoints,93805
+gansu_fec_lanes2_lp2,wire_length_um,3.74988e+06
 gansu_fec_lanes2_lp2_eco2,bench_frame_cycles,68256
 gansu_fec_lanes2_lp2_eco2,bench_lanes,2
 gansu_fec_lanes2_lp2_eco2,bench_row_cycles,256
@@ -146,18 +146,18 @@ gansu_fec_lanes2_lp2_eco2,wire_length_um,3.64038e+06
 gansu_fec_lp2,bench_frame_cycles,133536
 gansu_fec_lp2,bench_lanes,1
 gansu_fec_lp2,bench_row_cycles,512
-gansu_fec_lp2,cell_area_um2,625821
+gansu_fec_lp2,cell_area_um2,622623
 gansu_fec_lp2,core_area_um2,2.86585e+06
 gansu_fec_lp2,die_area_um2,3.8312e+06
-gansu_fec_lp2,excepted_endpoints,11712
+gansu_fec_lp2,excepted_endpoints,11152
 gansu_fec_lp2,exceptions,16
 gansu_fec_lp2,frame_1024_ms_at_two_lanes,0
-gansu_fec_lp2,hold_slack_ns,0.115078
+gansu_fec_lp2,hold_slack_ns,0.110478
 gansu_fec_lp2,max_delays_ns,77.5
 gansu_fec_lp2,period_ns,12.5
-gansu_fec_lp2,power_mw,63.7124
+gansu_fec_lp2,power_mw,64.114
 gansu_fec_lp2,row_cycles_times_lanes,512
-gansu_fec_lp2,setup_slack_ns,1.77378
-gansu_fec_lp2,synth_cells,42564
-gansu_fec_lp2,timed_endpoints,65837
-gansu_fec_lp2,wire_length_um,2.97698e+06
+gansu_fec_lp2,setup_slack_ns,2.25982
+gansu_fec_lp2,synth_cells,42474
+gansu_fec_lp2,timed_endpoints,66562
+gansu_fec_lp2,wire_length_um,2.89828e+06
