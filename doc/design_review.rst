@@ -514,3 +514,51 @@ layout. It gave G1 to G5.
      - low
      - Map run 4's after-repair edges against the straps before choosing the pattern.
      - ``doc/overflow_map_lp2_run4.png``: 51 of 52 gcells beside a strap against 38% of the columns, but the edges sit in every eighth gcell column whatever the grid, which the straps only nearly follow; taking stacks or straps out left them there.
+
+Review of ECO 3
+---------------
+
+ECO 3 (specification, section ECO 3) mends five faults of the ECO 2 RTL of
+both hand-offs, D1 to D5, each reached by a legal bus or reset sequence, and
+D6 in sign-off's crossing entries. Every fix is in the hand-offs' RTL and in
+sign-off's settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The mover loads W beat 0 at the AW handshake, so WVALID waits for AWREADY. A memory that raises AWREADY only after it sees WVALID, which AXI4 allows (AMBA AXI4, section A3.3.1), deadlocks the block at the first write-back.
+     - serious
+     - W beat 0 is offered the cycle after AWVALID rises, whatever AWREADY does, and never before its AW. With every ready high the traffic is the same cycle for cycle.
+     - ``+test=aw_waits_w`` (seeds 1 and 2) of ``make bench-eco3`` on both hand-offs, whose memory raises AWREADY only after WVALID and which fails a W beat before its AW. ``make bench-eco3-bad`` sees it fail on the ECO 2 RTL. ``make axi-trace`` finds five listed runs' AXI traffic the same cycle for cycle as ECO 2's and each other difference where a change of ECO 3 puts it.
+   * - D2
+     - A lane hands its row to stage 2 exactly 512 cycles after row_start, and stage 2's restart drops the corrections still waiting at the tile. Corrections yield to the sweep and the write-back at the banks with no bound on the wait, so rows with 64 erasures in contiguous columns on a single-ported memory lose corrections and still count as corrected.
+     - serious
+     - Stage 2 takes a row only when the row timer has run 512 cycles and both stages are free. A lane holds a row_start meanwhile, and frame control stops the row-gap timer, so every later row moves by the held time. The RTL bounds no wait.
+     - ``+test=stage2_budget`` (seeds 1 and 2) of ``make bench-eco3``: 256 rows, 64 contiguous erased columns in every row, single-ported memory, frame written back checked. It fails on the ECO 2 RTL. The lane's assertions state the rules (no handover while a stage is busy, a correction held until taken, stage 1 started only when free, no flag read dropped).
+   * - D3
+     - A START held by pready through apb_rst_n while BUSY is judged after the reset has cleared BUSY, so it is accepted on the reset descriptor (FRAME_BASE 0, BITMAP_BASE 0, 256 rows) and runs a frame to DONE.
+     - serious
+     - reset_hold, set by the APB reset and cleared by the first setup cycle after it, refuses a START in its access phase with no setup edge after the reset: START_REFUSED set, IRQ_EN not written, no frame.
+     - ``+test=start_held_reset`` (seeds 1 to 3) of ``make bench-eco3``, with START and IRQ_EN held through a 4-cycle APB reset while BUSY. ``make bench-eco3-bad`` sees it fail on the ECO 2 RTL.
+   * - D4
+     - abort is u_apb_rst_core's output, which falls at any point of a core_clk cycle, so the mover and frame control take an asynchronously asserted signal as data. It also clears the datapath at once, so the tile's fill_ready reaches the mover's read FIFO pop asynchronously.
+     - serious
+     - u_abort_sync, a two-flop synchronizer on core_clk, gives abort and the datapath's clear, with a kit multiplexer that passes the port's reset in scan mode. Only the done crossing's core end takes u_apb_rst_core's output itself.
+     - ``make check-reset-crossings`` on each hand-off's final netlist, which fails on the ECO 2 netlists and passes on ECO 3's. The metastable case itself cannot be simulated.
+   * - D5
+     - core_ready falls at once with core_rst_n and is sampled as data by BUSY, ABORTED, the refusal and the lost START. One apb_clk edge can clear BUSY without setting ABORTED (no irq_done), set BUSY and START_REFUSED together, or set DONE and ABORTED with mixed counts.
+     - serious
+     - u_core_ready_sync, two flops on apb_clk, feeds every data use. The done crossing's ends take the APB reset only, done_pending on the core reset flips the toggle a cycle after the data is loaded, and DONE is set only while BUSY and the synchronized CORE_READY are set.
+     - ``make check-reset-crossings``, as for D4. The interface document gives the new edges (section Resets). The metastable case itself cannot be simulated.
+   * - D6
+     - The crossing entries named only their sources, so each accepted every path from them. The reset entry argued for the reset synchronizers but also accepted each reset's synchronized output reaching the other reset's registers as data, D4 and D5 among them.
+     - medium
+     - Each entry lists its destinations, the reset entries cover only each reset's own synchronizers, and the entries are split into signoff/crossings.toml (the hand-offs) and signoff/crossings_frozen.toml (the frozen grades), whose reasons name the reset-domain crossings that the frozen RTL keeps.
+     - Sign-off's crossing check with the narrowed entries. It does not judge reset-domain crossings and passes on the ECO 2 RTL as on ECO 3's, so ``make check-reset-crossings`` stands in, as for D4.

@@ -128,6 +128,16 @@ core_clk cycles after it, every AXI valid and ready output of the block is
 low. The memory may offer a handshake in the first cycle after the reset
 ends.
 
+Each reset reaches the other clock domain through a second two-stage
+synchronizer, so it acts there a few edges late. After apb_rst_n falls the
+block offers no new AXI transaction from the third rising edge of core_clk,
+and after apb_rst_n rises it ends the abort after the fourth. After
+core_rst_n falls, a STATUS read sampled at the third rising edge of apb_clk
+shows CORE_READY low, BUSY clears and ABORTED is set at that edge, and
+irq_done rises at the fourth for an abandoned frame with IRQ_EN set. After
+core_rst_n rises, CORE_READY is high after the fourth edge, so a driver that
+polls CORE_READY before it writes START needs no other delay.
+
 In test mode (scan_mode high) both resets reach the registers directly,
 bypassing the synchronizers, and the tester must hold them steady while the
 chains shift.
@@ -174,7 +184,9 @@ The APB slave has a 12-bit byte address and 32-bit data, with registers
 on whole words. Address bits 1:0 are ignored, and there are no PPROT or
 PSTRB ports, so a write always writes the whole word. Transfers have no wait
 states, except that apb_pready stays low during apb_rst_n and for two
-apb_clk cycles after it. PSLVERR marks an unmapped address. apb_prdata is
+apb_clk cycles after it. A transfer held that way completes with the
+registers as reset, and a START in it is refused (START_REFUSED set, IRQ_EN
+not written). PSLVERR marks an unmapped address. apb_prdata is
 zero outside a read's access phase, so it can be ORed into a read-data bus.
 
 irq_done is a level on apb_clk. From ECO 1 on it comes from one apb_clk
@@ -284,23 +296,24 @@ on the two-lane one), gives:
      - power
      - headroom in the 9 mV share
    * - gansu_fec_lp2 (one lane)
-     - 0.270% (4.87 mV)
-     - 0.246% (4.43 mV)
-     - 63.71 mW
-     - up to about 118 mW, 54 mW more
-   * - gansu_fec_lanes2_lp2_eco2 (two lanes)
-     - 0.349% (6.28 mV)
-     - 0.345% (6.21 mV)
-     - 80.83 mW
-     - up to about 116 mW, 35 mW more
+     - 0.231% (4.15 mV)
+     - 0.226% (4.06 mV)
+     - 64.11 mW
+     - up to about 139 mW, 75 mW more
+   * - gansu_fec_lanes2_lp2 (two lanes)
+     - 0.339% (6.10 mV)
+     - 0.331% (5.95 mV)
+     - 80.66 mW
+     - up to about 119 mW, 38 mW more
 
-The one-lane worst points lie in the north arm, 5 um from where its met5
-straps end at the notch (a core_clk tree buffer, clkbuf_3_2_0_core_clk, on
-VSS), and the two-lane ones at the top of the second lane's arm. Static drop
+These are the ECO 3 layouts' figures (run record ECO 3 on both hand-offs).
+The one-lane worst points lie in the north arm west of the notch, at a lane
+register on VDD and a core_clk leaf buffer on VSS, and the two-lane ones at
+the top of the second lane's arm. Static drop
 grows in proportion to the current, so each headroom is the power at which
 the hand-off's own worst point would reach 9 mV, drawn in the same pattern.
 The figures are estimates: they rest on the sign-off power from the workload
-run at tt_025C_1v80 in func, whose SRAM share (36.9 mW of 63.71 mW at one
+run at tt_025C_1v80 in func, whose SRAM share (36.9 mW of 64.11 mW at one
 lane) comes from their typical-only Liberty view and the specification's
 limit of 4 mW per SRAM, not from a power view of the macros. Dynamic drop
 has not been analysed.
@@ -943,8 +956,10 @@ Release 1.6 hands off gansu_fec_eco2 (one lane, ECO 2 on gansu_fec_eco1) and
 gansu_fec_lanes2_lp2_eco2 (two lanes, ECO 2 by spare cells and metal alone on
 the spare-cell base gansu_fec_lanes2_lp2), specification section ECO 2. From
 release 1.7 the one-lane hand-off is gansu_fec_lp2, whose RTL holds ECO 2
-(section One-lane memory clock gating hand-off below); what this section says
-of the register map holds for it too.
+(section One-lane memory clock gating hand-off below), and with ECO 3 the
+two-lane hand-off is gansu_fec_lanes2_lp2 again, whose RTL holds it too
+(section ECO 3 hand-offs). What this section says of the register map holds
+for both, with the later reset edges that section gives.
 
 What changes for the top:
 
@@ -955,20 +970,21 @@ What changes for the top:
   "refused" must poll STATUS.START_REFUSED instead (interface document,
   section Registers).
 - Scan: chain 7 (apb_clk) is two flip-flops longer, 256 registers on both
-  hand-offs, and the scan descriptions give the new order. On the two-lane
-  hand-off the two new registers keep their spare names (spare_gNN_ffK) in the
-  netlist and the scan description; the 94 unused spare flip-flops are in no
-  chain, as on the base.
+  hand-offs, and the scan descriptions give the new order. On
+  gansu_fec_lanes2_lp2_eco2 the two new registers keep their spare names
+  (spare_gNN_ffK) in the netlist and the scan description; the 94 unused
+  spare flip-flops are in no chain, as on the base.
 - The hand-off set is new: netlist, SPEF, the Liberty views at ss, tt and ff,
   the SDC of both modes, the scan description and the GDS. The top must take
   them as one set.
 
 What does not change: ports, pins and pin order, outline, LEF abstract
-(``make check-lef-pins`` compares the pins with the start grade's), the power
-grid and its feed points, and the clock pins' positions. On the two-lane
-hand-off the placement and the base layers are the spare-cell base's, so a
-top that has placed the base takes the ECO as a metal change; its clock trees
-are the base's but for the two apb_clk leaf nets that the new flops joined, which were routed again.
+(``make check-lef-pins`` compares the pins with the start grade's), the
+power grid and its feed points, and the clock pins' positions. On
+gansu_fec_lanes2_lp2_eco2 the placement and the base layers are the
+spare-cell base's, so a top that has placed the base takes the ECO as a
+metal change; its clock trees are the base's but for the two apb_clk leaf
+nets that the new flops joined, which were routed again.
 
 One-lane memory clock gating hand-off
 -------------------------------------
@@ -1035,11 +1051,39 @@ For the top this means:
 - The block's power falls by 38.5 mW, which lowers its share of the
   top's supply current and IR drop (static drop 0.270% against 0.280%).
 - The register map is gansu_fec_eco2's, START_REFUSED included (section ECO
-  2 hand-offs below).
+  2 hand-offs above).
 
 What does not change: ports, pins and pin order, outline, the LEF abstract
 and its obstructions, the power grid and its feed points, and the register
 map.
+
+ECO 3 hand-offs
+---------------
+
+With ECO 3 (specification, section ECO 3) both hand-offs carry ECO 2 and
+ECO 3 in their RTL: gansu_fec_lp2 at one lane and gansu_fec_lanes2_lp2 at two
+lanes, which takes the place of gansu_fec_lanes2_lp2_eco2. Both are new
+layouts from the same flow and settings. Their netlists, SPEF, Liberty
+views, scan descriptions and GDS are new and must be taken as one set, and
+the scan descriptions give the new chain order. The two-lane hand-off keeps
+its 48 spare groups, none of them used, so its 96 spare flip-flops are in no
+chain.
+
+What changes for the top:
+
+- W beat 0 of a write burst is offered the cycle after AWVALID rises,
+  without waiting for AWREADY, so the memory may hold AWREADY low until it
+  sees WVALID. No W beat comes before its AW.
+- Each reset reaches the other domain through a second synchronizer, with
+  the delays of section Resets, and a START held through apb_rst_n is
+  refused (section Register port and interrupt).
+- A row whose corrections wait at a busy tile bank delays the rows after it
+  by the same time, as late frame memory data does (interface document,
+  section Transfers).
+
+What does not change: the ports and the register map, the outline, pins and
+power grid, which come from the same floorplan settings, and the periodic
+write-back when the memory keeps up.
 
 Estimates
 ---------
@@ -1058,7 +1102,7 @@ estimates:
      - the typical-only view, used at every corner with a 10% derate either way
    * - clock arrival at the nine SRAM clock pins
      - the SRAM clock pin load of the typical-only view
-   * - sign-off power (63.7 mW for the one-lane hand-off, 80.8 mW for the two-lane one)
+   * - sign-off power (64.1 mW for the one-lane hand-off, 80.7 mW for the two-lane one)
      - the typical-only view and the specification's limit of 4 mW per SRAM for the SRAMs' share, and activity from a run without cell delays, so glitch power is left out
-   * - IR drop (0.270% on VDD and 0.246% on VSS for the one-lane hand-off, 0.349% and 0.345% for the two-lane one)
+   * - IR drop (0.231% on VDD and 0.226% on VSS for the one-lane hand-off, 0.339% and 0.331% for the two-lane one)
      - that power, static analysis only, and the SRAMs' supply pins as their abstracts draw them, so the drop inside the macros is not included

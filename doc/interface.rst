@@ -274,9 +274,11 @@ Transfers
 For a frame of S = ROWS / 16 stripes, the decoder reads every column of every
 stripe once (data and flags), and writes back the application columns of
 every stripe once, in column order. Reads of stripe k + 2 may follow the
-write-back of stripe k column by column. Each write burst has its two W beats
-right after or with its AW. The order of transactions between channels is
-otherwise free, and the bench must not depend on it.
+write-back of stripe k column by column. W beat 0 of each write burst is
+offered in the cycle after AWVALID rises, without waiting for AWREADY, and
+beat 1 follows beat 0's handshake. No W beat is offered before its AW, and a
+memory may hold AWREADY low until it sees WVALID. The order of transactions
+between channels is otherwise free, and the bench must not depend on it.
 
 Outstanding transactions: at most 32 reads and 8 writes. Read data is accepted
 at up to one beat a cycle, and the decoder may hold rready low. With the
@@ -288,8 +290,10 @@ back-pressure, decoding is periodic: the last W beat of stripe k + 1 follows
 that of stripe k by exactly
 floor((16k + 31) * 512 / LANES) - floor((16k + 15) * 512 / LANES) core_clk
 cycles, for every stripe k from 2 on. Back-pressure and longer latency may
-delay the rows, and then every later row moves by the same delay; nothing is
-lost. A late refill can also delay the write-back of the stripe before it.
+delay the rows, and so may a row whose corrections wait at tile banks that
+the sweep and the write-back keep busy. Every later row then moves by the
+same delay, and nothing is lost. A late refill can also delay the write-back
+of the stripe before it.
 
 A response other than OKAY on any read or write of stripe k sets STATUS.AXI_ERR
 (sticky) and, for the first such response since START, ERR_ADDR, the address
@@ -374,29 +378,38 @@ STATUS bits:
   DONE, and a frame that ends without DONE leaves them at 0.
 - AXI_ERR and ERR_ADDR are described under Transfers.
 - ABORTED is set when a core reset ends a frame that was running.
-- CORE_READY is high while the core is out of reset.
+- CORE_READY is high while the core is out of reset, as seen through two
+  apb_clk synchronizers. With A1 the first rising edge of apb_clk after
+  core_rst_n falls, a STATUS read sampled at A3 or later reads it low. With
+  A1 the first rising edge after core_rst_n rises, it rises at A4, so a read
+  sampled at A5 or later reads it high.
 - START_REFUSED is set by a START write that is refused or lost (below). It
   is sticky and is cleared by writing 1 to it, by an accepted START and by
   apb_rst_n. It is no interrupt source.
 
 A START write is accepted only while BUSY is clear and CORE_READY is set, as
-sampled at the rising edge of apb_clk that ends the setup cycle. It then
-clears DONE, AXI_ERR, ABORTED,
+sampled at the rising edge of apb_clk that ends the setup cycle, and only if
+apb_pready did not hold its transfer through apb_rst_n (section Resets).
+CORE_READY here is the synchronized bit that STATUS shows, with the delays
+given above. An accepted START clears DONE, AXI_ERR, ABORTED,
 START_REFUSED, CORRECTED, FAILED and ERR_ADDR and sets BUSY. Otherwise the
 START is refused: the whole CTRL write, IRQ_EN included, changes nothing, the
 transfer completes without an error response, and START_REFUSED is set. A
-START whose setup cycle saw the core ready but whose completing edge finds
-CORE_READY already low (a core reset that starts in the access cycle) is lost:
-the write completes OKAY and sets IRQ_EN from its bit 1, the frame does not
-start, and START_REFUSED is set. So after every START issued with BUSY,
-ABORTED and START_REFUSED clear, exactly one of the three is set once the
-START and any core reset around it have taken effect. A value of PAD over 190
-is written as 190.
+START whose setup edge saw the core ready but whose completing edge finds
+CORE_READY already low (core_rst_n fell in the apb_clk cycle before the
+setup cycle) is lost: the write completes OKAY and sets IRQ_EN from its bit
+1, the frame does not start, and START_REFUSED is set. A core reset that
+falls in the setup cycle or later lets the START be accepted and then aborts
+the frame. So after every START issued with BUSY, ABORTED and START_REFUSED
+clear, exactly one of the three is set once the START and any core reset
+around it have taken effect. A value of PAD over 190 is written as 190.
 
-The hand-offs of release 1.7 (gansu_fec_lp2 and gansu_fec_lanes2_lp2_eco2),
-like those of release 1.6, behave as described here. Before ECO 2 (specification, section ECO 2) a
-refused START completed with PSLVERR, STATUS bit 5 read 0, and a lost START
-completed OKAY with nothing set.
+The current hand-offs, gansu_fec_lp2 and gansu_fec_lanes2_lp2 with ECO 3 in
+their RTL, behave as described here. Before ECO 2 (specification, section
+ECO 2) a refused START completed with PSLVERR, STATUS bit 5 read 0, and a
+lost START completed OKAY with nothing set. The hand-offs of releases 1.6 to
+1.8 saw a core reset two apb_clk edges earlier and accepted a START held
+through apb_rst_n (specification, section ECO 3).
 
 The descriptor (FRAME_BASE, BITMAP_BASE, GEOMETRY) is copied at an accepted
 START. Writing it while BUSY is allowed and takes effect at the next START.
@@ -472,13 +485,15 @@ Requests that meet
      - outcome
    * - START while BUSY
      - completes OKAY, ignored (IRQ_EN not written), START_REFUSED set; the running frame goes on
-   * - START while the core is in reset (CORE_READY low)
+   * - START while CORE_READY as sampled at its setup edge is low (section Registers)
      - completes OKAY, ignored (IRQ_EN not written), START_REFUSED set
+   * - START held by apb_pready through apb_rst_n
+     - completes OKAY once apb_pready is high, ignored (IRQ_EN not written), START_REFUSED set, no frame
    * - START whose setup cycle falls in the cycle in which a frame ends, or later
      - BUSY as held in the setup cycle decides: while it is still set the START is refused as above and DONE follows for the frame that ended; from the first cycle after it clears the START is accepted
-   * - core reset starting in the access cycle of a START (CORE_READY low at the completing edge)
+   * - core reset falling in the apb_clk cycle before a START's setup cycle (CORE_READY low at the completing edge)
      - completes OKAY, IRQ_EN written, the frame does not start, START_REFUSED set
-   * - core reset starting after the START's completing edge
+   * - core reset falling in the START's setup cycle or later
      - the START is accepted and the frame is abandoned: BUSY clears and ABORTED is set
    * - START to an unmapped address (bit 0 of the data set)
      - PSLVERR, ignored, START_REFUSED unchanged
@@ -497,9 +512,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously in their
-own domain through a two-stage reset synchronizer. Each reset also clears the
-other domain's end of every crossing, through a reset synchronizer in that
-domain, so that a reset of one side never starts a frame or sets DONE.
+own domain through a two-stage reset synchronizer. The other domain sees each
+reset through a second two-stage synchronizer, so it acts on it from the
+third rising edge of its own clock. A reset of one side never starts a frame
+or sets DONE.
 
 .. list-table::
    :header-rows: 1
@@ -509,10 +525,10 @@ domain, so that a reset of one side never starts a frame or sets DONE.
      - effect
    * - core_rst_n alone
      - 16 core_clk cycles
-     - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset and may first rise after the third rising edge of core_clk after the release. On the APB side BUSY clears, ABORTED is set if BUSY was set (and irq_done rises if IRQ_EN is set), DONE is not set, and CORE_READY is low. Registers keep their values.
+     - the core, the AXI port and the tile state are reset; every AXI valid and ready output is low from the falling edge of the reset and may first rise after the third rising edge of core_clk after the release. On the APB side, counting from the first rising edge of apb_clk after core_rst_n falls, BUSY clears at the third edge, ABORTED is set there if BUSY was set, irq_done rises at the fourth if IRQ_EN is set, and a STATUS read sampled at the third edge or later reads CORE_READY low. DONE is not set. Registers keep their values.
    * - apb_rst_n alone
      - 4 apb_clk cycles
-     - registers reset (START_REFUSED included) and irq_done low; apb_pready is low during the reset and at the first two rising edges of apb_clk after the release, and high from the third, so no transfer completes before then. A transfer held by apb_pready through the reset completes with the registers as reset: a START in it is judged at the cycle before its completing edge (refused while CORE_READY is still low), and an unmapped address still gets PSLVERR. A running frame is abandoned: the core offers no new AXI transaction from the third rising edge of core_clk after apb_rst_n falls and holds an offer already made until its handshake. It completes the W beats of bursts whose AW was sent, with the column's corrected bytes, accepts every outstanding response and becomes idle. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.
+     - registers reset (START_REFUSED included) and irq_done low; apb_pready is low during the reset and at the first two rising edges of apb_clk after the release, and high from the third, so no transfer completes before then. A transfer held by apb_pready through the reset completes with the registers as reset: a START in it is refused, START_REFUSED is set, IRQ_EN is not written and no frame starts, and an unmapped address still gets PSLVERR. A running frame is abandoned: the core offers no new AXI transaction from the third rising edge of core_clk after apb_rst_n falls and holds an offer already made until its handshake. It completes the W beats of bursts whose AW was offered, with the column's corrected bytes, accepts every outstanding response and becomes idle. The abort ends after the fourth rising edge of core_clk after apb_rst_n rises. No DONE follows. A START is accepted again once CORE_READY is high and BUSY clear.
    * - both
      - the longer of the two
      - everything is reset
@@ -521,10 +537,9 @@ The first APB transfer after apb_rst_n may start in the first apb_clk cycle
 after the reset ends; it completes once apb_pready is high. The first AXI
 handshake after core_rst_n may be offered by the memory in the first core_clk
 cycle after the reset ends. core_rst_n must be asserted whenever the AXI
-interconnect's reset is, because it is the port's ARESETn. CORE_READY
-rises at the second rising edge of apb_clk after core_rst_n is released, and
-a START is accepted from then on; one written earlier is refused and sets
-START_REFUSED.
+interconnect's reset is, because it is the port's ARESETn. After core_rst_n
+a START is accepted once CORE_READY reads high again (section Registers), and
+one written earlier is refused and sets START_REFUSED.
 
 Scan
 ----

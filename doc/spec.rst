@@ -149,7 +149,8 @@ section Two-lane grade) and replaces the 38,000-cell estimate as its planned
 size. The lane count of a grade comes from the macro GANSU_FEC_LANES, which
 sets the default of LANES. Only the two-lane design file defines it, so the
 bench and sign-off instantiate gansu_fec without a parameter override, and
-the one-lane netlist is byte for byte that of release 1.0.
+the one-lane grade's netlist (gansu_fec, from the frozen RTL) is byte for
+byte that of release 1.0.
 
 Memories
 --------
@@ -216,9 +217,11 @@ Each bank serves one access a cycle, in this order of priority:
 
 Write-back reads come before corrections, unlike the first plan, because the
 write-back runs at a fixed cadence that the throughput check depends on. A
-correction has hundreds of cycles of slack in its lane's stage 2. Two
-corrections in one word never lose each other, because each writes only its
-own byte. The service path reads two banks a cycle for write-back, so a
+correction therefore waits at its bank for as long as the sweep and the
+write-back engine keep the bank busy, and nothing bounds that wait. Its
+lane's stage 2 waits for it, and the later rows move (section Row schedule).
+Two corrections in one word never lose each other, because each writes only
+its own byte. The service path reads two banks a cycle for write-back, so a
 column's four words are read in two cycles and the cadence has twice the
 read bandwidth it needs.
 
@@ -233,35 +236,55 @@ group can be swept while rows wait for their lanes. A group is swept only
 once the syndrome unit has handed off the previous group, and a sweep never
 reads a column that is not yet filled.
 
-Rows start their lane on a fixed schedule. Row 0 starts when its syndromes
-are loaded. Row r + 1 starts floor((r+1) * 512 / LANES) - floor(r * 512 /
-LANES) cycles after row r, if its syndromes are loaded by then. If they are
-not (late frame memory data), it waits until they are, and every later row
-moves by the same delay. Each lane therefore starts a row every 512 cycles,
-or later.
+Rows start their lane on a schedule. Row 0 starts when its syndromes are
+loaded. Row r + 1 starts floor((r+1) * 512 / LANES) - floor(r * 512 / LANES)
+cycles after row r, if its syndromes are loaded by then. If they are not
+(late frame memory data), it waits until they are, and every later row moves
+by the same delay. A lane can also hold a row_start back (below). Frame
+control's row-gap timer then stands still until that lane takes the row, so
+again every later row moves by the same delay. Each lane therefore starts a
+row every 512 cycles, or later.
 
-A lane works on two rows at once. Stage 1 (at most 512 cycles from the start)
-reads the row's 255 flags in 32 flag-store reads, builds the erasure locator
-and runs BM; stage 2 (the next 512 cycles) runs the Chien search over the 255
-positions at one a cycle, evaluates Omega and applies Forney into a buffer of
-up to 64 (column, value) pairs, checks the failure rules, and only then
-issues the corrections of application columns to the tile. The lane reports
-the row done with its outcome no later than 1024 cycles after its start.
+A lane works on two rows at once. Stage 1 reads the row's 255 flags in 32
+flag-store reads, builds the erasure locator and runs BM. Stage 2 runs the
+Chien search over the 255 positions at one a cycle, evaluates Omega and
+applies Forney into a buffer of up to 64 (column, value) pairs, checks the
+failure rules, and only then issues the corrections of application columns
+to the tile. Stage 2 takes a row from stage 1 only when all of these hold:
 
-Write-back of stripe k starts exactly 1024 + 4 cycles after the start of its
-last row, 16k + 15, or once the mover has finished the previous job, if that
-is later. The mover issues one column every 4 cycles (AW and two W beats),
-for columns 0 to 190 - PAD. Right behind, at the same cadence of one
-column every 4 cycles from the write-back's start, it issues the data read
-and the flag read of column c of stripe k + 2 for c = 0 to 254, if that
-stripe exists. At the start of a frame stripes 0 and 1 are fetched at that
-cadence. The frame ends when the last stripe's write responses are in.
+- the row timer has run 512 cycles from the row's start
+- stage 1 has finished the row, its flag reads in flight included
+- stage 2 is idle, that is, the tile has accepted its last correction and
+  the previous row's outcome is reported
+
+A row_start that reaches a lane whose stage 1 still holds its previous row
+is held in the lane, with its half and index, and stage 1 takes it the cycle
+after the handover. The lane's syndrome buffer stays full (synd_free low)
+until then. Frame control watches synd_free of the lane that got the last
+row_start, and while that lane holds the start it stops the row-gap timer
+and starts no row. When the tile and frame memory keep up, stage 1 ends
+within 512 cycles, stage 2 within the next 512, and no start is held, so the
+lane reports each row done with its outcome no later than 1024 cycles after
+its start. A correction held at a busy bank (section Bank port scheduling)
+keeps stage 2 busy and delays the next handover by as long.
+
+Write-back of stripe k starts at the latest of three times: exactly
+1024 + 4 cycles after the start of its last row, 16k + 15, the outcome of
+the last of its 16 rows, and the end of the mover's previous job. The
+mover issues one column every 4 cycles (AW and two W beats), for columns 0
+to 190 - PAD. Right behind, at the same cadence of one column every 4 cycles
+from the write-back's start, it issues the data read and the flag read of
+column c of stripe k + 2 for c = 0 to 254, if that stripe exists. At the
+start of a frame stripes 0 and 1 are fetched at that cadence. The frame ends
+when the last stripe's write responses are in.
 
 The cycle budget of one stripe period below is printed by
 ``python3 -m model.budget``, which runs frame control's schedule row by row
 for a 1024-row frame with a read latency of 64 cycles and no back-pressure.
 Every row is given its full 1024 cycles, and the bank count assumes 64
-erasures in every row. Times are in core_clk cycles, counted from the
+erasures in every row. The figures are for a frame in which no lane holds a
+row_start back, which is the case whenever the tile and frame memory keep
+up. Times are in core_clk cycles, counted from the
 write-back start of stripe k.
 
 .. list-table::
@@ -361,15 +384,15 @@ Lane (fec_lane, one per lane index n):
    * - synd_free
      - out
      - 1
-     - the syndrome buffer is empty and may be loaded
+     - the syndrome buffer is empty and may be loaded; low from the first load until the row starts stage 1, so also while its row_start is held
    * - row_start
      - in
      - 1
-     - pulse: start stage 1 on the buffered row
+     - pulse: start stage 1 on the buffered row, at once if stage 1 has handed its previous row over, otherwise the cycle after the handover
    * - row_half, row_index
      - in
      - 1, 4
-     - the row's half and index within its stripe, with row_start
+     - the row's half and index within its stripe, with row_start (the lane keeps them while the start is held)
    * - flag_req, flag_addr
      - out
      - 1, 10
@@ -591,7 +614,8 @@ Start and the descriptor cross to the core by a toggle with held data: the
 APB side holds a copy of the descriptor that changes only at an accepted
 START, and the core copies it when the synchronized toggle changes. Done, the
 counts, the error status and its address cross back the same way. An abort
-request (apb_rst_n) crosses as a level through a reset synchronizer. The
+request (apb_rst_n) crosses as a level, through its reset synchronizer on
+core_clk and a second two-stage synchronizer (section Resets). The
 constraints bound every path between the clocks to one core_clk period
 (12.5 ns), which is less than the two destination edges a toggle needs, so
 the held data has settled before the toggle is seen.
@@ -649,73 +673,128 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-reset synchronizer (fec_reset_sync) in each clock domain:
+reset synchronizer (fec_reset_sync) in each clock domain. Where a reset's
+synchronized output is used as data in the other reset's registers, a
+two-stage synchronizer (fec_sync) samples it first, so it changes only at a
+clock edge there:
 
 .. list-table::
    :header-rows: 1
 
    * - synchronizer
-     - reset
+     - input
      - clock
      - drives
    * - u_core_rst_core
      - core_rst_n
      - core_clk
-     - frame control and the mover, and with u_apb_rst_core the rest of the core
+     - frame control, the mover and u_abort_sync, and with u_abort_sync the rest of the core
    * - u_apb_rst_core
      - apb_rst_n
      - core_clk
+     - u_abort_sync, and the clear of the done crossing's core end
+   * - u_abort_sync
+     - u_apb_rst_core's output
+     - core_clk, reset by the core reset
      - abort of frame control and the mover, and with u_core_rst_core the rest of the core
    * - u_apb_rst_apb
      - apb_rst_n
      - apb_clk
-     - the register block
+     - the register block, with the done crossing's APB end
    * - u_core_rst_apb
      - core_rst_n
      - apb_clk
-     - CORE_READY and the register block's crossing ends
+     - u_core_ready_sync, and the clear of the start toggle and of the held descriptor
+   * - u_core_ready_sync
+     - u_core_rst_apb's output
+     - apb_clk, no reset
+     - CORE_READY and every use of it as data (BUSY, ABORTED, the refusal, the lost START, the done arrival)
 
 The tile, the flag store, the syndrome unit and the lanes are reset by the
-AND of the two core_clk synchronizers, so an APB reset clears them as well
-and no half-swept group or loaded lane outlives the frame.
+AND of u_core_rst_core's output and u_abort_sync's output, so an APB reset
+clears them as well and no half-swept group or loaded lane outlives the
+frame. The second term passes through a kit multiplexer, u_abort_bypass
+(sky130_fd_sc_hd__mux2_1, select scan_mode), which takes u_apb_rst_core's
+output instead in test mode. The datapath's clear then follows the ports, as
+the reset synchronizers' own bypasses do.
 
-Every crossing's two ends are cleared by both resets. In the core domain the
-crossing flops use the AND of core_rst_n and apb_rst_n, each through its own
-reset synchronizer on core_clk; on the APB side the same with apb_clk. A
-reset of one side therefore clears the toggles at both ends before either
-side is released, and no edge is seen afterwards.
+Each crossing's ends are cleared as below. No reset then leaves one end of a
+toggle changed for the other end to see as an edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - APB end
+     - core end
+   * - start toggle
+     - start_toggle, by either reset
+     - u_start_sync and start_seen, by the core reset; start_seen is held at 0 while abort lasts
+   * - descriptor
+     - the held copy (desc_*), by the core reset only
+     - the frame's copy (cfg_*), by the core reset
+   * - done toggle, counts and error status
+     - u_done_sync and done_seen, by the APB reset only
+     - done_toggle and its held data, by the APB reset only; done_pending by the core reset
+
+A core reset clears both ends of the start toggle. An APB reset clears only
+its APB end, and frame control then compares the toggle with its reset value
+while abort lasts, so a START from before the reset is dropped and one
+accepted after the release is kept. The held descriptor stays through an APB
+reset, because the core may be taking it for a START from just before the
+reset. The done toggle and its data are cleared only by the APB reset, which
+clears both ends. Frame control loads the data a cycle before it flips the
+toggle, and the flip comes from done_pending, a register on the core reset,
+so a core reset near the load clears done_pending and counts that it may
+have cut are never announced. The register block sets DONE from a done
+event only while BUSY and the synchronized CORE_READY are set, so DONE and
+ABORTED exclude each other whichever synchronizer resolves first.
 
 The minimum lengths are given in the interface document, section Resets.
 Inside the block every control register clears at the assertion, and the
-release takes two edges of each clock. The other domain, though, acts on a
-reset only at its own clock edges: the register block clears BUSY and sets
-ABORTED at an apb_clk edge, and the mover and frame control start their
-abort at a core_clk edge. Each length is therefore counted so that the other
-clock sees the reset at several edges while it is held, not only during the
-synchronizer's release. The 16 core_clk cycles of core_rst_n are 200 ns, five
-apb_clk periods. The 4 apb_clk cycles of apb_rst_n are 160 ns, 12.8 core_clk
-periods, which also holds the core's datapath in reset well past the cycle in
-which the mover sees the abort.
+release takes two edges of each clock. The other domain takes a reset
+through a second synchronizer and acts on it only from the third edge of its
+own clock. Each length is therefore counted so that the other clock sees
+the reset at several edges while it is held, not only during the
+synchronizer's release. The 16 core_clk cycles of core_rst_n are 200 ns,
+five apb_clk periods. The 4 apb_clk cycles of apb_rst_n are 160 ns, 12.8
+core_clk periods, which also holds the core's datapath in reset well past
+the cycle in which the mover sees the abort.
 
 A core reset alone clears frame control, the mover and the datapath at once,
-and the AXI valid and ready outputs with them. The frame memory port is reset
-with the core (core_rst_n is its ARESETn), so no burst outlives the reset. A
-write burst cut between its two beats can be left half written in frame
-memory. Columns already written back hold corrected data, and the rest of
-the frame is as received. On the APB side CORE_READY falls at once, which clears
-the register block's crossing ends. At its next apb_clk edge the register
-block clears BUSY and, if BUSY was set, sets ABORTED. The descriptor and
-IRQ_EN keep their values.
+and the AXI valid and ready outputs with them. The frame memory port is
+reset with the core (core_rst_n is its ARESETn), so no burst outlives the
+reset. A write burst cut between its two beats can be left half written in
+frame memory. Columns already written back hold corrected data, and the rest
+of the frame is as received. Abort stays high two core_clk cycles longer
+than the core's internal reset, because u_abort_sync resets to the value of
+an APB reset. On the APB side u_core_rst_apb's output falls at once and
+clears the start toggle and the held descriptor. With A1 the first rising
+edge of apb_clk after core_rst_n falls, CORE_READY is low in a STATUS read
+sampled at A3, the register block clears BUSY at A3 and, if BUSY was set,
+sets ABORTED, and irq_done rises at A4 if IRQ_EN is set. FRAME_BASE,
+BITMAP_BASE, GEOMETRY and IRQ_EN keep their values. After core_rst_n rises,
+CORE_READY rises at A4, counted from the release, and a START whose setup
+edge is A5 or later is accepted. A START with setup edge S (completing edge
+S + 1) is refused if core_rst_n fell before S - 2, lost (START_REFUSED set,
+IRQ_EN written) if it fell before S - 1, and otherwise accepted and then
+aborted.
 
 An APB reset alone resets the register block and reaches the core as abort.
-Frame control drops the frame and stays in an aborting state until the mover
-is idle, and it sends no done. The mover issues nothing new, drops the reads
-it has queued but not yet offered, sends the W beats of every burst whose AW
-went out, discards the read data that still arrives and takes every
-response. A START accepted after the APB reset while the core still drains
-is kept pending in frame control and launches when the drain ends, so it is
-not lost, but its first read can come later than the start latency that the
-interface document gives.
+With C1 the first rising edge of core_clk after apb_rst_n falls, abort is
+high and the datapath's clear asserts just after C2. From C3 the mover and
+frame control offer no new AXI transaction, and an offer already made is
+held to its handshake. Frame control drops the frame and stays in an
+aborting state until the mover is idle, and it sends no done. The mover
+drops the reads it has queued but not yet offered, sends the W beats of
+every burst whose AW it has offered, discards the read data that still
+arrives and takes every response. After apb_rst_n rises, abort and the
+datapath's clear are released after the fourth core_clk edge. A START
+accepted after the APB reset while the core still drains is kept pending in
+frame control and launches when the drain ends, so it is not lost, but its
+first read can come later than the start latency that the interface document
+gives. A START that apb_pready holds in its access phase through the APB
+reset is refused (section ECO 3).
 
 Both resets together reset everything. In shift the synchronizers are
 bypassed, so the lengths above count at the ports.
@@ -989,14 +1068,16 @@ raised its drop (to 7.8 mV at the junction) for no gain. Sign-off measures:
      - 0.351% (6.32 mV)
      - 120.44 mW
    * - gansu_fec_lp2
-     - 0.270% (4.87 mV)
-     - 63.71 mW
-   * - gansu_fec_lanes2_lp2 and its ECO
-     - 0.349% (6.28 mV)
-     - 80.83 mW
+     - 0.231% (4.15 mV)
+     - 64.11 mW
+   * - gansu_fec_lanes2_lp2
+     - 0.339% (6.10 mV)
+     - 80.66 mW
 
-The figures are release 1.7's sign-off, repeated by release 1.8's. They rest
-on the SRAMs' estimated power (4 mW a macro beside their typical Liberty).
+The frozen grades' figures are release 1.7's sign-off, repeated by release
+1.8's, and the hand-offs' are their ECO 3 layouts' (section ECO 3). They
+rest on the SRAMs' estimated power (4 mW a macro beside their typical
+Liberty).
 
 Clock trees
 ~~~~~~~~~~~
@@ -1480,7 +1561,7 @@ copy of the sources after ECO 1's patches (and a second one for the reset
 bypasses, section Reset bypass below). It touches both memory wrappers,
 and passes scan_en down through gansu_fec, fec_tile and fec_flags. Nothing
 at the block's ports changes, nor the tile's four-cycle read, the row
-throughput, the scan modes or the register map, so ``doc/interface.rst`` is
+throughput, the scan modes or the register map, so the interface document is
 unchanged and the ECO 1 testbench runs on the revision as it is.
 
 Wrappers
@@ -1764,7 +1845,9 @@ cells and metal alone on the two-lane revision (gansu_fec_lanes2_lp2_eco2, on
 the spare-cell base above), and in release 1.6 by an ordinary ECO on the
 one-lane hand-off (gansu_fec_eco2, on gansu_fec_eco1). From release 1.7 the
 one-lane hand-off is the revision of section One-lane memory clock gating
-revision, whose RTL holds the change. The frozen RTL, ECO 1's patches, the
+revision, whose RTL holds the change. With ECO 3 the two-lane hand-off is
+gansu_fec_lanes2_lp2 itself, whose RTL holds it too, and the metal-only
+configuration is retired (section ECO 3). The frozen RTL, ECO 1's patches, the
 memory clock gating and reset bypass patches and the locked bench stay as
 they are; eco/eco2.patch and the bench patches eco/eco2_tb.patch and
 eco/eco2_bus_reset_tb.patch go on top of them in copies.
@@ -1814,6 +1897,11 @@ on the APB reset. prdata and pslverr still come straight from flip-flops.
    start_refused <= (access & pready & refused_q) | (start_ok & ~core_ready) ? 1
                   : start_ok | (write_ok & STATUS & pwdata[5])            ? 0 : start_refused
    STATUS[5]      = start_refused
+
+The current RTL adds ECO 3 to this. A START that pready holds through
+apb_rst_n alone is refused as well, and every use of core_ready above, the
+lost START's included, takes it through a two-stage synchronizer on apb_clk,
+so a core reset is seen two apb_clk edges later (section ECO 3).
 
 Mapping onto the base netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1948,6 +2036,293 @@ removed none, and keeps gansu_fec_eco1's timing (setup +1.769 ns, hold
 the metal-only ECO as on its base once the new nets are numbered after the
 base's (run record ECO 2 on both hand-offs).
 
+ECO 3
+-----
+
+ECO 3 mends the write channel, the lanes' stage budget and three reset
+crossings, on both hand-offs. eco/eco3.patch (RTL) and eco/eco3_tb.patch
+(bench) go on top of ECO 2's patches, in copies under build/lp2/src for
+gansu_fec_lp2 and build/lanes2_lp2/src for gansu_fec_lanes2_lp2. It touches
+fec_mover, fec_lane, fec_bm, fec_chien_forney (comments and assertions only),
+fec_frame_ctrl, fec_apb_regs and gansu_fec. Both hand-offs take new layouts
+from the unchanged flow and settings, so no part of ECO 3 is made in metal
+alone. The two-lane hand-off is therefore gansu_fec_lanes2_lp2 itself, with
+ECO 2 and ECO 3 in its RTL and its 48 spare groups as before. The metal-only
+configuration gansu_fec_lanes2_lp2_eco2 is retired from make, sign-off and
+CI. Its scripts (flow/eco2*.tcl, scripts/eco2_*.py) stay in the tree and run
+at commit 9a77344 (release 1.8).
+
+Reason
+~~~~~~
+
+The ECO 2 RTL has five faults, each reached by a legal bus or reset
+sequence:
+
+- The mover loads W beat 0 at the AW handshake, so WVALID waits for AWREADY.
+  A memory may raise AWREADY only after it sees WVALID (AMBA AXI4, section
+  A3.3.1, write transaction dependencies), and with such a memory the block
+  deadlocks at the first write-back.
+- A lane hands its row to stage 2 exactly 512 cycles after row_start,
+  whether stage 2 has finished or not, and stage 2's restart drops the
+  corrections still waiting at the tile. Corrections yield to the sweep and
+  the write-back at the banks (section Bank port scheduling) and nothing
+  bounds that wait, so rows with 64 erasures in contiguous columns on a
+  single-ported memory lose corrections and are still counted corrected.
+- refused_q samples busy | ~core_ready in the cycle before completion, after
+  the APB reset has cleared BUSY. A START held by pready through apb_rst_n is
+  therefore accepted on the reset descriptor (FRAME_BASE 0, BITMAP_BASE 0,
+  256 rows) and runs a frame to DONE.
+- abort is the inverse of u_apb_rst_core's output, which falls at once with
+  apb_rst_n, so the mover and frame control take an asynchronously asserted
+  signal as data. The tile, flag store, syndrome unit and lanes are cleared by
+  it at once too, so the tile's fill_ready reaches the mover's read FIFO pop
+  asynchronously.
+- core_ready, u_core_rst_apb's output, falls at once with core_rst_n and is
+  sampled as data by BUSY, ABORTED, the refusal and the lost START. One
+  apb_clk edge can take BUSY's new value and ABORTED's old one (no ABORTED,
+  no irq_done), set BUSY and START_REFUSED together, or set DONE and ABORTED
+  with mixed counts.
+
+Change
+~~~~~~
+
+Write channel
+^^^^^^^^^^^^^
+
+A new flop in fec_mover, w_start, is the launch of a write-back burst
+delayed by one cycle. It loads W beat 0 (WVALID, with the write FIFO's head
+as data) in the cycle after AWVALID rises, whatever AWREADY does. Beat 1
+follows beat 0's handshake as before.
+
+.. code-block:: none
+
+   w_start   <= launch_wb
+   wfifo_pop  = w_start | (w_take & ~wlast)
+
+WVALID rises one cycle after AWVALID, so no W beat is offered before its AW.
+Under AWREADY back-pressure the memory can take beat 0 before the AW
+handshake. With every ready high the AXI traffic is the same cycle for
+cycle, with AWVALID at L + 1, the beats at L + 2 and L + 3 and the next
+launch at L + 4 for a launch at L, so the periodic write-back of the
+interface document holds as before.
+
+Stage budget
+^^^^^^^^^^^^
+
+Stage 2 takes a row only when the row timer has reached its 512 cycles
+(ripe), stage 1 has finished the row and stage 2 is idle (section Row
+schedule). fec_bm's busy now also covers flag reads in flight, and
+fec_chien_forney's lasts until the tile has accepted its last correction and
+the outcome is reported.
+
+.. code-block:: none
+
+   handover  = ripe & ~bm_busy & ~cf_busy
+   stage1_go = (row_start | start_held) & ~pending
+
+A row_start that meets a pending row is held in the lane with its half and
+index, and stage 1 takes it the cycle after the handover. synd_free stays
+low until then. Frame control registers the lanes' synd_free and watches
+that of the lane which got the last row_start. While that lane holds the
+start, the row-gap timer stands still and row_go is blocked, so every later
+row moves by exactly the held time. The write-back of a stripe waits for
+all 16 rows' outcomes (rows_in), as in ECO 2.
+
+The RTL puts no bound on the wait. Each wait ends because the sweep, the
+write-back and the other lanes' flag reads end on their own. The
+lane's assertions state the rules: no handover while stage 1 or stage 2 is
+busy, an offered correction stays until the tile takes it, stage 1 starts
+only when it is free, and no flag read is dropped.
+
+START held through an APB reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+fec_apb_regs gets two flops. reset_hold is set by the APB reset and cleared
+by the first setup cycle after its release. setup_q, which has no reset,
+records a setup cycle at the previous edge. A START is refused while
+reset_hold is set and the transfer is in its access phase with no setup edge
+seen:
+
+.. code-block:: none
+
+   held    = reset_hold & penable & ~setup_q
+   refused = pwrite & (word == CTRL) & pwdata[0] & (busy | ~core_ready_sync | held)
+
+Such a START sets START_REFUSED, leaves IRQ_EN unwritten and starts no
+frame. A START whose setup edge comes after the release is judged as
+before.
+
+APB reset into the core
+^^^^^^^^^^^^^^^^^^^^^^^
+
+u_abort_sync, a two-flop synchronizer (fec_sync) on core_clk reset by the
+core reset, samples u_apb_rst_core's output, and abort is its inverted
+output. The datapath's clear takes u_abort_sync's output through the kit
+multiplexer u_abort_bypass, which passes u_apb_rst_core's output in scan
+mode (section Resets). Only the done crossing's core end still takes
+u_apb_rst_core's output itself, as its clear.
+
+.. code-block:: none
+
+   abort       = ~u_abort_sync.q
+   core_xrst_n = core_rst_int_n & (scan_mode ? apb_rst_core_n : u_abort_sync.q)
+
+Abort now rises after the second core_clk edge after apb_rst_n falls, and
+the mover and frame control offer nothing new from the third. Abort and the
+datapath's clear are released after the fourth core_clk edge after
+apb_rst_n rises, where ECO 2 released them after the second. Frame control's
+u_start_sync and start_seen take the core reset only, and start_seen is held
+at 0 while abort lasts.
+
+Core reset into the register block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+u_core_ready_sync, two flops on apb_clk with no reset, samples
+u_core_rst_apb's output, and every data use takes the synchronized copy:
+BUSY, ABORTED, the refusal, the lost START, STATUS.CORE_READY and
+done_arrive, which it now gates. The asynchronous copy only clears the start
+toggle and the held descriptor, and the descriptor no longer takes the APB
+reset. The done crossing's ends take the APB reset only, and done_pending,
+on the core reset, flips done_toggle a cycle after the done data is loaded
+(section Resets).
+
+.. code-block:: none
+
+   done_pending <= running & ~abort & frame_end_q
+   done_toggle  <= done_toggle ^ done_pending
+   done_arrive   = (done_sync ^ done_seen) & busy & core_ready_sync
+
+The edges move as below, with A1 the first rising edge of apb_clk after
+core_rst_n changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ECO 2
+     - ECO 3
+   * - core_rst_n falls: BUSY cleared, ABORTED set
+     - A1
+     - A3
+   * - core_rst_n falls: irq_done rises with IRQ_EN
+     - A2
+     - A4
+   * - core_rst_n rises: first setup edge of an accepted START
+     - A3
+     - A5
+   * - DONE after the frame's last write response, at most
+     - 2 core_clk and 3 apb_clk cycles
+     - 3 core_clk and 3 apb_clk cycles
+
+Verification
+~~~~~~~~~~~~
+
+- ``make bench-eco3`` runs the bench runs of tests/eco3/runs.txt on each
+  hand-off's RTL at its lane count, in Verilator and the simulator, with the
+  tile checks bound. ``+test=aw_waits_w`` (seeds 1 and 2) has the memory
+  raise AWREADY only after WVALID and fails a W beat before its AW.
+  ``+test=stage2_budget`` (seeds 1 and 2) decodes 256 rows with PAD from the
+  seed and 64 contiguous erased columns in every row on a single-ported
+  memory, and checks the frame written back. ``+test=start_held_reset``
+  (seeds 1 to 3) holds START with IRQ_EN by pready through a 4-cycle APB
+  reset while BUSY.
+- ``make bench-eco3-bad`` sees each of the three runs fail on the ECO 2 RTL,
+  with the message that tests/eco3/bad_runs.txt names, in both simulators.
+- Sign-off's bench takes twelve runs at most, so these runs are not among
+  the listed runs.
+- Nothing stalls when the tile and memory keep up. Sign-off's bench frame
+  takes 133,536 core_clk cycles at one lane and 68,256 at two, as with ECO 2.
+  ``make axi-trace`` (tests/axi_trace) prints every AXI handshake of both
+  hand-offs' listed runs and ECO 3's runs in Verilator, on ECO 3's RTL and on
+  ECO 2's, and compares the two traces run by run. The runs case sizes_512,
+  core_reset, workload, irq_frame and irq_apb_reset are the same cycle for
+  cycle. The others differ where ECO 3 changed the timing: W beat 0 ahead of
+  a late AWREADY, one more write burst before an APB reset's abort, STATUS
+  polls that see a core reset two apb_clk edges later, and the done toggle
+  loaded a cycle after the counts, which can move irq_done, and so the
+  bench's next START, by one apb_clk cycle. The long and lanes runs were not
+  traced. tests/axi_trace/expected_differences.txt gives each differing
+  run's first differing line and its cause, and the target fails on any other
+  difference.
+- Sign-off's crossing entries are split into signoff/crossings.toml (the
+  hand-offs, ECO 3 RTL) and signoff/crossings_frozen.toml (the frozen
+  grades). Each entry is narrowed by a ``to`` list, and the reset entries
+  cover only each reset's own synchronizers.
+- Sign-off's crossings check does not judge reset-domain crossings. It never
+  follows a register's asynchronous clear to its output, and its own help
+  lists them as not judged. With the narrowed entries it passes on the
+  ECO 2 RTL as on ECO 3's, so it cannot tell the two apart.
+- ``make check-reset-crossings`` (scripts/check_reset_crossings.py, on the
+  final netlist) stands in. In functional mode it fails every register that
+  takes as data a reset port or a register asynchronously cleared by a reset
+  that it does not share, unless the register is a synchronizer's first
+  stage or a row of tests/reset_crossings/allowed.txt with its reason. It
+  fails on the ECO 2 netlists and passes on ECO 3's.
+
+Results
+~~~~~~~
+
+Both hand-offs take new layouts from ECO 3's netlists, with the placer's
+seed 4 at one lane and 8 at two (run record ECO 3 on both hand-offs). The
+ECO stage gained a clock slew guard and makes irq_done's path buffers only
+again after its repair. Each layout passes sign-off's whole run with
+``--record``:
+
+.. list-table:: Sign-off with --record, release 1.8 (ECO 2) against ECO 3
+   :header-rows: 1
+
+   * - figure
+     - gansu_fec_lp2, release 1.8
+     - gansu_fec_lp2, ECO 3
+     - gansu_fec_lanes2_lp2_eco2, release 1.8
+     - gansu_fec_lanes2_lp2, ECO 3
+   * - setup at ss in func and in shift, hold at ff (ns)
+     - +1.774, +3.830, +0.115
+     - +2.260, +3.964, +0.110
+     - +0.954, +4.122, +0.100
+     - +2.151, +3.878, +0.076
+   * - synthesized cells
+     - 42,564
+     - 42,474
+     - 62,889
+     - 62,555
+   * - power on the workload run (goal 75 and 90 mW)
+     - 63.71 mW
+     - 64.11 mW
+     - 80.83 mW
+     - 80.66 mW
+   * - static IR drop (0.5%)
+     - 0.270%
+     - 0.231%
+     - 0.349%
+     - 0.339%
+   * - core_clk skew at ss, tt and ff, clock tree report (250 ps at ss)
+     - 207, 137, 114 ps
+     - 226, 149, 130 ps
+     - 226, 127, 95 ps
+     - 250, 150, 133 ps
+   * - register clock slew at tt (150 ps)
+     - 126 ps
+     - 129 ps
+     - 135 ps
+     - 133 ps
+   * - global route overflow after repair, router's summary and check (58 and 23 edges)
+     - 60, 63
+     - 87, 89
+     - 23 (the base's)
+     - 22, 22
+   * - coverage, lines and branches; mutants, all and control
+     - 100%, 99.77%; 93.3%, 80%
+     - 99.78%, 99.33%; 86.7%, 80%
+     - 100%, 100%; 93.3%, 80%
+     - 99.78%, 99.55%; 86.7%, 80%
+
+The one-lane overflow misses its bound by more than before, because the ECO 3
+netlist routes worse under the same settings (median 121 against 99 over
+fifteen seeds). Two mutants that sign-off draws from ECO 3's new bypass
+multiplexer and the core reset synchronizer's bypass survive, since no
+listed run raises scan_mode.
+
 One-lane memory clock gating revision
 -------------------------------------
 
@@ -1963,14 +2338,15 @@ Sources
 ~~~~~~~
 
 The RTL and bench are the two-lane hand-off's at LANES = 1: the frozen RTL
-and bench with ECO 1's patches, the memory gating and reset bypass patches
-and ECO 2's patches, applied in that order and exactly (no fuzz) to copies
-under build/lp2/src. ECO 2 is therefore part of the RTL here and is not made
-a third time by an ECO. Every patch applies unchanged at one lane. The lines
-they change do not depend on the lane count: the flag gate's enable is still
-the lanes' read requests or the write buffer's drain, and at one lane there
-is one request. No patch of the revision's own was needed. The bench runs
-are gansu_fec_eco2's, with START_REFUSED's runs.
+and bench with ECO 1's patches, the memory gating and reset bypass patches,
+ECO 2's patches and ECO 3's (section ECO 3), applied in that order and
+exactly (no fuzz) to copies under build/lp2/src. ECO 2 and ECO 3 are
+therefore part of the RTL here and are not made by an ECO on a layout. Every
+patch applies unchanged at one lane. The lines they change do not depend on
+the lane count: the flag gate's enable is still the lanes' read requests or
+the write buffer's drain, and at one lane there is one request. No patch of
+the revision's own was needed. The bench runs are gansu_fec_eco2's, with
+START_REFUSED's runs and ECO 3's.
 
 Layout
 ~~~~~~
