@@ -1,7 +1,7 @@
 Configurations
 ==============
 
-Gansu-FEC is built in five configurations from the same frozen RTL. ``make``
+Gansu-FEC is built in four configurations from the same frozen RTL. ``make``
 and sign-off take the configuration as ``GRADE`` (``gansu_fec`` by default).
 The first two are the grades of release 1.1, one lane at 512 cycles a row and
 two lanes at 256 cycles a row (a 1024-row frame in about 3.3 ms). Each grade
@@ -9,11 +9,9 @@ has a memory clock gating revision of the ECO 1 sources (specification,
 section ECO 1), with clock gates inferred by synthesis and each SRAM's clock
 gated in its wrapper (specification, sections Memory clock gating revision
 and One-lane memory clock gating revision), on a layout of its own with spare
-cells (specification, section Spare cells). ECO 2 (specification, section
-ECO 2) changes how a refused START is reported: the one-lane revision holds
-it in its RTL, and the two-lane revision takes it by spare cells and metal
-alone. gansu_fec_lp2 and gansu_fec_lanes2_lp2_eco2 are the hand-offs of
-release 1.7.
+cells (specification, section Spare cells). Both revisions hold ECO 2 and
+ECO 3 in their RTL (specification, sections ECO 2 and ECO 3), and both are
+handed off: gansu_fec_lp2 at one lane and gansu_fec_lanes2_lp2 at two.
 
 .. list-table::
    :header-rows: 1
@@ -32,18 +30,19 @@ release 1.7.
      - Floorplan and Sign-off run records, two-lane grade
    * - gansu_fec_lp2
      - one-lane memory clock gating revision, a layout of its own on the one-lane outline and pins, with spare cells; the one-lane hand-off
-     - the ECO 1 copies (``build/src/eco1``) with the memory gating, reset bypass and ECO 2 patches (``eco/eco2_bus_reset_tb.patch`` among them), in ``build/lp2/src``
-     - One-lane memory clock gating hand-off
+     - the ECO 1 copies (``build/src/eco1``) with the memory gating and reset bypass patches, then ECO 2's (``build/src/eco2``) and ECO 3's, in ``build/lp2/src``
+     - One-lane memory clock gating hand-off; ECO 3 on both hand-offs
    * - gansu_fec_lanes2_lp2
-     - two-lane memory clock gating revision, a layout of its own on the two-lane outline and pins, with spare cells; ECO 2's start
-     - the ECO 1 copies with ``eco/memory_gating.patch`` and then ``eco/reset_bypass.patch`` applied, in ``build/lanes2_lp2/src``
-     - Memory clock gating layout; Memory clock gating hand-off; Spare cells
-   * - gansu_fec_lanes2_lp2_eco2
-     - ECO 2 on gansu_fec_lanes2_lp2's layout, spare cells and metal only; the two-lane hand-off
-     - the memory clock gating copies with ``eco/eco2.patch``, ``eco/eco2_tb.patch`` and ``eco/eco2_bus_reset_tb.patch``, in ``build/lanes2_lp2_eco2/src``
-     - ECO 2 on both hand-offs
+     - two-lane memory clock gating revision, a layout of its own on the two-lane outline and pins, with spare cells; the two-lane hand-off
+     - as gansu_fec_lp2, in ``build/lanes2_lp2/src``
+     - Memory clock gating layout; Memory clock gating hand-off; Spare cells; ECO 3 on both hand-offs
 
-Release 1.7 retired gansu_fec_eco1 (ECO 1 on the one-lane layout) and
+ECO 3 retired gansu_fec_lanes2_lp2_eco2 (ECO 2 by spare cells and metal alone
+on gansu_fec_lanes2_lp2's spare-cell base, the two-lane hand-off of releases
+1.6 to 1.8), since gansu_fec_lanes2_lp2 now holds ECO 2 and ECO 3 in its RTL
+on a new layout. It left make, ``make signoff``, CI and ``signoff/``; its
+scripts (``flow/eco2*.tcl``, ``scripts/eco2_*.py``) stay, and release 1.8's
+commit (9a77344) builds and signs it off. Release 1.7 retired gansu_fec_eco1 (ECO 1 on the one-lane layout) and
 gansu_fec_eco2 (ECO 2 on it, release 1.6's one-lane hand-off), which
 gansu_fec_lp2 replaces. They left make, ``make signoff``, CI, ``signoff/``
 and ``tb/pending``, and no remaining check reads their build folders; release
@@ -55,10 +54,10 @@ built them.
 
 Each hand-off keeps its grade's ports, outline, pins, LEF pin shapes and
 grid, so it replaces any earlier view of that grade at the top (integration
-notes, sections One-lane memory clock gating hand-off and ECO 2 hand-offs).
+notes, sections One-lane memory clock gating hand-off and ECO 3 hand-offs).
 Its timing views, netlist, SPEF and scan description are new and go with it
-as one set. The other three configurations stay buildable, and ``make
-signoff`` signs all five off again with every release.
+as one set. The frozen grades stay buildable, and ``make signoff`` signs all
+four off again with every release.
 
 ``doc/eco1_lanes2.png`` and ``doc/eco1_lanes1.png`` are 60 um views centred
 on the new flip-flop of each ECO 1 configuration, made by release 1.2's
@@ -69,7 +68,61 @@ readme-spares-picture``).
 Recorded figures
 ----------------
 
-Release 1.8 signs gansu_fec_lp2 off again with ``--record`` on the same
+The hand-offs' figures come from their whole sign-off runs with
+``--record`` on their ECO 3 layouts (run record ECO 3 on both hand-offs),
+with the project's clock tree report on each layout. The frozen grades' are
+in the last table, and their sign-off with the new crossing entries repeated
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - gansu_fec_lp2
+     - gansu_fec_lanes2_lp2
+   * - core_clk, setup at ss_100C_1v60, func
+     - 12.5 ns, 0.4 ns uncertainty, 5% OCV
+     - +2.260 ns (0.5 ns asked)
+     - +2.151 ns (0.5 ns asked)
+   * - scan shift (both clocks 50 ns), setup at ss
+     - 50 ns
+     - +3.964 ns
+     - +3.878 ns
+   * - hold, ff_n40C_1v95, both modes
+     - 0.05 ns uncertainty
+     - +0.110 ns
+     - +0.076 ns
+   * - power, workload run
+     - 75 mW (one lane), 90 mW (two lanes)
+     - 64.11 mW
+     - 80.66 mW
+   * - static IR drop, VDD
+     - 0.5%
+     - 0.231%
+     - 0.339%
+   * - synthesized cells; cells placed
+     - 76,000 ceiling
+     - 42,474; 55,720 with 544 spares
+     - 62,555; 79,744 with 816 spares
+   * - core_clk skew at ss, tt, ff (clock tree report)
+     - 250 ps at ss
+     - 226, 149, 130 ps
+     - 250, 150, 133 ps
+   * - clock slew at registers, tt
+     - 150 ps
+     - 129 ps
+     - 133 ps
+   * - global-route overflow after repair
+     - release 1.1's 58 edges (one lane), release 1.5's 23 (two lanes)
+     - 87 edges (90 tracks), 89 by ``make check-groute-overflow``, missed
+     - 22 edges (22 tracks)
+   * - coverage, lines and branches; mutants, all and control
+     - 90%; 85%, 70%
+     - 99.78%, 99.33%; 86.7%, 80%
+     - 99.78%, 99.55%; 86.7%, 80%
+
+The table below is release 1.8's. Release 1.8 signs gansu_fec_lp2 off again with ``--record`` on the same
 layout at the block's 0.5% IR share (run record One-lane grid over the tile
 channel), and the figures below repeat. Release 1.7 added gansu_fec_lp2 and
 rebuilt the two-lane ECO with its new nets numbered after the base's. Their figures come from their whole sign-off
@@ -617,19 +670,28 @@ failing netlist (``make reset_bypass_bad``).
 Open items
 ----------
 
-These are the open items and estimates of release 1.8. ``tb/pending`` lists
-the known misses, each with its reason.
+These are the open items and estimates of the ECO 3 hand-offs and the frozen
+grades. ``tb/pending`` lists the known misses, each with its reason.
 
 - The frozen grades keep release 1.1's trees: gansu_fec 262 ps of core_clk
   skew at ss against the specification's 250 ps, gansu_fec_lanes2 334 ps;
   each is a listed miss of ``check-clock-skew``. Sign-off's own skew check
-  between port registers passes on both. Both hand-offs meet the bound.
-- gansu_fec_lp2's global route ends 60 edges over its adjusted capacity
-  after repair by the router's summary, 63 at ``make
+  between port registers passes on both. Both hand-offs meet the bound,
+  gansu_fec_lanes2_lp2 with no margin (250 ps).
+- gansu_fec_lp2's global route ends 87 edges over its adjusted capacity
+  after repair by the router's summary, 89 at ``make
   check-groute-overflow``'s larger reading, against the bound of release
-  1.1's 58, and its settings give a median of 99 over seeds 1 to 15 (listed,
-  with the attempts, in ``tb/pending`` and the run record One-lane grid over
-  the tile channel). Detailed routing ends with no marker.
+  1.1's 58, and its settings give a median of 121 over seeds 1 to 15 on the
+  ECO 3 netlist (99 on ECO 2's; listed, with the attempts, in ``tb/pending``
+  and the run records One-lane grid over the tile channel and ECO 3 on both
+  hand-offs). Detailed routing ends with no marker.
+- Sign-off's crossings check does not judge reset-domain crossings. Its
+  rows for both hand-offs are pending with a 'tool:' reason, and ``make
+  check-reset-crossings`` stands in: it passes on both hand-offs and fails on
+  the frozen grades, whose RTL keeps the crossings that ECO 3 mends (listed).
+- Two mutants of the test-mode reset bypasses survive on both hand-offs
+  (listed): no listed run raises scan_mode, and no better test has been
+  written.
 
 All configurations
 ~~~~~~~~~~~~~~~~~~

@@ -426,6 +426,38 @@ run's own record gives its details.
      - 64 (60 edges; 63 by the check)
      - 0
      - 625,821
+   * - ECO 3, one lane, seed 4
+     - SIGNOFF PASS with --record but for the bench's two reset-timing runs; 298 ps
+     - +2.265
+     - 0
+     - +0.111
+     - 90 (87 edges; 89 by the check)
+     - 0
+     - 622,607
+   * - ECO 3, two lanes, seed 9
+     - SIGNOFF FAIL: the bench's two reset-timing runs and register clock slew (159.92 ps at tt); 355 ps with the slew guard
+     - +1.579
+     - 0
+     - +0.115
+     - 13 (13 edges)
+     - 0
+     - about 895,000
+   * - ECO 3, one lane, seed 4, with the slew guard
+     - SIGNOFF PASS with --record; 226 ps
+     - +2.260
+     - 0
+     - +0.110
+     - 90 (87 edges; 89 by the check)
+     - 0
+     - 622,623
+   * - ECO 3, two lanes, seed 8, with the slew guard
+     - SIGNOFF PASS with --record; 250 ps
+     - +2.151
+     - 0
+     - +0.076
+     - 22 (22 edges)
+     - 0
+     - 889,700
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -451,4 +483,4 @@ record One-lane memory clock gating hand-off, where the skew in a row is
 core_clk's at ss by the project's clock tree report; a row that stopped
 before sign-off gives its stage's own report, which a later row names. The
 one-lane grid trials are in the run record One-lane grid over the tile
-channel.
+channel, and the ECO 3 layouts in the run record ECO 3 on both hand-offs.
