@@ -71,13 +71,13 @@
              rvalid <= 1'b0;
              bvalid <= 1'b0;
              rlast <= 1'b0;
-@@ -342,8 +371,28 @@
+@@ -342,7 +371,27 @@
              if (arvalid && !first_read_seen) begin
                  first_read_seen = 1'b1;
                  first_read_cycle = cycle;
 +                first_read_addr = araddr;
-             end
- 
++            end
++
 +            // W bursts in order behind their AW offers
 +            if (awvalid && !aw_open) begin
 +                aw_offers++;
@@ -93,13 +93,12 @@
 +            if (awvalid && awready) begin
 +                aw_open = 1'b0;
 +                aw_taken++;
-+            end
+             end
 +            if (wvalid && wready && wlast) w_open = 1'b0;
 +            aw_wait_cycles = awvalid && !awready ? aw_wait_cycles + 1 : 0;
-+
+ 
              ar_waiting = arvalid && !arready;
              aw_waiting = awvalid && !awready;
-             w_waiting = wvalid && !wready;
 @@ -378,7 +427,7 @@
  
              // responses offered
@@ -135,7 +134,36 @@
          end
      end
  
-@@ -776,13 +838,17 @@
+@@ -448,6 +510,9 @@
+     logic apb_rst_n = 1'b1;
+     longint core_cycle = 0;
+ 
++    // test mode, raised only by the registers run; scan_en stays low
++    logic scan_mode = 1'b0;
++
+     // APB bus
+     logic        apb_psel = 1'b0;
+     logic        apb_penable = 1'b0;
+@@ -528,7 +593,7 @@
+         .apb_pslverr   (apb_pslverr),
+         .irq_done      (irq_done),
+         .scan_en       (1'b0),
+-        .scan_mode     (1'b0),
++        .scan_mode     (scan_mode),
+         .scan_in       (8'h00),
+         .scan_out      (scan_out)
+     );
+@@ -678,7 +743,8 @@
+             core_reset_edges <= 0;
+             if (core_after_release < 2) begin
+                 core_after_release <= core_after_release + 1;
+-                if (core_armed && axi_outputs && !port_error_seen) begin
++                // test mode releases the core at the port, without the synchronizer's two edges
++                if (core_armed && axi_outputs && !scan_mode && !port_error_seen) begin
+                     port_error_seen <= 1'b1;
+                     fail("AXI valid or ready output high within two cycles of the core reset's release");
+                 end
+@@ -776,13 +842,17 @@
      // it for sure, and a block known to be idle and ready takes it, unless
      // CORE_READY is low again at the completing edge, which loses it. A START
      // that may meet BUSY leaves the outcome open until STATUS and CTRL are
@@ -154,7 +182,7 @@
      bit          irq_enable_known = 1'b1;
      bit          refused_model = 1'b0;
      bit          refused_known = 1'b1;
-@@ -792,6 +858,8 @@
+@@ -792,6 +862,8 @@
      int          starts_lost = 0;
      // set by the tests after a START that they refuse on purpose
      bit          refused_due = 1'b0;
@@ -163,7 +191,7 @@
  
      always @(posedge irq_done) begin
          if (apb_armed && apb_rst_n) begin
-@@ -839,6 +907,7 @@
+@@ -839,6 +911,7 @@
          abort_raise = 1'b1;
          core_ready_edges = 0;
          core_fall_time = $realtime;
@@ -171,7 +199,7 @@
      end
  
      realtime     core_rise_time = 0.0;
-@@ -885,6 +954,11 @@
+@@ -885,6 +958,11 @@
  
          // the cycle just ended
          if (apb_armed && apb_rst_n && !reset_in_cycle) begin
@@ -183,7 +211,7 @@
              if (status_read && refused_known) begin
                  refused_reads_checked++;
                  if (apb_prdata[5] !== refused_model && !refused_error_seen) begin
-@@ -942,14 +1016,20 @@
+@@ -942,14 +1020,20 @@
              flags_known = 1'b0;
          end
  
@@ -206,7 +234,7 @@
              else if (flags_known && !status_seen[0]) start_verdict = START_TAKEN;
              else start_verdict = START_OPEN;
          end
-@@ -966,7 +1046,7 @@
+@@ -966,7 +1050,7 @@
                      irq_enable = apb_pwdata[1];
                      irq_enable_known = 1'b1;
                      refused_known = 1'b1;
@@ -215,7 +243,7 @@
                          starts_lost++;
                          refused_model = 1'b1;
                      end else begin
-@@ -974,7 +1054,8 @@
+@@ -974,7 +1058,8 @@
                          status_seen = BUSY | CORE_READY;
                          flags_known = 1'b1;
                          start_settling = 1'b1;
@@ -225,7 +253,7 @@
                          refused_model = 1'b0;
                      end
                  end else if (start_verdict == START_REFUSED_SEEN) begin
-@@ -995,6 +1076,7 @@
+@@ -995,6 +1080,7 @@
                  end
              end
          end
@@ -233,7 +261,7 @@
          reset_in_cycle = 1'b0;
      end
  
-@@ -1269,6 +1351,166 @@
+@@ -1269,6 +1355,166 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -400,7 +428,7 @@
      // Frames
  
      longint  start_cycle = 0;
-@@ -1459,6 +1701,7 @@
+@@ -1459,6 +1705,7 @@
      localparam int SERVE_PROGRAM = 4;
      localparam int SERVE_PARTIAL = 5;
      localparam int SERVE_FRAME = 6;
@@ -408,7 +436,7 @@
  
      bit    service_busy = 1'b0;
      int    service_command = 0;
-@@ -1486,6 +1729,7 @@
+@@ -1486,6 +1733,7 @@
                  check_frame_memory();
                  check_traffic();
              end
@@ -416,7 +444,7 @@
              default:       fail("unknown service request");
          endcase
          service_busy = 1'b0;
-@@ -1937,8 +2181,9 @@
+@@ -1937,8 +2185,9 @@
                  @(posedge apb_clk);
                  @(negedge apb_clk);
                  #(5.0);
@@ -427,7 +455,7 @@
                  fork
                      begin
                          #(4.0 * apb_period);
-@@ -1988,12 +2233,14 @@
+@@ -1988,12 +2237,14 @@
          check_refused_coverage();
      endtask
  
@@ -448,7 +476,7 @@
      task automatic core_reset_in_start();
          logic [31:0] status;
          logic [31:0] ctrl;
-@@ -2020,7 +2267,7 @@
+@@ -2020,7 +2271,7 @@
              common++;
          @(negedge apb_clk);
          anchor = $realtime;
@@ -457,7 +485,7 @@
              apb_write(REG_STATUS, ABORTED | START_REFUSED);
              apb_write(REG_CTRL, 32'h0);
              memory.clear_record();
-@@ -2029,7 +2276,7 @@
+@@ -2029,7 +2280,7 @@
              while (int'(($realtime - anchor) / apb_period) % common != 0);
              fork
                  begin
@@ -466,7 +494,7 @@
                      apb_transfer(1'b1, REG_CTRL, START | IRQ_EN, unused, slverr, 1'b1);
                  end
                  begin
-@@ -2038,7 +2285,8 @@
+@@ -2038,7 +2289,8 @@
                  end
              join
              memory.quiet_from = core_cycle;
@@ -476,7 +504,7 @@
              if (inject == "lost" && kind == 1) kind = 2;
              seen[kind]++;
              expected = kind == 2 ? ABORTED : START_REFUSED;
-@@ -2052,6 +2300,10 @@
+@@ -2052,6 +2304,10 @@
                    $sformatf("%0s: %0s, only %0s set, IRQ_EN %0d", label, names[kind],
                              kind == 2 ? "ABORTED" : "START_REFUSED", kind != 0),
                    $sformatf("PSLVERR %0d, STATUS %08x, CTRL %08x, irq_done %0d", slverr, status, ctrl, irq_done));
@@ -487,7 +515,7 @@
              core_cycles(300);
              if (kind != 2) check(!memory.first_read_seen, {label, ": no frame starts"});
              memory.quiet_from = -1;
-@@ -2208,10 +2460,10 @@
+@@ -2208,10 +2464,10 @@
      endtask
  
      // A START from idle placed in each core_clk cycle around the rise of
@@ -502,7 +530,7 @@
      // accepted, and the next core reset aborts its frame.
      task automatic test_start_ready_rise();
          logic [31:0] status;
-@@ -2243,11 +2495,11 @@
+@@ -2243,11 +2499,11 @@
              memory.clear_record();
              irq_expect = 0;
  
@@ -516,7 +544,7 @@
                      apb_transfer(1'b1, REG_CTRL, START | IRQ_EN, unused, slverr, 1'b1);
                  end
                  begin
-@@ -2258,7 +2510,7 @@
+@@ -2258,7 +2514,7 @@
                  end
              join
              edges = core_rise_time < setup_edge_time ? int'($ceil((setup_edge_time - core_rise_time) / apb_period)) : 0;
@@ -525,7 +553,76 @@
              seen[kind]++;
              expected = kind == 2 ? BUSY : START_REFUSED;
              label = $sformatf("START with its setup edge %0d apb_clk edges after the core reset's release", edges);
-@@ -3118,6 +3370,202 @@
+@@ -2966,6 +3222,68 @@
+     task automatic test_registers_sweep();
+         test_registers();
+         start_sweep();
++        test_scan_mode();
++    endtask
++
++    // In test mode every internal reset follows its port, so a core reset must
++    // still clear the AXI port while it is low, and with both resets high the
++    // block must decode as in functional mode.
++    task automatic test_scan_mode();
++        int samples;
++        int raised;
++
++        // frame started in functional mode, test mode entered in a read burst
++        serve(SERVE_LOAD, "small");
++        if (!case_loaded) return;
++        serve(SERVE_PROGRAM);
++        apb_write(REG_CTRL, IRQ_EN);
++        start_frame();
++        irq_expect = 0;
++        wait_mid_read(40);
++        scan_mode = 1'b1;
++        core_cycles(3);
++        @(negedge core_clk);
++        check(memory.read_outstanding > 0 && axi_outputs, "test mode: read burst in flight before the core reset",
++              $sformatf("%0d reads outstanding", memory.read_outstanding));
++
++        // core reset at the port, AXI outputs sampled every nanosecond
++        samples = 0;
++        raised = 0;
++        fork
++            core_reset(16, 0.0);
++            begin
++                wait (!core_rst_n);
++                #0.5;
++                while (!core_rst_n) begin
++                    samples++;
++                    if (axi_outputs) raised++;
++                    #1.0;
++                end
++            end
++        join
++        check(samples >= 190 && raised == 0, "test mode: every AXI valid and ready output low during the core reset",
++              $sformatf("high in %0d of %0d samples", raised, samples));
++
++        // The bench's CORE_READY model counts the synchronizer's edges, which test
++        // mode skips, so STATUS is read only once the model has caught up.
++        apb_cycles(5);
++        check_aborted("test mode: core reset in a read burst");
++
++        // whole frame in test mode, both resets high
++        serve(SERVE_RUN, "small");
++
++        // back to functional mode, with both resets held across the switch
++        @(negedge apb_clk);
++        core_rst_n = 1'b0;
++        apb_rst_n = 1'b0;
++        #(apb_period);
++        scan_mode = 1'b0;
++        #(4.0 * apb_period);
++        apb_rst_n = 1'b1;
++        @(negedge core_clk);
++        core_rst_n = 1'b1;
++        wait_status(32'hFF, CORE_READY, 50, "functional mode again: STATUS reset, CORE_READY");
++        expect_registers_reset("functional mode again");
+     endtask
+ 
+     // resets swept over every cycle between the START write and the first read
+@@ -3118,6 +3436,202 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -728,7 +825,7 @@
      // Main sequence
  
      initial begin
-@@ -3181,6 +3629,9 @@
+@@ -3181,6 +3695,9 @@
              "start_in_drain": test_start_in_drain();
              "late_rows":   test_late_rows();
              "refill_sweep": test_refill_sweep();
