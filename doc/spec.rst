@@ -2313,15 +2313,17 @@ again after its repair. Each layout passes sign-off's whole run with
      - 22, 22
    * - coverage, lines and branches; mutants, all and control
      - 100%, 99.77%; 93.3%, 80%
-     - 99.78%, 99.33%; 86.7%, 80%
+     - 99.78%, 99.33%; 93.3%, 80%
      - 100%, 100%; 93.3%, 80%
-     - 99.78%, 99.55%; 86.7%, 80%
+     - 99.78%, 99.55%; 93.3%, 80%
 
 The one-lane overflow misses its bound by more than before, because the ECO 3
 netlist routes worse under the same settings (median 121 against 99 over
-fifteen seeds). Two mutants that sign-off draws from ECO 3's new bypass
-multiplexer and the core reset synchronizer's bypass survive, since no
-listed run raises scan_mode.
+fifteen seeds). Sign-off's mutant check drew two mutants of the test-mode
+reset bypasses (the core reset synchronizer's and ECO 3's u_abort_bypass),
+which survived because no listed run raised scan_mode. The registers run now
+ends in test mode, with a core reset in a read burst and a whole frame, and
+fails on both, and sign-off's mutant check catches 93.3% again.
 
 One-lane memory clock gating revision
 -------------------------------------

@@ -69,7 +69,9 @@ Recorded figures
 ----------------
 
 The hand-offs' figures come from their whole sign-off runs with
-``--record`` on their ECO 3 layouts (run record ECO 3 on both hand-offs),
+``--record`` on their ECO 3 layouts, and the coverage and mutant figures
+from the runs after the bench's last change (run record ECO 3 on both
+hand-offs),
 with the project's clock tree report on each layout. The frozen grades' are
 in the last table, and their sign-off with the new crossing entries repeated
 them.
@@ -119,8 +121,8 @@ them.
      - 22 edges (22 tracks)
    * - coverage, lines and branches; mutants, all and control
      - 90%; 85%, 70%
-     - 99.78%, 99.33%; 86.7%, 80%
-     - 99.78%, 99.55%; 86.7%, 80%
+     - 99.78%, 99.33%; 93.3%, 80%
+     - 99.78%, 99.55%; 93.3%, 80%
 
 The table below is release 1.8's. Release 1.8 signs gansu_fec_lp2 off again with ``--record`` on the same
 layout at the block's 0.5% IR share (run record One-lane grid over the tile
@@ -689,9 +691,6 @@ grades. ``tb/pending`` lists the known misses, each with its reason.
   rows for both hand-offs are pending with a 'tool:' reason, and ``make
   check-reset-crossings`` stands in: it passes on both hand-offs and fails on
   the frozen grades, whose RTL keeps the crossings that ECO 3 mends (listed).
-- Two mutants of the test-mode reset bypasses survive on both hand-offs
-  (listed): no listed run raises scan_mode, and no better test has been
-  written.
 
 All configurations
 ~~~~~~~~~~~~~~~~~~
