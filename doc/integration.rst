@@ -799,7 +799,7 @@ ECO 1 changes the following, and nothing else.
      - a flip-flop, high while DONE or ABORTED is set with IRQ_EN
    * - interrupt at the end of a frame
      - within 3 apb_clk cycles of the frame's end
-     - within 2 core_clk cycles plus 4 apb_clk cycles
+     - within the bound that the interface document gives (section Done interrupt)
    * - interrupt for an abandoned frame
      - none
      - raised when ABORTED is set with IRQ_EN

@@ -405,11 +405,7 @@ clear, exactly one of the three is set once the START and any core reset
 around it have taken effect. A value of PAD over 190 is written as 190.
 
 The current hand-offs, gansu_fec_lp2 and gansu_fec_lanes2_lp2 with ECO 3 in
-their RTL, behave as described here. Before ECO 2 (specification, section
-ECO 2) a refused START completed with PSLVERR, STATUS bit 5 read 0, and a
-lost START completed OKAY with nothing set. The hand-offs of releases 1.6 to
-1.8 saw a core reset two apb_clk edges earlier and accepted a START held
-through apb_rst_n (specification, section ECO 3).
+their RTL, behave as described here.
 
 The descriptor (FRAME_BASE, BITMAP_BASE, GEOMETRY) is copied at an accepted
 START. Writing it while BUSY is allowed and takes effect at the next START.

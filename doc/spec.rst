@@ -1322,10 +1322,9 @@ before ABORTED raises it again. done and aborted have had a whole cycle to
 settle when irq_q samples them. irq_done thus follows the register bits by
 one apb_clk cycle. At the end of a frame it rises two cycles after STATUS
 first reads DONE (which a read shows one cycle before the bit is set), within
-2 core_clk cycles plus 4 apb_clk cycles of the end of the frame, one apb_clk
-cycle beyond the limit on DONE. It also rises when ABORTED is set with
-IRQ_EN. The interface document's section
-Done interrupt gives its exact cycles and how software clears it.
+the bound that the interface document gives (section Done interrupt). It
+also rises when ABORTED is set with IRQ_EN. That section also gives its
+exact cycles and how software clears it.
 
 The flip-flop is a scan flip-flop with an asynchronous reset
 (``sky130_fd_sc_hd__sdfrtp_4``). The other STATUS bits use the smallest size,
