@@ -33,6 +33,7 @@ include eco/eco1.mk
 include eco/memory_gating.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 EQUIV_DIR := $(GRADE_DIR)/equiv
 FUNC_SDC := constraints/func.sdc
 

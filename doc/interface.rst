@@ -289,10 +289,9 @@ the first R beat, the second beat following in the next cycle) and no
 back-pressure, decoding is periodic: the last W beat of stripe k + 1 follows
 that of stripe k by exactly
 floor((16k + 31) * 512 / LANES) - floor((16k + 15) * 512 / LANES) core_clk
-cycles, for every stripe k from 2 on. Back-pressure and longer latency may
-delay the rows, and so may a row whose corrections wait at tile banks that
-the sweep and the write-back keep busy. Every later row then moves by the
-same delay, and nothing is lost. A late refill can also delay the write-back
+cycles, for every stripe k from 2 on. Only back-pressure and longer latency
+may delay the rows. Every later row then moves by the same delay, and
+nothing is lost. A late refill can also delay the write-back
 of the stripe before it.
 
 A response other than OKAY on any read or write of stripe k sets STATUS.AXI_ERR

@@ -216,14 +216,37 @@ Each bank serves one access a cycle, in this order of priority:
 4. fill writes
 
 Write-back reads come before corrections, unlike the first plan, because the
-write-back runs at a fixed cadence that the throughput check depends on. A
-correction therefore waits at its bank for as long as the sweep and the
-write-back engine keep the bank busy, and nothing bounds that wait. Its
-lane's stage 2 waits for it, and the later rows move (section Row schedule).
-Two corrections in one word never lose each other, because each writes only
-its own byte. The service path reads two banks a cycle for write-back, so a
-column's four words are read in two cycles and the cadence has twice the
-read bandwidth it needs.
+write-back runs at a fixed cadence that the throughput check depends on.
+Corrections are queued so that they still never hold a row back. A lane
+hands each correction to its own two-entry slot in the tile, which takes one
+a cycle, and the slot passes it on to the queue of its bank, two
+read-modify-writes deep. A queue reads its entries back to back whenever the
+sweep and the write-back leave the bank free, turns each byte that comes
+back three cycles later into the byte to write, and writes in order, a write
+ahead of a read. A bank thus takes a correction every three cycles at worst,
+and a lane waits only while the queue of its correction's bank is full. Two
+corrections in one word never lose each other, because each writes only its
+own byte. A fill write takes a bank only in a cycle that its queue leaves
+free, and a write-back read waits for the queued corrections of its half at
+its bank. The fill of a column follows the write-back read of the same half,
+so no queued correction is ever on a word that a fill writes. The service
+path reads two banks a cycle for write-back, so a column's four words are
+read in two cycles and the cadence has twice the read bandwidth it needs.
+
+Stage 2 offers its first correction at cycle 259 of its 512-cycle window and
+shifts out 64 entries, so its corrections may wait 189 cycles in all and the
+stage still ends in its window. The sweep takes a bank at most one cycle in
+eight, and the write-back reads a bank's column, four words, once in eight
+columns at one column every four cycles, so about three quarters of every
+bank's cycles are left for corrections. A row has at most 24 application
+columns in one bank, which that bank takes in about 100 cycles, and the
+lane's slot takes the others at one a cycle. A row's corrections are
+therefore in the tile about 160 cycles after its first one at most, before
+the next row's first correction, which comes 170 cycles later at three lanes
+and 256 or 512 at two and one. The waits of one row are thus bounded by
+about 100 cycles, well within its 189. Over the crowded patterns of the
+bench at three lanes the longest wait of a row was 62 cycles, with 24
+erasures in one bank's columns (section ECO 4).
 
 Row schedule
 ------------
@@ -240,10 +263,8 @@ Rows start their lane on a schedule. Row 0 starts when its syndromes are
 loaded. Row r + 1 starts floor((r+1) * 512 / LANES) - floor(r * 512 / LANES)
 cycles after row r, if its syndromes are loaded by then. If they are not
 (late frame memory data), it waits until they are, and every later row moves
-by the same delay. A lane can also hold a row_start back (below). Frame
-control's row-gap timer then stands still until that lane takes the row, so
-again every later row moves by the same delay. Each lane therefore starts a
-row every 512 cycles, or later.
+by the same delay. Each lane therefore starts a row every 512 cycles, or
+later.
 
 A lane works on two rows at once. Stage 1 reads the row's 255 flags in 32
 flag-store reads, builds the erasure locator and runs BM. Stage 2 runs the
@@ -262,11 +283,14 @@ is held in the lane, with its half and index, and stage 1 takes it the cycle
 after the handover. The lane's syndrome buffer stays full (synd_free low)
 until then. Frame control watches synd_free of the lane that got the last
 row_start, and while that lane holds the start it stops the row-gap timer
-and starts no row. When the tile and frame memory keep up, stage 1 ends
-within 512 cycles, stage 2 within the next 512, and no start is held, so the
-lane reports each row done with its outcome no later than 1024 cycles after
-its start. A correction held at a busy bank (section Bank port scheduling)
-keeps stage 2 busy and delays the next handover by as long.
+and starts no row, so every later row would move by the held time. The hold
+is a guard that no frame reaches. Stage 1's passes take at most about 425
+cycles, and its flag reads, which come ahead of the flag store's fill
+writes, wait at most for the 32 reads of the one other lane that reads at
+the same time. Stage 2 ends in its window (section Bank port scheduling).
+So stage 1 ends within 512 cycles of the row's start, stage 2 within the
+next 512, and the lane reports each row done with its outcome no later than
+1024 cycles after its start.
 
 Write-back of stripe k starts at the latest of three times: exactly
 1024 + 4 cycles after the start of its last row, 16k + 15, the outcome of
@@ -282,9 +306,7 @@ The cycle budget of one stripe period below is printed by
 ``python3 -m model.budget``, which runs frame control's schedule row by row
 for a 1024-row frame with a read latency of 64 cycles and no back-pressure.
 Every row is given its full 1024 cycles, and the bank count assumes 64
-erasures in every row. The figures are for a frame in which no lane holds a
-row_start back, which is the case whenever the tile and frame memory keep
-up. Times are in core_clk cycles, counted from the
+erasures in every row. Times are in core_clk cycles, counted from the
 write-back start of stripe k.
 
 .. list-table::
@@ -2064,8 +2086,8 @@ sequence:
 - A lane hands its row to stage 2 exactly 512 cycles after row_start,
   whether stage 2 has finished or not, and stage 2's restart drops the
   corrections still waiting at the tile. Corrections yield to the sweep and
-  the write-back at the banks (section Bank port scheduling) and nothing
-  bounds that wait, so rows with 64 erasures in contiguous columns on a
+  the write-back at the banks (section Bank port scheduling) and nothing in
+  that RTL bounds the wait, so rows with 64 erasures in contiguous columns on a
   single-ported memory lose corrections and are still counted corrected.
 - refused_q samples busy | ~core_ready in the cycle before completion, after
   the APB reset has cleared BUSY. A START held by pready through apb_rst_n is
@@ -2127,9 +2149,8 @@ start, the row-gap timer stands still and row_go is blocked, so every later
 row moves by exactly the held time. The write-back of a stripe waits for
 all 16 rows' outcomes (rows_in), as in ECO 2.
 
-The RTL puts no bound on the wait. Each wait ends because the sweep, the
-write-back and the other lanes' flag reads end on their own. The
-lane's assertions state the rules: no handover while stage 1 or stage 2 is
+ECO 3 put no bound on the wait; ECO 4 bounds it (section Bank port
+scheduling). The lane's assertions state the rules: no handover while stage 1 or stage 2 is
 busy, an offered correction stays until the tile takes it, stage 1 starts
 only when it is free, and no flag read is dropped.
 
@@ -2323,6 +2344,55 @@ reset bypasses (the core reset synchronizer's and ECO 3's u_abort_bypass),
 which survived because no listed run raised scan_mode. The registers run now
 ends in test mode, with a core reset in a read burst and a whole frame, and
 fails on both, and sign-off's mutant check catches 93.3% again.
+
+ECO 4
+-----
+
+ECO 4 queues the lanes' corrections in the tile, on both hand-offs.
+eco/eco4.patch (RTL) and eco/eco4_tb.patch (bench) go on top of ECO 3's
+patches. It touches fec_tile only, and its ports and the tile's four-cycle
+read do not change. Both hand-offs take new layouts.
+
+Reason
+~~~~~~
+
+At three lanes, rows whose corrections crowd the banks held the row schedule
+back, although frame memory kept up. In ECO 3's tile a lane's slot held one
+correction until its bank took the read, and a bank ran one
+read-modify-write at a time, at least five cycles each. Stage 2 issues its
+corrections in column order, so with 64 erasures in contiguous columns a
+lane followed the write-back engine from bank to bank and waited at each
+bank for the engine's four reads. In one such row lane 0's corrections took
+255 cycles to be accepted, 191 of them stalled, and the last one came at
+cycle 513 of its window. The lane held the next row_start for 2 cycles, and
+the last W beat of stripe 5 followed stripe 4's by 2733 cycles instead of
+2731. ECO 3's bench saw no slip at one and two lanes, where no two rows'
+corrections overlap and the stalls stayed under the budget.
+
+Change
+~~~~~~
+
+Each lane's slot gets a second, skid entry, so that corr_ready depends on a
+register alone and a lane can hand over a correction every cycle. Each bank
+gets a queue of two entries (address, byte and value) with three pointers:
+the next free entry, the next to read and the next to write. Reads go out
+back to back, each returned byte is XORed with its entry's value three
+cycles after the read, and the entry is written with its byte mask when the
+bank is free, ahead of the next read. A slot passes its correction to the
+queue of its bank when that queue has room, the lowest lane first. Fill
+writes yield only in the cycles that a queue uses, and the write-back
+hazard covers both slot entries and every queued entry of its half (section
+Bank port scheduling).
+
+.. code-block:: none
+
+   corr_ready  = ~skid_valid
+   write_grant = ready[head] & ~taken_engine
+   read_grant  = valid[next_read] & ~issued[next_read] & ~ready[head] & ~taken_engine
+   taken_fix   = taken_engine | ready[head] | (valid[next_read] & ~issued[next_read])
+
+Verification
+~~~~~~~~~~~~
 
 One-lane memory clock gating revision
 -------------------------------------

@@ -7,5 +7,5 @@ AXI_TRACE_DIR := build/axi_trace
 
 .PHONY: axi-trace
 axi-trace:
-	@$(MAKE) --no-print-directory eco3-sources
+	@$(MAKE) --no-print-directory handoff-sources
 	$(PYTHON) tests/axi_trace/compare_traces.py --out $(AXI_TRACE_DIR) --runs $(ECO3_RUNS) --jobs 3
