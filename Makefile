@@ -335,9 +335,13 @@ $(VIEWS_DIR)/view.sdc: $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 # Each corner in a session of its own: with several loaded, every model gets the slow clock-to-output.
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/timing_view.tcl $(VIEWS_DIR)/view.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
+# The router's timer settings for the views are kept in their own file, apart from tools.mk, whose
+# every change reruns synthesis.
+VIEW_TIMER_SETTINGS := tools/view_timer.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/timing_view.tcl $(VIEW_TIMER_SETTINGS) $(VIEWS_DIR)/view.sdc \
+		$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_CELL_LIB=$(SC_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
-		VIEW_MACRO_LIBS="$(SRAM_LIBS)" VIEW_SDC=$(VIEWS_DIR)/view.sdc \
+		VIEW_MACRO_LIBS="$(SRAM_LIBS)" VIEW_SDC=$(VIEWS_DIR)/view.sdc VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) \
 		$(LAYOUT_TCL) flow/timing_view.tcl > $(VIEWS_DIR)/view_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/view_$*.log; exit 1; }
 
 # Stand-alone SDC of each mode, the reference pins of the port budgets resolved at the slow corner

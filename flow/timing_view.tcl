@@ -8,6 +8,10 @@ foreach lib $::env(VIEW_MACRO_LIBS) {
 }
 read_db $::env(LAYOUT_DIR)/10_final.odb
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
+
+# The router's own timer settings, so that every arc is timed as the flat netlist is at sign-off
+source $::env(VIEW_TIMER_SETTINGS)
+
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
