@@ -6,6 +6,7 @@ include tests/lanes/lanes.mk
 include tests/memory_gating/memory_gating.mk
 include tests/eco2/eco2.mk
 include tests/eco3/eco3.mk
+include tests/eco4/eco4.mk
 include tests/reset_crossings/reset_crossings.mk
 include tests/axi_trace/axi_trace.mk
 
