@@ -579,7 +579,8 @@ check-clock-slew: scripts/check_clock_slew.tcl $(FINAL_DB) $(VIEW_SPEFS)
 # configuration, and the lane range once. The memory clock gating revisions and the ECO on the
 # two-lane one also prove their netlists equal to the patched RTL (in two steps), check irq_done's
 # driver, simulate a scan capture through their clock gates and add their memory gate and path
-# checks, and the ECO 2 configurations their failing bench runs (and the ECO its stage's own).
+# checks, and the ECO 2 configurations their failing bench runs (and the ECO its stage's own), with
+# ECO 3's and ECO 4's bench runs on the hand-offs and their failures on the RTL before each.
 # Configurations are built in groups, each on the one before (the frozen grades, then the two
 # memory clock gating revisions, then the ECO on the two-lane one), signed off two at a time on
 # half the machine each, the last one while the project's own checks run.
@@ -591,7 +592,7 @@ OWN_SIGNOFF_CHECKS = check-clock-slew clock-tree-report check-clock-skew scan-sh
 	check-reset-crossings check-reset-crossings-bad \
 	$(if $(GROUTE_OVERFLOW_BOUND),check-groute-overflow) \
 	$(if $(ECO)$(LOW_POWER),equiv-final check-irq-driver) \
-	$(if $(MEMORY_GATING),bench-eco2-bad bench-eco3 bench-eco3-bad) \
+	$(if $(MEMORY_GATING),bench-eco2-bad bench-eco3 bench-eco3-bad bench-eco4 bench-eco4-bad) \
 	$(if $(LOW_POWER),scan-capture scan-capture-bad) \
 	$(if $(MEMORY_GATING),$(if $(ECO),,check-placed-bad) check-memory-paths bench-memory-gates memory-gate-checks-bad)
 SIGNOFF_THREADS ?= 7

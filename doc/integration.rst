@@ -1077,13 +1077,25 @@ What changes for the top:
 - Each reset reaches the other domain through a second synchronizer, with
   the delays of section Resets, and a START held through apb_rst_n is
   refused (section Register port and interrupt).
-- A row whose corrections wait at a busy tile bank delays the rows after it
-  by the same time, as late frame memory data does (interface document,
-  section Transfers).
 
 What does not change: the ports and the register map, the outline, pins and
 power grid, which come from the same floorplan settings, and the periodic
 write-back when the memory keeps up.
+
+ECO 4 hand-offs
+---------------
+
+With ECO 4 (specification, section ECO 4) both hand-offs also queue the
+lanes' corrections in the tile, on new layouts. Their netlists, SPEF,
+Liberty views, scan descriptions and GDS are new and must be taken as one
+set again, with the new chain order.
+
+What changes for the top: only late or back-pressured frame memory delays
+rows (interface document, section Transfers). Where corrections crowd a
+bank, the tile's fill writes can wait a few cycles longer, so m_axi_rready
+and the refill reads can move by a few cycles against ECO 3. The ports,
+register map, outline, pins, power grid and the port timing rules do not
+change.
 
 Estimates
 ---------

@@ -244,9 +244,9 @@ lane's slot takes the others at one a cycle. A row's corrections are
 therefore in the tile about 160 cycles after its first one at most, before
 the next row's first correction, which comes 170 cycles later at three lanes
 and 256 or 512 at two and one. The waits of one row are thus bounded by
-about 100 cycles, well within its 189. Over the crowded patterns of the
-bench at three lanes the longest wait of a row was 62 cycles, with 24
-erasures in one bank's columns (section ECO 4).
+about 100 cycles, well within its 189. Over the crowded frames of ``make
+bench-eco4`` at three lanes, a row's corrections waited 48 cycles at most
+and took 98 cycles from the first to the last (section ECO 4).
 
 Row schedule
 ------------
@@ -2393,6 +2393,36 @@ Bank port scheduling).
 
 Verification
 ~~~~~~~~~~~~
+
+- ``+test=stage2_budget +mem=keep`` decodes a 256-row frame on a memory that
+  holds every ready high, gives read data 64 cycles after the AR handshake
+  and each write response 2 cycles after the last W beat, and then checks
+  the stripe period of the interface document (section Transfers). Its
+  frames crowd the banks: 64 contiguous erased columns, every application
+  column of one bank first (``+columns=bank``), two runs of 32
+  (``+columns=two_runs``), and errors without flags beside erasures
+  (``+errors``). A monitor bound into fec_tile (tb/tile_stalls.sv, outside
+  sign-off) prints each run's correction stalls.
+- ``make bench-eco4`` runs the 18 frames of tests/eco4/runs.txt at one, two
+  and three lanes in Verilator and the simulator. ``make bench-eco4-bad``
+  sees five contiguous frames of tests/eco4/bad_runs.txt fail the period
+  check at three lanes on the ECO 3 RTL, in both simulators.
+
+.. list-table:: make bench-eco4, the most stall cycles in one row and the longest row from first to last correction, over the 18 frames (simulator and Verilator alike)
+   :header-rows: 1
+
+   * - RTL
+     - 1 lane
+     - 2 lanes
+     - 3 lanes
+   * - ECO 3 (the same 18 frames on its RTL, run once with the runner outside make)
+     - 181, 245
+     - 181, 245
+     - 191, 255 (7 frames slip)
+   * - ECO 4
+     - 42, 89
+     - 45, 92
+     - 48, 98
 
 One-lane memory clock gating revision
 -------------------------------------

@@ -3,7 +3,7 @@
 # hand-off: build/lp2/src for gansu_fec_lp2 and build/lanes2_lp2/src for gansu_fec_lanes2_lp2
 # (designs/*.json).
 
-ECO4_PATCHES := eco/eco4.patch
+ECO4_PATCHES := eco/eco4.patch eco/eco4_tb.patch
 
 $(eval $(call patched_sources,eco4_lp2,build/lp2/src,$(ECO3_SOURCE_DIR),$(STAMP_DIR)/eco3_sources.sha,$(ECO4_PATCHES)))
 $(eval $(call patched_sources,eco4_lanes2_lp2,build/lanes2_lp2/src,$(ECO3_SOURCE_DIR),$(STAMP_DIR)/eco3_sources.sha,$(ECO4_PATCHES)))

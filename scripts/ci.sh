@@ -82,6 +82,11 @@ step lp2_bench_eco3_bad make bench-eco3-bad $lp2
 step lanes2_lp2_bench_eco3 make bench-eco3 $lanes2_lp2
 step lanes2_lp2_bench_eco3_bad make bench-eco3-bad $lanes2_lp2
 
+# ECO 4's bench runs at one, two and three lanes on the hand-offs' RTL, which both hand-offs
+# share, and seen to fail on the ECO 3 RTL at three lanes
+step lp2_bench_eco4 make bench-eco4 $lp2
+step lp2_bench_eco4_bad make bench-eco4-bad $lp2
+
 echo
 cat "$summary"
 echo "known misses: $known"
