@@ -562,3 +562,30 @@ sign-off's settings.
      - medium
      - Each entry lists its destinations, the reset entries cover only each reset's own synchronizers, and the entries are split into signoff/crossings.toml (the hand-offs) and signoff/crossings_frozen.toml (the frozen grades), whose reasons name the reset-domain crossings that the frozen RTL keeps.
      - Sign-off's crossing check with the narrowed entries. It does not judge reset-domain crossings and passes on the ECO 2 RTL as on ECO 3's, so ``make check-reset-crossings`` stands in, as for D4.
+
+Review of ECO 4
+---------------
+
+ECO 4 (specification, section ECO 4) changes the tile's correction path, so
+its scheduling was reviewed again at three lanes, where two rows'
+corrections overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 37
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - At three lanes a lane's corrections in contiguous columns follow the write-back engine from bank to bank, each waiting for the engine's four reads, and a bank runs one read-modify-write at a time. A row with 64 contiguous erased columns stalls 191 cycles, the lane holds the next row_start for 2 cycles and the stripe period breaks on a memory that keeps up.
+     - serious
+     - A skid entry in each lane's slot, and a two-entry read-modify-write queue at each bank that reads back to back. A lane waits only while its bank's queue is full, and a bank takes a correction every three cycles at worst.
+     - ``make bench-eco4``: 18 crowded frames at one, two and three lanes on a memory that keeps up, with the stripe period checked, in both simulators. ``make bench-eco4-bad`` sees five contiguous frames fail the period check on the ECO 3 RTL.
+   * - E2
+     - A first cut of the queues kept fill writes off a bank while its queue held any entry, as ECO 3 kept them off a bank with a waiting slot. With corrections in every fourth or eighth column the queue of a bank is seldom empty through a row's corrections, the refill of that bank falls behind its margin and the stripe period breaks.
+     - serious
+     - A fill write yields only in a cycle that a queue uses for a read or a write. No queued correction is on a word that a fill writes, since the fill of a column follows the write-back read of the same half, which waits for that half's corrections.
+     - ``make bench-eco4``: a copy of the RTL with the first cut's fill rule fails the period check at three lanes on the frames with one bank's columns erased first (bank 6 and bank 4 at PAD 0), in Verilator.
