@@ -163,7 +163,7 @@ export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),560 438.4 1040 636.2 40 880
 # (87 edges, median 121), and 8 at two (22 edges, median 47), whose tree meets the skew bound
 # where seed 9's, with 13 edges, ended 355 ps (run record ECO 3 on both hand-offs). Empty for
 # the placer's own seed.
-export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),4,8))
+export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),4,7))
 # Trial setting: the overflow at or under which global placement keeps its repair, empty
 # for every grade
 export PLACE_KEEP_RESIZE_BELOW_OVERFLOW =
