@@ -18,7 +18,13 @@ add_pdn_stripe -grid core_grid -layer met4 -width $::env(STRAP4_WIDTH) \
     -pitch $::env(STRAP4_PITCH) -offset [expr {$::env(STRAP4_PITCH) / 2}]
 add_pdn_stripe -grid core_grid -layer met5 -width $::env(STRAP5_WIDTH) \
     -pitch $::env(STRAP5_PITCH) -offset [expr {$::env(STRAP5_PITCH) / 2}]
-add_pdn_connect -grid core_grid -layers {met1 met4}
+# The rails sit halfway between two met3 tracks, so a stack's met3 pad at a rail shuts both
+# for the global router. STRAP4_ONGRID_LAYERS puts the stacks' vias on those layers' tracks.
+set options {}
+if {$::env(STRAP4_ONGRID_LAYERS) ne ""} {
+    lappend options -ongrid $::env(STRAP4_ONGRID_LAYERS)
+}
+add_pdn_connect -grid core_grid -layers {met1 met4} {*}$options
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # SRAM grids

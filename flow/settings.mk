@@ -133,6 +133,13 @@ export STRAP4_WIDTH      = 1.6
 export STRAP4_PITCH      = 108.8
 export STRAP5_WIDTH      = 3.2
 export STRAP5_PITCH      = 55.2
+# Layers of the met1-to-met4 via stacks whose vias stand on routing tracks; empty for the
+# stacks at the rails' centre line. Each stack's met3 pad lies halfway between two met3
+# tracks and shuts both where a strap crosses a rail, and the one-lane revision's overflow
+# gathers in those gcell columns. On the track a pad shuts one: over placer seeds 1 to 15
+# of the ECO 3 netlist the median after repair fell from 121 to 52 edges (run record
+# One-lane via stacks on the met3 tracks).
+export STRAP4_ONGRID_LAYERS = $(if $(ONE_LANE_GATED),met3)
 # Trial setting: areas in which the met4 straps feed no rails or are taken out (flow/pdn.tcl),
 # empty for every grade
 export STRAP4_UNFED      =
