@@ -96,7 +96,12 @@ proc unfeed_straps {block area} {
         set doomed {}
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
+                # The stacks' met2 and met3 pads are shapes of their own beside the cuts.
                 if {![$box isVia]} {
+                    if {[[$box getTechLayer] getName] in {met2 met3} && [$box xCenter] in $unfed
+                        && [$box yCenter] > $y1 && [$box yCenter] < $y2} {
+                        lappend doomed $box
+                    }
                     continue
                 }
                 set via [$box getBlockVia]
