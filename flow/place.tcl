@@ -39,6 +39,26 @@ set limits {}
 foreach {x0 y0 x1 y1 percent} $::env(PLACE_DENSITY_LIMITS) {
     lappend limits [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent]
 }
+# Cell regions for global placement and the first legalization: a name, a pattern of
+# instance names and a box in um each, taken off with the lane region
+set cell_regions {}
+foreach {name pattern x0 y0 x1 y1} $::env(PLACE_CELL_REGIONS) {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    puts "place: region $name holds $members cells"
+    lappend cell_regions $region
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$options \
     -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET)
 foreach limit $limits {
@@ -60,6 +80,14 @@ if {$::env(LANE_REGION) ne ""} {
     detailed_placement
     puts "place: [lane_cells_outside] lane cells outside the north arm"
     remove_lane_region
+}
+if {$cell_regions ne ""} {
+    if {$::env(LANE_REGION) eq ""} {
+        detailed_placement
+    }
+    foreach region $cell_regions {
+        odb::dbRegion_destroy $region
+    }
 }
 
 # Memory clock gates fixed at their macros' clock pins (memory clock gating revision)

@@ -141,7 +141,9 @@ export STRAP5_PITCH      = 55.2
 # One-lane via stacks on the met3 tracks).
 export STRAP4_ONGRID_LAYERS = $(if $(ONE_LANE_GATED),met3)
 # Trial setting: areas in which the met4 straps feed no rails or are taken out (flow/pdn.tcl),
-# empty for every grade
+# empty for every grade. The area of gansu_fec_lp2's trial E4G3k1 (run record One-lane via
+# stacks on the met3 tracks) is {all u_tile.u_bank0.u_macro:right u_tile.u_bank1.u_macro:top
+# u_tile.u_bank1.u_macro:right u_tile.u_bank4.u_macro:bottom}.
 export STRAP4_UNFED      =
 
 # Scan
@@ -174,6 +176,9 @@ export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),4,7))
 # Trial setting: the overflow at or under which global placement keeps its repair, empty
 # for every grade
 export PLACE_KEEP_RESIZE_BELOW_OVERFLOW =
+# Trial setting: cell regions for global placement (NAME PATTERN X0 Y0 X1 Y1, um), empty for
+# every grade
+export PLACE_CELL_REGIONS =
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
