@@ -140,11 +140,15 @@ export STRAP5_PITCH      = 55.2
 # of the ECO 3 netlist the median after repair fell from 121 to 52 edges (run record
 # One-lane via stacks on the met3 tracks).
 export STRAP4_ONGRID_LAYERS = $(if $(ONE_LANE_GATED),met3)
-# Trial setting: areas in which the met4 straps feed no rails or are taken out (flow/pdn.tcl),
-# empty for every grade. The area of gansu_fec_lp2's trial E4G3k1 (run record One-lane via
-# stacks on the met3 tracks) is {all u_tile.u_bank0.u_macro:right u_tile.u_bank1.u_macro:top
-# u_tile.u_bank1.u_macro:right u_tile.u_bank4.u_macro:bottom}.
-export STRAP4_UNFED      =
+# Areas in which the met4 straps feed no rails or are taken out (flow/pdn.tcl); empty for
+# every grade but the one-lane revision, whose stacks leave the gap column west of bank 1 and
+# the channel over bank 1 (release 1.8's area K1). With its vias on the tracks, its overflow
+# on the ECO 4 netlist still gathered at the straps there; without these stacks the median over
+# placer seeds 1 to 15 fell from 121 to 78 edges after repair, and the rails there, fed from the
+# straps at x = 439 and 1,092 um, drop about 1 mV more (run record One-lane via stacks on the
+# met3 tracks).
+export STRAP4_UNFED      = $(if $(ONE_LANE_GATED),{all u_tile.u_bank0.u_macro:right u_tile.u_bank1.u_macro:top \
+                           u_tile.u_bank1.u_macro:right u_tile.u_bank4.u_macro:bottom})
 
 # Scan
 export SCAN_CORE_CHAINS  = 7
@@ -167,12 +171,15 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(if $(ONE_LANE_GATED),2)
 # pocket by the flag macro, which took the median of the draws from 166 (five) to 99 (fifteen).
 # Empty for none.
 export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),560 438.4 1040 636.2 40 880 1099 1120 1350 40)
-# Each memory clock gating revision takes a placer seed among seeds 1 to 15 of its ECO 3 netlist
-# by the gcell edges over capacity after the global route's repair: 4 at one lane, the fewest
-# (87 edges, median 121), and 8 at two (22 edges, median 47), whose tree meets the skew bound
-# where seed 9's, with 13 edges, ended 355 ps (run record ECO 3 on both hand-offs). Empty for
+# Each memory clock gating revision takes a placer seed among seeds 1 to 15 by the gcell edges
+# over capacity after the global route's repair. At one lane, on the ECO 4 netlist with the grid
+# of the run record One-lane via stacks on the met3 tracks, seed 7 (65 edges, 72 by the check,
+# median 78), whose setup slack and core_clk window at the ECO stage stay near the ECO 3
+# hand-off's, where seed 6 (64 edges, 68 by the check) ends its window 5 ps inside the bound.
+# At two lanes, on its ECO 4 netlist, seed 7 (16 edges, median 29), whose tree meets the skew
+# bound (233 ps) where seed 14's, with 11 edges, ended 301 ps (runs/draws/eco4.tsv). Empty for
 # the placer's own seed.
-export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),4,7))
+export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),7,7))
 # Trial setting: the overflow at or under which global placement keeps its repair, empty
 # for every grade
 export PLACE_KEEP_RESIZE_BELOW_OVERFLOW =
