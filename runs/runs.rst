@@ -483,4 +483,7 @@ record One-lane memory clock gating hand-off, where the skew in a row is
 core_clk's at ss by the project's clock tree report; a row that stopped
 before sign-off gives its stage's own report, which a later row names. The
 one-lane grid trials are in the run record One-lane grid over the tile
-channel, and the ECO 3 layouts in the run record ECO 3 on both hand-offs.
+channel, the ECO 3 layouts in the run record ECO 3 on both hand-offs, and
+the one-lane draws with the stacks' vias on the met3 tracks, on the ECO 3
+and ECO 4 netlists, in the run record One-lane via stacks on the met3
+tracks.
