@@ -324,16 +324,17 @@ What failed or went unchecked
 Commands
 --------
 
-From the project's root (each a folder of layouts under
-``build/lp2/layout_dev/draws``):
+From the project's root, on the branch's settings (each a folder of layouts
+under ``build/lp2/layout_dev/draws``; ECO3 and ECO2 stand for copies of
+those netlists, since the grade's own is now ECO 4's):
 
 .. code-block:: none
 
-   JOBS=2 tools/overflow_draws.sh base "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 STRAP4_ONGRID_LAYERS=
-   JOBS=2 tools/overflow_draws.sh G3 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4
-   JOBS=2 tools/overflow_draws.sh E2base "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 STRAP4_ONGRID_LAYERS= NETLIST=<ECO 2 netlist>
-   JOBS=2 tools/overflow_draws.sh E2G3 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 NETLIST=<ECO 2 netlist>
-   JOBS=2 tools/overflow_draws.sh E4base "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 STRAP4_ONGRID_LAYERS=
-   JOBS=2 tools/overflow_draws.sh E4G3 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4
-   JOBS=1 tools/overflow_draws.sh E4G3gapbox "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 PLACE_DENSITY_LIMITS="484 438.4 1040 636.2 40 880 1099 1120 1350 40"
-   JOBS=2 tools/overflow_draws.sh E4G3k1 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 STRAP4_UNFED="{all u_tile.u_bank0.u_macro:right u_tile.u_bank1.u_macro:top u_tile.u_bank1.u_macro:right u_tile.u_bank4.u_macro:bottom}"
+   JOBS=2 tools/overflow_draws.sh base "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 NETLIST=ECO3 STRAP4_ONGRID_LAYERS= STRAP4_UNFED=
+   JOBS=2 tools/overflow_draws.sh G3 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 NETLIST=ECO3 STRAP4_UNFED=
+   JOBS=2 tools/overflow_draws.sh E2base "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 NETLIST=ECO2 STRAP4_ONGRID_LAYERS= STRAP4_UNFED=
+   JOBS=2 tools/overflow_draws.sh E2G3 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 NETLIST=ECO2 STRAP4_UNFED=
+   JOBS=2 tools/overflow_draws.sh E4base "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 STRAP4_ONGRID_LAYERS= STRAP4_UNFED=
+   JOBS=2 tools/overflow_draws.sh E4G3 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 STRAP4_UNFED=
+   JOBS=1 tools/overflow_draws.sh E4G3gapbox "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4 STRAP4_UNFED= PLACE_DENSITY_LIMITS="484 438.4 1040 636.2 40 880 1099 1120 1350 40"
+   JOBS=2 tools/overflow_draws.sh E4G3k1 "1 2 ... 15" GRADE=gansu_fec_lp2 THREADS=4
