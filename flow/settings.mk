@@ -179,7 +179,7 @@ export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),560 438.4 1040 636.2 40 880
 # At two lanes, on its ECO 4 netlist, seed 7 (16 edges, median 29), whose tree meets the skew
 # bound (233 ps) where seed 14's, with 11 edges, ended 301 ps (runs/draws/eco4.tsv). Empty for
 # the placer's own seed.
-export PLACE_SEED        = $(if $(MEMORY_GATING),$(if $(ONE_LANE_GATED),7,7))
+export PLACE_SEED        = $(if $(MEMORY_GATING),7)
 # Trial setting: the overflow at or under which global placement keeps its repair, empty
 # for every grade
 export PLACE_KEEP_RESIZE_BELOW_OVERFLOW =
