@@ -110,21 +110,21 @@ gansu_fec_lanes2_lp,wire_length_um,3.56456e+06
 gansu_fec_lanes2_lp2,bench_frame_cycles,68256
 gansu_fec_lanes2_lp2,bench_lanes,2
 gansu_fec_lanes2_lp2,bench_row_cycles,256
-gansu_fec_lanes2_lp2,cell_area_um2,889700
+gansu_fec_lanes2_lp2,cell_area_um2,900560
 gansu_fec_lanes2_lp2,core_area_um2,4.34671e+06
 gansu_fec_lanes2_lp2,die_area_um2,4.39691e+06
-gansu_fec_lanes2_lp2,excepted_endpoints,12092
+gansu_fec_lanes2_lp2,excepted_endpoints,11902
 gansu_fec_lanes2_lp2,exceptions,16
 gansu_fec_lanes2_lp2,frame_1024_ms_at_two_lanes,3.3108
-gansu_fec_lanes2_lp2,hold_slack_ns,0.076239
+gansu_fec_lanes2_lp2,hold_slack_ns,0.10087
 gansu_fec_lanes2_lp2,max_delays_ns,77.5
 gansu_fec_lanes2_lp2,period_ns,12.5
-gansu_fec_lanes2_lp2,power_mw,80.6644
+gansu_fec_lanes2_lp2,power_mw,81.2644
 gansu_fec_lanes2_lp2,row_cycles_times_lanes,512
-gansu_fec_lanes2_lp2,setup_slack_ns,2.15099
-gansu_fec_lanes2_lp2,synth_cells,62555
-gansu_fec_lanes2_lp2,timed_endpoints,93805
-gansu_fec_lanes2_lp2,wire_length_um,3.74988e+06
+gansu_fec_lanes2_lp2,setup_slack_ns,1.36225
+gansu_fec_lanes2_lp2,synth_cells,63908
+gansu_fec_lanes2_lp2,timed_endpoints,95243
+gansu_fec_lanes2_lp2,wire_length_um,3.79212e+06
 gansu_fec_lanes2_lp2_eco2,bench_frame_cycles,68256
 gansu_fec_lanes2_lp2_eco2,bench_lanes,2
 gansu_fec_lanes2_lp2_eco2,bench_row_cycles,256
