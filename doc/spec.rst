@@ -1072,10 +1072,13 @@ only the lumped macro currents come near a limit (bank 7's via4 at 79% of a
 cut's). No check measures
 current density, so these are hand estimates.
 
-The straps keep their pitch on every configuration. On the one-lane revision
-the overflow was traced to the router's gcell columns rather than to the
-met4 straps, so taking stacks or straps out of the tile channel would have
-raised its drop (to 7.8 mV at the junction) for no gain. Sign-off measures:
+The straps keep their pitch on every configuration. On the one-lane
+revision the met1-to-met4 via stacks stand on the met3 tracks, and area K1
+(the gap column west of bank 1 and the channel over bank 1) has no stacks.
+A stack's met3 and met2 pads sit halfway between two tracks at the rail's
+centre line and shut both for the router at every rail under a strap, which
+is where the one-lane overflow gathered (run record One-lane via stacks on
+the met3 tracks). Sign-off measures:
 
 .. list-table::
    :header-rows: 1
@@ -1090,14 +1093,14 @@ raised its drop (to 7.8 mV at the junction) for no gain. Sign-off measures:
      - 0.351% (6.32 mV)
      - 120.44 mW
    * - gansu_fec_lp2
-     - 0.231% (4.15 mV)
-     - 64.11 mW
+     - 0.231% (4.16 mV)
+     - 63.68 mW
    * - gansu_fec_lanes2_lp2
-     - 0.339% (6.10 mV)
-     - 80.66 mW
+     - 0.342% (6.15 mV)
+     - 81.26 mW
 
 The frozen grades' figures are release 1.7's sign-off, repeated by release
-1.8's, and the hand-offs' are their ECO 3 layouts' (section ECO 3). They
+1.8's, and the hand-offs' are their ECO 4 layouts' (section ECO 4). They
 rest on the SRAMs' estimated power (4 mW a macro beside their typical
 Liberty).
 
@@ -2424,6 +2427,48 @@ Verification
      - 45, 92
      - 48, 98
 
+Results
+~~~~~~~
+
+Synthesis gives 43,758 cells at one lane and 63,908 at two, the tile 1,363
+cells more than with ECO 3. Both hand-offs take new layouts on placer seed
+7. At one lane the via stacks stand on the met3 tracks and leave area K1
+(section Power grid), and the overflow after repair ends at 65 edges, 72 by
+the check, against 58 (listed). At two lanes the grid is unchanged and the
+overflow is 16 edges. Each layout passes sign-off's whole run with
+``--record`` (run record ECO 4 on both hand-offs):
+
+.. list-table:: Sign-off with --record, ECO 4
+   :header-rows: 1
+
+   * - figure
+     - gansu_fec_lp2
+     - gansu_fec_lanes2_lp2
+   * - setup at ss in func and in shift, hold at ff (ns)
+     - +2.057, +4.284, +0.112
+     - +1.362, +4.392, +0.101
+   * - power on the workload run (goal 75 and 90 mW)
+     - 63.68 mW
+     - 81.26 mW
+   * - static IR drop (0.5%)
+     - 0.231%
+     - 0.342%
+   * - core_clk skew at ss, tt and ff, clock tree report (250 ps at ss)
+     - 223, 157, 131 ps
+     - 233, 167, 137 ps
+   * - register clock slew at tt (150 ps)
+     - 132 ps
+     - 135 ps
+   * - global route overflow after repair, router's summary and check (58 and 23 edges)
+     - 65, 72
+     - 16, 16
+   * - coverage, lines and branches; mutants, all and control
+     - 99.68%, 99.24%; 96.7%, 85%
+     - 99.68%, 99.46%; 96.7%, 80%
+
+The sign-off bench frame takes 133,536 core_clk cycles at one lane and
+68,256 at two, as with ECO 3.
+
 One-lane memory clock gating revision
 -------------------------------------
 
@@ -2483,12 +2528,14 @@ factor of two from one draw of the placer's seed to the next, so settings
 are judged on seeds 1 to 15, and the layout takes seed 3, draw 3 of the
 fifteen and their fewest edges (60), as the best layout that signs off.
 
-The edges stand next to met4 straps, but that is an alias: they gather in
-every eighth column of the router's gcells (55.2 um), which the straps, 54.4
-um apart, nearly follow across the channel. Taking the via stacks or the
-straps out of the channel and the junction left the edges in the same
-columns and the median between 83 and 102 (run record One-lane grid over
-the tile channel), so the grid stays the one-lane grade's. The tile's shared
+The edges stand in the gcells of the met4 straps, 54.4 um apart, which
+every eighth column of the router's gcells (55.2 um) nearly follows. The
+stacks' met3 and met2 pads at every rail under a strap shut two met3
+tracks each, and release 1.8's trials, which took out the cuts and straps
+but left the pads, did not move them (run records One-lane grid over the
+tile channel and One-lane via stacks on the met3 tracks). The ECO 4 layout
+puts the stacks on the met3 tracks and takes them out of area K1 (section
+Power grid). The tile's shared
 logic has no dead-end gap to stand in at one lane, since the gaps between
 the banks hold no rows, and bank places were not moved, because the one
 free place that would open the channel over bank 1 lies beside the AXI pins

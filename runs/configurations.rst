@@ -9,9 +9,9 @@ has a memory clock gating revision of the ECO 1 sources (specification,
 section ECO 1), with clock gates inferred by synthesis and each SRAM's clock
 gated in its wrapper (specification, sections Memory clock gating revision
 and One-lane memory clock gating revision), on a layout of its own with spare
-cells (specification, section Spare cells). Both revisions hold ECO 2 and
-ECO 3 in their RTL (specification, sections ECO 2 and ECO 3), and both are
-handed off: gansu_fec_lp2 at one lane and gansu_fec_lanes2_lp2 at two.
+cells (specification, section Spare cells). Both revisions hold ECO 2,
+ECO 3 and ECO 4 in their RTL (specification, sections ECO 2 to ECO 4), and
+both are handed off: gansu_fec_lp2 at one lane and gansu_fec_lanes2_lp2 at two.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +30,12 @@ handed off: gansu_fec_lp2 at one lane and gansu_fec_lanes2_lp2 at two.
      - Floorplan and Sign-off run records, two-lane grade
    * - gansu_fec_lp2
      - one-lane memory clock gating revision, a layout of its own on the one-lane outline and pins, with spare cells; the one-lane hand-off
-     - the ECO 1 copies (``build/src/eco1``) with the memory gating and reset bypass patches, then ECO 2's (``build/src/eco2``) and ECO 3's, in ``build/lp2/src``
-     - One-lane memory clock gating hand-off; ECO 3 on both hand-offs
+     - the ECO 1 copies (``build/src/eco1``) with the memory gating and reset bypass patches, then ECO 2's (``build/src/eco2``), ECO 3's (``build/src/eco3``) and ECO 4's, in ``build/lp2/src``
+     - One-lane memory clock gating hand-off; ECO 3 on both hand-offs; One-lane via stacks on the met3 tracks; ECO 4 on both hand-offs
    * - gansu_fec_lanes2_lp2
      - two-lane memory clock gating revision, a layout of its own on the two-lane outline and pins, with spare cells; the two-lane hand-off
      - as gansu_fec_lp2, in ``build/lanes2_lp2/src``
-     - Memory clock gating layout; Memory clock gating hand-off; Spare cells; ECO 3 on both hand-offs
+     - Memory clock gating layout; Memory clock gating hand-off; Spare cells; ECO 3 on both hand-offs; ECO 4 on both hand-offs
 
 ECO 3 retired gansu_fec_lanes2_lp2_eco2 (ECO 2 by spare cells and metal alone
 on gansu_fec_lanes2_lp2's spare-cell base, the two-lane hand-off of releases
@@ -54,7 +54,8 @@ built them.
 
 Each hand-off keeps its grade's ports, outline, pins, LEF pin shapes and
 grid, so it replaces any earlier view of that grade at the top (integration
-notes, sections One-lane memory clock gating hand-off and ECO 3 hand-offs).
+notes, sections One-lane memory clock gating hand-off, ECO 3 hand-offs and
+ECO 4 hand-offs).
 Its timing views, netlist, SPEF and scan description are new and go with it
 as one set. The frozen grades stay buildable, and ``make signoff`` signs all
 four off again with every release.
@@ -69,10 +70,9 @@ Recorded figures
 ----------------
 
 The hand-offs' figures come from their whole sign-off runs with
-``--record`` on their ECO 3 layouts, and the coverage and mutant figures
-from the runs after the bench's last change (run record ECO 3 on both
-hand-offs),
-with the project's clock tree report on each layout. The frozen grades' are
+``--record`` on their ECO 4 layouts (run record ECO 4 on both hand-offs),
+with the project's clock tree report on each layout; that record also gives
+the ECO 3 layouts' figures. The frozen grades' are
 in the last table, and their sign-off with the new crossing entries repeated
 them.
 
@@ -85,44 +85,44 @@ them.
      - gansu_fec_lanes2_lp2
    * - core_clk, setup at ss_100C_1v60, func
      - 12.5 ns, 0.4 ns uncertainty, 5% OCV
-     - +2.260 ns (0.5 ns asked)
-     - +2.151 ns (0.5 ns asked)
+     - +2.057 ns (0.5 ns asked)
+     - +1.362 ns (0.5 ns asked)
    * - scan shift (both clocks 50 ns), setup at ss
      - 50 ns
-     - +3.964 ns
-     - +3.878 ns
+     - +4.284 ns
+     - +4.392 ns
    * - hold, ff_n40C_1v95, both modes
      - 0.05 ns uncertainty
-     - +0.110 ns
-     - +0.076 ns
+     - +0.112 ns
+     - +0.101 ns
    * - power, workload run
      - 75 mW (one lane), 90 mW (two lanes)
-     - 64.11 mW
-     - 80.66 mW
+     - 63.68 mW
+     - 81.26 mW
    * - static IR drop, VDD
      - 0.5%
      - 0.231%
-     - 0.339%
-   * - synthesized cells; cells placed
+     - 0.342%
+   * - synthesized cells
      - 76,000 ceiling
-     - 42,474; 55,720 with 544 spares
-     - 62,555; 79,744 with 816 spares
+     - 43,758, with 544 spares placed
+     - 63,908, with 816 spares placed
    * - core_clk skew at ss, tt, ff (clock tree report)
      - 250 ps at ss
-     - 226, 149, 130 ps
-     - 250, 150, 133 ps
+     - 223, 157, 131 ps
+     - 233, 167, 137 ps
    * - clock slew at registers, tt
      - 150 ps
-     - 129 ps
-     - 133 ps
+     - 132 ps
+     - 135 ps
    * - global-route overflow after repair
      - release 1.1's 58 edges (one lane), release 1.5's 23 (two lanes)
-     - 87 edges (90 tracks), 89 by ``make check-groute-overflow``, missed
-     - 22 edges (22 tracks)
+     - 65 edges, 72 by ``make check-groute-overflow``, missed
+     - 16 edges
    * - coverage, lines and branches; mutants, all and control
      - 90%; 85%, 70%
-     - 99.78%, 99.33%; 93.3%, 80%
-     - 99.78%, 99.55%; 93.3%, 80%
+     - 99.68%, 99.24%; 96.7%, 85%
+     - 99.68%, 99.46%; 96.7%, 80%
 
 The table below is release 1.8's. Release 1.8 signs gansu_fec_lp2 off again with ``--record`` on the same
 layout at the block's 0.5% IR share (run record One-lane grid over the tile
@@ -672,21 +672,23 @@ failing netlist (``make reset_bypass_bad``).
 Open items
 ----------
 
-These are the open items and estimates of the ECO 3 hand-offs and the frozen
+These are the open items and estimates of the ECO 4 hand-offs and the frozen
 grades. ``tb/pending`` lists the known misses, each with its reason.
 
 - The frozen grades keep release 1.1's trees: gansu_fec 262 ps of core_clk
   skew at ss against the specification's 250 ps, gansu_fec_lanes2 334 ps;
   each is a listed miss of ``check-clock-skew``. Sign-off's own skew check
-  between port registers passes on both. Both hand-offs meet the bound,
-  gansu_fec_lanes2_lp2 with no margin (250 ps).
-- gansu_fec_lp2's global route ends 87 edges over its adjusted capacity
-  after repair by the router's summary, 89 at ``make
+  between port registers passes on both. Both hand-offs meet the bound
+  (223 and 233 ps).
+- gansu_fec_lp2's global route ends 65 edges over its adjusted capacity
+  after repair by the router's summary, 72 at ``make
   check-groute-overflow``'s larger reading, against the bound of release
-  1.1's 58, and its settings give a median of 121 over seeds 1 to 15 on the
-  ECO 3 netlist (99 on ECO 2's; listed, with the attempts, in ``tb/pending``
-  and the run records One-lane grid over the tile channel and ECO 3 on both
-  hand-offs). Detailed routing ends with no marker.
+  1.1's 58 and release 1.8's 63. With the via stacks on the met3 tracks its
+  settings give a median of 78 over seeds 1 to 15 on the ECO 4 netlist (52
+  on ECO 3's, 121 on ECO 3's before the stacks moved; listed, with the
+  attempts, in ``tb/pending`` and the run records One-lane via stacks on the
+  met3 tracks and ECO 4 on both hand-offs). Detailed routing ends with no
+  marker.
 - Sign-off's crossings check does not judge reset-domain crossings. Its
   rows for both hand-offs are pending with a 'tool:' reason, and ``make
   check-reset-crossings`` stands in: it passes on both hand-offs and fails on

@@ -458,6 +458,22 @@ run's own record gives its details.
      - 22 (22 edges)
      - 0
      - 889,700
+   * - ECO 4, one lane, seed 7, via stacks on the met3 tracks and out of area K1
+     - SIGNOFF PASS with --record; 223 ps
+     - +2.057
+     - 0
+     - +0.112
+     - 75 (65 edges; 72 by the check)
+     - 0
+     - 631,910
+   * - ECO 4, two lanes, seed 7
+     - SIGNOFF PASS with --record; 233 ps
+     - +1.362
+     - 0
+     - +0.101
+     - 16 (16 edges)
+     - 0
+     - 900,560
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -483,7 +499,8 @@ record One-lane memory clock gating hand-off, where the skew in a row is
 core_clk's at ss by the project's clock tree report; a row that stopped
 before sign-off gives its stage's own report, which a later row names. The
 one-lane grid trials are in the run record One-lane grid over the tile
-channel, the ECO 3 layouts in the run record ECO 3 on both hand-offs, and
-the one-lane draws with the stacks' vias on the met3 tracks, on the ECO 3
+channel, the ECO 3 layouts in the run record ECO 3 on both hand-offs, the
+ECO 4 layouts in the run record ECO 4 on both hand-offs, and the one-lane
+draws with the stacks' vias on the met3 tracks, on the ECO 3
 and ECO 4 netlists, in the run record One-lane via stacks on the met3
 tracks.
