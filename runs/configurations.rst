@@ -72,7 +72,8 @@ Recorded figures
 The hand-offs' figures come from their whole sign-off runs with
 ``--record`` on their ECO 4 layouts (run record ECO 4 on both hand-offs),
 with the project's clock tree report on each layout; that record also gives
-the ECO 3 layouts' figures. The frozen grades' are
+the ECO 3 layouts' figures. Release 1.9's release run repeated them (run
+record Release 1.9). The frozen grades' are
 in the last table, and their sign-off with the new crossing entries repeated
 them.
 

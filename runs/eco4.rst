@@ -63,7 +63,7 @@ on the ECO 3 RTL at three lanes in both simulators. ``make bench-tile`` and
 ``make bench-eco3`` passed on both hand-offs on intermediate versions of the
 RTL (the four-entry queue and the first cut); on the final RTL sign-off's
 bench passed the listed runs in both record runs, and the project's bench
-targets run in the release run.
+targets passed in release 1.9's release run (run record Release 1.9).
 
 Synthesis gives 43,758 cells at one lane (42,474 with ECO 3) and 63,908 at
 two (62,555). The tile grows from 4,810 to 6,173 cells.
@@ -156,4 +156,4 @@ What failed or went unchecked
   ``tb/pending`` with its argument; no bench change kills it.
 - ``make axi-trace`` compares the hand-offs' traffic with ECO 2's and was
   not run on the ECO 4 RTL; its expected differences are ECO 3's.
-- ``make lanes`` runs in the release run only.
+- ``make lanes`` ran in release 1.9's release run only, and passed.
