@@ -60,7 +60,7 @@ fi
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
     echo "threads: ${THREADS:-4}"
-    echo "budget_wall_s: ${EQCHECK_WALL:-3600}"
+    echo "budget_wall_s: ${EQUIV_WALL_S:-3600}"
     if [[ -n $stages && -d $stages ]]; then
         rm -rf "$work/in/stages"
         cp -r "$stages" "$work/in/stages"

@@ -40,7 +40,7 @@ python3 "$(dirname "$0")/remove_scan_out.py" "$netlist" "$work/in/net.v"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
     echo "threads: ${THREADS:-4}"
-    echo "budget_wall_s: ${EQCHECK_WALL:-1800}"
+    echo "budget_wall_s: ${EQUIV_WALL_S:-1800}"
 } > "$work/job.yaml"
 
 cd "$work"
