@@ -154,7 +154,7 @@ equiv-gated: equiv
 	$(call gate_open,$(GRADE_NETLIST),$(GATED_BAD_NETLIST))
 	! cmp -s $(GRADE_NETLIST) $(GATED_BAD_NETLIST)
 	status=0; RTL_FILES="$(RTL_PRESENT)" LANES=$(LANES) MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) \
-		EQCHECK_WALL=60 $(EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open.log 2>&1 \
+		EQUIV_WALL_S=60 $(EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open.log 2>&1 \
 		|| status=$$?; tail -1 $(EQUIV_DIR)/gate_open.log | cut -c1-120; test $$status -ne 0
 	status=0; MACRO_VIEWS_DIR=$(MACRO_VIEWS_DIR) THREADS=$(THREADS) $(NETLIST_EQUIVALENCE_JOB) $(EQUIV_DIR)/gate_open_self \
 		$(GRADE_NETLIST) $(GATED_BAD_NETLIST) > $(EQUIV_DIR)/gate_open_self.log 2>&1 || status=$$?; \
