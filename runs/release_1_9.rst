@@ -91,5 +91,9 @@ PDK_ROOT and PYTHON_EXE only) and an empty HOME gave 30 passed, 0 failed, in
 2,216 s, beside the release run. ECO 4's two steps took 492 s
 (``lp2_bench_eco4``) and 151 s (``lp2_bench_eco4_bad``).
 
-Commits after 3ace74f change documents only; the release run was not
-repeated on them.
+Commits after 3ace74f change documents, and the name of the variable that
+sets the equivalence job's wall budget (Makefile and ``tools/``). With that
+change ``make equiv-gated GRADE=gansu_fec_lp2`` passed on the release run's
+build, its held-open gate's job with the 60 s budget, and a second CI dry run
+of commit e71b7b7, alone on the machine, gave 30 passed, 0 failed, in
+2,327 s. The release run was not repeated on these commits.
