@@ -39,8 +39,23 @@ set limits {}
 foreach {x0 y0 x1 y1 percent} $::env(PLACE_DENSITY_LIMITS) {
     lappend limits [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent]
 }
-# Cell regions for global placement and the first legalization: a name, a pattern of
-# instance names and a box in um each, taken off with the lane region
+# Cell regions for global placement and the first legalization: a name, a list of
+# instance name patterns and a box in um each, taken off with the lane region. A cell joins
+# when its name matches a pattern of the list and none of those that start with '!'; macros
+# never join.
+proc region_member {patterns name} {
+    set member 0
+    foreach pattern $patterns {
+        if {[string index $pattern 0] eq "!"} {
+            if {[string match [string range $pattern 1 end] $name]} {
+                return 0
+            }
+        } elseif {[string match $pattern $name]} {
+            set member 1
+        }
+    }
+    return $member
+}
 set cell_regions {}
 foreach {name pattern x0 y0 x1 y1} $::env(PLACE_CELL_REGIONS) {
     set block [ord::get_db_block]
@@ -51,10 +66,13 @@ foreach {name pattern x0 y0 x1 y1} $::env(PLACE_CELL_REGIONS) {
         [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[region_member $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
             $region addInst $inst
             incr members
         }
+    }
+    if {$members == 0} {
+        error "place: region $name holds no cell"
     }
     puts "place: region $name holds $members cells"
     lappend cell_regions $region
