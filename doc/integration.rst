@@ -296,33 +296,36 @@ on the two-lane one), gives:
      - power
      - headroom in the 9 mV share
    * - gansu_fec_lp2 (one lane)
-     - 0.231% (4.15 mV)
-     - 0.226% (4.06 mV)
-     - 64.11 mW
-     - up to about 139 mW, 75 mW more
+     - 0.260% (4.68 mV)
+     - 0.242% (4.35 mV)
+     - 64.80 mW
+     - up to about 125 mW, 60 mW more
    * - gansu_fec_lanes2_lp2 (two lanes)
-     - 0.339% (6.10 mV)
-     - 0.331% (5.95 mV)
-     - 80.66 mW
+     - 0.342% (6.15 mV)
+     - 0.340% (6.12 mV)
+     - 81.26 mW
      - up to about 119 mW, 38 mW more
 
-These are the ECO 3 layouts' figures (run record ECO 3 on both hand-offs).
-The one-lane worst points lie in the north arm west of the notch, at a lane
-register on VDD and a core_clk leaf buffer on VSS, and the two-lane ones at
-the top of the second lane's arm. Static drop
+These are the ECO 4 layouts' figures (run records ECO 4 on both hand-offs
+and, for the one-lane layout with its wider channel box, One-lane channel
+box over the junction). The one-lane worst points lie at core_clk leaf
+buffers on the north arm's south edge just west of the notch, and the
+two-lane ones at the top of the second lane's arm. Static drop
 grows in proportion to the current, so each headroom is the power at which
 the hand-off's own worst point would reach 9 mV, drawn in the same pattern.
 The figures are estimates: they rest on the sign-off power from the workload
-run at tt_025C_1v80 in func, whose SRAM share (36.9 mW of 64.11 mW at one
+run at tt_025C_1v80 in func, whose SRAM share (36.9 mW of 64.80 mW at one
 lane) comes from their typical-only Liberty view and the specification's
 limit of 4 mW per SRAM, not from a power view of the macros. Dynamic drop
 has not been analysed.
 
-The grid inside the block is the same on every configuration: met1 rails on
+The grid inside the block is the same on every configuration, met1 rails on
 every row, met4 straps at 108.8 um over the logic and the met5 straps that
-are the supply pins. Release 1.8 tried other met4 patterns in the one-lane
-revision's tile channel and kept this one (specification, section Power
-grid), so nothing changed inside the block for the top.
+are the supply pins, but for the one-lane hand-off's met1-to-met4 via
+stacks: they stand on the met3 tracks, and none stands in the gap column
+west of bank 1 or the channel over bank 1 (specification, section Power
+grid). The met5 straps, and so the supply pins, are the same on every
+configuration.
 
 Placement and keep-out
 ----------------------
@@ -1090,6 +1093,12 @@ lanes' corrections in the tile, on new layouts. Their netlists, SPEF,
 Liberty views, scan descriptions and GDS are new and must be taken as one
 set again, with the new chain order.
 
+The one-lane hand-off's layout was made once more from the same
+synthesized netlist, with a wider density box in placement (specification,
+section One-lane memory clock gating revision), so its netlist, SPEF,
+Liberty views, scan description and GDS are new again, must be taken as one
+set, and the scan description gives the new chain order.
+
 What changes for the top: only late or back-pressured frame memory delays
 rows (interface document, section Transfers). Where corrections crowd a
 bank, the tile's fill writes can wait a few cycles longer, so m_axi_rready
@@ -1114,7 +1123,7 @@ estimates:
      - the typical-only view, used at every corner with a 10% derate either way
    * - clock arrival at the nine SRAM clock pins
      - the SRAM clock pin load of the typical-only view
-   * - sign-off power (64.1 mW for the one-lane hand-off, 80.7 mW for the two-lane one)
+   * - sign-off power (64.8 mW for the one-lane hand-off, 81.3 mW for the two-lane one)
      - the typical-only view and the specification's limit of 4 mW per SRAM for the SRAMs' share, and activity from a run without cell delays, so glitch power is left out
-   * - IR drop (0.231% on VDD and 0.226% on VSS for the one-lane hand-off, 0.339% and 0.331% for the two-lane one)
+   * - IR drop (0.260% on VDD and 0.242% on VSS for the one-lane hand-off, 0.342% and 0.340% for the two-lane one)
      - that power, static analysis only, and the SRAMs' supply pins as their abstracts draw them, so the drop inside the macros is not included

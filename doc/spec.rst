@@ -1093,8 +1093,8 @@ the met3 tracks). Sign-off measures:
      - 0.351% (6.32 mV)
      - 120.44 mW
    * - gansu_fec_lp2
-     - 0.231% (4.16 mV)
-     - 63.68 mW
+     - 0.260% (4.68 mV)
+     - 64.80 mW
    * - gansu_fec_lanes2_lp2
      - 0.342% (6.15 mV)
      - 81.26 mW
@@ -2433,10 +2433,12 @@ Results
 Synthesis gives 43,758 cells at one lane and 63,908 at two, the tile 1,363
 cells more than with ECO 3. Both hand-offs take new layouts on placer seed
 7. At one lane the via stacks stand on the met3 tracks and leave area K1
-(section Power grid), and the overflow after repair ends at 65 edges, 72 by
-the check, against 58 (listed). At two lanes the grid is unchanged and the
-overflow is 16 edges. Each layout passes sign-off's whole run with
-``--record`` (run record ECO 4 on both hand-offs):
+(section Power grid), the channel's density box starts at x = 530 um
+(section One-lane memory clock gating revision), and the overflow after
+repair ends at 49 edges, 53 by the check, within 58. At two lanes the grid
+is unchanged and the overflow is 16 edges. Each layout passes sign-off's
+whole run with ``--record`` (run records ECO 4 on both hand-offs and
+One-lane channel box over the junction):
 
 .. list-table:: Sign-off with --record, ECO 4
    :header-rows: 1
@@ -2445,22 +2447,22 @@ overflow is 16 edges. Each layout passes sign-off's whole run with
      - gansu_fec_lp2
      - gansu_fec_lanes2_lp2
    * - setup at ss in func and in shift, hold at ff (ns)
-     - +2.057, +4.284, +0.112
+     - +1.762, +3.982, +0.108
      - +1.362, +4.392, +0.101
    * - power on the workload run (goal 75 and 90 mW)
-     - 63.68 mW
+     - 64.80 mW
      - 81.26 mW
    * - static IR drop (0.5%)
-     - 0.231%
+     - 0.260%
      - 0.342%
    * - core_clk skew at ss, tt and ff, clock tree report (250 ps at ss)
-     - 223, 157, 131 ps
+     - 232, 179, 158 ps
      - 233, 167, 137 ps
    * - register clock slew at tt (150 ps)
-     - 132 ps
+     - 133 ps
      - 135 ps
    * - global route overflow after repair, router's summary and check (58 and 23 edges)
-     - 65, 72
+     - 49, 53
      - 16, 16
    * - coverage, lines and branches; mutants, all and control
      - 99.68%, 99.24%; 96.7%, 85%
@@ -2520,13 +2522,19 @@ the pins in the gap between banks 1 and 2, and banks 0, 4 and 7), and at the
 north arm's junction by the flag macro. Global placement therefore aims at
 70% of the tracks with two sites of room counted on either side of each
 cell, and keeps the density to 40% over two boxes during global placement
-alone: the channel over bank 1 (x 560 to 1,040 um) and the north arm's
+alone: the channel over bank 1 and the north arm's
 channel where it meets the east pocket by the flag macro (x 880 to 1,120 um,
 y 1,099 to 1,350 um). Each box lowers the median over fifteen draws (99
-edges with both, 125 and 147 with one). The overflow changes by up to a
+edges with both, 125 and 147 with one). The channel box starts at x = 530
+um, two gcells west of bank 1's edge, and ends at x = 1,040 um: on the ECO 4
+netlist the edges gathered in the two gcell columns at that edge, which
+carry as many routes as the channel over bank 1 at twice its density of
+cells, and the box from x = 530 um rather than 560 um lowers the median
+from 78 to 73 edges (run record One-lane channel box over the junction).
+The overflow changes by up to a
 factor of two from one draw of the placer's seed to the next, so settings
-are judged on seeds 1 to 15, and the layout takes seed 3, draw 3 of the
-fifteen and their fewest edges (60), as the best layout that signs off.
+are judged on seeds 1 to 15, and the layout takes the draw with the fewest
+edges that signs off.
 
 The edges stand in the gcells of the met4 straps, 54.4 um apart, which
 every eighth column of the router's gcells (55.2 um) nearly follows. The
@@ -2539,9 +2547,10 @@ Power grid). The tile's shared
 logic has no dead-end gap to stand in at one lane, since the gaps between
 the banks hold no rows, and bank places were not moved, because the one
 free place that would open the channel over bank 1 lies beside the AXI pins
-on the west edge. The bound is missed by two edges by the router's summary
-and by five at ``make check-groute-overflow``'s larger reading (63), which
-``tb/pending`` lists; detailed routing ends with no marker.
+on the west edge. The ECO 4 layout, seed 7, ends 49 edges over after repair
+by the router's summary and 53 at ``make check-groute-overflow``'s larger
+reading, within the bound; the median of the fifteen draws, 73 edges (78 by
+the check), is not. Detailed routing ends with no marker.
 
 The flag gate's enable path, from the lane's read request registers to the
 gate, keeps 6.9 ns of setup at ss (``make check-memory-paths``), since the

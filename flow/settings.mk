@@ -169,13 +169,16 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(if $(ONE_LANE_GATED),2)
 # The one-lane revision also keeps global placement at 40% density (x0 y0 x1 y1 in um, and the
 # percentage) in the tile channel over bank 1 and where the north arm's channel meets its east
 # pocket by the flag macro, which took the median of the draws from 166 (five) to 99 (fifteen).
-# Empty for none.
-export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),560 438.4 1040 636.2 40 880 1099 1120 1350 40)
+# The channel box starts at x = 530 um, two gcells west of bank 1's edge: on the ECO 4 netlist
+# the edges after repair gathered in the two gcell columns at that edge, where as many routes
+# cross as over bank 1 but the cells stood at full density, and the box from there took the
+# median over seeds 1 to 15 from 78 to 73 edges (89 to 78 by the check; run record One-lane
+# channel box over the junction). Empty for none.
+export PLACE_DENSITY_LIMITS = $(if $(ONE_LANE_GATED),530 438.4 1040 636.2 40 880 1099 1120 1350 40)
 # Each memory clock gating revision takes a placer seed among seeds 1 to 15 by the gcell edges
 # over capacity after the global route's repair. At one lane, on the ECO 4 netlist with the grid
-# of the run record One-lane via stacks on the met3 tracks, seed 7 (65 edges, 72 by the check,
-# median 78), whose setup slack and core_clk window at the ECO stage stay near the ECO 3
-# hand-off's, where seed 6 (64 edges, 68 by the check) ends its window 5 ps inside the bound.
+# of the run record One-lane via stacks on the met3 tracks and the channel box above, seed 7
+# (49 edges, 53 by the check, median 73; runs/draws/junction.tsv).
 # At two lanes, on its ECO 4 netlist, seed 7 (16 edges, median 29), whose tree meets the skew
 # bound (233 ps) where seed 14's, with 11 edges, ended 301 ps (runs/draws/eco4.tsv). Empty for
 # the placer's own seed.

@@ -474,6 +474,14 @@ run's own record gives its details.
      - 16 (16 edges)
      - 0
      - 900,560
+   * - ECO 4, one lane, seed 7, channel box from x = 530 um
+     - SIGNOFF PASS with --record; 232 ps
+     - +1.762
+     - 0
+     - +0.108
+     - 56 (49 edges; 53 by the check)
+     - 0
+     - 634,531
 
 Synthesis slacks are by ideal clocks and fan-out wires before repair, and the
 estimate is synthesis's own estimate of the layout (see the synthesis run
@@ -503,4 +511,5 @@ channel, the ECO 3 layouts in the run record ECO 3 on both hand-offs, the
 ECO 4 layouts in the run record ECO 4 on both hand-offs, and the one-lane
 draws with the stacks' vias on the met3 tracks, on the ECO 3
 and ECO 4 netlists, in the run record One-lane via stacks on the met3
-tracks.
+tracks, and the one-lane layout with the channel box from x = 530 um and its
+trials in the run record One-lane channel box over the junction.

@@ -146,18 +146,18 @@ gansu_fec_lanes2_lp2_eco2,wire_length_um,3.64038e+06
 gansu_fec_lp2,bench_frame_cycles,133536
 gansu_fec_lp2,bench_lanes,1
 gansu_fec_lp2,bench_row_cycles,512
-gansu_fec_lp2,cell_area_um2,631912
+gansu_fec_lp2,cell_area_um2,634531
 gansu_fec_lp2,core_area_um2,2.86585e+06
 gansu_fec_lp2,die_area_um2,3.8312e+06
 gansu_fec_lp2,excepted_endpoints,11000
 gansu_fec_lp2,exceptions,16
 gansu_fec_lp2,frame_1024_ms_at_two_lanes,0
-gansu_fec_lp2,hold_slack_ns,0.111586
+gansu_fec_lp2,hold_slack_ns,0.108229
 gansu_fec_lp2,max_delays_ns,77.5
 gansu_fec_lp2,period_ns,12.5
-gansu_fec_lp2,power_mw,63.6822
+gansu_fec_lp2,power_mw,64.8045
 gansu_fec_lp2,row_cycles_times_lanes,512
-gansu_fec_lp2,setup_slack_ns,2.05685
+gansu_fec_lp2,setup_slack_ns,1.76216
 gansu_fec_lp2,synth_cells,43758
-gansu_fec_lp2,timed_endpoints,67722
-gansu_fec_lp2,wire_length_um,2.90077e+06
+gansu_fec_lp2,timed_endpoints,68094
+gansu_fec_lp2,wire_length_um,2.92274e+06
