@@ -74,7 +74,8 @@ The hand-offs' figures come from their whole sign-off runs with
 gansu_fec_lp2's layout with the channel box from x = 530 um in the run
 record One-lane channel box over the junction), with the project's clock
 tree report on each layout; the ECO 4 record also gives the ECO 3 layouts'
-figures. The frozen grades' are
+figures. Release 1.10's release run repeated them (run record Release
+1.10). The frozen grades' are
 in the last table, and their sign-off with the new crossing entries repeated
 them.
 
